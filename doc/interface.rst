@@ -1,0 +1,224 @@
+..
+   ============================================================================
+   interface.rst : ports, registers and reset behaviour
+   ============================================================================
+
+==========================================
+EDRX energy-detection receiver: interface
+==========================================
+
+1. Ports
+========
+
+The ports are listed below by edge. Budgets are in the func mode except for
+the scan ports. Every input is driven by sky130_fd_sc_hd__buf_2, outputs
+carry 10 fF and ``rx_*`` carry 20 fF.
+
+=====  ===============  ===  =====  ======  ===========================================
+Edge   Port             Dir  Width  Clock   Function and budget
+=====  ===============  ===  =====  ======  ===========================================
+West   clk              in   1      -       Core clock, 104 MHz
+West   rst_n            in   1      async   Core reset, active low
+West   sample_valid     in   1      clk     Word valid, 3.8 ns input delay
+West   sample_energy    in   40     clk     Chip k in bits 5k+4:5k, chip 0 first, 3.8 ns
+East   rx_data          out  8      clk     Decoded byte, 4.8 ns output delay
+East   rx_valid         out  1      clk     Byte valid
+East   rx_last          out  1      clk     Last byte of the frame
+East   rx_error         out  1      clk     Frame error, with rx_last
+East   rx_sfd           out  1      clk     SFD marker, one cycle
+East   rx_timestamp     out  24     clk     First chip of the PHR, in chips
+North  pclk             in   1      -       APB clock, 40 MHz
+North  presetn          in   1      async   APB reset, active low
+North  apb_psel         in   1      pclk    11 ns input delay
+North  apb_penable      in   1      pclk    11 ns
+North  apb_pwrite       in   1      pclk    11 ns
+North  apb_paddr        in   12     pclk    Byte address, 11 ns
+North  apb_pwdata       in   32     pclk    11 ns
+North  apb_prdata       out  32     pclk    From a register, 11 ns output delay
+North  apb_pready       out  1      pclk    From a register, 11 ns
+North  apb_pslverr      out  1      pclk    From a register, 11 ns
+South  scan_en          in   1      static  Scan shift enable
+South  test_mode        in   1      static  Opens clock gates, holds resets released
+South  scan_in          in   16     clk     Chain inputs (15: pclk), 16 ns at 40 ns
+South  scan_out         out  16     clk     Chain outputs (15: pclk), 16 ns at 40 ns
+=====  ===============  ===  =====  ======  ===========================================
+
+2. Data ports
+=============
+
+2.1 Samples
+-----------
+
+A word is accepted at each rising edge of ``clk`` with ``sample_valid``
+high, from the first rising edge at which the core reset synchronizer has
+released (Section 4.1). There is no flow control, and the receiver keeps up
+with one word every cycle. Accepted words are counted in chips from the
+release of the core reset, and this count is the time base of
+``rx_timestamp``.
+
+2.2 Results
+-----------
+
+All ``rx_*`` outputs come from registers. ``rx_valid`` is high for one cycle
+per byte. ``rx_last`` and ``rx_error`` are meaningful only with
+``rx_valid``. ``rx_sfd`` is a one-cycle pulse exactly 6 cycles after the
+cycle in which the input word holding the last chip of the SFD is at the
+pins. ``rx_timestamp`` changes only in the cycle of ``rx_sfd`` and then
+holds the chip index of the first chip of the PHR, as the receiver places
+it, until the next ``rx_sfd``. Every ``rx_sfd`` is followed by exactly one
+beat with ``rx_last``. A frame with a failed PHR, or one cut off by a
+disable or an APB reset, ends with a termination beat (``rx_valid``,
+``rx_last`` and ``rx_error`` high, ``rx_data`` zero). A core reset drives
+every ``rx_*`` output low at once and sends no termination beat.
+
+3. Registers
+============
+
+The APB3 slave has 12 address bits, word-aligned registers and no wait
+states: a transfer ends in the access phase's first cycle unless the APB
+side is in reset. An access to an address not listed, a write to a
+read-only register, or an access to a core-side register while the core is
+in reset completes with ``apb_pslverr`` high and changes nothing (reads
+then return zero). Unused bits read as zero.
+
+The configuration registers are listed below. They live in the ``pclk``
+domain and are reset by ``presetn`` only.
+
+======  ============  ======  =========  ========  ============================================
+Offset  Register      Bits    Field      Reset     Meaning
+======  ============  ======  =========  ========  ============================================
+0x000   CTRL          0       ENABLE     0         Receiver enable
+0x004   CODE          30:0    CODE_MAG   0         Bit k is the code magnitude abs(c(k))
+0x008   DET_RATIO     7:0     RATIO      0x30      Detection ratio, 4 fraction bits (3.0)
+0x00C   FP_CFG        7:0     FRAC       0x40      First-path fraction, 8 fraction bits (0.25)
+0x00C   FP_CFG        29:16   FLOOR      0         First-path floor on D
+0x010   SCR_SEED      14:0    SEED       0         Scrambler state at the first PHR symbol
+0x014   SFD_TIMEOUT   7:0     SYMBOLS    80        Symbols after a detection without SFD
+0x020   DRIFT_0       6:0     STEP       -20       Hypothesis 0 drift, 1/16 bin per segment
+0x024   DRIFT_1       6:0     STEP       -12       Hypothesis 1
+0x028   DRIFT_2       6:0     STEP       -4        Hypothesis 2
+0x02C   DRIFT_3       6:0     STEP       4         Hypothesis 3
+0x030   DRIFT_4       6:0     STEP       12        Hypothesis 4
+0x034   DRIFT_5       6:0     STEP       20        Hypothesis 5
+0x038   DRIFT_6       6:0     STEP       0         Hypothesis 6
+======  ============  ======  =========  ========  ============================================
+
+DRIFT_h is two's complement. A written value outside -32 to +32 is stored
+saturated to that range, and reads return the stored value (sign-extended
+to 32 bits). Hypotheses at or above NUM_HYP are not correlated, but their
+registers exist. SCR_SEED is derived by software from the preamble code as
+the standard's scrambler section states.
+
+The status registers are listed below. STATUS is on the ``pclk`` side. The
+others are core-side copies, which read zero after a core reset until the
+core reports.
+
+======  ==============  ======  =============  ===================================================
+Offset  Register        Bits    Field          Meaning
+======  ==============  ======  =============  ===================================================
+0x040   STATUS          0       CORE_READY     The core is out of reset
+0x040   STATUS          1       CFG_PENDING    A configuration transfer is pending
+0x040   STATUS          2       ENABLE_CORE    The enable as passed to the core
+0x044   CORE_STATE      2:0     STATE          IDLE 0, SEARCH 1, SFD 2, PHR 3, PAYLOAD 4
+0x048   DET_INFO        13:0    PEAK           Last group's peak
+0x048   DET_INFO        24:16   PHASE          Last group's code phase
+0x048   DET_INFO        30:28   HYP            Last group's winning hypothesis
+0x048   DET_INFO        31      HIT            Last group detected
+0x04C   DET_SUM         18:0    SUM            Last group's profile sum
+0x050   SEARCH_CYCLES   7:0     LAST           Last group: cycles from its last word to result
+0x050   SEARCH_CYCLES   15:8    MAX            Largest LAST since the core reset
+0x054   FIRST_PATH      8:0     BIN            First path of the active profile
+0x058   TIMESTAMP       23:0    CHIP           Last rx_timestamp
+0x05C   PHR             18:0    BITS           Last PHR as corrected, p0 in bit 0
+0x05C   PHR             24      OK             It passed
+0x05C   PHR             25      CORRECTED      A single error was corrected
+0x060   FRAMES          15:0    COUNT          Frames ended (rx_last beats)
+0x060   FRAMES          31:16   ERRORS         Of these, with rx_error
+======  ==============  ======  =============  ===================================================
+
+Core-side values reach the registers within 16 ``pclk`` cycles of changing
+in the core.
+
+4. Resets, transfers and ordering
+=================================
+
+4.1 Reset release
+-----------------
+
+Each reset is asserted asynchronously and released at the second rising
+edge of its clock after the pin rises. The first word accepted is the one
+with ``sample_valid`` high at the third rising edge of ``clk`` after
+``rst_n`` rises (at the edges before it, the input register is still in
+reset). The APB slave answers a transfer whose setup phase is in the
+second ``pclk`` cycle after ``presetn`` rises or later; until then
+``apb_pready`` stays low and the transfer waits.
+
+4.2 Core reset alone
+--------------------
+
+When ``rst_n`` alone is asserted, the receiver drops any frame at once,
+every ``rx_*`` output is low, sample words are ignored until the
+synchronizer releases, and the APB registers keep their values. APB
+accesses to core-side registers complete with ``apb_pslverr``, and STATUS
+shows CORE_READY low. When the core leaves reset, the pending flag is set
+(Section 4.4), and the core stays in IDLE with the enable held low until
+the whole configuration has been transferred. It then searches with the
+configuration that the registers read.
+
+4.3 APB reset alone
+-------------------
+
+When ``presetn`` alone is asserted, the configuration registers return to
+their reset values with the receiver disabled, and APB transfers wait with
+``apb_pready`` low. The core sees the enable fall, abandons any frame, goes
+to IDLE and closes an open byte stream with a termination beat. When the
+APB side leaves reset, the pending flag is set and the reset values are
+transferred to the core.
+
+4.4 Configuration transfer
+--------------------------
+
+A pending flag in the ``pclk`` domain is set by every write to a
+configuration register other than CTRL and by the end of either reset. It
+is cleared only by the acknowledge of a transfer that started after its
+last setting. While it is set and the core is out of reset and in IDLE,
+the whole register set is copied into a holding copy, which ``presetn``
+does not clear, and sent to the core by a request and acknowledge
+handshake. A write made after the holding copy was loaded keeps the flag
+set through that acknowledge, so a second transfer follows.
+
+The enable crosses as its own synchronized level. A rising enable reaches
+the core only when no transfer is pending or in progress and the core is
+out of reset. A falling enable, or a core reset, passes at once. A write
+to a configuration register while the receiver searches or receives takes
+effect at the next IDLE, that is after the frame's ``rx_last`` or after a
+disable. The core therefore always works with either the whole old set or
+the whole new one, never a mix, and after any reset never with a set that
+differs from what the registers read.
+
+4.5 Status transfer
+-------------------
+
+Status reaches ``pclk`` as held registers qualified by a synchronized
+toggle. The ``pclk`` copy of the toggle and the registers are reset with
+the core, so nothing is stored while the core is in reset, and a core
+reset after any number of reports reads back the same reset values.
+
+4.6 Requests that meet
+----------------------
+
+The outcome where requests meet on one resource is listed below.
+
+=========================================================  ==============================================
+Case                                                       Outcome
+=========================================================  ==============================================
+APB write to a register while its transfer is in flight    The new value follows in a second transfer
+Configuration write while enabled                          Takes effect at the next IDLE
+CTRL.ENABLE cleared during a search or frame               IDLE at once, stream closed, lanes cleared
+CTRL.ENABLE set while a transfer is pending                Core enabled after the acknowledge
+Frame arrives while the previous payload is decoded        Search restarts after rx_last; its preamble is missed until then
+Group fills while the other group is still read            Cannot occur: a group takes 3,307 cycles, a readout about 420
+Profile refresh after the SFD match                        Discarded; profile and timestamp frozen
+Two lanes with equal peaks                                 Lower hypothesis wins
+Equal peaks within a lane                                  Lower code offset wins
+=========================================================  ==============================================

@@ -1,0 +1,574 @@
+..
+   ============================================================================
+   plan.rst : receiver specification, floorplan and clocking
+   ============================================================================
+
+=======================================================
+EDRX energy-detection receiver: specification
+=======================================================
+
+1. Design
+=========
+
+EDRX is the noncoherent receiver of a UWB tag for the HRP mode with a mean
+PRF of 15.6 MHz (IEEE Std 802.15.4-2020, Section 15, HRP UWB PHY). The
+preamble uses the length-31 ternary codes of indices 1 to 8 with 16 chips
+between pulses, and the PHR runs at 0.85 Mb/s with payloads at 0.85 or
+6.81 Mb/s. The analog front end squares and integrates the pulse stream and
+delivers eight 5-bit chip energies per word. The receiver folds these
+energies over the preamble symbol, correlates the folded profile with the
+magnitude of the preamble code under several clock-drift hypotheses, finds
+the SFD, demodulates the BPM position of every PHR and payload symbol and
+corrects the payload with the RS(63,55) outer code.
+
+The block runs on one core clock, ``clk``, at 104 MHz (9.615 ns), and has an
+APB3 slave on ``pclk`` at 40 MHz, asynchronous to ``clk``. The input carries
+three words in every five cycles, which is 4.8 chips a cycle or 499.2 Msps.
+A preamble symbol is 31 x 16 = 496 chips, exactly 62 words.
+
+The main figures are listed below.
+
+========================================  =========================
+Figure                                    Value
+========================================  =========================
+Core clock                                104 MHz (9.615 ns)
+APB clock                                 40 MHz, asynchronous
+Sustained input                           499.2 Msps (3 words in 5 cycles)
+Chip energy                               5 bits, 8 chips a word
+Drift hypotheses (NUM_HYP)                6 (2 to 7 accepted)
+Detection result after a group            at most 200 cycles
+SFD marker latency                        6 cycles, fixed
+Timestamp                                 24 bits, in chips
+Macros                                    10 x 256x32 two-port SRAM
+========================================  =========================
+
+Throughout this document a chip energy is written e(a), where a is the chip
+index defined in Section 2.1, and x mod 496 is always taken in 0 to 495.
+A right shift of a signed value (``>>>``) rounds toward minus infinity.
+
+2. Signal processing
+====================
+
+2.1 Input and chip count
+------------------------
+
+A word is accepted at every rising edge of ``clk`` at which
+``sample_valid`` is high and the core is out of reset. Chip k of the word
+is ``sample_energy[5k+4:5k]``, chip 0 first. The chip counter counts the
+chips of accepted words from the release of the core reset, so chip j of
+the n-th accepted word (n from 0) has the chip index a = 8n + j, modulo
+2^24. The timestamp and every chip position in this document use this
+index. Words are never refused, so the input needs no flow control.
+
+2.2 Search and accumulation
+---------------------------
+
+A search starts when the receiver enters the search state (Section 3). The
+first word accepted on the bus stage after that start begins symbol 0 of
+the search, and its chip 0 is bin 0. Its chip index is the search's start
+chip, a_s. Every later chip a belongs to bin n = (a - a_s) mod 496 of
+symbol m = floor((a - a_s) / 496). Because 496 = 62 x 8, a word never
+straddles two symbols and bin n lies in word n div 8 of its symbol.
+
+Symbols form segments of eight and groups of four segments: symbol m
+belongs to segment s = (m div 8) mod 4 of group g = m div 32. A group covers
+32 symbols, 1,984 words, about 3,307 cycles at the sustained rate. Groups
+alternate between bank group A (g even) and bank group B (g odd).
+
+The segment profile of segment s of group g is
+
+    S(s, n) = sum of e(a) over the eight symbols of the segment, for the
+    chip a of each symbol at bin n.
+
+S needs 8 bits (8 x 31 = 248) and is kept in a 16-bit field. Bin n of
+segment s is held in bank (n div 2) mod 4 of the group, at word
+64s + (n div 8), in bits 15:0 for even n and bits 31:16 for odd n. Every
+input word therefore touches exactly one word of each of the four banks.
+
+Each bank word is updated by a read-modify-write: the read is issued on
+port 1 as the word leaves the bus stage, the data are registered at the
+next rising edge, the two 16-bit sums are formed in the following cycle
+and written on port 0. The first symbol of a segment writes the energies
+without reading (clear on first write). The same address returns only 62
+words later, so no bypass is needed.
+
+2.3 Readout and combining
+-------------------------
+
+When the last word of a group has been written, the group's four banks are
+read on both ports, 16 bins a cycle. Segments 0 and 1 read one pair of
+banks while segments 2 and 3 read the other pair four bins ahead, so each
+bank serves two segments a cycle. One pass covers the 496 bins in 124
+cycles, with three cycles before and two after that supply the cyclic
+neighbours needed by the drift shifts (129 cycles in all). Bins never
+exceed 248, so the readout uses bits 7:0 of each field and an assertion
+checks that bits 15:8 read zero.
+
+Hypothesis h (0 to NUM_HYP - 1) has the drift step d(h) = DRIFT_h, a signed
+value in units of 1/16 bin per segment, within -32 to +32 (at most 2 bins a
+segment). The shift of segment s under hypothesis h is
+
+    r(s, h) = floor((s x d(h) + 8) / 16)
+
+(rounding half up), which lies within -6 to +6. The combined profile is
+
+    P(h, n) = sum over s = 0..3 of S(s, (n + r(s, h)) mod 496)
+
+and needs 10 bits. Each segment keeps a 20-bin window, the current chunk of
+four bins and two chunks on each side, shared by all combiners.
+
+2.4 Correlation
+---------------
+
+The code magnitude |c(k)|, k = 0..30, is the CODE register. The correlation
+of hypothesis h at code offset t is
+
+    C(h, t) = sum over k = 0..30 of |c(k)| x P(h, (t + 16k) mod 496)
+
+for every t from 0 to 495. Sixteen of the 31 chips of a standard code are
+nonzero, so C needs 14 bits (16 x 992 = 15,872). CODE may hold any pattern,
+and C then saturates at 16,383.
+
+Each correlator lane holds its 496 sums in four rings of 124 registers, one
+for each of the four bins that arrive a cycle (bin 16j + 4i' + i arrives at
+cycle 4j + i' on ring i). During the pass a ring shifts once a cycle and
+the register after slot 4k - 1 adds |c(k)| times the current bin, so every
+sum meets each code tap exactly once in its revolution. Taps at four evenly
+spaced slots of each ring then unload all 496 sums in 31 cycles into a
+16-input maximum tree.
+
+After every pass, whether or not the group detected, every lane runs a
+second revolution, one step every other cycle, that shifts in zeros and so
+clears its rings. A clearing revolution also runs after reset, and after
+any pass, unload or clearing revolution that was cut short because the
+search stopped (Section 3), before the next pass. The lane clocks run
+through all of these.
+
+2.5 Detection
+-------------
+
+Each lane finds its peak, the largest C(h, t) over t, taking the lowest t on
+a tie. The winner is the lane with the largest peak, taking the lowest h on
+a tie. Its offset is the code phase t_p. The profile sum is
+
+    Sigma = sum over n of P(h, n)
+
+which is the same for every h (19 bits). With R the DET_RATIO register
+(unsigned, 4 fraction bits), the group detects when
+
+    496 x peak > R x Sigma
+
+that is, when 31 x peak / Sigma exceeds R. On noise alone the statistic is
+about 1.0, and a clean preamble gives up to 31.
+
+The result (hit, t_p, winner h, peak, Sigma) is ready for every group,
+detected or not, at most 200 cycles after the cycle at which the group's
+last word is at the input pins. The cycle count from that word to the
+result is measured by the search datapath itself and reported in the
+SEARCH_CYCLES register.
+
+2.6 Channel profile
+-------------------
+
+When a group detects, the winner's 496 sums are written during its clearing
+revolution into the idle bank of the profile pair, two sums a word (sum t
+in bits 13:0 of word t div 2 for even t, in bits 29:16 for odd t, other bits
+zero), 248 words. The bank then becomes the active bank. Each later group
+that detects refreshes the profile in the other bank. When the SFD matches,
+the active bank, the first path and ``rx_timestamp`` are frozen for the
+frame, and a refresh in flight is discarded.
+
+2.7 First path and weights
+--------------------------
+
+The code magnitude overlaps itself in 8 of its 16 chips at every nonzero
+cyclic shift, so C(t + 16m) is half of C(t) for every m other than 0. The
+first-path search therefore works on the difference
+
+    D(t) = C(t) - C((t - 16) mod 496)
+
+which is zero away from real paths (15 bits, signed). With t_p the code
+phase of the active profile, FRAC the FP_FRAC field (8 fraction bits) and
+FLOOR the FP_FLOOR field, the first path f is the lowest u in 0 to 15 for
+which t = (t_p - 15 + u) mod 496 satisfies both
+
+    256 x D(t) > FRAC x D(t_p)      and      D(t) > FLOOR
+
+and f = t_p when no u does. Only bins from t_p - 31 to t_p + 15 are read.
+
+The sixteen window weights w(j), j = 0..15, come from D after the first
+path. With D+(j) = max(D((f + j) mod 496), 0) and Dmax the largest D+(j),
+the shift z is the smallest value for which (Dmax >>> z) <= 15, and
+
+    w(j) = D+(j) >>> z
+
+If Dmax is zero, w(0) = 15 and every other weight is 0.
+
+2.8 Drift tracking
+------------------
+
+The code phase and the first path describe the middle of segment 0 of the
+detecting group, which starts at symbol 4 of the group. Later symbols are
+moved by the winning drift step d = d(h). For symbol m of the group
+(m counted from the group's first symbol, which may exceed 31), the offset
+in bins is
+
+    o(m) = floor((d x (m - 4) + 64) / 128)
+
+and the symbol is taken to start at the chip
+
+    b(m) = a_g + 496 m + f + o(m)     (modulo 2^24)
+
+where a_g is the chip index of the group's first chip. The SFD detector
+uses b(m) for its symbol windows, so the last chip of symbol m is
+b(m + 1) - 1 and its length is 495, 496 or 497 chips.
+
+2.9 SFD detection and marker
+----------------------------
+
+The SFD detector is armed when a profile becomes active and its first path
+and weights are known. It takes the words of the bus stage. For each symbol
+m, every chip a in [b(m), b(m + 1)) has the offset q = a - b(m), the code
+position k = q div 16 and the window index j = q mod 16 (a chip with q of
+496 is ignored). It adds w(j) x e(a) to the signal energy Es(m) when
+|c(k)| = 1 and to the noise energy En(m) when |c(k)| = 0 (17 bits each).
+
+Two running averages are kept, R for the preamble symbol energy and N for
+the noise energy. The first symbol after arming loads R = Es and N = En
+without a decision. For every later symbol, with N' = N + (N >>> 4) +
+(N >>> 8) (which scales the 15 zero positions to 16), the threshold and the
+decision are
+
+    T = (R + N') >>> 1          bit(m) = 1 when Es(m) > T, else 0
+
+and then N = N + ((En - N) >>> 3), and, only when bit(m) = 1,
+R = R + ((Es - R) >>> 3). The SFD matches at symbol m when the decisions of
+symbols m - 7 to m, oldest first, read 0 1 0 1 1 0 0 1, the magnitude of the
+standard's 8-symbol SFD. The decision history is filled with ones when the
+detector is armed.
+
+When a new profile becomes active while the detector is armed, the new
+first path, weights and symbol starts take effect from the first boundary
+b(m) of the new reference that is at least 248 chips after the start of the
+symbol in progress. The decision history and the averages are kept.
+
+The marker ``rx_sfd`` is a one-cycle pulse exactly 6 cycles after the cycle
+in which the input word holding the last chip of the last SFD symbol,
+chip b(m + 1) - 1, is at the input pins. The six register stages are: west
+input register, bus stage, masked and weighted chip energies, symbol energy
+sum, compare and match (the marker), and the east output register. No
+stage waits on anything that varies from frame to frame. In the same cycle
+``rx_timestamp`` takes b(m + 1), the chip index of the first chip of the
+PHR, and holds it until the next marker.
+
+2.10 Data phase and BPM demodulation
+------------------------------------
+
+The data-phase units read a copy of the bus delayed by three register
+stages, so the word that completes the SFD reaches the demodulator in the
+cycle after the match. Data symbol i (i = 0 is the first PHR bit) starts at
+chip x(i), with x(0) = b(m + 1). It has L chips (512 at 0.85 Mb/s, 64 at
+6.81 Mb/s) and bursts of B chips (16 or 2). Each half of L/2 chips holds 16
+burst positions, 8 hop positions followed by 8 guard positions.
+
+The hop position of symbol i comes from the scrambler, a 15-bit LFSR
+x[14:0] loaded with SCR_SEED at the first PHR symbol. One step outputs
+s = x[13] xor x[14] and shifts x = {x[13:0], s}. Each symbol takes B steps,
+and its hop position is h(i) = s0 + 2 s1 + 4 s2 from its first three
+outputs. The scrambler runs on across the PHR and the payload.
+
+The burst of half v (0 or 1) of symbol i starts at y(v) = x(i) + v L/2 +
+h(i) B. The window weights are spread over the burst,
+
+    g(u) = sum of w(j) over j from max(0, u - B + 1) to min(u, 15)
+
+for u = 0 to B + 14, and the half energy, with its early and late copies,
+is
+
+    E(v, e) = sum over u of g(u) x e(y(v) + e + u),   e = -1, 0, +1
+
+The bit is 1 when E(1, 0) > E(0, 0) and 0 otherwise (the position carries
+the convolutional code's systematic bit, so the bit is the data bit).
+
+An early/late loop holds the window against drift. After each symbol, with
+v the decided half, a counter c (initially 0) is incremented when
+E(v, +1) > E(v, -1) and decremented when E(v, +1) < E(v, -1). When c reaches
++4, the timing moves one chip later and c returns to 0; at -4 it moves one
+chip earlier. A feed-forward term starts from the winning drift: an
+accumulator F (initially 0) adds d x L after each symbol, and while
+F >= 63,488 it subtracts 63,488 and moves the timing one chip later (while
+F <= -63,488 it adds 63,488 and moves one chip earlier). The next symbol
+then starts at x(i + 1) = x(i) + L + (the moves of symbol i).
+
+2.11 PHR
+--------
+
+The PHR is symbols 0 to 18 at 0.85 Mb/s. Its bits p0 to p18, in order of
+reception, hold the fields listed below, as in the standard's PHR
+(IEEE Std 802.15.4-2020, Section 15.2.7).
+
+==========  ======================================
+Bits        Field
+==========  ======================================
+p0, p1      data rate R1, R0
+p2 to p8    frame length L6 (p2) to L0 (p8), bytes
+p9          ranging
+p10         reserved
+p11, p12    preamble duration P1, P0
+p13 to p18  check bits C5 (p13) to C0 (p18)
+==========  ======================================
+
+The check bits form a SECDED code. Data bit p_i (i = 0..12) has the
+position code v_i listed below, and C_k (k = 0..4) is the XOR of the data
+bits whose code has bit k set. C5 is the XOR of p0 to p12 and C0 to C4.
+
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+i      0   1   2   3   4   5   6   7   8   9   10  11  12
+v_i    3   5   6   7   9   10  11  12  13  14  15  17  18
+=====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+At reception the syndrome S (5 bits) is the XOR of the recomputed and the
+received C0 to C4, and Q is the XOR of all 19 bits. Q = 0 and S = 0 is a
+clean PHR. Q = 1 is a single error: S = 0 flips C5, S = 2^k flips C_k, and
+S = v_i flips p_i, while any other S fails the PHR. Q = 0 with S other
+than 0 is a double error and fails the PHR. The PHR also fails when the
+rate field is neither 01 (0.85 Mb/s) nor 10 (6.81 Mb/s), or when the length
+is 0.
+
+Note that these check equations are the ones implemented and modelled
+here. They have not been compared with the standard's own table.
+
+2.12 Payload and RS decoding
+----------------------------
+
+The payload of L bytes is sent from symbol 19 on at the rate of the PHR.
+Its bits, byte 0 first and each byte LSB first, are padded with zeros to a
+multiple of 6 and cut into 6-bit information symbols, LSB first. With
+n = ceil(8L / 6) information symbols, the payload has K = ceil(n / 55)
+blocks. Every block holds 55 information symbols except the last, which
+holds the rest (a shortened block). A block is sent as its information
+symbols followed by 8 parity symbols, so the payload takes
+6 x (n + 8K) data symbols. Nothing follows the last block.
+
+The code is RS(63,55) over GF(2^6) with the primitive polynomial
+x^6 + x + 1 and the generator g(x) = (x - a^1)(x - a^2) ... (x - a^8), where
+a is a root of the primitive polynomial. A symbol value is the polynomial
+basis (bit j is the coefficient of a^j). A block of k information symbols
+is the systematic codeword c(x) = m(x) x^8 + (m(x) x^8 mod g(x)), sent from
+the highest degree (k + 7) down to 0.
+
+The decoder computes the syndromes S_j = r(a^j), j = 1..8, the error
+locator by Berlekamp-Massey, its roots by Chien search over the k + 8 sent
+positions and the values by Forney. A block fails when the locator degree
+exceeds 4 or when the number of roots among the sent positions differs
+from the degree, and it is then passed on uncorrected. Up to 4 symbol
+errors a block are corrected. The decoder is serial and corrects a block
+while the next one is received.
+
+2.13 Byte output
+----------------
+
+The corrected information bits, in order, form the L bytes, LSB first.
+Each byte is one cycle of ``rx_valid`` with ``rx_data``. ``rx_last`` marks
+the frame's last byte, and ``rx_error`` is high with it when a block failed.
+Every ``rx_sfd`` is followed by exactly one ``rx_last``. A frame that ends
+without a good byte stream (a failed PHR, a disabled receiver or an APB
+reset after ``rx_sfd``) is closed by one termination beat: ``rx_valid``,
+``rx_last`` and ``rx_error`` high with ``rx_data`` zero.
+
+3. Receiver control
+===================
+
+The receiver is in one of the states listed below, which CORE_STATE
+reports.
+
+========  =======  ==========================================================
+State     Code     Activity
+========  =======  ==========================================================
+IDLE      0        Nothing runs. Configuration is loaded here.
+SEARCH    1        Groups are accumulated, correlated and tested.
+SFD       2        Search goes on, and the SFD detector is armed.
+PHR       3        The PHR is demodulated and checked.
+PAYLOAD   4        The payload is demodulated, decoded and sent.
+========  =======  ==========================================================
+
+The core leaves IDLE for SEARCH when the synchronized enable is high and no
+configuration transfer is requested. A detecting group moves SEARCH to SFD
+once its profile, first path and weights are ready. In SFD every later
+detecting group refreshes the profile. When SFD_TIMEOUT symbols (62 words
+each) pass after the latest detecting group's result without a match, the
+detector is disarmed and the state returns to SEARCH. The SFD match moves
+the state to PHR and stops the search. A good PHR moves it to PAYLOAD, and
+a failed one ends the frame with a termination beat. After the frame's
+``rx_last`` the state passes through IDLE for at least one cycle and then
+returns to SEARCH, which starts a new search (Section 2.2).
+
+When the synchronized enable falls, the core goes to IDLE at once from any
+state, abandons the search and the frame, and closes an open byte stream
+with a termination beat. The search datapath then runs the clearing
+revolution in every lane. The other configuration fields reach the core
+only in IDLE (Section 6).
+
+4. Units
+========
+
+The hierarchy is listed below. The macros are instantiated at the top
+through ``edrx_sram``. The two datapath modules group the units of each
+half of the receiver and carry the buses between them.
+
+===================  =====================  ===========================================
+Instance             Module                 Function
+===================  =====================  ===========================================
+u_sample_in          edrx_sample_in         West input registers, chip counter, bus stage and delayed copy
+u_search             edrx_search            Search datapath
+ (units)             edrx_seg_acc           Read-modify-write of one bank
+ (units)             edrx_seg_read          Group readout, 16 bins a cycle
+ (units)             edrx_combine           Drift shifts of one hypothesis
+ (units)             edrx_corr_lane         496 correlation sums, unload and clearing
+ (units)             edrx_detect            Lane peaks, winner, threshold test
+u_frame              edrx_frame             Frame datapath
+ (units)             edrx_ctrl              Receiver state machine and timeouts
+ (units)             edrx_chan_prof         Profile banks, write and freeze
+ (units)             edrx_first_path        First path and weights
+ (units)             edrx_sfd               SFD energies, decisions, marker
+ (units)             edrx_demod             Scrambler, BPM decision, early/late loop
+ (units)             edrx_phr               PHR check
+ (units)             edrx_rs_dec            RS(63,55) decoder
+ (units)             edrx_byte_out          Byte packing, east output registers
+u_apb_regs           edrx_apb_regs          APB3 slave and register file
+u_cfg_sync           edrx_cfg_sync          Configuration transfer to clk
+u_status_sync        edrx_status_sync       Status transfer to pclk
+u_core_rst_sync      edrx_rst_sync          Core reset synchronizer
+u_apb_rst_sync       edrx_rst_sync          APB reset synchronizer
+u_seg_a0..a3         edrx_sram              Group A banks 0 to 3
+u_seg_b0..b3         edrx_sram              Group B banks 0 to 3
+u_prof_0, u_prof_1   edrx_sram              Profile ping-pong banks
+===================  =====================  ===========================================
+
+4.1 Buses between the modules
+-----------------------------
+
+The signals that cross between the top-level modules are listed below, all
+on ``clk`` unless stated.
+
+==================  =====  ===============================================================
+Signal              Width  Meaning
+==================  =====  ===============================================================
+bus_valid           1      Word on the bus stage (stage 2)
+bus_energy          40     Its chip energies
+bus_chip            24     Chip index of its chip 0
+dly_valid           1      Bus stage delayed by three registers (stage 5)
+dly_energy          40     Its chip energies
+dly_chip            24     Chip index of its chip 0
+srch_run            1      Search runs (SEARCH and SFD); a rising edge starts a new search
+grp_last            1      One cycle: the last word of a group left the bus stage
+det_valid           1      One cycle: a group's result
+det_hit             1      The group detected
+det_phase           9      Code phase t_p
+det_hyp             3      Winning hypothesis
+det_peak            14     Winner's peak
+det_sum             19     Profile sum Sigma
+det_cycles          8      Cycles from the group's last word at the pins to det_valid
+det_grp_chip        24     Chip index a_g of the group's first chip
+win_valid           1      One profile word of the winner
+win_addr            8      Its address (0 to 247)
+win_data            32     Its data (Section 2.6)
+win_last            1      With the 248th word
+cfg                 ...    Configuration (edrx_cfg_t), stable outside IDLE
+cfg_enable          1      Synchronized enable
+cfg_busy            1      A configuration transfer is requested; hold IDLE
+core_idle           1      The core is in IDLE
+status              ...    Status (edrx_status_t) for the APB side
+==================  =====  ===============================================================
+
+The winner's words follow ``det_valid`` of a detecting group. The search
+datapath never sends a winner stream for a group that did not detect, and
+the frame datapath ignores one that arrives after the SFD match.
+
+5. Memories
+===========
+
+All ten macros are sky130_sram_1kbyte_1rw1r_32x256_8 (479.78 x 397.5 um,
+port 0 read/write on the lower edge, port 1 read-only on the upper edge,
+read data after the falling edge, typical Liberty only). Their uses are
+listed below.
+
+================  =======================================  ==========================  ===========================
+Instance          Use                                      Port 0                      Port 1
+================  =======================================  ==========================  ===========================
+u_seg_a0 to a3    Group A, four segments of 62 words each  Accumulate write, readout   Accumulate read, readout
+u_seg_b0 to b3    Group B, the same                        Accumulate write, readout   Accumulate read, readout
+u_prof_0, _1      Winner's profile, ping-pong              Profile write               First-path reads
+================  =======================================  ==========================  ===========================
+
+Every read is captured at the rising edge after its request. A bank is
+never written and read at one address in the same cycle.
+
+6. Clocks, resets and modes
+===========================
+
+The two clocks are ``clk`` and ``pclk``. Neither is divided or generated
+inside the block, and every macro clock pin is on ``clk``. Clock gates
+(``edrx_clk_gate`` on sky130_fd_sc_hd__sdlclkp) stop each correlator lane
+outside its pass, unload and clearing revolution, each group's accumulate
+and readout logic while it is idle, and the data-phase units outside PHR
+and PAYLOAD. ``test_mode`` opens every gate.
+
+The two modes are listed below.
+
+=====  =========  =======  ========  ========
+Mode   test_mode  scan_en  clk       pclk
+=====  =========  =======  ========  ========
+func   0          0        9.615 ns  25 ns
+shift  1          1        40 ns     40 ns
+=====  =========  =======  ========  ========
+
+Scan is full, with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chains 0 to 14 hold the ``clk`` registers and are balanced, and chain 15
+holds the ``pclk`` registers. No chain crosses a clock domain or ends on a
+synchronizer's first stage.
+
+``rst_n`` and ``presetn`` are each asserted asynchronously and released
+through a two-stage synchronizer of their own domain, and ``test_mode``
+holds both released. The behaviour of each reset alone, and of the
+configuration and status transfers, is specified in the interface
+document, Section 4. Every crossing bit is bounded by a maximum delay of
+one ``clk`` period, ignoring clock latency, with its hold check removed.
+
+7. Floorplan
+============
+
+The floorplan follows the data flow: samples enter on the west edge inside
+a macro-free band across the middle third of the height, the two bank
+groups stand in rows above and below the band with port 1 facing it, and
+the results leave on the east edge. The outline, the macro rows, the
+reserved met3 tracks, the pins and the power grid are derived in the
+floorplan scripts' document, doc/floorplan.rst.
+
+8. Timing budgets
+=================
+
+Setup is judged at ss_100C_1v60 with 5% OCV (10% on the macros) and 0.3 ns
+uncertainty. Hold is judged at ss and at ff_n40C_1v95 with 0.05 ns. The
+main budgets are listed below.
+
+==================================  =======================================================
+Path                                Budget
+==================================  =======================================================
+West input to first register        9.615 - 3.8 - 0.3 = 5.5 ns, register at the pins
+SRAM read, falling edge to capture  4.81 - 0.53 - 0.3, about 3.9 ns for wire and setup
+Accumulate add and write            one cycle, 16-bit add and the route to port 0
+Correlator ring step                one 14-bit add between registers
+East output                         9.615 - 4.8 - 0.3 = 4.5 ns from clock to pin
+APB in and out                      25 - 11 - 0.3 = 13.7 ns each, registered both ways
+SFD marker                          six register stages, none deepened
+Crossings                           one clk period, no hold check
+==================================  =======================================================
+
+9. Sizing
+=========
+
+NUM_HYP in ``edrx_pkg`` (default 6, accepted 2 to 7) sets the number of
+combiners and correlator lanes, and nothing else changes size. It is set
+after the first synthesis to the value whose cell count comes nearest
+90,000.

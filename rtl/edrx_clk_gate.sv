@@ -1,0 +1,19 @@
+// ============================================================================
+// edrx_clk_gate.sv : latch-based clock gate with test enable
+// ============================================================================
+
+module edrx_clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gclk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_mode),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,38 @@
+// ============================================================================
+// edrx_sram.sv : 256x32 two-port SRAM macro wrapper
+// ============================================================================
+
+module edrx_sram (
+  input  logic        clk,
+
+  // port 0, read and write
+  input  logic        p0_en,
+  input  logic        p0_we,
+  input  logic [3:0]  p0_mask,
+  input  logic [7:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+
+  // port 1, read only
+  input  logic        p1_en,
+  input  logic [7:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  // Read data change after the falling edge, so every capture register must
+  // take them at the next rising edge.
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~p0_en),
+    .web0   (~p0_we),
+    .wmask0 (p0_mask),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (p0_rdata),
+    .clk1   (clk),
+    .csb1   (~p1_en),
+    .addr1  (p1_addr),
+    .dout1  (p1_rdata)
+  );
+
+endmodule
