@@ -94,16 +94,18 @@ Offset  Register      Bits    Field      Reset     Meaning
 0x00C   FP_CFG        29:16   FLOOR      0         First-path floor on D
 0x010   SCR_SEED      14:0    SEED       0         Scrambler state at the first PHR symbol
 0x014   SFD_TIMEOUT   7:0     SYMBOLS    80        Symbols after a detection without SFD
-0x020   DRIFT_0       6:0     STEP       -20       Hypothesis 0 drift, 1/16 bin per segment
-0x024   DRIFT_1       6:0     STEP       -12       Hypothesis 1
-0x028   DRIFT_2       6:0     STEP       -4        Hypothesis 2
-0x02C   DRIFT_3       6:0     STEP       4         Hypothesis 3
-0x030   DRIFT_4       6:0     STEP       12        Hypothesis 4
-0x034   DRIFT_5       6:0     STEP       20        Hypothesis 5
-0x038   DRIFT_6       6:0     STEP       0         Hypothesis 6
+0x020   DRIFT_0       6:0     STEP       -16       Hypothesis 0 drift, 1/16 bin per segment
+0x024   DRIFT_1       6:0     STEP       -8        Hypothesis 1
+0x028   DRIFT_2       6:0     STEP       0         Hypothesis 2
+0x02C   DRIFT_3       6:0     STEP       8         Hypothesis 3
+0x030   DRIFT_4       6:0     STEP       16        Hypothesis 4
+0x034   DRIFT_5       6:0     STEP       24        Hypothesis 5
+0x038   DRIFT_6       6:0     STEP       -24       Hypothesis 6
 ======  ============  ======  =========  ========  ============================================
 
-DRIFT_h is two's complement. A written value outside -32 to +32 is stored
+DRIFT_h is two's complement. The default steps are 1/2 bin a segment
+apart and include zero, so that a frame without drift is tracked on its own
+hypothesis. A written value outside -32 to +32 is stored
 saturated to that range, and reads return the stored value (sign-extended
 to 32 bits). Hypotheses at or above NUM_HYP are not correlated, but their
 registers exist. SCR_SEED is derived by software from the preamble code as
@@ -117,7 +119,7 @@ core reports.
 Offset  Register        Bits    Field          Meaning
 ======  ==============  ======  =============  ===================================================
 0x040   STATUS          0       CORE_READY     The core is out of reset
-0x040   STATUS          1       CFG_PENDING    A configuration transfer is pending
+0x040   STATUS          1       CFG_PENDING    A transfer is pending or in flight
 0x040   STATUS          2       ENABLE_CORE    The enable as passed to the core
 0x044   CORE_STATE      2:0     STATE          IDLE 0, SEARCH 1, SFD 2, PHR 3, PAYLOAD 4
 0x048   DET_INFO        13:0    PEAK           Last group's peak
@@ -149,9 +151,10 @@ Each reset is asserted asynchronously and released at the second rising
 edge of its clock after the pin rises. The first word accepted is the one
 with ``sample_valid`` high at the third rising edge of ``clk`` after
 ``rst_n`` rises (at the edges before it, the input register is still in
-reset). The APB slave answers a transfer whose setup phase is in the
-second ``pclk`` cycle after ``presetn`` rises or later; until then
-``apb_pready`` stays low and the transfer waits.
+reset). ``apb_pready`` rises at the third rising edge of ``pclk`` after
+``presetn`` rises. A transfer whose setup phase begins at the second rising
+edge or later is answered without a wait, and an earlier one waits with
+``apb_pready`` low.
 
 4.2 Core reset alone
 --------------------
@@ -160,8 +163,8 @@ When ``rst_n`` alone is asserted, the receiver drops any frame at once,
 every ``rx_*`` output is low, sample words are ignored until the
 synchronizer releases, and the APB registers keep their values. APB
 accesses to core-side registers complete with ``apb_pslverr``, and STATUS
-shows CORE_READY low. When the core leaves reset, the pending flag is set
-(Section 4.4), and the core stays in IDLE with the enable held low until
+shows CORE_READY low. The pending flag is held set while the core is in
+reset (Section 4.4), and after the release the core stays in IDLE with the enable held low until
 the whole configuration has been transferred. It then searches with the
 configuration that the registers read.
 
@@ -173,23 +176,28 @@ their reset values with the receiver disabled, and APB transfers wait with
 ``apb_pready`` low. The core sees the enable fall, abandons any frame, goes
 to IDLE and closes an open byte stream with a termination beat. When the
 APB side leaves reset, the pending flag is set and the reset values are
-transferred to the core.
+transferred to the core. A transfer in flight when ``presetn`` falls
+completes with the set it started with, and the reset values follow in a
+second transfer.
 
 4.4 Configuration transfer
 --------------------------
 
 A pending flag in the ``pclk`` domain is set by every write to a
-configuration register other than CTRL and by the end of either reset. It
-is cleared only by the acknowledge of a transfer that started after its
-last setting. While it is set and the core is out of reset and in IDLE,
-the whole register set is copied into a holding copy, which ``presetn``
-does not clear, and sent to the core by a request and acknowledge
-handshake. A write made after the holding copy was loaded keeps the flag
-set through that acknowledge, so a second transfer follows.
+configuration register other than CTRL and is held set while either reset
+is asserted. While it is set, both sides are out of reset and no transfer
+is in flight, the whole register set is copied into a holding copy, which
+``presetn`` does not clear, and the flag is cleared. The copy is sent to
+the core by a request and acknowledge handshake, and the core takes it
+only in IDLE. The core does not leave IDLE while the flag is set or a
+transfer is in flight, so a write made after the holding copy was loaded
+reaches the core in a second transfer before it starts.
 
 The enable crosses as its own synchronized level. A rising enable reaches
 the core only when no transfer is pending or in progress and the core is
-out of reset. A falling enable, or a core reset, passes at once. A write
+out of reset. A falling enable reaches the core within one ``pclk`` cycle
+and three ``clk`` cycles, an APB reset within three ``clk`` cycles, and a
+core reset at once. A write
 to a configuration register while the receiver searches or receives takes
 effect at the next IDLE, that is after the frame's ``rx_last`` or after a
 disable. The core therefore always works with either the whole old set or

@@ -120,10 +120,10 @@ four bins and two chunks on each side, shared by all combiners.
 2.4 Correlation
 ---------------
 
-The code magnitude |c(k)|, k = 0..30, is the CODE register. The correlation
+The code magnitude abs(c(k)), k = 0..30, is the CODE register. The correlation
 of hypothesis h at code offset t is
 
-    C(h, t) = sum over k = 0..30 of |c(k)| x P(h, (t + 16k) mod 496)
+    C(h, t) = sum over k = 0..30 of abs(c(k)) x P(h, (t + 16k) mod 496)
 
 for every t from 0 to 495. Sixteen of the 31 chips of a standard code are
 nonzero, so C needs 14 bits (16 x 992 = 15,872). CODE may hold any pattern,
@@ -132,7 +132,7 @@ and C then saturates at 16,383.
 Each correlator lane holds its 496 sums in four rings of 124 registers, one
 for each of the four bins that arrive a cycle (bin 16j + 4i' + i arrives at
 cycle 4j + i' on ring i). During the pass a ring shifts once a cycle and
-the register after slot 4k - 1 adds |c(k)| times the current bin, so every
+the register after slot 4k - 1 adds abs(c(k)) times the current bin, so every
 sum meets each code tap exactly once in its revolution. Taps at four evenly
 spaced slots of each ring then unload all 496 sums in 31 cycles into a
 16-input maximum tree.
@@ -231,7 +231,7 @@ and weights are known. It takes the words of the bus stage. For each symbol
 m, every chip a in [b(m), b(m + 1)) has the offset q = a - b(m), the code
 position k = q div 16 and the window index j = q mod 16 (a chip with q of
 496 is ignored). It adds w(j) x e(a) to the signal energy Es(m) when
-|c(k)| = 1 and to the noise energy En(m) when |c(k)| = 0 (17 bits each).
+abs(c(k)) = 1 and to the noise energy En(m) when abs(c(k)) = 0 (17 bits each).
 
 Two running averages are kept, R for the preamble symbol energy and N for
 the noise energy. The first symbol after arming loads R = Es and N = En
@@ -247,10 +247,17 @@ symbols m - 7 to m, oldest first, read 0 1 0 1 1 0 0 1, the magnitude of the
 standard's 8-symbol SFD. The decision history is filled with ones when the
 detector is armed.
 
-When a new profile becomes active while the detector is armed, the new
-first path, weights and symbol starts take effect from the first boundary
-b(m) of the new reference that is at least 248 chips after the start of the
-symbol in progress. The decision history and the averages are kept.
+When a new profile becomes active while the detector is armed, its first
+path, weights and symbol starts take effect from the first boundary b(m) of
+the new reference that is at least 248 chips after the start of the symbol
+in progress, and the symbol in progress ends there with the old weights and
+code positions. The decision history is kept. Because the new weights can
+have another scale (the largest weight always lies between 8 and 15), both
+averages are scaled at the switch by the ratio of the weight sums,
+
+    R = floor(R x W' / W)      N = floor(N x W' / W)
+
+where W and W' are the sums of the old and the new weights.
 
 The marker ``rx_sfd`` is a one-cycle pulse exactly 6 cycles after the cycle
 in which the input word holding the last chip of the last SFD symbol,
@@ -273,9 +280,11 @@ burst positions, 8 hop positions followed by 8 guard positions.
 
 The hop position of symbol i comes from the scrambler, a 15-bit LFSR
 x[14:0] loaded with SCR_SEED at the first PHR symbol. One step outputs
-s = x[13] xor x[14] and shifts x = {x[13:0], s}. Each symbol takes B steps,
-and its hop position is h(i) = s0 + 2 s1 + 4 s2 from its first three
-outputs. The scrambler runs on across the PHR and the payload.
+s = x[13] xor x[14] and shifts x = {x[13:0], s}. Symbol i takes B steps,
+and its hop position is h(i) = s0 + 2 s1 + 4 s2 from the three outputs that
+start with its own first step. At 6.81 Mb/s (B = 2) the third of these is
+the next symbol's first output. The scrambler runs on across the PHR and
+the payload.
 
 The burst of half v (0 or 1) of symbol i starts at y(v) = x(i) + v L/2 +
 h(i) B. The window weights are spread over the burst,
@@ -335,8 +344,8 @@ than 0 is a double error and fails the PHR. The PHR also fails when the
 rate field is neither 01 (0.85 Mb/s) nor 10 (6.81 Mb/s), or when the length
 is 0.
 
-Note that these check equations are the ones implemented and modelled
-here. They have not been compared with the standard's own table.
+These check sets agree with public simulation code of the standard. The
+standard's own table was not available for comparison.
 
 2.12 Payload and RS decoding
 ----------------------------
@@ -349,6 +358,12 @@ blocks. Every block holds 55 information symbols except the last, which
 holds the rest (a shortened block). A block is sent as its information
 symbols followed by 8 parity symbols, so the payload takes
 6 x (n + 8K) data symbols. Nothing follows the last block.
+
+Note that public simulation code of the standard shortens the first block
+at its front and ends the frame with two tail symbols of the convolutional
+encoder. This receiver decodes the layout given here, and a transmitter of
+the standard's layout would need the same conventions. The difference is
+listed as an open item.
 
 The code is RS(63,55) over GF(2^6) with the primitive polynomial
 x^6 + x + 1 and the generator g(x) = (x - a^1)(x - a^2) ... (x - a^8), where
@@ -451,12 +466,12 @@ u_prof_0, u_prof_1   edrx_sram              Profile ping-pong banks
 The signals that cross between the top-level modules are listed below, all
 on ``clk`` unless stated.
 
-==================  =====  ===============================================================
+==================  =====  ========================================================================
 Signal              Width  Meaning
-==================  =====  ===============================================================
+==================  =====  ========================================================================
 bus_valid           1      Word on the bus stage (stage 2)
 bus_energy          40     Its chip energies
-bus_chip            24     Chip index of its chip 0
+bus_chip            24     Chip index of its chip 0, or of the next word while bus_valid is low
 dly_valid           1      Bus stage delayed by three registers (stage 5)
 dly_energy          40     Its chip energies
 dly_chip            24     Chip index of its chip 0
@@ -476,10 +491,10 @@ win_data            32     Its data (Section 2.6)
 win_last            1      With the 248th word
 cfg                 ...    Configuration (edrx_cfg_t), stable outside IDLE
 cfg_enable          1      Synchronized enable
-cfg_busy            1      A configuration transfer is requested; hold IDLE
+cfg_busy            1      A transfer is pending or in flight; the core stays in IDLE
 core_idle           1      The core is in IDLE
 status              ...    Status (edrx_status_t) for the APB side
-==================  =====  ===============================================================
+==================  =====  ========================================================================
 
 The winner's words follow ``det_valid`` of a detecting group. The search
 datapath never sends a winner stream for a group that did not detect, and

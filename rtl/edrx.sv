@@ -91,6 +91,7 @@ module edrx
   logic          enable_apb;
   logic          cfg_write_apb;
   logic          cfg_pending_apb;
+  logic          enable_core_apb;
   edrx_cfg_t     cfg;
   logic          cfg_enable;
   logic          cfg_busy;
@@ -114,6 +115,7 @@ module edrx
     .enable         (enable_apb),
     .cfg_write      (cfg_write_apb),
     .cfg_pending    (cfg_pending_apb),
+    .enable_core    (enable_core_apb),
     .status         (status_apb),
     .core_ready     (core_ready_apb)
   );
@@ -121,10 +123,12 @@ module edrx
   edrx_cfg_sync u_cfg_sync (
     .pclk           (pclk),
     .apb_rst_n      (apb_rst_n),
+    .core_ready_apb (core_ready_apb),
     .cfg_apb        (cfg_apb),
     .enable_apb     (enable_apb),
     .cfg_write_apb  (cfg_write_apb),
     .cfg_pending_apb(cfg_pending_apb),
+    .enable_core_apb(enable_core_apb),
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .core_idle      (core_idle),
@@ -139,6 +143,7 @@ module edrx
     .status         (status),
     .pclk           (pclk),
     .apb_rst_n      (apb_rst_n),
+    .test_mode      (test_mode),
     .status_apb     (status_apb),
     .core_ready_apb (core_ready_apb)
   );

@@ -52,6 +52,17 @@ package edrx_pkg;
 
   localparam int CFG_W = $bits(edrx_cfg_t);
 
+  // Drift steps half a bin per segment apart, zero included
+  localparam edrx_cfg_t CFG_RESET = '{
+    code_mag:    '0,
+    det_ratio:   8'h30,
+    fp_frac:     8'h40,
+    fp_floor:    '0,
+    scr_seed:    '0,
+    sfd_timeout: 8'd80,
+    drift:       {-7'sd24, 7'sd24, 7'sd16, 7'sd8, 7'sd0, -7'sd8, -7'sd16}
+  };
+
   // ---------------------------------------------------------------- status, clk side
   typedef struct packed {
     logic [2:0]          state;

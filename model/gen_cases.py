@@ -1,0 +1,888 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : testbench vectors from the reference model
+# ============================================================================
+
+import argparse
+import filecmp
+import os
+import sys
+import tempfile
+from dataclasses import dataclass, field, replace
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import edrx_model as rx
+import frame_gen as fg
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPO, "tests", "cases")
+SCRIPT = "model/gen_cases.py"
+
+CLK_NS = 9.615
+PCLK_NS = 25.0
+
+OP_WRITE = 1
+OP_READ = 2
+OP_MASK = 3
+OP_CORE_RESET = 4
+OP_APB_RESET = 5
+OP_END = 6
+OP_READ_ERROR = 7
+
+# 3 words in 5 cycles
+RATE_PATTERN = (1, 0, 1, 0, 1)
+
+# Implementation latencies that the expectations must not depend on, in
+# cycles: (profile active after a group's last word, group result, search
+# restart after a frame's last chip).
+LATENCIES = ((300, 100, 16), (500, 175, 300), (1000, 200, 1500))
+CHIPS_PER_CYCLE = 4.8
+
+# Test configuration: the drift set includes a zero step (the reset set does
+# not, which leaves a clean frame tracked 0.25 bin a segment off).
+DRIFT_TEST = (-16, -8, 0, 8, 16, 24, 0)
+TAPS = ((0, 12.0), (1, 5.0), (2, 2.0))
+
+
+def config(code, **changes):
+    base = rx.Config(code_mag=fg.code_mag(code), scr_seed=fg.scrambler_seed(code),
+                     drift=DRIFT_TEST)
+    return replace(base, **changes)
+
+
+# ============================================================================
+# Case builder
+# ============================================================================
+
+@dataclass
+class Segment:
+    """Samples between two core resets, with their own chip count."""
+    energy: np.ndarray
+    word_cycle: list = field(default_factory=list)
+    sessions: list = field(default_factory=list)
+
+
+class Case:
+    def __init__(self, name, noise=1.0, dof=2, seed=1):
+        self.name = name
+        self.lines = []
+        self.cmds = []
+        self.segments = []
+        self.noise = noise
+        self.dof = dof
+        self.rng = np.random.default_rng(seed)
+        self.phase = 0
+        self.dense = False
+        self.expected = []
+        self.truths = []
+        self.reads = []
+        self.timestamps = []
+        self.intent = []
+
+    # ---------------------------------------------------------------- samples
+    def new_segment(self, chips):
+        """Open a segment of the given length; frames are placed on self.air."""
+        self.air = fg.Air(chips, self.noise)
+        self.segment = None
+        return self.air
+
+    def render(self):
+        energy = self.air.render(self.rng, self.dof)
+        self.segment = Segment(energy)
+        self.segments.append(self.segment)
+        self.word = 0
+        return self.segment
+
+    def place(self, frame, chip):
+        truth, end, pulses = self.air.place(frame, float(chip))
+        self.truths.append((len(self.segments), truth))
+        return truth, end
+
+    @property
+    def cycle(self):
+        return len(self.lines)
+
+    def idle(self, cycles):
+        self.lines += [0] * cycles
+
+    def play(self, words, dense=False):
+        """Send the next words of the segment at 3 in 5 cycles, or every
+        cycle when dense."""
+        energy = self.segment.energy
+        stop = min(self.word + words, len(energy) // 8)
+        while self.word < stop:
+            if dense or self.dense or RATE_PATTERN[self.phase % 5]:
+                chips = energy[8 * self.word:8 * self.word + 8]
+                value = 1 << 40
+                for k, e in enumerate(chips):
+                    value |= int(e) << (5 * k)
+                self.segment.word_cycle.append(self.cycle)
+                self.lines.append(value)
+                self.word += 1
+            else:
+                self.lines.append(0)
+            self.phase += 1
+
+    def play_to_chip(self, chip, dense=False):
+        self.play(-(-chip // 8) - self.word, dense)
+
+    def play_all(self):
+        self.play(len(self.segment.energy) // 8 - self.word)
+
+    # ---------------------------------------------------------------- commands
+    def cmd(self, op, cycle, arg=0, data=0):
+        self.cmds.append((op, cycle, arg, data & 0xFFFFFFFF))
+
+    def write(self, cycle, addr, data):
+        self.cmd(OP_WRITE, cycle, addr, data)
+
+    def read(self, cycle, addr, data, mask=None):
+        if mask is not None:
+            self.cmd(OP_MASK, cycle, 0, mask)
+        self.cmd(OP_READ, cycle, addr, data)
+        if mask is not None:
+            self.cmd(OP_MASK, cycle, 0, 0xFFFFFFFF)
+
+    def program(self, cycle, cfg, enable=True):
+        for addr, value in cfg.register_writes():
+            self.write(cycle, addr, value)
+        if enable:
+            self.write(cycle, rx.REG_CTRL, 1)
+
+    def end(self, cycle):
+        self.cmd(OP_END, cycle)
+
+    # ---------------------------------------------------------------- model
+    def session(self, start_chip, cfg, stop_chip=None, stop_kind="end"):
+        self.segment.sessions.append((start_chip, stop_chip, cfg, stop_kind))
+
+    def next_chip(self):
+        return 8 * self.word
+
+    def cycle_of_chip(self, segment, chip):
+        return segment.word_cycle[chip // 8]
+
+    def chip_after(self, segment, chip, cycles):
+        """First chip of the first word sent at least cycles after chip."""
+        target = self.cycle_of_chip(segment, chip) + cycles
+        for w in range(chip // 8, len(segment.word_cycle)):
+            if segment.word_cycle[w] >= target:
+                return 8 * w
+        return len(segment.energy)
+
+    def simulate(self, latencies):
+        arm, result, restart = latencies
+        rate = 8.0 if self.dense else CHIPS_PER_CYCLE
+        timing = rx.Timing(arm=int(arm * rate), result=int(result * rate))
+        runs = []
+        for seg in self.segments:
+            receiver = rx.Receiver(seg.energy, timing)
+            sent = 8 * len(seg.word_cycle)
+            for start, stop, cfg, kind in seg.sessions:
+                stop = sent if stop is None else stop
+                receiver.run(start, stop, cfg,
+                             restart=lambda chip, s=seg: self.chip_after(s, chip, restart),
+                             stop_kind=kind)
+            runs.append(receiver)
+        return runs
+
+    def solve(self):
+        """Model the case at every latency corner; the expectations must agree."""
+        outcomes = []
+        for latencies in LATENCIES:
+            runs = self.simulate(latencies)
+            events = [e.word() for r in runs for e in r.events]
+            outcomes.append((events, runs))
+        for events, _ in outcomes[1:]:
+            if events != outcomes[0][0]:
+                raise RuntimeError(f"{self.name}: expected events depend on latency")
+        self.runs = outcomes[1][1]
+        self.corners = [runs for _, runs in outcomes]
+        self.expected = outcomes[1][0]
+        self.settle_timestamps()
+        self.check_intent()
+        return self.runs
+
+    def group_at(self, segment_index, group_start):
+        """The same group's result at every latency corner, which must agree."""
+        found = []
+        for runs in self.corners:
+            match = [g for g in runs[segment_index].groups if g.start == group_start]
+            if not match:
+                raise RuntimeError(f"{self.name}: group at chip {group_start} not modelled")
+            found.append((match[0].det_info(), match[0].det_sum()))
+        if any(f != found[0] for f in found):
+            raise RuntimeError(f"{self.name}: group at chip {group_start} depends on latency")
+        return found[0]
+
+    def check_group(self, segment_index, group_start, delay=700):
+        """Read DET_INFO and DET_SUM after the group's last word."""
+        info, total = self.group_at(segment_index, group_start)
+        seg = self.segments[segment_index]
+        last = group_start + rx.GROUP_CHIPS - 1
+        cycle = self.cycle_of_chip(seg, last) + delay
+        self.reads.append((cycle, info, total))
+        self.read(cycle, rx.REG_DET_INFO, info)
+        self.read(cycle, rx.REG_DET_SUM, total)
+        return info, total
+
+    def want(self, outcome):
+        """Outcome of the next found frame: its bytes, "error" (rx_error
+        with rx_last), "term" (termination beat) or "none" (cut by a core
+        reset)."""
+        self.intent.append(outcome)
+
+    def check_intent(self):
+        frames = []
+        for word in self.expected:
+            kind = word >> 60
+            if kind == rx.EV_SFD:
+                frames.append([])
+            elif frames:
+                frames[-1].append(word)
+        if len(frames) != len(self.intent):
+            raise RuntimeError(f"{self.name}: {len(frames)} frames found, {len(self.intent)} intended")
+        for i, (beats, want) in enumerate(zip(frames, self.intent)):
+            data = bytes(b & 0xFF for b in beats if b >> 60 == rx.EV_BYTE)
+            error = any((b >> 9) & 1 for b in beats if b >> 60 == rx.EV_BYTE)
+            term = any(b >> 60 == rx.EV_TERM for b in beats)
+            if want == "none":
+                good = not beats
+            elif want == "term":
+                good = term and not data
+            elif want == "error":
+                good = error and not term
+            else:
+                good = data == want and not error and not term
+            if not good:
+                raise RuntimeError(f"{self.name}: frame {i} does not give the intended outcome")
+
+    def settle_timestamps(self):
+        """Replace the model's rx_timestamp by the true first-path chip, which
+        the model must place within one chip."""
+        placed = [f.timestamp for i, r in enumerate(self.runs) for f in r.frames]
+        segment = [i for i, r in enumerate(self.runs) for f in r.frames]
+        expected = []
+        found = 0
+        for word in self.expected:
+            if word >> 60 == rx.EV_SFD:
+                model = placed[found]
+                truths = [t for s, t in self.truths if s == segment[found]]
+                truth = min(truths, key=lambda t: abs(t - model))
+                if abs(truth - model) > 1:
+                    raise RuntimeError(f"{self.name}: model places the PHR at {model}, true {truth}")
+                self.timestamps.append((truth, model))
+                word = (rx.EV_SFD << 60) | (truth % rx.CHIP_MOD)
+                found += 1
+            expected.append(word)
+        self.expected = expected
+
+    # ---------------------------------------------------------------- output
+    def write_files(self, folder):
+        header = f"// generated by {SCRIPT}, case {self.name}\n"
+        with open(os.path.join(folder, self.name + ".stim"), "w") as out:
+            out.write(header)
+            for value in self.lines:
+                out.write(f"{value:011x}\n")
+        with open(os.path.join(folder, self.name + ".cmd"), "w") as out:
+            out.write(header)
+            for op, cycle, arg, data in sorted(self.cmds, key=lambda c: c[1]):
+                word = (op << 76) | (cycle << 48) | (arg << 32) | data
+                out.write(f"{word:020x}\n")
+        with open(os.path.join(folder, self.name + ".exp"), "w") as out:
+            out.write(header)
+            for word in self.expected:
+                out.write(f"{word:016x}\n")
+
+
+def frame_chips(frame):
+    return fg.frame_pulses(frame).length + 8
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+# Idle cycles after a frame, longer than any decode latency corner, so that
+# the next search starts at the first word after them.
+GAP = 1600
+TAIL = 32
+
+
+def payload(length, salt):
+    return bytes((salt * 53 + 29 * i + (i * i) % 7) & 0xFF for i in range(length))
+
+
+def frame(code=5, length=12, rate=rx.RATE_6M8, preamble=64, salt=1, **changes):
+    changes.setdefault("taps", TAPS)
+    return fg.Frame(payload=payload(length, salt), code=code, preamble=preamble, rate=rate,
+                    **changes)
+
+
+def after_gap(end):
+    """First chip sent after a frame that ends at chip end and its gap."""
+    return 8 * (-(-(end + TAIL) // 8))
+
+
+def finish_frame(case, end):
+    case.play_to_chip(end + TAIL)
+    case.idle(GAP)
+
+
+def read_after(case, chip, addr, value, mask=None, delay=1400, segment=-1):
+    seg = case.segments[segment]
+    cycle = case.cycle_of_chip(seg, min(chip, 8 * len(seg.word_cycle) - 1)) + delay
+    case.read(cycle, addr, value, mask)
+
+
+def case_smoke():
+    case = Case("smoke", seed=101)
+    cfg = config(5)
+    first = fg.Frame(payload=b"edrx smoke", code=5, preamble=64, rate=rx.RATE_6M8, taps=TAPS)
+    lead = 5 * rx.BINS + 123
+    case.new_segment(lead + frame_chips(first) + 2000)
+    case.place(first, lead)
+    case.render()
+    case.want(first.payload)
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    case.play_all()
+    case.solve()
+    case.end(case.cycle + 3000)
+    return case
+
+
+def case_workload():
+    case = Case("workload", seed=102)
+    cfg = config(5)
+    frames = [frame(5, 24, rx.RATE_6M8, salt=1), frame(5, 4, rx.RATE_850K, salt=2),
+              frame(5, 24, rx.RATE_6M8, salt=3), frame(5, 10, rx.RATE_6M8, salt=4)]
+    spacing = 7600
+    chip = 2500
+    places = []
+    for f in frames:
+        places.append(chip)
+        chip += frame_chips(f) + spacing
+    case.new_segment(chip)
+    for f, p in zip(frames, places):
+        case.place(f, p)
+        case.want(f.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    case.play_all()
+    case.solve()
+    case.end(case.cycle + 3000)
+    return case
+
+
+def case_rates():
+    case = Case("rates", seed=103)
+    cfg = config(3)
+    frames = [frame(3, 4, rx.RATE_850K, salt=5), frame(3, 10, rx.RATE_6M8, salt=6),
+              frame(3, 8, rx.RATE_6M8, preamble=96, salt=7)]
+    chip = 1800
+    places = []
+    for f in frames:
+        places.append(chip)
+        chip += frame_chips(f)
+    case.new_segment(chip + 2000)
+    for f, p in zip(frames, places):
+        case.place(f, p)
+        case.want(f.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    case.play_all()
+    case.solve()
+    case.end(case.cycle + 3000)
+    return case
+
+
+def case_preambles():
+    case = Case("preambles", seed=104)
+    cfg = config(2)
+    early = frame(2, 12, rx.RATE_6M8, salt=8)
+    long = frame(2, 16, rx.RATE_6M8, preamble=256, salt=9)
+    lead = 26 * rx.BINS
+    end = lead + frame_chips(early)
+    restart = after_gap(end)
+    second = restart + 4 * rx.BINS + 301
+    case.new_segment(second + frame_chips(long) + 2000)
+    case.place(early, lead)
+    case.place(long, second)
+    case.render()
+    case.want(early.payload)
+    case.want(long.payload)
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    finish_frame(case, end)
+    case.play_all()
+    case.solve()
+    case.end(case.cycle + 3000)
+    return case
+
+
+def reference_group(case, index, segment=0):
+    return case.runs[segment].frames[index].reference.result
+
+
+def case_drift():
+    case = Case("drift", seed=105)
+    cfg = config(7, drift=(-32, -24, -8, 0, 16, 32, 0))
+    steps = (2.0, -2.0, -1.5)
+    frames = [frame(7, 6, rx.RATE_6M8, salt=10 + i, ppm=fg.ppm_for_step(s))
+              for i, s in enumerate(steps)]
+    tracked = frame(7, 6, rx.RATE_6M8, salt=14, ppm=fg.ppm_for_step(1.0))
+
+    # three frames at the ends of the hypothesis range
+    places = []
+    chip = 1500
+    for f, lead in zip(frames, (1700, 20 * rx.BINS + 60, 1700)):
+        places.append(chip)
+        chip = after_gap(chip + frame_chips(f)) + lead
+
+    # a full group that ends 14 symbols before the SFD
+    restart = chip - 1700
+    late = restart + 14 * rx.BINS
+    ends = [p + frame_chips(f) for p, f in zip(places, frames)] + [late + frame_chips(tracked)]
+
+    # energy only at bins 490 and 491 of segment 3
+    edge = after_gap(ends[-1])
+    case.new_segment(edge + rx.GROUP_CHIPS + 3000)
+    for f, p in zip(frames, places):
+        case.place(f, p)
+        case.want(f.payload)
+    case.place(tracked, late)
+    case.want(tracked.payload)
+    case.air.set_noise(edge, edge + rx.GROUP_CHIPS + 3000, 0.0)
+    for sym in range(rx.SYMS_PER_SEG):
+        base = edge + 3 * rx.SYMS_PER_SEG * rx.BINS + sym * rx.BINS
+        case.air.add_energy(base + 490, 20.0)
+        case.air.add_energy(base + 491, 9.0)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    for end in ends:
+        finish_frame(case, end)
+    case.play_all()
+    case.solve()
+
+    for i in range(4):
+        group = reference_group(case, i)
+        case.check_group(0, group.start)
+    case.check_group(0, edge)
+    edge_group = [g for g in case.runs[0].groups if g.start == edge][0]
+    if edge_group.hyp != 0 or edge_group.step != -32:
+        raise RuntimeError("drift: edge group not won by the -2.0 hypothesis")
+    case.end(case.cycle + 1000)
+    return case
+
+
+def flip_symbols(block_offset, positions):
+    """Data symbols that carry one bit of each listed RS symbol of a block."""
+    return [rx.PHR_SYMBOLS + 6 * (block_offset + p) + (i % 6) for i, p in enumerate(positions)]
+
+
+def rs_pattern(data, block, positions):
+    symbols = rx.payload_symbols(data)
+    sizes = rx.block_sizes(len(data))
+    first = sum(sizes[:block])
+    word = rx.rs_encode(symbols[first:first + sizes[block]])
+    for i, p in enumerate(positions):
+        word[p] ^= 1 << (i % 6)
+    return rx.rs_decode(word)
+
+
+def case_errors():
+    case = Case("errors", seed=106)
+    case.dense = True
+    cfg = config(6)
+
+    corrected = frame(6, 20, salt=20)
+    four = (0, 9, 20, 33)
+    corrected.flips = tuple(flip_symbols(0, four))
+
+    failed = frame(6, 50, salt=21)
+    five = (0, 1, 2, 3, 4)
+    block1 = (3, 8, 14, 19)
+    failed.flips = tuple(flip_symbols(0, five) + flip_symbols(63, block1))
+    res = rs_pattern(failed.payload, 0, five)
+    if res.ok or res.degree <= 4:
+        raise RuntimeError("errors: five-error pattern not detected by degree")
+
+    phr_single = frame(6, 12, salt=22, flips=(6,))
+    phr_double = frame(6, 12, salt=23, flips=(2, 9))
+
+    roots = frame(6, 12, salt=24)
+    miss = (1, 6, 11, 17, 22)
+    res = rs_pattern(roots.payload, 0, miss)
+    if res.ok or res.degree > 4:
+        raise RuntimeError("errors: five-error pattern not detected by the root count")
+    roots.flips = tuple(flip_symbols(0, miss))
+
+    frames = [corrected, failed, phr_single, phr_double, roots]
+    intents = [corrected.payload, "error", phr_single.payload, "term", "error"]
+    places = []
+    chip = 1200
+    for f in frames:
+        places.append(chip)
+        chip = after_gap(chip + frame_chips(f)) + 900
+    case.new_segment(chip)
+    for f, p, want in zip(frames, places, intents):
+        case.place(f, p)
+        case.want(want)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    for f, p in zip(frames, places):
+        finish_frame(case, p + frame_chips(f))
+    case.play_all()
+    case.solve()
+
+    frames_found = case.runs[0].frames
+    read_after(case, frames_found[2].end_chip, rx.REG_PHR, frames_found[2].phr.register())
+    read_after(case, frames_found[3].end_chip, rx.REG_PHR, 0, mask=0x03000000)
+    case.end(case.cycle + 2000)
+    case.read(case.cycle + 1500, rx.REG_FRAMES, (3 << 16) | 5)
+    return case
+
+
+def case_resets():
+    case = Case("resets", seed=107)
+    old = config(5)
+    new = config(7)
+
+    # core reset in the payload of a frame, with a new code written first
+    cut = frame(5, 20, salt=30)
+    lead = 2 * rx.BINS + 41
+    stop = lead + cut.data_start() + 19 * 512 + 6000
+    case.new_segment(stop + 64)
+    case.place(cut, lead)
+    case.want("none")
+    case.render()
+    case.program(0, old)
+    case.session(0, old, stop_chip=stop, stop_kind="reset")
+    case.play_to_chip(stop - 2000)
+    case.write(case.cycle, rx.REG_SCR_SEED, new.scr_seed)
+    case.write(case.cycle, rx.REG_CODE, new.code_mag)
+    case.play_to_chip(stop)
+    case.idle(20)
+    reset = case.cycle
+    case.cmd(OP_CORE_RESET, reset, 0, 100)
+    case.cmd(OP_READ_ERROR, reset + 30, rx.REG_CORE_STATE)
+    case.read(reset + 100, rx.REG_CODE, new.code_mag)
+    case.idle(1100)
+
+    # after the reset: a frame with the new code, then an APB reset in a payload
+    found = frame(7, 12, salt=31)
+    dropped = frame(7, 20, salt=32)
+    last = frame(7, 10, salt=33)
+    p1 = 3 * rx.BINS + 77
+    p2 = after_gap(p1 + frame_chips(found)) + 2200
+    apb_stop = p2 + dropped.data_start() + 19 * 512 + 4000
+    restart = 8 * (-(-(apb_stop + 400) // 8))
+    p3 = restart + 1500
+    case.new_segment(p3 + frame_chips(last) + 2000)
+    case.place(found, p1)
+    case.place(dropped, p2)
+    case.place(last, p3)
+    case.want(found.payload)
+    case.want("term")
+    case.want(last.payload)
+    case.render()
+    case.session(0, new, stop_chip=apb_stop, stop_kind="disable")
+    finish_frame(case, p1 + frame_chips(found))
+    case.play_to_chip(apb_stop)
+    presetn = case.cycle
+    case.cmd(OP_APB_RESET, presetn, 0, 8)
+    after = presetn + int(np.ceil(8 * PCLK_NS / CLK_NS))
+    case.read(after, rx.REG_CTRL, 0)
+    case.read(after, rx.REG_DET_RATIO, 0x30)
+    case.program(after + 40, new)
+    case.play_to_chip(restart - 8)
+    case.idle(1200)
+    case.session(case.next_chip(), new)
+    case.play_all()
+    case.solve()
+    case.end(case.cycle + 3000)
+    return case
+
+
+def case_noise():
+    case = Case("noise", seed=108)
+    cfg = config(4, det_ratio=0x20)
+    quiet = 10 * rx.GROUP_CHIPS
+    good = frame(4, 12, salt=40)
+    p1 = quiet + 1000
+    end1 = p1 + frame_chips(good)
+    restart = after_gap(end1)
+    other = replace(config(6), det_ratio=0xFF)
+    missed = frame(6, 6, salt=41, taps=((0, 10.0), (1, 4.0)))
+    p2 = restart + 5 * rx.BINS + 200
+    case.new_segment(p2 + frame_chips(missed) + 2000)
+    case.place(good, p1)
+    case.place(missed, p2)
+    case.want(good.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg, stop_chip=restart, stop_kind="disable")
+    case.play_to_chip(end1 + TAIL)
+    gap = case.cycle
+    case.idle(3000)
+    case.write(gap + 1700, rx.REG_CTRL, 0)
+    case.write(gap + 1710, rx.REG_SCR_SEED, other.scr_seed)
+    case.write(gap + 1720, rx.REG_CODE, other.code_mag)
+    case.write(gap + 1727, rx.REG_DET_RATIO, other.det_ratio)
+    case.write(gap + 1740, rx.REG_CTRL, 1)
+    case.session(case.next_chip(), other)
+    case.play_all()
+    case.solve()
+
+    for g in (0, 4, 9):
+        case.check_group(0, g * rx.GROUP_CHIPS)
+    for g in case.runs[0].groups[:10]:
+        if g.hit:
+            raise RuntimeError("noise: a noise group detects")
+
+    # The missed frame's full group would detect at the reset ratio, so its
+    # DET_INFO (peak under the new code, no hit) shows that both writes arrived.
+    full = [g for g in case.runs[0].groups
+            if g.start >= p2 and g.start + rx.GROUP_CHIPS <= p2 + 64 * rx.BINS]
+    if not full or not rx.BINS * full[0].peak > 0x30 * full[0].total:
+        raise RuntimeError("noise: the missed frame would not detect at the reset ratio")
+    case.check_group(0, full[0].start)
+    case.end(case.cycle + 1000)
+    return case
+
+
+def case_enable():
+    case = Case("enable", seed=109)
+    first = config(1)
+    second = config(2)
+
+    # enabled on noise, disabled after three groups, code changed
+    off = 3 * rx.GROUP_CHIPS + 1200
+    ignored = frame(2, 6, salt=50)
+    p0 = off + 2000
+    ignored_stop = p0 + ignored.data_start() + 2000
+    restart = 8 * (-(-ignored_stop // 8))
+    found = frame(2, 10, salt=51)
+    p1 = restart + 2 * rx.BINS + 300
+    end1 = p1 + frame_chips(found)
+
+    # disabled in the correlation pass of a preamble group
+    r2 = after_gap(end1)
+    p2 = r2 + 700
+    cut_group = r2 + rx.GROUP_CHIPS
+    case.new_segment(cut_group + rx.GROUP_CHIPS + 4000 + 2 * rx.GROUP_CHIPS)
+    case.place(ignored, p0)
+    case.place(found, p1)
+    pulses = fg.Frame(code=2, preamble=60, data=False, sfd=(), taps=TAPS)
+    case.air.place(pulses, p2)
+    case.want(found.payload)
+    case.render()
+
+    case.program(0, first)
+    case.session(0, first, stop_chip=off, stop_kind="disable")
+    case.play_to_chip(off)
+    case.write(case.cycle, rx.REG_CTRL, 0)
+    case.write(case.cycle + 200, rx.REG_SCR_SEED, second.scr_seed)
+    case.write(case.cycle + 200, rx.REG_CODE, second.code_mag)
+    case.play_to_chip(ignored_stop)
+    case.write(case.cycle + 50, rx.REG_CTRL, 1)
+    case.idle(900)
+    resume = case.next_chip()
+
+    finish_frame(case, end1)
+    case.play_to_chip(cut_group)
+    case.write(case.cycle + 45, rx.REG_CTRL, 0)
+    case.play(40)
+    case.session(resume, second, stop_chip=case.next_chip(), stop_kind="disable")
+    case.idle(800)
+    case.write(case.cycle - 400, rx.REG_CTRL, 1)
+    third = case.next_chip()
+    case.session(third, second)
+    case.play_all()
+    case.solve()
+
+    for g in case.runs[0].groups:
+        if g.start == cut_group:
+            raise RuntimeError("enable: the cut group has a result")
+    case.check_group(0, third)
+    case.end(case.cycle + 1000)
+    return case
+
+
+def hop_zero_seed(code):
+    """The code's seed with its low bits changed so that the first PHR
+    symbol hops to position 0."""
+    seed = fg.scrambler_seed(code)
+    for change in range(1 << 15):
+        trial = seed ^ change
+        hop, _ = rx.hop_position(trial, 16)
+        if hop == 0:
+            return trial
+    raise RuntimeError("no seed")
+
+
+def case_sfd():
+    case = Case("sfd", seed=110, dof=16)
+    seed = hop_zero_seed(8)
+    cfg = config(8, det_ratio=0x18, sfd_timeout=48, scr_seed=seed)
+
+    # preamble without SFD
+    orphan = fg.Frame(code=8, preamble=64, sfd=(), data=False, taps=TAPS)
+    p0 = 3 * rx.BINS + 100
+
+    # noise mean 4, pulse 3, one chip
+    weak = frame(8, 3, rx.RATE_850K, salt=60, seed=seed, taps=((0, 3.0),))
+    p1 = p0 + 64 * rx.BINS + 80 * rx.BINS
+    end1 = p1 + frame_chips(weak)
+
+    # first PHR burst at hop 0, SFD ending on chip 0 of a word
+    hazard = frame(8, 3, rx.RATE_850K, salt=61, seed=seed, taps=((0, 12.0),), flips=(7,))
+    restart = after_gap(end1)
+    p2 = restart + 4 * rx.BINS + 100
+    p2 += (1 - (p2 + hazard.data_start())) % 8
+    end2 = p2 + frame_chips(hazard)
+
+    case.new_segment(end2 + 2000)
+    case.air.set_noise(p1 - 40 * rx.BINS, end1, 4.0)
+    case.place(orphan, p0)
+    case.place(weak, p1)
+    case.place(hazard, p2)
+    case.want(weak.payload)
+    case.want(hazard.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    finish_frame(case, end1)
+    phr = p2 + hazard.data_start()
+    case.play_to_chip(phr - 24)
+    case.play(5, dense=True)
+    case.play_all()
+    case.solve()
+
+    frames = case.runs[0].frames
+    if frames[1].timestamp != phr or hazard.phr()[0] != 0:
+        raise RuntimeError("sfd: hazard frame not placed as intended")
+    seg = case.segments[0]
+    word = (phr - 1) // 8
+    if not (seg.word_cycle[word + 1] == seg.word_cycle[word] + 1
+            and seg.word_cycle[word + 2] == seg.word_cycle[word] + 2):
+        raise RuntimeError("sfd: words after the SFD are not back to back")
+    read_after(case, frames[1].timestamp + 19 * 512, rx.REG_PHR, frames[1].phr.register(), delay=300)
+    case.end(case.cycle + 3000)
+    return case
+
+
+def case_firstpath():
+    case = Case("firstpath", seed=111)
+    cfg = config(6)
+    weak_first = frame(6, 10, salt=70, taps=((0, 4.8), (6, 12.0)))
+    single = frame(6, 8, salt=71, taps=((0, 14.0),))
+    p1 = 7 * rx.BINS + 333
+    end1 = p1 + frame_chips(weak_first)
+    p2 = after_gap(end1) + 11 * rx.BINS + 17
+    end2 = p2 + frame_chips(single)
+    case.new_segment(end2 + 2000)
+    case.place(weak_first, p1)
+    case.place(single, p2)
+    case.want(weak_first.payload)
+    case.want(single.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    finish_frame(case, end1)
+    case.play_all()
+    case.solve()
+
+    for frame_record, place, f in zip(case.runs[0].frames, (p1, p2), (weak_first, single)):
+        ref = frame_record.reference
+        if frame_record.timestamp != place + f.data_start():
+            raise RuntimeError("firstpath: first path not at the earliest path")
+        read_after(case, frame_record.end_chip, rx.REG_FIRST_PATH, ref.first, delay=600)
+        read_after(case, frame_record.end_chip, rx.REG_TIMESTAMP, frame_record.timestamp, delay=600)
+    case.end(case.cycle + 3000)
+    return case
+
+
+CASE_BUILDERS = {
+    "smoke": case_smoke,
+    "workload": case_workload,
+    "rates": case_rates,
+    "preambles": case_preambles,
+    "drift": case_drift,
+    "errors": case_errors,
+    "resets": case_resets,
+    "noise": case_noise,
+    "enable": case_enable,
+    "sfd": case_sfd,
+    "firstpath": case_firstpath,
+}
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def summary(case):
+    frames = [f for r in case.runs for f in r.frames]
+    sfd = sum(1 for e in case.expected if e >> 60 == rx.EV_SFD)
+    nbytes = sum(1 for e in case.expected if e >> 60 == rx.EV_BYTE)
+    term = sum(1 for e in case.expected if e >> 60 == rx.EV_TERM)
+    return (f"{case.name:12s} cycles {case.cycle:6d}  rx_sfd {sfd}  bytes {nbytes:4d}  "
+            f"term {term}  reads {len(case.reads)}  timestamps "
+            + " ".join(f"{t}/{m}" for t, m in case.timestamps))
+
+
+def generate(folder, names):
+    for name in names:
+        case = CASE_BUILDERS[name]()
+        case.write_files(folder)
+        print(summary(case))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench vectors")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    names = args.names or list(CASE_BUILDERS)
+
+    if not args.check:
+        os.makedirs(args.out, exist_ok=True)
+        generate(args.out, names)
+        return 0
+
+    with tempfile.TemporaryDirectory() as scratch:
+        generate(scratch, names)
+        failed = 0
+        for name in names:
+            for ext in (".stim", ".cmd", ".exp"):
+                fresh = os.path.join(scratch, name + ext)
+                kept = os.path.join(CASES, name + ext)
+                if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):
+                    print(f"differs: tests/cases/{name}{ext}")
+                    failed += 1
+        print("vectors match" if not failed else f"{failed} files differ")
+        return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
