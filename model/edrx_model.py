@@ -270,12 +270,14 @@ class SfdDetector:
         scaled = self.noise_avg + (self.noise_avg >> 4) + (self.noise_avg >> 8)
         threshold = (self.ref_avg + scaled) >> 1
         bit = 1 if sig > threshold else 0
+        # a preamble must stand half above the noise before a match counts
+        qualified = self.ref_avg > scaled + (scaled >> 1)
         self.noise_avg += (noise - self.noise_avg) >> 3
         if bit:
             self.ref_avg += (sig - self.ref_avg) >> 3
         self.history = self.history[1:] + [bit]
         self.trace.append((sig, noise, bit))
-        return tuple(self.history) == SFD_MAGNITUDE
+        return qualified and tuple(self.history) == SFD_MAGNITUDE
 
 
 # ============================================================================
