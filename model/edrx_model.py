@@ -4,9 +4,21 @@
 
 from dataclasses import dataclass, field
 
+import re
+from pathlib import Path
+
 import numpy as np
 
 # ---------------------------------------------------------------- geometry
+def package_value(name, path=Path(__file__).resolve().parent.parent / "rtl" / "edrx_pkg.sv"):
+    """A localparam of the RTL package, so that the model follows its sizing."""
+    match = re.search(r"localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, path.read_text())
+    if match is None:
+        raise RuntimeError(f"{name} not found in {path}")
+    return int(match.group(1))
+
+
+NUM_HYP = package_value("NUM_HYP")
 BINS = 496
 SYMS_PER_SEG = 8
 SEGS_PER_GRP = 4
@@ -56,7 +68,7 @@ class Config:
     scr_seed: int = 0
     sfd_timeout: int = 80
     drift: tuple = (-16, -8, 0, 8, 16, 24, -24)
-    num_hyp: int = 6
+    num_hyp: int = field(default_factory=lambda: NUM_HYP)
 
     def code_taps(self):
         return np.array([(self.code_mag >> k) & 1 for k in range(31)], dtype=np.int64)

@@ -41,9 +41,8 @@ RATE_PATTERN = (1, 0, 1, 0, 1)
 LATENCIES = ((300, 100, 16), (500, 175, 300), (1000, 200, 1500))
 CHIPS_PER_CYCLE = 4.8
 
-# Test configuration: the drift set includes a zero step (the reset set does
-# not, which leaves a clean frame tracked 0.25 bin a segment off).
-DRIFT_TEST = (-16, -8, 0, 8, 16, 24, 0)
+# Test configuration: the reset set, which includes a zero step
+DRIFT_TEST = (-16, -8, 0, 8, 16, 24, -24)
 TAPS = ((0, 12.0), (1, 5.0), (2, 2.0))
 
 
@@ -436,7 +435,7 @@ def reference_group(case, index, segment=0):
 
 def case_drift():
     case = Case("drift", seed=105)
-    cfg = config(7, drift=(-32, -24, -8, 0, 16, 32, 0))
+    cfg = config(7, drift=(-32, -24, 16, 32, 0, 0, 0))
     steps = (2.0, -2.0, -1.5)
     frames = [frame(7, 6, rx.RATE_6M8, salt=10 + i, ppm=fg.ppm_for_step(s))
               for i, s in enumerate(steps)]

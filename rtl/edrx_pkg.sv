@@ -5,7 +5,7 @@
 package edrx_pkg;
 
   // ---------------------------------------------------------------- sizing
-  localparam int NUM_HYP      = 6;
+  localparam int NUM_HYP      = 4;
   localparam int MAX_HYP      = 7;
   localparam int HYP_W        = 3;
 
