@@ -35,7 +35,7 @@ Core clock                                104 MHz (9.615 ns)
 APB clock                                 40 MHz, asynchronous
 Sustained input                           499.2 Msps (3 words in 5 cycles)
 Chip energy                               5 bits, 8 chips a word
-Drift hypotheses (NUM_HYP)                6 (2 to 7 accepted)
+Drift hypotheses (NUM_HYP)                4 (2 to 7 accepted)
 Detection result after a group            at most 200 cycles
 SFD marker latency                        6 cycles, fixed
 Timestamp                                 24 bits, in chips
@@ -586,7 +586,21 @@ Crossings                           one clk period, no hold check
 9. Sizing
 =========
 
-NUM_HYP in ``edrx_pkg`` (default 6, accepted 2 to 7) sets the number of
-combiners and correlator lanes, and nothing else changes size. It is set
-after the first synthesis to the value whose cell count comes nearest
-90,000.
+NUM_HYP in ``edrx_pkg`` (accepted 2 to 7) sets the number of combiners and
+correlator lanes, and nothing else changes size. It was set after the first
+synthesis to the value whose cell count comes nearest 90,000. The counts
+are listed below (synthesis at ss_100C_1v60, registers kept, before scan
+replacement, which changes no count).
+
+=======  =============  ========================================================
+NUM_HYP  Cells          Source
+=======  =============  ========================================================
+6        116,717        First synthesis of the full RTL (50,600 flip-flops)
+4        about 86,600   Estimate: two lanes of 15,100 cells taken off
+=======  =============  ========================================================
+
+One lane holds 6,944 ring flip-flops and 124 saturating tap adders, about
+15,100 cells against the 10,500 first estimated, so four lanes come nearest
+90,000. The default drift steps of the first four hypotheses are -16, -8, 0
+and +8 (in 1/16 bin a segment), which covers about -250 to +125 ppm of
+crystal offset with the zero step for the common case.
