@@ -245,9 +245,10 @@ and then N = N + ((En - N) >>> 3), and, only when bit(m) = 1,
 R = R + ((Es - R) >>> 3). The SFD matches at symbol m when the decisions of
 symbols m - 7 to m, oldest first, read 0 1 0 1 1 0 0 1, the magnitude of the
 standard's 8-symbol SFD, and the preamble stands clear of the noise, that is
-R > N' + (N' >>> 1) with the values of R and N' that gave the threshold.
-Without that guard a detector armed by a false detection on noise matched
-within 80 symbols in about one case in ten. The decision history is filled with ones when the
+R > N' + (N' >>> 2) + (N' >>> 3) with the values of R and N' that gave
+the threshold. In the model, a detector armed by a false detection on noise
+matched within 80 symbols in 31 of 300 trials without the guard and in 1
+with it, while a preamble at 1.75 times the noise reference still matches. The decision history is filled with ones when the
 detector is armed.
 
 When a new profile becomes active while the detector is armed, its first

@@ -282,8 +282,8 @@ class SfdDetector:
         scaled = self.noise_avg + (self.noise_avg >> 4) + (self.noise_avg >> 8)
         threshold = (self.ref_avg + scaled) >> 1
         bit = 1 if sig > threshold else 0
-        # a preamble must stand half above the noise before a match counts
-        qualified = self.ref_avg > scaled + (scaled >> 1)
+        # a preamble must stand 3/8 above the noise before a match counts
+        qualified = self.ref_avg > scaled + (scaled >> 2) + (scaled >> 3)
         self.noise_avg += (noise - self.noise_avg) >> 3
         if bit:
             self.ref_avg += (sig - self.ref_avg) >> 3

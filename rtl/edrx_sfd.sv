@@ -39,6 +39,10 @@ module edrx_sfd
   localparam logic [CHIP_W-1:0]  LEAD_CHIPS  = CHIP_W'(32);
   localparam logic [CHIP_W-1:0]  HOLD_CHIPS  = CHIP_W'(248);
   localparam logic [6:0]         SFD_HISTORY = 7'b0101100;
+  localparam int                 TOTAL_W     = 8;
+  localparam int                 WORK_W      = ESUM_W + TOTAL_W + 1;
+  localparam logic [4:0]         SCALE_MUL   = 5'd8;
+  localparam logic [4:0]         SCALE_DIV   = 5'd25;
 
   // ==========================================================================
   // Boundary stepper
@@ -309,6 +313,37 @@ module edrx_sfd
   end
 
   // ==========================================================================
+  // Weight sums
+  // ==========================================================================
+
+  logic [7:0][4:0]       pair_total;
+  logic [3:0][5:0]       quad_total;
+  logic [1:0][6:0]       half_total;
+  logic [TOTAL_W-1:0]    ref_total;
+  logic [TOTAL_W-1:0]    act_total;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      pair_total[j] = 5'(ref_weight[2*j]) + 5'(ref_weight[2*j+1]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      quad_total[j] = 6'(pair_total[2*j]) + 6'(pair_total[2*j+1]);
+    end
+    for (int j = 0; j < 2; j++) begin
+      half_total[j] = 7'(quad_total[2*j]) + 7'(quad_total[2*j+1]);
+    end
+  end
+
+  // ref_weight holds from ref_load until the switch, which comes at least
+  // three cycles later, so the registered sum has settled by then.
+  always_ff @(posedge clk) begin
+    ref_total <= TOTAL_W'(half_total[0]) + TOTAL_W'(half_total[1]);
+    if (bus_valid && d2_switch) begin
+      act_total <= ref_total;
+    end
+  end
+
+  // ==========================================================================
   // Stage 3: weighted chip energies
   // ==========================================================================
 
@@ -405,12 +440,15 @@ module edrx_sfd
   logic [ESUM_W-1:0]   sym_sig;
   logic [ESUM_W-1:0]   sym_noise;
   logic [AVG_W-1:0]    threshold;
+  logic [ESUM_W-1:0]   ref_avg;
+  logic [ESUM_W-1:0]   noise_avg;
+  logic                preamble_clear;
   logic                sym_bit;
 
   assign sym_sig   = acc_sig + ESUM_W'(s4_sig_a);
   assign sym_noise = acc_noise + ESUM_W'(s4_noise_a);
   assign sym_bit   = {1'b0, sym_sig} > threshold;
-  assign sfd_match = s4_close && sfd_near && arm && enable && sym_bit;
+  assign sfd_match = s4_close && sfd_near && arm && enable && sym_bit && preamble_clear;
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
@@ -446,12 +484,92 @@ module edrx_sfd
   end
 
   // ==========================================================================
-  // Running averages and threshold
+  // Rescale at a profile switch
   // ==========================================================================
 
-  logic [ESUM_W-1:0]   ref_avg;
-  logic [ESUM_W-1:0]   noise_avg;
+  // The scale starts after the last symbol under the old weights has updated
+  // the averages. It multiplies by W' in 8 cycles and divides by W in 17
+  // (restoring, remainder in the upper bits), so the threshold and guard have
+  // settled 30 cycles after that decision, and the next one is 61 words away.
+  logic                 scale_armed;
+  logic [4:0]           scale_count;
+  logic [TOTAL_W-1:0]   scale_factor;
+  logic [TOTAL_W-1:0]   scale_divisor;
+  logic [WORK_W-1:0]    ref_work;
+  logic [WORK_W-1:0]    noise_work;
+
+  logic                 scale_mul;
+  logic                 scale_div;
+  logic                 scale_done;
+  logic [WORK_W-1:0]    ref_addend;
+  logic [WORK_W-1:0]    noise_addend;
+  logic [TOTAL_W:0]     ref_shifted;
+  logic [TOTAL_W:0]     noise_shifted;
+  logic [TOTAL_W+1:0]   ref_trial;
+  logic [TOTAL_W+1:0]   noise_trial;
+
+  assign scale_mul     = (scale_count != '0) && (scale_count <= SCALE_MUL);
+  assign scale_div     = (scale_count > SCALE_MUL) && (scale_count <= SCALE_DIV);
+  assign scale_done    = scale_count == SCALE_DIV + 5'd1;
+  assign ref_addend    = scale_factor[TOTAL_W-1] ? WORK_W'(ref_avg) : '0;
+  assign noise_addend  = scale_factor[TOTAL_W-1] ? WORK_W'(noise_avg) : '0;
+  assign ref_shifted   = ref_work[WORK_W-2:ESUM_W-1];
+  assign noise_shifted = noise_work[WORK_W-2:ESUM_W-1];
+  assign ref_trial     = {1'b0, ref_shifted} - {2'b00, scale_divisor};
+  assign noise_trial   = {1'b0, noise_shifted} - {2'b00, scale_divisor};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_armed <= 1'b0;
+      scale_count <= '0;
+    end else if (!arm) begin
+      scale_armed <= 1'b0;
+      scale_count <= '0;
+    end else begin
+      if (bus_valid && d2_switch && d2_track) begin
+        scale_armed <= 1'b1;
+      end else if (dec_valid) begin
+        scale_armed <= 1'b0;
+      end
+
+      if (dec_valid && scale_armed) begin
+        scale_count <= 5'd1;
+      end else if (scale_done) begin
+        scale_count <= '0;
+      end else if (scale_count != '0) begin
+        scale_count <= scale_count + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_valid && d2_switch && d2_track) begin
+      scale_factor  <= ref_total;
+      scale_divisor <= act_total;
+    end else if (scale_mul) begin
+      scale_factor <= {scale_factor[TOTAL_W-2:0], 1'b0};
+    end
+
+    if (scale_count == 5'd1) begin
+      ref_work   <= ref_addend;
+      noise_work <= noise_addend;
+    end else if (scale_mul) begin
+      ref_work   <= {ref_work[WORK_W-2:0], 1'b0} + ref_addend;
+      noise_work <= {noise_work[WORK_W-2:0], 1'b0} + noise_addend;
+    end else if (scale_div) begin
+      ref_work[ESUM_W-1:0]   <= {ref_work[ESUM_W-2:0], !ref_trial[TOTAL_W+1]};
+      noise_work[ESUM_W-1:0] <= {noise_work[ESUM_W-2:0], !noise_trial[TOTAL_W+1]};
+      ref_work[WORK_W-1:ESUM_W]   <= ref_trial[TOTAL_W+1] ? ref_shifted : ref_trial[TOTAL_W:0];
+      noise_work[WORK_W-1:ESUM_W] <= noise_trial[TOTAL_W+1] ? noise_shifted : noise_trial[TOTAL_W:0];
+    end
+  end
+
+  // ==========================================================================
+  // Running averages, threshold and guard
+  // ==========================================================================
+
   logic [AVG_W-1:0]    noise_scaled;
+  logic [AVG_W:0]      noise_guard;
   logic                have_ref;
   logic [6:0]          history;
   logic signed [AVG_W-1:0] noise_diff;
@@ -488,10 +606,21 @@ module edrx_sfd
       if (dec_bit) begin
         ref_avg <= ESUM_W'($signed({1'b0, ref_avg}) + (ref_diff >>> 3));
       end
+    end else if (scale_done) begin
+      ref_avg   <= ref_work[ESUM_W-1:0];
+      noise_avg <= noise_work[ESUM_W-1:0];
     end
 
     noise_scaled <= AVG_W'(noise_avg) + AVG_W'(noise_avg >> 4) + AVG_W'(noise_avg >> 8);
     threshold    <= (AVG_W'(ref_avg) + noise_scaled) >> 1;
+    noise_guard  <= (AVG_W+1)'(noise_scaled) + (AVG_W+1)'(noise_scaled >> 2) + (AVG_W+1)'(noise_scaled >> 3);
+  end
+
+  // The guard settles one cycle after the threshold. The averages change
+  // only after a decision and at the end of a scale, both at least 30 cycles
+  // before the next decision, so that decision sees both from the same values.
+  always_ff @(posedge clk) begin
+    preamble_clear <= (AVG_W+1)'(ref_avg) > noise_guard;
   end
 
   // ==========================================================================
@@ -501,5 +630,14 @@ module edrx_sfd
   // The word pipeline counts chips on its own and must stay with the bus.
   a_word_step: assert property (@(posedge clk) disable iff (!rst_n)
     bus_valid |-> (w3_chip == bus_chip + CHIP_W'(2 * CHIPS_PER_WORD)));
+
+  // A scale must be over before the next decision reads the averages.
+  a_scale_done: assert property (@(posedge clk) disable iff (!rst_n)
+    dec_valid |-> (scale_count == '0));
+
+  // A quotient wider than the averages would be cut, which the bound of the
+  // symbol energies rules out.
+  a_scale_range: assert property (@(posedge clk) disable iff (!rst_n)
+    (scale_count == SCALE_MUL + 5'd1) |-> (ref_work[WORK_W-1:ESUM_W] < {1'b0, scale_divisor}) && (noise_work[WORK_W-1:ESUM_W] < {1'b0, scale_divisor}));
 
 endmodule
