@@ -590,15 +590,16 @@ Crossings                           one clk period, no hold check
 NUM_HYP in ``edrx_pkg`` (accepted 2 to 7) sets the number of combiners and
 correlator lanes, and nothing else changes size. It was set after the first
 synthesis to the value whose cell count comes nearest 90,000. The counts
-are listed below (synthesis at ss_100C_1v60, registers kept, before scan
-replacement, which changes no count).
+are listed below (synthesis at ss_100C_1v60 with registers kept; scan
+replacement changes no count), from the run record Placement at four
+hypotheses.
 
-=======  =============  ========================================================
-NUM_HYP  Cells          Source
-=======  =============  ========================================================
-6        116,717        First synthesis of the full RTL (50,600 flip-flops)
-4        about 86,600   Estimate: two lanes of 15,100 cells taken off
-=======  =============  ========================================================
+=======  =========  ===========  =====================================
+NUM_HYP  Cells      Flip-flops   Cell area with scan flip-flops
+=======  =========  ===========  =====================================
+6        115,762    50,597       1.849 mm2
+4        85,836     35,884       1.345 mm2
+=======  =========  ===========  =====================================
 
 One lane holds 6,944 ring flip-flops and 124 saturating tap adders, about
 15,100 cells against the 10,500 first estimated, so four lanes come nearest
