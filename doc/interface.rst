@@ -105,9 +105,9 @@ Offset  Register      Bits    Field      Reset     Meaning
 
 DRIFT_h is two's complement. The default steps are 1/2 bin a segment
 apart and include zero, so that a frame without drift is tracked on its own
-hypothesis. A written value outside -32 to +32 is stored
-saturated to that range, and reads return the stored value (sign-extended
-to 32 bits). Hypotheses at or above NUM_HYP are not correlated, but their
+hypothesis. The write data is taken as a 32-bit two's complement number,
+and a value outside -32 to +32 is stored saturated to that range. Reads
+return the stored value sign-extended to 32 bits. Hypotheses at or above NUM_HYP are not correlated, but their
 registers exist. SCR_SEED is derived by software from the preamble code as
 the standard's scrambler section states.
 
@@ -120,7 +120,7 @@ Offset  Register        Bits    Field          Meaning
 ======  ==============  ======  =============  ===================================================
 0x040   STATUS          0       CORE_READY     The core is out of reset
 0x040   STATUS          1       CFG_PENDING    A transfer is pending or in flight
-0x040   STATUS          2       ENABLE_CORE    The enable as passed to the core
+0x040   STATUS          2       ENABLE_CORE    Enable sent to the core, low while a rise waits
 0x044   CORE_STATE      2:0     STATE          IDLE 0, SEARCH 1, SFD 2, PHR 3, PAYLOAD 4
 0x048   DET_INFO        13:0    PEAK           Last group's peak
 0x048   DET_INFO        24:16   PHASE          Last group's code phase
@@ -154,7 +154,8 @@ with ``sample_valid`` high at the third rising edge of ``clk`` after
 reset). ``apb_pready`` rises at the third rising edge of ``pclk`` after
 ``presetn`` rises. A transfer whose setup phase begins at the second rising
 edge or later is answered without a wait, and an earlier one waits with
-``apb_pready`` low.
+``apb_pready`` low. ``apb_pready`` is high only in the access phase of an
+answered transfer.
 
 4.2 Core reset alone
 --------------------
@@ -162,8 +163,9 @@ edge or later is answered without a wait, and an earlier one waits with
 When ``rst_n`` alone is asserted, the receiver drops any frame at once,
 every ``rx_*`` output is low, sample words are ignored until the
 synchronizer releases, and the APB registers keep their values. APB
-accesses to core-side registers complete with ``apb_pslverr``, and STATUS
-shows CORE_READY low. The pending flag is held set while the core is in
+accesses to core-side registers complete with ``apb_pslverr`` at the
+latest from the third rising edge of ``pclk`` after ``rst_n`` falls, and
+until STATUS.CORE_READY reads one, and STATUS shows CORE_READY low. The pending flag is held set while the core is in
 reset (Section 4.4), and after the release the core stays in IDLE with the enable held low until
 the whole configuration has been transferred. It then searches with the
 configuration that the registers read.
@@ -173,7 +175,8 @@ configuration that the registers read.
 
 When ``presetn`` alone is asserted, the configuration registers return to
 their reset values with the receiver disabled, and APB transfers wait with
-``apb_pready`` low. The core sees the enable fall, abandons any frame, goes
+``apb_pready`` low. ``apb_pready`` is high only in the access phase of an
+answered transfer. The core sees the enable fall, abandons any frame, goes
 to IDLE and closes an open byte stream with a termination beat. When the
 APB side leaves reset, the pending flag is set and the reset values are
 transferred to the core. A transfer in flight when ``presetn`` falls

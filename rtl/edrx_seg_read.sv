@@ -36,6 +36,7 @@ module edrx_seg_read
   // Step k reads chunk k-3 of segments 0 and 1 (steps 1 to 128) and chunk
   // k-2 of segments 2 and 3 (steps 0 to 127), modulo 124. Two more steps
   // let the data drain.
+  logic       stepping;
   logic [7:0] step;
   logic [6:0] chunk_low;
   logic       advance;
@@ -45,7 +46,7 @@ module edrx_seg_read
   logic       low_on_next;
   logic       high_on_next;
 
-  assign advance         = start | (busy & (step != 8'(LAST_STEP)));
+  assign advance         = start | (stepping & (step != 8'(LAST_STEP)));
   assign step_next       = start ? 8'd0 : step + 8'd1;
   assign chunk_low_next  = start ? 7'(FIRST_CHUNK) : ((chunk_low == 7'(NUM_CHUNKS - 1)) ? 7'd0 : chunk_low + 7'd1);
   assign chunk_high_next = (chunk_low_next == 7'(NUM_CHUNKS - 1)) ? 7'd0 : chunk_low_next + 7'd1;
@@ -54,14 +55,14 @@ module edrx_seg_read
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
-      step <= 8'd0;
+      stepping <= 1'b0;
+      step     <= 8'd0;
     end else if (abort) begin
-      busy <= 1'b0;
-      step <= 8'd0;
+      stepping <= 1'b0;
+      step     <= 8'd0;
     end else begin
-      busy <= advance;
-      step <= advance ? step_next : step;
+      stepping <= advance;
+      step     <= advance ? step_next : step;
     end
   end
 
@@ -121,12 +122,20 @@ module edrx_seg_read
       odd_delay  <= '0;
       low_delay  <= '0;
       high_delay <= '0;
+    end else if (abort) begin
+      odd_delay  <= '0;
+      low_delay  <= '0;
+      high_delay <= '0;
     end else begin
       odd_delay  <= {odd_delay[1:0], low_odd};
       low_delay  <= {low_delay[1:0], low_on};
       high_delay <= {high_delay[1:0], high_on};
     end
   end
+
+  // The group clock runs until the last request has drained, so that a stop
+  // never leaves a request frozen in this pipeline behind a closed gate.
+  assign busy = stepping | (|low_delay) | (|high_delay);
 
   function automatic logic [31:0] chunk_of(input logic [31:0] first, input logic [31:0] second);
     return {second[23:16], second[7:0], first[23:16], first[7:0]};
