@@ -30,38 +30,38 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - High
      - Every lane runs a zero-filling revolution with its clock on after
        every pass and once after reset (specification 2.4).
-     - RUN_NOISE
+     - Bench run noise (ten noise-only groups at a ratio of 2, then a frame; DET_INFO read after each group)
    * - 2
      - A searching receiver could not be disabled or reconfigured, and a
        false detection could raise rx_sfd after the disable.
      - High
      - The enable crosses as its own level and is obeyed in every state.
        Other writes take effect at the next IDLE (specification 3).
-     - RUN_DISABLE
+     - Bench run enable (disable after three groups, new code, re-enable)
    * - 3
      - A reset of one side alone left configuration and status out of step.
      - High
      - Pending flag, holding copy that presetn does not clear, status toggle
        reset with the core (interface 4.2 to 4.5).
-     - RUN_RESETS
+     - Bench runs resets and regs (each reset alone in traffic, accesses right after each release)
    * - 4
      - Code sidelobes at 16-bin shifts were taken for early paths.
      - High
      - First path on D(t) = C(t) - C(t - 16), at most 15 bins before the
        peak (specification 2.7).
-     - RUN_MULTIPATH
+     - Bench run firstpath (first path at 0.4 of the strongest, 6 bins earlier)
    * - 5
      - The first PHR chips passed before the demodulator started.
      - Medium
      - The data-phase units read the bus delayed by three stages
        (specification 2.10).
-     - RUN_PHR
+     - Bench run sfd (first PHR burst at hop 0 after an SFD ending on chip 0)
    * - 6
      - The combiner window and pre-roll could not supply shifts of 6 bins.
      - Medium
      - 20-bin window of five chunks, 129-cycle pass with three lead cycles
        (specification 2.3).
-     - RUN_DRIFT
+     - Bench run drift (steps of -2.0, -1.5, +1.0 and +2.0 bins a segment, energy only at bins 490 and 491 of segment 3)
    * - 7
      - The SFD energy stage could not close at the slow corner.
      - Medium
@@ -79,7 +79,8 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - One latency figure a run could not see a change between frames.
      - Medium
      - Every run prints sfd_latency_min and sfd_latency_max over its frames.
-     - Every bench run; fault late_sfd in the sign-off configuration
+     - Every bench run prints both figures. A copy of the RTL that delays
+       rx_sfd in every second frame failed the bench with a latency of 7
    * - 10
      - The ceiling of 180,000 cells can never fail at this size.
      - Medium
@@ -91,14 +92,112 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - Low
      - Profile, first path and timestamp frozen at the SFD match
        (specification 2.6).
-     - RUN_LATE_START
+     - Bench run preambles (search started 26 symbols before the preamble)
    * - 12
      - The mode was named by a PRF that the receiver cannot decode.
      - Low
      - The mode is named by its mean PRF of 15.6 MHz and its rates.
-     - Frame generator check, RUN_RATES
+     - Frame generator check, bench run rates
    * - 13
      - The SRAM read pins cannot drive a capture register 0.5 mm away.
      - Low
      - Each capture register sits within about 100 um of its pin.
-     - Sign-off electrical check and the macro read-path timing report
+     - Placement timing of the capture paths (met). The sign-off electrical
+       check on a routed layout has not been run
+
+2. Second review
+================
+
+A second reading of the plan and the requirements gave the cases below.
+Each was worked through the design as it stands, and the outcome is given
+with the test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 12 30 24
+
+   * - No.
+     - Case
+     - Outcome
+     - Fix or reason
+     - Covered by
+   * - 1
+     - After a core reset alone with the receiver enabled, the enable
+       reached the core before the configuration, and the core searched
+       with reset values.
+     - Fixed
+     - A rising enable reaches the core only after the pending transfer is
+       acknowledged, and the core holds IDLE while a transfer is pending
+       or in flight (interface 4.4).
+     - Bench run resets, and the APB unit tests of every write and enable
+       spacing
+   * - 2
+     - The SFD threshold ignored the noise energy, so at low SNR a zero
+       symbol read as one.
+     - Already handled
+     - The threshold lies midway between the preamble average and the
+       noise measured at the code's zero positions (specification 2.9).
+     - Bench run sfd (noise mean 4 a chip, pulse 3)
+   * - 3
+     - The code phase belonged to segment 0 and was not moved by the drift
+       before the SFD.
+     - Already handled
+     - Symbol starts follow o(m) from the middle of segment 0
+       (specification 2.8).
+     - Bench run drift (+1.0 bin a segment, a full group ending 14 symbols
+       before the SFD)
+   * - 4
+     - Reserved met3 tracks ran 0.34 um from the rail centres, so every
+       strap's via pads blocked them.
+     - Fixed
+     - The setup step takes the track phase 1.02 um from the rails, and the
+       check includes supply wires and via pads.
+     - Run record on the reserved met3 tracks, floorplan check
+   * - 5
+     - A configuration write made during a transfer was lost when the
+       acknowledge cleared the pending flag.
+     - Fixed
+     - The flag is cleared when the holding copy loads, a later write sets
+       it again, and the core does not leave IDLE until the second
+       transfer ends.
+     - Bench run noise (a DET_RATIO write seven cycles after a CODE write)
+   * - 6
+     - A disable during a correlation pass left old sums in the lanes.
+     - Fixed
+     - A stop during a pass, unload or clearing revolution starts a full
+       clearing revolution (specification 2.4).
+     - Bench run enable (disable about 60 cycles into a pass)
+
+3. Findings of the model
+========================
+
+The reference model, run on the specification before the RTL, found three
+faults that the reviews had not. Each was fixed in the specification and
+the model, and the RTL was written to the fixed text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - No.
+     - Case
+     - Fix
+     - Covered by
+   * - 1
+     - The default drift steps had no zero step, so a frame without drift
+       was tracked a quarter bin a segment off and 24 of 30 such frames
+       were lost.
+     - Defaults half a bin a segment apart with zero included.
+     - Bench run regs (reset values), every frame without drift
+   * - 2
+     - A profile refresh could halve or double the weight scale while the
+       SFD averages kept the old scale, and the SFD was missed.
+     - Both averages are scaled by the ratio of the weight sums at the
+       switch.
+     - Bench run preambles (refreshes before the SFD), unit runs of the SFD
+       detector across a refresh
+   * - 3
+     - A detector armed by a false detection on noise matched within 80
+       symbols in about one case in ten.
+     - A match needs the preamble average 3/8 above the noise reference.
+     - Model trials (1 in 300 with the guard)
