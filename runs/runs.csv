@@ -1,0 +1,10 @@
+run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hold_wns_ns,overflow,drc,notes
+1,reserved_tracks.rst,floorplan,115590,50543,6953623,,,,,,,phase of the reserved met3 tracks checked on the kit
+2,first_placement.rst,place,115590,50543,6953623,56.1,-0.216,-1.8,0.111,,,NUM_HYP 6; early sign-off PARTIAL after SDC changes
+3,reset_tree_repair.rst,place,115762,50597,6944616,,-2.847,-48.2,0.109,,,core reset tree left as a chain of buffers
+4,reset_tree_repair.rst,place,115762,50597,6944616,,0.209,0.0,0.107,52 tracks over on 50 gcell edges,,setup repair added after placement
+5,sizing_four_lanes.rst,place,85836,35884,6020331,56.0,0.137,0.0,0.079,8 tracks over on 7 gcell edges,,NUM_HYP 4; die sized to 1.6:1
+6,trial_route.rst,detailed route (trial),85836,35884,6020331,56.9,-2.744,-60.9,0.097,0,0,sign-off slack and electrical on a stock clock tree and route; input paths hold-buffered against the ideal edge
+7,,place,86394,35884,6023012,56.0,0.154,0.0,0.078,,,RTL update; flow unchanged; early sign-off and floorplan check run on it
+8,placed_signoff_checks.rst,place,86394,35884,6023012,56.0,,,,,,crossings; grid; structure; macros and placement checks on the placed DEF
+9,,place,85683,35896,6021225,56.4,0.228,0.0,0.069,,,RTL update; setup repair with the 0.05 ns margin of the clock tree settings
