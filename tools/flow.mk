@@ -15,3 +15,6 @@ PICTURE_EXE      := openroad
 # Simulation and equivalence, for the bench and netlist targets.
 SIMULATOR        := poppy
 EQUIVALENCE      := eqcheck
+
+# Gate-level simulations of the scan chains and the reset.
+GATE_SIM         := $(SIMULATOR) sim --threads 3
