@@ -97,5 +97,48 @@ power-sources: place
 	@SOURCES_DEF=$(PLACED_DEF) SOURCES_LEFS="$(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef" \
 	    $(OPENROAD) -no_init -exit scripts/power_sources.tcl 2>/dev/null | sed -n '/^\[power\]/,$$p'
 
+# ---------------------------------------------------------------- model and bench
+# The frame generator's check and the committed vectors, regenerated and
+# compared byte for byte.
+model-check:
+	python3 model/check_frame_gen.py
+	python3 model/gen_cases.py --check
+
+# Lock, design and bench checks of the sign-off, with the mutants.
+SIGNOFF_JOBS ?= 8
+
+bench:
+	signoff run signoff/edrx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/edrx.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
+
+# ---------------------------------------------------------------- gate-level checks
+OWNCHECKS := $(BUILD)/ownchecks
+SIM_ENV   := SIMULATE="$(GATE_SIM)" OPENROAD=$(OPENROAD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+             LEFS="$(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef"
+SIM_NETLIST ?= $(PLACED_DEF)
+
+scan-sim: place
+	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/scan
+
+scan-sim-bad: place
+	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/scan_bad
+
+reset-sim: place
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/reset_layout
+
+reset-sim-bad: place
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
+
+# ---------------------------------------------------------------- continuous integration
+# The README's test command. Each step stops the run on a failure.
+ci: model-check check-floorplan-bad bench mutants place early check-floorplan scan-sim reset-sim
+	@echo "ci: all steps passed"
+
+.PHONY: model-check bench mutants scan-sim scan-sim-bad reset-sim reset-sim-bad ci
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/kit $(STAMPS)

@@ -32,10 +32,10 @@ reason = "the SRAM view limits these pins to a 0.04 ns slew, which no cell of th
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after the first placement"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched after the first placement; test_mode only opens the clock gates and holds the resets released for scan"
 
 # ---------------------------------------------------------------- resets
 [[crossing]]
@@ -193,3 +193,10 @@ sources.VSS = [
     ["met5", 1.00, 35.88],
     ["met5", 3099.40, 35.88]
 ]
+
+# ---------------------------------------------------------------- faults
+# The marker latency must be the same in every frame, so a marker one cycle
+# late in every second frame must fail the bench.
+[[fault]]
+patch = "tests/faults/late_sfd.patch"
+fails = "bench"
