@@ -337,20 +337,70 @@ def read_after(case, chip, addr, value, mask=None, delay=1400, segment=-1):
     case.read(cycle, addr, value, mask)
 
 
-def case_smoke():
+class EarlyLateOnly(rx.Demodulator):
+    """Demodulator whose timing follows the early/late loop alone."""
+
+    def symbol(self, rate):
+        self.accum = 0
+        return super().symbol(rate)
+
+
+SMOKE_DECOY = 4.0
+
+
+def smoke_case(decoys):
     case = Case("smoke", seed=101)
-    cfg = config(5)
+    cfg = config(5, drift=(-16, -8, 0, 32, 16, 24, -24))
     first = fg.Frame(payload=b"edrx smoke", code=5, preamble=64, rate=rx.RATE_6M8, taps=TAPS)
     lead = 5 * rx.BINS + 123
-    case.new_segment(lead + frame_chips(first) + 2000)
+    end1 = lead + frame_chips(first)
+
+    # drift of 2.0 bins a segment without noise, tracked by hypothesis 3
+    drifting = frame(5, 20, rx.RATE_6M8, salt=90, taps=((0, 6.0),), ppm=fg.ppm_for_step(2.0))
+    quiet = after_gap(end1)
+    p2 = quiet + 7 * rx.BINS + 51
+    end2 = p2 + frame_chips(drifting)
+
+    case.new_segment(end2 + 2000)
+    case.air.set_noise(quiet, end2 + 2000, 0.0)
     case.place(first, lead)
+    case.place(drifting, p2)
+    for y in decoys:
+        for u in range(-2, 6):
+            case.air.add_energy(y + u, SMOKE_DECOY)
     case.render()
     case.want(first.payload)
+    case.want(drifting.payload)
 
     case.program(0, cfg)
     case.session(0, cfg)
+    finish_frame(case, end1)
     case.play_all()
     case.solve()
+    return case, cfg
+
+
+def case_smoke():
+    # A decoy goes into the empty half of the 6.81 Mb/s symbols that carry a
+    # 0 and that a receiver without the feed-forward term would read at
+    # least 8 below the decoy, while the model reads them at least 8 above.
+    plain_case, cfg = smoke_case([])
+    record = plain_case.runs[0].frames[1]
+    plain = record.demod.trace
+    ref = record.reference
+    alone = EarlyLateOnly(plain_case.segments[0].energy, record.timestamp, ref.weights, ref.step,
+                          cfg.scr_seed)
+    for i in range(len(plain)):
+        alone.symbol(rx.RATE_850K if i < rx.PHR_SYMBOLS else rx.RATE_6M8)
+    decoy = SMOKE_DECOY * sum(rx.spread_weights(ref.weights, 2))
+    chosen = [i for i, (t, a) in enumerate(zip(plain, alone.trace))
+              if i >= rx.PHR_SYMBOLS and t[4] == 0 and t[2] > decoy + 8 and a[2] < decoy - 8]
+    case, _ = smoke_case([plain[i][0] + 32 + 2 * plain[i][1] for i in chosen])
+
+    trace = case.runs[0].frames[1].demod.trace
+    if ([t[0] for t in trace] != [t[0] for t in plain] or len(chosen) < 8
+            or any(trace[i][3] != decoy for i in chosen)):
+        raise RuntimeError("smoke: the decoys are not placed as intended")
     case.end(case.cycle + 3000)
     return case
 
@@ -380,7 +430,14 @@ def case_workload():
     return case
 
 
-def case_rates():
+def burst_ends(f, place):
+    """Receive chip of the last chip of every PHR and payload burst."""
+    pulses = fg.frame_pulses(f)
+    data = [c for c in pulses.chips if c >= pulses.data_start]
+    return [place + c for i, c in enumerate(data) if i + 1 == len(data) or data[i + 1] != c + 1]
+
+
+def rates_case(decoys):
     case = Case("rates", seed=103)
     cfg = config(3)
     frames = [frame(3, 4, rx.RATE_850K, salt=5), frame(3, 10, rx.RATE_6M8, salt=6),
@@ -390,16 +447,51 @@ def case_rates():
     for f in frames:
         places.append(chip)
         chip += frame_chips(f)
-    case.new_segment(chip + 2000)
+
+    # No noise, and an echo of energy 3 one chip after every data burst,
+    # which the preamble lacks. The early/late loop then moves the timing
+    # one chip later and back every four symbols.
+    tracked = frame(3, 20, rx.RATE_6M8, salt=8, taps=((0, 6.0),))
+    quiet = after_gap(chip)
+    places.append(quiet + 6 * rx.BINS + 77)
+    frames.append(tracked)
+    end = places[-1] + frame_chips(tracked)
+
+    case.new_segment(end + 2000)
+    case.air.set_noise(quiet, end + 2000, 0.0)
     for f, p in zip(frames, places):
         case.place(f, p)
         case.want(f.payload)
+    for c in burst_ends(tracked, places[-1]):
+        case.air.add_energy(c + 1, 3.0)
+    for y in decoys:
+        for u in range(-1, 3):
+            case.air.add_energy(y + u, 5.0)
     case.render()
 
     case.program(0, cfg)
     case.session(0, cfg)
+    finish_frame(case, chip)
     case.play_all()
     case.solve()
+    return case
+
+
+def case_rates():
+    # A decoy of energy 5 goes into the empty half of every 6.81 Mb/s
+    # symbol that carries a 0 and follows a move one chip earlier. Its
+    # weighted sum lies between those of the burst read at the new and at
+    # the old timing.
+    plain = rates_case([]).runs[0].frames[3].demod.trace
+    decoys = [plain[i + 1][0] + 32 + 2 * plain[i + 1][1]
+              for i in range(rx.PHR_SYMBOLS, len(plain) - 1)
+              if plain[i][5] == -1 and plain[i + 1][4] == 0]
+    case = rates_case(decoys)
+
+    trace = case.runs[0].frames[3].demod.trace
+    if ([t[0] for t in trace] != [t[0] for t in plain] or len(decoys) < 8
+            or any(t[3] >= t[2] for t, p in zip(trace, plain) if t[2:4] != p[2:4])):
+        raise RuntimeError("rates: the decoys are not placed as intended")
     case.end(case.cycle + 3000)
     return case
 
@@ -501,6 +593,23 @@ def rs_pattern(data, block, positions):
     return rx.rs_decode(word)
 
 
+def decoy_burst(air, f, phr_chip, index):
+    """Energy in the empty half of PHR symbol index of a frame with taps at
+    0 and 3 chips of energy 6 and no noise. Its weighted sum is 32 w(3) below
+    the burst's, and its first four chips, from the early chip on, add up to
+    64."""
+    state = f.scrambler()
+    for _ in range(index):
+        _, state = rx.hop_position(state, 16)
+    hop, _ = rx.hop_position(state, 16)
+    bit = f.phr()[index]
+    start = phr_chip + index * 512 + (1 - bit) * 256 + hop * 16
+    energies = [31, 11, 11, 11] + [10] * 13 + [8, 8, 7]
+    for u, e in enumerate(energies):
+        air.add_energy(start - 1 + u, float(e))
+    return bit
+
+
 def case_errors():
     case = Case("errors", seed=106)
     case.dense = True
@@ -528,17 +637,23 @@ def case_errors():
         raise RuntimeError("errors: five-error pattern not detected by the root count")
     roots.flips = tuple(flip_symbols(0, miss))
 
-    frames = [corrected, failed, phr_single, phr_double, roots]
-    intents = [corrected.payload, "error", phr_single.payload, "term", "error"]
+    # no noise, taps at 0 and 3 chips, and a decoy burst in one PHR symbol
+    decoyed = frame(6, 6, salt=25, taps=((0, 6.0), (3, 6.0)))
+    decoy_symbol = 5
+
+    frames = [corrected, failed, phr_single, phr_double, roots, decoyed]
+    intents = [corrected.payload, "error", phr_single.payload, "term", "error", decoyed.payload]
     places = []
     chip = 1200
     for f in frames:
         places.append(chip)
         chip = after_gap(chip + frame_chips(f)) + 900
     case.new_segment(chip)
+    case.air.set_noise(places[-1] - 3 * rx.BINS, chip, 0.0)
     for f, p, want in zip(frames, places, intents):
         case.place(f, p)
         case.want(want)
+    decoy_bit = decoy_burst(case.air, decoyed, places[-1] + decoyed.data_start(), decoy_symbol)
     case.render()
 
     case.program(0, cfg)
@@ -551,8 +666,16 @@ def case_errors():
     frames_found = case.runs[0].frames
     read_after(case, frames_found[2].end_chip, rx.REG_PHR, frames_found[2].phr.register())
     read_after(case, frames_found[3].end_chip, rx.REG_PHR, 0, mask=0x03000000)
+
+    # the decoy half loses by 32 w(3), and the PHR needs no correction
+    symbol = frames_found[5].demod.trace[decoy_symbol]
+    weights = frames_found[5].reference.weights
+    if (symbol[4] != decoy_bit or weights[3] == 0
+            or abs(symbol[2] - symbol[3]) != 32 * weights[3] or frames_found[5].phr.corrected):
+        raise RuntimeError("errors: the decoy burst is not placed as intended")
+    read_after(case, frames_found[5].end_chip, rx.REG_PHR, frames_found[5].phr.register())
     case.end(case.cycle + 2000)
-    case.read(case.cycle + 1500, rx.REG_FRAMES, (3 << 16) | 5)
+    case.read(case.cycle + 1500, rx.REG_FRAMES, (3 << 16) | 6)
     return case
 
 
@@ -653,6 +776,12 @@ def case_noise():
     for g in case.runs[0].groups[:10]:
         if g.hit:
             raise RuntimeError("noise: a noise group detects")
+
+    # no group has detected, so the core is still searching
+    for g in (1, 6):
+        read_after(case, g * rx.GROUP_CHIPS + rx.GROUP_CHIPS // 2, rx.REG_CORE_STATE, 1, delay=0)
+    found = case.runs[0].frames[0]
+    read_after(case, found.end_chip, rx.REG_PHR, found.phr.register(), delay=600)
 
     # The missed frame's full group would detect at the reset ratio, so its
     # DET_INFO (peak under the new code, no hit) shows that both writes arrived.
@@ -783,38 +912,100 @@ def case_sfd():
             and seg.word_cycle[word + 2] == seg.word_cycle[word] + 2):
         raise RuntimeError("sfd: words after the SFD are not back to back")
     read_after(case, frames[1].timestamp + 19 * 512, rx.REG_PHR, frames[1].phr.register(), delay=300)
+
+    # Four symbols after the orphan preamble's timeout the core must be
+    # searching again. The group after the last detecting one must not detect,
+    # so that the read also shows that its result did not restart the timeout.
+    orphan_groups = [g for g in case.runs[0].groups if g.start < p1]
+    last = [g for g in orphan_groups if g.hit][-1]
+    read_chip = last.start + rx.GROUP_CHIPS + (cfg.sfd_timeout + 4) * rx.BINS
+    between = [g for g in case.runs[0].groups
+               if g.start > last.start and g.start + rx.GROUP_CHIPS < read_chip]
+    if not between or any(g.hit for g in between):
+        raise RuntimeError("sfd: the timeout read is not placed as intended")
+    case.read(case.cycle_of_chip(case.segments[0], read_chip), rx.REG_CORE_STATE, 1)
     case.end(case.cycle + 3000)
     return case
+
+
+# A code with one nonzero chip: all of a symbol's signal energy then lies
+# in the window of code chip 0.
+ONE_CHIP = {1: "+" + "0" * 30}
 
 
 def case_firstpath():
     case = Case("firstpath", seed=111)
     cfg = config(6)
+    floored = config(6, fp_floor=0x200)
+    one_seed = 0x2B5D
+    one = config(6, code_mag=1, scr_seed=one_seed)
+
     weak_first = frame(6, 10, salt=70, taps=((0, 4.8), (6, 12.0)))
     single = frame(6, 8, salt=71, taps=((0, 14.0),))
+    # D at the weak path lies between FLOOR and FLOOR + 256
+    above_floor = frame(6, 8, salt=72, taps=((0, 2.5), (6, 8.0)))
+    # zero noise and chip energies of 6, far below 16
+    sparse = frame(1, 8, salt=73, table=ONE_CHIP, seed=one_seed, taps=((0, 6.0),))
+
     p1 = 7 * rx.BINS + 333
     end1 = p1 + frame_chips(weak_first)
     p2 = after_gap(end1) + 11 * rx.BINS + 17
     end2 = p2 + frame_chips(single)
-    case.new_segment(end2 + 2000)
-    case.place(weak_first, p1)
-    case.place(single, p2)
-    case.want(weak_first.payload)
-    case.want(single.payload)
+    r3 = after_gap(end2)
+    p3 = r3 + 9 * rx.BINS + 211
+    end3 = p3 + frame_chips(above_floor)
+    r4 = after_gap(end3)
+    p4 = r4 + 5 * rx.BINS + 126
+    end4 = p4 + frame_chips(sparse)
+    case.new_segment(end4 + 2000)
+    case.air.set_noise(r4, end4 + 2000, 0.0)
+    places = (p1, p2, p3, p4)
+    frames = (weak_first, single, above_floor, sparse)
+    for f, p in zip(frames, places):
+        case.place(f, p)
+        case.want(f.payload)
     case.render()
 
+    # The new settings are written inside a frame and are taken at the IDLE
+    # that follows its last byte.
+    seg = case.segment
     case.program(0, cfg)
-    case.session(0, cfg)
+    case.session(0, cfg, stop_chip=r3)
     finish_frame(case, end1)
+    finish_frame(case, end2)
+    case.write(case.cycle_of_chip(seg, p2 + single.data_start() + 2000), rx.REG_FP_CFG,
+               floored.register_writes()[2][1])
+    case.session(r3, floored, stop_chip=r4)
+    finish_frame(case, end3)
+    at = case.cycle_of_chip(seg, p3 + above_floor.data_start() + 2000)
+    case.write(at, rx.REG_FP_CFG, one.register_writes()[2][1])
+    case.write(at, rx.REG_SCR_SEED, one.scr_seed)
+    case.write(at, rx.REG_CODE, one.code_mag)
+    case.session(r4, one)
     case.play_all()
     case.solve()
 
-    for frame_record, place, f in zip(case.runs[0].frames, (p1, p2), (weak_first, single)):
+    found = [f for r in case.runs for f in r.frames]
+    for frame_record, place, f in zip(found, places, frames):
         ref = frame_record.reference
         if frame_record.timestamp != place + f.data_start():
             raise RuntimeError("firstpath: first path not at the earliest path")
         read_after(case, frame_record.end_chip, rx.REG_FIRST_PATH, ref.first, delay=600)
         read_after(case, frame_record.end_chip, rx.REG_TIMESTAMP, frame_record.timestamp, delay=600)
+
+    # the floor must decide the third frame's first path
+    ref = found[2].reference
+    diff = rx.path_difference(ref.result.corr)
+    if not floored.fp_floor + 64 < diff[ref.first] < floored.fp_floor + 192:
+        raise RuntimeError("firstpath: D at the weak path is not placed against the floor")
+    # its symbols start at chip 6 of a word, which then holds both symbols
+    if found[3].reference.first % 8 != 6:
+        raise RuntimeError("firstpath: the sparse frame's symbols do not start at chip 6")
+
+    # PHR holds the first frame's value through the second frame's PHR
+    read_after(case, found[1].timestamp + 5000, rx.REG_PHR, found[0].phr.register(), delay=0)
+    for frame_record in found:
+        read_after(case, frame_record.end_chip, rx.REG_PHR, frame_record.phr.register(), delay=700)
     case.end(case.cycle + 3000)
     return case
 
