@@ -557,12 +557,96 @@ one ``clk`` period, ignoring clock latency, with its hold check removed.
 7. Floorplan
 ============
 
-The floorplan follows the data flow: samples enter on the west edge inside
-a macro-free band across the middle third of the height, the two bank
-groups stand in rows above and below the band with port 1 facing it, and
-the results leave on the east edge. The outline, the macro rows, the
-reserved met3 tracks, the pins and the power grid are derived in the
-floorplan scripts' document, doc/floorplan.rst.
+The floorplan follows the data flow. Samples enter on the west edge inside a
+macro-free band across the middle third of the height, the two bank groups
+stand in rows above and below the band with port 1 facing it, and the
+results leave on the east edge.
+
+7.1 Outline
+-----------
+
+Utilization is the area of the standard cells, with every flip-flop counted
+as its scan flip-flop and without taps, fill or decap, plus the macro area,
+over the core area, as the flow and the sign-off count it. The outline is
+computed from the netlist. The figures at NUM_HYP = 4 are listed below.
+
+=============================  ==========================================
+Quantity                       Value
+=============================  ==========================================
+Cell area with scan            1.346 mm2
+Macro area                     10 x 0.1907 = 1.907 mm2
+Core at 55%                    (1.346 + 1.907) / 0.55 = 5.91 mm2
+Core                           3,080.16 x 1,920.32 um (706 rows)
+Core margin                    10.12 um east-west, 10.88 um north-south
+Die                            3,100.40 x 1,942.08 um = 6.021 mm2
+Die aspect                     1.596:1 (whole rows and sites)
+Headroom to the 7 mm2 limit    about 0.98 mm2
+=============================  ==========================================
+
+The core starts 10.88 um up, a multiple of the met3 pitch (0.68 um), so the
+met3 tracks keep one position against the rails in every row.
+
+7.2 Macros and the band
+-----------------------
+
+The middle third of the core height (y from 651 to 1,291 um) holds no
+macro. The macros stand in two rows of five, flush with the west and east
+core edges. The south row (u_seg_a0 to a3, then u_prof_0) is placed R0 at
+y = 252.96 um and the north row (u_seg_b0 to b3, then u_prof_1) MX at
+y = 1,292.00 um, so port 1 of every macro faces the band and port 0 faces
+a strip of about 240 um along the outer edge. The 5 x 479.78 um of macros
+leave 682 um of the width for four channels, shared in the ratio 3:3:3:2
+so that the channels beside the segment banks' accumulate logic are the
+widest (185.4, 185.4, 185.4 and 125.1 um).
+
+7.3 Manufacturing rules
+-----------------------
+
+A setup step reads the installed kit at build time and applies the three
+rules without changing any layer. It reserves every fourth met3 track,
+counted on the kit's met3 track grid, as a routing blockage from the west
+edge to the east edge across the band (236 tracks). Of the four phases of
+that count, two lie 0.34 um from the rail centres and two 1.02 um. The
+power grid's via stacks put met3 pads 0.165 um either side of each rail,
+so a 0.30 um wire on a track 0.34 um from a rail would clear them by only
+0.025 um, and every strap would block every reserved track. The step
+therefore takes a phase 1.02 um from the rails and stops with an error if
+no phase reaches that. It also keeps every clock net above the last buffer
+level on met3 and met4, and gives one site of padding on each side of every
+master with six or more signal pins (76 masters), found by querying the
+library.
+
+7.4 Pins
+--------
+
+The ports are placed by a script in a fixed order: samples on the west
+edge and results on the east edge, on met3 inside the band on unreserved
+tracks, APB on the north edge and scan on the south edge, on met2 over the
+middle half of the edge.
+
+7.5 Power grid
+--------------
+
+The grid has met1 rails, met4 vertical straps 1.6 um wide (a pair every
+54.28 um) and met5 horizontal straps 6 um wide (one of each supply every
+100 um), which cross the macros and join their met4 vccd1 and vssd1 pins.
+met5 carries no signal. The block is fed at the west and east ends of its
+met5 straps, which are the sign-off's power sources. The limit is 2% of
+1.60 V, 32 mV a rail. At about 140 mW (60 mW for the macros at 6 mW each
+and an estimated 80 mW of cells) each rail carries about 90 mA, and a met5
+strap pair fed from both ends over 3.1 mm drops about 9 mV
+(0.0285 ohm/sq x 3,080 / 6 x 4.5 mA / 8), which leaves the rest of the
+budget to met4, the vias and the rails.
+
+7.6 Clocks and scan
+-------------------
+
+Scan flip-flops replace the plain ones after the floorplan (35,896), and
+the chains are stitched by location after the first global placement:
+chains 0 to 14 hold 2,361 or 2,362 clk flip-flops each and chain 15 the
+466 pclk flip-flops. The clock tree is built by the project's own script
+with its trunks on met3 and met4, and the SRAM clock pins are balanced
+against the register sinks.
 
 8. Timing budgets
 =================
