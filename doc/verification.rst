@@ -206,3 +206,27 @@ The run has no delays, so it shows unknown values that logic carries from
 registers without a reset, and not glitches or reset timing. A register
 whose unknown start is masked by the logic around it is not seen, even
 where the hardware could start in either state.
+
+4. Mutants
+==========
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic and runs every bench run on each. The run on commit 26e58a7
+caught 26 of 30 (the bar is 85%) and 19 of 20 (the bar is 70%), with four
+mutants of the full draw proved equivalent and replaced. The survivors and
+the reason no test catches them are listed below. They rest on reading the
+RTL, not on a proof by a tool.
+
+====  ===============================================  ==========================================================
+No.   Mutant                                           Why no output shows it
+====  ===============================================  ==========================================================
+19    test_mode stuck at 1 on a clock gate's test pin  The gate stays open, which changes power only
+24    RS locator length limit 4 read as 5              A length of 5 skips the Chien search, so the root count
+                                                       stays 0 and the block fails either way
+25    first-path start inverted in the issue counter   The counter differs only after an abort in mid-read, and
+                                                       only while the read enable is low
+27    RS core state bit in the locator-sum test        The state can only be reached between blocks, and a block
+                                                       ends at least 432 cycles after the decoder is idle again
+98    SFD switch flag without reset                    It is rewritten at every accepted word, so only its value
+                                                       before the first word differs, and that value is not used
+====  ===============================================  ==========================================================
