@@ -14,7 +14,9 @@ PICTURE_EXE      := openroad
 
 # Simulation and equivalence, for the bench and netlist targets.
 SIMULATOR        := poppy
-EQUIVALENCE      := eqcheck
+EQUIVALENCE       := tools/equivalence.sh
+EQUIVALENCE_FILES := tools/equivalence.sh tools/equivalence.yaml tools/equivalence_netlist.tcl \
+                     tools/equivalence_ports.tcl
 
 # Gate-level simulations of the scan chains and the reset.
 GATE_SIM         := $(SIMULATOR) sim --threads 3
