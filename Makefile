@@ -133,9 +133,28 @@ reset-sim-bad: place
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
 
+# ---------------------------------------------------------------- equivalence
+# The last netlist of the layout flow against the RTL. NETLIST may name
+# another netlist, DEF or layout database of the block.
+NETLIST    ?=
+EQUIV_FROM := $(or $(NETLIST),$(PLACED_DEF))
+EQUIV_NAME := $(basename $(notdir $(EQUIV_FROM)))
+EQUIV_WORK := $(BUILD)/equiv/$(EQUIV_NAME)
+
+equiv: $(if $(NETLIST),synth,place)
+	@scripts/redo.sh $(STAMPS)/equiv_$(EQUIV_NAME) "$(EQUIV_WORK)/report.json" \
+	    "$(EQUIV_FROM) $(RTL) $(STAMPS)/synth $(EQUIVALENCE_FILES)" -- \
+	    $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
+
+# A copy of the netlist with one gate changed must fail the proof.
+equiv-bad: $(if $(NETLIST),synth,place)
+	$(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
+
+.PHONY: equiv equiv-bad
+
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
-ci: model-check check-floorplan-bad bench mutants place early check-floorplan scan-sim reset-sim
+ci: model-check check-floorplan-bad bench mutants place early check-floorplan equiv scan-sim reset-sim
 	@echo "ci: all steps passed"
 
 .PHONY: model-check bench mutants scan-sim scan-sim-bad reset-sim reset-sim-bad ci
