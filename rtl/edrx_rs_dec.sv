@@ -210,16 +210,11 @@ module edrx_rs_dec (
   logic [5:0] product_main;
   logic [5:0] product_side;
   logic [5:0] shifted_previous;
-  logic [5:0] locator_term;
   logic       core_release;
 
   assign lengthen         = (delta != 6'd0) && ({bm_length, 1'b0} <= {2'd0, iteration});
   assign shifted_previous = (index_j == 4'd0) ? 6'd0 : previous[{1'b0, index_k}];
   assign locator_sum      = locator[0] ^ locator[1] ^ locator[2] ^ locator[3] ^ locator[4];
-
-  // index_j is four bits wide and the locator has nine terms, so the read is
-  // bounded to keep every select inside the array.
-  assign locator_term     = (index_j <= 4'(PARITY)) ? locator[index_j] : 6'd0;
 
   // One general multiplier for the serial steps, and a second one for the
   // previous-polynomial term of the locator update. index_k runs down while
@@ -227,9 +222,9 @@ module edrx_rs_dec (
   always_comb begin
     product_side = gf_mul(delta, shifted_previous);
     case (core_state)
-      CORE_DISCREPANCY: product_main = gf_mul(locator_term, syndrome[index_k]);
-      CORE_UPDATE:      product_main = gf_mul(gamma, locator_term);
-      CORE_EVALUATOR:   product_main = gf_mul(locator_term, syndrome[index_k]);
+      CORE_DISCREPANCY: product_main = gf_mul(locator[index_j], syndrome[index_k]);
+      CORE_UPDATE:      product_main = gf_mul(gamma, locator[index_j]);
+      CORE_EVALUATOR:   product_main = gf_mul(locator[index_j], syndrome[index_k]);
       CORE_HORNER:      product_main = gf_mul(work, chien_point);
       CORE_NUMERATOR:   product_main = gf_mul(work, chien_point);
       CORE_INVERSE:     product_main = gf_mul(power, index_j[0] ? divisor : power);
@@ -294,7 +289,7 @@ module edrx_rs_dec (
         // the old value when coefficient j is written.
         CORE_UPDATE: begin
           locator[index_j]  <= product_main ^ product_side;
-          previous[index_j] <= lengthen ? locator_term : shifted_previous;
+          previous[index_j] <= lengthen ? locator[index_j] : shifted_previous;
           if (index_j == 4'd0) begin
             if (lengthen) begin
               bm_length <= {1'b0, iteration} + 4'd1 - bm_length;
