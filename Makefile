@@ -11,6 +11,7 @@ include tools/flow.mk
 SHELL      := /bin/bash
 PDK_ROOT   ?= /opt/pdk
 FLOW_HOME  ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 THREADS    ?= 8
 CPUS       ?= 0-7
 PIN        := taskset -c $(CPUS)
