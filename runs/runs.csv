@@ -8,3 +8,12 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 7,,place,86394,35884,6023012,56.0,0.154,0.0,0.078,,,RTL update; flow unchanged; early sign-off and floorplan check run on it
 8,placed_signoff_checks.rst,place,86394,35884,6023012,56.0,,,,,,crossings; grid; structure; macros and placement checks on the placed DEF
 9,,place,85683,35896,6021225,56.4,0.228,0.0,0.069,,,RTL update; setup repair with the 0.05 ns margin of the clock tree settings
+10,clock_tree.rst,cts,101086,35884,6020331,56.7,0.175,0.0,0.100,,,tree 3.30 ns at ss; macro clock pins within 0.069 ns of the registers; hold WNS at ff
+11,first_route.rst,grt,,35884,6020331,,0.20,0.0,,473 edges over by 498 tracks,,reserves 0.45 0.35 0.15 0.15 on met1 to met4
+12,first_route.rst,grt,102058,35884,6020331,57.0,0.180,0.0,0.100,1 edge over by 1 track,,reserves 0.10 0.10 0 0 kept
+13,first_route.rst,route,102058,35884,6020331,57.0,,,,1 edge over by 1 track,0,612 trunk pieces off met3 and met4 before the trunk hook
+14,first_route.rst,final,102058,35884,6020331,57.0,0.120,0.0,0.095,1 edge over by 1 track,0,sign-off slack electrical clocks PASS; setup 0.203 and hold 0.066
+15,routed_layout.rst,cts,104266,35896,6021225,57.2,0.239,0.0,0.101,,,placement after the RTL update; four one-buffer steps on three macro clock pins
+16,routed_layout.rst,final,105070,35896,6021225,57.4,0.217,0.0,0.093,1 edge over by 1 track,0,rule and clock reports PASS; sign-off slack electrical clocks PASS; setup 0.234 and hold 0.069
+17,eco_round.rst,eco,106009,35896,6021225,57.4,0.234,0.0,0.141,,0,margins 0.05 and 0.10 on sign-off parasitics; 939 hold buffers
+18,eco_round.rst,eco,105138,35896,6021225,57.4,0.234,0.0,0.111,,0,margins 0.03; 68 hold buffers; sign-off slack electrical clocks PASS with hold 0.111

@@ -1,0 +1,104 @@
+# ============================================================================
+# route.mk : clock tree, routing, finishing, ECO and layout reports
+# ============================================================================
+#
+#   make cts              clock tree, macro clock pins, repair (4_cts.odb)
+#   make route            global route, antennas, detailed route, fillers
+#   make final            final database, DEF, netlist, SPEF and GDS
+#   make eco              ECO round on the final database (variant eco)
+#   make layout-rules     reserved met3 tracks and clock trunk layers
+#   make layout-rules-bad the same report, shown failing on tests/cases
+#   make clock-report     clock latency and skew at ss and ff
+#   make route-pictures   runs/edrx_cts.png and runs/edrx_routed.png
+#
+# Included by the Makefile after its own variables. ROUTE_WORK and
+# ROUTE_CONFIG move these stages to another work folder or configuration.
+
+ROUTE_WORK     ?= $(BUILD)/flow
+ROUTE_CONFIG   ?= $(CURDIR)/flow/config.mk
+ROUTE_RESULTS  := $(ROUTE_WORK)/results/sky130hd/edrx/base
+ROUTE_REPORTS  := $(ROUTE_WORK)/reports/sky130hd/edrx/base
+ECO_RESULTS    := $(ROUTE_WORK)/results/sky130hd/edrx/eco
+ROUTE_LEFS     := $(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef
+SIGNOFF_SPEF   ?= $(BUILD)/signoff/edrx/parasitics
+
+ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(ROUTE_CONFIG) FLOW_SCRIPTS=$(CURDIR)/flow \
+              WORK_HOME=$(CURDIR)/$(ROUTE_WORK) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
+
+ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/rules.tcl tools/flow.mk
+
+.PHONY: cts route final eco layout-rules layout-rules-bad clock-report route-pictures
+
+# ---------------------------------------------------------------- clock tree
+cts: place
+	@scripts/redo.sh $(STAMPS)/cts "$(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.def" \
+	    "$(STAMPS)/place $(ROUTE_SETTINGS) flow/cts.tcl flow/scan_free.tcl constraints" -- \
+	    $(PIN) $(ORFS_ROUTE) do-cts
+
+# ---------------------------------------------------------------- routing
+route: cts
+	@scripts/redo.sh $(STAMPS)/route "$(ROUTE_RESULTS)/5_route.odb" \
+	    "$(STAMPS)/cts $(ROUTE_SETTINGS) flow/route.tcl tools/trunk_routing.tcl" -- \
+	    $(PIN) $(ORFS_ROUTE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---------------------------------------------------------------- finishing
+final: route
+	@scripts/redo.sh $(STAMPS)/final "$(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.gds" \
+	    "$(STAMPS)/route $(ROUTE_SETTINGS)" -- \
+	    $(PIN) $(ORFS_ROUTE) do-finish do-gds
+
+# ---------------------------------------------------------------- ECO
+# One round on the final database with sign-off's extracted parasitics where
+# a sign-off run left them, written as variant eco and finished from there.
+eco: final
+	@scripts/redo.sh $(STAMPS)/eco "$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds" \
+	    "$(STAMPS)/final $(ROUTE_SETTINGS) flow/eco.tcl tools/trunk_routing.tcl $(SIGNOFF_SPEF)" -- \
+	    sh -c 'rm -f $(ECO_RESULTS)/6_1_fill.odb && \
+	        ECO_SPEF=$(CURDIR)/$(SIGNOFF_SPEF) ECO_TRUNK_TCL=$(CURDIR)/tools/trunk_routing.tcl \
+	        $(PIN) $(ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	        test -f $(ECO_RESULTS)/6_1_fill.odb && \
+	        $(PIN) $(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds'
+
+# ---------------------------------------------------------------- layout reports
+LAYOUT_DEF ?= $(ROUTE_RESULTS)/6_final.def
+
+layout-rules: final
+	@scripts/redo.sh $(STAMPS)/layout-rules "$(ROUTE_REPORTS)/layout_rules.txt" \
+	    "$(STAMPS)/final $(LAYOUT_DEF) scripts/layout_rules.tcl" -- \
+	    bash -o pipefail -c 'RULES_DEF=$(LAYOUT_DEF) RULES_LEFS="$(ROUTE_LEFS)" \
+	        $(OPENROAD) -no_init -exit scripts/layout_rules.tcl | grep -v "^\[INFO ODB\|^OpenROAD\|^Features\|license" \
+	        | tee $(ROUTE_REPORTS)/layout_rules.txt.part && \
+	        mv $(ROUTE_REPORTS)/layout_rules.txt.part $(ROUTE_REPORTS)/layout_rules.txt'
+
+# The bad layout must fail the report; this target passes only if it does.
+layout-rules-bad: kit
+	@set -o pipefail; if RULES_DEF=tests/cases/layout_rules_bad.def RULES_LEFS="$(ROUTE_LEFS)" \
+	    $(OPENROAD) -no_init -exit scripts/layout_rules.tcl | grep -v "^\[INFO ODB"; then \
+	    echo "layout-rules-bad: the report passed a bad layout"; exit 1; \
+	else \
+	    echo "layout-rules-bad: the report failed the bad layout, as it must"; \
+	fi
+
+CLOCK_CORNER_LIBS_ss := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+CLOCK_CORNER_LIBS_ff := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+
+clock-report: final
+	@scripts/redo.sh $(STAMPS)/clock-report "$(ROUTE_REPORTS)/clock_ss.txt $(ROUTE_REPORTS)/clock_ff.txt" \
+	    "$(STAMPS)/final $(LAYOUT_DEF) scripts/clock_report.tcl constraints/edrx_func.sdc" -- \
+	    bash -o pipefail -c 'for corner in ss ff; do \
+	        if [ $$corner = ss ]; then libs="$(CLOCK_CORNER_LIBS_ss)"; else libs="$(CLOCK_CORNER_LIBS_ff)"; fi; \
+	        CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LEFS="$(ROUTE_LEFS)" CLOCK_DEF=$(LAYOUT_DEF) \
+	            CLOCK_SPEF=$(ROUTE_RESULTS)/6_final.spef CLOCK_SDC=constraints/edrx_func.sdc \
+	            $(PIN) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	            | grep -v "^\[INFO ODB\|STA-1140\|^OpenROAD\|^Features\|license" \
+	            | tee $(ROUTE_REPORTS)/clock_$$corner.txt.part || exit 1; \
+	        mv $(ROUTE_REPORTS)/clock_$$corner.txt.part $(ROUTE_REPORTS)/clock_$$corner.txt; \
+	    done'
+
+# ---------------------------------------------------------------- pictures
+route-pictures: final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_RESULTS)/4_cts.def PICTURE_PNG=runs/edrx_cts.png \
+	    PICTURE_LEFS="$(ROUTE_LEFS)" $(PICTURE_EXE) -no_init -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_RESULTS)/6_final.def PICTURE_PNG=runs/edrx_routed.png \
+	    PICTURE_LEFS="$(ROUTE_LEFS)" $(PICTURE_EXE) -no_init -exit scripts/picture.tcl
