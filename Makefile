@@ -103,10 +103,79 @@ include flow/route.mk
 
 FINAL_DEF := $(ROUTE_RESULTS)/6_final.def
 
-# Routing and timing of the routed layout by the sign-off, for CI. A router
+# ---------------------------------------------------------------- model and bench
+# The frame generator's check and the committed vectors, regenerated and
+# compared byte for byte.
+model-check:
+	python3 model/check_frame_gen.py
+	python3 model/gen_cases.py --check
+
+# Lock, design and bench checks of the sign-off, with the mutants.
+SIGNOFF_JOBS ?= 8
+
+bench:
+	signoff run signoff/edrx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/edrx.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
+
+# ---------------------------------------------------------------- gate-level checks
+OWNCHECKS := $(BUILD)/ownchecks
+SIM_ENV   := SIMULATE="$(GATE_SIM)" OPENROAD=$(OPENROAD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+             LEFS="$(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef"
+SIM_NETLIST ?= $(PLACED_DEF)
+
+scan-sim: place
+	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/scan
+
+scan-sim-bad: place
+	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/scan_bad
+
+reset-sim: place
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/reset_layout
+
+reset-sim-bad: place
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
+
+# ---------------------------------------------------------------- equivalence
+# The last netlist of the layout flow against the RTL. NETLIST may name
+# another netlist, DEF or layout database of the block.
+NETLIST    ?=
+EQUIV_FROM := $(or $(NETLIST),$(PLACED_DEF))
+EQUIV_NAME := $(basename $(notdir $(EQUIV_FROM)))
+EQUIV_WORK := $(BUILD)/equiv/$(EQUIV_NAME)
+
+equiv: $(if $(NETLIST),synth,place)
+	@scripts/redo.sh $(STAMPS)/equiv_$(EQUIV_NAME) "$(EQUIV_WORK)/report.json" \
+	    "$(EQUIV_FROM) $(RTL) $(STAMPS)/synth $(EQUIVALENCE_FILES)" -- \
+	    $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
+
+# A copy of the netlist with one gate changed must fail the proof.
+equiv-bad: $(if $(NETLIST),synth,place)
+	$(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
+
+.PHONY: equiv equiv-bad
+
+# ---------------------------------------------------------------- continuous integration
+# The README's test command. Each step stops the run on a failure.
+ci: model-check check-floorplan-bad layout-rules-bad bench mutants place early check-floorplan \
+    final layout-rules route-signoff
+	$(MAKE) equiv NETLIST=$(FINAL_DEF)
+	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(FINAL_DEF)
+	@echo "ci: all steps passed"
+
+# Routing and timing of the routed layout by the sign-off. A router
 # violation, an open net or a negative slack fails unless signoff/pending
 # lists it.
 route-signoff: final
+	signoff run signoff/edrx.toml --only routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/route
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off on the routed layout, then the project's own checks.
+# The own checks run whatever the verdict, and the target fails with it.
+signoff: final
 	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/edrx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
 	    status=$${PIPESTATUS[0]}; \
@@ -115,7 +184,7 @@ route-signoff: final
 	    $(MAKE) scan-sim reset-sim SIM_NETLIST=$(FINAL_DEF) && \
 	    tail -1 $(BUILD)/signoff/edrx.log && exit $$status
 
-.PHONY: model-check bench mutants scan-sim scan-sim-bad reset-sim reset-sim-bad ci signoff
+.PHONY: model-check bench mutants scan-sim scan-sim-bad reset-sim reset-sim-bad ci route-signoff signoff
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/kit $(STAMPS)
