@@ -110,11 +110,11 @@ model-check:
 	python3 model/check_frame_gen.py
 	python3 model/gen_cases.py --check
 
-# Lock, design and bench checks of the sign-off, with the mutants.
+# Lock, design, bench and coverage checks of the sign-off, and the mutants.
 SIGNOFF_JOBS ?= 8
 
 bench:
-	signoff run signoff/edrx.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+	signoff run signoff/edrx.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
 mutants:
 	signoff run signoff/edrx.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
