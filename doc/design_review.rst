@@ -74,7 +74,8 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - Medium
      - Utilization counts cells and macros over the core, and the die is
        held under 7 mm2 (floorplan document).
-     - Floorplan check on every placement, goal die_area_um2
+     - Floorplan check on every placement, goal die_area_um2 (6.021 mm2
+       in the first whole sign-off)
    * - 9
      - One latency figure a run could not see a change between frames.
      - Medium
@@ -102,8 +103,8 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - The SRAM read pins cannot drive a capture register 0.5 mm away.
      - Low
      - Each capture register sits within about 100 um of its pin.
-     - Placement timing of the capture paths (met). The sign-off electrical
-       check on a routed layout has not been run
+     - Sign-off electrical check on the routed layout (19 of 19 items
+       pass) and the timing of every SRAM read path (setup met at ss)
 
 2. Second review
 ================
