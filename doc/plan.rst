@@ -690,3 +690,22 @@ One lane holds 6,944 ring flip-flops and 124 saturating tap adders, about
 90,000. The default drift steps of the first four hypotheses are -16, -8, 0
 and +8 (in 1/16 bin a segment), which covers about -250 to +125 ppm of
 crystal offset with the zero step for the common case.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit bd0fb06, with NUM_HYP = 4 and 85,683
+synthesized cells (35,896 flip-flops, 1.346 mm2 of cells counted as scan
+flip-flops). The outline computed from that netlist at 55% utilization and
+1.6:1 is fixed as listed below.
+
+=============  ==========================================
+Quantity       Value
+=============  ==========================================
+Die            3,100.40 x 1,942.08 um = 6.021 mm2
+Core           10.12, 10.88 to 3,090.28, 1,931.20 um
+Aspect         1.596:1 (whole rows and sites)
+=============  ==========================================
+
+From the freeze on, a change to the RTL needs a reason from a report, a
+review row or a failing test, written in the commit and in runs/.

@@ -37,6 +37,10 @@ export POST_SYNTH_TCL                 = $(FLOW_SCRIPTS)/scan_free.tcl
 # flip-flops and macros over the core, die 1.6:1). DIE_AREA and CORE_AREA
 # given here freeze it.
 export PRE_FLOORPLAN_TCL              = $(FLOW_SCRIPTS)/outline.tcl
+
+# Outline frozen at RTL freeze, as computed from its netlist (85,683 cells)
+export DIE_AREA                       = 0.00 0.00 3100.40 1942.08
+export CORE_AREA                      = 10.12 10.88 3090.28 1931.20
 export FASTROUTE_TCL                  = $(FLOW_SCRIPTS)/rules.tcl
 export FOOTPRINT_TCL                  = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL             = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -18,3 +18,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 17,eco_round.rst,eco,106009,35896,6021225,57.4,0.234,0.0,0.141,,0,margins 0.05 and 0.10 on sign-off parasitics; 939 hold buffers
 18,eco_round.rst,eco,105138,35896,6021225,57.4,0.234,0.0,0.111,,0,margins 0.03; 68 hold buffers; sign-off slack electrical clocks PASS with hold 0.111
 19,first_signoff.rst,signoff,105070,35896,6021225,58.5,0.234,0.0,0.069,,0,whole sign-off at 65f258f: 30 PASS and record FAIL (no runs/signoff.csv row yet); IR 0.68%; power 142 mW
+20,recorded_signoff.rst,signoff,105070,35896,6021225,58.5,0.234,0.0,0.069,,0,SIGNOFF PASS with --record; outline frozen, rebuild identical
