@@ -40,7 +40,16 @@ um; core 10.12, 10.88 to 3,090.28, 1,931.20 um). The layout was rebuilt
 with the frozen outline, and its placed and final DEFs are identical byte
 for byte to the signed-off ones (MD5 86fa9b68... for 6_final.def).
 
-4. Unchecked
+4. Clean checkout
+=================
+
+A fresh clone at commit 5907b71 ran ``bash .ci/run`` with an empty HOME in
+30 minutes and passed every step (bench with coverage and mutants, layout
+to GDS, early, routing and slack checks, own checks, equivalence of the
+routed netlist). Its final DEF is identical to the signed-off one (MD5
+86fa9b68...), so the clean rebuild reproduces the signed-off layout.
+
+5. Unchecked
 ============
 
 The own checks (floorplan and scan, reserved tracks and clock trunks,
