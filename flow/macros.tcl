@@ -6,10 +6,11 @@
 # row (group A, then the first profile bank) stands R0 in the lower third
 # and the north row (group B, then the second profile bank) stands MX in the
 # upper third, so that port 1 of every macro faces the band and port 0 faces
-# the logic strip along the outer edge. The rows touch the band and run from
-# the west core edge to the east core edge. The channels between segment
-# banks hold their accumulate logic and are wider than the one before the
-# profile bank.
+# the logic strip along the outer edge. The rows touch the band. The end
+# macros stand one edge channel inside the west and east core edges, because
+# address pins of both ports lie on the macro's side edges and their drivers
+# must stand in front of them. The channels between segment banks hold their
+# accumulate logic and are wider than the one before the profile bank.
 
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -19,6 +20,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set south_row {u_seg_a0 u_seg_a1 u_seg_a2 u_seg_a3 u_prof_0}
 set north_row {u_seg_b0 u_seg_b1 u_seg_b2 u_seg_b3 u_prof_1}
 set channel_weights {3 3 3 2}
+set edge_channel    40.0
 
 proc macro_of {wrapper} {
     set inst [[ord::get_db_block] findInst "$wrapper.u_macro"]
@@ -33,17 +35,18 @@ set master [[macro_of [lindex $south_row 0]] getMaster]
 set macro_width  [$master getWidth]
 set macro_height [$master getHeight]
 
-set free [expr {[$core dx] - 5 * $macro_width}]
-set weight_sum [tcl::mathop::+ {*}$channel_weights]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set columns [list [$core xMin]]
-set x [$core xMin]
+set edge [expr {round($edge_channel * $dbu) / $site_width * $site_width}]
+set free [expr {[$core dx] - 5 * $macro_width - 2 * $edge}]
+set weight_sum [tcl::mathop::+ {*}$channel_weights]
+set columns [list [expr {[$core xMin] + $edge}]]
+set x [lindex $columns 0]
 foreach weight [lrange $channel_weights 0 end-1] {
     set channel [expr {$free * $weight / $weight_sum / $site_width * $site_width}]
     set x [expr {$x + $macro_width + $channel}]
     lappend columns $x
 }
-lappend columns [expr {[$core xMax] - $macro_width}]
+lappend columns [expr {[$core xMax] - $edge - $macro_width}]
 
 # ---------------------------------------------------------------- rows
 set band_low  [expr {[$core yMin] + [$core dy] / 3}]

@@ -32,6 +32,7 @@ set target_aspect       1.6
 set die_area_limit      7.0e6
 set macro_halo          10.0
 set least_channel       60.0
+set edge_channel        40.0
 set chain_count         16
 set south_row {u_seg_a0 u_seg_a1 u_seg_a2 u_seg_a3 u_prof_0}
 set north_row {u_seg_b0 u_seg_b1 u_seg_b2 u_seg_b3 u_prof_1}
@@ -115,13 +116,16 @@ foreach row [list $south_row $north_row] orientation {R0 MX} side {south north} 
     }
     set first [[macro_named [lindex $row 0]] getBBox]
     set last  [[macro_named [lindex $row end]] getBBox]
-    if {[$first xMin] != [$core xMin] || [$last xMax] != [$core xMax]} {
+    set west_gap [um [expr {[$first xMin] - [$core xMin]}]]
+    set east_gap [um [expr {[$core xMax] - [$last xMax]}]]
+    if {abs($west_gap - $edge_channel) > 0.46 || abs($east_gap - $edge_channel) > 0.46} {
         set placement_ok 0
-        lappend notes "$side row not flush with the core's west and east edges"
+        lappend notes [format "%s row %.2f um and %.2f um inside the west and east core edges, %.1f um planned" \
+            $side $west_gap $east_gap $edge_channel]
     }
 }
 verdict $placement_ok macro_orientation \
-    [expr {$placement_ok ? "south row R0 and north row MX, west to east as planned, channels of $least_channel um or more, flush with the core" : [join $notes "; "]}]
+    [expr {$placement_ok ? "south row R0 and north row MX, west to east as planned, channels of $least_channel um or more, $edge_channel um inside the west and east core edges" : [join $notes "; "]}]
 
 set in_band {}
 foreach inst $macros {
