@@ -36,16 +36,21 @@ RTL        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 all: place
 
 # ---------------------------------------------------------------- kit views
-SRAM_VIEWS := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+# The layout's copy holds every SRAM input to SRAM_PIN_SLEW (ns), derived in
+# the plan's timing budgets; synthesis reads a copy without pin limits.
+SRAM_PIN_SLEW := 0.07
+SRAM_VIEWS    := $(BUILD)/kit/$(SRAM).lef $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib $(BUILD)/kit/synth/$(SRAM)_TT_1p8V_25C.lib
 
 kit:
 	@scripts/redo.sh $(STAMPS)/kit "$(SRAM_VIEWS)" \
-	    "scripts/sram_views.tcl $(KIT_MACROS)/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT_MACROS)/lef/$(SRAM).lef" -- \
-	    tclsh scripts/sram_views.tcl $(KIT_MACROS)/lib/$(SRAM)_TT_1p8V_25C.lib \
-	        $(KIT_MACROS)/lef/$(SRAM).lef $(BUILD)/kit
+	    "scripts/sram_views.tcl $(KIT_MACROS)/lib/$(SRAM)_TT_1p8V_25C.lib $(KIT_MACROS)/lef/$(SRAM).lef slew=$(SRAM_PIN_SLEW)" -- \
+	    sh -c 'tclsh scripts/sram_views.tcl $(KIT_MACROS)/lib/$(SRAM)_TT_1p8V_25C.lib \
+	        $(KIT_MACROS)/lef/$(SRAM).lef $(BUILD)/kit $(SRAM_PIN_SLEW) && \
+	        tclsh scripts/sram_views.tcl $(KIT_MACROS)/lib/$(SRAM)_TT_1p8V_25C.lib \
+	        $(KIT_MACROS)/lef/$(SRAM).lef $(BUILD)/kit/synth none'
 
 # ---------------------------------------------------------------- synthesis
-SYNTH_LIBS := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+SYNTH_LIBS := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/kit/synth/$(SRAM)_TT_1p8V_25C.lib
 SYNTH_LEFS := $(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef
 
 synth: kit

@@ -29,8 +29,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports rx_*]
 
-# The SRAM address and mask pins lose their 0.04 ns Liberty limit in the
-# run-time view, so this bound holds them together with every other pin.
+# The run-time SRAM view holds every SRAM input to 0.07 ns in place of the
+# 0.04 ns that its Liberty gives some of them, and this bound holds the rest.
 set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl

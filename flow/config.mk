@@ -18,8 +18,9 @@ export SYNTH_NETLIST_FILES            = $(BUILD_ROOT)/synth/edrx.v
 export SDC_FILE                       = $(PROJECT_ROOT)/constraints/edrx_func.sdc
 
 # ---------------------------------------------------------------- macros
-# Run-time copies of the SRAM views (no 0.04 ns pin slew limit, antenna gate
-# area on every input), made from the kit by scripts/sram_views.tcl.
+# Run-time copies of the SRAM views (0.07 ns slew limit on every input pin
+# in place of the kit's 0.04 ns on some, antenna gate area on every input),
+# made from the kit by scripts/sram_views.tcl.
 export ADDITIONAL_LEFS                = $(BUILD_ROOT)/kit/$(SRAM).lef
 export ADDITIONAL_LIBS                = $(BUILD_ROOT)/kit/$(SRAM)_TT_1p8V_25C.lib
 export ADDITIONAL_GDS                 = $(KIT_MACROS)/gds/$(SRAM).gds
@@ -58,7 +59,9 @@ export GPL_ROUTABILITY_DRIVEN         = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL   = $(FLOW_SCRIPTS)/rules.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL           = $(FLOW_SCRIPTS)/rules.tcl
-export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)/rules.tcl
+export RULES_TCL                      = $(FLOW_SCRIPTS)/rules.tcl
+export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)/sram_drivers.tcl
+export SRAM_PINS_TCL                  = $(FLOW_SCRIPTS)/sram_pins.tcl
 export POST_RESIZE_TCL                = $(FLOW_SCRIPTS)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL           = $(FLOW_SCRIPTS)/rules.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/place_report.tcl

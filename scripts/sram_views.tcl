@@ -3,7 +3,7 @@
 # sram_views.tcl : run-time copies of the SRAM macro views
 # ============================================================================
 
-lassign $argv kit_lib kit_lef out_dir
+lassign $argv kit_lib kit_lef out_dir pin_slew
 file mkdir $out_dir
 
 proc slurp {path} {
@@ -19,21 +19,35 @@ proc spill {path text} {
     close $channel
 }
 
-# Liberty: drop the 0.04 ns pin slew limit
-# The address and mask buses carry max_transition 0.04, which no cell of the
-# library can drive. The SDC sets the design's own limit, and sign-off lists
-# the pins as macro pins.
+# Liberty: one slew limit on every input pin
+# The address and mask buses carry max_transition 0.04, the last index of
+# the timing tables, which no cell of the library reaches at ss into the
+# pin's own load. For the layout every input pin, clocks included, gets the
+# project's bound instead, so that repairs keep the drivers beside the pins,
+# and sign-off lists the kit's 0.04 ns pins as macro pins. Synthesis, which
+# places nothing, reads a copy without any pin limit ("none").
+if {$pin_slew ne "none" && (![string is double -strict $pin_slew] || $pin_slew <= 0.04)} {
+    error "pin slew bound '$pin_slew' must be none or a number above the tables' 0.04 ns"
+}
 set lines {}
 set dropped 0
+set bounded 0
+set direction ""
 foreach line [split [slurp $kit_lib] \n] {
     if {[regexp {^\s*max_transition\s*:\s*0\.04\s*;} $line]} {
         incr dropped
         continue
     }
+    regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction
     lappend lines $line
+    if {$pin_slew ne "none" && $direction eq "input" && [regexp {^(\s*)capacitance\s*:} $line -> indent]} {
+        lappend lines "${indent}max_transition : $pin_slew ;"
+        incr bounded
+        set direction ""
+    }
 }
-if {$dropped == 0} {
-    error "no 0.04 ns max_transition found in $kit_lib"
+if {$dropped == 0 || ($pin_slew ne "none" && $bounded == 0)} {
+    error "no 0.04 ns max_transition or no input pin found in $kit_lib"
 }
 spill [file join $out_dir [file tail $kit_lib]] [join $lines \n]
 
@@ -60,4 +74,4 @@ if {$added == 0} {
 }
 spill [file join $out_dir [file tail $kit_lef]] [join $lines \n]
 
-puts "sram_views: $dropped slew limits dropped, $added input pins given antenna area"
+puts "sram_views: $dropped slew limits of 0.04 ns replaced, $bounded input pins held to $pin_slew ns, $added input pins given antenna area"
