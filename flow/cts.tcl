@@ -28,14 +28,19 @@ proc ::pin_centre {iterm} {
 }
 
 # ---------------------------------------------------------------- macro clock pins
-# The tree builder may clock the SRAMs well before or after the registers
-# around them. Every macro clock pin is compared with the mean register
-# arrival at both corners. A pin that comes early by more than the tolerance
-# gets one more clock buffer in front of it, and a late pin that is the only
-# load of its buffer is moved up onto that buffer's input, until it lies
-# within the tolerance or four steps are spent.
+# Every SRAM clock pin is driven by a buf_12 of its own beside the pin,
+# which keeps the pin's slew close to the 0.04 ns edge of the macro's
+# tables. Each pin is then compared with the mean register arrival at both
+# corners. A pin that comes early by more than the tolerance gets one more
+# clock buffer in front of its driver, and for a late pin a balancing
+# buffer above its driver is taken out, until it lies within the tolerance
+# or four steps are spent.
 set ::macro_tolerance 0.10
 set ::macro_steps     4
+set ::clock_driver    sky130_fd_sc_hd__buf_12
+set ::driver_reach    30.0
+
+source $::env(SRAM_PINS_TCL)
 
 set ::register_mean {}
 foreach corner {slow fast} {
@@ -89,49 +94,162 @@ proc ::buffer_input {inst} {
     return [lindex $inputs 0]
 }
 
-proc ::delay_macro_pin {iterm serial} {
-    set driver [::net_driver [$iterm getNet]]
-    set master [expr {$driver eq "" ? "sky130_fd_sc_hd__clkbuf_4" : [[[$driver getInst] getMaster] getName]}]
-    lassign [::pin_centre $iterm] x y
-    insert_buffer -buffer_cell $master -load_pins [list [::pin_name $iterm]] \
-        -location [list [expr {$x / double($::tree_dbu)}] [expr {$y / double($::tree_dbu)}]] \
-        -buffer_name macro_clock_buffer_$serial -net_name macro_clock_net_$serial
+# The input pin of the driver beside a macro clock pin.
+proc ::driver_input {iterm} {
+    ::buffer_input [[::net_driver [$iterm getNet]] getInst]
 }
 
-proc ::advance_macro_pin {iterm} {
-    set net [$iterm getNet]
-    set driver [::net_driver $net]
-    if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+# A clock buffer beside the pin's driver delays the pin. Each size is
+# tried, and the one that brings the pin nearest the register mean stays.
+set ::delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+
+proc ::delay_macro_pin {iterm serial} {
+    set input [::driver_input $iterm]
+    set home [$input getNet]
+    lassign [::pin_centre $input] x y
+    set location [list [expr {$x / double($::tree_dbu)}] [expr {$y / double($::tree_dbu)}]]
+    set best ""
+    set best_score [::pin_score $iterm]
+    foreach master $::delay_cells {
+        ::move_input $input $home
+        set clock_driver [get_cells [string map {[ \\[ ] \\]} [[$input getInst] getName]]]
+        unset_dont_touch $clock_driver
+        insert_buffer -buffer_cell $master -load_pins [list [::pin_name $input]] -location $location \
+            -buffer_name macro_clock_buffer_$serial -net_name macro_clock_net_$serial
+        set_dont_touch $clock_driver
+        estimate_parasitics -placement
+        set score [::pin_score $iterm]
+        set net [$input getNet]
+        set buffer [::net_driver $net]
+        ::move_input $input $home
+        odb::dbInst_destroy [$buffer getInst]
+        odb::dbNet_destroy $net
+        if {$score < $best_score} {
+            set best $master
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        estimate_parasitics -placement
         return 0
     }
-    set inst [$driver getInst]
-    set input [::buffer_input $inst]
-    if {$input eq ""} {
-        return 0
-    }
-    set upper [$input getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    $iterm connect $upper
+    set clock_driver [get_cells [string map {[ \\[ ] \\]} [[$input getInst] getName]]]
+    unset_dont_touch $clock_driver
+    insert_buffer -buffer_cell $best -load_pins [list [::pin_name $input]] -location $location \
+        -buffer_name macro_clock_buffer_$serial -net_name macro_clock_net_$serial
+    set_dont_touch $clock_driver
+    estimate_parasitics -placement
     return 1
 }
 
+proc ::pin_score {iterm} {
+    lassign [::macro_offsets $iterm] slow_offset fast_offset
+    expr {max(abs($slow_offset), abs($fast_offset))}
+}
+
+# Moves an input pin to another net; the pin's cell may be a kept driver.
+proc ::move_input {input net} {
+    set cell [get_cells [string map {[ \\[ ] \\]} [[$input getInst] getName]]]
+    set kept [[$input getInst] isDoNotTouch]
+    unset_dont_touch $cell
+    $input disconnect
+    $input connect $net
+    if {$kept} {
+        set_dont_touch $cell
+    }
+}
+
+proc ::distance {iterm other} {
+    lassign [::pin_centre $iterm] x y
+    lassign [::pin_centre $other] u v
+    expr {(abs($x - $u) + abs($y - $v)) / double($::tree_dbu)}
+}
+
+proc ::keep_driver {inst net} {
+    set_dont_touch [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    set_dont_touch [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+}
+
+# The first buffer above the pin's driver that feeds a single load is a
+# balancing stage of the tree. It is bypassed, and taken out only if the
+# pin then comes nearer the register mean.
+proc ::advance_macro_pin {iterm slow_offset} {
+    set net [[::driver_input $iterm] getNet]
+    for {set level 0} {$level < 4} {incr level} {
+        set driver [::net_driver $net]
+        if {$driver eq "" || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set upper_input [::buffer_input [$driver getInst]]
+        if {$upper_input eq ""} {
+            return 0
+        }
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+        if {[llength $loads] == 1} break
+        set net [$upper_input getNet]
+    }
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set load [lindex $loads 0]
+    ::move_input $load [$upper_input getNet]
+    estimate_parasitics -placement
+    set later [lindex [::macro_offsets $iterm] 0]
+    if {abs($later) >= abs($slow_offset)} {
+        ::move_input $load $net
+        estimate_parasitics -placement
+        return 0
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    return 1
+}
+
+# The tree gives a macro clock pin a leaf buffer of its own beside it,
+# which becomes the pin's driver at the driver's size. Any other pin gets a
+# new driver.
+set inserted 0
+set reused 0
+foreach iterm [::macro_clock_pins] {
+    set net [$iterm getNet]
+    set driver [::net_driver $net]
+    if {$driver ne "" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]] \
+        && [::buffer_input [$driver getInst]] ne "" && [::distance $driver $iterm] <= $::driver_reach} {
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ne $::clock_driver} {
+            $inst swapMaster [[ord::get_db] findMaster $::clock_driver]
+        }
+        ::keep_driver $inst $net
+        incr reused
+    } else {
+        ::drive_macro_pin $iterm $::clock_driver 12.0 sram_clock_driver_$inserted
+        incr inserted
+    }
+}
+utl::info FLW 958 "macro clock pins: $reused leaf buffers of the tree kept as drivers, $inserted drivers added"
+detailed_placement
+estimate_parasitics -placement
+
 set steps 0
 foreach iterm [::macro_clock_pins] {
+    unset -nocomplain added
     for {set step 0} {$step < $::macro_steps} {incr step} {
         lassign [::macro_offsets $iterm] slow_offset fast_offset
         if {abs($slow_offset) <= $::macro_tolerance && abs($fast_offset) <= $::macro_tolerance} break
         if {$slow_offset < 0} {
-            ::delay_macro_pin $iterm $steps
-        } elseif {![::advance_macro_pin $iterm]} {
-            utl::warn FLW 952 "[::pin_name $iterm] is late and shares its buffer, so it stays"
+            if {![::delay_macro_pin $iterm $steps]} {
+                utl::warn FLW 952 "[::pin_name $iterm] is early and no buffer brings it nearer, so it stays"
+                break
+            }
+            set added 1
+        } elseif {[info exists added] || ![::advance_macro_pin $iterm $slow_offset]} {
+            utl::warn FLW 952 "[::pin_name $iterm] is late and no balancing buffer above it can go, or one was just added, so it stays"
             break
         }
         utl::info FLW 953 [format "%s was %+.3f ns at slow and %+.3f ns at fast, %s" [::pin_name $iterm] \
-            $slow_offset $fast_offset [expr {$slow_offset < 0 ? "one buffer added" : "one buffer removed"}]]
+            $slow_offset $fast_offset [expr {$slow_offset < 0 ? "one buffer added" : "one buffer taken out"}]]
         incr steps
-        estimate_parasitics -placement
     }
 }
 
