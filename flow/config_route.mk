@@ -31,6 +31,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The detailed router may leave the global guides' layers, so a hook of the
 # tools holds the clock trunks to met3 and met4 before each detailed route.
 export PRE_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/tools/trunk_routing.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/trunk_repair.tcl
 
 # ---------------------------------------------------------------- finishing
 # Filler cells close the rows. Metal fill is left to the chip, whose own

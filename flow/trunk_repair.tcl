@@ -1,0 +1,95 @@
+# ============================================================================
+# trunk_repair.tcl : clock trunk pin access after detailed routing
+# ============================================================================
+
+# Inside the band a trunk pin under a reserved met3 track reaches the next
+# free track on met2. Where the nearer free tracks are taken, that jog grows
+# past the 3 um allowed for pin access. The nets on met3 around such a jog
+# are routed again together with the trunk, which then takes the nearer
+# track.
+
+source $::env(PRE_DETAIL_ROUTE_TCL)
+
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set ::longest_jog [expr {round(3.0 * $dbu)}]
+set window_x    [expr {round(6.0 * $dbu)}]
+set window_y    [expr {round(4.0 * $dbu)}]
+
+# Wire pieces of a net, vias left out, as {layer x_low y_low x_high y_high}
+set ::path_iterator [odb::new_dbWirePathItr]
+set ::wire_path     [odb::new_dbWirePath]
+set ::path_shape    [odb::new_dbWirePathShape]
+proc wire_pieces {net} {
+    set pieces {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $pieces
+    }
+    odb::dbWirePathItr_begin $::path_iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $::path_iterator $::wire_path]} {
+        while {[odb::dbWirePathItr_getNextShape $::path_iterator $::path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $::path_shape]
+            if {[odb::dbShape_isVia $shape]} continue
+            lappend pieces [list [[odb::dbShape_getTechLayer $shape] getName] [odb::dbShape_xMin $shape] \
+                [odb::dbShape_yMin $shape] [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape]]
+        }
+    }
+    return $pieces
+}
+
+proc long_jogs {net} {
+    set jogs {}
+    foreach piece [wire_pieces $net] {
+        lassign $piece layer x_low y_low x_high y_high
+        if {$layer in {met3 met4}} continue
+        if {max($x_high - $x_low, $y_high - $y_low) > $::longest_jog} {
+            lappend jogs $piece
+        }
+    }
+    return $jogs
+}
+
+# ---------------------------------------------------------------- jogs
+set jogs {}
+foreach name $trunks {
+    set net [$block findNet $name]
+    foreach jog [long_jogs $net] {
+        lappend jogs [list $net {*}$jog]
+    }
+}
+if {![llength $jogs]} {
+    utl::info FLW 981 "clock trunks: no pin access jog over 3 um"
+    return
+}
+
+# ---------------------------------------------------------------- reroute
+set ripped [dict create]
+foreach jog $jogs {
+    lassign $jog trunk layer x_low y_low x_high y_high
+    dict set ripped $trunk 1
+    set window [list [expr {$x_low - $window_x}] [expr {$y_low - $window_y}] \
+        [expr {$x_high + $window_x}] [expr {$y_high + $window_y}]]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        foreach piece [wire_pieces $net] {
+            lassign $piece piece_layer a b c d
+            if {$piece_layer eq "met3" && $c >= [lindex $window 0] && $a <= [lindex $window 2] &&
+                $d >= [lindex $window 1] && $b <= [lindex $window 3]} {
+                dict set ripped $net 1
+                break
+            }
+        }
+    }
+}
+foreach net [dict keys $ripped] {
+    odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 982 "clock trunks: [llength $jogs] pin access jogs over 3 um, [dict size $ripped] nets routed again"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
+set left 0
+foreach name $trunks {
+    incr left [llength [long_jogs [$block findNet $name]]]
+}
+utl::info FLW 983 "clock trunks: $left pin access jogs over 3 um after routing again"
