@@ -105,8 +105,32 @@ power-sources: place
 
 # ---------------------------------------------------------------- clock tree to GDS
 include flow/route.mk
+include flow/views.mk
 
 FINAL_DEF := $(ROUTE_RESULTS)/6_final.def
+
+# ---------------------------------------------------------------- SRAM input slew
+# Routed slew at every SRAM input pin, read on the hand-off netlist and
+# parasitics, against the bounds derived in the plan's timing budgets.
+SRAM_SLEW_LIB := $(KIT_MACROS)/lib/$(SRAM)_TT_1p8V_25C.lib
+sram_slew      = SLEW_NETLIST=$(VIEWS)/edrx.v SLEW_SPEF=$(VIEWS)/edrx_$(2).spef \
+                 SLEW_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_SLEW_LIB)" \
+                 SLEW_CORNER=$(1) SLEW_BOUND=$(3) $(PIN) sta -no_init -no_splash -exit scripts/sram_slew.tcl
+
+sram-slew: views-netlist views-spef-ss_100C_1v60 views-spef-ff_n40C_1v95
+	@$(call sram_slew,ss_100C_1v60,max,0.070)
+	@$(call sram_slew,ff_n40C_1v95,min,0.040)
+
+# A weak driver on one address pin must fail the check; this target passes
+# only if it does.
+sram-slew-bad: views-netlist views-spef-ss_100C_1v60
+	@if SLEW_EXTRA=tests/cases/sram_slew_bad.tcl $(call sram_slew,ss_100C_1v60,max,0.070); then \
+	    echo "sram-slew-bad: the check passed a weak SRAM pin driver"; exit 1; \
+	else \
+	    echo "sram-slew-bad: the check failed the weak SRAM pin driver, as it must"; \
+	fi
+
+.PHONY: sram-slew sram-slew-bad
 
 # ---------------------------------------------------------------- model and bench
 # The frame generator's check and the committed vectors, regenerated and
@@ -178,13 +202,16 @@ route-signoff: final
 	signoff run signoff/edrx.toml --only routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/route
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off on the routed layout, then the project's own checks.
-# The own checks run whatever the verdict, and the target fails with it.
+# The hand-off views first, which sign-off compares with the committed
+# ones, then the whole sign-off on the routed layout and the project's own
+# checks. The own checks run whatever the verdict, and the target fails
+# with it.
 signoff: final
 	@mkdir -p $(BUILD)/signoff
+	$(MAKE) views
 	signoff run signoff/edrx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
 	    status=$${PIPESTATUS[0]}; \
-	    $(MAKE) check-floorplan layout-rules clock-report && \
+	    $(MAKE) check-floorplan layout-rules clock-report sram-slew && \
 	    $(MAKE) equiv NETLIST=$(FINAL_DEF) && \
 	    $(MAKE) scan-sim reset-sim SIM_NETLIST=$(FINAL_DEF) && \
 	    tail -1 $(BUILD)/signoff/edrx.log && exit $$status

@@ -590,14 +590,19 @@ met3 tracks keep one position against the rails in every row.
 -----------------------
 
 The middle third of the core height (y from 651 to 1,291 um) holds no
-macro. The macros stand in two rows of five, flush with the west and east
-core edges. The south row (u_seg_a0 to a3, then u_prof_0) is placed R0 at
+macro. The macros stand in two rows of five, 39.56 um inside the west and
+east core edges, because the address pins of both ports lie on the macro's
+side edges and each needs its driver in front of it (section 8.1). After
+the 10 um halo this leaves rows of 29.56 um, wide enough for a tap, where
+a narrower channel loses its rows and sends the drivers round the macro's
+corner. The
+south row (u_seg_a0 to a3, then u_prof_0) is placed R0 at
 y = 252.96 um and the north row (u_seg_b0 to b3, then u_prof_1) MX at
 y = 1,292.00 um, so port 1 of every macro faces the band and port 0 faces
 a strip of about 240 um along the outer edge. The 5 x 479.78 um of macros
-leave 682 um of the width for four channels, shared in the ratio 3:3:3:2
-so that the channels beside the segment banks' accumulate logic are the
-widest (185.4, 185.4, 185.4 and 125.1 um).
+and the two edge channels leave 602 um of the width for four channels,
+shared in the ratio 3:3:3:2 so that the channels beside the segment banks'
+accumulate logic are the widest (164.22, 164.22, 164.22 and 109.48 um).
 
 7.3 Manufacturing rules
 -----------------------
@@ -634,7 +639,7 @@ met5 carries no signal. The block is fed at the west and east ends of its
 met5 straps, which are the sign-off's power sources. The limit is 2% of
 1.60 V, 32 mV a rail. At about 140 mW (60 mW for the macros at 6 mW each
 and an estimated 80 mW of cells) each rail carries about 90 mA, and a met5
-strap pair fed from both ends over 3.1 mm drops about 9 mV
+strap pair fed from both ends over 3.1 mm drops about 8 mV
 (0.0285 ohm/sq x 3,080 / 6 x 4.5 mA / 8), which leaves the rest of the
 budget to met4, the vias and the rails.
 
@@ -643,7 +648,7 @@ budget to met4, the vias and the rails.
 
 Scan flip-flops replace the plain ones after the floorplan (35,896), and
 the chains are stitched by location after the first global placement:
-chains 0 to 14 hold 2,361 or 2,362 clk flip-flops each and chain 15 the
+chains 0 to 14 hold 2,362 clk flip-flops each and chain 15 the
 466 pclk flip-flops. The clock tree is built by the project's own script
 with its trunks on met3 and met4, and the SRAM clock pins are balanced
 against the register sinks.
@@ -667,6 +672,42 @@ APB in and out                      25 - 11 - 0.3 = 13.7 ns each, registered bot
 SFD marker                          six register stages, none deepened
 Crossings                           one clk period, no hold check
 ==================================  =======================================================
+
+8.1 SRAM input slew
+-------------------
+
+The SRAM view measures slew between 10% and 90% of the swing and the cell
+library between 20% and 80%, so one edge at an SRAM pin reads 4/3 of the
+library's figure. The view's tables end at 0.04 ns (0.030 ns in the
+library's measure), and its setup (0.103 ns), hold (-0.056 ns) and
+clock-to-output tables hold the same value all along the slew axis. A slew
+past the edge therefore changes no figure of the view, but the real macro
+is slower there than the view, so every switching SRAM input is kept close
+to the edge.
+
+The slew that a cell gives into an SRAM pin at ss_100C_1v60, with 0.16 ns
+at the cell's input and read in the view's measure, is listed below. The
+pin's own load is 6.89 fF, and 20 um of met2 with its vias adds about
+1.5 fF.
+
+=============  ==========  =========  =========  =========
+Cell           No load     6.9 fF     8.4 fF     10 fF
+=============  ==========  =========  =========  =========
+buf_8          0.040 ns    0.060 ns   0.065 ns   0.070 ns
+buf_12         0.043 ns    0.057 ns   0.060 ns   0.064 ns
+buf_16         0.049 ns    0.062 ns   0.065 ns   0.068 ns
+clkbuf_16      0.055 ns    0.068 ns   0.071 ns   0.074 ns
+=============  ==========  =========  =========  =========
+
+No cell of the library reaches 0.04 ns into the pin at ss, and buf_12 comes
+nearest once the pin's load is on it. Every switching SRAM input, the
+clock pins included, therefore gets a buf_12 of its own, placed in front
+of the pin outside the macro's halo, and the flow's repairs leave it and
+its net alone. With up to 10 fF of pin and wire and a slower input edge,
+such a driver stays under 0.070 ns, which is the bound at ss. At
+ff_n40C_1v95 the bound is the table's edge, 0.040 ns. The routed figures
+are given in the run record SRAM input slew, and every SRAM setup and hold
+figure counts as an estimate taken at those slews.
 
 9. Sizing
 =========

@@ -28,7 +28,7 @@ lef  = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM view limits these pins to a 0.04 ns slew, which no cell of the library drives; the SDC holds them to its own 1.0 ns limit"
+reason = "the SRAM view limits these pins to 0.04 ns in its 10-90% measure, 0.030 ns in the cell library's 20-80%, which no cell reaches at ss into the pin's 6.9 fF (buf_12 gives 0.057 ns in the view's measure); every SRAM input has a buf_12 beside it, and make sram-slew holds them to 0.070 ns at ss and 0.040 ns at ff"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]
@@ -200,3 +200,14 @@ sources.VSS = [
 [[fault]]
 patch = "tests/faults/late_sfd.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------- hand-off views
+# The committed abstract and timing models must equal the ones that make
+# views builds from this layout.
+[[rebuilt]]
+committed = "views/edrx.lef"
+built     = "build/views/edrx.lef"
+
+[[rebuilt]]
+committed = "views/edrx_*.lib"
+built     = "build/views/edrx_*.lib"
