@@ -204,17 +204,19 @@ route-signoff: final
 # ---------------------------------------------------------------- sign-off
 # The hand-off views first, which sign-off compares with the committed
 # ones, then the whole sign-off on the routed layout and the project's own
-# checks. The own checks run whatever the verdict, and the target fails
-# with it.
+# checks. Every own check runs whatever the verdict and the others' results,
+# and the target fails if sign-off or any of them does.
+OWN_CHECKS := check-floorplan layout-rules clock-report sram-slew equiv scan-sim reset-sim
+
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) views
 	signoff run signoff/edrx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
 	    status=$${PIPESTATUS[0]}; \
-	    $(MAKE) check-floorplan layout-rules clock-report sram-slew && \
-	    $(MAKE) equiv NETLIST=$(FINAL_DEF) && \
-	    $(MAKE) scan-sim reset-sim SIM_NETLIST=$(FINAL_DEF) && \
-	    tail -1 $(BUILD)/signoff/edrx.log && exit $$status
+	    $(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL_DEF) SIM_NETLIST=$(FINAL_DEF) || own=1; \
+	    tail -1 $(BUILD)/signoff/edrx.log; \
+	    if [ -n "$$own" ]; then echo "signoff: an own check failed, see above"; exit 1; fi; \
+	    exit $$status
 
 .PHONY: model-check bench mutants scan-sim scan-sim-bad reset-sim reset-sim-bad ci route-signoff signoff
 
