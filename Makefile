@@ -148,6 +148,14 @@ bench:
 mutants:
 	signoff run signoff/edrx.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
+# Equivalence proofs of the surviving mutants on their smallest units, and
+# changed copies that must differ. A proof without an answer fails.
+mutant-proof:
+	tools/mutant_proof.sh
+
+mutant-proof-bad:
+	tools/mutant_proof.sh --bad 24 25
+
 # ---------------------------------------------------------------- gate-level checks
 OWNCHECKS := $(BUILD)/ownchecks
 SIM_ENV   := SIMULATE="$(GATE_SIM)" OPENROAD=$(OPENROAD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
@@ -218,7 +226,7 @@ signoff: final
 	    if [ -n "$$own" ]; then echo "signoff: an own check failed, see above"; exit 1; fi; \
 	    exit $$status
 
-.PHONY: model-check bench mutants scan-sim scan-sim-bad reset-sim reset-sim-bad ci route-signoff signoff
+.PHONY: model-check bench mutants mutant-proof mutant-proof-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ci route-signoff signoff
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/kit $(STAMPS)

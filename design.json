@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": ["+test=regs", "+test=workload", "+test=rates", "+test=preambles", "+test=drift",
                  "+test=errors", "+test=resets", "+test=noise", "+test=enable", "+test=sfd",
-                 "+test=firstpath"]
+                 "+test=firstpath", "+test=aborts"]
   },
   "spec": "doc/plan.rst",
   "model": "model/edrx_model.py",

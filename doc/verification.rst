@@ -210,23 +210,59 @@ where the hardware could start in either state.
 4. Mutants
 ==========
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in
-control logic and runs every bench run on each. The run on commit 26e58a7
-caught 26 of 30 (the bar is 85%) and 19 of 20 (the bar is 70%), with four
-mutants of the full draw proved equivalent and replaced. The survivors and
-the reason no test catches them are listed below. They rest on reading the
-RTL, not on a proof by a tool.
+4.1 Check
+---------
 
-====  ===============================================  ==========================================================
-No.   Mutant                                           Why no output shows it
-====  ===============================================  ==========================================================
-19    test_mode stuck at 1 on a clock gate's test pin  The gate stays open, which changes power only
-24    RS locator length limit 4 read as 5              A length of 5 skips the Chien search, so the root count
-                                                       stays 0 and the block fails either way
-25    first-path start inverted in the issue counter   The counter differs only after an abort in mid-read, and
-                                                       only while the read enable is low
-27    RS core state bit in the locator-sum test        The state can only be reached between blocks, and a block
-                                                       ends at least 432 cycles after the decoder is idle again
-98    SFD switch flag without reset                    It is rewritten at every accepted word, so only its value
-                                                       before the first word differs, and that value is not used
-====  ===============================================  ==========================================================
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic and runs every bench run on each. On the frozen RTL it
+caught 26 of 30 (the bar is 85%) and 19 of 20 (the bar is 70%), and
+replaced three mutants that its own proof showed to be equivalent. For
+the five survivors a bench case drives the places where the mutants part
+from the design, wherever a bench can reach them, and the equivalence
+checker compares each mutant with the design.
+
+4.2 Survivors
+-------------
+
+Each survivor and what it now is are listed below. A proof compares the
+mutated RTL with the design on the named unit with the equivalence
+checker (tools/mutant_proof.sh, run record Surviving mutants, bench case
+and proofs). It starts from two cycles of reset, and every input moves
+freely afterwards.
+
+====  ================================================  =====================================================
+No.   Mutant                                            Status
+====  ================================================  =====================================================
+19    test_mode stuck at 1 on the group B clock gate    Open. No answer on edrx_search after 1,219 s, where
+                                                        a bad copy gave no answer either
+24    RS locator length limit 4 read as 5               Proved equal on edrx_rs_dec in 180 s
+25    First-path start inverted for the issue counter   Proved equal on edrx_chan_prof and edrx_first_path
+                                                        joined (edrx_profile_unit) in 155 s, and driven by
+                                                        the aborts run
+27    RS Chien state taken as idle for index_j          Open. No answer on edrx_rs_dec after 2,212 s
+98    SFD switch flag without reset                     Open. No answer on edrx_sfd, the data clock gate
+                                                        and edrx_demod joined (edrx_symbol_unit) after
+                                                        1,781 s. Driven by the aborts run
+====  ================================================  =====================================================
+
+The aborts run drives the places where mutants 25 and 98 part from the
+design: a disable that stops the first-path search in its reads, and a
+core reset while the SFD detector holds a profile switch. With either
+mutant switched on, every output, register read and figure of the run
+stays as on the design, because the values that part are a disabled
+macro port's address and registers that are loaded again before they are
+read. Mutants 19 and 27 change no port either, as read from the RTL
+(the run record gives the reasons), and mutant 24 is proved, so no bench
+case was made for these three. The sign-off check gave 26 of 30 and 19 of
+20 both before and after the aborts run was added.
+
+4.3 Not covered
+---------------
+
+The sign-off check does not take the project's proofs into account, so it
+still counts all five mutants as survivors. A proof on a joined unit
+(edrx_profile_unit, edrx_symbol_unit) covers the modules as they are
+wired in edrx_frame, with the rest of edrx_frame replaced by free inputs.
+The proofs of mutants 19 and 25 compare the address and data pins of a
+macro port only while that port is enabled, and every proof holds
+test_mode at 0.

@@ -1010,6 +1010,93 @@ def case_firstpath():
     return case
 
 
+# Both stops below were placed by a run of the design, and only their
+# place in the pipeline depends on it, not the expected events. The disable
+# reaches the core while the first first-path search issues its reads, and
+# the count of reads it then holds is odd. The core reset falls while the
+# SFD detector holds a profile switch for its next word.
+ABORT_DELAY = 446
+SWITCH_LEAD = 17845
+
+
+def case_aborts():
+    case = Case("aborts", seed=112)
+    cfg = config(3)
+
+    # long preamble, disabled in the first first-path search and found
+    # again once the enable returns
+    long = frame(3, 10, rx.RATE_6M8, preamble=256, salt=80)
+    p1 = 3 * rx.BINS + 150
+    end1 = p1 + frame_chips(long)
+
+    # a frame whose search is cut by a core reset after the first switch
+    cut = frame(3, 8, rx.RATE_6M8, preamble=128, salt=81)
+    p2 = after_gap(end1) + 2 * rx.BINS + 211
+    stop = p2 + SWITCH_LEAD
+    if stop >= p2 + cut.data_start() - rx.BINS:
+        raise RuntimeError("aborts: the core reset is not inside the preamble")
+
+    case.new_segment(p2 + frame_chips(cut) + 2000)
+    case.place(long, p1)
+    case.place(cut, p2)
+    case.want(long.payload)
+    case.render()
+    seg = case.segment
+
+    case.program(0, cfg)
+    case.play_to_chip(rx.GROUP_CHIPS)
+    last = case.cycle_of_chip(seg, rx.GROUP_CHIPS - 1)
+    while case.cycle < last + ABORT_DELAY:
+        case.play(1)
+    case.write(case.cycle, rx.REG_CTRL, 0)
+    off = case.next_chip()
+    case.session(0, cfg, stop_chip=off, stop_kind="disable")
+    case.read(case.cycle + 300, rx.REG_CORE_STATE, 0)
+    case.play(600)
+    case.write(case.cycle + 50, rx.REG_CTRL, 1)
+    case.idle(900)
+    resume = case.next_chip()
+    finish_frame(case, end1)
+
+    # The input stops after the word that sets the switch, so the flag
+    # stands through the idle cycles and the reset.
+    case.session(resume, cfg, stop_chip=stop, stop_kind="reset")
+    case.play_to_chip(stop)
+    case.idle(20)
+    reset = case.cycle
+    case.cmd(OP_CORE_RESET, reset, 0, 100)
+    case.idle(1100)
+
+    found = frame(3, 12, rx.RATE_6M8, salt=82)
+    p3 = 2 * rx.BINS + 77
+    case.new_segment(p3 + frame_chips(found) + 2000)
+    case.place(found, p3)
+    case.want(found.payload)
+    case.render()
+    case.session(0, cfg)
+    case.play_all()
+    case.solve()
+
+    # the first group detects, and its result is read 700 cycles after its
+    # last word, with the enable low
+    info, _ = case.check_group(0, 0)
+    if not info >> 31:
+        raise RuntimeError("aborts: the first group does not detect")
+
+    for segment, place, f in ((0, p1, long), (1, p3, found)):
+        record = case.runs[segment].frames[0]
+        if record.timestamp != place + f.data_start():
+            raise RuntimeError("aborts: first path not at the earliest path")
+        read_after(case, record.end_chip, rx.REG_FIRST_PATH, record.reference.first, delay=600,
+                   segment=segment)
+        read_after(case, record.end_chip, rx.REG_TIMESTAMP, record.timestamp, delay=600,
+                   segment=segment)
+        read_after(case, record.end_chip, rx.REG_PHR, record.phr.register(), delay=700,
+                   segment=segment)
+    case.end(case.cycle + 3000)
+    return case
+
+
 CASE_BUILDERS = {
     "smoke": case_smoke,
     "workload": case_workload,
@@ -1022,6 +1109,7 @@ CASE_BUILDERS = {
     "enable": case_enable,
     "sfd": case_sfd,
     "firstpath": case_firstpath,
+    "aborts": case_aborts,
 }
 
 
