@@ -202,3 +202,65 @@ the model, and the RTL was written to the fixed text.
        symbols in about one case in ten.
      - A match needs the preamble average 3/8 above the noise reference.
      - Model trials (1 in 300 with the guard)
+
+4. Closure review
+=================
+
+A review of the first signed-off layout (commit 65f258f) asked that every
+weakness rest on a run rather than on reading, and that the estimates be
+bounded. Its findings are listed below with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Mutants 19, 24, 25, 27 and 98 survived, and the reasons given for
+       them rested on reading the RTL.
+     - Medium
+     - The bench run aborts drives mutants 25 and 98 where they part from the
+       design and kills neither, since no output shows them. The
+       equivalence checker proves mutants 24 and 25 equal to the design on
+       their smallest units; 19, 27 and 98 got no answer and stay open.
+     - make mutant-proof and the sign-off mutant check (26 of 30 and 19 of
+       20), run record Surviving mutants, bench case and proofs
+   * - 2
+     - The SRAM address and mask pins were excused from the view's 0.04 ns
+       slew limit, every other SRAM input was held only to 1.0 ns, and the
+       excuse's reason was not exact. The first layout with drivers beside
+       the pins still read 0.145 ns at ss on the end macros' address pins.
+     - Medium
+     - A buf_4 and buf_12 pair beside every switching SRAM input, the end
+       macros 39.56 um inside the core edges, the tree's own leaf buffer on
+       every SRAM clock pin, and a bound of 0.070 ns at ss and 0.040 ns at
+       ff derived in the plan, section 8.1.
+     - make sram-slew on the routed layout: 0.068 ns at ss and 0.031 ns at
+       ff, and its bad case fails (run record SRAM input slew)
+   * - 3
+     - Sign-off reported 100.0 mW of its 142.1 mW in the macros, against
+       6 mW a macro in the limits, and the make-up had not been read.
+     - Low
+     - Sign-off adds the limits' 6.0 mW a macro to the view's own 4.0 mW,
+       so the macros read 100.0 mW. The static IR analysis used the same
+       10.0 mW a macro, above the 6 mW, so there is no miss. The cells take
+       41.9 mW against the 80 mW estimated. The make-up stands in the plan,
+       section 7.5.
+     - Power and ir checks of the whole sign-off at commit c35f6c3
+       (141.9 mW, IR drop 0.69%)
+   * - 4
+     - The clk tree was 3.37 ns deep at ss (35% of the period), and the
+       registers used 0.172 of their 0.192 ns offset bound.
+     - Medium
+     - Causes read from the routed tree (balancing stages behind the seven
+       clock gates, a 1.6 ns trunk from the west edge, slow leaf nets in
+       the band). The SRAM clock pins are driven by the tree's own leaves.
+       Latency fell to 3.17 ns routed, but the registers' spread grew, and
+       the clock report's 2% bound is missed by 1 ps (listed).
+     - Clock report and sign-off clocks check (run record Clock insertion
+       delay)
+

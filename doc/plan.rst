@@ -643,6 +643,29 @@ strap pair fed from both ends over 3.1 mm drops about 8 mV
 (0.0285 ohm/sq x 3,080 / 6 x 4.5 mA / 8), which leaves the rest of the
 budget to met4, the vias and the rails.
 
+The whole sign-off at commit c35f6c3 (run record Release 1.0) reported
+141.9 mW at ss_100C_1v60 with the workload run's activity, made up as
+listed below. Sign-off counts each macro twice over: the 6.0 mW that the
+limits give a macro, and the internal power of its view at the macro's
+activity. The static IR analysis used the same 10.0 mW a macro, so the
+limits' 6 mW a macro are covered.
+
+========================================  ==========  ==========================
+Part                                      Power       Note
+========================================  ==========  ==========================
+Macros, 10 x 6.0 mW from the limits       60.0 mW     power.macro_mw
+Macros, view's own power                  40.0 mW     3.99 mW internal a macro
+Clock tree and clock gates                14.2 mW     2,420 buffers, 7 gates
+Flip-flops                                22.6 mW     35,896 flip-flops
+Other logic                               5.0 mW      repair buffers included
+Total                                     141.9 mW    leakage 0.97 mW
+========================================  ==========  ==========================
+
+The cells take 41.9 mW, about half the 80 mW estimated above, and the
+flip-flops and the clock tree take three quarters of that. The difference
+from the estimate was not broken down further. The macro share stays an
+estimate, since the SRAM view has typical power only.
+
 7.6 Clocks and scan
 -------------------
 

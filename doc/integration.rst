@@ -1,0 +1,504 @@
+..
+   ============================================================================
+   integration.rst : placing the edrx block in the chip
+   ============================================================================
+
+==================================================
+EDRX energy-detection receiver: integration notes
+==================================================
+
+1. Block
+========
+
+EDRX is delivered as one flat hard block for sky130hd that holds its ten
+SRAM macros. The analog front end abuts its west edge and delivers the chip
+energies, and the MAC lies east of it across a routing channel and takes the
+decoded bytes, the SFD marker and the timestamp. APB enters on the north
+edge and the scan ports on the south edge. The block takes ``clk``
+(104 MHz) and ``pclk`` (40 MHz) from the chip and divides neither.
+
+Timing, power and IR figures in this document come from the whole sign-off
+and the own checks at commit c35f6c3 (run record Release 1.0), whose layout
+release 1.0 rebuilds unchanged, unless a table names another run.
+
+1.1 Outline
+-----------
+
+The outline is listed below. Coordinates are in um from the block's origin,
+the lower left corner of the die.
+
+=========================  ===================================================
+Quantity                   Value
+=========================  ===================================================
+Die                        0, 0 to 3,100.40, 1,942.08 um (6.021 mm2)
+Core                       10.12, 10.88 to 3,090.28, 1,931.20 um
+Orientation                R0, long side east-west, APB edge north
+Macro-free band            y 650.99 to 1,291.09 um (middle third of the core)
+Signal layers              met1 to met4
+Supply layers              met1 rails, met4 and met5 straps, no signal on met5
+=========================  ===================================================
+
+The block must be placed R0, since any other orientation moves a group of
+pins off its planned edge. Its origin should lie on a multiple of 0.46 um
+in x and 0.68 um in y. With the chip's tracks at the kit's offsets, the
+block's met2 tracks (x = 0.23 + 0.46 j) and met3 tracks (y = 0.34 + 0.68 i)
+then coincide with the chip's, and so do its pins and reserved tracks.
+
+1.2 Neighbours
+--------------
+
+The neighbours and what each edge shares with them are listed below.
+
+======  ==========================  =============================================
+Edge    Neighbour                   Shared at the edge
+======  ==========================  =============================================
+West    Analog front end, abutting  clk, rst_n and samples on met3, met5 strap
+                                    ends, reserved met3 tracks
+East    MAC, across a channel       Results on met3, met5 strap ends, reserved
+                                    met3 tracks
+North   Chip APB interconnect       pclk, presetn and APB on met2
+South   Chip test logic             test_mode, scan_en and the chains on met2
+======  ==========================  =============================================
+
+2. Pins
+=======
+
+A script places the ports in a fixed order, and the positions follow from
+the outline and the reserved tracks alone. They are listed below as the pin
+report of a placement at the frozen outline gives them, which matches the
+signed-off layout. West and east pins run from north to south with bit 0
+northmost, and north and south pins from west to east.
+
+======  =====================================  ====  =====  ===========================
+Edge    Ports in order                         Pins  Layer  Centre (um)
+======  =====================================  ====  =====  ===========================
+West    clk                                    1     met3   y 1,126.42
+West    rst_n                                  1     met3   y 1,119.62
+West    sample_valid                           1     met3   y 1,112.14
+West    sample_energy[0] to [39]               40    met3   y 1,104.66 to 815.66
+East    rx_sfd                                 1     met3   y 1,126.42
+East    rx_valid                               1     met3   y 1,117.58
+East    rx_last                                1     met3   y 1,108.74
+East    rx_error                               1     met3   y 1,099.22
+East    rx_data[0] to [7]                      8     met3   y 1,090.38 to 1,028.50
+East    rx_timestamp[0] to [23]                24    met3   y 1,019.66 to 815.66
+North   pclk, presetn                          2     met2   x 784.53, 802.93
+North   apb_psel, apb_penable, apb_pwrite      3     met2   x 821.79 to 859.05
+North   apb_paddr[0] to [11]                   12    met2   x 877.91 to 1,083.07
+North   apb_pwdata[0] to [31]                  32    met2   x 1,101.93 to 1,681.07
+North   apb_prdata[0] to [31]                  32    met2   x 1,699.47 to 2,278.61
+North   apb_pready, apb_pslverr                2     met2   x 2,297.47, 2,315.87
+South   scan_en, test_mode                     2     met2   x 797.87, 843.41
+South   scan_in[n], scan_out[n], n = 0 to 15   32    met2   x 888.95 to 2,302.53
+======  =====================================  ====  =====  ===========================
+
+West and east pins take the free met3 tracks of the middle half of the band
+(y 811.0 to 1,131.1 um), so their spacing varies with the reserved tracks
+between them, from 6.80 to 8.16 um on the west edge and from 8.16 to
+9.52 um on the east edge. North pins are 18.40 or 18.86 um apart and south
+pins 45.54 or 46.00 um apart, over the middle half of their edge. Each pin
+is centred on a track of its layer and touches the die edge. The pin shapes
+are listed below.
+
+======  =====  =============  ====================================
+Edge    Layer  Size (um)      Extent across the edge (um)
+======  =====  =============  ====================================
+West    met3   0.80 x 0.30    x 0 to 0.80
+East    met3   0.80 x 0.30    x 3,099.60 to 3,100.40
+North   met2   0.14 x 0.49    y 1,941.59 to 1,942.08
+South   met2   0.14 x 0.49    y 0 to 0.49
+======  =====  =============  ====================================
+
+The abstract holds the rectangle of every pin. Port functions, budgets,
+drivers and loads are given in the interface document, Section 1.
+
+3. Power
+========
+
+3.1 Hookup
+----------
+
+The block has one supply pair, VDD and VSS. Nineteen met5 straps of each
+supply, 6 um wide, run from the west edge to the east edge, and each strap
+is a pin over its whole length. The straps are listed below.
+
+======  ======  =====================================================  =======
+Supply  Straps  Centres (um)                                           Width
+======  ======  =====================================================  =======
+VDD     19      y = 85.88 + 100 k, k = 0 to 18 (85.88 to 1,885.88)     6.00 um
+VSS     19      y = 35.88 + 100 k, k = 0 to 18 (35.88 to 1,835.88)     6.00 um
+======  ======  =====================================================  =======
+
+The chip's grid must feed each strap at both ends, at x = 0 and
+x = 3,100.40 um, on met5 over the strap's full width. The sign-off's IR
+analysis places its sources 1 um inside each end, 38 points a supply. Because
+the front end abuts the west edge, the chip's met5 must cross the front end
+at these heights, or the front end must present met5 at the same heights on
+its east edge.
+
+3.2 Current
+-----------
+
+The sign-off's workload run drew 141.9 mW at ss_100C_1v60, of which
+100.0 mW is reported in the macros (an estimate, Section 9). At 1.60 V
+each supply thus carries 88.7 mA, or 4.7 mA a strap on average, about
+2.3 mA at each end when both ends are fed.
+
+3.3 IR drop
+-----------
+
+The block's static drop is measured from ideal sources at its strap ends,
+so the drop of the chip's grid up to those ends adds to it. The block's
+limit is 2% of 1.60 V (32 mV) a rail, and the layout dropped 0.69%
+(11.1 mV) at the workload's power with 10 mW a macro. The chip's
+grid must hold the strap ends within the chip's budget less the block's
+share. A chip that allots the block its full limit keeps its own drop within
+its budget less 2%, and one that allots the measured drop keeps it within
+its budget less 0.69%, which must then be refreshed with each new
+layout of the block.
+
+4. Reserved met3 tracks
+=======================
+
+One met3 track in four is kept free across the band from edge to edge for
+the chip's east-west routes between the front end and the MAC. The tracks
+are listed below in block coordinates.
+
+====================  ===========================================================
+Quantity              Value
+====================  ===========================================================
+Layer and direction   met3, horizontal
+Count                 236, every fourth met3 track of the band
+Pitch                 2.72 um (4 x 0.68 um)
+Centres               y = 1.02 + 2.72 m, m = 239 to 474 (651.10 to 1,290.30 um)
+Phase                 1.02 um above a rail centre and 1.70 um below the next
+Extent                x = 0 to 3,100.40 um
+Chip wire             0.30 um wide (met3 minimum), centred on the track
+Free lane             0.90 um (track centre +/- 0.45 um), no block met3 in it
+Spacing to the block  0.30 um (met3 minimum) from the chip wire's edges
+====================  ===========================================================
+
+The phase is the one farthest from the rails, so that a chip wire clears
+the met3 pads of the grid's via stacks, which reach 0.165 um either side of
+each rail, by 0.705 um.
+
+A chip route on a reserved track must stay on met3 at minimum width along
+the track centre across the whole outline, with no jog and no via inside
+it, because met2 and met4 there belong to the block. A wider wire or one
+off the centre breaks the met3 spacing to the block's wires beside the
+lane. The tracks end at the die edges, so on the west the front end must
+bring the routes to the same tracks at its east edge.
+
+The rule report on the layout counted 242,535 met3 shapes of the block and
+found none in a lane.
+
+5. Clocks and port timing
+=========================
+
+5.1 Insertion delay and skew
+----------------------------
+
+The clock report on the layout gave the latencies listed below, from the
+clock pin to the clock pins of the registers and of the macros. Skew is the
+spread of the late arrivals. The run record Clock insertion delay gives
+the stages of the tree.
+
+=============  =====  =========  ===================  ===================
+Corner         Clock  Sinks      Mean latency         Skew
+=============  =====  =========  ===================  ===================
+ss_100C_1v60   clk    registers  3.168 ns             0.297 ns
+ss_100C_1v60   clk    macros     3.136 ns             0.285 ns
+ss_100C_1v60   pclk   registers  1.131 ns             0.025 ns
+ff_n40C_1v95   clk    registers  1.284 ns             0.120 ns
+ff_n40C_1v95   clk    macros     1.254 ns             0.094 ns
+ff_n40C_1v95   pclk   registers  0.485 ns             0.011 ns
+=============  =====  =========  ===================  ===================
+
+At ss the latest clk registers arrive 0.193 ns after the registers' mean,
+1 ps over the project's own bound of 2% of the period. The chip sees this
+only through the port registers, which sign-off holds to that bound and
+which pass.
+
+The sign-off's clock check read a latency of 3.213 ns at ss (1.819 ns at
+tt and 1.240 ns at ff), a skew of 0.289 ns, a clock slew of 114 ps and a
+port skew of 0.131 ns. The standalone constraints of the hand-off views
+state the insertion delays of each corner. The constraints drive the clock
+pins from a
+sky130_fd_sc_hd__buf_2, like the other inputs.
+
+5.2 Port budgets
+----------------
+
+The port budgets of the interface document count from the mean arrival of
+the clock at the block's registers, not from the clock pin. Once the tree is
+built, the constraints give each port delay a reference pin,
+the register clock pin nearest the mean latency of its clock. An input
+delay of 3.8 ns on the samples thus means that the data must reach the west
+pins 3.8 ns after the ``clk`` edge reaches the block's registers, which is
+about 3.17 ns after it reaches the ``clk`` pin at ss.
+
+The chip's tree must therefore treat the ``clk`` pin as a sink with an
+insertion delay equal to the mean register latency of the corner, and
+``pclk`` likewise, so that the registers of the front end, the MAC and the
+APB master see the edge together with the block's registers. Balanced this
+way, the front end has the input budget for its clock-to-output delay and
+wire, and the MAC has the output budget for the channel and its setup. The
+minimum delays are zero at all ports, so the front end must hold its data
+until the common edge, and the block's outputs change no earlier than that
+edge. The offsets of the block's port registers from its mean are already
+in its slack, but the chip's skew against that mean is not, and must fit in
+the chip's margins.
+
+``rst_n`` and ``presetn`` are asynchronous and need no timing at the chip.
+``test_mode`` and ``scan_en`` are static in each mode.
+
+6. Reset and configuration
+==========================
+
+6.1 Start-up
+------------
+
+The sequence from power-up to the first search is listed below. The cycle
+rules of each step are given in the interface document, Section 4.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Tie ``test_mode`` and ``scan_en`` low, run both clocks, and assert
+      ``rst_n`` and ``presetn``. Every ``rx_*`` output goes low at once.
+2     Release both resets, in either order. Each is released through a
+      two-stage synchronizer of its own clock.
+3     STATUS.CORE_READY reads 1 once the core is out of reset. Until then APB
+      accesses to core-side registers complete with ``apb_pslverr``.
+4     Write CODE, DET_RATIO, FP_CFG, SCR_SEED, SFD_TIMEOUT and DRIFT_0 to
+      DRIFT_3. CODE resets to zero, with which no group detects, so it must
+      be written.
+5     Set CTRL.ENABLE. The core leaves IDLE once the configuration transfer is
+      acknowledged, and STATUS.ENABLE_CORE then reads 1.
+6     To change the configuration, clear CTRL.ENABLE, write, and set it again.
+      A write while enabled takes effect at the next IDLE.
+====  ==========================================================================
+
+The specification sets no minimum reset width. The four-state reset run
+held ``rst_n`` for 12 ``clk`` cycles and ``presetn`` for six ``pclk`` cycles.
+
+6.2 Each reset alone
+--------------------
+
+Either reset may be asserted alone while the other side runs. The effect of
+each is listed below.
+
+=================  ==================================  ==================================
+Item               ``rst_n`` alone (core)              ``presetn`` alone (APB)
+=================  ==================================  ==================================
+Frame in progress  Dropped at once, no closing beat    Abandoned, open byte stream closed
+                                                       by a termination beat
+``rx_*`` outputs   Low at once                         Termination beat if a stream was
+                                                       open, then idle
+Sample words       Ignored until the release           Counted, but not searched while
+                                                       the core is idle
+APB transfers      Core-side registers answer with     Wait with ``apb_pready`` low
+                   ``apb_pslverr``, STATUS shows
+                   CORE_READY low
+Configuration      Registers keep their values, and    Registers return to their reset
+                   the whole set is sent again after   values with the receiver disabled,
+                   the release                         and these are sent to the core
+Status             Core-side copies read zero until    Kept, and updated as the core
+                   the core reports again              reports
+Chip count         Restarts at the release, so         Runs on
+                   ``rx_timestamp`` takes a new base
+=================  ==================================  ==================================
+
+After either reset the core works with either the whole old configuration
+or the whole new one, never a mix. After an APB reset the software must
+write the configuration and set CTRL.ENABLE again.
+
+7. Scan
+=======
+
+Scan is full, with 16 chains from ``scan_in[n]`` to ``scan_out[n]``. In
+function the chip ties ``test_mode`` and ``scan_en`` low. For shift both are
+held high, which opens all clock gates and holds both synchronized resets
+released, and ``clk`` and ``pclk`` both run at 40 ns (25 MHz). The shift
+budgets are 16 ns in and out at that period, counted from the mean clock
+arrival as in Section 5.2. The chains are listed below, from the scan report
+of a placement of the frozen netlist (35,896 flip-flops).
+
+========  =====  ========  ==================
+Chains    Clock  Length    One load at 40 ns
+========  =====  ========  ==================
+0 to 14   clk    2,362     94.5 us
+15        pclk   466       18.6 us
+========  =====  ========  ==================
+
+No chain crosses between the clocks or ends on a synchronizer's first stage.
+The chains are stitched by location after the first placement, so their
+members change with the layout but their lengths do not. The shift was
+simulated with both resets released.
+
+8. Metal fill
+=============
+
+The block's GDS holds no metal fill on any layer. It must be filled with
+the chip, on the merged GDS after the chip's routes are in, so that the fill
+sees the block's shapes and the density rules are met over the chip. Filler
+cells are placed.
+
+Chip fill must keep out of each reserved lane of Section 4 (met3, track
+centre +/- 0.45 um, x = 0 to 3,100.40 um), whether or not a chip route uses
+the track. This keeps the lanes free for later routes and adds no coupling
+to the block's wires beside them beyond that of the chip's routes.
+
+9. Estimates
+============
+
+The SRAM macros (sky130_sram_1kbyte_1rw1r_32x256_8) come with a typical view
+only and no characterized power, so the figures listed below are estimates.
+
+==========================  ============================================================
+Figure                      Basis
+==========================  ============================================================
+Every path through a macro  The TT 1.8 V 25 C view at all corners, with a 10% derate
+                            in place of the 5% of the cells. The sign-off notes these
+                            paths as estimates
+Macro power                 10 x 6.0 mW from the limits plus 10 x 4.0 mW of the
+                            view's own power, 100.0 mW, for power and IR drop
+Macro input slew            See below
+Read data load              The view's output tables end at 27.56 fF
+==========================  ============================================================
+
+The macro view measures slew from 10% to 90% and the cell library from 20%
+to 80%, so the slew at a macro input is 4/3 of the slew its driver gives in
+library terms. The view's tables end at 0.04 ns, which is 0.03 ns of
+library slew at the driver, and timing at a pin with a slower edge is read
+beyond the end of its table, where the view's figures stay flat. Every
+switching macro input has a buf_12 of its own beside it, and the routed
+slews are at most 0.068 ns at ss and 0.031 ns at ff (``make sram-slew``,
+bounds 0.070 and 0.040 ns). Every SRAM setup and hold figure is an
+estimate taken at those slews, and the sign-off lists the address and mask
+pins as macro pins, held to the constraints' limit in place of the view's
+0.04 ns.
+
+10. Sign-off
+============
+
+10.1 Covered
+------------
+
+``make signoff`` on a fresh clone at commit c35f6c3 rebuilt the layout from
+an empty build folder, built the hand-off views and ran the whole sign-off
+and the project's own checks (run record Release 1.0). The sign-off's checks
+are listed below by group.
+
+==============  ==========================================================  ============
+Group           Checks                                                      Result
+==============  ==========================================================  ============
+Function        design, bench, coverage, mutants, gatesim                   pass
+Logic           size, equiv, rtl, structure, crossings                      pass
+Layout          placement, macros, grid, routing, antenna, power, ir        pass
+Decks           drc, lvs (the kit's decks)                                  pass
+Timing          corners, parasitics, slack, clocks, electrical, sdc,        pass
+                constrained, exceptions
+Project         rebuilt, goals, faults                                      pass
+Project         record (wire length 4% under the recorded figure)           fail
+Not judged      lock (no locked copy beside that clone), frozen, levels     n/a
+==============  ==========================================================  ============
+
+The record check failed because the wire length moved by more than 2% from
+the figures recorded at commit 65f258f. The figures were recorded again
+from the same layout, and release 1.0 is judged with them. The main
+figures of the run are listed below. Power, IR drop and the clock figures
+are given in Sections 3 and 5.
+
+============================  ==========================================
+Figure                        Value
+============================  ==========================================
+Setup slack, worst            +0.179 ns (func, ss_100C_1v60)
+Hold slack, worst             +0.091 ns (ff_n40C_1v95)
+Utilization (sign-off)        58.4%
+Cells placed, synthesized     104,514, 85,683
+Router violations             0
+Die area                      6,021,225 um2
+Bench                         499.22 Msps, 179 cycles, SFD latency 6
+============================  ==========================================
+
+The project's own checks ran on the same layout. The floorplan and scan
+targets, the reserved-track and clock-trunk report, the SRAM input slew
+check, the equivalence proof of the routed netlist, the scan shift run
+through all 16 chains and the four-state reset runs passed. The clock
+report missed its own bound on every clk register by 1 ps at ss
+(Section 5.1 and the run record Clock insertion delay).
+
+10.2 Not covered
+----------------
+
+The following were not covered by the sign-off or the project's checks:
+
+* The chip's effect on the block. Parasitics were extracted without fill
+  and without the chip's wires on the reserved tracks, and the chip's IR
+  drop and clock skew are not in the block's figures.
+* Fill and metal density, which are left to the chip (Section 8).
+* The SRAM figures of Section 9. The macros are also black boxes in LVS.
+* Dynamic IR drop and electromigration. The IR check is static.
+* Scan capture. Only the shift mode is timed, the shift run has no delays,
+  and no test patterns were made. Equivalence is proved in the functional
+  mode only.
+* 9 of the 108,328 compare points of the rtl check, which rest on 20,000
+  random cycles instead of a proof.
+* The hand-off GDS with its added pin metal (no DRC run on it), and the
+  hand-off netlists (neither simulated nor proved equal). The sign-off's
+  rebuilt check compares the committed abstract and timing models with
+  those built from the layout.
+* The payload layout and the scrambler seeding, which follow public
+  simulation code of the standard rather than its text (specification,
+  Section 2.12).
+
+11. Hand-off views
+==================
+
+``make views`` builds the views listed below into build/views from the
+routed layout. The abstract and the three timing models are also
+committed in views/, and the sign-off's rebuilt check compares them with
+the ones just built.
+
+==========================  =========================================================
+View                        Content
+==========================  =========================================================
+edrx.gds                    Merged layout with the SRAM cells, pin shapes on drawing
+edrx.lef                    Outline, 196 signal pins in the fixed order, VDD and VSS
+                            on the 38 met5 straps, met1 to met4 obstructed except
+                            the 236 reserved met3 tracks, which stay open edge to edge
+edrx_ss_100C_1v60.lib       Timing model at ss with max RC parasitics
+edrx_tt_025C_1v80.lib       Timing model at tt with nominal RC parasitics
+edrx_ff_n40C_1v95.lib       Timing model at ff with min RC parasitics
+edrx.v, edrx_pwr.v          Routed netlist without and with supply pins
+edrx_max.spef, _nom, _min   Parasitics per extraction corner
+edrx_func.sdc, _shift.sdc   Standalone constraints per mode, with the insertion delay
+                            of each corner and every exception with its reason
+==========================  =========================================================
+
+Each model is written in a session of its own from an SDC without input
+drivers, covers the functional mode, and carries no OCV derate or clock
+uncertainty, so those of the chip apply. ``make views-compare`` times every
+port on the model and on the flat routed block, both with the standalone
+func constraints. The largest differences (model less flat, in ns) are
+listed below.
+
+============================  ============  ============
+Arc (ports)                   ss_100C_1v60  ff_n40C_1v95
+============================  ============  ============
+Input setup (88)              -0.004        -0.002
+Input hold (88)               -0.028        -0.009
+Clock to output, late (70)    -0.009        +0.005
+Clock to output, early (70)   -0.010        -0.005
+============================  ============  ============
+
+The largest hold difference is at apb_paddr[2] at ss. The standalone
+constraints and the sign-off's own constraints give the same flat timing
+at every port within 0.001 ns. ``make views-check-bad`` shows the abstract
+check failing on four damaged copies (a moved pin, a blocked reserved
+track, two swapped pins, a wrong outline). No DRC was run on the hand-off
+GDS with its added pin metal, the hand-off netlists were not simulated
+or proved equal apart from the flow's own final netlist, and the SPEF
+files come from the flow's extractor with the kit's rules, not from the
+sign-off's extraction.
