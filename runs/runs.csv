@@ -19,3 +19,9 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 18,eco_round.rst,eco,105138,35896,6021225,57.4,0.234,0.0,0.111,,0,margins 0.03; 68 hold buffers; sign-off slack electrical clocks PASS with hold 0.111
 19,first_signoff.rst,signoff,105070,35896,6021225,58.5,0.234,0.0,0.069,,0,whole sign-off at 65f258f: 30 PASS and record FAIL (no runs/signoff.csv row yet); IR 0.68%; power 142 mW
 20,recorded_signoff.rst,signoff,105070,35896,6021225,58.5,0.234,0.0,0.069,,0,SIGNOFF PASS with --record; outline frozen, rebuild identical
+21,sram_input_slew.rst,final,,35896,6021225,,,,,,0,drivers beside the SRAM pins with the end macros flush; addr0 of u_seg_a0 0.145 ns at ss
+22,sram_input_slew.rst,final,,35896,6021225,,0.179,0.0,0.091,1 edge over by 1 track,0,edge channels of 39.56 um; sign-off slack electrical clocks sdc PASS; SRAM slew 0.073 ns at ss
+23,clock_latency.rst,cts,,35896,6021225,58.3,0.197,0.0,0.101,,,tree leaf buffers drive the SRAM clock pins; macro pins within 0.097 ns; register mean 3.159 ns at ss
+24,clock_latency.rst,final,104514,35896,6021225,58.4,0.14,0.0,,2 edges over by 1 track,0,trunk pin access repaired (1 jog and 7 nets routed again); rule report PASS; clock report 0.193 against 0.192 ns at ss
+25,release_1_0.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.091,,0,make signoff on a fresh clone at c35f6c3: 30 PASS and record FAIL (wire length 4% down); own checks PASS but the clock report
+26,release_1_0.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.091,,0,"--record on the same layout with routing, slack, power, placement, size, bench, exceptions, constrained and sdc: 17 figures written"
