@@ -25,3 +25,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 24,clock_latency.rst,final,104514,35896,6021225,58.4,0.14,0.0,,2 edges over by 1 track,0,trunk pin access repaired (1 jog and 7 nets routed again); rule report PASS; clock report 0.193 against 0.192 ns at ss
 25,release_1_0.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.091,,0,make signoff on a fresh clone at c35f6c3: 30 PASS and record FAIL (wire length 4% down); own checks PASS but the clock report
 26,release_1_0.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.091,,0,"--record on the same layout with routing, slack, power, placement, size, bench, exceptions, constrained and sdc: 17 figures written"
+27,release_1_0.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.091,,0,"release 1.0 at a03a679 from a fresh clone: make signoff SIGNOFF PASS (32 checks) with the clock report missed by 1 ps; --release SIGNOFF PASS"
