@@ -51,7 +51,7 @@ routed layout with extracted parasitics:
 =========
 
 ``make sram-slew`` on the hand-off netlist and SPEF of the routed layout
-(commit c35f6c3, laypnr's extraction with the kit's max and min rules)::
+(commit c35f6c3, the router's extraction with the kit's max and min rules)::
 
     SRAM input slew at ss_100C_1v60, bound 0.070 ns
     group             pins   worst ns  pin                          driver

@@ -70,7 +70,8 @@ if {![dict size $edges]} {
     exit 1
 }
 
-# A heading whose first line was the helper's loses the blank left behind.
+# A heading whose first line sourced the sign-off helper loses the blank
+# left behind.
 set kept {}
 foreach line $body {
     if {$line eq "" && ([lindex $kept end] eq "" || [string match "# ------*" [lindex $kept end]])} continue
