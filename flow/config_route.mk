@@ -31,7 +31,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The detailed router may leave the global guides' layers, so a hook of the
 # tools holds the clock trunks to met3 and met4 before each detailed route.
 export PRE_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/tools/trunk_routing.tcl
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/trunk_repair.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_balance.tcl
+
+# Late clock branches are sped up on the routed and extracted layout
+# (clock_balance.tcl), until the latest register lies within BALANCE_TARGET
+# of the registers' mean at ss. The clock report allows 0.192 ns.
+export BALANCE_TARGET         = 0.150
+export BALANCE_RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ---------------------------------------------------------------- finishing
 # Filler cells close the rows. Metal fill is left to the chip, whose own

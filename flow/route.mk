@@ -39,7 +39,7 @@ cts: place
 # ---------------------------------------------------------------- routing
 route: cts
 	@scripts/redo.sh $(STAMPS)/route "$(ROUTE_RESULTS)/5_route.odb" \
-	    "$(STAMPS)/cts $(ROUTE_SETTINGS) flow/route.tcl flow/trunk_repair.tcl tools/trunk_routing.tcl" -- \
+	    "$(STAMPS)/cts $(ROUTE_SETTINGS) flow/route.tcl flow/clock_balance.tcl flow/trunk_repair.tcl tools/trunk_routing.tcl" -- \
 	    $(PIN) $(ORFS_ROUTE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ---------------------------------------------------------------- finishing
