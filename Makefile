@@ -176,6 +176,53 @@ reset-sim-bad: place
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
 
+# ---------------------------------------------------------------- clock-gate check
+# The bench with its clock-gate monitor, every run, on the RTL or on the
+# netlist in GATE_NETLIST. The bad target forces the group B gate open and
+# passes only if the monitor fails every run.
+GATE_NETLIST ?=
+GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+GATE_FOLDER   = gate_check$(if $(GATE_NETLIST),_netlist)
+
+ifeq ($(GATE_NETLIST),)
+GATE_FILES = +define+EDRX_GATE_CHECK +incdir+tb tb/models/sky130_fd_sc_hd__sdlclkp_4.sv \
+             tb/models/$(SRAM).sv $(RTL) tb/edrx_tb.sv
+else
+GATE_FILES = +define+EDRX_GATE_CHECK +define+EDRX_GATE_NETLIST +define+FUNCTIONAL +define+UNIT_DELAY= +incdir+tb \
+             -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
+             tb/models/$(SRAM).sv $(GATE_NETLIST) tb/edrx_tb.sv
+endif
+
+gate_runs = for run in $(GATE_RUNS); do \
+	    log=$(OWNCHECKS)/$(1)/$${run//[+=,]/}.log; \
+	    $(PIN) $(GATE_SIM) $(GATE_FILES) $${run//,/ } $(2) > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	        echo "$(1): $$run passes"; \
+	    else \
+	        echo "$(1): $$run fails, $$(grep -m1 '^BENCH FAIL' $$log || echo 'no verdict')"; \
+	    fi; \
+	done
+
+gate-check:
+	@mkdir -p $(OWNCHECKS)/$(GATE_FOLDER)
+	@$(call gate_runs,$(GATE_FOLDER),) | tee $(OWNCHECKS)/$(GATE_FOLDER).txt; \
+	    ! grep -q ' fails' $(OWNCHECKS)/$(GATE_FOLDER).txt
+
+# The same runs on the hand-off netlist
+gate-check-netlist: views-netlist
+	$(MAKE) gate-check GATE_NETLIST=$(VIEWS)/edrx.v
+
+gate-check-bad:
+	@mkdir -p $(OWNCHECKS)/gate_check_bad
+	@$(call gate_runs,gate_check_bad,+gate_fault) | tee $(OWNCHECKS)/gate_check_bad.txt; \
+	    if [ $$(grep -c 'BENCH FAIL: clock gate u_search.g_group\[1\]' $(OWNCHECKS)/gate_check_bad.txt) -eq $(words $(GATE_RUNS)) ]; then \
+	        echo "gate-check-bad: the monitor failed every run with the group B gate forced open, as it must"; \
+	    else \
+	        echo "gate-check-bad: some run passed or failed for another reason"; exit 1; \
+	    fi
+
+.PHONY: gate-check gate-check-netlist gate-check-bad
+
 # ---------------------------------------------------------------- equivalence
 # The last netlist of the layout flow against the RTL. NETLIST may name
 # another netlist, DEF or layout database of the block.
@@ -197,8 +244,8 @@ equiv-bad: $(if $(NETLIST),synth,place)
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
-ci: model-check check-floorplan-bad layout-rules-bad bench mutants place early check-floorplan \
-    final layout-rules route-signoff
+ci: model-check check-floorplan-bad layout-rules-bad bench gate-check gate-check-bad mutants \
+    place early check-floorplan final layout-rules route-signoff
 	$(MAKE) equiv NETLIST=$(FINAL_DEF)
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(FINAL_DEF)
 	@echo "ci: all steps passed"
@@ -214,7 +261,8 @@ route-signoff: final
 # ones, then the whole sign-off on the routed layout and the project's own
 # checks. Every own check runs whatever the verdict and the others' results,
 # and the target fails if sign-off or any of them does.
-OWN_CHECKS := check-floorplan layout-rules clock-report sram-slew equiv scan-sim reset-sim
+OWN_CHECKS := check-floorplan layout-rules clock-report sram-slew equiv scan-sim reset-sim gate-check \
+              gate-check-netlist
 
 signoff: final
 	@mkdir -p $(BUILD)/signoff

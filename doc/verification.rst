@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   verification.rst : gate-level scan and reset simulations
+   verification.rst : own simulations, clock-gate check and mutants
    ============================================================================
 
 ==============================================
@@ -207,10 +207,157 @@ registers without a reset, and not glitches or reset timing. A register
 whose unknown start is masked by the logic around it is not seen, even
 where the hardware could start in either state.
 
-4. Mutants
+4. Clock-gate check
+===================
+
+4.1 Gates
+---------
+
+edrx has seven clock gates. Each is an ``edrx_clk_gate`` holding one
+sky130_fd_sc_hd__sdlclkp_4 cell (``u_cell``), whose latch follows GATE
+while CLK is low and whose GCLK is CLK while the latch holds a one.
+``test_mode`` drives SCE and opens every gate in shift mode. The gates and
+the times they open in functional mode are listed below (specification,
+Sections 2.4 and 6).
+
+======================================  ========  ======================================================
+Instance                                Gate      Open
+======================================  ========  ======================================================
+u_search.g_group[0].u_clk_gate          Group A   Accumulation into bank group A, two drain cycles
+                                                  after it, and the group's readout
+u_search.g_group[1].u_clk_gate          Group B   The same for bank group B
+u_search.g_hyp[h].u_lane.u_clk_gate     Lane h    Pass and unload, and every other cycle of the
+                                                  clearing revolution (h = 0 to 3)
+u_frame.u_data_gate                     Data      PHR and payload, the SFD symbol that can complete
+                                                  a match, and the demodulator and decoder aborts
+======================================  ========  ======================================================
+
+The four lanes share one enable, so their counts below are equal.
+
+4.2 Check
+---------
+
+The testbench holds a monitor of the seven gates in tb/edrx_gate_check.svh,
+which is compiled in only when the macro ``EDRX_GATE_CHECK`` is defined. It
+reads the CLK, GATE and GCLK pins of each cell. Once both resets have acted,
+and while ``test_mode`` is low, it judges every high phase of CLK at the
+falling edge that ends it. GCLK must have risen in that phase exactly when
+GATE was high at the end of the low phase before it. An unknown enable or
+any difference fails the run through the testbench's own failure path
+(``BENCH FAIL``), and each judged phase is counted as open or closed.
+
+At the end of a run the monitor prints the open and closed counts of every
+gate, and fails the run when a gate was never seen closed or never seen
+open. The rule is the same for every gate in every run, because every run
+enables the receiver after a reset and must reach ``rx_sfd``. The lanes
+clear after the reset and then correlate each group. Group A takes the
+first group, and group B the second, which fills while the first is read
+and before any SFD can match. The data gate opens for the PHR of the first
+frame. Every run starts in reset, where every gate is closed.
+
+With ``EDRX_GATE_NETLIST`` also defined, the monitor reaches the cells by
+their netlist names. A flattened netlist keeps each cell as one escaped
+name holding its RTL path (``\u_search.g_group[1].u_clk_gate.u_cell``),
+and the synthesized netlist, the routed layout's netlist and the netlist of
+the mutant check all keep these names.
+
+4.3 Runs
+--------
+
+The twelve runs of the testbench were made with the monitor on the designs
+listed below. The RTL runs use the behavioural models in tb/models and were
+made both with the simulator named in tools/ and in Verilator, as the
+sign-off builds the testbench. The netlist runs use the kit's functional
+cell models.
+
+===================================  ====  ========================================
+Design                               Runs  Result
+===================================  ====  ========================================
+RTL                                  12    Pass, with the counts in Section 4.4
+Synthesized netlist                  12    Pass, every count equal to the RTL's
+Routed netlist (final stage)         12    Pass, every count equal to the RTL's
+Mutant check's netlist, no mutant    12    Pass
+===================================  ====  ========================================
+
+4.4 Counts
+----------
+
+The open and closed cycles of each gate in each run are listed below, as
+open / closed. They are the same on the RTL and on both netlists.
+
+=========  ===============  ===============  ==============  ===============
+Run        Group A          Group B          Each lane       Data
+=========  ===============  ===============  ==============  ===============
+regs       14,902 / 18,001  6,879 / 26,024   1,646 / 31,257  9,212 / 23,691
+workload   26,295 / 38,818  13,759 / 51,354  2,428 / 62,685  26,402 / 38,711
+rates      25,323 / 37,198  14,401 / 48,120  2,716 / 59,805  24,274 / 38,247
+preambles  26,713 / 24,836  17,409 / 34,140  3,308 / 48,241  8,964 / 42,585
+drift      30,475 / 28,338  15,499 / 43,314  2,716 / 56,097  14,316 / 44,497
+errors     28,343 / 28,349  12,702 / 43,990  3,580 / 53,112  17,478 / 39,214
+resets     25,304 / 27,337  13,759 / 38,882  2,552 / 50,089  14,668 / 37,973
+noise      31,355 / 29,304  26,997 / 33,662  4,444 / 56,215  4,238 / 56,421
+enable     24,335 / 24,239  12,520 / 36,054  2,636 / 45,938  4,174 / 44,400
+sfd        22,753 / 32,477  13,759 / 41,471  2,428 / 52,802  19,854 / 35,376
+firstpath  28,135 / 28,013  13,759 / 42,389  2,428 / 53,720  15,572 / 40,576
+aborts     31,323 / 22,974  14,895 / 39,402  3,128 / 51,169  8,310 / 45,987
+=========  ===============  ===============  ==============  ===============
+
+4.5 Faulty runs
+---------------
+
+The plusarg ``+gate_fault`` forces GCLK of the group B gate to follow its
+CLK, a gate that never closes. SCE is not forced, because it shares its net
+with ``test_mode``. A simulator that collapses port nets then forces every
+gate and holds both resets released, and the run failed on ``apb_pready``
+before the monitor saw the gate. Mutant 19 of the sign-off's draw
+(``test_mode`` stuck at 1 on SCE of the group B gate) was also run, on the
+mutant check's own netlist with only that mutant switched on. A copy of
+the monitor that has lost one cell's clock shows the end-of-run rule at
+work. The results are listed below.
+
+===========================  ===========================  ==========================================
+Fault                        Design                       Result
+===========================  ===========================  ==========================================
+``+gate_fault``              RTL, synthesized and routed  Every run fails at clk edge 11, in reset:
+                             netlists                     "clock gate u_search.g_group[1].u_clk_gate:
+                                                          gated clock rose after the enable was low
+                                                          in the low phase"
+Mutant 19                    Mutant check's netlist       The same failure in every run
+Data gate's CLK tied to 0    RTL, sfd run                 Fails at the end: "clock gate
+in a copy of the monitor                                  u_frame.u_data_gate was never seen closed"
+===========================  ===========================  ==========================================
+
+To repeat a run, the testbench is built with ``EDRX_GATE_CHECK`` defined
+(and ``EDRX_GATE_NETLIST`` for a netlist) and run with the run's plusargs
+from design.json, adding ``+gate_fault`` for the faulty run. ``make
+gate-check`` runs the twelve runs on the RTL, ``make gate-check-netlist`` on
+the hand-off netlist, and ``make gate-check-bad`` passes only if every
+faulty run fails. CI runs the first and the last, and ``make signoff`` the
+first two.
+
+4.6 Not covered
+---------------
+
+The sign-off runs the design's testbench without the monitor, so its bench,
+coverage, mutant and gate-level checks do not include it. Its design check
+does not let that testbench reach inside the design, and with
+``EDRX_GATE_CHECK`` defined for it the check failed on 23 such places. An
+extra bench of the sign-off configuration cannot carry the monitor either.
+The sign-off builds every bench both for coverage on the RTL, where the
+cells stand under generate scopes, and for the mutants on its flattened
+netlist, where each cell is one escaped name, and no hierarchical name
+resolves in both. Its own gate-level runs also rename every instance when
+they flatten a netlist, so the monitor is left out there, and the netlist
+runs of Section 4.3 stand in for them.
+
+The runs have no delays, so they show the logic of the gates and not their
+timing, which the gating checks of the timing sign-off cover. Shift mode is
+not judged, because no run raises ``test_mode``.
+
+5. Mutants
 ==========
 
-4.1 Check
+5.1 Check
 ---------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
@@ -221,7 +368,12 @@ the five survivors a bench case drives the places where the mutants part
 from the design, wherever a bench can reach them, and the equivalence
 checker compares each mutant with the design.
 
-4.2 Survivors
+The check was run again with the clock-gate monitor in the testbench. It
+gave the same counts, 26 of 30 and 19 of 20, the same five survivors and
+the same three equivalent mutants (6, 18 and 97), because the sign-off
+builds the testbench without the monitor (Section 4.6).
+
+5.2 Survivors
 -------------
 
 Each survivor and what it now is are listed below. A proof compares the
@@ -233,8 +385,10 @@ freely afterwards.
 ====  ================================================  =====================================================
 No.   Mutant                                            Status
 ====  ================================================  =====================================================
-19    test_mode stuck at 1 on the group B clock gate    Open. No answer on edrx_search after 1,219 s, where
-                                                        a bad copy gave no answer either
+19    test_mode stuck at 1 on the group B clock gate    Caught by the clock-gate check in every run
+                                                        (Section 4.5), which the sign-off does not run.
+                                                        No answer on edrx_search after 1,219 s, where a
+                                                        bad copy gave no answer either
 24    RS locator length limit 4 read as 5               Proved equal on edrx_rs_dec in 180 s
 25    First-path start inverted for the issue counter   Proved equal on edrx_chan_prof and edrx_first_path
                                                         joined (edrx_profile_unit) in 155 s, and driven by
@@ -253,14 +407,15 @@ stays as on the design, because the values that part are a disabled
 macro port's address and registers that are loaded again before they are
 read. Mutants 19 and 27 change no port either, as read from the RTL
 (the run record gives the reasons), and mutant 24 is proved, so no bench
-case was made for these three. The sign-off check gave 26 of 30 and 19 of
+case was made for these three. Mutant 19 keeps the group B gate open in
+every cycle, which only the clock-gate monitor sees. The sign-off check gave 26 of 30 and 19 of
 20 both before and after the aborts run was added.
 
-4.3 Not covered
+5.3 Not covered
 ---------------
 
-The sign-off check does not take the project's proofs into account, so it
-still counts all five mutants as survivors. A proof on a joined unit
+The sign-off check does not take the project's proofs or the clock-gate
+check into account, so it still counts all five mutants as survivors. A proof on a joined unit
 (edrx_profile_unit, edrx_symbol_unit) covers the modules as they are
 wired in edrx_frame, with the rest of edrx_frame replaced by free inputs.
 The proofs of mutants 19 and 25 compare the address and data pins of a

@@ -1,0 +1,165 @@
+// ============================================================================
+// edrx_gate_check.svh : clock-gate monitor of the testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Gates and their pins
+  // ==========================================================================
+
+  localparam int NUM_GATES = 7;
+  localparam int GATE_B    = 1;
+
+  localparam string GATE_NAME [NUM_GATES] = '{
+    "u_search.g_group[0].u_clk_gate",
+    "u_search.g_group[1].u_clk_gate",
+    "u_search.g_hyp[0].u_lane.u_clk_gate",
+    "u_search.g_hyp[1].u_lane.u_clk_gate",
+    "u_search.g_hyp[2].u_lane.u_clk_gate",
+    "u_search.g_hyp[3].u_lane.u_clk_gate",
+    "u_frame.u_data_gate"
+  };
+
+  logic [NUM_GATES-1:0] gate_clk;
+  logic [NUM_GATES-1:0] gate_enable;
+  logic [NUM_GATES-1:0] gate_out;
+
+`ifdef EDRX_GATE_NETLIST
+  // A flattened netlist keeps each cell as one escaped name holding its
+  // whole RTL path.
+  assign gate_clk[0]    = dut.\u_search.g_group[0].u_clk_gate.u_cell .CLK;
+  assign gate_enable[0] = dut.\u_search.g_group[0].u_clk_gate.u_cell .GATE;
+  assign gate_out[0]    = dut.\u_search.g_group[0].u_clk_gate.u_cell .GCLK;
+  assign gate_clk[1]    = dut.\u_search.g_group[1].u_clk_gate.u_cell .CLK;
+  assign gate_enable[1] = dut.\u_search.g_group[1].u_clk_gate.u_cell .GATE;
+  assign gate_out[1]    = dut.\u_search.g_group[1].u_clk_gate.u_cell .GCLK;
+  assign gate_clk[2]    = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .CLK;
+  assign gate_enable[2] = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .GATE;
+  assign gate_out[2]    = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[3]    = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .CLK;
+  assign gate_enable[3] = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .GATE;
+  assign gate_out[3]    = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[4]    = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .CLK;
+  assign gate_enable[4] = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .GATE;
+  assign gate_out[4]    = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[5]    = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .CLK;
+  assign gate_enable[5] = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .GATE;
+  assign gate_out[5]    = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[6]    = dut.\u_frame.u_data_gate.u_cell .CLK;
+  assign gate_enable[6] = dut.\u_frame.u_data_gate.u_cell .GATE;
+  assign gate_out[6]    = dut.\u_frame.u_data_gate.u_cell .GCLK;
+`else
+  assign gate_clk[0]    = dut.u_search.g_group[0].u_clk_gate.u_cell.CLK;
+  assign gate_enable[0] = dut.u_search.g_group[0].u_clk_gate.u_cell.GATE;
+  assign gate_out[0]    = dut.u_search.g_group[0].u_clk_gate.u_cell.GCLK;
+  assign gate_clk[1]    = dut.u_search.g_group[1].u_clk_gate.u_cell.CLK;
+  assign gate_enable[1] = dut.u_search.g_group[1].u_clk_gate.u_cell.GATE;
+  assign gate_out[1]    = dut.u_search.g_group[1].u_clk_gate.u_cell.GCLK;
+  assign gate_clk[2]    = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.CLK;
+  assign gate_enable[2] = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.GATE;
+  assign gate_out[2]    = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[3]    = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.CLK;
+  assign gate_enable[3] = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.GATE;
+  assign gate_out[3]    = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[4]    = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.CLK;
+  assign gate_enable[4] = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.GATE;
+  assign gate_out[4]    = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[5]    = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.CLK;
+  assign gate_enable[5] = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.GATE;
+  assign gate_out[5]    = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[6]    = dut.u_frame.u_data_gate.u_cell.CLK;
+  assign gate_enable[6] = dut.u_frame.u_data_gate.u_cell.GATE;
+  assign gate_out[6]    = dut.u_frame.u_data_gate.u_cell.GCLK;
+`endif
+
+  // ==========================================================================
+  // Forced fault
+  // ==========================================================================
+
+  // +gate_fault ties the group B gated clock to its clock, a gate that never
+  // closes. The output is forced rather than SCE, because SCE shares its net
+  // with test_mode, and a simulator that collapses port nets would then
+  // force every gate and both reset synchronizers.
+  initial begin
+    if ($test$plusargs("gate_fault")) begin
+`ifdef EDRX_GATE_NETLIST
+      force dut.\u_search.g_group[1].u_clk_gate.u_cell .GCLK = dut.\u_search.g_group[1].u_clk_gate.u_cell .CLK;
+`else
+      force dut.u_search.g_group[1].u_clk_gate.u_cell.GCLK = dut.u_search.g_group[1].u_clk_gate.u_cell.CLK;
+`endif
+      $display("note: %s forced open", GATE_NAME[GATE_B]);
+    end
+  end
+
+  // ==========================================================================
+  // Cycle check
+  // ==========================================================================
+
+  int unsigned gate_open   [NUM_GATES];
+  int unsigned gate_closed [NUM_GATES];
+
+  function automatic void judge_gate(int gate, logic held, bit rose);
+    string seen;
+    string enable;
+
+    if (!results_armed || failed || test_mode !== 1'b0) return;
+    if ($isunknown(held)) begin
+      fail($sformatf("clock gate %s: enable unknown in the low phase", GATE_NAME[gate]));
+      return;
+    end
+    if (rose != held) begin
+      seen   = rose ? "rose" : "stayed low";
+      enable = held ? "high" : "low";
+      fail($sformatf("clock gate %s: gated clock %s after the enable was %s in the low phase",
+                     GATE_NAME[gate], seen, enable));
+      return;
+    end
+    if (held) gate_open[gate] = gate_open[gate] + 1;
+    else      gate_closed[gate] = gate_closed[gate] + 1;
+  endfunction
+
+  // The cell's latch follows the enable while its clock is low, so the value
+  // held at the rising edge decides the whole high phase. The high phase is
+  // judged at the falling edge that ends it.
+  for (genvar g = 0; g < NUM_GATES; g++) begin : g_gate
+    logic held = 1'b0;
+    bit   high = 1'b0;
+    bit   rose = 1'b0;
+
+    always @(gate_clk[g] or gate_enable[g]) begin
+      if (gate_clk[g] === 1'b1) begin
+        high = 1'b1;
+      end else if (gate_clk[g] === 1'b0) begin
+        if (high) judge_gate(g, held, rose);
+        high = 1'b0;
+        rose = 1'b0;
+        held = gate_enable[g];
+      end
+    end
+
+    always @(posedge gate_out[g]) begin
+      rose = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Counts at the end of a run
+  // ==========================================================================
+
+  // Every run enables the receiver after a reset and reaches rx_sfd, so each
+  // gate must be seen both open and closed in every run.
+  function automatic void report_gates();
+    string name;
+
+    for (int gate = 0; gate < NUM_GATES; gate++) begin
+      name = GATE_NAME[gate];
+      while (name.len() < 36) name = {name, " "};
+      $display("clock gate %s open %7d  closed %7d", name, gate_open[gate], gate_closed[gate]);
+    end
+    for (int gate = 0; gate < NUM_GATES && !failed; gate++) begin
+      if (gate_closed[gate] == 0) begin
+        fail($sformatf("clock gate %s was never seen closed", GATE_NAME[gate]));
+      end else if (gate_open[gate] == 0) begin
+        fail($sformatf("clock gate %s was never seen open", GATE_NAME[gate]));
+      end
+    end
+  endfunction
