@@ -5,10 +5,12 @@
 include = "signoff/edrx.limits.toml"
 design  = "design.json"
 
+# The GDS is the hand-off file (make views), with drawing metal under every
+# pin shape, so that DRC and LVS judge what the chip receives.
 [files]
 synth = "build/synth/edrx.v"
 def   = "build/flow/results/sky130hd/edrx/base/6_final.def"
-gds   = "build/flow/results/sky130hd/edrx/base/6_final.gds"
+gds   = "build/views/edrx.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
