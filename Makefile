@@ -157,22 +157,26 @@ mutant-proof-bad:
 	tools/mutant_proof.sh --bad 24 25
 
 # ---------------------------------------------------------------- gate-level checks
-OWNCHECKS := $(BUILD)/ownchecks
-SIM_ENV   := SIMULATE="$(GATE_SIM)" OPENROAD=$(OPENROAD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-             LEFS="$(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef"
+# SIM_NETLIST is a DEF of the layout or a Verilog netlist, with or without
+# supplies. A hand-off netlist in VIEWS is written first.
+OWNCHECKS   ?= $(BUILD)/ownchecks
+SIM_ENV     := SIMULATE="$(GATE_SIM)" OPENROAD=$(OPENROAD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+               LEFS="$(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef"
 SIM_NETLIST ?= $(PLACED_DEF)
+in_views     = $(filter $(VIEWS)/% $(abspath $(VIEWS))/%,$(1))
+SIM_SOURCE  := $(if $(call in_views,$(SIM_NETLIST)),views-netlist,place)
 
-scan-sim: place
+scan-sim: $(SIM_SOURCE)
 	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/scan
 
-scan-sim-bad: place
+scan-sim-bad: $(SIM_SOURCE)
 	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/scan_bad
 
-reset-sim: place
+reset-sim: synth $(SIM_SOURCE)
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/reset_layout
 
-reset-sim-bad: place
+reset-sim-bad: synth $(SIM_SOURCE)
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
 
@@ -223,21 +227,30 @@ gate-check-bad:
 
 .PHONY: gate-check gate-check-netlist gate-check-bad
 
+# ---------------------------------------------------------------- supply netlist
+# The hand-off netlist with supplies through the proof and both runs
+supply-checks: views-netlist
+	$(MAKE) equiv NETLIST=$(VIEWS)/edrx_pwr.v
+	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx_pwr.v OWNCHECKS=$(BUILD)/ownchecks/supplies
+
+.PHONY: supply-checks
+
 # ---------------------------------------------------------------- equivalence
 # The last netlist of the layout flow against the RTL. NETLIST may name
 # another netlist, DEF or layout database of the block.
-NETLIST    ?=
-EQUIV_FROM := $(or $(NETLIST),$(PLACED_DEF))
-EQUIV_NAME := $(basename $(notdir $(EQUIV_FROM)))
-EQUIV_WORK := $(BUILD)/equiv/$(EQUIV_NAME)
+NETLIST      ?=
+EQUIV_FROM   := $(or $(NETLIST),$(PLACED_DEF))
+EQUIV_NAME   := $(notdir $(patsubst %/,%,$(dir $(EQUIV_FROM))))_$(basename $(notdir $(EQUIV_FROM)))
+EQUIV_WORK   ?= $(BUILD)/equiv/$(EQUIV_NAME)
+EQUIV_SOURCE := $(if $(NETLIST),synth $(if $(call in_views,$(NETLIST)),views-netlist),place)
 
-equiv: $(if $(NETLIST),synth,place)
+equiv: $(EQUIV_SOURCE)
 	@scripts/redo.sh $(STAMPS)/equiv_$(EQUIV_NAME) "$(EQUIV_WORK)/report.json" \
 	    "$(EQUIV_FROM) $(RTL) $(STAMPS)/synth $(EQUIVALENCE_FILES)" -- \
 	    $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
 
 # A copy of the netlist with one gate changed must fail the proof.
-equiv-bad: $(if $(NETLIST),synth,place)
+equiv-bad: $(EQUIV_SOURCE)
 	$(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
 
 .PHONY: equiv equiv-bad
@@ -246,8 +259,8 @@ equiv-bad: $(if $(NETLIST),synth,place)
 # The README's test command. Each step stops the run on a failure.
 ci: model-check check-floorplan-bad layout-rules-bad bench gate-check gate-check-bad mutants \
     place early check-floorplan final layout-rules route-signoff
-	$(MAKE) equiv NETLIST=$(FINAL_DEF)
-	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(FINAL_DEF)
+	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
+	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v
 	@echo "ci: all steps passed"
 
 # Routing and timing of the routed layout by the sign-off. A router
@@ -258,18 +271,18 @@ route-signoff: final
 
 # ---------------------------------------------------------------- sign-off
 # The hand-off views first, which sign-off compares with the committed
-# ones, then the whole sign-off on the routed layout and the project's own
-# checks. Every own check runs whatever the verdict and the others' results,
+# ones and whose GDS it judges, then the whole sign-off on the routed
+# layout and the project's own checks on the hand-off netlists. Every own check runs whatever the verdict and the others' results,
 # and the target fails if sign-off or any of them does.
 OWN_CHECKS := check-floorplan layout-rules clock-report sram-slew equiv scan-sim reset-sim gate-check \
-              gate-check-netlist
+              gate-check-netlist supply-checks
 
 signoff: final
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) views
 	signoff run signoff/edrx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
 	    status=$${PIPESTATUS[0]}; \
-	    $(MAKE) -k $(OWN_CHECKS) NETLIST=$(FINAL_DEF) SIM_NETLIST=$(FINAL_DEF) || own=1; \
+	    $(MAKE) -k $(OWN_CHECKS) NETLIST=$(VIEWS)/edrx.v SIM_NETLIST=$(VIEWS)/edrx.v || own=1; \
 	    tail -1 $(BUILD)/signoff/edrx.log; \
 	    if [ -n "$$own" ]; then echo "signoff: an own check failed, see above"; exit 1; fi; \
 	    exit $$status

@@ -14,23 +14,73 @@ Besides sign-off, the netlists of edrx are checked by two simulations of the
 project's own: a shift through every scan chain, and a four-state run through
 both resets. Both use the kit's functional cell models (sky130_fd_sc_hd with
 ``FUNCTIONAL`` and an empty ``UNIT_DELAY``) and the behavioural SRAM model in
-tb/models, without timing. A placed or routed layout is first written out as
-a Verilog netlist by OpenROAD, with its tap, fill and decap cells left out.
-The simulator command is taken from the make include in tools/.
+tb/models, without timing. The simulator command is taken from the make
+include in tools/.
+
+Each run reads the netlist named by ``SIM_NETLIST``, the placed DEF unless it
+is set, and reset-sim reads the synthesized netlist as well. A DEF is first
+written out as a Verilog netlist by OpenROAD, with its tap, fill and decap
+cells left out. A Verilog netlist is simulated as it is, with every cell it
+holds, and the chain trace reads the same file. A netlist in build/views is
+written by views-netlist before the run. The hand-off netlist edrx.v holds no
+tap or fill cells and keeps 78 antenna diodes, whose kit models have no
+function.
+
+A netlist with supplies (edrx_pwr.v) is recognized by its VPWR pins. It is
+simulated with the cell models that have power pins (``USE_POWER_PINS``), and
+the testbench drives VDD at 1 and VSS at 0, so a cell whose supply pin is on
+another net gives X. The behavioural SRAM has no supply pins. The scripts
+give a copy of it vccd1 and vssd1 in the run folder, so the SRAM supplies are
+connected but not checked.
 
 Each script prints a table and ends with a one-line verdict. It exits with 0
 for a pass, 1 for a fault found and 2 for a check that could not run, which
-counts as a failure. The make targets are listed below, with their run times
-on the placed layout (35,884 scan flip-flops, about 86,000 cells).
+counts as a failure. The make targets are listed below.
 
-================  ================================================================  =======
-Target            Run                                                               Time
-================  ================================================================  =======
-scan-sim          Shift through the chains of the placed layout                     15 s
-scan-sim-bad      The same on three faulty copies, which must all fail              55 s
-reset-sim         Reset run of the synthesized netlist and of the placed layout     10 s
-reset-sim-bad     The same on copies with the enable never reset, which must fail   25 s
-================  ================================================================  =======
+================  ================================================================
+Target            Run
+================  ================================================================
+scan-sim          Shift through the chains of ``SIM_NETLIST``
+scan-sim-bad      The same on three faulty copies, which must all fail
+reset-sim         Reset run of the synthesized netlist and of ``SIM_NETLIST``
+reset-sim-bad     The same on copies with the enable never reset, which must fail
+================  ================================================================
+
+The results on the routed layout are listed below, each run on one core with
+one simulator thread. Every netlist of the layout holds 35,896 scan
+flip-flops in 16 chains, 15 of 2,362 on ``clk`` and one of 466 on ``pclk``.
+
+=================================  ==========  ====================  ==========
+Netlist                            Instances   Scan shift            Reset run
+=================================  ==========  ====================  ==========
+Synthesized (build/synth/edrx.v)   85,693      not run, no chains    pass, 3 s
+Routed DEF (6_final.def)           104,524     pass, 24 s            pass, 20 s
+Hand-off (build/views/edrx.v)      104,524     pass, 13 s            pass, 5 s
+Supplies (build/views/edrx_pwr.v)  496,881     pass, 31 s            pass, 6 s
+=================================  ==========  ====================  ==========
+
+The instances include the ten SRAMs. The routed DEF is counted as
+simulated, without its 392,357 tap and fill cells, which the netlist with
+supplies keeps.
+
+On the hand-off netlist, reset-sim-bad failed the copy with the enable never
+reset, as it must (five outputs unknown), and scan-sim-bad failed the cut,
+swapped and inverted copies. tests/cases/scan_shift_bad.tcl walks a chain
+through buffers, inverters and delay cells (clkdlybuf4s, dlygate and
+dlymetal6s), since the routed layout buffers ``scan_in[5]`` with a
+clkdlybuf4s50 cell. Before that cell kind was added the walk stopped there
+and scan-sim-bad ended with exit 2.
+
+``make signoff`` runs scan-sim, reset-sim and the equivalence proof on the
+hand-off netlist, and supply-checks runs all three on the netlist with
+supplies.
+
+The faulty copies are written by OpenROAD without supplies, so on edrx_pwr.v
+the bad targets judge a netlist without supplies. The supply path was seen
+to fail once on a copy of edrx_pwr.v made by hand, with the VPWR pin of the
+CTRL.ENABLE flip-flop on VSS: chain 15 was never known in the shift, and five
+outputs were unknown in the reset run. No such copy is kept among the test
+cases.
 
 2. Scan shift simulation
 ========================
@@ -167,20 +217,20 @@ only.
 3.3 Results
 -----------
 
-Both netlists pass, with the counts listed below. In both, the smoke frame
-gave one ``rx_sfd`` (timestamp 0x0095AB) and ten bytes, equal to the case's
-expected events, which the testbench prints on request but does not
-compare.
+Every netlist passes, with the counts listed below. In each, the smoke case
+gave two ``rx_sfd`` and 30 bytes, equal to the case's expected events,
+which the testbench prints on request but does not compare.
 
 ==========================  =========  ==========  ============  ===========  ===============
 Netlist                     clk        pclk        Reads ended   Bytes        scan_out unknown
                             samples    samples                                samples
 ==========================  =========  ==========  ============  ===========  ===============
-Synthesized                 13,638     5,246       952           10           0
-Placed                      13,638     5,246       952           10           3,550
+Synthesized                 28,223     10,856      1,887         30           0
+Hand-off (edrx.v)           28,223     10,856      1,887         30           3,550
+Hand-off with supplies      28,223     10,856      1,887         30           3,550
 ==========================  =========  ==========  ============  ===========  ===============
 
-The scan outputs of the placed layout come from the last flip-flops of the
+The scan outputs of the layout come from the last flip-flops of the
 chains, and some of these are registers without a reset.
 
 3.4 Faulty copy
@@ -188,15 +238,16 @@ chains, and some of these are registers without a reset.
 
 tests/cases/reset_sim_bad.tcl ties the reset pin of the CTRL.ENABLE
 flip-flop high through a new tie cell, so the enable starts unknown and holds
-until it is written. ``reset_sim.sh --bad`` checks that copy. On both
-netlists the check failed as listed below.
+until it is written. ``reset_sim.sh --bad`` checks that copy. On the
+synthesized and the hand-off netlist the check failed as listed below.
 
 =====================  ==============================  ============================
 Output                 Unknown samples                 First unknown
 =====================  ==============================  ============================
-rx_valid               12,177 of 13,945                6,164 ns
-rx_sfd                 7,276 of 13,945                 6,154 ns
-apb_prdata (reads)     849 of 1,011                    378 ns
+rx_valid               26,762 of 28,530                6,164 ns
+rx_last, rx_error      26,762 of 28,530                6,164 ns
+rx_sfd                 15,082 of 28,530                6,154 ns
+apb_prdata (reads)     1,784 of 1,946                  378 ns
 =====================  ==============================  ============================
 
 3.5 Not covered

@@ -5,8 +5,9 @@
 #
 # Usage: scripts/reset_sim.sh [--bad] NETLIST [WORK]
 #
-# NETLIST is a Verilog netlist of edrx, or a DEF that is first written out as
-# one. With --bad, a copy with the enable flip-flop never reset is made from
+# NETLIST is a Verilog netlist of edrx, simulated as it is and with supplies
+# if it has them, or a DEF that is first written out as one without them.
+# With --bad, a copy with the enable flip-flop never reset is made from
 # tests/cases/reset_sim_bad.tcl and the run passes only if the check fails on
 # it. The simulator command comes from SIMULATE (it is given a file list with
 # -f) and must simulate in four states. OPENROAD, LEFS and PDK_ROOT may be
@@ -53,6 +54,17 @@ mkdir -p "$work"
 work=$(cd "$work" && pwd)
 netlist_name=$(basename "$netlist")
 
+# ---------------------------------------------------------------- netlist kind
+case $netlist in
+    *.def) kind=def ;;
+    *.v)   kind=verilog ;;
+    *)     cannot_run "$netlist_name is neither a DEF (.def) nor a Verilog netlist (.v)" ;;
+esac
+supplies=0
+if [ $kind = verilog ] && grep -q '\.VPWR(' "$netlist"; then
+    supplies=1
+fi
+
 # ---------------------------------------------------------------- faulty copy
 if [ $bad -eq 1 ]; then
     copy=$work/reset_untied.v
@@ -71,12 +83,12 @@ if [ $bad -eq 1 ]; then
     exit 0
 fi
 
-rm -f "$work"/netlist.v "$work"/sim.log "$work"/files.f
+rm -f "$work"/netlist.v "$work"/sim.log "$work"/files.f "$work"/sram_supplies.sv
 start=$(date +%s)
 
 # ---------------------------------------------------------------- netlist
 source_netlist=$(realpath "$netlist")
-if [[ $netlist == *.def ]]; then
+if [ $kind = def ]; then
     for file in $LEFS; do
         [ -f "$file" ] || cannot_run "$file not found"
     done
@@ -93,12 +105,26 @@ fi
 written=$(date +%s)
 
 # ---------------------------------------------------------------- simulate
+# A netlist with supplies takes the models with power pins. The behavioural
+# SRAM has none, so it gets a copy with vccd1 and vssd1 added, which the
+# model leaves unused.
+sram=$here/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+power=
+if [ $supplies -eq 1 ]; then
+    power=+define+USE_POWER_PINS
+    sed 's/^module sky130_sram_1kbyte_1rw1r_32x256_8 (/&\n  inout  wire         vccd1,\n  inout  wire         vssd1,/' \
+        "$sram" > "$work/sram_supplies.sv"
+    grep -q vccd1 "$work/sram_supplies.sv" || cannot_run "no supply pins added to $sram"
+    sram=$work/sram_supplies.sv
+fi
+
 cat > "$work/files.f" <<END
 +define+FUNCTIONAL
 +define+UNIT_DELAY=
+$power
 -v $cells/primitives.v
 -v $cells/sky130_fd_sc_hd.v
--v $here/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+-v $sram
 $here/scripts/reset_sim.sv
 $source_netlist
 END

@@ -49,7 +49,18 @@ module reset_sim;
   wire         apb_pslverr;
   wire  [15:0] scan_out;
 
+  // Supplies of a netlist with power pins. A cell model whose supply pin
+  // is not on them gives X.
+`ifdef USE_POWER_PINS
+  supply1      vdd;
+  supply0      vss;
+`endif
+
   edrx dut (
+`ifdef USE_POWER_PINS
+    .VDD           (vdd),
+    .VSS           (vss),
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .sample_valid  (sample_valid),

@@ -5,12 +5,14 @@
 #
 # Usage: scripts/scan_shift_sim.sh [--bad] NETLIST [WORK]
 #
-# NETLIST is a DEF or a Verilog netlist of edrx with stitched chains. With
-# --bad, faulty copies of it are made from tests/cases/scan_shift_bad.tcl and
-# the run passes only if the check fails on every one of them. The simulator
-# command comes from SIMULATE (it is given a file list with -f), and OPENROAD,
-# LEFS and PDK_ROOT may be overridden. The exit status is 0 for a pass, 1 for
-# a fault found and 2 for a check that could not run.
+# NETLIST is a DEF or a Verilog netlist of edrx with stitched chains. A DEF is
+# written out as Verilog first, and a Verilog netlist is simulated as it is,
+# with supplies if it has them. With --bad, faulty copies of it are made from
+# tests/cases/scan_shift_bad.tcl and the run passes only if the check fails on
+# every one of them. The simulator command comes from SIMULATE (it is given a
+# file list with -f), and OPENROAD, LEFS and PDK_ROOT may be overridden. The
+# exit status is 0 for a pass, 1 for a fault found and 2 for a check that
+# could not run.
 
 set -u
 
@@ -51,6 +53,17 @@ mkdir -p "$work"
 work=$(cd "$work" && pwd)
 netlist_name=$(basename "$netlist")
 
+# ---------------------------------------------------------------- netlist kind
+case $netlist in
+    *.def) kind=def ;;
+    *.v)   kind=verilog ;;
+    *)     cannot_run "$netlist_name is neither a DEF (.def) nor a Verilog netlist (.v)" ;;
+esac
+supplies=0
+if [ $kind = verilog ] && grep -q '\.VPWR(' "$netlist"; then
+    supplies=1
+fi
+
 # ---------------------------------------------------------------- faulty copies
 if [ $bad -eq 1 ]; then
     missed=()
@@ -78,7 +91,7 @@ if [ $bad -eq 1 ]; then
     exit 0
 fi
 
-rm -f "$work"/netlist.v "$work"/chains.* "$work"/trace.* "$work"/sim.log
+rm -f "$work"/netlist.v "$work"/chains.* "$work"/trace.* "$work"/sim.log "$work"/sram_supplies.sv
 start=$(date +%s)
 
 # ---------------------------------------------------------------- trace
@@ -86,7 +99,9 @@ SCAN_WORK=$work SCAN_NETLIST=$(realpath "$netlist") SCAN_LEFS="$LEFS" \
     timeout "$TIME_LIMIT" "$OPENROAD" -no_init -exit "$here/scripts/scan_shift_sim.tcl" \
     > "$work/trace.log" 2>&1
 status=$?
-if [ $status -ne 0 ] || [ ! -s "$work/chains.mem" ] || [ ! -s "$work/netlist.v" ] || [ ! -s "$work/trace.txt" ]; then
+simulated=$(realpath "$netlist")
+[ $kind = def ] && simulated=$work/netlist.v
+if [ $status -ne 0 ] || [ ! -s "$work/chains.mem" ] || [ ! -s "$simulated" ] || [ ! -s "$work/trace.txt" ]; then
     tail -5 "$work/trace.log"
     cannot_run "$netlist_name: chain trace ended with status $status (see $work/trace.log)"
 fi
@@ -94,14 +109,28 @@ traced=$(date +%s)
 
 # ---------------------------------------------------------------- simulate
 # The cell models are read as libraries so that only the testbench is a top.
+# A netlist with supplies takes the models with power pins. The behavioural
+# SRAM has none, so it gets a copy with vccd1 and vssd1 added, which the
+# model leaves unused.
+sram=$here/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+power=
+if [ $supplies -eq 1 ]; then
+    power=+define+USE_POWER_PINS
+    sed 's/^module sky130_sram_1kbyte_1rw1r_32x256_8 (/&\n  inout  wire         vccd1,\n  inout  wire         vssd1,/' \
+        "$sram" > "$work/sram_supplies.sv"
+    grep -q vccd1 "$work/sram_supplies.sv" || cannot_run "no supply pins added to $sram"
+    sram=$work/sram_supplies.sv
+fi
+
 cat > "$work/files.f" <<EOF
 +define+FUNCTIONAL
 +define+UNIT_DELAY=
+$power
 -v $cells/primitives.v
 -v $cells/sky130_fd_sc_hd.v
--v $here/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+-v $sram
 $here/scripts/scan_shift_sim.sv
-$work/netlist.v
+$simulated
 +chains=$work/chains.mem
 EOF
 

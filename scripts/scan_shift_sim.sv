@@ -30,7 +30,18 @@ module scan_shift_sim;
   wire         apb_pready;
   wire         apb_pslverr;
 
+  // Supplies of a netlist with power pins. A cell model whose supply pin
+  // is not on them gives X.
+`ifdef USE_POWER_PINS
+  supply1      vdd;
+  supply0      vss;
+`endif
+
   edrx dut (
+`ifdef USE_POWER_PINS
+    .VDD           (vdd),
+    .VSS           (vss),
+`endif
     .clk           (clk),
     .rst_n         (1'b1),
     .sample_valid  (1'b0),

@@ -11,7 +11,8 @@ set clk_spread_max 2
 foreach lef $::env(SCAN_LEFS) {
     read_lef $lef
 }
-if {[string match *.def $netlist]} {
+set from_def [string match *.def $netlist]
+if {$from_def} {
     read_def $netlist
 } else {
     read_verilog $netlist
@@ -20,9 +21,11 @@ if {[string match *.def $netlist]} {
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- netlist for simulation
-# Taps, fill and decap cells have no signal pins and no function, so they
-# are left out of the simulated copy.
-set removed 0
+# Taps, fill and decap cells have no signal pins and no function. They are
+# left out of the copy written from a DEF. A Verilog netlist is simulated as
+# it is, so its cells stay. Removing one there also takes about 0.1 s when
+# the supplies were read as signal nets, as in a netlist with supplies.
+set physical 0
 foreach inst [$block getInsts] {
     set signal 0
     foreach mterm [[$inst getMaster] getMTerms] {
@@ -32,12 +35,18 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$signal} {
-        odb::dbInst_destroy $inst
-        incr removed
+        incr physical
+        if {$from_def} {
+            odb::dbInst_destroy $inst
+        }
     }
 }
-write_verilog $work/netlist.v
-puts "netlist: [llength [$block getInsts]] instances written, $removed physical-only cells left out"
+if {$from_def} {
+    write_verilog $work/netlist.v
+    puts "netlist: [llength [$block getInsts]] instances written, $physical physical-only cells left out"
+} else {
+    puts "netlist: [llength [$block getInsts]] instances read, $physical of them physical-only"
+}
 
 # ---------------------------------------------------------------- cells
 proc signal_inputs {inst} {

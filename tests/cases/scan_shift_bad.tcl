@@ -31,7 +31,7 @@ proc next_scan_input {net} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 return $iterm
             }
-            if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[regexp {__(buf|clkbuf|clkdlybuf4s|inv|clkinv|dlygate|dlymetal6s)} [[[$iterm getInst] getMaster] getName]]} {
                 foreach output [[$iterm getInst] getITerms] {
                     if {[$output isOutputSignal]} {
                         lappend pending [$output getNet]
