@@ -51,7 +51,7 @@ mkdir -p "$work"
 work=$(realpath "$work")
 netlist=$(realpath "$netlist")
 name=$(basename "$netlist")
-rm -rf "$work/in" "$work"/eqcheck.work.* "$work/report.json" "$work/eqcheck.log"
+rm -rf "$work/in" "$work"/eqcheck.work.* "$work/report.json" "$work/eqcheck.log" "$work/physical.txt"
 mkdir -p "$work/in"
 
 # ---------------------------------------------------------------- reference
@@ -69,7 +69,16 @@ done
 candidate=$work/netlist.v
 case $netlist in
     *.v)
-        cp "$netlist" "$candidate"
+        # eqcheck refuses a cell it finds in no Liberty file, so the tap and
+        # fill cells of a netlist with supplies are left out, as from a DEF.
+        awk -v count="$work/physical.txt" '
+            /^[[:space:]]*sky130_fd_sc_hd__(tapvpwrvgnd|fill)_[0-9]+[[:space:]]/ { skip = 1; dropped++ }
+            !skip { print }
+            skip && /;/ { skip = 0 }
+            END { print dropped + 0 > count }' "$netlist" > "$candidate" \
+            || cannot_run "netlist not copied from $name"
+        physical=$(cat "$work/physical.txt")
+        [ "$physical" -eq 0 ] || verdict "$physical tap and fill cells of $name left out"
         ;;
     *.def|*.odb)
         EQUIV_LAYOUT=$netlist EQUIV_LEFS=$lefs EQUIV_NETLIST=$candidate \
