@@ -25,19 +25,19 @@ The branch's stages from the trunk to the latest register
 rising arrival after each stage at the tree step (placement estimate, the
 4_cts database) and routed. Wire lengths are routed lengths from the DEF.
 
-=======================  ==============  ============================  =========  =========
-Stage                    Cell            Load                          Estimate   Routed
-=======================  ==============  ============================  =========  =========
-Trunk end                bufinv_8        1 load, 35 um                 1.642 ns   1.562 ns
-Balancing                clkbuf_1        1 load, 4 um                  1.788 ns   1.733 ns
-Balancing                clkbuf_1        1 load, 5 um                  1.944 ns   1.910 ns
-Balancing                clkbuf_1        buf_6, 52 um (met3, met4)     2.235 ns   2.221 ns
-Branch                   buf_6           2 loads, 232 um (met3, met4)  2.585 ns   2.588 ns
-Leaf driver              clkbuf_16       6 leaves, 647 um (met3, met4) 3.024 ns   3.034 ns
-Leaf                     buf_12          7 registers, 252 um (met1-3)  3.349 ns   3.358 ns
+======================  =========  ==================================  =========  =========
+Stage                   Cell       Load                                Estimate   Routed
+======================  =========  ==================================  =========  =========
+Trunk end               bufinv_8   1 load, 35 um                       1.642 ns   1.562 ns
+Balancing               clkbuf_1   1 load, 4 um                        1.788 ns   1.733 ns
+Balancing               clkbuf_1   1 load, 5 um                        1.944 ns   1.910 ns
+Balancing               clkbuf_1   buf_6, 52 um (met3, met4)           2.235 ns   2.221 ns
+Branch                  buf_6      2 loads, 232 um (met3, met4)        2.585 ns   2.588 ns
+Leaf driver             clkbuf_16  6 leaves, 647 um (met3, met4)       3.024 ns   3.034 ns
+Leaf                    buf_12     7 registers, 252 um (met1 to met3)  3.349 ns   3.358 ns
 Register mean                                                          3.317 ns   3.168 ns
 Latest register offset                                                 +0.034 ns  +0.193 ns
-=======================  ==============  ============================  =========  =========
+======================  =========  ==================================  =========  =========
 
 The branch itself came out as estimated (3.351 against 3.361 ns at the
 register). The rest of the tree did not: the registers' mean fell by
