@@ -17,7 +17,7 @@ if [ "${1:-}" = "--bad" ]; then
     shift
 fi
 if [ $bad -eq 1 ]; then
-    numbers=${*:-"24 25 19"}
+    numbers=${*:-"24 27 25 19"}
 else
     numbers=${*:-"24 27 25 98 19"}
 fi
@@ -70,6 +70,10 @@ mutate() {
             replace "$rtl/edrx_rs_dec.sv" \
                 $'        CORE_CHIEN: begin\n' \
                 $'        CORE_CHIEN: begin\n          if (rx_block_end) begin\n            index_j <= \'0;\n          end\n' ;;
+        27-bad)
+            replace "$rtl/edrx_rs_dec.sv" \
+                $'            index_j    <= \'0;\n            index_k    <= \'0;\n            root_count <= \'0;\n' \
+                $'            index_j    <= 4\'d1;\n            index_k    <= \'0;\n            root_count <= \'0;\n' ;;
         25-mutant)
             replace "$rtl/edrx_first_path.sv" \
                 $'              issuing     <= 1\'b1;\n              issue_count <= \'0;\n              issue_last  <= 5\'d1;\n            end\n' \
@@ -313,6 +317,26 @@ endmodule
 EOF
 }
 
+# Relation of mutant 27, given to the checker as a hint, which it proves
+# like any relation it finds. index_j of the changed copy follows the
+# design's only in the states that read it (discrepancy, update, evaluator,
+# inverse and value). The bounds keep the locator read inside its nine
+# entries, past which the reference holds x.
+write_index_relation() {
+    cat > "$1/index_j.lec" << 'EOF'
+word state_a     = A:core_state[3] A:core_state[2] A:core_state[1] A:core_state[0]
+word iteration_a = A:iteration[2] A:iteration[1] A:iteration[0]
+word index_i_a   = A:index_i[2] A:index_i[1] A:index_i[0]
+word index_a     = A:index_j[3] A:index_j[2] A:index_j[1] A:index_j[0]
+word index_b     = B:index_j[3] B:index_j[2] B:index_j[1] B:index_j[0]
+let  reading     = state_a == 4'd1 | state_a == 4'd2 | state_a == 4'd3 | state_a == 4'd7 | state_a == 4'd8
+map  index_b     = reading ? index_a : index_b
+inv  state_a == 4'd1 ? index_a <= {1'b0, iteration_a} : 1'b1
+inv  state_a == 4'd2 ? index_a <= 4'd8 : 1'b1
+inv  state_a == 4'd3 ? (index_a <= 4'd4 & index_a <= {1'b0, index_i_a}) : 1'b1
+EOF
+}
+
 # The unit of each proof: the smallest one whose ports see no difference
 search_files="edrx_pkg edrx_clk_gate edrx_seg_acc edrx_seg_read edrx_combine edrx_corr_lane edrx_detect
               edrx_search"
@@ -358,6 +382,11 @@ for number in $numbers; do
         write_symbol_unit "$folder/$kind"
     fi
     mutate "$folder/$kind" "$number" "$kind" || cannot_run "$kind $number not made"
+    relation=""
+    if [ "$number" = 27 ]; then
+        write_index_relation "$folder/in"
+        relation=", 'in/index_j.lec'"
+    fi
     diff -r "$folder/golden" "$folder/$kind" > "$folder/change.diff"
 
     golden_files=()
@@ -402,7 +431,7 @@ clock: ['clk']
 $constants
 threads: $threads
 budget_wall_s: $budget
-hints: ['in/stages']
+hints: ['in/stages'$relation]
 EOF
 
     start=$(date +%s)
