@@ -154,7 +154,7 @@ mutant-proof:
 	tools/mutant_proof.sh
 
 mutant-proof-bad:
-	tools/mutant_proof.sh --bad 24 25
+	tools/mutant_proof.sh --bad 24 25 27
 
 # ---------------------------------------------------------------- gate-level checks
 # SIM_NETLIST is a DEF of the layout or a Verilog netlist, with or without

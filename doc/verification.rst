@@ -444,10 +444,13 @@ No.   Mutant                                            Status
 25    First-path start inverted for the issue counter   Proved equal on edrx_chan_prof and edrx_first_path
                                                         joined (edrx_profile_unit) in 155 s, and driven by
                                                         the aborts run
-27    RS Chien state taken as idle for index_j          Open. No answer on edrx_rs_dec after 2,212 s
+27    RS Chien state taken as idle for index_j          Proved equal on edrx_rs_dec in 4 s, with a
+                                                        relation on index_j that the checker proves
+                                                        itself (2,212 s without it, no answer)
 98    SFD switch flag without reset                     Open. No answer on edrx_sfd, the data clock gate
                                                         and edrx_demod joined (edrx_symbol_unit) after
-                                                        1,781 s. Driven by the aborts run
+                                                        1,781 s, nor with two relations given as hints
+                                                        (1,401 s and 782 s). Driven by the aborts run
 ====  ================================================  =====================================================
 
 The aborts run drives the places where mutants 25 and 98 part from the
@@ -459,15 +462,17 @@ macro port's address and registers that are loaded again before they are
 read. Mutants 19 and 27 change no port either, as read from the RTL
 (the run record gives the reasons), and mutant 24 is proved, so no bench
 case was made for these three. Mutant 19 keeps the group B gate open in
-every cycle, which only the clock-gate monitor sees. The sign-off check gave 26 of 30 and 19 of
-20 both before and after the aborts run was added.
+every cycle, which only the clock-gate monitor sees. The sign-off check
+gave 26 of 30 and 19 of 20 before and after the aborts run was added, and
+again with the monitor in the testbench. The bad copies of mutants 24, 25
+and 27 are found to differ, and the bad copy of mutant 19 gets no answer.
 
 5.3 Not covered
 ---------------
 
 The sign-off check does not take the project's proofs or the clock-gate
-check into account, so it still counts all five mutants as survivors. A proof on a joined unit
-(edrx_profile_unit, edrx_symbol_unit) covers the modules as they are
+check into account, so it still counts all five mutants as survivors. A
+proof on a joined unit (edrx_profile_unit, edrx_symbol_unit) covers the modules as they are
 wired in edrx_frame, with the rest of edrx_frame replaced by free inputs.
 The proofs of mutants 19 and 25 compare the address and data pins of a
 macro port only while that port is enabled, and every proof holds

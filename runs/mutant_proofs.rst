@@ -110,8 +110,18 @@ enabled, because the macro ignores them otherwise.
 
 ``tools/mutant_proof.sh --bad`` proves changed copies instead, which must
 differ. For mutant 25 the copy starts the issue count at 2, for mutant 19
-it gates the group B accumulation with the bus valid, and for mutant 24 it
-reads the limit as 3.
+it gates the group B accumulation with the bus valid, for mutant 24 it
+reads the limit as 3, and for mutant 27 it starts index_j at 1 at a block
+start.
+
+For mutant 27 the script gives the checker a relation as a hint. It states
+that index_j of the changed copy equals the design's in the discrepancy,
+update, evaluator, inverse and value states, the only states that read it
+before it is written again. It also bounds index_j in the first three of
+these states, so that the locator read stays within its nine entries,
+where the reference holds x. The checker proves a hint as it would a
+relation of its own, so a wrong hint cannot give a pass, and the bad copy
+of mutant 27 is found to differ with the same hint in its job.
 
 4. Results
 ==========
@@ -140,7 +150,27 @@ bad   24                  2        600 s    106 s     differs at byte_data[4], a
 bad   25                  2        600 s    4 s       differs at prof_p1_addr[12], as it must
 bad   19                  2        600 s    555 s     no answer, so the check is not seen
                                                       to work on this unit
+27    edrx_rs_dec         2        1,800 s  4 s       equivalent, with the index_j relation
+98    edrx_symbol_unit    2        1,800 s  1,401 s   no answer, with a relation as hint
+98    edrx_symbol_unit    2        900 s    782 s     no answer, with invariants added
+24    edrx_rs_dec         2        1,800 s  276 s     equivalent (rerun)
+25    edrx_profile_unit   2        1,800 s  61 s      equivalent (rerun)
+bad   27                  2        600 s    41 s      differs at byte_data[1], as it must
+bad   24                  2        600 s    99 s      differs at byte_data[4], as it must
+bad   25                  2        600 s    2 s       differs at prof_p1_addr[12], as it must
+bad   19                  2        600 s    539 s     no answer (rerun)
 ====  ==================  =======  =======  ========  ==========================================
+
+The last nine rows come from the runs with the relation for mutant 27 on
+cores 12 and 13. The two relations for mutant 98 were tried by hand on a
+copy of the script's job, and neither is kept in the script. The first
+frees d2_switch from a reset until the first bus word, the active
+weights, drift and weight sum while no reader can see them, and the
+demodulator products while their valid bit is low. The second adds
+invariants on the held values. In a run of the first relation on the
+design against a synthesized copy of itself, the checker refused it once
+the active registers were freed, which points to the hold of those enable
+flip-flops, but this was not confirmed.
 
 The pass line for mutant 25 reads::
 
@@ -195,23 +225,21 @@ After (mutants-new)           26 of 30, 4 survive      19 of 20, 1 survives
 6. Open
 =======
 
-Mutants 24 and 25 are proved equal to the design. Three stay open, as
+Mutants 24, 25 and 27 are proved equal to the design. Two stay open, as
 listed below.
 
 ====  ==================================================================================
 No.   Reason
 ====  ==================================================================================
-19    No answer on edrx_search (1,219 s), whose bad copy gave no answer either. A smaller
-      unit, the two bank groups and the segment windows with the windows compared only
-      while a pass reads them, was not tried
-27    No answer on edrx_rs_dec (2,212 s). The decoder is the smallest unit that holds the
-      change, and the relation it needs (index_j may differ only in the Chien, Horner,
-      numerator, value, done and idle states, none of which reads it) was not found
-98    No answer on edrx_symbol_unit (1,781 s) or edrx_frame (1,123 s). The aborts run
-      drives the mutant's only difference and shows nothing at any output
+19    No answer on edrx_search (1,219 s), whose bad copy gave no answer either. The
+      clock-gate monitor of the testbench fails every run with this mutant (make
+      gate-check, doc/verification.rst section 4), but the sign-off builds its testbench
+      without the monitor
+98    No answer on edrx_symbol_unit (1,781 s, and 1,401 s and 782 s with relations as
+      hints) or edrx_frame (1,123 s). The aborts run drives the mutant's only difference
+      and shows nothing at any output
 ====  ==================================================================================
 
-The reasons that no output shows mutants 19, 27 and 98 rest on reading the
-RTL and on the bench runs. The sign-off check still counts all five as
-survivors, and its bars are met with them. No bad copy was made for
-mutants 27 and 98.
+The reason that no output shows mutant 98 rests on reading the RTL and on
+the bench runs. The sign-off check still counts all five as survivors, and
+its bars are met with them. No bad copy was made for mutant 98.
