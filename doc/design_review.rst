@@ -264,3 +264,57 @@ bounded. Its findings are listed below with the run that covers each.
      - Clock report and sign-off clocks check (run record Clock insertion
        delay)
 
+
+5. Release 1.0.1 review
+=======================
+
+A review of release 1.0 asked that the block be signed off as a whole,
+with the files that ship as the files that were judged. Its findings are
+listed below with the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The clock report missed its own bound on the latest clk registers
+       by 1 ps at ss (0.193 ns against 0.192 ns).
+     - Medium
+     - Three clkbuf_1 balancing stages of the branch north of the band came
+       out slower once extracted, while the rest of the tree came out
+       faster. A step after detailed routing extracts the layout and
+       resizes the top buffer of a late branch until the latest register
+       lies within 0.150 ns of the mean.
+     - make clock-report: 0.133 ns at ss, 0.063 ns at ff (run record Late
+       clk branch north of the band)
+   * - 2
+     - DRC, LVS and antennas judged the merged GDS, while the shipped GDS
+       adds drawing metal under every pin shape.
+     - Medium
+     - The sign-off configuration reads build/views/edrx.gds.
+     - Sign-off drc and lvs on the hand-off GDS, first on the release 1.0
+       layout (0 violations, 10 of 10 LVS items), then in the release runs
+   * - 3
+     - The shipped netlists were neither simulated nor proved.
+     - Medium
+     - The equivalence proof, the scan shift through all 16 chains and the
+       reset run read the hand-off netlist, and supply-checks runs them on
+       the netlist with supplies.
+     - make equiv, scan-sim, reset-sim and supply-checks in make signoff,
+       and their bad modes (doc/verification.rst section 1)
+   * - 4
+     - Mutant 19 (a clock gate that never closes) survived because no port
+       shows it, and mutants 27 and 98 had no proof.
+     - Medium
+     - A monitor in the testbench judges every cycle of the seven clock
+       gates and needs each seen open and closed. It fails every run with
+       mutant 19. Mutant 27 is proved with a relation on index_j. Mutant
+       98 stays without an answer.
+     - make gate-check, gate-check-netlist and gate-check-bad, make
+       mutant-proof (run record Surviving mutants, bench case and proofs);
+       the sign-off mutant check still gives 26 of 30 and 19 of 20
