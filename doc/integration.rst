@@ -18,8 +18,8 @@ edge and the scan ports on the south edge. The block takes ``clk``
 (104 MHz) and ``pclk`` (40 MHz) from the chip and divides neither.
 
 Timing, power and IR figures in this document come from the whole sign-off
-and the own checks of release 1.0 at commit a03a679 (run record Release
-1.0), unless a table names another run.
+and the own checks of release 1.0.1 at commit e1edad3 (run record Release
+1.0.1), unless a table names another run.
 
 1.1 Outline
 -----------
@@ -206,22 +206,23 @@ the stages of the tree.
 =============  =====  =========  ===================  ===================
 Corner         Clock  Sinks      Mean latency         Skew
 =============  =====  =========  ===================  ===================
-ss_100C_1v60   clk    registers  3.168 ns             0.297 ns
-ss_100C_1v60   clk    macros     3.136 ns             0.285 ns
+ss_100C_1v60   clk    registers  3.168 ns             0.237 ns
+ss_100C_1v60   clk    macros     3.120 ns             0.195 ns
 ss_100C_1v60   pclk   registers  1.131 ns             0.025 ns
 ff_n40C_1v95   clk    registers  1.284 ns             0.120 ns
-ff_n40C_1v95   clk    macros     1.254 ns             0.094 ns
+ff_n40C_1v95   clk    macros     1.249 ns             0.076 ns
 ff_n40C_1v95   pclk   registers  0.485 ns             0.011 ns
 =============  =====  =========  ===================  ===================
 
-At ss the latest clk registers arrive 0.193 ns after the registers' mean,
-1 ps over the project's own bound of 2% of the period. The chip sees this
-only through the port registers, which sign-off holds to that bound and
-which pass.
+At ss the latest clk registers arrive 0.133 ns after the registers' mean,
+within the project's own bound of 2% of the period (0.192 ns), after a
+step that speeds up late branches on the routed layout (run record Late
+clk branch north of the band). The chip sees the spread only through the
+port registers, which sign-off holds to that bound and which pass.
 
 The sign-off's clock check read a latency of 3.213 ns at ss (1.819 ns at
-tt and 1.240 ns at ff), a skew of 0.289 ns, a clock slew of 114 ps and a
-port skew of 0.131 ns. The standalone constraints of the hand-off views
+tt and 1.240 ns at ff), a skew of 0.246 ns, a clock slew of 114 ps and a
+port skew of 0.132 ns. The standalone constraints of the hand-off views
 state the insertion delays of each corner. The constraints drive the clock
 pins from a
 sky130_fd_sc_hd__buf_2, like the other inputs.
@@ -385,10 +386,11 @@ pins as macro pins, held to the constraints' limit in place of the view's
 10.1 Covered
 ------------
 
-``make signoff`` on a fresh clone at commit a03a679 rebuilt the layout from
+``make signoff`` on a fresh clone at commit e1edad3 rebuilt the layout from
 an empty build folder, built the hand-off views and ran the whole sign-off
-and the project's own checks (run record Release 1.0). The sign-off gave
-SIGNOFF PASS with 32 checks passed. Its checks are listed below by group.
+and the project's own checks (run record Release 1.0.1). The sign-off gave
+SIGNOFF PASS with 32 checks passed. Its DRC and LVS read the hand-off GDS
+(build/views/edrx.gds), the file that ships. Its checks are listed below by group.
 
 ==============  ==========================================================  ============
 Group           Checks                                                      Result
@@ -404,15 +406,15 @@ Not judged      frozen, levels                                              n/a
 ==============  ==========================================================  ============
 
 The record check compares with the figures recorded from the same layout
-at commit c35f6c3, after the wire length had moved by 4% from the earlier
-record. The main figures of the run are listed below. Power, IR drop and
+in the work tree, after the hold slack had moved by 11 ps with the
+balanced clock tree. The main figures of the run are listed below. Power, IR drop and
 the clock figures are given in Sections 3 and 5.
 
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
 Setup slack, worst            +0.179 ns (func, ss_100C_1v60)
-Hold slack, worst             +0.091 ns (ff_n40C_1v95)
+Hold slack, worst             +0.080 ns (ff_n40C_1v95)
 Utilization (sign-off)        58.4%
 Cells placed, synthesized     104,514, 85,683
 Router violations             0
@@ -420,12 +422,12 @@ Die area                      6,021,225 um2
 Bench                         499.22 Msps, 179 cycles, SFD latency 6
 ============================  ==========================================
 
-The project's own checks ran on the same layout. The floorplan and scan
-targets, the reserved-track and clock-trunk report, the SRAM input slew
-check, the equivalence proof of the routed netlist, the scan shift run
-through all 16 chains and the four-state reset runs passed. The clock
-report missed its own bound on every clk register by 1 ps at ss
-(Section 5.1 and the run record Clock insertion delay).
+The project's own checks ran on the same layout and all passed: the
+floorplan and scan targets, the reserved-track and clock-trunk report, the
+clock report, the SRAM input slew check, the equivalence proof, the scan
+shift run through all 16 chains and the four-state reset run of both
+hand-off netlists (edrx.v and edrx_pwr.v), and the testbench runs with the
+clock-gate monitor on the RTL and on edrx.v.
 
 10.2 Not covered
 ----------------
@@ -443,10 +445,11 @@ The following were not covered by the sign-off or the project's checks:
   mode only.
 * 9 of the 108,328 compare points of the rtl check, which rest on 20,000
   random cycles instead of a proof.
-* The hand-off GDS with its added pin metal (no DRC run on it), and the
-  hand-off netlists (neither simulated nor proved equal). The sign-off's
-  rebuilt check compares the committed abstract and timing models with
-  those built from the layout.
+* Supply faults in the netlist with supplies. The faulty copies of the
+  gate-level checks are written without supplies, so a broken supply pin
+  was seen to fail only on a copy made by hand. The sign-off's rebuilt
+  check compares the committed abstract and timing models with those
+  built from the layout.
 * The payload layout and the scrambler seeding, which follow public
   simulation code of the standard rather than its text (specification,
   Section 2.12).

@@ -18,7 +18,7 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 17,eco_round.rst,eco,106009,35896,6021225,57.4,0.234,0.0,0.141,,0,margins 0.05 and 0.10 on sign-off parasitics; 939 hold buffers
 18,eco_round.rst,eco,105138,35896,6021225,57.4,0.234,0.0,0.111,,0,margins 0.03; 68 hold buffers; sign-off slack electrical clocks PASS with hold 0.111
 19,first_signoff.rst,signoff,105070,35896,6021225,58.5,0.234,0.0,0.069,,0,whole sign-off at 65f258f: 30 PASS and record FAIL (no runs/signoff.csv row yet); IR 0.68%; power 142 mW
-20,recorded_signoff.rst,signoff,105070,35896,6021225,58.5,0.234,0.0,0.069,,0,SIGNOFF PASS with --record; outline frozen, rebuild identical
+20,recorded_signoff.rst,signoff,105070,35896,6021225,58.5,0.234,0.0,0.069,,0,"SIGNOFF PASS with --record; outline frozen, rebuild identical"
 21,sram_input_slew.rst,final,,35896,6021225,,,,,,0,drivers beside the SRAM pins with the end macros flush; addr0 of u_seg_a0 0.145 ns at ss
 22,sram_input_slew.rst,final,,35896,6021225,,0.179,0.0,0.091,1 edge over by 1 track,0,edge channels of 39.56 um; sign-off slack electrical clocks sdc PASS; SRAM slew 0.073 ns at ss
 23,clock_latency.rst,cts,,35896,6021225,58.3,0.197,0.0,0.101,,,tree leaf buffers drive the SRAM clock pins; macro pins within 0.097 ns; register mean 3.159 ns at ss
@@ -26,3 +26,7 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 25,release_1_0.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.091,,0,make signoff on a fresh clone at c35f6c3: 30 PASS and record FAIL (wire length 4% down); own checks PASS but the clock report
 26,release_1_0.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.091,,0,"--record on the same layout with routing, slack, power, placement, size, bench, exceptions, constrained and sdc: 17 figures written"
 27,release_1_0.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.091,,0,"release 1.0 at a03a679 from a fresh clone: make signoff SIGNOFF PASS (32 checks) with the clock report missed by 1 ps; --release SIGNOFF PASS"
+28,release_1_0_1.rst,signoff,104514,35896,6021225,58.4,,,,,0,"drc and lvs only, on the hand-off GDS of the a03a679 layout: 0 DRC violations, LVS 10 of 10"
+29,clock_balance.rst,final,104514,35896,6021225,58.4,0.14,0.0,,2 edges over by 1 track,0,clock balance step resizes clkbuf_8_13_0_clk (clkbuf_1 to clkbuf_8); clock report 0.133 ns at ss
+30,clock_balance.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.080,,0,"slack, clocks, electrical PASS; --record of nine checks: hold 0.0907 to 0.0802 ns, 17 figures written"
+31,release_1_0_1.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.080,,0,"release 1.0.1 at e1edad3 from a fresh clone: make signoff SIGNOFF PASS (32) with every own check PASS; --release SIGNOFF PASS"
