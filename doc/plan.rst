@@ -773,3 +773,130 @@ Aspect         1.596:1 (whole rows and sites)
 
 From the freeze on, a change to the RTL needs a reason from a report, a
 review row or a failing test, written in the commit and in runs/.
+
+11. Power recovery
+==================
+
+Release 1.1 lowers the block's power with the function, the outline, the
+floorplan and every target of release 1.0.1 unchanged. The power check of
+the release 1.0.1 sign-off gave 141.9 mW at ss_100C_1v60 on the workload
+run. The run record Power breakdown splits it by unit, by clock domain and
+by kind, and the gating below follows its order of savings.
+
+11.1 Goals
+----------
+
+The cells (the power check's clock, sequential and combinational parts)
+took 41.9 mW, and the whole block 141.9 mW. The goals are listed below.
+
+==============================  ==========  ==========  ========================
+Figure                          1.0.1       Goal        Sign-off figures
+==============================  ==========  ==========  ========================
+Cells                           41.9 mW     37.0 mW     clock + sequential +
+                                                        combinational power
+Whole block                     141.9 mW    115 mW      power_mw
+==============================  ==========  ==========  ========================
+
+The 3,483 ``clk`` flip-flops outside every gate draw 12.5 mW, and their
+leaf clock buffers another 5.6 mW, about 5.2 uW for each such flip-flop.
+The cell goal therefore asks for about 950 of them to be gated at a small
+duty. The register gates of Section 11.3 take 1,399, most of them at a
+duty of 4% or less, which is expected to save about 6.5 mW and leave the
+cells near 35.5 mW. The SRAM view charges every edge of ``clk0`` and
+``clk1`` whatever ``csb0`` and ``csb1`` are, about 4 mW a macro. On the
+workload run a segment bank is selected on 11% to 22% of the cycles of a
+port and a profile bank on 1.5% or less, 13% on average over the 20 pins,
+so the view's 40.0 mW is expected to fall to about 5 to 11 mW and the
+block to about 100 to 107 mW. The macro share rests on the view's typical
+power only and is an estimate.
+
+11.2 Macro clocks
+-----------------
+
+Each of the 20 macro clock pins has its own gate inside ``edrx_sram``
+(``u_clk0_gate`` and ``u_clk1_gate``). The ``clk0`` gate is enabled by
+``p0_en`` and the ``clk1`` gate by ``p1_en``, the same request logic that
+drives ``csb0`` and ``csb1``. The gate's latch is open while ``clk`` is
+low, so a request of cycle n passes the rising edge that ends cycle n and
+the falling edge after it, and a port sees edges exactly in the cycles in
+which it is selected. A bank selected in back-to-back cycles keeps its gate
+open and sees every edge, as before. In the first cycle after a long idle
+the request reaches the latch in the low phase of that same cycle, so the
+first edge is passed as it would be without the gate. Read data change only
+after a selected falling edge and then hold until the next selected edge,
+so the capture registers, which take them at the next rising edge, see the
+same values as in release 1.0.1.
+
+A gate cannot drive a pin within the SRAM input slew bound (sdlclkp_4 into
+one pin gives about 0.12 ns at ss), so every pin keeps a buf_12 beside it
+and the gate is placed beside that buffer and drives only it. The gate's
+output net is then a clock trunk on met3 and met4. The requests come from
+registers (the bus word register and the read and write sequencers), and
+their path now ends at the gate's GATE pin, whose clock arrives earlier
+than the macro's by the gate's and the buffer's delay (about 0.5 ns at ss).
+
+11.3 Register gates
+-------------------
+
+A register group is gated only where one enable serves at least 16
+flip-flops and comes from registered state or from request logic of the
+same cycle, never from a port. A gated register loads on every edge of its
+gated clock and keeps no hold multiplexer, so the enable is its load
+condition and a gate held open changes the register. The gates are listed
+below in the order of the savings estimated in the power breakdown.
+
+=====================================  ==========  ===================================  =====
+Gate                                   Flip-flops  Enable                               Duty
+=====================================  ==========  ===================================  =====
+u_search.u_window_gate                 544         ``seq_state`` is PASS                4%
+u_search.g_hyp[h].u_combine.u_clk_gate 4 x 123     ``seq_state`` is PASS                4%
+u_status_sync.u_held_gate              151         ``send`` (report and taken equal)    12%
+u_cfg_sync.u_cfg_gate                  133         ``capture`` (request, core idle)     0.01%
+u_frame.u_sfd.u_act_gate               79          ``bus_valid`` and ``d2_switch``      0.01%
+=====================================  ==========  ===================================  =====
+
+The segment windows and the combiners shift and add in every cycle, but
+their results are used only while a pass runs. The lanes take the combined
+profile only through ``tap_on``, which is zero outside the pass. The
+windows are at most six chunks deep, so by the first combined chunk, in
+cycle 13 of a pass, every entry in use was shifted in during that pass. Gated on the pass state, they
+hold between passes, and every value that a lane adds is the same as in
+release 1.0.1. The status copy ``held``, the core copy of the
+configuration ``cfg`` and the SFD detector's active weights already had an
+enable of their own, which becomes the gate's. The west input registers
+stay ungated, because their enable would be a port, and the SFD marker path
+keeps its six stages.
+
+A gate sits among its sinks, the tree's last stage above them. The windows
+lie in one area of about 350 x 380 um beside the lanes, and each
+combiner's registers lie beside its lane, so each group has one gate. The
+seven gates of release 1.0.1 stay as they are.
+
+11.4 Timing, test and reset
+---------------------------
+
+Every enable is a registered signal or a gate or two behind registers, and
+its path ends at a GATE pin about one clock-tree stage ahead of the
+registers it serves, which leaves several nanoseconds at ss. ``test_mode``
+drives the SCE pin of every gate, so in shift every gate is open, every
+gated register shifts on every edge and the macros see every edge. The
+chains stay as they are stitched, by location.
+
+Each reset alone closes or opens the gates as follows. While ``rst_n`` is
+asserted, the search and SFD state, the request logic and the configuration
+handshake are held at their reset values, so the pass, ``capture`` and
+``d2_switch`` enables and every bank request are low and those gates are
+closed. The configuration copy takes its reset value asynchronously,
+without a clock. ``send`` is high while both status toggles are reset, so
+the status copy keeps loading, as it did. A ``presetn`` alone leaves the
+core's gates untouched, and the configuration is taken again through the
+same gate once the transfer completes.
+
+11.5 Checks
+-----------
+
+The bench and its vectors are those of release 1.0.1. The clock-gate
+monitor covers every gate, with open and closed counts, and fails a gate
+never seen open or never seen closed. ``make sram-slew`` and the clock
+report include every macro clock pin. The power goals are read from the
+sign-off's power check on the workload run at ss_100C_1v60.
