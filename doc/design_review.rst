@@ -318,3 +318,99 @@ listed below with the run that covers each.
      - make gate-check, gate-check-netlist and gate-check-bad, make
        mutant-proof (run record Surviving mutants, bench case and proofs);
        the sign-off mutant check still gives 26 of 30 and 19 of 20
+
+6. Release 1.1 gating plan review
+=================================
+
+The clock-gating plan of release 1.1 (specification, section 11) was
+worked through cycle by cycle against the release 1.0.1 RTL, its placed
+layout and its timing and power reports. Its findings are listed below
+with the check that would cover each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - One gate a group, placed as the tree's last stage above its
+       registers, cannot drive them. The 544 window registers present
+       0.90 pF of clock pins at ss, the configuration copy 0.30 pF and the
+       status copy 0.26 pF, before any wire, against 0.334 pF, the largest
+       load of sdlclkp_4 in the library (about 1.3 ns of delay and a
+       1.4 ns edge there). In the release 1.0.1 placement the combiners
+       lie beside the windows and not beside their lanes. The registers of
+       combiner 0 span about 1,000 um east-west and the SFD detector's
+       active weights about 880 um.
+     - Medium
+     - Each gate gets a load limit near that of a leaf buffer (about
+       0.1 pF). Every group is split by region into gates of at least 16
+       registers that share its enable, or the tree buffers below each
+       gate and balances the branch as it does for the lanes. The number
+       and places of the gates follow from the placed registers and are
+       stated in specification 11.3.
+     - make clock-report at ss and ff, the sign-off electrical check
+       (slew, capacitance, fanout), and the clock-gate monitor extended
+       to every added gate
+   * - 2
+     - The worst setup paths of release 1.0.1 at ss start at registers
+       that the plan gates: act_weight[2] to the demodulator's
+       product_diff at 0.179 ns, and combiner profile registers to the
+       lane rings at 0.226, 0.280 and 0.284 ns (run record Release 1.0.1,
+       section 5). Path 1 already launches 0.34 ns later than it
+       captures. The gate's own delay is at least 0.23 ns at ss, so a
+       gated branch one stage deeper than today's leaf fails these paths,
+       and the clock report's bound of 0.192 ns does not prevent it.
+       Specification 11.4 times only the enable paths.
+     - Medium
+     - Each new gate is fed from a point of the tree early enough that
+       its registers keep their release 1.0.1 insertion delay, and
+       specification 11.4 lists the paths out of every gated group with
+       their slack. Where a branch cannot be held, act_weight moves to an
+       earlier leaf or gets a stronger driver, as the run record proposes.
+       Hold at ff from the readout into the window registers (0.113 ns)
+       is held the same way.
+     - Sign-off timing at ss and ff on the release layout, and make
+       clock-report
+   * - 3
+     - A mutant that holds the window gate, a combiner gate or a macro
+       gate open (enable or test pin stuck at 1) gives exactly the release
+       1.0.1 behaviour, which by specification 11.2 and 11.3 changes no
+       port, so no bench case can catch it. The sign-off's own proof and
+       its setting aside of a gate's test pin did not finish on this
+       design (mutant 19, a test pin stuck at 1, stayed a survivor), and
+       the full draw already stands at its bar of 26 of 30. Section 11.5
+       names neither the mutant check nor the answer to a survivor, and
+       keeps the bench and vectors of release 1.0.1 without allowing new
+       cases in new vector files.
+     - Medium
+     - Specification 11.5 names the mutant check, the equivalence of the
+       hand-off netlist and every own check as at release 1.0.1. It states
+       that these 25 gates are seen only by the clock-gate monitor, and a
+       survivor on one of them is listed with that reason. The status,
+       configuration and weight copies keep no hold multiplexer, so a gate
+       held open there changes its register, and a survivor there or
+       elsewhere is answered by a new case in new vector files.
+     - Sign-off mutant check of the release run, make gate-check and
+       gate-check-netlist with open and closed counts for all 35 gates,
+       make mutant-proof for a survivor
+   * - 4
+     - The order of the gates, their duties and the 6.5 mW saving are
+       taken from the run record Power breakdown, which the repository
+       does not hold, and section 11.5 asks for no figures before and
+       after. The saving then cannot be traced to the gates, and the macro
+       share, which is an estimate, cannot be told from the register
+       share.
+     - Low
+     - Add the record, made from the release 1.0.1 power check's table by
+       instance. It gives the figures that the plan uses (3,483 ungated
+       clk flip-flops at 12.5 mW, windows 1.83 mW, combiners 1.64 mW,
+       status copy 0.58 mW, configuration copy 0.51 mW, active weights
+       0.30 mW). Section 11.5 asks for the power parts, clock power,
+       buffer count and insertion delay before and after.
+     - Power check of the release run with its parts before and after in
+       the run record, and make clock-report

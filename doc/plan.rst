@@ -867,17 +867,31 @@ enable of their own, which becomes the gate's. The west input registers
 stay ungated, because their enable would be a port, and the SFD marker path
 keeps its six stages.
 
-A gate sits among its sinks, the tree's last stage above them. The windows
-lie in one area of about 350 x 380 um beside the lanes, and each
-combiner's registers lie beside its lane, so each group has one gate. The
-seven gates of release 1.0.1 stay as they are.
+A gate sits among its sinks. A group presents far more clock-pin load
+than a gate can drive (the windows 0.90 pF against 0.334 pF for
+sdlclkp_4), so the tree buffers below each gate and balances the branch
+against the other registers, as it does below the lane gates. The windows
+and the combiners lie together in one area of the band beside the lanes,
+where the combiners take the windows' 640 bits, and the status and
+configuration copies lie together beside the APB registers, so each group
+has one gate. The seven gates of release 1.0.1 stay as they are.
 
 11.4 Timing, test and reset
 ---------------------------
 
 Every enable is a registered signal or a gate or two behind registers, and
 its path ends at a GATE pin about one clock-tree stage ahead of the
-registers it serves, which leaves several nanoseconds at ss. ``test_mode``
+registers it serves, which leaves several nanoseconds at ss. The worst
+macro enable path had 2.59 ns of slack in release 1.0.1, so the earlier
+clock of the gate still leaves about 1.9 ns.
+
+Two of the gated groups launch the worst setup paths of release 1.0.1 at
+ss: the active weights into the demodulator's products (+0.179 ns) and the
+combined profile into the lane rings (+0.226 ns). A gate adds about
+0.23 ns of its own at ss, so each gated branch must come out with the
+insertion delay of the registers it feeds, which the tree's balancing and
+the step after detailed routing hold. Where a branch cannot be held, the
+active weights move to an earlier leaf or get a stronger driver. ``test_mode``
 drives the SCE pin of every gate, so in shift every gate is open, every
 gated register shifts on every edge and the macros see every edge. The
 chains stay as they are stitched, by location.
@@ -895,8 +909,16 @@ same gate once the transfer completes.
 11.5 Checks
 -----------
 
-The bench and its vectors are those of release 1.0.1. The clock-gate
-monitor covers every gate, with open and closed counts, and fails a gate
-never seen open or never seen closed. ``make sram-slew`` and the clock
-report include every macro clock pin. The power goals are read from the
-sign-off's power check on the workload run at ss_100C_1v60.
+The bench and its vectors are those of release 1.0.1, and new cases are
+added as new vector files from the model and new runs of the same bench.
+The clock-gate monitor covers every gate, with open and closed counts, and
+fails a gate never seen open or never seen closed. A gate held open on the
+windows, the combiners or a macro port changes no port, so only the
+monitor sees it. On the status, configuration and weight copies it changes
+the register, which a case can reach. The mutant check, the proof of the
+hand-off netlist against the RTL and every own check run as at release
+1.0.1, and a surviving mutant is answered by a new case or listed with its
+reason. ``make sram-slew`` and the clock report include every macro clock
+pin. The power goals are read from the sign-off's power check on the
+workload run at ss_100C_1v60, and the power parts, clock power, buffer
+count and insertion delay are reported before and after.
