@@ -131,6 +131,7 @@ module edrx
     .enable_core_apb(enable_core_apb),
     .clk            (clk),
     .core_rst_n     (core_rst_n),
+    .test_mode      (test_mode),
     .core_idle      (core_idle),
     .cfg            (cfg),
     .cfg_enable     (cfg_enable),
@@ -271,133 +272,143 @@ module edrx
   // ==========================================================================
 
   edrx_sram u_seg_a0 (
-    .clk      (clk),
-    .p0_en    (seg_p0_en[0]),
-    .p0_we    (seg_p0_we[0]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (seg_p0_addr[0]),
-    .p0_wdata (seg_p0_wdata[0]),
-    .p0_rdata (seg_p0_rdata[0]),
-    .p1_en    (seg_p1_en[0]),
-    .p1_addr  (seg_p1_addr[0]),
-    .p1_rdata (seg_p1_rdata[0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (seg_p0_en[0]),
+    .p0_we     (seg_p0_we[0]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (seg_p0_addr[0]),
+    .p0_wdata  (seg_p0_wdata[0]),
+    .p0_rdata  (seg_p0_rdata[0]),
+    .p1_en     (seg_p1_en[0]),
+    .p1_addr   (seg_p1_addr[0]),
+    .p1_rdata  (seg_p1_rdata[0])
   );
 
   edrx_sram u_seg_a1 (
-    .clk      (clk),
-    .p0_en    (seg_p0_en[1]),
-    .p0_we    (seg_p0_we[1]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (seg_p0_addr[1]),
-    .p0_wdata (seg_p0_wdata[1]),
-    .p0_rdata (seg_p0_rdata[1]),
-    .p1_en    (seg_p1_en[1]),
-    .p1_addr  (seg_p1_addr[1]),
-    .p1_rdata (seg_p1_rdata[1])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (seg_p0_en[1]),
+    .p0_we     (seg_p0_we[1]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (seg_p0_addr[1]),
+    .p0_wdata  (seg_p0_wdata[1]),
+    .p0_rdata  (seg_p0_rdata[1]),
+    .p1_en     (seg_p1_en[1]),
+    .p1_addr   (seg_p1_addr[1]),
+    .p1_rdata  (seg_p1_rdata[1])
   );
 
   edrx_sram u_seg_a2 (
-    .clk      (clk),
-    .p0_en    (seg_p0_en[2]),
-    .p0_we    (seg_p0_we[2]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (seg_p0_addr[2]),
-    .p0_wdata (seg_p0_wdata[2]),
-    .p0_rdata (seg_p0_rdata[2]),
-    .p1_en    (seg_p1_en[2]),
-    .p1_addr  (seg_p1_addr[2]),
-    .p1_rdata (seg_p1_rdata[2])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (seg_p0_en[2]),
+    .p0_we     (seg_p0_we[2]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (seg_p0_addr[2]),
+    .p0_wdata  (seg_p0_wdata[2]),
+    .p0_rdata  (seg_p0_rdata[2]),
+    .p1_en     (seg_p1_en[2]),
+    .p1_addr   (seg_p1_addr[2]),
+    .p1_rdata  (seg_p1_rdata[2])
   );
 
   edrx_sram u_seg_a3 (
-    .clk      (clk),
-    .p0_en    (seg_p0_en[3]),
-    .p0_we    (seg_p0_we[3]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (seg_p0_addr[3]),
-    .p0_wdata (seg_p0_wdata[3]),
-    .p0_rdata (seg_p0_rdata[3]),
-    .p1_en    (seg_p1_en[3]),
-    .p1_addr  (seg_p1_addr[3]),
-    .p1_rdata (seg_p1_rdata[3])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (seg_p0_en[3]),
+    .p0_we     (seg_p0_we[3]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (seg_p0_addr[3]),
+    .p0_wdata  (seg_p0_wdata[3]),
+    .p0_rdata  (seg_p0_rdata[3]),
+    .p1_en     (seg_p1_en[3]),
+    .p1_addr   (seg_p1_addr[3]),
+    .p1_rdata  (seg_p1_rdata[3])
   );
 
   edrx_sram u_seg_b0 (
-    .clk      (clk),
-    .p0_en    (seg_p0_en[4]),
-    .p0_we    (seg_p0_we[4]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (seg_p0_addr[4]),
-    .p0_wdata (seg_p0_wdata[4]),
-    .p0_rdata (seg_p0_rdata[4]),
-    .p1_en    (seg_p1_en[4]),
-    .p1_addr  (seg_p1_addr[4]),
-    .p1_rdata (seg_p1_rdata[4])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (seg_p0_en[4]),
+    .p0_we     (seg_p0_we[4]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (seg_p0_addr[4]),
+    .p0_wdata  (seg_p0_wdata[4]),
+    .p0_rdata  (seg_p0_rdata[4]),
+    .p1_en     (seg_p1_en[4]),
+    .p1_addr   (seg_p1_addr[4]),
+    .p1_rdata  (seg_p1_rdata[4])
   );
 
   edrx_sram u_seg_b1 (
-    .clk      (clk),
-    .p0_en    (seg_p0_en[5]),
-    .p0_we    (seg_p0_we[5]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (seg_p0_addr[5]),
-    .p0_wdata (seg_p0_wdata[5]),
-    .p0_rdata (seg_p0_rdata[5]),
-    .p1_en    (seg_p1_en[5]),
-    .p1_addr  (seg_p1_addr[5]),
-    .p1_rdata (seg_p1_rdata[5])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (seg_p0_en[5]),
+    .p0_we     (seg_p0_we[5]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (seg_p0_addr[5]),
+    .p0_wdata  (seg_p0_wdata[5]),
+    .p0_rdata  (seg_p0_rdata[5]),
+    .p1_en     (seg_p1_en[5]),
+    .p1_addr   (seg_p1_addr[5]),
+    .p1_rdata  (seg_p1_rdata[5])
   );
 
   edrx_sram u_seg_b2 (
-    .clk      (clk),
-    .p0_en    (seg_p0_en[6]),
-    .p0_we    (seg_p0_we[6]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (seg_p0_addr[6]),
-    .p0_wdata (seg_p0_wdata[6]),
-    .p0_rdata (seg_p0_rdata[6]),
-    .p1_en    (seg_p1_en[6]),
-    .p1_addr  (seg_p1_addr[6]),
-    .p1_rdata (seg_p1_rdata[6])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (seg_p0_en[6]),
+    .p0_we     (seg_p0_we[6]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (seg_p0_addr[6]),
+    .p0_wdata  (seg_p0_wdata[6]),
+    .p0_rdata  (seg_p0_rdata[6]),
+    .p1_en     (seg_p1_en[6]),
+    .p1_addr   (seg_p1_addr[6]),
+    .p1_rdata  (seg_p1_rdata[6])
   );
 
   edrx_sram u_seg_b3 (
-    .clk      (clk),
-    .p0_en    (seg_p0_en[7]),
-    .p0_we    (seg_p0_we[7]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (seg_p0_addr[7]),
-    .p0_wdata (seg_p0_wdata[7]),
-    .p0_rdata (seg_p0_rdata[7]),
-    .p1_en    (seg_p1_en[7]),
-    .p1_addr  (seg_p1_addr[7]),
-    .p1_rdata (seg_p1_rdata[7])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (seg_p0_en[7]),
+    .p0_we     (seg_p0_we[7]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (seg_p0_addr[7]),
+    .p0_wdata  (seg_p0_wdata[7]),
+    .p0_rdata  (seg_p0_rdata[7]),
+    .p1_en     (seg_p1_en[7]),
+    .p1_addr   (seg_p1_addr[7]),
+    .p1_rdata  (seg_p1_rdata[7])
   );
 
   edrx_sram u_prof_0 (
-    .clk      (clk),
-    .p0_en    (prof_p0_en[0]),
-    .p0_we    (prof_p0_we[0]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (prof_p0_addr[0]),
-    .p0_wdata (prof_p0_wdata[0]),
-    .p0_rdata (prof_p0_rdata[0]),
-    .p1_en    (prof_p1_en[0]),
-    .p1_addr  (prof_p1_addr[0]),
-    .p1_rdata (prof_p1_rdata[0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (prof_p0_en[0]),
+    .p0_we     (prof_p0_we[0]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (prof_p0_addr[0]),
+    .p0_wdata  (prof_p0_wdata[0]),
+    .p0_rdata  (prof_p0_rdata[0]),
+    .p1_en     (prof_p1_en[0]),
+    .p1_addr   (prof_p1_addr[0]),
+    .p1_rdata  (prof_p1_rdata[0])
   );
 
   edrx_sram u_prof_1 (
-    .clk      (clk),
-    .p0_en    (prof_p0_en[1]),
-    .p0_we    (prof_p0_we[1]),
-    .p0_mask  (4'b1111),
-    .p0_addr  (prof_p0_addr[1]),
-    .p0_wdata (prof_p0_wdata[1]),
-    .p0_rdata (prof_p0_rdata[1]),
-    .p1_en    (prof_p1_en[1]),
-    .p1_addr  (prof_p1_addr[1]),
-    .p1_rdata (prof_p1_rdata[1])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .p0_en     (prof_p0_en[1]),
+    .p0_we     (prof_p0_we[1]),
+    .p0_mask   (4'b1111),
+    .p0_addr   (prof_p0_addr[1]),
+    .p0_wdata  (prof_p0_wdata[1]),
+    .p0_rdata  (prof_p0_rdata[1]),
+    .p1_en     (prof_p1_en[1]),
+    .p1_addr   (prof_p1_addr[1]),
+    .p1_rdata  (prof_p1_rdata[1])
   );
   // ==========================================================================
   // Scan

@@ -18,6 +18,7 @@ module edrx_cfg_sync
   // clk side
   input  logic       clk,
   input  logic       core_rst_n,
+  input  logic       test_mode,
   input  logic       core_idle,
   output edrx_cfg_t  cfg,
   output logic       cfg_enable,
@@ -165,10 +166,19 @@ module edrx_cfg_sync
   // hold was loaded with the request toggle and is stable for at least two
   // clk edges before req_core shows it, so this crossing needs only the
   // one-period bound.
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  logic cfg_clk;
+
+  edrx_clk_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .test_mode (test_mode),
+    .gclk      (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg <= CFG_RESET;
-    end else if (capture) begin
+    end else begin
       cfg <= hold;
     end
   end

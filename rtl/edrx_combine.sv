@@ -6,6 +6,8 @@ module edrx_combine
   import edrx_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          enable,
+  input  logic                          test_mode,
   input  logic signed [DRIFT_W-1:0]     drift,
 
   // 20-bin window of each segment, bins 4c-8 to 4c+11, lowest first
@@ -14,6 +16,19 @@ module edrx_combine
   // combined bins 4c to 4c+3
   output logic [3:0][PROF_W-1:0]        profile
 );
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+
+  logic combine_clk;
+
+  edrx_clk_gate u_clk_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gclk      (combine_clk)
+  );
 
   // ==========================================================================
   // Shifts
@@ -32,7 +47,7 @@ module edrx_combine
   assign scaled2 = 10'(drift) * 10'sd2 + 10'sd8;
   assign scaled3 = 10'(drift) * 10'sd3 + 10'sd8;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     offset1 <= 3'(scaled1 >>> 4) + 3'd2;
     offset2 <= 4'(scaled2 >>> 4) + 4'd4;
     offset3 <= 4'(scaled3 >>> 4) + 4'd6;
@@ -56,14 +71,14 @@ module edrx_combine
   logic [3:0][8:0] pair_low;
   logic [3:0][8:0] pair_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     for (int i = 0; i < 4; i++) begin
       pair_low[i]  <= 9'(selected[0][8*i +: 8]) + 9'(selected[1][8*i +: 8]);
       pair_high[i] <= 9'(selected[2][8*i +: 8]) + 9'(selected[3][8*i +: 8]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge combine_clk) begin
     for (int i = 0; i < 4; i++) begin
       profile[i] <= 10'(pair_low[i]) + 10'(pair_high[i]);
     end

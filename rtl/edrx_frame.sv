@@ -199,6 +199,7 @@ module edrx_frame
   edrx_sfd u_sfd (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .code_mag     (cfg.code_mag),
     .arm          (sfd_arm),
     .enable       (cfg_enable),

@@ -366,8 +366,21 @@ module edrx_search
   logic [1:0][4:0][31:0] window_low;
   logic [1:0][5:0][31:0] window_high;
   logic [3:0][159:0]     window;
+  logic                  pass_on;
+  logic                  window_clk;
 
-  always_ff @(posedge clk) begin
+  // The windows and combiners feed the lanes only through tap_on, which is
+  // zero outside a pass, so they are clocked only while a pass runs.
+  assign pass_on = seq_state == SEQ_PASS;
+
+  edrx_clk_gate u_window_gate (
+    .clk       (clk),
+    .enable    (pass_on),
+    .test_mode (test_mode),
+    .gclk      (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     for (int s = 0; s < 2; s++) begin
       window_low[s]  <= {window_low[s][3:0], group_chunk[pass_odd][s]};
       window_high[s] <= {window_high[s][4:0], group_chunk[pass_odd][s+2]};
@@ -392,10 +405,12 @@ module edrx_search
 
   for (genvar h = 0; h < NUM_HYP; h++) begin : g_hyp
     edrx_combine u_combine (
-      .clk     (clk),
-      .drift   (cfg.drift[h]),
-      .window  (window),
-      .profile (combined[h])
+      .clk       (clk),
+      .enable    (pass_on),
+      .test_mode (test_mode),
+      .drift     (cfg.drift[h]),
+      .window    (window),
+      .profile   (combined[h])
     );
 
     edrx_corr_lane u_lane (

@@ -7,6 +7,7 @@ module edrx_sfd
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   input  logic [CODE_LEN-1:0]         code_mag,
   input  logic                        arm,
   input  logic                        enable,
@@ -306,10 +307,24 @@ module edrx_sfd
       d1_sig    <= chip_sig;
       d1_partb  <= chip_partb;
     end
-    if (bus_valid && d2_switch) begin
-      act_weight <= ref_weight;
-      act_drift  <= step_drift;
-    end
+  end
+
+  // Active profile
+  logic act_load;
+  logic act_clk;
+
+  assign act_load = bus_valid && d2_switch;
+
+  edrx_clk_gate u_act_gate (
+    .clk       (clk),
+    .enable    (act_load),
+    .test_mode (test_mode),
+    .gclk      (act_clk)
+  );
+
+  always_ff @(posedge act_clk) begin
+    act_weight <= ref_weight;
+    act_drift  <= step_drift;
   end
 
   // ==========================================================================
@@ -338,9 +353,10 @@ module edrx_sfd
   // three cycles later, so the registered sum has settled by then.
   always_ff @(posedge clk) begin
     ref_total <= TOTAL_W'(half_total[0]) + TOTAL_W'(half_total[1]);
-    if (bus_valid && d2_switch) begin
-      act_total <= ref_total;
-    end
+  end
+
+  always_ff @(posedge act_clk) begin
+    act_total <= ref_total;
   end
 
   // ==========================================================================

@@ -4,6 +4,7 @@
 
 module edrx_sram (
   input  logic        clk,
+  input  logic        test_mode,
 
   // port 0, read and write
   input  logic        p0_en,
@@ -19,17 +20,37 @@ module edrx_sram (
   output logic [31:0] p1_rdata
 );
 
+  // Port clocks
+  // Each port sees clock edges only in the cycles in which it is selected.
+  // The layout keeps a buffer beside each clock pin, which the gate drives.
+  logic clk0;
+  logic clk1;
+
+  edrx_clk_gate u_clk0_gate (
+    .clk       (clk),
+    .enable    (p0_en),
+    .test_mode (test_mode),
+    .gclk      (clk0)
+  );
+
+  edrx_clk_gate u_clk1_gate (
+    .clk       (clk),
+    .enable    (p1_en),
+    .test_mode (test_mode),
+    .gclk      (clk1)
+  );
+
   // Read data change after the falling edge, so every capture register must
   // take them at the next rising edge.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (clk0),
     .csb0   (~p0_en),
     .web0   (~p0_we),
     .wmask0 (p0_mask),
     .addr0  (p0_addr),
     .din0   (p0_wdata),
     .dout0  (p0_rdata),
-    .clk1   (clk),
+    .clk1   (clk1),
     .csb1   (~p1_en),
     .addr1  (p1_addr),
     .dout1  (p1_rdata)

@@ -59,10 +59,17 @@ module edrx_status_sync
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      held <= status;
-    end
+  logic held_clk;
+
+  edrx_clk_gate u_held_gate (
+    .clk       (clk),
+    .enable    (send),
+    .test_mode (test_mode),
+    .gclk      (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= status;
   end
 
   // ==========================================================================

@@ -6,7 +6,7 @@
   // Gates and their pins
   // ==========================================================================
 
-  localparam int NUM_GATES = 7;
+  localparam int NUM_GATES = 35;
   localparam int GATE_B    = 1;
 
   localparam string GATE_NAME [NUM_GATES] = '{
@@ -16,7 +16,35 @@
     "u_search.g_hyp[1].u_lane.u_clk_gate",
     "u_search.g_hyp[2].u_lane.u_clk_gate",
     "u_search.g_hyp[3].u_lane.u_clk_gate",
-    "u_frame.u_data_gate"
+    "u_frame.u_data_gate",
+    "u_search.u_window_gate",
+    "u_search.g_hyp[0].u_combine.u_clk_gate",
+    "u_search.g_hyp[1].u_combine.u_clk_gate",
+    "u_search.g_hyp[2].u_combine.u_clk_gate",
+    "u_search.g_hyp[3].u_combine.u_clk_gate",
+    "u_status_sync.u_held_gate",
+    "u_cfg_sync.u_cfg_gate",
+    "u_frame.u_sfd.u_act_gate",
+    "u_seg_a0.u_clk0_gate",
+    "u_seg_a0.u_clk1_gate",
+    "u_seg_a1.u_clk0_gate",
+    "u_seg_a1.u_clk1_gate",
+    "u_seg_a2.u_clk0_gate",
+    "u_seg_a2.u_clk1_gate",
+    "u_seg_a3.u_clk0_gate",
+    "u_seg_a3.u_clk1_gate",
+    "u_seg_b0.u_clk0_gate",
+    "u_seg_b0.u_clk1_gate",
+    "u_seg_b1.u_clk0_gate",
+    "u_seg_b1.u_clk1_gate",
+    "u_seg_b2.u_clk0_gate",
+    "u_seg_b2.u_clk1_gate",
+    "u_seg_b3.u_clk0_gate",
+    "u_seg_b3.u_clk1_gate",
+    "u_prof_0.u_clk0_gate",
+    "u_prof_0.u_clk1_gate",
+    "u_prof_1.u_clk0_gate",
+    "u_prof_1.u_clk1_gate"
   };
 
   logic [NUM_GATES-1:0] gate_clk;
@@ -26,49 +54,217 @@
 `ifdef EDRX_GATE_NETLIST
   // A flattened netlist keeps each cell as one escaped name holding its
   // whole RTL path.
-  assign gate_clk[0]    = dut.\u_search.g_group[0].u_clk_gate.u_cell .CLK;
-  assign gate_enable[0] = dut.\u_search.g_group[0].u_clk_gate.u_cell .GATE;
-  assign gate_out[0]    = dut.\u_search.g_group[0].u_clk_gate.u_cell .GCLK;
-  assign gate_clk[1]    = dut.\u_search.g_group[1].u_clk_gate.u_cell .CLK;
-  assign gate_enable[1] = dut.\u_search.g_group[1].u_clk_gate.u_cell .GATE;
-  assign gate_out[1]    = dut.\u_search.g_group[1].u_clk_gate.u_cell .GCLK;
-  assign gate_clk[2]    = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .CLK;
-  assign gate_enable[2] = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .GATE;
-  assign gate_out[2]    = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .GCLK;
-  assign gate_clk[3]    = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .CLK;
-  assign gate_enable[3] = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .GATE;
-  assign gate_out[3]    = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .GCLK;
-  assign gate_clk[4]    = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .CLK;
-  assign gate_enable[4] = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .GATE;
-  assign gate_out[4]    = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .GCLK;
-  assign gate_clk[5]    = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .CLK;
-  assign gate_enable[5] = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .GATE;
-  assign gate_out[5]    = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .GCLK;
-  assign gate_clk[6]    = dut.\u_frame.u_data_gate.u_cell .CLK;
-  assign gate_enable[6] = dut.\u_frame.u_data_gate.u_cell .GATE;
-  assign gate_out[6]    = dut.\u_frame.u_data_gate.u_cell .GCLK;
+  assign gate_clk[0]     = dut.\u_search.g_group[0].u_clk_gate.u_cell .CLK;
+  assign gate_enable[0]  = dut.\u_search.g_group[0].u_clk_gate.u_cell .GATE;
+  assign gate_out[0]     = dut.\u_search.g_group[0].u_clk_gate.u_cell .GCLK;
+  assign gate_clk[1]     = dut.\u_search.g_group[1].u_clk_gate.u_cell .CLK;
+  assign gate_enable[1]  = dut.\u_search.g_group[1].u_clk_gate.u_cell .GATE;
+  assign gate_out[1]     = dut.\u_search.g_group[1].u_clk_gate.u_cell .GCLK;
+  assign gate_clk[2]     = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .CLK;
+  assign gate_enable[2]  = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .GATE;
+  assign gate_out[2]     = dut.\u_search.g_hyp[0].u_lane.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[3]     = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .CLK;
+  assign gate_enable[3]  = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .GATE;
+  assign gate_out[3]     = dut.\u_search.g_hyp[1].u_lane.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[4]     = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .CLK;
+  assign gate_enable[4]  = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .GATE;
+  assign gate_out[4]     = dut.\u_search.g_hyp[2].u_lane.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[5]     = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .CLK;
+  assign gate_enable[5]  = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .GATE;
+  assign gate_out[5]     = dut.\u_search.g_hyp[3].u_lane.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[6]     = dut.\u_frame.u_data_gate.u_cell .CLK;
+  assign gate_enable[6]  = dut.\u_frame.u_data_gate.u_cell .GATE;
+  assign gate_out[6]     = dut.\u_frame.u_data_gate.u_cell .GCLK;
+  assign gate_clk[7]     = dut.\u_search.u_window_gate.u_cell .CLK;
+  assign gate_enable[7]  = dut.\u_search.u_window_gate.u_cell .GATE;
+  assign gate_out[7]     = dut.\u_search.u_window_gate.u_cell .GCLK;
+  assign gate_clk[8]     = dut.\u_search.g_hyp[0].u_combine.u_clk_gate.u_cell .CLK;
+  assign gate_enable[8]  = dut.\u_search.g_hyp[0].u_combine.u_clk_gate.u_cell .GATE;
+  assign gate_out[8]     = dut.\u_search.g_hyp[0].u_combine.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[9]     = dut.\u_search.g_hyp[1].u_combine.u_clk_gate.u_cell .CLK;
+  assign gate_enable[9]  = dut.\u_search.g_hyp[1].u_combine.u_clk_gate.u_cell .GATE;
+  assign gate_out[9]     = dut.\u_search.g_hyp[1].u_combine.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[10]    = dut.\u_search.g_hyp[2].u_combine.u_clk_gate.u_cell .CLK;
+  assign gate_enable[10] = dut.\u_search.g_hyp[2].u_combine.u_clk_gate.u_cell .GATE;
+  assign gate_out[10]    = dut.\u_search.g_hyp[2].u_combine.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[11]    = dut.\u_search.g_hyp[3].u_combine.u_clk_gate.u_cell .CLK;
+  assign gate_enable[11] = dut.\u_search.g_hyp[3].u_combine.u_clk_gate.u_cell .GATE;
+  assign gate_out[11]    = dut.\u_search.g_hyp[3].u_combine.u_clk_gate.u_cell .GCLK;
+  assign gate_clk[12]    = dut.\u_status_sync.u_held_gate.u_cell .CLK;
+  assign gate_enable[12] = dut.\u_status_sync.u_held_gate.u_cell .GATE;
+  assign gate_out[12]    = dut.\u_status_sync.u_held_gate.u_cell .GCLK;
+  assign gate_clk[13]    = dut.\u_cfg_sync.u_cfg_gate.u_cell .CLK;
+  assign gate_enable[13] = dut.\u_cfg_sync.u_cfg_gate.u_cell .GATE;
+  assign gate_out[13]    = dut.\u_cfg_sync.u_cfg_gate.u_cell .GCLK;
+  assign gate_clk[14]    = dut.\u_frame.u_sfd.u_act_gate.u_cell .CLK;
+  assign gate_enable[14] = dut.\u_frame.u_sfd.u_act_gate.u_cell .GATE;
+  assign gate_out[14]    = dut.\u_frame.u_sfd.u_act_gate.u_cell .GCLK;
+  assign gate_clk[15]    = dut.\u_seg_a0.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[15] = dut.\u_seg_a0.u_clk0_gate.u_cell .GATE;
+  assign gate_out[15]    = dut.\u_seg_a0.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[16]    = dut.\u_seg_a0.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[16] = dut.\u_seg_a0.u_clk1_gate.u_cell .GATE;
+  assign gate_out[16]    = dut.\u_seg_a0.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[17]    = dut.\u_seg_a1.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[17] = dut.\u_seg_a1.u_clk0_gate.u_cell .GATE;
+  assign gate_out[17]    = dut.\u_seg_a1.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[18]    = dut.\u_seg_a1.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[18] = dut.\u_seg_a1.u_clk1_gate.u_cell .GATE;
+  assign gate_out[18]    = dut.\u_seg_a1.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[19]    = dut.\u_seg_a2.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[19] = dut.\u_seg_a2.u_clk0_gate.u_cell .GATE;
+  assign gate_out[19]    = dut.\u_seg_a2.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[20]    = dut.\u_seg_a2.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[20] = dut.\u_seg_a2.u_clk1_gate.u_cell .GATE;
+  assign gate_out[20]    = dut.\u_seg_a2.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[21]    = dut.\u_seg_a3.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[21] = dut.\u_seg_a3.u_clk0_gate.u_cell .GATE;
+  assign gate_out[21]    = dut.\u_seg_a3.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[22]    = dut.\u_seg_a3.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[22] = dut.\u_seg_a3.u_clk1_gate.u_cell .GATE;
+  assign gate_out[22]    = dut.\u_seg_a3.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[23]    = dut.\u_seg_b0.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[23] = dut.\u_seg_b0.u_clk0_gate.u_cell .GATE;
+  assign gate_out[23]    = dut.\u_seg_b0.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[24]    = dut.\u_seg_b0.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[24] = dut.\u_seg_b0.u_clk1_gate.u_cell .GATE;
+  assign gate_out[24]    = dut.\u_seg_b0.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[25]    = dut.\u_seg_b1.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[25] = dut.\u_seg_b1.u_clk0_gate.u_cell .GATE;
+  assign gate_out[25]    = dut.\u_seg_b1.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[26]    = dut.\u_seg_b1.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[26] = dut.\u_seg_b1.u_clk1_gate.u_cell .GATE;
+  assign gate_out[26]    = dut.\u_seg_b1.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[27]    = dut.\u_seg_b2.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[27] = dut.\u_seg_b2.u_clk0_gate.u_cell .GATE;
+  assign gate_out[27]    = dut.\u_seg_b2.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[28]    = dut.\u_seg_b2.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[28] = dut.\u_seg_b2.u_clk1_gate.u_cell .GATE;
+  assign gate_out[28]    = dut.\u_seg_b2.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[29]    = dut.\u_seg_b3.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[29] = dut.\u_seg_b3.u_clk0_gate.u_cell .GATE;
+  assign gate_out[29]    = dut.\u_seg_b3.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[30]    = dut.\u_seg_b3.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[30] = dut.\u_seg_b3.u_clk1_gate.u_cell .GATE;
+  assign gate_out[30]    = dut.\u_seg_b3.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[31]    = dut.\u_prof_0.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[31] = dut.\u_prof_0.u_clk0_gate.u_cell .GATE;
+  assign gate_out[31]    = dut.\u_prof_0.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[32]    = dut.\u_prof_0.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[32] = dut.\u_prof_0.u_clk1_gate.u_cell .GATE;
+  assign gate_out[32]    = dut.\u_prof_0.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[33]    = dut.\u_prof_1.u_clk0_gate.u_cell .CLK;
+  assign gate_enable[33] = dut.\u_prof_1.u_clk0_gate.u_cell .GATE;
+  assign gate_out[33]    = dut.\u_prof_1.u_clk0_gate.u_cell .GCLK;
+  assign gate_clk[34]    = dut.\u_prof_1.u_clk1_gate.u_cell .CLK;
+  assign gate_enable[34] = dut.\u_prof_1.u_clk1_gate.u_cell .GATE;
+  assign gate_out[34]    = dut.\u_prof_1.u_clk1_gate.u_cell .GCLK;
 `else
-  assign gate_clk[0]    = dut.u_search.g_group[0].u_clk_gate.u_cell.CLK;
-  assign gate_enable[0] = dut.u_search.g_group[0].u_clk_gate.u_cell.GATE;
-  assign gate_out[0]    = dut.u_search.g_group[0].u_clk_gate.u_cell.GCLK;
-  assign gate_clk[1]    = dut.u_search.g_group[1].u_clk_gate.u_cell.CLK;
-  assign gate_enable[1] = dut.u_search.g_group[1].u_clk_gate.u_cell.GATE;
-  assign gate_out[1]    = dut.u_search.g_group[1].u_clk_gate.u_cell.GCLK;
-  assign gate_clk[2]    = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.CLK;
-  assign gate_enable[2] = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.GATE;
-  assign gate_out[2]    = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.GCLK;
-  assign gate_clk[3]    = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.CLK;
-  assign gate_enable[3] = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.GATE;
-  assign gate_out[3]    = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.GCLK;
-  assign gate_clk[4]    = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.CLK;
-  assign gate_enable[4] = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.GATE;
-  assign gate_out[4]    = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.GCLK;
-  assign gate_clk[5]    = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.CLK;
-  assign gate_enable[5] = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.GATE;
-  assign gate_out[5]    = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.GCLK;
-  assign gate_clk[6]    = dut.u_frame.u_data_gate.u_cell.CLK;
-  assign gate_enable[6] = dut.u_frame.u_data_gate.u_cell.GATE;
-  assign gate_out[6]    = dut.u_frame.u_data_gate.u_cell.GCLK;
+  assign gate_clk[0]     = dut.u_search.g_group[0].u_clk_gate.u_cell.CLK;
+  assign gate_enable[0]  = dut.u_search.g_group[0].u_clk_gate.u_cell.GATE;
+  assign gate_out[0]     = dut.u_search.g_group[0].u_clk_gate.u_cell.GCLK;
+  assign gate_clk[1]     = dut.u_search.g_group[1].u_clk_gate.u_cell.CLK;
+  assign gate_enable[1]  = dut.u_search.g_group[1].u_clk_gate.u_cell.GATE;
+  assign gate_out[1]     = dut.u_search.g_group[1].u_clk_gate.u_cell.GCLK;
+  assign gate_clk[2]     = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.CLK;
+  assign gate_enable[2]  = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.GATE;
+  assign gate_out[2]     = dut.u_search.g_hyp[0].u_lane.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[3]     = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.CLK;
+  assign gate_enable[3]  = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.GATE;
+  assign gate_out[3]     = dut.u_search.g_hyp[1].u_lane.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[4]     = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.CLK;
+  assign gate_enable[4]  = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.GATE;
+  assign gate_out[4]     = dut.u_search.g_hyp[2].u_lane.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[5]     = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.CLK;
+  assign gate_enable[5]  = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.GATE;
+  assign gate_out[5]     = dut.u_search.g_hyp[3].u_lane.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[6]     = dut.u_frame.u_data_gate.u_cell.CLK;
+  assign gate_enable[6]  = dut.u_frame.u_data_gate.u_cell.GATE;
+  assign gate_out[6]     = dut.u_frame.u_data_gate.u_cell.GCLK;
+  assign gate_clk[7]     = dut.u_search.u_window_gate.u_cell.CLK;
+  assign gate_enable[7]  = dut.u_search.u_window_gate.u_cell.GATE;
+  assign gate_out[7]     = dut.u_search.u_window_gate.u_cell.GCLK;
+  assign gate_clk[8]     = dut.u_search.g_hyp[0].u_combine.u_clk_gate.u_cell.CLK;
+  assign gate_enable[8]  = dut.u_search.g_hyp[0].u_combine.u_clk_gate.u_cell.GATE;
+  assign gate_out[8]     = dut.u_search.g_hyp[0].u_combine.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[9]     = dut.u_search.g_hyp[1].u_combine.u_clk_gate.u_cell.CLK;
+  assign gate_enable[9]  = dut.u_search.g_hyp[1].u_combine.u_clk_gate.u_cell.GATE;
+  assign gate_out[9]     = dut.u_search.g_hyp[1].u_combine.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[10]    = dut.u_search.g_hyp[2].u_combine.u_clk_gate.u_cell.CLK;
+  assign gate_enable[10] = dut.u_search.g_hyp[2].u_combine.u_clk_gate.u_cell.GATE;
+  assign gate_out[10]    = dut.u_search.g_hyp[2].u_combine.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[11]    = dut.u_search.g_hyp[3].u_combine.u_clk_gate.u_cell.CLK;
+  assign gate_enable[11] = dut.u_search.g_hyp[3].u_combine.u_clk_gate.u_cell.GATE;
+  assign gate_out[11]    = dut.u_search.g_hyp[3].u_combine.u_clk_gate.u_cell.GCLK;
+  assign gate_clk[12]    = dut.u_status_sync.u_held_gate.u_cell.CLK;
+  assign gate_enable[12] = dut.u_status_sync.u_held_gate.u_cell.GATE;
+  assign gate_out[12]    = dut.u_status_sync.u_held_gate.u_cell.GCLK;
+  assign gate_clk[13]    = dut.u_cfg_sync.u_cfg_gate.u_cell.CLK;
+  assign gate_enable[13] = dut.u_cfg_sync.u_cfg_gate.u_cell.GATE;
+  assign gate_out[13]    = dut.u_cfg_sync.u_cfg_gate.u_cell.GCLK;
+  assign gate_clk[14]    = dut.u_frame.u_sfd.u_act_gate.u_cell.CLK;
+  assign gate_enable[14] = dut.u_frame.u_sfd.u_act_gate.u_cell.GATE;
+  assign gate_out[14]    = dut.u_frame.u_sfd.u_act_gate.u_cell.GCLK;
+  assign gate_clk[15]    = dut.u_seg_a0.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[15] = dut.u_seg_a0.u_clk0_gate.u_cell.GATE;
+  assign gate_out[15]    = dut.u_seg_a0.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[16]    = dut.u_seg_a0.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[16] = dut.u_seg_a0.u_clk1_gate.u_cell.GATE;
+  assign gate_out[16]    = dut.u_seg_a0.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[17]    = dut.u_seg_a1.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[17] = dut.u_seg_a1.u_clk0_gate.u_cell.GATE;
+  assign gate_out[17]    = dut.u_seg_a1.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[18]    = dut.u_seg_a1.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[18] = dut.u_seg_a1.u_clk1_gate.u_cell.GATE;
+  assign gate_out[18]    = dut.u_seg_a1.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[19]    = dut.u_seg_a2.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[19] = dut.u_seg_a2.u_clk0_gate.u_cell.GATE;
+  assign gate_out[19]    = dut.u_seg_a2.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[20]    = dut.u_seg_a2.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[20] = dut.u_seg_a2.u_clk1_gate.u_cell.GATE;
+  assign gate_out[20]    = dut.u_seg_a2.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[21]    = dut.u_seg_a3.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[21] = dut.u_seg_a3.u_clk0_gate.u_cell.GATE;
+  assign gate_out[21]    = dut.u_seg_a3.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[22]    = dut.u_seg_a3.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[22] = dut.u_seg_a3.u_clk1_gate.u_cell.GATE;
+  assign gate_out[22]    = dut.u_seg_a3.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[23]    = dut.u_seg_b0.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[23] = dut.u_seg_b0.u_clk0_gate.u_cell.GATE;
+  assign gate_out[23]    = dut.u_seg_b0.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[24]    = dut.u_seg_b0.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[24] = dut.u_seg_b0.u_clk1_gate.u_cell.GATE;
+  assign gate_out[24]    = dut.u_seg_b0.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[25]    = dut.u_seg_b1.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[25] = dut.u_seg_b1.u_clk0_gate.u_cell.GATE;
+  assign gate_out[25]    = dut.u_seg_b1.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[26]    = dut.u_seg_b1.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[26] = dut.u_seg_b1.u_clk1_gate.u_cell.GATE;
+  assign gate_out[26]    = dut.u_seg_b1.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[27]    = dut.u_seg_b2.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[27] = dut.u_seg_b2.u_clk0_gate.u_cell.GATE;
+  assign gate_out[27]    = dut.u_seg_b2.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[28]    = dut.u_seg_b2.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[28] = dut.u_seg_b2.u_clk1_gate.u_cell.GATE;
+  assign gate_out[28]    = dut.u_seg_b2.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[29]    = dut.u_seg_b3.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[29] = dut.u_seg_b3.u_clk0_gate.u_cell.GATE;
+  assign gate_out[29]    = dut.u_seg_b3.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[30]    = dut.u_seg_b3.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[30] = dut.u_seg_b3.u_clk1_gate.u_cell.GATE;
+  assign gate_out[30]    = dut.u_seg_b3.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[31]    = dut.u_prof_0.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[31] = dut.u_prof_0.u_clk0_gate.u_cell.GATE;
+  assign gate_out[31]    = dut.u_prof_0.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[32]    = dut.u_prof_0.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[32] = dut.u_prof_0.u_clk1_gate.u_cell.GATE;
+  assign gate_out[32]    = dut.u_prof_0.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[33]    = dut.u_prof_1.u_clk0_gate.u_cell.CLK;
+  assign gate_enable[33] = dut.u_prof_1.u_clk0_gate.u_cell.GATE;
+  assign gate_out[33]    = dut.u_prof_1.u_clk0_gate.u_cell.GCLK;
+  assign gate_clk[34]    = dut.u_prof_1.u_clk1_gate.u_cell.CLK;
+  assign gate_enable[34] = dut.u_prof_1.u_clk1_gate.u_cell.GATE;
+  assign gate_out[34]    = dut.u_prof_1.u_clk1_gate.u_cell.GCLK;
 `endif
 
   // ==========================================================================
@@ -152,7 +348,7 @@
 
     for (int gate = 0; gate < NUM_GATES; gate++) begin
       name = GATE_NAME[gate];
-      while (name.len() < 36) name = {name, " "};
+      while (name.len() < 40) name = {name, " "};
       $display("clock gate %s open %7d  closed %7d", name, gate_open[gate], gate_closed[gate]);
     end
     for (int gate = 0; gate < NUM_GATES && !failed; gate++) begin
