@@ -264,7 +264,7 @@ ci: model-check check-floorplan-bad layout-rules-bad bench gate-check gate-check
 	@echo "ci: all steps passed"
 
 # Routing and timing of the routed layout by the sign-off. A router
-# violation, an open net or a negative slack fails unless signoff/pending
+# violation, an open net or a negative slack fails unless tb/pending
 # lists it.
 route-signoff: final
 	signoff run signoff/edrx.toml --only routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/route
@@ -287,7 +287,13 @@ signoff: final
 	    if [ -n "$$own" ]; then echo "signoff: an own check failed, see above"; exit 1; fi; \
 	    exit $$status
 
-.PHONY: model-check bench mutants mutant-proof mutant-proof-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ci route-signoff signoff
+# ---------------------------------------------------------------- power breakdown
+# Power of the last whole sign-off run by unit, clock domain and kind, and
+# the registers clocked while they hold, from its power check
+power-breakdown:
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/edrx $(RESULTS)/6_final.v --out $(BUILD)/power_breakdown.rst
+
+.PHONY: power-breakdown model-check bench mutants mutant-proof mutant-proof-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ci route-signoff signoff
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/kit $(STAMPS)

@@ -801,7 +801,7 @@ The 3,483 ``clk`` flip-flops outside every gate draw 12.5 mW, and their
 leaf clock buffers another 5.6 mW, about 5.2 uW for each such flip-flop.
 The cell goal therefore asks for about 950 of them to be gated at a small
 duty. The register gates of Section 11.3 take 1,399, most of them at a
-duty of 4% or less, which is expected to save about 6.5 mW and leave the
+duty of 2.2% or less (12% for the status copy), which is expected to save about 6.5 mW and leave the
 cells near 35.5 mW. The SRAM view charges every edge of ``clk0`` and
 ``clk1`` whatever ``csb0`` and ``csb1`` are, about 4 mW a macro. On the
 workload run a segment bank is selected on 11% to 22% of the cycles of a
@@ -848,8 +848,8 @@ below in the order of the savings estimated in the power breakdown.
 =====================================  ==========  ===================================  =====
 Gate                                   Flip-flops  Enable                               Duty
 =====================================  ==========  ===================================  =====
-u_search.u_window_gate                 544         ``seq_state`` is PASS                4%
-u_search.g_hyp[h].u_combine.u_clk_gate 4 x 123     ``seq_state`` is PASS                4%
+u_search.u_window_gate                 544         ``seq_state`` is PASS                2.2%
+u_search.g_hyp[h].u_combine.u_clk_gate 4 x 123     ``seq_state`` is PASS                2.2%
 u_status_sync.u_held_gate              151         ``send`` (report and taken equal)    12%
 u_cfg_sync.u_cfg_gate                  133         ``capture`` (request, core idle)     0.01%
 u_frame.u_sfd.u_act_gate               79          ``bus_valid`` and ``d2_switch``      0.01%
