@@ -801,8 +801,8 @@ The 3,483 ``clk`` flip-flops outside every gate draw 12.5 mW, and their
 leaf clock buffers another 5.6 mW, about 5.2 uW for each such flip-flop.
 The cell goal therefore asks for about 950 of them to be gated at a small
 duty. The register gates of Section 11.3 take 1,399, most of them at a
-duty of 2.2% or less (12% for the status copy), which is expected to save about 6.5 mW and leave the
-cells near 35.5 mW. The SRAM view charges every edge of ``clk0`` and
+duty of 2.2% or less (12% for the status copy), which is expected to save
+about 6.5 mW and leave the cells near 35.5 mW. The SRAM view charges every edge of ``clk0`` and
 ``clk1`` whatever ``csb0`` and ``csb1`` are, about 4 mW a macro. On the
 workload run a segment bank is selected on 11% to 22% of the cycles of a
 port and a profile bank on 1.5% or less, 13% on average over the 20 pins,
