@@ -8,7 +8,9 @@
 # drivers see slow edges from long trunk and leaf wires. Here the routed
 # layout is extracted as the final report extracts it, and each branch whose
 # registers all lie late gets a larger buffer at its top, so that the
-# latest register comes back within BALANCE_TARGET of the mean. Only
+# latest register or macro clock pin comes back within BALANCE_TARGET of
+# the registers' mean. A walk up the tree passes clock gates by their CLK
+# pin, and a size stays only if it brings the latest sinks earlier. Only
 # resized buffers move; their nets are routed again. The trunk pin access
 # repair runs after it.
 
@@ -18,7 +20,7 @@ set ::balance_block  [ord::get_db_block]
 set ::balance_period [get_property [get_clocks clk] period]
 set ::balance_target $::env(BALANCE_TARGET)
 set ::balance_floor  [expr {-$::balance_target}]
-set ::balance_rounds 6
+set ::balance_rounds 12
 
 # The extraction reaches the timer through a SPEF, as in the final report.
 proc ::extract_routed {} {
@@ -36,6 +38,15 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
     if {![$master isBlock]} {
         lappend ::register_pins [get_full_name $pin]
+    }
+}
+
+# Macro clock pins are held to the same bound from the registers' mean.
+set ::macro_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock]} {
+        lappend ::macro_pins [get_full_name $pin]
     }
 }
 
@@ -89,7 +100,17 @@ proc ::subtree_pins {inst} {
     return $pins
 }
 
+# The next stage up the tree; a clock gate's is the driver of its CLK pin.
 proc ::tree_driver {inst} {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                return [$other getInst]
+            }
+        }
+        return "NULL"
+    }
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
             foreach other [[$iterm getNet] getITerms] {
@@ -153,13 +174,14 @@ proc ::report_spread {stage} {
     set values [dict values $arrivals]
     set mean [::mean $values]
     set sorted [lsort -real $values]
-    utl::info FLW 991 [format "%s: registers at ss %.3f to %.3f ns, mean %.3f ns, latest %+.3f ns from it" \
-        $stage [lindex $sorted 0] [lindex $sorted end] $mean [expr {[lindex $sorted end] - $mean}]]
+    set macro_latest [expr {[tcl::mathfunc::max {*}[lmap pin $::macro_pins {::arrival $pin}]] - $mean}]
+    utl::info FLW 991 [format "%s: registers at ss %.3f to %.3f ns, mean %.3f ns, latest %+.3f ns from it, latest macro pin %+.3f ns" \
+        $stage [lindex $sorted 0] [lindex $sorted end] $mean [expr {[lindex $sorted end] - $mean}] $macro_latest]
     foreach scene {slow fast} {
         utl::info FLW 992 [format "%s, %s: setup WNS %.3f ns, hold WNS %.3f ns" $stage $scene \
             [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
     }
-    return [expr {[lindex $sorted end] - $mean}]
+    return [expr {max([lindex $sorted end] - $mean, $macro_latest)}]
 }
 
 # ---------------------------------------------------------------- branches
@@ -179,35 +201,52 @@ for {set round 0} {$round < $::balance_rounds && $latest > $::balance_target} {i
     set mean [::mean [dict values $arrivals]]
     set worst_pin ""
     set worst_offset -1e9
-    dict for {pin arrival} $arrivals {
+    set macro_arrivals {}
+    foreach pin $::macro_pins {
+        dict set macro_arrivals $pin [::arrival $pin]
+    }
+    dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
         if {$arrival - $mean > $worst_offset} {
             set worst_pin $pin
             set worst_offset [expr {$arrival - $mean}]
         }
     }
+    set extra [expr {[dict exists $macro_arrivals $worst_pin] ? [list $worst_pin] : {}}]
 
     set walk {}
     set inst [::leaf_driver $worst_pin]
     while {$inst ne "NULL" && [[$inst getMaster] getName] ne ""} {
-        set pins [lmap pin [::subtree_pins $inst] {if {![dict exists $arrivals $pin]} continue; set pin}]
+        set pins [concat [lmap pin [::subtree_pins $inst] {if {![dict exists $arrivals $pin]} continue; set pin}] $extra]
         set early 1e9
         foreach pin $pins {
-            set early [expr {min($early, [dict get $arrivals $pin] - $mean)}]
+            set early [expr {min($early, [::arrival $pin] - $mean)}]
         }
         if {$early < 0} break
         lappend walk [list $inst $pins]
         set inst [::tree_driver $inst]
     }
 
+    # A larger buffer loads the stage above it, which delays the other
+    # branches there, so a size stays only if the latest of the registers
+    # near the top of the spread comes earlier too.
+    set watched {}
+    dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
+        if {$arrival - $mean > $worst_offset - 0.1} {
+            lappend watched $pin
+        }
+    }
+
     set best ""
     set best_score [lindex [::branch_score [lindex $walk 0 1] $mean] 0]
     foreach step $walk {
         lassign $step inst pins
+        if {[$inst isDoNotTouch]} continue
         set own [[$inst getMaster] getName]
-                foreach master [::larger_masters $own] {
+        foreach master [::larger_masters $own] {
             $inst swapMaster [[ord::get_db] findMaster $master]
             lassign [::branch_score $pins $mean] score late early
-            if {$early >= $::balance_floor && $score < $best_score} {
+            set watched_late [lindex [::branch_score $watched $mean] 1]
+            if {$early >= $::balance_floor && $score < $best_score && $watched_late < $worst_offset} {
                 set best [list $inst $master $own $late $early]
                 set best_score $score
             }

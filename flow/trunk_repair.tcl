@@ -6,7 +6,8 @@
 # free track on met2. Where the nearer free tracks are taken, that jog grows
 # past the 3 um allowed for pin access. The nets on met3 around such a jog
 # are routed again together with the trunk, which then takes the nearer
-# track.
+# track. A jog that is left gets up to four more tries, each over a window
+# twice as large.
 
 source $::env(PRE_DETAIL_ROUTE_TCL)
 
@@ -51,45 +52,51 @@ proc long_jogs {net} {
 }
 
 # ---------------------------------------------------------------- jogs
-set jogs {}
-foreach name $trunks {
-    set net [$block findNet $name]
-    foreach jog [long_jogs $net] {
-        lappend jogs [list $net {*}$jog]
+proc all_jogs {trunks} {
+    set jogs {}
+    foreach name $trunks {
+        set net [[ord::get_db_block] findNet $name]
+        foreach jog [long_jogs $net] {
+            lappend jogs [list $net {*}$jog]
+        }
     }
+    return $jogs
 }
+
+set jogs [all_jogs $trunks]
 if {![llength $jogs]} {
     utl::info FLW 981 "clock trunks: no pin access jog over 3 um"
     return
 }
 
 # ---------------------------------------------------------------- reroute
-set ripped [dict create]
-foreach jog $jogs {
-    lassign $jog trunk layer x_low y_low x_high y_high
-    dict set ripped $trunk 1
-    set window [list [expr {$x_low - $window_x}] [expr {$y_low - $window_y}] \
-        [expr {$x_high + $window_x}] [expr {$y_high + $window_y}]]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        foreach piece [wire_pieces $net] {
-            lassign $piece piece_layer a b c d
-            if {$piece_layer eq "met3" && $c >= [lindex $window 0] && $a <= [lindex $window 2] &&
-                $d >= [lindex $window 1] && $b <= [lindex $window 3]} {
-                dict set ripped $net 1
-                break
+# Each attempt that leaves a jog doubles the window of nets routed again.
+for {set attempt 0} {$attempt < 5 && [llength $jogs]} {incr attempt} {
+    set ripped [dict create]
+    foreach jog $jogs {
+        lassign $jog trunk layer x_low y_low x_high y_high
+        dict set ripped $trunk 1
+        set window [list [expr {$x_low - $window_x}] [expr {$y_low - $window_y}] \
+            [expr {$x_high + $window_x}] [expr {$y_high + $window_y}]]
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            foreach piece [wire_pieces $net] {
+                lassign $piece piece_layer a b c d
+                if {$piece_layer eq "met3" && $c >= [lindex $window 0] && $a <= [lindex $window 2] &&
+                    $d >= [lindex $window 1] && $b <= [lindex $window 3]} {
+                    dict set ripped $net 1
+                    break
+                }
             }
         }
     }
+    foreach net [dict keys $ripped] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 982 "clock trunks: [llength $jogs] pin access jogs over 3 um, [dict size $ripped] nets routed again"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+    set jogs [all_jogs $trunks]
+    set window_x [expr {2 * $window_x}]
+    set window_y [expr {2 * $window_y}]
 }
-foreach net [dict keys $ripped] {
-    odb::dbWire_destroy [$net getWire]
-}
-utl::info FLW 982 "clock trunks: [llength $jogs] pin access jogs over 3 um, [dict size $ripped] nets routed again"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-
-set left 0
-foreach name $trunks {
-    incr left [llength [long_jogs [$block findNet $name]]]
-}
-utl::info FLW 983 "clock trunks: $left pin access jogs over 3 um after routing again"
+utl::info FLW 983 "clock trunks: [llength $jogs] pin access jogs over 3 um after routing again"
