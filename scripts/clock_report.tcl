@@ -26,9 +26,10 @@ read_spef $::env(CLOCK_SPEF)
 # ---------------------------------------------------------------- limits
 # Shares of each clock's period. Every register and every macro clock pin
 # must lie within them of the registers' mean latency, which is what
-# sign-off asks of the registers on port paths alone.
+# sign-off asks of the registers on port paths alone. Since the macro clock
+# pins are gated, they are held to the registers' share.
 set register_share 0.02
-set macro_share    0.03
+set macro_share    0.02
 
 # ---------------------------------------------------------------- latency
 # Late arrival of the rising clock at each clock pin, and its spread (skew)
