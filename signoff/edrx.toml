@@ -196,6 +196,19 @@ sources.VSS = [
     ["met5", 3099.40, 35.88]
 ]
 
+# ---------------------------------------------------------------- power goals
+# Release 1.1 goals on the workload run at ss_100C_1v60 (plan, section 11.1):
+# the cells (clock tree and gates, flip-flops, other logic) and the whole
+# block with the macros.
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 37.0
+
+[[goal]]
+figure = "power_mw"
+max    = 115.0
+
 # ---------------------------------------------------------------- faults
 # The marker latency must be the same in every frame, so a marker one cycle
 # late in every second frame must fail the bench.
