@@ -414,3 +414,58 @@ with the check that would cover each fix.
        buffer count and insertion delay before and after.
      - Power check of the release run with its parts before and after in
        the run record, and make clock-report
+
+7. Review of the power recovery plan
+====================================
+
+A review of the first draft of the power recovery plan gave the three
+findings listed below, numbered on from those of section 1, before the
+plan became section 11 of the specification. Each row gives the fix taken
+and the run that covers it, from the runs of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 14
+     - One sdlclkp_4 per macro driving both clock pins, 397.5 um apart,
+       gives about 0.32 ns edges, and even one pin about 0.12 ns, against
+       the SRAM input slew bound of 0.070 ns.
+     - High
+     - One gate for each clock pin, clk0 on p0_en and clk1 on p1_en. Each
+       pin keeps a buf_12 beside it, which its gate alone drives from
+       8 um away on a trunk net.
+     - make sram-slew with the clock pins: 0.065 ns at ss and 0.029 ns at
+       ff. make clock-report with every macro clock pin: 0.182 ns at ss
+       and 0.137 ns at ff. make layout-rules: every trunk on met3 and met4
+   * - 15
+     - The macro view charges every clock edge whatever csb is, so gating
+       the macro clocks alone meets a block goal of 120 mW, whatever the
+       register gating saves.
+     - Medium
+     - A goal of its own on the cells (clock tree and gates, flip-flops
+       and other logic), 37.0 mW or less from 41.9 mW, and the block at
+       115 mW or less. The macro share is stated as an estimate on the
+       typical-only view.
+     - The sign-off's power check and its goals cell_power_mw and
+       power_mw, with the parts before and after in the run record
+       Release 1.1
+   * - 16
+     - A mutant that holds a new gate open changes no port if the
+       registers behind it keep a hold multiplexer, and the locked bench
+       cannot take a new check.
+     - Medium
+     - Gated registers keep no hold multiplexer, so a gate held open on
+       the status, configuration or weight copies changes its register.
+       On the windows, the combiners and the macro ports it changes no
+       port, and only the clock-gate monitor sees it. A survivor is
+       answered by a new case in new vector files where one can reach it.
+     - The sign-off mutant check (25 of 30 and 19 of 20, survivors listed
+       in doc/verification.rst section 5), make gate-check and
+       gate-check-netlist with open and closed counts for all 35 gates,
+       make gate-check-bad

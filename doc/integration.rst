@@ -18,8 +18,8 @@ edge and the scan ports on the south edge. The block takes ``clk``
 (104 MHz) and ``pclk`` (40 MHz) from the chip and divides neither.
 
 Timing, power and IR figures in this document come from the whole sign-off
-and the own checks of release 1.0.1 at commit e1edad3 (run record Release
-1.0.1), unless a table names another run.
+and the own checks of release 1.1 (run record Release 1.1), unless a table
+names another run.
 
 1.1 Outline
 -----------
@@ -139,22 +139,24 @@ its east edge.
 3.2 Current
 -----------
 
-The sign-off's workload run drew 141.9 mW at ss_100C_1v60, of which
-100.0 mW is reported in the macros (an estimate, Section 9). At 1.60 V
-each supply thus carries 88.7 mA, or 4.7 mA a strap on average, about
-2.3 mA at each end when both ends are fed.
+The sign-off's workload run drew 100.0 mW at ss_100C_1v60, of which
+65.4 mW is reported in the macros (an estimate, Section 9) and 34.6 mW in
+the cells. At 1.60 V each supply thus carries 62.5 mA, or 3.3 mA a strap
+on average, about 1.6 mA at each end when both ends are fed. Release 1.0.1
+drew 141.9 mW, before the macro clock pins and five register groups were
+gated.
 
 3.3 IR drop
 -----------
 
 The block's static drop is measured from ideal sources at its strap ends,
 so the drop of the chip's grid up to those ends adds to it. The block's
-limit is 2% of 1.60 V (32 mV) a rail, and the layout dropped 0.69%
-(11.1 mV) at the workload's power with 10 mW a macro. The chip's
+limit is 2% of 1.60 V (32 mV) a rail, and the layout dropped 0.47%
+(7.6 mV) at the workload's power. The chip's
 grid must hold the strap ends within the chip's budget less the block's
 share. A chip that allots the block its full limit keeps its own drop within
 its budget less 2%, and one that allots the measured drop keeps it within
-its budget less 0.69%, which must then be refreshed with each new
+its budget less 0.47%, which must then be refreshed with each new
 layout of the block.
 
 4. Reserved met3 tracks
@@ -206,23 +208,29 @@ the stages of the tree.
 =============  =====  =========  ===================  ===================
 Corner         Clock  Sinks      Mean latency         Skew
 =============  =====  =========  ===================  ===================
-ss_100C_1v60   clk    registers  3.168 ns             0.237 ns
-ss_100C_1v60   clk    macros     3.120 ns             0.195 ns
-ss_100C_1v60   pclk   registers  1.131 ns             0.025 ns
-ff_n40C_1v95   clk    registers  1.284 ns             0.120 ns
-ff_n40C_1v95   clk    macros     1.249 ns             0.076 ns
-ff_n40C_1v95   pclk   registers  0.485 ns             0.011 ns
+ss_100C_1v60   clk    registers  3.502 ns             0.295 ns
+ss_100C_1v60   clk    macros     3.497 ns             0.363 ns
+ss_100C_1v60   pclk   registers  1.313 ns             0.014 ns
+ff_n40C_1v95   clk    registers  1.424 ns             0.185 ns
+ff_n40C_1v95   clk    macros     1.372 ns             0.170 ns
+ff_n40C_1v95   pclk   registers  0.563 ns             0.014 ns
 =============  =====  =========  ===================  ===================
 
-At ss the latest clk registers arrive 0.133 ns after the registers' mean,
-within the project's own bound of 2% of the period (0.192 ns), after a
-step that speeds up late branches on the routed layout (run record Late
-clk branch north of the band). The chip sees the spread only through the
-port registers, which sign-off holds to that bound and which pass.
+At ss the latest clk registers arrive 0.164 ns after the registers' mean
+and the latest macro clock pin 0.182 ns, within the project's own bound of
+2% of the period (0.192 ns), after a step that speeds up late branches on
+the routed layout (run records Late clk branch north of the band and
+Clock tree with gated SRAM clocks). Every SRAM clock pin is driven by a
+buf_12 beside it, and that buffer by the pin's own clock gate, which opens
+only in the cycles in which the port is selected. The chip sees the spread
+only through the port registers, which sign-off holds to that bound and
+which pass.
 
-The sign-off's clock check read a latency of 3.213 ns at ss (1.819 ns at
-tt and 1.240 ns at ff), a skew of 0.246 ns, a clock slew of 114 ps and a
-port skew of 0.132 ns. The standalone constraints of the hand-off views
+The sign-off's clock check read a latency of 3.561 ns at ss (2.021 ns at
+tt and 1.378 ns at ff), a skew of 0.323 ns, a clock slew of 105 ps and a
+port skew of 0.141 ns. The latency grew by 0.35 ns from release 1.0.1,
+because the gated groups and macro pins add a gate to their branches and
+the tree balances the rest to them. The standalone constraints of the hand-off views
 state the insertion delays of each corner. The constraints drive the clock
 pins from a
 sky130_fd_sc_hd__buf_2, like the other inputs.
@@ -362,8 +370,9 @@ Figure                      Basis
 Every path through a macro  The TT 1.8 V 25 C view at all corners, with a 10% derate
                             in place of the 5% of the cells. The sign-off notes these
                             paths as estimates
-Macro power                 10 x 6.0 mW from the limits plus 10 x 4.0 mW of the
-                            view's own power, 100.0 mW, for power and IR drop
+Macro power                 10 x 6.0 mW from the limits plus 5.4 mW of the view's
+                            own power, which charges each clock edge that the pin's
+                            gate passes, 65.4 mW, for power and IR drop
 Macro input slew            See below
 Read data load              The view's output tables end at 27.56 fF
 ==========================  ============================================================
@@ -443,7 +452,7 @@ The following were not covered by the sign-off or the project's checks:
 * Scan capture. Only the shift mode is timed, the shift run has no delays,
   and no test patterns were made. Equivalence is proved in the functional
   mode only.
-* 9 of the 108,328 compare points of the rtl check, which rest on 20,000
+* 7 of the 108,348 compare points of the rtl check, which rest on 20,000
   random cycles instead of a proof.
 * Supply faults in the netlist with supplies. The faulty copies of the
   gate-level checks are written without supplies, so a broken supply pin

@@ -531,7 +531,8 @@ inside the block, and every macro clock pin is on ``clk``. Clock gates
 (``edrx_clk_gate`` on sky130_fd_sc_hd__sdlclkp) stop each correlator lane
 outside its pass, unload and clearing revolution, each group's accumulate
 and readout logic while it is idle, and the data-phase units outside PHR
-and PAYLOAD. ``test_mode`` opens every gate.
+and PAYLOAD. Section 11 adds a gate on each SRAM clock pin and on five
+register groups. ``test_mode`` opens every gate.
 
 The two modes are listed below.
 

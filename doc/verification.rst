@@ -264,31 +264,40 @@ where the hardware could start in either state.
 4.1 Gates
 ---------
 
-edrx has seven clock gates. Each is an ``edrx_clk_gate`` holding one
+edrx has 35 clock gates. Each is an ``edrx_clk_gate`` holding one
 sky130_fd_sc_hd__sdlclkp_4 cell (``u_cell``), whose latch follows GATE
 while CLK is low and whose GCLK is CLK while the latch holds a one.
 ``test_mode`` drives SCE and opens every gate in shift mode. The gates and
 the times they open in functional mode are listed below (specification,
-Sections 2.4 and 6).
+Sections 2.4, 6 and 11).
 
-======================================  ========  ======================================================
-Instance                                Gate      Open
-======================================  ========  ======================================================
-u_search.g_group[0].u_clk_gate          Group A   Accumulation into bank group A, two drain cycles
-                                                  after it, and the group's readout
-u_search.g_group[1].u_clk_gate          Group B   The same for bank group B
-u_search.g_hyp[h].u_lane.u_clk_gate     Lane h    Pass and unload, and every other cycle of the
-                                                  clearing revolution (h = 0 to 3)
-u_frame.u_data_gate                     Data      PHR and payload, the SFD symbol that can complete
-                                                  a match, and the demodulator and decoder aborts
-======================================  ========  ======================================================
+=============================================  ==============  ======================================================
+Instance                                       Gate            Open
+=============================================  ==============  ======================================================
+u_search.g_group[0].u_clk_gate                 Group A         Accumulation into bank group A, two drain cycles
+                                                               after it, and the group's readout
+u_search.g_group[1].u_clk_gate                 Group B         The same for bank group B
+u_search.g_hyp[h].u_lane.u_clk_gate            Lane h          Pass and unload, and every other cycle of the
+                                                               clearing revolution (h = 0 to 3)
+u_frame.u_data_gate                            Data            PHR and payload, the SFD symbol that can complete
+                                                               a match, and the demodulator and decoder aborts
+u_search.u_window_gate                         Windows         Search sequencer in its pass state
+u_search.g_hyp[h].u_combine.u_clk_gate         Combiner h      Search sequencer in its pass state (h = 0 to 3)
+u_status_sync.u_held_gate                      Status copy     Status report and its acknowledge equal (send)
+u_cfg_sync.u_cfg_gate                          Configuration   Synchronized request while the core is idle
+u_frame.u_sfd.u_act_gate                       Active weights  Bus word of the profile switch
+u_seg_xn.u_clk0_gate, u_prof_n.u_clk0_gate     Macro port 0    Port 0 selected (p0_en), 10 gates
+u_seg_xn.u_clk1_gate, u_prof_n.u_clk1_gate     Macro port 1    Port 1 selected (p1_en), 10 gates
+=============================================  ==============  ======================================================
 
-The four lanes share one enable, so their counts below are equal.
+The four lanes share one enable, as do the windows and the four
+combiners, so their counts below are equal. The four banks of a group see
+the same requests, and so do the two profile banks in most runs.
 
 4.2 Check
 ---------
 
-The testbench holds a monitor of the seven gates in tb/edrx_gate_check.svh,
+The testbench holds a monitor of the 35 gates in tb/edrx_gate_check.svh,
 which is compiled in only when the macro ``EDRX_GATE_CHECK`` is defined. It
 reads the CLK, GATE and GCLK pins of each cell. Once both resets have acted,
 and while ``test_mode`` is low, it judges every high phase of CLK at the
@@ -304,7 +313,11 @@ enables the receiver after a reset and must reach ``rx_sfd``. The lanes
 clear after the reset and then correlate each group. Group A takes the
 first group, and group B the second, which fills while the first is read
 and before any SFD can match. The data gate opens for the PHR of the first
-frame. Every run starts in reset, where every gate is closed.
+frame. The configuration is taken once after every reset, the status is
+reported continually, a detection writes and reads a profile bank, and the
+SFD detector switches to a profile before it can match, so the other gates
+open in every run too. Every run starts in reset, where every register
+gate but the status copy's is closed.
 
 With ``EDRX_GATE_NETLIST`` also defined, the monitor reaches the cells by
 their netlist names. A flattened netlist keeps each cell as one escaped
@@ -321,20 +334,29 @@ made both with the simulator named in tools/ and in Verilator, as the
 sign-off builds the testbench. The netlist runs use the kit's functional
 cell models.
 
+At release 1.0.1 the seven gates were checked on the designs listed
+below. At release 1.1 the 35 gates were checked on the RTL with the
+simulator (``make gate-check``) and on the hand-off netlist edrx.v
+(``make gate-check-netlist``) in ``make signoff``. The synthesized netlist,
+Verilator and the mutant check's netlist were not run again.
+
 ===================================  ====  ========================================
 Design                               Runs  Result
 ===================================  ====  ========================================
-RTL                                  12    Pass, with the counts in Section 4.4
-Synthesized netlist                  12    Pass, every count equal to the RTL's
-Routed netlist (final stage)         12    Pass, every count equal to the RTL's
-Mutant check's netlist, no mutant    12    Pass
+RTL, release 1.0.1                   12    Pass, with the counts in Section 4.4
+Synthesized netlist, 1.0.1           12    Pass, every count equal to the RTL's
+Routed netlist (final stage), 1.0.1  12    Pass, every count equal to the RTL's
+Mutant check's netlist, 1.0.1        12    Pass
+RTL, release 1.1                     12    Pass, 35 gates, counts in Section 4.4
+Hand-off netlist edrx.v, 1.1         12    Pass, 35 gates
 ===================================  ====  ========================================
 
 4.4 Counts
 ----------
 
-The open and closed cycles of each gate in each run are listed below, as
-open / closed. They are the same on the RTL and on both netlists.
+The open and closed cycles of each gate of release 1.0.1 in each run are
+listed below, as open / closed. They are the same on the RTL and on both
+netlists, and unchanged in release 1.1.
 
 =========  ===============  ===============  ==============  ===============
 Run        Group A          Group B          Each lane       Data
@@ -352,6 +374,30 @@ sfd        22,753 / 32,477  13,759 / 41,471  2,428 / 52,802  19,854 / 35,376
 firstpath  28,135 / 28,013  13,759 / 42,389  2,428 / 53,720  15,572 / 40,576
 aborts     31,323 / 22,974  14,895 / 39,402  3,128 / 51,169  8,310 / 45,987
 =========  ===============  ===============  ==============  ===============
+
+The gates added in release 1.1 are listed below in the same way, from the
+RTL runs at release 1.1 (``make gate-check``). The bank columns give bank
+0 of each group and profile bank 0. In the rates, preambles, drift,
+enable and aborts runs the two profile banks differ by one profile read or
+write, and in the enable run the group A banks by one cycle.
+
+=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ===========  ===========
+Run        Windows,      Status        Config-     Active      Group A        Group A        Group B        Group B        Profile      Profile
+           combiners     copy          uration     weights     port 0         port 1         port 0         port 1         port 0       port 1
+=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ===========  ===========
+regs       708/32,195    4,253/28,650  149/32,754  4/32,899    6,106/26,797   5,300/27,603   4,224/28,679   3,728/29,175   496/32,407   196/32,707
+workload   1,416/63,697  7,538/57,575  9/65,104    8/65,105    14,083/51,030  12,285/52,828  8,448/56,665   7,456/57,657   992/64,121   392/64,721
+rates      1,593/60,928  7,239/55,282  9/62,512    9/62,512    12,693/49,828  11,081/51,440  8,833/53,688   7,779/54,742   992/61,529   392/62,129
+preambles  1,947/49,602  5,973/45,576  9/51,540    10/51,539   13,583/37,966  11,909/39,640  10,685/40,864  9,383/42,166   1,240/50,309 490/51,059
+drift      1,593/57,220  6,811/52,002  9/58,804    9/58,804    15,064/43,749  13,142/45,671  8,823/49,990   7,769/51,044   992/57,821   392/58,421
+errors     2,124/54,568  6,566/50,126  9/56,683    12/56,680   17,644/39,048  15,226/41,466  12,672/44,020  11,184/45,508  1,488/55,204 588/56,104
+resets     1,416/51,225  6,189/46,452  19/52,622   8/52,633    11,363/41,278  9,813/42,828   8,448/44,193   7,456/45,185   992/51,649   392/52,249
+noise      2,655/58,004  7,024/53,635  12/60,647   2/60,657    17,518/43,141  15,410/45,249  15,866/44,793  13,944/46,715  248/60,411   98/60,561
+enable     1,471/47,103  5,629/42,945  11/48,563   3/48,571    13,256/35,318  11,644/36,930  6,984/41,590   6,084/42,490   248/48,326   98/48,476
+sfd        1,416/53,814  6,397/48,833  9/55,221    6/55,224    11,072/44,158  9,646/45,584   8,448/46,782   7,456/47,774   744/54,486   294/54,936
+firstpath  1,416/54,732  6,503/49,645  12/56,136   8/56,140    12,649/43,499  10,975/45,173  8,448/47,700   7,456/48,692   992/55,156   392/55,756
+aborts     1,770/52,527  6,380/47,917  10/54,287   8/54,289    15,257/39,040  13,335/40,962  9,117/45,180   8,001/46,296   1,240/53,057 490/53,807
+=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ===========  ===========
 
 4.5 Faulty runs
 ---------------
@@ -410,6 +456,38 @@ not judged, because no run raises ``test_mode``.
 
 5.1 Check
 ---------
+
+At release 1.1 the check catches 25 of 30 (83.3%, one short of the bar)
+and 19 of 20, and replaces four mutants that its proof shows equivalent
+(6, 17, 18 and 32). The gating rewrote the configuration copy's load, so
+the draw lost a caught mutant on that register (an inverted bit of the
+first-path floor) and reached slot 33, which survives. Slot 18 now falls
+on the drift step of hypothesis 5, which NUM_HYP = 4 leaves unused. The
+shortfall stands in tb/pending. The survivors 19, 24, 25 and 27 and the
+control survivor 98 are those of release 1.0.1 (Section 5.2, which also
+describes them as they were at release 1.0.1), and mutant 33 is new:
+
+====  ================================================  =====================================================
+No.   Mutant                                            Status at release 1.1
+====  ================================================  =====================================================
+19    test_mode stuck at 1 on the group B clock gate    As at 1.0.1: only the clock-gate monitor sees it.
+                                                        A copy of the RTL with the gate held open gave the
+                                                        same profile values to every lane in all 12 runs
+33    CORE_INVERSE read with bit 2 inverted in the      Differs only when an RS block ends while the
+      state compare that holds root_count               decoder is in CORE_INVERSE. The RTL's assertion
+                                                        block_while_busy forbids that, and two block ends
+                                                        are at least 432 cycles apart while the decoder is
+                                                        done 273 cycles after the first (42-byte payload
+                                                        with four errors in block 0). No case can reach it
+====  ================================================  =====================================================
+
+A case that writes CODE and the scrambler seed while the receiver
+searches a code-5 preamble passes on the design and fails with the
+configuration gate held open (rx_timestamp 0x00914d against 0x00919d),
+but the sign-off takes at most 12 bench runs and all 12 are the locked
+cases, so it was not added. It would not reach any drawn mutant either.
+
+The text below describes the check at release 1.0.1.
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
 control logic and runs every bench run on each. On the frozen RTL it

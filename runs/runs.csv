@@ -30,3 +30,7 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 29,clock_balance.rst,final,104514,35896,6021225,58.4,0.14,0.0,,2 edges over by 1 track,0,clock balance step resizes clkbuf_8_13_0_clk (clkbuf_1 to clkbuf_8); clock report 0.133 ns at ss
 30,clock_balance.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.080,,0,"slack, clocks, electrical PASS; --record of nine checks: hold 0.0907 to 0.0802 ns, 17 figures written"
 31,release_1_0_1.rst,signoff,104514,35896,6021225,58.4,0.179,0.0,0.080,,0,"release 1.0.1 at e1edad3 from a fresh clone: make signoff SIGNOFF PASS (32) with every own check PASS; --release SIGNOFF PASS"
+32,gated_clock_tree.rst,final,,,6021225,,0.182,0.0,0.095,1 edge over by 1 track,0,"first gated layout: registers +0.288 ns and macro pins +0.261 ns from the mean at ss (clock report FAIL), 9 trunk shapes off met3/met4"
+33,gated_clock_tree.rst,final,106225,35896,6021225,58.6,0.163,0.0,0.093,1 edge over by 1 track,0,"gates before the tree, gated groups moved up, balance over macro pins: clock report 0.164/0.182 ns ss, 0.102/0.137 ns ff; layout rules clean"
+34,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"whole sign-off of the gated layout (work tree at d2c762e inputs): 30 PASS, mutants OPEN 25/30, record FAIL (power 99.98 against 141.94 recorded); power 99.98 mW, cells 34.57 mW"
+35,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"--record on the gated layout with routing, slack, power, placement, size, bench, exceptions, constrained, sdc and goals: power 141.94 to 99.98 mW, cell_power_mw 34.57 added"
