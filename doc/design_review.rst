@@ -415,6 +415,17 @@ with the check that would cover each fix.
      - Power check of the release run with its parts before and after in
        the run record, and make clock-report
 
+The fixes were taken into the specification (sections 11.3 to 11.5) and
+the runs of release 1.1 read as follows. The tree buffers below each gate,
+and every gated group lies within 0.164 ns of the registers' mean at ss
+(finding 1). The worst setup slack at ss is +0.278 ns, against +0.179 ns
+at release 1.0.1, so the paths from the active weights and the combiners
+hold (finding 2). The sign-off mutant check gave
+25 of 30, with the survivors listed in doc/verification.rst section 5
+(finding 3). The run record Power breakdown holds the figures that the plan
+uses, and the run record Release 1.1 the parts before and after
+(finding 4).
+
 7. Review of the power recovery plan
 ====================================
 

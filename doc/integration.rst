@@ -395,16 +395,21 @@ pins as macro pins, held to the constraints' limit in place of the view's
 10.1 Covered
 ------------
 
-``make signoff`` on a fresh clone at commit e1edad3 rebuilt the layout from
+``make signoff`` on a fresh clone at commit d988a0f rebuilt the layout from
 an empty build folder, built the hand-off views and ran the whole sign-off
-and the project's own checks (run record Release 1.0.1). The sign-off gave
-SIGNOFF PASS with 32 checks passed. Its DRC and LVS read the hand-off GDS
-(build/views/edrx.gds), the file that ships. Its checks are listed below by group.
+and the project's own checks (run record Release 1.1). The sign-off gave
+SIGNOFF OPEN, with 31 checks passed and the mutant check open (25 of 30
+mutants caught against a bar of 26, listed in tb/pending), and the run
+with the release bars in the same clone failed on that check alone. Its
+DRC and LVS
+read the hand-off GDS (build/views/edrx.gds), the file that ships. Its
+checks are listed below by group.
 
 ==============  ==========================================================  ============
 Group           Checks                                                      Result
 ==============  ==========================================================  ============
-Function        lock, design, bench, coverage, mutants, gatesim             pass
+Function        lock, design, bench, coverage, gatesim                      pass
+Function        mutants                                                     open
 Logic           size, equiv, rtl, structure, crossings                      pass
 Layout          placement, macros, grid, routing, antenna, power, ir        pass
 Decks           drc, lvs (the kit's decks)                                  pass
@@ -415,28 +420,29 @@ Not judged      frozen, levels                                              n/a
 ==============  ==========================================================  ============
 
 The record check compares with the figures recorded from the same layout
-in the work tree, after the hold slack had moved by 11 ps with the
-balanced clock tree. The main figures of the run are listed below. Power, IR drop and
-the clock figures are given in Sections 3 and 5.
+in the work tree. The main figures of the run are listed below. Power, IR
+drop and the clock figures are given in Sections 3 and 5.
 
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
-Setup slack, worst            +0.179 ns (func, ss_100C_1v60)
-Hold slack, worst             +0.080 ns (ff_n40C_1v95)
-Utilization (sign-off)        58.4%
-Cells placed, synthesized     104,514, 85,683
+Setup slack, worst            +0.278 ns (func, ss_100C_1v60)
+Hold slack, worst             +0.090 ns (ff_n40C_1v95)
+Utilization (sign-off)        58.6%
+Cells placed, synthesized     106,225, 84,824
 Router violations             0
 Die area                      6,021,225 um2
 Bench                         499.22 Msps, 179 cycles, SFD latency 6
+Power, cells                  100.0 mW, 34.6 mW (goals 115 and 37.0 mW)
 ============================  ==========================================
 
 The project's own checks ran on the same layout and all passed: the
 floorplan and scan targets, the reserved-track and clock-trunk report, the
-clock report, the SRAM input slew check, the equivalence proof, the scan
-shift run through all 16 chains and the four-state reset run of both
-hand-off netlists (edrx.v and edrx_pwr.v), and the testbench runs with the
-clock-gate monitor on the RTL and on edrx.v.
+clock report with every macro clock pin, the SRAM input slew check with
+the clock pins, the equivalence proof, the scan shift run through all 16
+chains and the four-state reset run of both hand-off netlists (edrx.v and
+edrx_pwr.v), and the testbench runs with the clock-gate monitor of all 35
+gates on the RTL and on edrx.v.
 
 10.2 Not covered
 ----------------

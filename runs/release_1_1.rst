@@ -29,7 +29,17 @@ work tree       make signoff (views, whole sign-off, own checks)     FAIL on rec
 work tree       signoff run --record with routing, slack, power,     figures written to
                 placement, size, bench, exceptions, constrained,     runs/signoff.csv
                 sdc and goals
+d988a0f clone   make signoff (views, whole sign-off, own checks)     OPEN (mutants),
+                                                                     31 passed; every
+                                                                     own check passes
+d988a0f clone   signoff run signoff/edrx.toml --release              FAIL (mutants),
+                                                                     31 passed
 ==============  ===================================================  ==================
+
+Release 1.1 is commit d988a0f. The last two runs started from a fresh
+clone of main beside the project's parent folder, with an empty build
+folder, at 8 threads for the layout and 10 jobs for the sign-off. The
+rebuilt final DEF (MD5 f759be4f...) equals the one of the work tree.
 
 2. Whole sign-off of the work tree
 ==================================
@@ -74,7 +84,52 @@ netlists all passed::
     scan_shift_sim: PASS, edrx_pwr.v: 16 chains of 35896 flip-flops shift at their traced lengths
     reset_sim: PASS, edrx_pwr.v: no control output unknown after reset, qualified data known
 
-3. Before and after
+3. Release runs
+===============
+
+In the clone ``make signoff`` took 51 minutes in all, of which the
+sign-off's checks ran for 38 minutes at 10 jobs.
+``make signoff`` gave every figure of section 2 again, and the record check
+passed against the recorded figures. Lines of its log::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  equiv        6 of 6 items passed, 305 s
+    PASS  power        4 of 4 items passed, 970 s
+    PASS  slack        45 of 45 items passed, 1196 s
+    PASS  gatesim      24 of 24 items passed, 1227 s
+    PASS  lvs          10 of 10 items passed, 1313 s
+    PASS  clocks       16 of 16 items passed, 1473 s
+    OPEN  mutants      1 of 2 items passed, 1475 s
+    PASS  drc          3 of 3 items passed, 2301 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN edrx (not signed off): 31 passed; open: mutants; not applicable: frozen, levels
+
+The DRC items read ``0 shapes of the database are missing from the GDS``,
+``0 cells differ between the GDS and the database`` and ``ran 236 KLayout
+rules`` with no marker, and LVS ``compared 497223 instances, 112281 nets
+and 198 ports`` with 0 opens, 0 shorts and 0 port faults. The SRAMs are
+black boxes in both. The own checks gave the lines of section 2 again,
+with the equivalence proofs of edrx.v in 40 s and of edrx_pwr.v in 46 s.
+
+``signoff run signoff/edrx.toml --release`` in the same clone took 40
+minutes. Every check passed as in ``make signoff`` except the mutants,
+which the release bars count as failed since nothing may be open there::
+
+    PASS  drc          3 of 3 items passed, 2330 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 1425 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+    SIGNOFF FAIL edrx (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+
+Its report.json gives verdict FAIL with release true and no check left
+out. Release 1.1 is therefore not signed off as a whole, and the mutant
+check is its one open item.
+
+4. Before and after
 ===================
 
 The figures of release 1.0.1 come from its release runs (run record
@@ -129,7 +184,7 @@ pin has a gate in its branch and the tree balances the rest to them. The
 setup slack rose from +0.179 to +0.278 ns and the hold slack from +0.080
 to +0.090 ns. Their worst paths were not compared one by one.
 
-4. Mutants
+5. Mutants
 ==========
 
 The check caught 25 of 30 and 19 of 20. It is the only open row
@@ -139,7 +194,7 @@ mutants 24, 25 and 27 are proved equal to the design, and mutant 33 needs
 an RS block to end while the decoder inverts, which the demodulator's bit
 spacing rules out.
 
-5. Not checked
+6. Not checked
 ==============
 
 The synthesized netlist, Verilator and the mutant check's netlist were not

@@ -34,3 +34,5 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 33,gated_clock_tree.rst,final,106225,35896,6021225,58.6,0.163,0.0,0.093,1 edge over by 1 track,0,"gates before the tree, gated groups moved up, balance over macro pins: clock report 0.164/0.182 ns ss, 0.102/0.137 ns ff; layout rules clean"
 34,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"whole sign-off of the gated layout (work tree at d2c762e inputs): 30 PASS, mutants OPEN 25/30, record FAIL (power 99.98 against 141.94 recorded); power 99.98 mW, cells 34.57 mW"
 35,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"--record on the gated layout with routing, slack, power, placement, size, bench, exceptions, constrained, sdc and goals: power 141.94 to 99.98 mW, cell_power_mw 34.57 added"
+36,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"release 1.1 at d988a0f from a fresh clone: make signoff SIGNOFF OPEN (31 passed, mutants 25/30 open) with every own check PASS; DEF equal to the work tree's"
+37,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"--release at d988a0f: SIGNOFF FAIL, 31 passed, failed: mutants (open rows count as failed at a release)"
