@@ -432,6 +432,9 @@ the hand-off netlist, and ``make gate-check-bad`` passes only if every
 faulty run fails. CI runs the first and the last, and ``make signoff`` the
 first two.
 
+At release 1.1, with 35 gates in the monitor, ``make gate-check-bad``
+failed all 12 runs in the same way on the RTL.
+
 4.6 Not covered
 ---------------
 
