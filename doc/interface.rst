@@ -111,9 +111,9 @@ return the stored value sign-extended to 32 bits. Hypotheses at or above NUM_HYP
 registers exist. SCR_SEED is derived by software from the preamble code as
 the standard's scrambler section states.
 
-The status registers are listed below. STATUS is on the ``pclk`` side. The
-others are core-side copies, which read zero after a core reset until the
-core reports.
+The status registers are listed below. All of them are read-only. STATUS
+is on the ``pclk`` side. The others are core-side copies, which read zero
+after a core reset until the core reports.
 
 ======  ==============  ======  =============  ===================================================
 Offset  Register        Bits    Field          Meaning
@@ -136,10 +136,26 @@ Offset  Register        Bits    Field          Meaning
 0x05C   PHR             25      CORRECTED      A single error was corrected
 0x060   FRAMES          15:0    COUNT          Frames ended (rx_last beats)
 0x060   FRAMES          31:16   ERRORS         Of these, with rx_error
+0x064   SEARCH_STATS    15:0    DETECTIONS     Changes of state from SEARCH to SFD
+0x064   SEARCH_STATS    31:16   SFD_TIMEOUTS   Changes from SFD to SEARCH on the timeout
 ======  ==============  ======  =============  ===================================================
 
 Core-side values reach the registers within 16 ``pclk`` cycles of changing
 in the core.
+
+SEARCH_STATS shows how often the detector fired and how often no SFD
+followed. Both fields count changes of the receiver state that CORE_STATE
+reports. DETECTIONS counts the changes from SEARCH to SFD, which take place
+when a detecting group's profile, first path and weights are ready, 376
+cycles after its detection result. SFD_TIMEOUTS counts the changes from SFD
+back to SEARCH, which only the SFD timeout causes. A change from SFD to PHR
+(the SFD match) or to IDLE (a disable or a reset) is counted in neither.
+Neither is a later detecting group that refreshes the profile while the
+state stays SFD, so a long preamble adds one to DETECTIONS however many of
+its groups detect. Each counter is incremented one ``clk`` cycle after the
+state changes, wraps from 65,535 to 0 and is cleared by the core reset
+only, like FRAMES. The two fields of one read come from the same ``clk``
+cycle.
 
 4. Resets, transfers and ordering
 =================================
@@ -168,7 +184,9 @@ latest from the third rising edge of ``pclk`` after ``rst_n`` falls, and
 until STATUS.CORE_READY reads one, and STATUS shows CORE_READY low. The pending flag is held set while the core is in
 reset (Section 4.4), and after the release the core stays in IDLE with the enable held low until
 the whole configuration has been transferred. It then searches with the
-configuration that the registers read.
+configuration that the registers read. The core-side status registers,
+FRAMES and SEARCH_STATS included, are cleared by the core reset and read
+zero once CORE_READY is set, until the core reports new values.
 
 4.3 APB reset alone
 -------------------
@@ -181,7 +199,8 @@ to IDLE and closes an open byte stream with a termination beat. When the
 APB side leaves reset, the pending flag is set and the reset values are
 transferred to the core. A transfer in flight when ``presetn`` falls
 completes with the set it started with, and the reset values follow in a
-second transfer.
+second transfer. The core-side status registers keep their values, so
+FRAMES and SEARCH_STATS go on from where they were.
 
 4.4 Configuration transfer
 --------------------------
@@ -230,6 +249,13 @@ CTRL.ENABLE set while a transfer is pending                Core enabled after th
 Frame arrives while the previous payload is decoded        Search restarts after rx_last; its preamble is missed until then
 Group fills while the other group is still read            Cannot occur: a group takes 3,307 cycles, a readout about 420
 Profile refresh after the SFD match                        Discarded; profile and timestamp frozen
+Group detects while the state is SFD (a refresh)           Profile refreshed, timeout restarted, not counted
+Detection result in the cycle in which the timeout ends    SEARCH (SFD_TIMEOUTS + 1) and timeout restarted, then SFD (DETECTIONS + 1) when that group's first path is ready
+Refresh's first path ready in the cycle the timeout ends   SEARCH (SFD_TIMEOUTS + 1), then SFD (DETECTIONS + 1) at the next detecting group's first path
+SFD_TIMEOUT of 3 symbols or less                           Timeout ends before the first path, so SFD lasts one cycle (DETECTIONS + 1, SFD_TIMEOUTS + 1)
+SEARCH_STATS read in the cycle of a count                  Old or new value, both fields from one cycle, new value within 16 pclk cycles
+CTRL.ENABLE cleared or APB reset while in SFD              IDLE at once, neither counter changes
+Write to SEARCH_STATS                                      apb_pslverr, nothing changes
 Two lanes with equal peaks                                 Lower hypothesis wins
 Equal peaks within a lane                                  Lower code offset wins
 =========================================================  ==============================================
