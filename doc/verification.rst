@@ -558,3 +558,142 @@ wired in edrx_frame, with the rest of edrx_frame replaced by free inputs.
 The proofs of mutants 19 and 25 compare the address and data pins of a
 macro port only while that port is enabled, and every proof holds
 test_mode at 0.
+
+6. Search statistics cases
+==========================
+
+Release 1.2 adds SEARCH_STATS (0x064), whose DETECTIONS field counts the
+receiver's changes from SEARCH to SFD and whose SFD_TIMEOUTS field counts
+the changes back to SEARCH on the SFD timeout. The sign-off takes at most
+twelve bench runs and all twelve are in use, so the cases are added to the
+existing runs. eco/bench.patch changes the testbench and the model, the
+patched generator writes the vectors into build/eco/src/tests/cases, and
+the patched testbench reads them from there. Every run keeps the checks it
+had, and only the noise run gets more stimulus. The workload run has no
+SEARCH_STATS access, so its traffic and its measured window are those of
+release 1.1.
+
+6.1 Cases
+---------
+
+The runs that carry the cases are listed below. Values read are given as
+DETECTIONS/SFD_TIMEOUTS, in the order of the reads.
+
+=========  ===========================================================  ==============================
+Run        Case                                                         Values read
+=========  ===========================================================  ==============================
+regs       0x064 in the register map checks: zero after reset, write    2/0 after smoke, 2/0, 2/0, 0/0
+           refused, read refused in a core reset and zero after it.
+           After the smoke case, two refused writes, then an APB reset
+           alone and a read in the first cycle after it, then a core
+           reset alone and a read in the first cycle after it
+rates      Four frames back to back, one detection each                 2/0, 4/0
+preambles  A 256-symbol preamble, whose seven later detecting groups    1/0, 2/0
+           refresh the profile in SFD
+drift      Read after the fourth frame, before the edge group           4/0
+errors     Six frames, one of them closed by a termination beat         6/0
+resets     Core reset in a payload, with a refused read in it, and an   1/0, 0/0, 1/0, 2/0, 3/0
+           APB reset in the payload of a later frame, which keeps the
+           count
+noise      Ten noise groups at ratio 2.0 count nothing. After a core    0/0, 1/0, 0/0, 0/0, 1/0,
+           reset, with a read refused in it and one in the first        15/15, 16/16
+           cycle after it, 16 groups of noise at one word a cycle,
+           ratio 1.0 and SFD_TIMEOUT 20 each detect and time out
+enable     Disable in SFD, once the profile of the third search's       1/0, 2/0, 2/0, 2/0
+           first group is active, read before and after it
+sfd        The preamble without SFD detects, refreshes and times out,   1/1, 1/1, 3/1
+           and two frames follow. Two refused writes (all ones, zero)
+           to 0x064 change nothing
+firstpath  Four frames                                                  4/0
+aborts     Core reset in SFD, with a read refused in it, one in the     0/0, 0/0, 1/0
+           first cycle after it, and the frame after it
+workload   None                                                         None
+=========  ===========================================================  ==============================
+
+The count before the core reset of the aborts run is not read, because it
+depends on whether the disable reaches the core before the first profile
+is active, which rests on the design's latency.
+
+6.2 Commands and reads
+----------------------
+
+The commands added to the case files are listed below. A read in the first
+cycle after a core reset may find the core not yet ready, and the
+interface allows either answer. The design refused the read of the regs
+run, the one whose answer the testbench prints.
+
+====  ============================================================================
+Op    Action
+====  ============================================================================
+8     APB write of data to the address that must complete with ``apb_pslverr``
+9     APB read of the address that returns data, or zero with ``apb_pslverr``
+10    APB read of the address after the end of the run, compared with data
+====  ============================================================================
+
+Every value that a SEARCH_STATS read expects comes from the model. The
+generator lists the model's changes of state at the three latency corners
+of the vectors' own README (Section 5), both at the chip where the model
+places each change and where the cycle latencies would place it across a
+pause in the input. It writes a read only where all of these give the
+same count, no change falls in the 60 cycles before the read or the 200
+after it, and no group whose profile could become active after the last
+word has detected. Otherwise it stops with an error, which it did for a
+read placed before the core reset of the aborts run and for one placed
+100 cycles after the timeout of the sfd run.
+
+6.3 Results
+-----------
+
+On the patched RTL all twelve runs pass in Verilator, as the sign-off
+builds the testbench, with sample_msps 499.22, search_cycles 179 and an
+SFD latency of 6 cycles in every frame. The clock-gate monitor passes all
+twelve runs in the simulator and in Verilator, and ``+gate_fault`` fails
+all twelve at clk edge 11 in both, as before. The workload run prints the
+same lines and gate counts as at release 1.1. The counts of the other
+runs change with their added accesses, so Section 4.4 gives those of
+release 1.1.
+
+The bench time is listed below, as the best of five runs on one core in
+Verilator, without the build.
+
+=========  ===============  ===============  ===============
+Runs       Simulated        Release 1.1      Release 1.2
+=========  ===============  ===============  ===============
+noise      583 to 915 us    0.36 s           0.57 s
+Others     5,716 us         3.56 s           3.55 s
+All 12     6,299 to         3.92 s           4.12 s
+           6,632 us
+=========  ===============  ===============  ===============
+
+The patched testbench failed 11 of the 12 runs on the release 1.1 RTL,
+where 0x064 is refused, and the workload run, which does not read it,
+passed. Vectors from copies of the model that each broke one rule failed
+on the patched RTL: refreshes counted as detections (9 of 10 runs tried),
+a disable in SFD counted as a timeout (enable), counts kept through a core
+reset (resets, noise, aborts) and counts cleared by an APB reset (resets).
+So did a copy of the sfd case that writes 0x064 with op 1. These copies
+are not kept.
+
+6.4 Not covered
+---------------
+
+Bits 0 to 4 of both fields are read as one, at 15/15 and 16/16 in the
+noise run. Bits 5 to 15 and the wrap from 65,535 to 0 are not reached,
+since bit k needs 2 to the power k groups that detect, about 1,984 cycles
+each at one word a cycle.
+
+No case has a detection result in the cycle in which the timeout ends, or
+a refreshed profile that becomes active in that cycle. The model places a
+result and a timeout on the same chip when consecutive groups detect and
+SFD_TIMEOUT is 32, but the specification does not fix the cycle in which
+SFD_TIMEOUT symbols have passed, that is, which word is counted first and
+whether the state changes with the last counted word or a cycle after it.
+With one word a cycle and SFD_TIMEOUT 32, the design took each next result
+as a refresh (1/0 after six groups), where the model gives 6/5.
+
+The 16-cycle bound on the status crossing is not checked. A read is
+placed at least 60 cycles after the latest corner of a change, which is
+later than the design's own change by the corner's margin, about 20
+cycles for a timeout and several hundred for a detection. No read falls
+in the cycle of a count, so the rule that both fields come from one cycle
+is not checked either, and no APB reset falls in the SFD state.
