@@ -4,6 +4,8 @@
 # ============================================================================
 #
 # Usage: tools/equivalence.sh [--bad] NETLIST WORK
+# EQUIV_DESIGN names the design description whose RTL is the reference
+# (design.json by default).
 
 set -u
 
@@ -33,8 +35,9 @@ budget=${EQUIV_BUDGET:-900}
 stages=${EQUIV_STAGES:-$here/build/synth/stages}
 libs=${EQUIV_LIBS:-"$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $here/build/kit/${SRAM}_TT_1p8V_25C.lib"}
 lefs=${EQUIV_LEFS:-"$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $here/build/kit/$SRAM.lef"}
-rtl=$(cd "$here" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || cannot_run "no RTL list in design.json"
+design=${EQUIV_DESIGN:-design.json}
+rtl=$(cd "$here" && python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") \
+    || cannot_run "no RTL list in $design"
 
 [ -n "$netlist" ] || cannot_run "no netlist given"
 [ -f "$netlist" ] || cannot_run "netlist $netlist not found"
