@@ -12,7 +12,9 @@
 #   make route-pictures   runs/edrx_cts.png and runs/edrx_routed.png
 #
 # Included by the Makefile after its own variables. ROUTE_WORK and
-# ROUTE_CONFIG move these stages to another work folder or configuration.
+# ROUTE_CONFIG move these stages to another work folder or configuration;
+# LAYOUT_DEF, LAYOUT_SPEF, LAYOUT_STAMP and LAYOUT_TARGET point the reports
+# at another routed layout, such as an ECO's.
 
 ROUTE_WORK     ?= $(BUILD)/flow
 ROUTE_CONFIG   ?= $(CURDIR)/flow/config.mk
@@ -61,11 +63,14 @@ eco: final
 	        $(PIN) $(ORFS_ROUTE) FLOW_VARIANT=eco do-6_report do-gds'
 
 # ---------------------------------------------------------------- layout reports
-LAYOUT_DEF ?= $(ROUTE_RESULTS)/6_final.def
+LAYOUT_DEF    ?= $(ROUTE_RESULTS)/6_final.def
+LAYOUT_SPEF   ?= $(ROUTE_RESULTS)/6_final.spef
+LAYOUT_STAMP  ?= $(STAMPS)/final
+LAYOUT_TARGET ?= final
 
-layout-rules: final
+layout-rules: $(LAYOUT_TARGET)
 	@scripts/redo.sh $(STAMPS)/layout-rules "$(ROUTE_REPORTS)/layout_rules.txt" \
-	    "$(STAMPS)/final $(LAYOUT_DEF) scripts/layout_rules.tcl" -- \
+	    "$(LAYOUT_STAMP) $(LAYOUT_DEF) scripts/layout_rules.tcl" -- \
 	    bash -o pipefail -c 'RULES_DEF=$(LAYOUT_DEF) RULES_LEFS="$(ROUTE_LEFS)" \
 	        $(OPENROAD) -no_init -exit scripts/layout_rules.tcl | grep -v "^\[INFO ODB\|^OpenROAD\|^Features\|license" \
 	        | tee $(ROUTE_REPORTS)/layout_rules.txt.part && \
@@ -83,13 +88,13 @@ layout-rules-bad: kit
 CLOCK_CORNER_LIBS_ss := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
 CLOCK_CORNER_LIBS_ff := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
 
-clock-report: final
+clock-report: $(LAYOUT_TARGET)
 	@scripts/redo.sh $(STAMPS)/clock-report "$(ROUTE_REPORTS)/clock_ss.txt $(ROUTE_REPORTS)/clock_ff.txt" \
-	    "$(STAMPS)/final $(LAYOUT_DEF) scripts/clock_report.tcl constraints/edrx_func.sdc" -- \
+	    "$(LAYOUT_STAMP) $(LAYOUT_DEF) $(LAYOUT_SPEF) scripts/clock_report.tcl constraints/edrx_func.sdc" -- \
 	    bash -o pipefail -c 'for corner in ss ff; do \
 	        if [ $$corner = ss ]; then libs="$(CLOCK_CORNER_LIBS_ss)"; else libs="$(CLOCK_CORNER_LIBS_ff)"; fi; \
 	        CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_LEFS="$(ROUTE_LEFS)" CLOCK_DEF=$(LAYOUT_DEF) \
-	            CLOCK_SPEF=$(ROUTE_RESULTS)/6_final.spef CLOCK_SDC=constraints/edrx_func.sdc \
+	            CLOCK_SPEF=$(LAYOUT_SPEF) CLOCK_SDC=constraints/edrx_func.sdc \
 	            $(PIN) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
 	            | grep -v "^\[INFO ODB\|STA-1140\|^OpenROAD\|^Features\|license" \
 	            | tee $(ROUTE_REPORTS)/clock_$$corner.txt.part || exit 1; \
@@ -97,8 +102,8 @@ clock-report: final
 	    done'
 
 # ---------------------------------------------------------------- pictures
-route-pictures: final
+route-pictures: $(LAYOUT_TARGET)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_RESULTS)/4_cts.def PICTURE_PNG=runs/edrx_cts.png \
 	    PICTURE_LEFS="$(ROUTE_LEFS)" $(PICTURE_EXE) -no_init -exit scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_RESULTS)/6_final.def PICTURE_PNG=runs/edrx_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=runs/edrx_routed.png \
 	    PICTURE_LEFS="$(ROUTE_LEFS)" $(PICTURE_EXE) -no_init -exit scripts/picture.tcl

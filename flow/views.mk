@@ -3,14 +3,16 @@
 # ============================================================================
 
 # Included by the Makefile after route.mk. The views are read from the
-# routed layout in RESULTS and never rebuild it.
+# routed layout in VIEWS_FROM (RESULTS unless the Makefile names an ECO's)
+# and never rebuild it.
 
 VIEWS          := $(BUILD)/views
 VIEWS_WORK     := $(BUILD)/views-work
 VIEWS_LOGS     := $(VIEWS_WORK)/logs
 VIEWS_STAMPS   := $(VIEWS_WORK)/stamps
-VIEWS_DEF      := $(RESULTS)/6_final.def
-VIEWS_GDS      := $(RESULTS)/6_final.gds
+VIEWS_FROM     ?= $(RESULTS)
+VIEWS_DEF      := $(VIEWS_FROM)/6_final.def
+VIEWS_GDS      := $(VIEWS_FROM)/6_final.gds
 VIEWS_LEFS     := $(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef
 VIEWS_SRAM_LIB := $(KIT_MACROS)/lib/$(SRAM)_TT_1p8V_25C.lib
 VIEWS_RULES    := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
