@@ -25,7 +25,7 @@ ECO_LAYOUT    := $(ROUTE_WORK)/results/sky130hd/edrx/$(ECO_VARIANT)
 ECO_LOGS      := $(ROUTE_WORK)/reports/sky130hd/edrx/$(ECO_VARIANT)
 ECO_PATCH_TCL := $(ECO_WORK)/patch.tcl
 ECO_SCRIPTS   := eco/round.tcl eco/netlist.tcl eco/place.tcl eco/scan.tcl eco/fill.tcl eco/spares.tcl \
-                 scripts/clock_report.tcl flow/rules.tcl tools/trunk_routing.tcl
+                 scripts/clock_report.tcl flow/rules.tcl tools/trunk_routing.tcl tools/eco_routing.tcl
 
 .PHONY: eco-start eco-src eco-synth eco-patch eco-layout spare-report spare-report-bad
 
@@ -72,7 +72,7 @@ eco-layout: eco-start eco-patch
 	    "$(STAMPS)/final $(STAMPS)/eco-patch $(ECO_SCRIPTS) $(ROUTE_SETTINGS)" -- \
 	    sh -c 'rm -f $(ECO_LAYOUT)/6_1_fill.odb && \
 	        ECO_PATCH=$(CURDIR)/$(ECO_PATCH_TCL) ECO_SCRIPTS=$(CURDIR)/eco CLOCK_TCL=$(CURDIR)/scripts/clock_report.tcl \
-	        ECO_TRUNK_TCL=$(CURDIR)/tools/trunk_routing.tcl \
+	        ECO_TRUNK_TCL=$(CURDIR)/tools/trunk_routing.tcl ECO_ROUTE_TCL=$(CURDIR)/tools/eco_routing.tcl \
 	        $(PIN) $(ORFS_ROUTE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/round.tcl \
 	            RUN_LOG_NAME_STEM=6_0_eco && \
 	        test -f $(ECO_LAYOUT)/6_1_fill.odb && \

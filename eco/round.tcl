@@ -6,6 +6,8 @@
 #   ECO_PATCH    the patch data of eco/cone_patch.py
 #   ECO_SCRIPTS  this folder
 #   CLOCK_TCL    scripts/clock_report.tcl, for the report inside the round
+#   ECO_ROUTE_TCL  the hook of the tools that places and routes the edits
+#   ECO_TRUNK_TCL  the hook that holds clock trunks to their layers
 # Writes 6_1_fill.odb and its constraints, which the final report and the
 # GDS merge of the variant take, and eco_1_patch.odb before routing.
 
@@ -21,6 +23,7 @@ foreach script {netlist place scan fill spares} {
 source $::env(ECO_PATCH)
 source $::env(RULES_TCL)
 source $::env(CLOCK_TCL)
+source $::env(ECO_ROUTE_TCL)
 
 # The padding rule counts every pin but the supplies: flow/rules.tcl counts
 # signal pins alone and leaves out the clock pin of the flip-flops, which the
@@ -77,7 +80,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -global_routing
 eco::report_corners "start"
-follow_edits
+eco_follow
 
 # ---------------------------------------------------------------- spares
 # The spare clusters go first, so that the crowded channel beside the
@@ -92,7 +95,7 @@ eco::place_new_cells
 eco::lock_start
 detailed_placement
 eco::hook_new_cells
-set placed [follow_edits]
+set placed [eco_follow]
 utl::info FLW 1252 "patch placed: $placed"
 eco::elapsed "patch"
 
@@ -155,7 +158,7 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 1253 "$held_cells start cells and $held_nets nets held; [dict size $changed_nets] nets open to repair"
-follow_edits
+eco_follow
 estimate_parasitics -global_routing
 eco::report_corners "patch, before repair"
 repair_design
@@ -171,7 +174,7 @@ foreach net [$block getNets] {
         $net setDoNotTouch 0
     }
 }
-set routed [follow_edits]
+set routed [eco_follow]
 utl::info FLW 1254 "repair placed and routed globally: $routed"
 estimate_parasitics -global_routing
 eco::report_corners "after repair, global routes"
@@ -184,7 +187,7 @@ eco::elapsed "repair"
 # so the arrivals are the slow corner's; the report at each corner alone
 # runs on the finished layout.
 orfs_write_db $::env(RESULTS_DIR)/eco_1_patch.odb
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+eco_extract_for_timing $::env(RCX_RULES)
 set clock_failures [clock_report "slow, before detailed routing"]
 if {$clock_failures} {
     utl::error FLW 1255 "the clock report fails inside the round, before detailed routing"
@@ -192,7 +195,7 @@ if {$clock_failures} {
 
 # ---------------------------------------------------------------- detailed route
 source $::env(ECO_TRUNK_TCL)
-set routed [follow_edits -detailed -route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt]]
+set routed [eco_follow_detailed $::env(REPORTS_DIR)/eco_drc.rpt]
 utl::info FLW 1256 "detailed route: $routed"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 eco::elapsed "detailed route"
