@@ -156,14 +156,17 @@ verdict [expr {$intruders == 0}] macro_keep_out "$intruders cells within $macro_
 
 # ---------------------------------------------------------------- cell padding
 # Every cell with six or more signal pins keeps one free site on each side.
+# Every pin but the supplies counts, the clock pin too. Fill and decap cells
+# have no pins and may take the free site.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set rows_of_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[regexp {__(fill|decap)} [$master getName]]} continue
     set signals 0
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL"} { incr signals }
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
     }
     set box [$inst getBBox]
     dict lappend rows_of_cells [$box yMin] [list [$box xMin] [$box xMax] [expr {$signals >= 6}]]
