@@ -480,3 +480,90 @@ and the run that covers it, from the runs of release 1.1.
        in doc/verification.rst section 5), make gate-check and
        gate-check-netlist with open and closed counts for all 35 gates,
        make gate-check-bad
+
+Later note on 16: the fix missed that the sign-off takes at most twelve
+bench runs, all twelve of them locked cases at release 1.1, so no new run
+could be added. The case that catches the configuration gate held open was
+left out, and the mutant check of release 1.1 caught 25 of 30 against a
+bar of 26. The lock was lifted for release 1.2, whose cases go into the
+existing runs' vector files (section 8, finding 18).
+
+8. Review of the functional ECO plan
+====================================
+
+A review of the ECO plan of release 1.2 against the requirements, the
+released specification, RTL and sign-off configuration gave the five
+findings below, numbered on from section 7, before the plan became section
+12 of the specification. It found the counters' crossing latency (about 7
+``pclk`` cycles against 16), the write to 0x064, the reset and first-read
+behaviour, the power goals and the spare area sound. Each row gives the fix
+taken and the run that covers it, from the runs of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 17
+     - A new held bit placed by its fan-in lands in the band, over 418 um
+       from the held gate's leaves; a wire to a leaf moves its sinks by
+       0.06 to 0.11 ns, a buffer adds a stage, and the gate's output net
+       clocks the bit a stage early, where the clock report had 0.028 ns
+       left.
+     - High
+     - Each new register sits among the existing registers of its own
+       branch (counters among stat_frames, held bits among the held bits,
+       status_apb bits among status_apb), spread over them, and its CLK
+       joins the leaf of that branch whose flip-flops lie nearest, never
+       the root or a net that feeds a clock gate. The clock report runs
+       inside the round before routing.
+     - The clock report inside the round and make clock-report at ss and
+       ff on the ECO layout (run record Functional ECO); the [frozen]
+       check's added cells and the round's list of added cells with their
+       places (eco_changes.txt)
+   * - 18
+     - The twelve bench runs are all locked cases, none reads 0x064, so
+       the bench, gate-level and mutant checks would never read
+       SEARCH_STATS.
+     - High
+     - The lock is lifted for release 1.2; the new traffic and reads go
+       into the existing runs' vector files, made by the patched model,
+       and every run keeps its checks.
+     - The sign-off bench and gate-level checks with SEARCH_STATS reads in
+       eleven runs (Verification plan, section 6), and the mutant check's
+       counts in the run record Release 1.2
+   * - 19
+     - DETECTIONS was defined both as entries into SFD and as detections
+       whose first path ended: 1 against about 31 on a 32-group preamble.
+     - Medium
+     - DETECTIONS counts the changes from SEARCH to SFD; a refresh in SFD
+       is not counted; a detection in the cycle of a timeout counts as
+       that timeout and the next entry once. Rows of the ordering table
+       (Interface, section 4).
+     - The preambles run (a 256-symbol preamble, seven refreshes, counted
+       once) and the noise run (16 detections each timing out). The
+       detection in the very cycle of a timeout is not placed by the
+       model; listed in the Verification plan, section 6
+   * - 20
+     - A spare dfrtp_1 has no scan pins, so a fix that uses one leaves a
+       functional register on no chain.
+     - Medium
+     - The spare flip-flops are sdfrtp_1 with D, SCD, SCE, CLK and
+       RESET_B tied; they take the padding rule, and a fix stitches one
+       into the passing chain and has its clock hookup judged by the clock
+       report.
+     - make spare-report (every cluster with its cells), and the
+       integration notes on a metal fix
+   * - 21
+     - A new status_apb bit beside the report synchronizer would be
+       stitched after its first stage, which would then drive a second
+       flip-flop and fail the crossing rule.
+     - Medium
+     - The stitcher never takes a link that leaves a synchronizer stage
+       other than the last, and takes the next cheapest.
+     - The sign-off crossings check on the ECO layout and the scan shift
+       run of both hand-off netlists at the new chain lengths

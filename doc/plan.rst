@@ -923,3 +923,154 @@ reason. ``make sram-slew`` and the clock report include every macro clock
 pin. The power goals are read from the sign-off's power check on the
 workload run at ss_100C_1v60, and the power parts, clock power, buffer
 count and insertion delay are reported before and after.
+
+12. Search statistics by functional ECO
+=======================================
+
+Release 1.1 reports how many frames ended and how many had errors, but not
+how often the detector fired without a frame following, which software
+needs to tune DET_RATIO and SFD_TIMEOUT. Release 1.2 adds that count. The
+layout of release 1.1 is closed and the change touches only the status
+path, so it is made as a functional ECO on the routed release 1.1
+database, with every cell of that layout left where it is. The same round
+places spare cells over the standard-cell area, so that a later fix can be
+made in metal alone. Ports, outline, floorplan, macros, pins, grid, band,
+manufacturing rules, scan ports and every target of release 1.1, both power
+goals included, stay as they are.
+
+12.1 Function
+-------------
+
+SEARCH_STATS at 0x064 holds DETECTIONS (15:0), the number of state changes
+from SEARCH to SFD, and SFD_TIMEOUTS (31:16), the number of changes from
+SFD back to SEARCH, which only the SFD timeout causes (Interface, sections
+3 and 4). A refresh in SFD, a disable in SFD and the SFD match change
+neither. The counters sit in edrx_frame beside stat_frames and count each
+change one cycle after it: the timeout's next state waits for the SFD match
+compare, which leaves no room for a 16-bit increment in the same cycle, so
+the two events are registered first (stat_sfd_entry, stat_sfd_expiry).
+They travel as the two top fields of the status bundle, so every existing
+status bit keeps its index and the crossing, its toggle and its gate stay
+as they are with 32 bits more (183 held and 183 status_apb bits). The APB
+read path decodes 0x064 as a read-only core-side register; a write gets
+``apb_pslverr``. The largest delay from a change to the register is about
+7 ``pclk`` cycles against the 16 allowed.
+
+12.2 Start and patch
+--------------------
+
+The frozen design's RTL, bench and scripts are not edited. The change is
+two patches, eco/rtl.patch (RTL) and eco/bench.patch (model, generator and
+testbench), which make applies to a copy of rtl/, tb/ and model/ in
+build/eco/src, where the patched generator writes the vectors. eco/design.json
+describes that copy, and the sign-off configuration of release 1.2 names
+it. The steps are targets of eco/eco.mk:
+
+1. ``eco-start`` rebuilds release 1.1's routed layout from the committed
+   files and compares its final DEF with the released one (eco/start.md5).
+2. ``eco-synth`` synthesizes the patched RTL with the project's synthesis
+   script and constraints.
+3. ``eco-patch`` runs eco/cone_patch.py on the two syntheses. Registers
+   keep their names in both, so every register input and output port is
+   compared by its name: the two cones are evaluated on the same leaf values
+   (32,768 patterns, the APB address and strobes running through all their
+   values, the rest random), and an endpoint differs when its values do or
+   when its cone reads a new register. An endpoint whose new function is
+   its old one with a new register selected in (``new = s ? b : old``) or
+   a term taken away (``new = old & !s``) keeps its old cone and takes one
+   gate; only the select's cone is copied. The other cones are copied
+   whole, cut where a net of the new synthesis equals a start net on every
+   pattern and reads the same leaves. Release 1.2 gives 98 new registers
+   and 33 changed endpoints (the 32 read data bits, which share one
+   select, and the slave error), 251 cells in all, of which 34 are such
+   gates; no start cell loses its loads, so none is removed.
+4. ``eco-layout`` runs eco/round.tcl on the start database, then the final
+   report and the GDS merge of the variant eco_1_2.
+
+The round, in order:
+
+* The start's fillers are recorded and taken out, and the spare clusters
+  are placed first (12.3), so that the crowded channel between u_seg_b2
+  and u_seg_b3 keeps one.
+* The patch is added: scan flip-flops for the new registers under their
+  synthesis names, cone cells as eco_c<n>, one-gate terms as
+  eco_glue_cell_<n> and eco_select_cell_<n>. Each new register is placed
+  among the existing registers of its own branch: the counters and event
+  registers among stat_frames, the new held bits among the held bits and
+  the new status_apb bits among status_apb, all in the channel between
+  u_seg_b2 and u_seg_b3. The m new bits of a word are spread over the n
+  registers of their kind, one beside every n/m-th, so that they share the
+  branch's leaves. Cone cells start at the mean of the pins they connect
+  and are legalized with every start cell locked; cells with six or more
+  pins other than supplies take the padding rule.
+* Each input of a new cell that lies on a tree is moved to the net of that
+  tree nearest to it, through buffers and inverter pairs: a clock pin to a
+  leaf net of its own branch whose flip-flops lie nearest (never the
+  branch's root, never a net that feeds a clock gate), with a leaf that has
+  taken one new pin counting 25 um farther for the next; resets, scan
+  enable and data to the nearest buffer of their tree.
+* The new flip-flops are stitched into the chains (12.4).
+* The constraints are read again from the project's file, so that the
+  crossing exceptions and port budgets find the new registers.
+* Start cells and every net the patch left alone are held (dont_touch), and
+  design and timing repair work on the patch's nets only.
+* The clock report runs with the 0.192 ns bound before detailed routing, on
+  the start's extracted wires and the patch's global routes; the round
+  stops if it fails.
+* Only the nets whose pins changed are routed, the start's fillers come
+  back wherever no new cell took their sites, and the gaps left get fillers
+  of their own (eco_fill_*).
+
+12.3 Spare cells
+----------------
+
+eco/spares.tcl covers the core with 150 um tiles from its lower-left corner
+and puts one cluster in every tile whose free sites hold four padded
+clusters, skipping macros, their 10 um halos and blockages. A cluster is a
+conb_1 and, tied to its LO output, two inv_2, two nand2_2, two nor2_2, an
+a21oi_2, an o21ai_2, a mux2_2, an xor2_1, a buf_4 and two sdfrtp_1 (D,
+SCD, SCE, CLK and RESET_B tied, Q open): 14 cells of about 144 um2 with
+padding. Cells sit at the free sites nearest the tile centre, reaching up
+to one, then three, then six padded flip-flops past the tile's edges where
+a strip beside a halo is full. All but the flip-flops are dont_touch, and
+so are the tie nets; the flip-flops are left free, since the tree builder
+stops at a dont_touch flip-flop. None is on a chain and none is clocked,
+so they draw leakage only. scripts/spare_report.tcl lists every cluster
+with its tile, cells and tie net and fails if a cluster is incomplete or a
+site lies more than 110 um from the nearest cluster (half a tile's diagonal
+is 106 um).
+
+A metal fix that uses a spare clears dont_touch on the cells and the tie
+net it changes, cuts the spare's inputs from the tie net and joins them to
+the fix's nets; a spare flip-flop's CLK goes to the nearest leaf net of the
+branch it serves, about 15 fF for 100 um of wire, which moves that leaf's
+sinks by 16 to 28 ps at ss, so the fix's own clock report judges it, and
+its SCD and SCE go into the chain that passes by, so that the block stays
+fully scanned. The fix then reroutes only its nets, and the scan shift run
+and the clock report are repeated.
+
+12.4 Scan, frozen table and checks
+----------------------------------
+
+eco/scan.tcl traces the 16 chains from scan_in through scan inputs,
+buffers and inverters, and puts each new flip-flop into the link of a chain
+of its own clock (clk into chains 0 to 14, pclk into chain 15) that costs
+the least wire, so no chain crosses a domain and scan_out stays where it
+is. It never takes a link that leaves a synchronizer stage other than the
+last (names with sync_meta), so every such stage still feeds only the
+next. The spare flip-flops stay off the chains.
+
+The sign-off configuration has a [frozen] table with the rebuilt release
+1.1 layout as start and keeps placement, pins, pin order and outline. It
+names no exception: the placement item counts start cells moved or removed,
+and the round moves and removes none (the patch's cells, the spares and
+the round's buffers are added cells, and the fillers that gave way are not
+counted).
+
+Every check of release 1.1 runs on the ECO layout, with the [frozen] check.
+The equivalence of the final netlist is proved against the release 1.2
+synthesis and the RTL, and the hand-off netlists with and without supplies
+pass the proof, the scan shift run (16 chains at their traced lengths) and
+the reset run. The bench cases are those of the Verification plan, section
+6, within the twelve runs. The mutant check's counts are recorded with the
+draw as it falls.
