@@ -11,6 +11,8 @@
 #   make eco-layout    the ECO round on the start (variant eco_1_2), its
 #                      final report and GDS
 #   make spare-report  the spare clusters of the ECO layout
+#   make eco-map       runs/edrx_eco_map.png: spares red, the round's other
+#                      new cells blue
 #
 # Included by the Makefile after route.mk. The start's RTL and scripts are
 # never edited for the ECO: its own RTL and test changes are the patches.
@@ -27,7 +29,7 @@ ECO_PATCH_TCL := $(ECO_WORK)/patch.tcl
 ECO_SCRIPTS   := eco/round.tcl eco/netlist.tcl eco/place.tcl eco/scan.tcl eco/fill.tcl eco/spares.tcl \
                  scripts/clock_report.tcl flow/rules.tcl tools/trunk_routing.tcl tools/eco_routing.tcl
 
-.PHONY: eco-start eco-src eco-synth eco-patch eco-layout spare-report spare-report-bad
+.PHONY: eco-start eco-src eco-synth eco-patch eco-layout eco-map spare-report spare-report-bad
 
 # ---------------------------------------------------------------- start
 eco-start: final
@@ -97,3 +99,8 @@ spare-report-bad: eco-layout
 	    esac; \
 	done; \
 	echo "spare-report-bad: the report failed both bad layouts, as it must"
+
+# ---------------------------------------------------------------- map
+eco-map: eco-layout
+	python3 scripts/layout_map.py $(LAYOUT_DEF) runs/edrx_eco_map.png --lef $(CELL_LEF) --lef $(BUILD)/kit/$(SRAM).lef \
+	    --mark 'red=spare_*' --added blue=$(ECO_LOGS)/eco_changes.txt --scale 0.4

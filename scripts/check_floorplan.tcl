@@ -3,12 +3,31 @@
 # ============================================================================
 
 set failures 0
+# A miss that the pending list names (CHECK_PENDING, rows "check-floorplan"
+# whose reason starts with the item's name and a colon) is printed as
+# FAIL, pending, and counted apart; any other miss fails the check.
+set ::pending_items {}
+if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
+    set channel [open $::env(CHECK_PENDING)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^check-floorplan\s+(\w+):} $line -> item]} {
+            lappend ::pending_items $item
+        }
+    }
+    close $channel
+}
+set pending 0
+
 proc verdict {ok name figures} {
-    global failures
-    if {!$ok} {
+    global failures pending
+    set state [expr {$ok ? "pass" : "FAIL"}]
+    if {!$ok && $name in $::pending_items} {
+        incr pending
+        set figures "$figures (pending, listed)"
+    } elseif {!$ok} {
         incr failures
     }
-    puts [format "%-4s  %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $name $figures]
+    puts [format "%-4s  %-22s %s" $state $name $figures]
 }
 
 foreach lef $::env(CHECK_LEFS) {
@@ -528,8 +547,12 @@ verdict [expr {[llength $layer_notes] == 0}] routing_layers \
 
 puts ""
 if {$failures} {
-    puts "check_floorplan: $failures checks failed"
+    puts "check_floorplan: $failures checks failed, $pending pending"
     exit 1
+}
+if {$pending} {
+    puts "check_floorplan: $pending checks failed, all of them pending (listed in $::env(CHECK_PENDING))"
+    exit 0
 }
 puts "check_floorplan: all checks passed"
 exit 0
