@@ -33,6 +33,7 @@ from collections import defaultdict
 PATTERN_BITS = 4096
 MASK = (1 << PATTERN_BITS) - 1
 ENUMERATED = {}
+FIRST_BUS_BITS = 0
 WORDS = {}
 
 
@@ -298,14 +299,16 @@ def leaf_word(key):
 
 def enumerate_ports(names, ports):
     """Each enumerated port bit takes one bit of the pattern's index."""
-    global PATTERN_BITS, MASK
+    global PATTERN_BITS, MASK, FIRST_BUS_BITS
     bits = []
-    for name in names:
+    for index, name in enumerate(names):
         found = sorted((p for p in ports if p == name or re.match(rf"{re.escape(name)}\[\d+\]$", p)),
                        key=lambda p: int(re.search(r"\[(\d+)\]$", p).group(1)) if "[" in p else 0)
         if not found:
             sys.exit(f"cone_patch: no input port {name} to enumerate")
         bits += found
+        if index == 0:
+            FIRST_BUS_BITS = len(found)
     PATTERN_BITS = max(4096, 1 << len(bits))
     MASK = (1 << PATTERN_BITS) - 1
     for position, port in enumerate(bits):
@@ -319,6 +322,45 @@ def enumerate_ports(names, ports):
             full |= unit << start
         ENUMERATED[port] = full & MASK
     print(f"cone_patch: {PATTERN_BITS} patterns, {len(bits)} port bits enumerated")
+
+
+def conditioned_pass(old, new, positions, bits=4096):
+    """Both netlists again on 4,096 patterns: the enumerated ports cycle
+    through their values at the given patterns, every other leaf is drawn
+    anew. A select that is right only on the few first patterns of its
+    address is found out here, where the registers take many values."""
+    global PATTERN_BITS, MASK
+    saved = (PATTERN_BITS, MASK)
+    mask = (1 << bits) - 1
+    enumerated = {}
+    for port, word in ENUMERATED.items():
+        value = 0
+        for k in range(bits):
+            if (word >> positions[k % len(positions)]) & 1:
+                value |= 1 << k
+        enumerated[port] = value
+    cache = {}
+
+    def leaf(key):
+        if key[0] == "const":
+            return mask if key[1] == "1" else 0
+        if key[0] == "port" and key[1] in enumerated:
+            return enumerated[key[1]]
+        text = "again/" + "/".join(key)
+        if text not in cache:
+            stream = b""
+            count = 0
+            while len(stream) * 8 < bits:
+                stream += hashlib.sha512(f"{text}/{count}".encode()).digest()
+                count += 1
+            cache[text] = int.from_bytes(stream, "little") & mask
+        return cache[text]
+
+    PATTERN_BITS, MASK = bits, mask
+    try:
+        return old.evaluate(leaf), new.evaluate(leaf), leaf, mask
+    finally:
+        PATTERN_BITS, MASK = saved
 
 
 # ---------------------------------------------------------------- patch
@@ -420,24 +462,60 @@ def main():
         nets.update(port for port, direction in new.ports.items() if direction == "input")
         return sorted(nets)
 
+    differ_all = 0
+    for end in changed:
+        if end[0] not in new_regs and end[0] != "port" and end in words:
+            differ_all |= (words[end][0] ^ words[end][1]) & MASK
+    # The second pass holds the first enumerated bus (the address) at each
+    # value where an endpoint differs and runs the other enumerated ports
+    # through all their values, so that a select is tried on every strobe at
+    # that address with many register values.
+    address_mask = (1 << FIRST_BUS_BITS) - 1
+    addresses = {p & address_mask for p in range(PATTERN_BITS) if (differ_all >> p) & 1}
+    positions = [p for p in range(PATTERN_BITS) if (p & address_mask) in addresses][:512]
+    if positions:
+        old_again, new_again, leaf_again, mask_again = conditioned_pass(old, new, positions)
+        print(f"cone_patch: a second pass of 4096 patterns on the {len(positions)} patterns "
+              f"of the {len(addresses)} addresses where endpoints differ")
+
+    def word_again(net):
+        if net in new.ports:
+            return leaf_again(("port", net))
+        return new_again[net]
+
+    def select_again(select):
+        if select[0] == "net":
+            return new_again[select[1]]
+        x = word_again(select[1])
+        y = word_again(select[2])
+        return [x & y, x & ~y, ~x & y, ~x & ~y][select[3]] & mask_again
+
     glue = {}
     selects = []
     for end in changed:
         if end[0] in new_regs or end[0] == "port" or end not in words:
             continue
         new_word, old_word, new_leaves = words[end]
+        new_again_word = new_again[new_ends[end]]
+        old_again_word = old_again[old_ends[end]]
         bits = [leaf for leaf in sorted(new_leaves) if leaf[0] == "reg" and leaf[1] in new_regs]
         if len(bits) == 1:
             bit = leaf_word(bits[0])
+            bit_again = leaf_again(bits[0])
             differ = (new_word ^ old_word) & MASK
+            differ_again = (new_again_word ^ old_again_word) & mask_again
 
             def fits(select_word_value):
                 return differ & ~select_word_value & MASK == 0 and (new_word ^ bit) & select_word_value & MASK == 0
 
-            found = next((select for select in selects if fits(select_word(select))), None)
+            def fits_again(select):
+                value = select_again(select)
+                return differ_again & ~value & mask_again == 0 and (new_again_word ^ bit_again) & value & mask_again == 0
+
+            found = next((select for select in selects if fits(select_word(select)) and fits_again(select)), None)
             if found is None:
                 found = next((("net", net) for word, net in comb_nets
-                              if fits(word) and new.cone(net)[1] <= new_leaves), None)
+                              if fits(word) and fits_again(("net", net)) and new.cone(net)[1] <= new_leaves), None)
             if found is None:
                 candidates = cone_nets(end)
                 for i, a in enumerate(candidates):
@@ -445,7 +523,7 @@ def main():
                     for b in candidates[i + 1:]:
                         y = word_of(b)
                         for polarity, value in enumerate((x & y, x & ~y, ~x & y, ~x & ~y)):
-                            if fits(value & MASK):
+                            if fits(value & MASK) and fits_again(("pair", a, b, polarity)):
                                 found = ("pair", a, b, polarity)
                                 break
                         if found:
@@ -459,7 +537,8 @@ def main():
                 continue
         if old_word & ~new_word & MASK and not new_word & ~old_word & MASK:
             for word, net in comb_nets:
-                if old_word & ~word & MASK == new_word and new.cone(net)[1] <= new_leaves | old.cone(old_ends[end])[1]:
+                if old_word & ~word & MASK == new_word and old_again_word & ~new_again[net] & mask_again == new_again_word \
+                        and new.cone(net)[1] <= new_leaves | old.cone(old_ends[end])[1]:
                     glue[end] = ("and_not", ("net", net), None)
                     break
     print(f"cone_patch: {len(glue)} endpoints take one gate on their old cone, with {len(selects)} selects; "

@@ -183,7 +183,7 @@ proc eco::lock_start {} {
             lappend locked [$inst getName]
         }
     }
-    utl::info FLW 1223 "[llength $locked] start cells locked"
+    utl::info FLW 1223 "[llength $locked] placed cells locked, the start's and the spares"
 }
 
 proc eco::unlock_start {} {
