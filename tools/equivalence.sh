@@ -100,7 +100,10 @@ if [ $bad -eq 1 ]; then
     candidate=$work/netlist_bad.v
 fi
 
-tclsh "$here/tools/equivalence_ports.tcl" "$candidate" "$work/in/edrx.v" scan_out \
+spares=$(tclsh "$here/tools/equivalence_spares.tcl" "$candidate" "$work/netlist_cells.v") \
+    || cannot_run "spare cells not taken off $candidate"
+[ "$spares" -eq 0 ] || verdict "$spares spare cells of $name left out (inputs tied, outputs open)"
+tclsh "$here/tools/equivalence_ports.tcl" "$work/netlist_cells.v" "$work/in/edrx.v" scan_out \
     || cannot_run "scan_out not taken off $candidate"
 
 # ---------------------------------------------------------------- job
