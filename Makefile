@@ -267,11 +267,20 @@ equiv: $(EQUIV_SOURCE)
 equiv-bad: $(EQUIV_SOURCE)
 	env EQUIV_DESIGN=$(ECO_DESIGN) $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
 
-.PHONY: equiv equiv-bad
+# A spare whose output another cell reads must stop the proof's netlist copy.
+equiv-spares-bad:
+	@mkdir -p $(BUILD)/equiv
+	@if tclsh tools/equivalence_spares.tcl tests/cases/equiv_spares_bad.v $(BUILD)/equiv/spares_bad.v > /dev/null 2>&1; then \
+	    echo "equiv-spares-bad: a spare that drives a cell was left out"; exit 1; \
+	else \
+	    echo "equiv-spares-bad: the copy stopped on a spare that drives a cell, as it must"; \
+	fi
+
+.PHONY: equiv equiv-bad equiv-spares-bad
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
-ci: model-check check-floorplan-bad layout-rules-bad bench gate-check gate-check-bad mutants \
+ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad bench gate-check gate-check-bad mutants \
     place early check-floorplan final eco-layout layout-rules spare-report spare-report-bad route-signoff
 	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v

@@ -3,28 +3,33 @@
 # cone_patch.py : functional patch between two syntheses of edrx
 # ============================================================================
 #
-#   cone_patch.py --lib SLOW.lib --old OLD.v --new NEW.v --out PATCH.tcl
+#   cone_patch.py --lib SLOW.lib --old START.v --new NEW.v --start START.v
+#                 [--enumerate BUS ...] [--layout-port GLOB ...] --out PATCH.tcl
 #
-#   (--start ROUTED.v: the start layout's netlist, whose nets a cone reuses)
+# OLD is the netlist of the routed start layout (its buffers, scan
+# flip-flops and restructured logic as they stand in the database), NEW the
+# synthesis of the changed RTL, START the netlist whose nets a cone may
+# reuse. Registers keep their names in both, so the two are compared
+# endpoint by endpoint (register inputs and output ports, less the ports
+# that the layout alone drives), and the patch that the layout session
+# applies is written as Tcl data: the new registers, the cells to add, the
+# start pins that take a new net, and the leaves (register outputs,
+# clock-gate outputs, ports, start nets) where the new logic meets the
+# start.
 #
-# Compares the release 1.1 and release 1.2 netlists register by register and
-# writes the patch that the layout session applies: the new registers, the
-# fan-in cones of every register input and output port whose logic differs,
-# and the leaves (register outputs, clock-gate outputs, ports, constants)
-# where each cone meets the start netlist. Registers keep their names in both
-# netlists, so a leaf is found by its register's name.
-#
-# An endpoint differs when its cone gives another value on any of 4,096 leaf
-# patterns: random words, except that the bus named by --enumerate (the APB
-# address and strobes) runs through all of its values, so that a change seen
-# at one address alone is found. An endpoint whose cone reads a new register
-# differs too, even where the patterns give the same values, since a change
-# that needs several leaves at once can hide from random patterns (two read
-# data bits of the new register did). Cones that read other start leaves
-# with the same values are reported as restructured and left as they are;
-# the equivalence proofs of the layout decide them.
+# Both netlists are evaluated on the same 32,768 leaf patterns: random
+# words, except that the buses named by --enumerate (the APB address and
+# strobes) run through all their values together, so that a change seen at
+# one address alone is found. A leaf that only the new netlist has (a new
+# register) takes values of its own. An endpoint differs when its values do,
+# or when its cone reads a new register, since a change that needs several
+# leaves at once can hide from random patterns (two read data bits of the
+# new register did). Cones that read other start leaves with the same values
+# are reported as restructured and left as they are; the equivalence proofs
+# of the layout decide them.
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -223,21 +228,34 @@ class Netlist:
                     stack.append(source)
         return cells, leaves
 
-    def evaluate(self, leaf_value):
-        """Bit-parallel value of every net, leaves given by leaf_value(key)."""
+    def evaluate(self, leaf_value, only=None):
+        """Bit-parallel value of every net, leaves given by leaf_value(key);
+        with only (a set of cells), of those cells' nets and their leaves."""
         values = {}
         functions = {}
         order = self.topological()
-        for net in self.driver:
-            key = self.leaf_key(net)
-            if key is not None:
-                values[net] = leaf_value(key)
+        if only is None:
+            for net in self.driver:
+                key = self.leaf_key(net)
+                if key is not None:
+                    values[net] = leaf_value(key)
         for name in order:
+            if only is not None and name not in only:
+                continue
             master, pins = self.insts[name]
             cell = self.lib[master]
-            inputs = {pin: values.get(pins[pin], 0) if not self.constant(pins[pin]) else
-                      (MASK if pins[pin].endswith("1") else 0)
-                      for pin in pins if cell["pins"][pin]["direction"] == "input"}
+            inputs = {}
+            for pin in pins:
+                if cell["pins"][pin]["direction"] != "input":
+                    continue
+                net = pins[pin]
+                if self.constant(net):
+                    inputs[pin] = MASK if net.endswith("1") else 0
+                    continue
+                if net not in values:
+                    key = self.leaf_key(net)
+                    values[net] = leaf_value(key) if key is not None else 0
+                inputs[pin] = values[net]
             for pin, net in pins.items():
                 spec = cell["pins"][pin]
                 if spec["direction"] != "output":
@@ -252,6 +270,8 @@ class Netlist:
         return values
 
     def topological(self):
+        if getattr(self, "_order", None) is not None:
+            return self._order
         state = {}
         order = []
         for start in self.insts:
@@ -278,7 +298,13 @@ class Netlist:
                     driver = self.driver.get(net)
                     if driver and driver[0] != "port" and not self.sequential(driver[0]) and not state.get(driver[0]):
                         stack.append((driver[0], False))
-        return [name for name in order if not self.insts[name][0].startswith("sky130_fd_sc_hd__conb")]
+        self._order = [name for name in order if not self.insts[name][0].startswith("sky130_fd_sc_hd__conb")]
+        return self._order
+
+
+def register_kind(master):
+    """A register's kind without drive strength and scan: sdfrtp_2 is dfrtp."""
+    return re.sub(r"__s(e?df)", r"__\1", re.sub(r"_\d+$", "", master))
 
 
 def leaf_word(key):
@@ -363,6 +389,45 @@ def conditioned_pass(old, new, positions, bits=4096):
         PATTERN_BITS, MASK = saved
 
 
+def full_pass(old, new, old_cells, new_cells, rounds=8):
+    """The two netlists' given cones again on every pattern of the first
+    pass repeated in eight rounds, each round with every other leaf drawn
+    anew: a select must hold at every address and strobe with many register
+    values, not only where the endpoints differ."""
+    global PATTERN_BITS, MASK
+    saved = (PATTERN_BITS, MASK)
+    bits = PATTERN_BITS * rounds
+    mask = (1 << bits) - 1
+    enumerated = {}
+    for port, word in ENUMERATED.items():
+        value = 0
+        for round_index in range(rounds):
+            value |= word << (round_index * PATTERN_BITS)
+        enumerated[port] = value
+    cache = {}
+
+    def leaf(key):
+        if key[0] == "const":
+            return mask if key[1] == "1" else 0
+        if key[0] == "port" and key[1] in enumerated:
+            return enumerated[key[1]]
+        text = "rounds/" + "/".join(key)
+        if text not in cache:
+            stream = b""
+            count = 0
+            while len(stream) * 8 < bits:
+                stream += hashlib.sha512(f"{text}/{count}".encode()).digest()
+                count += 1
+            cache[text] = int.from_bytes(stream, "little") & mask
+        return cache[text]
+
+    PATTERN_BITS, MASK = bits, mask
+    try:
+        return old.evaluate(leaf, old_cells), new.evaluate(leaf, new_cells), leaf, mask
+    finally:
+        PATTERN_BITS, MASK = saved
+
+
 # ---------------------------------------------------------------- patch
 def tcl_word(text):
     return "{" + text + "}"
@@ -375,6 +440,8 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--start", required=True, help="netlist of the start layout, whose nets a cone may reuse")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layout-port", action="append", default=[],
+                        help="output port that the layout drives and the RTL ties off (scan outputs)")
     parser.add_argument("--enumerate", action="append", default=[],
                         help="input port or bus whose values all patterns run through, in order")
     args = parser.parse_args()
@@ -406,14 +473,18 @@ def main():
     changed = []
     restructured = []
     words = {}
+    layout_ports = {end for end in new_ends if end[0] == "port" and
+                    any(fnmatch.fnmatchcase(end[1], pattern) for pattern in args.layout_port)}
     for end, net in sorted(new_ends.items()):
         name, pin = end
+        if end in layout_ports:
+            continue
         if name != "port" and name in new_regs:
             changed.append(end)
             continue
         if end not in old_ends:
             sys.exit(f"cone_patch: {name}/{pin} has no counterpart in the start netlist")
-        if name != "port" and re.sub(r"_\d+$", "", old.insts[name][0]) != re.sub(r"_\d+$", "", new.insts[name][0]):
+        if name != "port" and register_kind(old.insts[name][0]) != register_kind(new.insts[name][0]):
             sys.exit(f"cone_patch: register {name} changed its kind of cell")
         _, new_leaves = new.cone(net)
         _, old_leaves = old.cone(old_ends[end])
@@ -478,6 +549,28 @@ def main():
         print(f"cone_patch: a second pass of 4096 patterns on the {len(positions)} patterns "
               f"of the {len(addresses)} addresses where endpoints differ")
 
+    glue_ends = [end for end in changed if end[0] not in new_regs and end[0] != "port" and end in words]
+    old_cells = set()
+    new_cells = set()
+    for end in glue_ends:
+        old_cells |= old.cone(old_ends[end])[0]
+        new_cells |= new.cone(new_ends[end])[0]
+    old_full, new_full, leaf_full, mask_full = full_pass(old, new, old_cells, new_cells)
+    print(f"cone_patch: a third pass of {PATTERN_BITS * 8} patterns on the cones of {len(glue_ends)} endpoints")
+
+    def word_full(net, values, netlist):
+        if net in values:
+            return values[net]
+        key = netlist.leaf_key(net)
+        return leaf_full(key) if key is not None else 0
+
+    def select_full(select):
+        if select[0] == "net":
+            return word_full(select[1], new_full, new)
+        x = word_full(select[1], new_full, new)
+        y = word_full(select[2], new_full, new)
+        return [x & y, x & ~y, ~x & y, ~x & ~y][select[3]] & mask_full
+
     def word_again(net):
         if net in new.ports:
             return leaf_again(("port", net))
@@ -508,14 +601,23 @@ def main():
             def fits(select_word_value):
                 return differ & ~select_word_value & MASK == 0 and (new_word ^ bit) & select_word_value & MASK == 0
 
+            new_full_word = word_full(new_ends[end], new_full, new)
+            old_full_word = word_full(old_ends[end], old_full, old)
+            bit_full = leaf_full(bits[0])
+            differ_full = (new_full_word ^ old_full_word) & mask_full
+
             def fits_again(select):
                 value = select_again(select)
-                return differ_again & ~value & mask_again == 0 and (new_again_word ^ bit_again) & value & mask_again == 0
+                if differ_again & ~value & mask_again or (new_again_word ^ bit_again) & value & mask_again:
+                    return False
+                value = select_full(select)
+                return differ_full & ~value & mask_full == 0 and (new_full_word ^ bit_full) & value & mask_full == 0
 
             found = next((select for select in selects if fits(select_word(select)) and fits_again(select)), None)
             if found is None:
-                found = next((("net", net) for word, net in comb_nets
-                              if fits(word) and fits_again(("net", net)) and new.cone(net)[1] <= new_leaves), None)
+                found = next((("net", net) for net in cone_nets(end)
+                              if net in new_values and net not in new.ports and new.leaf_key(net) is None
+                              and fits(new_values[net]) and fits_again(("net", net))), None)
             if found is None:
                 candidates = cone_nets(end)
                 for i, a in enumerate(candidates):
@@ -536,9 +638,14 @@ def main():
                 glue[end] = ("mux", found, bits[0])
                 continue
         if old_word & ~new_word & MASK and not new_word & ~old_word & MASK:
-            for word, net in comb_nets:
+            new_full_word = word_full(new_ends[end], new_full, new)
+            old_full_word = word_full(old_ends[end], old_full, old)
+            for net in cone_nets(end):
+                if net in new.ports or net not in new_values or new.leaf_key(net) is not None:
+                    continue
+                word = new_values[net]
                 if old_word & ~word & MASK == new_word and old_again_word & ~new_again[net] & mask_again == new_again_word \
-                        and new.cone(net)[1] <= new_leaves | old.cone(old_ends[end])[1]:
+                        and old_full_word & ~word_full(net, new_full, new) & mask_full == new_full_word:
                     glue[end] = ("and_not", ("net", net), None)
                     break
     print(f"cone_patch: {len(glue)} endpoints take one gate on their old cone, with {len(selects)} selects; "
@@ -647,7 +754,7 @@ def main():
 
     # Tcl data for the layout session
     lines = [
-        "# generated by eco/cone_patch.py from the two syntheses; not edited by hand",
+        "# generated by eco/cone_patch.py from the start netlist and the new synthesis; not edited by hand",
         f"# start netlist {args.old}",
         f"# new netlist   {args.new}",
         f"# endpoints compared {len(new_ends)}, changed {len(changed)}, new registers {len(new_regs)}, "

@@ -7,7 +7,8 @@
 #   make eco-src       a copy of rtl/, tb/ and model/ with eco/rtl.patch and
 #                      eco/bench.patch applied, and its vectors
 #   make eco-synth     synthesis of the patched RTL
-#   make eco-patch     the functional patch between the two syntheses
+#   make eco-patch     the functional patch between the start's netlist and
+#                      the patched RTL's synthesis
 #   make eco-layout    the ECO round on the start (variant eco_1_2), its
 #                      final report and GDS
 #   make spare-report  the spare clusters of the ECO layout
@@ -62,11 +63,11 @@ eco-synth: eco-src kit
 # ---------------------------------------------------------------- patch
 eco-patch: eco-synth eco-start
 	@scripts/redo.sh $(STAMPS)/eco-patch "$(ECO_PATCH_TCL)" \
-	    "$(BUILD)/synth/edrx.v $(ECO_SYNTH)/edrx.v $(ROUTE_RESULTS)/6_final.v eco/cone_patch.py" -- \
+	    "$(ECO_SYNTH)/edrx.v $(ROUTE_RESULTS)/6_final.v eco/cone_patch.py" -- \
 	    python3 eco/cone_patch.py --lib $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	        --old $(BUILD)/synth/edrx.v --new $(ECO_SYNTH)/edrx.v --start $(ROUTE_RESULTS)/6_final.v \
+	        --old $(ROUTE_RESULTS)/6_final.v --new $(ECO_SYNTH)/edrx.v --start $(ROUTE_RESULTS)/6_final.v \
 	        --enumerate apb_paddr --enumerate apb_psel --enumerate apb_penable --enumerate apb_pwrite \
-	        --out $(ECO_PATCH_TCL)
+	        --layout-port 'scan_out*' --out $(ECO_PATCH_TCL)
 
 # ---------------------------------------------------------------- round
 eco-layout: eco-start eco-patch
