@@ -198,16 +198,23 @@ proc eco::unlock_start {} {
 }
 
 # ---------------------------------------------------------------- hookup to trees
-# Nets that carry the same signal as root through buffers and inverter
-# pairs, with their polarity (0 same, 1 inverted). Clock gates end the walk.
+# Nets that carry the same signal as root through the start's buffers and
+# inverter pairs, with their polarity (0 same, 1 inverted). Clock gates and
+# the patch's own cells end the walk, so a new buffer never takes its own
+# output as its input.
 proc eco::equivalent_nets {root} {
     set found [dict create [$root getName] 0]
     set queue [list $root 0]
+    set new {}
+    foreach name $eco::created_cells {
+        dict set new $name 1
+    }
     while {[llength $queue]} {
         set queue [lassign $queue net parity]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {[dict exists $new [$inst getName]]} continue
             set master [$inst getMaster]
             if {[eco::is_buffer $master]} {
                 set next $parity
