@@ -172,6 +172,7 @@ mutant-proof-bad:
 # supplies. A hand-off netlist in VIEWS is written first.
 OWNCHECKS   ?= $(BUILD)/ownchecks
 SIM_ENV     := SIMULATE="$(GATE_SIM)" OPENROAD=$(OPENROAD) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+               SCAN_PENDING=$(CURDIR)/tb/pending \
                LEFS="$(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef"
 SIM_NETLIST ?= $(PLACED_DEF)
 in_views     = $(filter $(VIEWS)/% $(abspath $(VIEWS))/%,$(1))

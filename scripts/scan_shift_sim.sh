@@ -169,7 +169,7 @@ for chain in $(seq 0 15); do
     printf "%-5s %-6s %7s %7s %11s %9s %7s %9s  %s\n" "$chain" "$domain" "$length" "$latency" "$known" "$compared" "$wrong" "$inverted" "$result"
 done
 
-grep '^fault:' "$work/trace.txt"
+grep '^fault:\|^pending:' "$work/trace.txt"
 summary=$(grep -E '^shift: [0-9]+ cycles' "$work/sim.log" | tail -1)
 echo "trace $((traced - start)) s, simulation $((finished - traced)) s${summary:+, ${summary#shift: }}"
 

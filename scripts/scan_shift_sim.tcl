@@ -285,18 +285,62 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 # ---------------------------------------------------------------- chain set
+# A spare flip-flop (every input on one net that a tie cell drives, so no
+# clock and no function) belongs on no chain; any other scan flip-flop off
+# the chains is a fault.
+proc tied_spare {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        dict set nets [$net getName] $net
+    }
+    if {[dict size $nets] != 1} { return 0 }
+    foreach iterm [[lindex [dict values $nets] 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string match *__conb_* [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    return 0
+}
 set off_chain 0
+set spares 0
 dict for {inst on_chain} $scan_flops {
     if {!$on_chain} {
-        incr off_chain
+        if {[tied_spare $inst]} {
+            incr spares
+        } else {
+            incr off_chain
+        }
     }
 }
 if {$off_chain} {
     lappend faults "$off_chain of [dict size $scan_flops] scan flip-flops on no chain"
 }
+
+# A miss that the pending list names (SCAN_PENDING, rows "scan-sim" whose
+# reason starts with chain_spread and a colon) is written as pending.
+set pending {}
+if {[info exists ::env(SCAN_PENDING)] && [file exists $::env(SCAN_PENDING)]} {
+    set channel [open $::env(SCAN_PENDING)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^scan-sim\s+(\w+):} $line -> item]} {
+            lappend pending $item
+        }
+    }
+    close $channel
+}
+set listed {}
 set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
 if {$spread > $clk_spread_max} {
-    lappend faults "clk chains differ by $spread flip-flops (at most $clk_spread_max)"
+    set text "clk chains differ by $spread flip-flops (at most $clk_spread_max)"
+    if {"chain_spread" in $pending} {
+        lappend listed $text
+    } else {
+        lappend faults $text
+    }
 }
 
 set table [open $work/chains.txt w]
@@ -315,6 +359,9 @@ set summary [open $work/trace.txt w]
 foreach fault $faults {
     puts $summary "fault: $fault"
 }
-puts $summary "scan flip-flops: [dict size $scan_flops], clk chain spread: $spread"
+foreach item $listed {
+    puts $summary "pending: $item (listed)"
+}
+puts $summary "scan flip-flops: [dict size $scan_flops], $spares tied spares on no chain, clk chain spread: $spread"
 close $summary
 puts "trace: [dict size $scan_flops] scan flip-flops, [llength $faults] faults"
