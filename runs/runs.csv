@@ -36,3 +36,7 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 35,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"--record on the gated layout with routing, slack, power, placement, size, bench, exceptions, constrained, sdc and goals: power 141.94 to 99.98 mW, cell_power_mw 34.57 added"
 36,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"release 1.1 at d988a0f from a fresh clone: make signoff SIGNOFF OPEN (31 passed, mutants 25/30 open) with every own check PASS; DEF equal to the work tree's"
 37,release_1_1.rst,signoff,106225,35896,6021225,58.6,0.278,0.0,0.090,,0,"--release at d988a0f: SIGNOFF FAIL, 31 passed, failed: mutants (open rows count as failed at a release)"
+38,functional_eco.rst,final,109725,35994,6021225,59.2,0.163,0.0,0.108,,0,"ECO round, first patch (whole cones, 580 cells): channel overflow 202%, setup -5.27 ns, 601 router violations; rejected"
+39,functional_eco.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"whole sign-off of the ECO layout with a select chosen on one pass: equiv FAIL (32 read data registers), gatesim FAIL (SEARCH_STATS read 0); stopped"
+40,functional_eco.rst,final,109725,35994,6021225,59.2,0.163,0.0,0.108,,0,"ECO round with the select proved on three passes: 249 patch cells, 225 spare clusters, 0 start cells moved, clock report in the round PASS, 0 router violations; own proof PASS without the spares"
+41,release_1_2.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"whole sign-off --record of the ECO layout (work tree): SIGNOFF OPEN, 31 passed, mutants 25/30 open; frozen 0 moved, 3,493 added, 1,729 nets rerouted; power 100.34 mW, cells 34.93 mW"

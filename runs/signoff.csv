@@ -3,18 +3,18 @@ edrx,bench_sample_msps,499.22
 edrx,bench_search_cycles,179
 edrx,bench_sfd_latency_max,6
 edrx,bench_sfd_latency_min,6
-edrx,cell_area_um2,1.4956e+06
-edrx,cell_power_mw,34.5722
+edrx,cell_area_um2,1.53317e+06
+edrx,cell_power_mw,34.9281
 edrx,core_area_um2,5.91489e+06
 edrx,die_area_um2,6.02122e+06
-edrx,excepted_endpoints,1180
+edrx,excepted_endpoints,1308
 edrx,exceptions,16
-edrx,hold_slack_ns,0.089886
+edrx,hold_slack_ns,0.090078
 edrx,max_delays_ns,9.615
 edrx,period_ns,9.615
-edrx,power_mw,99.9801
-edrx,setup_slack_ns,0.278344
+edrx,power_mw,100.336
+edrx,setup_slack_ns,0.278201
 edrx,sfd_latency_spread,0
-edrx,synth_cells,84824
-edrx,timed_endpoints,149991
-edrx,wire_length_um,5.21671e+06
+edrx,synth_cells,84628
+edrx,timed_endpoints,150449
+edrx,wire_length_um,5.29002e+06
