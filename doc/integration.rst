@@ -18,7 +18,7 @@ edge and the scan ports on the south edge. The block takes ``clk``
 (104 MHz) and ``pclk`` (40 MHz) from the chip and divides neither.
 
 Timing, power and IR figures in this document come from the whole sign-off
-and the own checks of release 1.1 (run record Release 1.1), unless a table
+and the own checks of release 1.2 (run record Release 1.2), unless a table
 names another run.
 
 1.1 Outline
@@ -139,8 +139,8 @@ its east edge.
 3.2 Current
 -----------
 
-The sign-off's workload run drew 100.0 mW at ss_100C_1v60, of which
-65.4 mW is reported in the macros (an estimate, Section 9) and 34.6 mW in
+The sign-off's workload run drew 100.3 mW at ss_100C_1v60, of which
+65.4 mW is reported in the macros (an estimate, Section 9) and 34.9 mW in
 the cells. At 1.60 V each supply thus carries 62.5 mA, or 3.3 mA a strap
 on average, about 1.6 mA at each end when both ends are fed. Release 1.0.1
 drew 141.9 mW, before the macro clock pins and five register groups were
@@ -151,12 +151,12 @@ gated.
 
 The block's static drop is measured from ideal sources at its strap ends,
 so the drop of the chip's grid up to those ends adds to it. The block's
-limit is 2% of 1.60 V (32 mV) a rail, and the layout dropped 0.47%
+limit is 2% of 1.60 V (32 mV) a rail, and the layout dropped 0.48%
 (7.6 mV) at the workload's power. The chip's
 grid must hold the strap ends within the chip's budget less the block's
 share. A chip that allots the block its full limit keeps its own drop within
 its budget less 2%, and one that allots the measured drop keeps it within
-its budget less 0.47%, which must then be refreshed with each new
+its budget less 0.48%, which must then be refreshed with each new
 layout of the block.
 
 4. Reserved met3 tracks
@@ -226,9 +226,9 @@ only in the cycles in which the port is selected. The chip sees the spread
 only through the port registers, which sign-off holds to that bound and
 which pass.
 
-The sign-off's clock check read a latency of 3.561 ns at ss (2.021 ns at
-tt and 1.378 ns at ff), a skew of 0.323 ns, a clock slew of 105 ps and a
-port skew of 0.141 ns. The latency grew by 0.35 ns from release 1.0.1,
+The sign-off's clock check read a latency of 3.563 ns at ss (2.022 ns at
+tt and 1.379 ns at ff), a skew of 0.324 ns, a clock slew of 139 ps and a
+port skew of 0.142 ns. The latency grew by 0.35 ns from release 1.0.1,
 because the gated groups and macro pins add a gate to their branches and
 the tree balances the rest to them. The standalone constraints of the hand-off views
 state the insertion delays of each corner. The constraints drive the clock
@@ -330,20 +330,26 @@ function the chip ties ``test_mode`` and ``scan_en`` low. For shift both are
 held high, which opens all clock gates and holds both synchronized resets
 released, and ``clk`` and ``pclk`` both run at 40 ns (25 MHz). The shift
 budgets are 16 ns in and out at that period, counted from the mean clock
-arrival as in Section 5.2. The chains are listed below, from the scan report
-of a placement of the frozen netlist (35,896 flip-flops).
+arrival as in Section 5.2. The chains are listed below as traced on the
+release 1.2 layout (35,994 flip-flops on chains): release 1.1's chains of
+2,362 and 466 flip-flops, with the 98 registers of the ECO stitched into the
+chain of their clock that passed nearest.
 
 ========  =====  ========  ==================
 Chains    Clock  Length    One load at 40 ns
 ========  =====  ========  ==================
-0 to 14   clk    2,362     94.5 us
-15        pclk   466       18.6 us
+0 to 7    clk    2,362     94.5 us
+8         clk    2,373     94.9 us
+9         clk    2,409     96.4 us
+10        clk    2,370     94.8 us
+11 to 14  clk    2,362     94.5 us
+15        pclk   498       19.9 us
 ========  =====  ========  ==================
 
-No chain crosses between the clocks or ends on a synchronizer's first stage.
-The chains are stitched by location after the first placement, so their
-members change with the layout but their lengths do not. The shift was
-simulated with both resets released.
+No chain crosses between the clocks or ends on a synchronizer's first stage,
+and no stage of a synchronizer but the last feeds a new flip-flop. The
+spare flip-flops (Section 12) are on no chain. The shift was simulated with
+both resets released.
 
 8. Metal fill
 =============
@@ -395,12 +401,11 @@ pins as macro pins, held to the constraints' limit in place of the view's
 10.1 Covered
 ------------
 
-``make signoff`` on a fresh clone at commit d988a0f rebuilt the layout from
-an empty build folder, built the hand-off views and ran the whole sign-off
-and the project's own checks (run record Release 1.1). The sign-off gave
+The whole sign-off of the release 1.2 layout and the project's own checks
+ran on the work tree at the release's inputs (run record Release 1.2; the
+fresh-clone release runs are recorded there too). The sign-off gave
 SIGNOFF OPEN, with 31 checks passed and the mutant check open (25 of 30
-mutants caught against a bar of 26, listed in tb/pending), and the run
-with the release bars in the same clone failed on that check alone. Its
+mutants caught against a bar of 26, listed in tb/pending). Its
 DRC and LVS
 read the hand-off GDS (build/views/edrx.gds), the file that ships. Its
 checks are listed below by group.
@@ -415,12 +420,12 @@ Layout          placement, macros, grid, routing, antenna, power, ir        pass
 Decks           drc, lvs (the kit's decks)                                  pass
 Timing          corners, parasitics, slack, clocks, electrical, sdc,        pass
                 constrained, exceptions
-Project         rebuilt, goals, faults, record                              pass
-Not judged      frozen, levels                                              n/a
+Logic           frozen (against the rebuilt release 1.1 layout)              pass
+Project         rebuilt, goals, faults                                      pass
+Not judged      levels; record (figures written by --record)                n/a
 ==============  ==========================================================  ============
 
-The record check compares with the figures recorded from the same layout
-in the work tree. The main figures of the run are listed below. Power, IR
+The main figures of the run are listed below. Power, IR
 drop and the clock figures are given in Sections 3 and 5.
 
 ============================  ==========================================
@@ -428,16 +433,18 @@ Figure                        Value
 ============================  ==========================================
 Setup slack, worst            +0.278 ns (func, ss_100C_1v60)
 Hold slack, worst             +0.090 ns (ff_n40C_1v95)
-Utilization (sign-off)        58.6%
-Cells placed, synthesized     106,225, 84,824
+Utilization (sign-off)        59.2%
+Cells placed, synthesized     109,725, 84,628
 Router violations             0
 Die area                      6,021,225 um2
 Bench                         499.22 Msps, 179 cycles, SFD latency 6
-Power, cells                  100.0 mW, 34.6 mW (goals 115 and 37.0 mW)
+Power, cells                  100.3 mW, 34.9 mW (goals 115 and 37.0 mW)
 ============================  ==========================================
 
-The project's own checks ran on the same layout and all passed: the
-floorplan and scan targets, the reserved-track and clock-trunk report, the
+The project's own checks ran on the same layout and all passed, two of them
+with a miss that tb/pending lists (the padding count of the frozen
+placement, and the clk chains 47 flip-flops apart after the ECO): the
+floorplan and scan targets, the spare-cell report, the reserved-track and clock-trunk report, the
 clock report with every macro clock pin, the SRAM input slew check with
 the clock pins, the equivalence proof, the scan shift run through all 16
 chains and the four-state reset run of both hand-off netlists (edrx.v and
@@ -458,7 +465,7 @@ The following were not covered by the sign-off or the project's checks:
 * Scan capture. Only the shift mode is timed, the shift run has no delays,
   and no test patterns were made. Equivalence is proved in the functional
   mode only.
-* 7 of the 108,348 compare points of the rtl check, which rest on 20,000
+* 8 of the 108,642 compare points of the rtl check, which rest on 20,000
   random cycles instead of a proof.
 * Supply faults in the netlist with supplies. The faulty copies of the
   gate-level checks are written without supplies, so a broken supply pin
@@ -518,3 +525,36 @@ GDS with its added pin metal, the hand-off netlists were not simulated
 or proved equal apart from the flow's own final netlist, and the SPEF
 files come from the flow's extractor with the kit's rules, not from the
 sign-off's extraction.
+
+12. Release 1.2: SEARCH_STATS and spare cells
+=============================================
+
+Release 1.2 adds the read-only register SEARCH_STATS at 0x064
+(Interface, sections 3 and 4) by a functional ECO on the routed release
+1.1 layout (specification, section 12). The outline, the pins, their
+order and shapes, the abstract (views/edrx.lef, unchanged), the grid, the
+reserved tracks and the macros are those of release 1.1; no cell of the
+release 1.1 layout moved. Software reads DETECTIONS (15:0) and
+SFD_TIMEOUTS (31:16) like FRAMES: cleared by the core reset alone, zero
+after it until the core reports, wrapping at 65,535; a write gets
+``apb_pslverr``.
+
+The block holds 225 spare clusters, one on each 150 um tile of the core
+that has room, named ``spare_c<column>_r<row>_*`` with the tie net
+``spare_c<column>_r<row>_tie``; ``make spare-report`` lists every cluster
+with its tile and cells. Each has a conb_1 whose LO output ties every input
+of two inv_2, two nand2_2, two nor2_2, an a21oi_2, an o21ai_2, a mux2_2, an
+xor2_1, a buf_4 and two sdfrtp_1; outputs are open and no spare is on a
+chain or clocked, so they draw leakage only. No standard-cell site lies
+farther than 107.67 um from a cluster. Every spare but the flip-flops, and
+every tie net, is dont_touch.
+
+A metal fix that uses a spare clears dont_touch on the cells and tie net it
+changes, cuts the spare's inputs from the tie net and joins them to the
+fix's nets, routing only those nets. A spare flip-flop's CLK goes to the
+nearest leaf net of the branch it serves: about 15 fF for 100 um of wire,
+which moves that leaf's sinks by 16 to 28 ps at ss, so the fix runs the
+clock report (``make clock-report``, 0.192 ns) on its layout; its SCD and
+SCE go into the chain that passes by (never after a synchronizer's first
+stage), and the fix runs the scan shift run again with the new chain
+length.
