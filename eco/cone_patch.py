@@ -350,6 +350,30 @@ def enumerate_ports(names, ports):
     print(f"cone_patch: {PATTERN_BITS} patterns, {len(bits)} port bits enumerated")
 
 
+def pass_leaves(name, bits, enumerated):
+    """Leaf words of a later pass: the enumerated ports as given, every other
+    leaf drawn anew under the pass's name."""
+    mask = (1 << bits) - 1
+    cache = {}
+
+    def leaf(key):
+        if key[0] == "const":
+            return mask if key[1] == "1" else 0
+        if key[0] == "port" and key[1] in enumerated:
+            return enumerated[key[1]]
+        text = name + "/" + "/".join(key)
+        if text not in cache:
+            stream = b""
+            count = 0
+            while len(stream) * 8 < bits:
+                stream += hashlib.sha512(f"{text}/{count}".encode()).digest()
+                count += 1
+            cache[text] = int.from_bytes(stream, "little") & mask
+        return cache[text]
+
+    return leaf
+
+
 def conditioned_pass(old, new, positions, bits=4096):
     """Both netlists again on 4,096 patterns: the enumerated ports cycle
     through their values at the given patterns, every other leaf is drawn
@@ -365,22 +389,7 @@ def conditioned_pass(old, new, positions, bits=4096):
             if (word >> positions[k % len(positions)]) & 1:
                 value |= 1 << k
         enumerated[port] = value
-    cache = {}
-
-    def leaf(key):
-        if key[0] == "const":
-            return mask if key[1] == "1" else 0
-        if key[0] == "port" and key[1] in enumerated:
-            return enumerated[key[1]]
-        text = "again/" + "/".join(key)
-        if text not in cache:
-            stream = b""
-            count = 0
-            while len(stream) * 8 < bits:
-                stream += hashlib.sha512(f"{text}/{count}".encode()).digest()
-                count += 1
-            cache[text] = int.from_bytes(stream, "little") & mask
-        return cache[text]
+    leaf = pass_leaves("again", bits, enumerated)
 
     PATTERN_BITS, MASK = bits, mask
     try:
@@ -404,22 +413,7 @@ def full_pass(old, new, old_cells, new_cells, rounds=8):
         for round_index in range(rounds):
             value |= word << (round_index * PATTERN_BITS)
         enumerated[port] = value
-    cache = {}
-
-    def leaf(key):
-        if key[0] == "const":
-            return mask if key[1] == "1" else 0
-        if key[0] == "port" and key[1] in enumerated:
-            return enumerated[key[1]]
-        text = "rounds/" + "/".join(key)
-        if text not in cache:
-            stream = b""
-            count = 0
-            while len(stream) * 8 < bits:
-                stream += hashlib.sha512(f"{text}/{count}".encode()).digest()
-                count += 1
-            cache[text] = int.from_bytes(stream, "little") & mask
-        return cache[text]
+    leaf = pass_leaves("rounds", bits, enumerated)
 
     PATTERN_BITS, MASK = bits, mask
     try:
