@@ -28,7 +28,16 @@ work tree       make -k with every own check on that layout          every own c
                                                                      floorplan check's
                                                                      padding miss is
                                                                      listed (pending)
+52dc871 clone   make eco-layout spare-report (empty build folder)      both DEFs equal:
+                                                                     release 1.1
+                                                                     f759be4f..., ECO
+                                                                     b878e3c1... as in
+                                                                     the work tree;
+                                                                     spare report PASS
 ==============  ===================================================  ==================
+
+The fresh clone rebuilt both layouts in 4 min 23 s. make signoff and the
+run with the release bars have not run from a fresh clone for release 1.2.
 
 The sign-off's frozen check, against the rebuilt release 1.1 layout
 (placement, pins, pin order, outline): 0 changes on each item; cells added

@@ -40,3 +40,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 39,functional_eco.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"whole sign-off of the ECO layout with a select chosen on one pass: equiv FAIL (32 read data registers), gatesim FAIL (SEARCH_STATS read 0); stopped"
 40,functional_eco.rst,final,109725,35994,6021225,59.2,0.163,0.0,0.108,,0,"ECO round with the select proved on three passes: 249 patch cells, 225 spare clusters, 0 start cells moved, clock report in the round PASS, 0 router violations; own proof PASS without the spares"
 41,release_1_2.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"whole sign-off --record of the ECO layout (work tree): SIGNOFF OPEN, 31 passed, mutants 25/30 open; frozen 0 moved, 3,493 added, 1,729 nets rerouted; power 100.34 mW, cells 34.93 mW"
+42,release_1_2.rst,final,109725,35994,6021225,59.2,,,,,0,"fresh clone of 52dc871, empty build: make eco-layout spare-report in 4 min 23 s; release 1.1 DEF f759be4f and ECO DEF b878e3c1 equal to the work tree's; spare report PASS"
