@@ -402,13 +402,12 @@ pins as macro pins, held to the constraints' limit in place of the view's
 ------------
 
 The whole sign-off of the release 1.2 layout and the project's own checks
-ran on the work tree at the release's inputs (run record Release 1.2; the
-fresh-clone release runs are recorded there too). The sign-off gave
-SIGNOFF OPEN, with 31 checks passed and the mutant check open (25 of 30
-mutants caught against a bar of 26, listed in tb/pending). Its
-DRC and LVS
-read the hand-off GDS (build/views/edrx.gds), the file that ships. Its
-checks are listed below by group.
+ran from a fresh clone of the release commit 801f83f (run record Release
+1.2). make signoff gave SIGNOFF OPEN and the run with the release bars
+SIGNOFF FAIL, each with 32 checks passed and the mutant check open (25 of
+30 mutants caught against a bar of 26, listed in tb/pending). Its DRC and
+LVS read the hand-off GDS (build/views/edrx.gds), the file that ships.
+Its checks are listed below by group.
 
 ==============  ==========================================================  ============
 Group           Checks                                                      Result
@@ -421,8 +420,8 @@ Decks           drc, lvs (the kit's decks)                                  pass
 Timing          corners, parasitics, slack, clocks, electrical, sdc,        pass
                 constrained, exceptions
 Logic           frozen (against the rebuilt release 1.1 layout)              pass
-Project         rebuilt, goals, faults                                      pass
-Not judged      levels; record (figures written by --record)                n/a
+Project         rebuilt, goals, faults, record                              pass
+Not judged      levels (no hardened block among the macros)                 n/a
 ==============  ==========================================================  ============
 
 The main figures of the run are listed below. Power, IR

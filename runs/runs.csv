@@ -41,3 +41,5 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 40,functional_eco.rst,final,109725,35994,6021225,59.2,0.163,0.0,0.108,,0,"ECO round with the select proved on three passes: 249 patch cells, 225 spare clusters, 0 start cells moved, clock report in the round PASS, 0 router violations; own proof PASS without the spares"
 41,release_1_2.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"whole sign-off --record of the ECO layout (work tree): SIGNOFF OPEN, 31 passed, mutants 25/30 open; frozen 0 moved, 3,493 added, 1,729 nets rerouted; power 100.34 mW, cells 34.93 mW"
 42,release_1_2.rst,final,109725,35994,6021225,59.2,,,,,0,"fresh clone of 52dc871, empty build: make eco-layout spare-report in 4 min 23 s; release 1.1 DEF f759be4f and ECO DEF b878e3c1 equal to the work tree's; spare report PASS"
+43,release_1_2.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"release 1.2 at 801f83f from a fresh clone: make signoff SIGNOFF OPEN (32 passed, mutants 25/30 open) in 54 min; own checks PASS, padding and chain spread listed; DEFs f759be4f and b878e3c1 equal; record 21/21"
+44,release_1_2.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"--release at 801f83f: SIGNOFF FAIL, 32 passed, failed: mutants 25/30 (control 19/20); frozen 0 moved, 3,493 added, 1,729 nets rerouted; drc 0, lvs 10/10; 38 min"
