@@ -106,17 +106,7 @@ power-sources: place
 	    $(OPENROAD) -no_init -exit scripts/power_sources.tcl 2>/dev/null | sed -n '/^\[power\]/,$$p'
 
 # ---------------------------------------------------------------- clock tree to GDS
-# Release 1.2 is the ECO round on the release 1.1 layout (eco/eco.mk): the
-# layout reports, the hand-off views and the sign-off judge its layout.
-ECO_LAYOUT_DIR := $(BUILD)/flow/results/sky130hd/edrx/eco_1_2
-LAYOUT_DEF     := $(ECO_LAYOUT_DIR)/6_final.def
-LAYOUT_SPEF    := $(ECO_LAYOUT_DIR)/6_final.spef
-LAYOUT_STAMP   := $(STAMPS)/eco-layout
-LAYOUT_TARGET  := eco-layout
-VIEWS_FROM     := $(ECO_LAYOUT_DIR)
-
 include flow/route.mk
-include eco/eco.mk
 include flow/views.mk
 
 # ---------------------------------------------------------------- SRAM input slew
@@ -145,18 +135,17 @@ sram-slew-bad: views-netlist views-spef-ss_100C_1v60
 # ---------------------------------------------------------------- model and bench
 # The frame generator's check and the committed vectors, regenerated and
 # compared byte for byte.
-model-check: eco-src
+model-check:
 	python3 model/check_frame_gen.py
 	python3 model/gen_cases.py --check
-	cd $(ECO_SRC) && python3 model/check_frame_gen.py && python3 model/gen_cases.py --check
 
 # Lock, design, bench and coverage checks of the sign-off, and the mutants.
 SIGNOFF_JOBS ?= 8
 
-bench: eco-src
+bench:
 	signoff run signoff/edrx.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
-mutants: eco-src
+mutants:
 	signoff run signoff/edrx.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
 # Equivalence proofs of the surviving mutants on their smallest units, and
@@ -184,27 +173,26 @@ scan-sim: $(SIM_SOURCE)
 scan-sim-bad: $(SIM_SOURCE)
 	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/scan_bad
 
-reset-sim: eco-synth $(SIM_SOURCE)
-	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(ECO_SYNTH)/edrx.v $(OWNCHECKS)/reset_synth
+reset-sim: synth $(SIM_SOURCE)
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/reset_layout
 
-reset-sim-bad: eco-synth $(SIM_SOURCE)
-	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(ECO_SYNTH)/edrx.v $(OWNCHECKS)/reset_synth_bad
+reset-sim-bad: synth $(SIM_SOURCE)
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
 
 # ---------------------------------------------------------------- clock-gate check
 # The bench with its clock-gate monitor, every run, on the RTL or on the
 # netlist in GATE_NETLIST. The bad target forces the group B gate open and
-# passes only if the monitor fails every run. Release 1.2's bench and RTL
-# are the patched copy in ECO_SRC.
+# passes only if the monitor fails every run.
 GATE_NETLIST ?=
-GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATE_FOLDER   = gate_check$(if $(GATE_NETLIST),_netlist)
-GATE_TB      := $(ECO_SRC)/tb
+GATE_TB      := tb
 
 ifeq ($(GATE_NETLIST),)
 GATE_FILES = +define+EDRX_GATE_CHECK +incdir+$(GATE_TB) $(GATE_TB)/models/sky130_fd_sc_hd__sdlclkp_4.sv \
-             $(GATE_TB)/models/$(SRAM).sv $(ECO_RTL) $(GATE_TB)/edrx_tb.sv
+             $(GATE_TB)/models/$(SRAM).sv $(RTL) $(GATE_TB)/edrx_tb.sv
 else
 GATE_FILES = +define+EDRX_GATE_CHECK +define+EDRX_GATE_NETLIST +define+FUNCTIONAL +define+UNIT_DELAY= +incdir+$(GATE_TB) \
              -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
@@ -221,7 +209,7 @@ gate_runs = for run in $(GATE_RUNS); do \
 	    fi; \
 	done
 
-gate-check: eco-src
+gate-check:
 	@mkdir -p $(OWNCHECKS)/$(GATE_FOLDER)
 	@$(call gate_runs,$(GATE_FOLDER),) | tee $(OWNCHECKS)/$(GATE_FOLDER).txt; \
 	    ! grep -q ' fails' $(OWNCHECKS)/$(GATE_FOLDER).txt
@@ -230,7 +218,7 @@ gate-check: eco-src
 gate-check-netlist: views-netlist
 	$(MAKE) gate-check GATE_NETLIST=$(VIEWS)/edrx.v
 
-gate-check-bad: eco-src
+gate-check-bad:
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@$(call gate_runs,gate_check_bad,+gate_fault) | tee $(OWNCHECKS)/gate_check_bad.txt; \
 	    if [ $$(grep -c 'BENCH FAIL: clock gate u_search.g_group\[1\]' $(OWNCHECKS)/gate_check_bad.txt) -eq $(words $(GATE_RUNS)) ]; then \
@@ -256,17 +244,16 @@ NETLIST      ?=
 EQUIV_FROM   := $(or $(NETLIST),$(PLACED_DEF))
 EQUIV_NAME   := $(notdir $(patsubst %/,%,$(dir $(EQUIV_FROM))))_$(basename $(notdir $(EQUIV_FROM)))
 EQUIV_WORK   ?= $(BUILD)/equiv/$(EQUIV_NAME)
-EQUIV_SOURCE := $(if $(NETLIST),eco-src $(if $(call in_views,$(NETLIST)),views-netlist),place eco-src)
+EQUIV_SOURCE := $(if $(NETLIST),$(if $(call in_views,$(NETLIST)),views-netlist),place)
 
-# Against release 1.2's RTL, the patched copy
 equiv: $(EQUIV_SOURCE)
 	@scripts/redo.sh $(STAMPS)/equiv_$(EQUIV_NAME) "$(EQUIV_WORK)/report.json" \
-	    "$(EQUIV_FROM) $(ECO_RTL) $(EQUIVALENCE_FILES)" -- \
-	    env EQUIV_DESIGN=$(ECO_DESIGN) $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
+	    "$(EQUIV_FROM) $(RTL) $(EQUIVALENCE_FILES)" -- \
+	    env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
 
 # A copy of the netlist with one gate changed must fail the proof.
 equiv-bad: $(EQUIV_SOURCE)
-	env EQUIV_DESIGN=$(ECO_DESIGN) $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
+	env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
 
 # A spare whose output another cell reads must stop the proof's netlist copy.
 equiv-spares-bad:
@@ -282,7 +269,7 @@ equiv-spares-bad:
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
 ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad bench gate-check gate-check-bad mutants \
-    place early check-floorplan final eco-layout layout-rules spare-report spare-report-bad route-signoff
+    place early check-floorplan spare-report-placed spare-report-bad final layout-rules spare-report route-signoff
 	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v
 	@echo "ci: all steps passed"
@@ -290,7 +277,7 @@ ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad bench gate
 # Routing and timing of the routed layout by the sign-off. A router
 # violation, an open net or a negative slack fails unless tb/pending
 # lists it.
-route-signoff: eco-layout
+route-signoff: final
 	signoff run signoff/edrx.toml --only routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/route
 
 # ---------------------------------------------------------------- sign-off
@@ -301,7 +288,7 @@ route-signoff: eco-layout
 OWN_CHECKS := check-floorplan layout-rules clock-report spare-report sram-slew equiv scan-sim reset-sim gate-check \
               gate-check-netlist supply-checks
 
-signoff: eco-layout
+signoff: final
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) views
 	signoff run signoff/edrx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
@@ -315,7 +302,7 @@ signoff: eco-layout
 # Power of the last whole sign-off run by unit, clock domain and kind, and
 # the registers clocked while they hold, from its power check
 power-breakdown:
-	python3 scripts/power_breakdown.py $(BUILD)/signoff/edrx $(ECO_LAYOUT_DIR)/6_final.v --out $(BUILD)/power_breakdown.rst
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/edrx $(ROUTE_RESULTS)/6_final.v --out $(BUILD)/power_breakdown.rst
 
 .PHONY: power-breakdown model-check bench mutants mutant-proof mutant-proof-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ci route-signoff signoff
 

@@ -9,6 +9,7 @@
 #   make layout-rules     reserved met3 tracks and clock trunk layers
 #   make layout-rules-bad the same report, shown failing on tests/cases
 #   make clock-report     clock latency and skew at ss and ff
+#   make spare-report     spare clusters of the routed layout (-placed: placed)
 #   make route-pictures   runs/edrx_cts.png and runs/edrx_routed.png
 #
 # Included by the Makefile after its own variables. ROUTE_WORK and
@@ -30,7 +31,8 @@ ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/rules.tcl tools/flow.mk
 
-.PHONY: cts route final eco layout-rules layout-rules-bad clock-report route-pictures
+.PHONY: cts route final eco layout-rules layout-rules-bad clock-report spare-report spare-report-placed \
+        spare-report-bad route-pictures
 
 # ---------------------------------------------------------------- clock tree
 cts: place
@@ -100,6 +102,30 @@ clock-report: $(LAYOUT_TARGET)
 	            | tee $(ROUTE_REPORTS)/clock_$$corner.txt.part || exit 1; \
 	        mv $(ROUTE_REPORTS)/clock_$$corner.txt.part $(ROUTE_REPORTS)/clock_$$corner.txt; \
 	    done'
+
+# ---------------------------------------------------------------- spares
+# Every spare cluster with its tile, cells and tie net, and the largest
+# distance from a standard-cell site to a cluster, on the placed and on the
+# routed layout.
+spare_report = SPARE_DEF=$(1) SPARE_LEFS="$(ROUTE_LEFS)" $(OPENROAD) -no_init -exit scripts/spare_report.tcl
+
+spare-report-placed: place
+	@set -o pipefail; $(call spare_report,$(PLACED_DEF)) | grep -v "^\[INFO ODB"
+
+spare-report: $(LAYOUT_TARGET)
+	@set -o pipefail; $(call spare_report,$(LAYOUT_DEF)) | grep -v "^\[INFO ODB"
+
+# A layout with one cluster taken away and one with a spare input cut must
+# each end the report on its FAIL line; this target passes only if both do.
+spare-report-bad: place
+	@for fault in cluster input; do \
+	    verdict=$$(SPARE_FAULT=$$fault SPARE_EXTRA=tests/cases/spare_report_bad.tcl $(call spare_report,$(PLACED_DEF)) 2>&1 | tail -1); \
+	    case "$$verdict" in \
+	        "spare_report: FAIL"*) echo "spare-report-bad, $$fault: $$verdict" ;; \
+	        *) echo "spare-report-bad: the $$fault fault did not fail the report: $$verdict"; exit 1 ;; \
+	    esac; \
+	done; \
+	echo "spare-report-bad: the report failed both bad layouts, as it must"
 
 # ---------------------------------------------------------------- pictures
 route-pictures: $(LAYOUT_TARGET)

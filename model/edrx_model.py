@@ -57,6 +57,7 @@ REG_FIRST_PATH = 0x054
 REG_TIMESTAMP = 0x058
 REG_PHR = 0x05C
 REG_FRAMES = 0x060
+REG_SEARCH_STATS = 0x064
 
 
 @dataclass(frozen=True)
@@ -696,6 +697,21 @@ class FrameRecord:
     sfd_trace: list = field(default_factory=list)
 
 
+@dataclass
+class StateChange:
+    """A change of state that SEARCH_STATS counts: SEARCH to SFD, or SFD to
+    SEARCH on the timeout. chip is where the model places it, group_end the
+    end of the group whose result set it up, symbols the timeout's length."""
+    chip: int
+    group_end: int
+    symbols: int = 0
+
+
+def search_stats(detections, timeouts):
+    """SEARCH_STATS for the numbers of changes; both fields wrap."""
+    return ((timeouts & 0xFFFF) << 16) | (detections & 0xFFFF)
+
+
 class Receiver:
     def __init__(self, energy, timing=None):
         self.energy = np.asarray(energy, dtype=np.int64)
@@ -703,6 +719,9 @@ class Receiver:
         self.groups = []
         self.frames = []
         self.events = []
+        self.detections = []
+        self.sfd_timeouts = []
+        self.late_hits = []
 
     # -------------------------------------------------------------- session
     def run(self, start, stop, cfg, restart=None, stop_kind="end"):
@@ -713,6 +732,8 @@ class Receiver:
         while search_start is not None and search_start < stop:
             frame = self.search(search_start, stop, cfg)
             if frame is None:
+                if stop_kind == "end":
+                    self.late_hits += self._late
                 return
             if not self.receive(frame, stop, cfg):
                 if stop_kind == "disable":
@@ -735,10 +756,20 @@ class Receiver:
             g += 1
         taps = cfg.code_taps()
 
+        def expiry(res):
+            return res.start + GROUP_CHIPS + self.timing.result + BINS * cfg.sfd_timeout
+
+        def searching_at_stop():
+            self._log_groups(results, stop)
+            self._late = self._late_hits(start, len(results), stop, cfg, pending)
+            return None
+
+        self._late = []
         pending = [r for r in results if r.hit]
         ref = None
         detector = None
         timeout = None
+        timeout_group = None
         m = None
         while True:
             activation = None
@@ -746,12 +777,13 @@ class Receiver:
                 activation = pending[0].start + GROUP_CHIPS + self.timing.arm
             if ref is None:
                 if activation is None or activation >= stop:
-                    self._log_groups(results, stop)
-                    return None
+                    return searching_at_stop()
                 res = pending.pop(0)
+                self.detections.append(StateChange(activation, res.start + GROUP_CHIPS))
                 ref = make_reference(res, cfg)
                 detector = SfdDetector()
-                timeout = res.start + GROUP_CHIPS + self.timing.result + BINS * cfg.sfd_timeout
+                timeout = expiry(res)
+                timeout_group = res.start + GROUP_CHIPS
                 m = ref.first_boundary_from(activation)
                 sym_start = ref.boundary(m)
                 continue
@@ -762,17 +794,27 @@ class Receiver:
             switched = False
             if activation is not None and activation < sym_stop and activation < stop:
                 res = pending.pop(0)
-                timeout = res.start + GROUP_CHIPS + self.timing.result + BINS * cfg.sfd_timeout
+                timeout = expiry(res)
+                timeout_group = res.start + GROUP_CHIPS
                 next_ref = make_reference(res, cfg)
                 next_m = next_ref.first_boundary_from(sym_start + 248)
                 sym_stop = next_ref.boundary(next_m)
                 switched = True
+
+            # A result before the timeout restarts it even while its profile
+            # is still being written. One in the timeout's own chip does not.
+            for res in pending:
+                if res.start + GROUP_CHIPS + self.timing.result >= timeout:
+                    break
+                timeout = expiry(res)
+                timeout_group = res.start + GROUP_CHIPS
+            if sym_start >= timeout and timeout < stop:
+                self.sfd_timeouts.append(StateChange(timeout, timeout_group, cfg.sfd_timeout))
+                ref = None
+                continue
             if sym_stop > stop:
                 self._log_groups(results, stop)
                 return None
-            if sym_start >= timeout:
-                ref = None
-                continue
             sig, noise = symbol_energies(self.energy, sym_start, sym_stop, ref.weights, taps)
             if detector.symbol(sig, noise):
                 match_chip = sym_stop - 1
@@ -783,6 +825,17 @@ class Receiver:
             ref = next_ref
             m = next_m
             sym_start = sym_stop
+
+    def _late_hits(self, start, evaluated, stop, cfg, waiting):
+        """Ends of the detecting groups that would leave SEARCH only after
+        stop, because their result or profile is not ready by then."""
+        ends = [r.start + GROUP_CHIPS for r in waiting]
+        g = evaluated
+        while start + (g + 1) * GROUP_CHIPS <= stop:
+            if detect_group(segment_profiles(self.energy, start + g * GROUP_CHIPS), cfg).hit:
+                ends.append(start + (g + 1) * GROUP_CHIPS)
+            g += 1
+        return ends
 
     def _log_groups(self, results, until):
         for r in results:

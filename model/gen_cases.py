@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import filecmp
 import os
 import sys
@@ -31,6 +32,9 @@ OP_CORE_RESET = 4
 OP_APB_RESET = 5
 OP_END = 6
 OP_READ_ERROR = 7
+OP_WRITE_ERROR = 8
+OP_READ_AFTER_RESET = 9
+OP_READ_AT_END = 10
 
 # 3 words in 5 cycles
 RATE_PATTERN = (1, 0, 1, 0, 1)
@@ -40,6 +44,15 @@ RATE_PATTERN = (1, 0, 1, 0, 1)
 # restart after a frame's last chip).
 LATENCIES = ((300, 100, 16), (500, 175, 300), (1000, 200, 1500))
 CHIPS_PER_CYCLE = 4.8
+
+# A SEARCH_STATS read must find the counters settled at every corner: no
+# change in the cycles before it that the crossing needs (16 pclk cycles),
+# nor in those it may wait behind earlier commands. Core-side reads are
+# refused until the core reports ready after a reset.
+STATS_BEFORE = 60
+STATS_AFTER = 200
+READY_CYCLES = 200
+WORDS_PER_SYMBOL = 62
 
 # Test configuration: the reset set, which includes a zero step
 DRIFT_TEST = (-16, -8, 0, 8, 16, 24, -24)
@@ -62,6 +75,7 @@ class Segment:
     energy: np.ndarray
     word_cycle: list = field(default_factory=list)
     sessions: list = field(default_factory=list)
+    dense: bool = False
 
 
 class Case:
@@ -78,6 +92,7 @@ class Case:
         self.expected = []
         self.truths = []
         self.reads = []
+        self.stats_reads = []
         self.timestamps = []
         self.intent = []
 
@@ -88,9 +103,9 @@ class Case:
         self.segment = None
         return self.air
 
-    def render(self):
+    def render(self, dense=False):
         energy = self.air.render(self.rng, self.dof)
-        self.segment = Segment(energy)
+        self.segment = Segment(energy, dense=dense)
         self.segments.append(self.segment)
         self.word = 0
         return self.segment
@@ -113,7 +128,7 @@ class Case:
         energy = self.segment.energy
         stop = min(self.word + words, len(energy) // 8)
         while self.word < stop:
-            if dense or self.dense or RATE_PATTERN[self.phase % 5]:
+            if dense or self.dense or self.segment.dense or RATE_PATTERN[self.phase % 5]:
                 chips = energy[8 * self.word:8 * self.word + 8]
                 value = 1 << 40
                 for k, e in enumerate(chips):
@@ -153,6 +168,15 @@ class Case:
 
     def end(self, cycle):
         self.cmd(OP_END, cycle)
+        self.end_cycle = cycle
+
+    def write_refused(self, cycle, addr, data):
+        self.cmd(OP_WRITE_ERROR, cycle, addr, data)
+
+    def read_after_reset(self, cycle, addr):
+        """A core-side read in the first cycle after a core reset, which
+        reads zero whether or not the core is ready."""
+        self.cmd(OP_READ_AFTER_RESET, cycle, addr, 0)
 
     # ---------------------------------------------------------------- model
     def session(self, start_chip, cfg, stop_chip=None, stop_kind="end"):
@@ -174,10 +198,10 @@ class Case:
 
     def simulate(self, latencies):
         arm, result, restart = latencies
-        rate = 8.0 if self.dense else CHIPS_PER_CYCLE
-        timing = rx.Timing(arm=int(arm * rate), result=int(result * rate))
         runs = []
         for seg in self.segments:
+            rate = 8.0 if self.dense or seg.dense else CHIPS_PER_CYCLE
+            timing = rx.Timing(arm=int(arm * rate), result=int(result * rate))
             receiver = rx.Receiver(seg.energy, timing)
             sent = 8 * len(seg.word_cycle)
             for start, stop, cfg, kind in seg.sessions:
@@ -227,6 +251,78 @@ class Case:
         self.read(cycle, rx.REG_DET_INFO, info)
         self.read(cycle, rx.REG_DET_SUM, total)
         return info, total
+
+    # ---------------------------------------------------------------- search statistics
+    def segment_at(self, cycle):
+        """Index of the segment whose core reset last ended before cycle."""
+        index = 0
+        for op, at, _, data in self.cmds:
+            if op == OP_CORE_RESET and cycle - READY_CYCLES - data <= at <= cycle + STATS_AFTER:
+                raise RuntimeError(f"{self.name}: SEARCH_STATS read at cycle {cycle} too close to a core reset")
+            if op == OP_CORE_RESET and at < cycle:
+                index += 1
+        return index
+
+    def change_cycles(self, segment, change, detection, latencies):
+        """Cycles at which a counted change can happen: where the model puts
+        its chip, and where the design's cycle latencies put it when the
+        input pauses between the group's last word and the change."""
+        arm, result, _ = latencies
+        cycles = segment.word_cycle
+        last_word = cycles[(change.group_end - 1) // 8]
+        found = [cycles[change.chip // 8]]
+        if detection:
+            found.append(last_word + arm)
+        else:
+            word = bisect.bisect_right(cycles, last_word + result) + WORDS_PER_SYMBOL * change.symbols - 1
+            found.append(cycles[word] if word < len(cycles) else float("inf"))
+        return found
+
+    def stats_at(self, cycle):
+        """SEARCH_STATS at cycle, which must be the same at every corner and
+        settled around the read. None stands for after the end of the run."""
+        index = len(self.segments) - 1 if cycle is None else self.segment_at(cycle)
+        seg = self.segments[index]
+        values = set()
+        for latencies, runs in zip(LATENCIES, self.corners):
+            receiver = runs[index]
+            for end in receiver.late_hits:
+                entry = seg.word_cycle[(end - 1) // 8] + latencies[0]
+                if cycle is None or entry < cycle + STATS_AFTER:
+                    raise RuntimeError(f"{self.name}: a group ending at chip {end} may leave SEARCH "
+                                       f"after the last word")
+            counts = []
+            for changes, detection in ((receiver.sfd_timeouts, False), (receiver.detections, True)):
+                before = set()
+                for estimate in (0, 1):
+                    number = 0
+                    for change in changes:
+                        at = self.change_cycles(seg, change, detection, latencies)[estimate]
+                        if cycle is None or at < cycle - STATS_BEFORE:
+                            number += 1
+                        elif at <= cycle + STATS_AFTER:
+                            raise RuntimeError(f"{self.name}: SEARCH_STATS changes near the read at "
+                                               f"cycle {cycle} (corner {latencies})")
+                    before.add(number)
+                if len(before) != 1:
+                    raise RuntimeError(f"{self.name}: SEARCH_STATS at cycle {cycle} depends on the input pauses")
+                counts.append(before.pop())
+            values.add(rx.search_stats(counts[1], counts[0]))
+        if len(values) != 1:
+            raise RuntimeError(f"{self.name}: SEARCH_STATS at cycle {cycle} depends on latency")
+        return values.pop()
+
+    def read_stats(self, cycle):
+        value = self.stats_at(cycle)
+        self.stats_reads.append((cycle, value))
+        self.read(cycle, rx.REG_SEARCH_STATS, value)
+        return value
+
+    def read_stats_at_end(self):
+        value = self.stats_at(None)
+        self.stats_reads.append((None, value))
+        self.cmd(OP_READ_AT_END, self.end_cycle, rx.REG_SEARCH_STATS, value)
+        return value
 
     def want(self, outcome):
         """Outcome of the next found frame: its bytes, "error" (rx_error
@@ -337,6 +433,19 @@ def read_after(case, chip, addr, value, mask=None, delay=1400, segment=-1):
     case.read(cycle, addr, value, mask)
 
 
+def stats_after(case, chip, delay=1400, segment=-1):
+    seg = case.segments[segment]
+    return case.read_stats(case.cycle_of_chip(seg, min(chip, 8 * len(seg.word_cycle) - 1)) + delay)
+
+
+def detections(case, segment=0):
+    """Changes from SEARCH to SFD of a segment, the same at every corner."""
+    counts = {len(runs[segment].detections) for runs in case.corners}
+    if len(counts) != 1:
+        raise RuntimeError(f"{case.name}: the number of detections depends on latency")
+    return counts.pop()
+
+
 class EarlyLateOnly(rx.Demodulator):
     """Demodulator whose timing follows the early/late loop alone."""
 
@@ -402,6 +511,7 @@ def case_smoke():
             or any(trace[i][3] != decoy for i in chosen)):
         raise RuntimeError("smoke: the decoys are not placed as intended")
     case.end(case.cycle + 3000)
+    case.read_stats_at_end()
     return case
 
 
@@ -492,6 +602,11 @@ def case_rates():
     if ([t[0] for t in trace] != [t[0] for t in plain] or len(decoys) < 8
             or any(t[3] >= t[2] for t, p in zip(trace, plain) if t[2:4] != p[2:4])):
         raise RuntimeError("rates: the decoys are not placed as intended")
+    found = case.runs[0].frames
+    stats_after(case, found[1].end_chip, delay=600)
+    stats_after(case, found[3].end_chip)
+    if detections(case) != len(found):
+        raise RuntimeError("rates: a detection without its frame")
     case.end(case.cycle + 3000)
     return case
 
@@ -517,6 +632,15 @@ def case_preambles():
     finish_frame(case, end)
     case.play_all()
     case.solve()
+
+    found = case.runs[0].frames
+    entry = case.runs[0].detections[1].chip
+    refreshes = [g for g in case.runs[0].groups
+                 if g.hit and entry < g.start + rx.GROUP_CHIPS < found[1].match_chip]
+    if len(refreshes) < 4 or detections(case) != 2:
+        raise RuntimeError("preambles: the long preamble does not refresh its profile in SFD")
+    stats_after(case, found[0].end_chip)
+    stats_after(case, found[1].end_chip)
     case.end(case.cycle + 3000)
     return case
 
@@ -574,6 +698,7 @@ def case_drift():
     edge_group = [g for g in case.runs[0].groups if g.start == edge][0]
     if edge_group.hyp != 0 or edge_group.step != -32:
         raise RuntimeError("drift: edge group not won by the -2.0 hypothesis")
+    stats_after(case, case.runs[0].frames[3].end_chip)
     case.end(case.cycle + 1000)
     return case
 
@@ -676,6 +801,7 @@ def case_errors():
     read_after(case, frames_found[5].end_chip, rx.REG_PHR, frames_found[5].phr.register())
     case.end(case.cycle + 2000)
     case.read(case.cycle + 1500, rx.REG_FRAMES, (3 << 16) | 6)
+    case.read_stats(case.cycle + 1500)
     return case
 
 
@@ -736,8 +862,25 @@ def case_resets():
     case.session(case.next_chip(), new)
     case.play_all()
     case.solve()
+
+    # counted before the core reset, cleared by it, kept through the APB reset
+    case.read_stats(reset - 300)
+    case.cmd(OP_READ_ERROR, reset + 30, rx.REG_SEARCH_STATS)
+    case.read_stats(reset + 400)
+    found_frames = case.runs[1].frames
+    stats_after(case, found_frames[0].end_chip)
+    if case.read_stats(after) != 2:
+        raise RuntimeError("resets: the APB reset does not fall after two detections")
+    stats_after(case, found_frames[2].end_chip)
     case.end(case.cycle + 3000)
     return case
+
+
+# Counting segment of the noise run: groups, SFD_TIMEOUT, and words after
+# the last group, too few for another group
+COUNT_GROUPS = 16
+COUNT_TIMEOUT = 20
+COUNT_TAIL = 1600
 
 
 def case_noise():
@@ -769,6 +912,20 @@ def case_noise():
     case.write(gap + 1740, rx.REG_CTRL, 1)
     case.session(case.next_chip(), other)
     case.play_all()
+
+    # After a core reset, noise at one word a cycle, in which every group
+    # detects at ratio 1.0 and times out before the next result.
+    case.idle(20)
+    reset = case.cycle
+    counting = replace(other, det_ratio=0x10, sfd_timeout=COUNT_TIMEOUT)
+    case.cmd(OP_CORE_RESET, reset, 0, 100)
+    case.write(reset + 30, rx.REG_DET_RATIO, counting.det_ratio)
+    case.write(reset + 30, rx.REG_SFD_TIMEOUT, counting.sfd_timeout)
+    case.idle(1100)
+    case.new_segment(COUNT_GROUPS * rx.GROUP_CHIPS + 8 * COUNT_TAIL)
+    case.render(dense=True)
+    case.session(0, counting)
+    case.play_all()
     case.solve()
 
     for g in (0, 4, 9):
@@ -779,9 +936,25 @@ def case_noise():
 
     # no group has detected, so the core is still searching
     for g in (1, 6):
-        read_after(case, g * rx.GROUP_CHIPS + rx.GROUP_CHIPS // 2, rx.REG_CORE_STATE, 1, delay=0)
+        read_after(case, g * rx.GROUP_CHIPS + rx.GROUP_CHIPS // 2, rx.REG_CORE_STATE, 1, delay=0,
+                   segment=0)
     found = case.runs[0].frames[0]
-    read_after(case, found.end_chip, rx.REG_PHR, found.phr.register(), delay=600)
+    read_after(case, found.end_chip, rx.REG_PHR, found.phr.register(), delay=600, segment=0)
+    stats_after(case, 10 * rx.GROUP_CHIPS, delay=600, segment=0)
+    stats_after(case, found.end_chip, delay=600, segment=0)
+
+    counted = case.runs[1]
+    if (len(counted.detections) != COUNT_GROUPS or len(counted.sfd_timeouts) != COUNT_GROUPS
+            or counted.frames):
+        raise RuntimeError("noise: the counting groups do not each detect and time out")
+    case.cmd(OP_READ_ERROR, reset + 40, rx.REG_SEARCH_STATS)
+    case.read_after_reset(reset + 100, rx.REG_SEARCH_STATS)
+    case.read_stats(reset + 400)
+
+    # first detection before its timeout, then 15 and 16 of each
+    stats_after(case, rx.GROUP_CHIPS - 1, delay=1100)
+    for g in (COUNT_GROUPS - 2, COUNT_GROUPS - 1):
+        stats_after(case, (g + 1) * rx.GROUP_CHIPS - 1, delay=1800)
 
     # The missed frame's full group would detect at the reset ratio, so its
     # DET_INFO (peak under the new code, no hit) shows that both writes arrived.
@@ -792,6 +965,12 @@ def case_noise():
     case.check_group(0, full[0].start)
     case.end(case.cycle + 1000)
     return case
+
+
+# Chips after the end of the enable run's last detecting group at which it
+# is disabled, later than its profile at every corner and long before its
+# timeout
+SFD_DISABLE_LEAD = 8000
 
 
 def case_enable():
@@ -840,7 +1019,14 @@ def case_enable():
     case.idle(800)
     case.write(case.cycle - 400, rx.REG_CTRL, 1)
     third = case.next_chip()
-    case.session(third, second)
+
+    # disabled in SFD, after the first group of the third search detects
+    case.play_to_chip(third + rx.GROUP_CHIPS + SFD_DISABLE_LEAD)
+    disable = case.cycle
+    case.write(disable, rx.REG_CTRL, 0)
+    case.play(8)
+    off = case.next_chip()
+    case.session(third, second, stop_chip=off, stop_kind="disable")
     case.play_all()
     case.solve()
 
@@ -848,7 +1034,15 @@ def case_enable():
         if g.start == cut_group:
             raise RuntimeError("enable: the cut group has a result")
     case.check_group(0, third)
+    for runs in case.corners:
+        record = runs[0]
+        if len(record.detections) != 2 or record.sfd_timeouts or record.detections[1].chip >= off:
+            raise RuntimeError("enable: the disable does not fall in SFD")
+    stats_after(case, case.runs[0].frames[0].end_chip)
+    case.read_stats(disable - 300)
+    case.read_stats(disable + 300)
     case.end(case.cycle + 1000)
+    case.read_stats(case.end_cycle - 300)
     return case
 
 
@@ -923,7 +1117,16 @@ def case_sfd():
                if g.start > last.start and g.start + rx.GROUP_CHIPS < read_chip]
     if not between or any(g.hit for g in between):
         raise RuntimeError("sfd: the timeout read is not placed as intended")
-    case.read(case.cycle_of_chip(case.segments[0], read_chip), rx.REG_CORE_STATE, 1)
+    timed_out = case.cycle_of_chip(case.segments[0], read_chip)
+    case.read(timed_out, rx.REG_CORE_STATE, 1)
+
+    # one detection and one timeout, and a write to SEARCH_STATS changes nothing
+    if case.read_stats(timed_out) != 0x0001_0001:
+        raise RuntimeError("sfd: the orphan preamble does not count once each")
+    case.write_refused(timed_out + 10, rx.REG_SEARCH_STATS, 0xFFFFFFFF)
+    case.write_refused(timed_out + 10, rx.REG_SEARCH_STATS, 0)
+    case.read_stats(timed_out + 20)
+    stats_after(case, frames[1].end_chip)
     case.end(case.cycle + 3000)
     return case
 
@@ -1006,6 +1209,7 @@ def case_firstpath():
     read_after(case, found[1].timestamp + 5000, rx.REG_PHR, found[0].phr.register(), delay=0)
     for frame_record in found:
         read_after(case, frame_record.end_chip, rx.REG_PHR, frame_record.phr.register(), delay=700)
+    stats_after(case, found[3].end_chip)
     case.end(case.cycle + 3000)
     return case
 
@@ -1093,6 +1297,13 @@ def case_aborts():
                    segment=segment)
         read_after(case, record.end_chip, rx.REG_PHR, record.phr.register(), delay=700,
                    segment=segment)
+
+    # The count before the core reset depends on where the disable meets the
+    # first profile, so it is not read. The reset falls in SFD and clears it.
+    case.cmd(OP_READ_ERROR, reset + 30, rx.REG_SEARCH_STATS)
+    case.read_after_reset(reset + 100, rx.REG_SEARCH_STATS)
+    case.read_stats(reset + 400)
+    stats_after(case, case.runs[1].frames[0].end_chip, segment=1)
     case.end(case.cycle + 3000)
     return case
 
@@ -1122,9 +1333,11 @@ def summary(case):
     sfd = sum(1 for e in case.expected if e >> 60 == rx.EV_SFD)
     nbytes = sum(1 for e in case.expected if e >> 60 == rx.EV_BYTE)
     term = sum(1 for e in case.expected if e >> 60 == rx.EV_TERM)
+    stats = " ".join(f"{v:08x}" for _, v in case.stats_reads) or "-"
     return (f"{case.name:12s} cycles {case.cycle:6d}  rx_sfd {sfd}  bytes {nbytes:4d}  "
             f"term {term}  reads {len(case.reads)}  timestamps "
-            + " ".join(f"{t}/{m}" for t, m in case.timestamps))
+            + " ".join(f"{t}/{m}" for t, m in case.timestamps)
+            + f"  search stats {stats}")
 
 
 def generate(folder, names):

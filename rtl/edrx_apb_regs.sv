@@ -50,6 +50,7 @@ module edrx_apb_regs
   localparam logic [11:0] ADDR_TIMESTAMP     = 12'h058;
   localparam logic [11:0] ADDR_PHR           = 12'h05C;
   localparam logic [11:0] ADDR_FRAMES        = 12'h060;
+  localparam logic [11:0] ADDR_SEARCH_STATS  = 12'h064;
 
 
   // DRIFT_0 to DRIFT_6 fill the word slots 0x020 to 0x038, and slot 0x03C
@@ -148,6 +149,12 @@ module edrx_apb_regs
         core_side        = 1'b1;
         read_data[15:0]  = status.frame_count;
         read_data[31:16] = status.error_count;
+      end
+      ADDR_SEARCH_STATS: begin
+        read_only        = 1'b1;
+        core_side        = 1'b1;
+        read_data[15:0]  = status.detections;
+        read_data[31:16] = status.sfd_timeouts;
       end
       default: begin
         listed = drift_hit;

@@ -27,6 +27,8 @@ module edrx_ctrl
   input  logic          stream_busy,
 
   output edrx_state_e   state,
+  output logic          sfd_entry,
+  output logic          sfd_expiry,
   output logic          srch_run,
   output logic          core_idle,
   output logic          sfd_arm,
@@ -230,6 +232,10 @@ module edrx_ctrl
   end
 
   assign core_idle   = state == STATE_IDLE;
+
+  // Search statistics events
+  assign sfd_entry  = (state == STATE_SEARCH) && (state_next == STATE_SFD);
+  assign sfd_expiry = (state == STATE_SFD) && (state_next == STATE_SEARCH);
 
   // The data clock also runs through the SFD symbol that can complete the
   // match, because the demodulator takes its start at the match edge.

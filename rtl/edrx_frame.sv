@@ -64,6 +64,8 @@ module edrx_frame
   // ==========================================================================
 
   edrx_state_e          state;
+  logic                 sfd_entry;
+  logic                 sfd_expiry;
   logic                 sfd_arm;
   logic                 data_clk_en;
   logic                 demod_abort;
@@ -118,6 +120,8 @@ module edrx_frame
     .phr_length      (phr_length),
     .stream_busy     (stream_busy),
     .state           (state),
+    .sfd_entry       (sfd_entry),
+    .sfd_expiry      (sfd_expiry),
     .srch_run        (srch_run),
     .core_idle       (core_idle),
     .sfd_arm         (sfd_arm),
@@ -317,6 +321,10 @@ module edrx_frame
   logic                 stat_phr_corrected;
   logic [15:0]          stat_frames;
   logic [15:0]          stat_errors;
+  logic [15:0]          stat_detections;
+  logic [15:0]          stat_sfd_timeouts;
+  logic                 stat_sfd_entry;
+  logic                 stat_sfd_expiry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,6 +340,10 @@ module edrx_frame
       stat_phr_corrected <= 1'b0;
       stat_frames        <= '0;
       stat_errors        <= '0;
+      stat_detections    <= '0;
+      stat_sfd_timeouts  <= '0;
+      stat_sfd_entry     <= 1'b0;
+      stat_sfd_expiry    <= 1'b0;
     end else begin
       if (det_valid) begin
         stat_det_hit     <= det_hit;
@@ -356,6 +368,20 @@ module edrx_frame
         if (rx_error) begin
           stat_errors <= stat_errors + 16'd1;
         end
+      end
+
+      // The timeout's next state waits for the SFD match compare, which
+      // leaves no room for the increment in the same cycle, so each state
+      // change is counted one cycle after it.
+      stat_sfd_entry  <= sfd_entry;
+      stat_sfd_expiry <= sfd_expiry;
+
+      if (stat_sfd_entry) begin
+        stat_detections <= stat_detections + 16'd1;
+      end
+
+      if (stat_sfd_expiry) begin
+        stat_sfd_timeouts <= stat_sfd_timeouts + 16'd1;
       end
     end
   end
@@ -388,6 +414,8 @@ module edrx_frame
     status.phr_corrected = stat_phr_corrected;
     status.frame_count   = stat_frames;
     status.error_count   = stat_errors;
+    status.detections    = stat_detections;
+    status.sfd_timeouts  = stat_sfd_timeouts;
   end
 
 endmodule

@@ -65,6 +65,8 @@ package edrx_pkg;
 
   // ---------------------------------------------------------------- status, clk side
   typedef struct packed {
+    logic [15:0]         sfd_timeouts;
+    logic [15:0]         detections;
     logic [2:0]          state;
     logic                det_hit;
     logic [BIN_W-1:0]    det_phase;

@@ -2,28 +2,15 @@
 # edrx.toml : sign-off configuration of the edrx block
 # ============================================================================
 
-# Release 1.2: SEARCH_STATS added by a functional ECO on the routed release
-# 1.1 layout (plan, section 12). The design is the patched copy that make
-# builds from rtl/, tb/ and model/ with the patches in eco/, the layout is
-# the ECO round's (variant eco_1_2), and synthesis is the patched RTL's.
-
 include = "signoff/edrx.limits.toml"
-design  = "eco/design.json"
+design  = "design.json"
 
 # The GDS is the hand-off file (make views), with drawing metal under every
 # pin shape, so that DRC and LVS judge what the chip receives.
 [files]
-synth = "build/eco/synth/edrx.v"
-def   = "build/flow/results/sky130hd/edrx/eco_1_2/6_final.def"
+synth = "build/synth/edrx.v"
+def   = "build/flow/results/sky130hd/edrx/base/6_final.def"
 gds   = "build/views/edrx.gds"
-
-# ---------------------------------------------------------------- frozen start
-# The rebuilt release 1.1 layout, shown equal to the released one by make
-# eco-start. No start cell moves; the patch adds cells in free sites.
-[frozen]
-start  = "build/flow/results/sky130hd/edrx/base/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a functional ECO on the closed release 1.1 layout: its cells, pins and outline stay"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -226,7 +213,7 @@ max    = 115.0
 # The marker latency must be the same in every frame, so a marker one cycle
 # late in every second frame must fail the bench.
 [[fault]]
-patch = "tests/faults/late_sfd_eco.patch"
+patch = "tests/faults/late_sfd.patch"
 fails = "bench"
 
 # ---------------------------------------------------------------- hand-off views
