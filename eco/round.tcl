@@ -17,7 +17,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set started [clock seconds]
 
-foreach script {netlist place scan fill spares} {
+source $::env(ECO_SCRIPTS)/../flow/spares.tcl
+foreach script {netlist place scan fill} {
     source $::env(ECO_SCRIPTS)/$script.tcl
 }
 source $::env(ECO_PATCH)
@@ -85,7 +86,7 @@ eco_follow
 # ---------------------------------------------------------------- spares
 # The spare clusters go first, so that the crowded channel beside the
 # status registers keeps one; the patch's cells then take the sites left.
-eco_place_spares
+place_spares
 eco::elapsed "spares"
 
 # ---------------------------------------------------------------- patch

@@ -63,7 +63,7 @@ export RULES_TCL                      = $(FLOW_SCRIPTS)/rules.tcl
 export PRE_RESIZE_TCL                 = $(FLOW_SCRIPTS)/sram_drivers.tcl
 export SRAM_PINS_TCL                  = $(FLOW_SCRIPTS)/sram_pins.tcl
 export POST_RESIZE_TCL                = $(FLOW_SCRIPTS)/place_repair.tcl
-export PRE_DETAIL_PLACE_TCL           = $(FLOW_SCRIPTS)/rules.tcl
+export PRE_DETAIL_PLACE_TCL           = $(FLOW_SCRIPTS)/place_spares.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/place_report.tcl
 
 # ---------------------------------------------------------------- later stages

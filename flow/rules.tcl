@@ -101,15 +101,15 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # ---------------------------------------------------------------- padding
 # One site on each side of every cell with six or more signal pins, so that
-# its pins stay reachable. conb_1 gets the same, since it breaks npc.2 beside
-# some cells.
+# its pins stay reachable. Every pin but the supplies counts, the clock pin
+# too. conb_1 gets the same, since it breaks npc.2 beside some cells.
 set padded {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         if {[$master getType] ne "CORE"} continue
         set signals 0
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL"} {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
                 incr signals
             }
         }

@@ -422,11 +422,23 @@ proc scan_loads {net} {
     return $found
 }
 
+# A spare flip-flop has every input on the net of a tie cell and belongs on
+# no chain.
+proc is_spare {inst} {
+    set nets [lsort -unique [lmap iterm [input_terms $inst] {[$iterm getNet] getName}]]
+    if {[llength $nets] != 1} { return 0 }
+    set driver [driver_of [[lindex [input_terms $inst] 0] getNet]]
+    expr {$driver ne "" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]}
+}
+
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && [is_spare $inst]} {
+        incr spare_flops
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
         lappend scan_flops $inst
     } elseif {[regexp {__e?df[a-z]+_\d+$} $name]} {
         incr plain_flops
@@ -497,7 +509,7 @@ if {$plain_flops} {
     lappend chain_notes "$plain_flops flip-flops without scan"
 }
 verdict $chain_ok scan_chains [expr {$chain_ok ?
-    "[llength $chains] chains, [llength $scan_flops] scan flip-flops, clk chains of [join [lsort -unique -integer $clk_lengths] { or }], chain 15 of [llength [lindex $chains end 1]] pclk flip-flops"
+    "[llength $chains] chains, [llength $scan_flops] scan flip-flops ($spare_flops tied spares on none), clk chains of [join [lsort -unique -integer $clk_lengths] { or }], chain 15 of [llength [lindex $chains end 1]] pclk flip-flops"
     : "[llength $chains] chains; [join [lrange $chain_notes 0 5] {; }]"}]
 
 # ---------------------------------------------------------------- routing layers

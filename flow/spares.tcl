@@ -27,16 +27,15 @@ set ::spare_cells {
 set ::spare_room      4.0
 
 # ---------------------------------------------------------------- padding rule
-# One site on each side of cells with six or more signal pins, and of conb_1.
-# Pins of use CLOCK count as signal pins here, so sdfrtp_1 (five SIGNAL pins
-# and CLK) is padded, which a count of SIGNAL pins alone would miss.
+# One site on each side of cells with six or more pins other than supplies,
+# and of conb_1, as flow/rules.tcl counts them.
 set ::spare_padded {}
 proc spare_padding {master} {
     set name [$master getName]
     if {![dict exists $::spare_padded $name]} {
         set signals 0
         foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
                 incr signals
             }
         }
@@ -92,7 +91,12 @@ proc spare_gaps {segments intervals x_low x_high left right} {
 }
 
 # ---------------------------------------------------------------- placement
-proc eco_place_spares {} {
+# In the flow the clusters are placed after global placement, when only
+# fixed cells hold their sites: placed cells are not yet legal and are left
+# out of the count, and the clusters are made FIRM, so that every later
+# legalization places the other cells around them. On a routed layout every
+# cell holds its site and the clusters stay PLACED.
+proc place_spares {{before_legalization 0}} {
     set start [clock milliseconds]
     set db    [ord::get_db]
     set block [ord::get_db_block]
@@ -156,6 +160,7 @@ proc eco_place_spares {} {
         if {![regexp {__(fill|decap|tap)} [$master getName]]} {
             set cell_area [expr {$cell_area + double([$box dx]) * [$box dy]}]
         }
+        if {$before_legalization && ![$inst isFixed]} continue
         if {![$master isBlock]} {
             lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [spare_padding $master]]
         }
@@ -304,7 +309,7 @@ proc eco_place_spares {} {
                 set inst [odb::dbInst_create $block $master $name]
                 $inst setOrient [lindex [dict get $segments $line] 0 2]
                 $inst setLocation $x $line
-                $inst setPlacementStatus PLACED
+                $inst setPlacementStatus [expr {$before_legalization ? "FIRM" : "PLACED"}]
                 spare_occupy $line $x [expr {$x + [$master getWidth]}] $pad $pad
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
@@ -329,8 +334,8 @@ proc eco_place_spares {} {
     }
 
     # ---------------------------------------------------------------- padding and supplies
-    # Padding for the spares alone, so that later legalizations keep it. A
-    # padding of every sdfrtp_1 would also fall on the start cells.
+    # Padding for the spares by instance as well, so that a layout whose
+    # rules padded fewer masters still keeps it around them.
     if {[llength $padded_names]} {
         set_placement_padding -instances $padded_names -left 1 -right 1
     }
