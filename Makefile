@@ -109,6 +109,35 @@ power-sources: place
 include flow/route.mk
 include flow/views.mk
 
+# ---------------------------------------------------------------- pins
+# The outline, pins and pin order of release 1.2, held by a pin table made
+# from its abstract. pin-table writes the table again, for the record only.
+PIN_TABLE := tests/cases/pins_release_1_2.csv
+PIN_WORK  := $(BUILD)/pin_check
+
+.PHONY: pin-check pin-check-bad pin-table
+
+pin-check: views-lef
+	python3 scripts/pin_check.py $(PIN_TABLE) $(VIEWS)/edrx.lef --def $(VIEWS_DEF)
+
+# The committed abstract must pass and its copy with rx_data[3] one met3
+# pitch higher must fail on that pin alone; this target passes only if both do.
+pin-check-bad:
+	@mkdir -p $(PIN_WORK)
+	@python3 scripts/pin_check.py $(PIN_TABLE) views/edrx.lef > $(PIN_WORK)/committed.txt || { \
+	    cat $(PIN_WORK)/committed.txt; echo "pin-check-bad: views/edrx.lef does not pass, so the bad copy proves nothing"; exit 1; }
+	@python3 tests/cases/pin_check_bad.py views/edrx.lef $(PIN_WORK)/moved_pin.lef --pin 'rx_data[3]' --dy 0.68
+	@python3 scripts/pin_check.py $(PIN_TABLE) $(PIN_WORK)/moved_pin.lef > $(PIN_WORK)/moved_pin.txt; \
+	status=$$?; verdict=$$(tail -1 $(PIN_WORK)/moved_pin.txt); \
+	case "$$status $$verdict" in \
+	    "1 pin_check: FAIL"*": 1 pin differs (rx_data[3])") \
+	        echo "pin-check-bad: $$verdict"; echo "pin-check-bad: the check failed the moved pin, as it must" ;; \
+	    *) cat $(PIN_WORK)/moved_pin.txt; echo "pin-check-bad: the moved pin did not fail the check alone (exit status $$status)"; exit 1 ;; \
+	esac
+
+pin-table:
+	python3 scripts/pin_table.py 801f83f:views/edrx.lef -o $(PIN_TABLE)
+
 # ---------------------------------------------------------------- SRAM input slew
 # Routed slew at every SRAM input pin, read on the hand-off netlist and
 # parasitics, against the bounds derived in the plan's timing budgets.
@@ -268,8 +297,9 @@ equiv-spares-bad:
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
-ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad bench gate-check gate-check-bad mutants \
-    place early check-floorplan spare-report-placed spare-report-bad final layout-rules spare-report route-signoff
+ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad pin-check-bad bench gate-check gate-check-bad \
+    mutants place early check-floorplan spare-report-placed spare-report-bad final layout-rules spare-report pin-check \
+    route-signoff
 	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v
 	@echo "ci: all steps passed"
@@ -285,8 +315,8 @@ route-signoff: final
 # ones and whose GDS it judges, then the whole sign-off on the routed
 # layout and the project's own checks on the hand-off netlists. Every own check runs whatever the verdict and the others' results,
 # and the target fails if sign-off or any of them does.
-OWN_CHECKS := check-floorplan layout-rules clock-report spare-report sram-slew equiv scan-sim reset-sim gate-check \
-              gate-check-netlist supply-checks
+OWN_CHECKS := check-floorplan layout-rules clock-report spare-report-placed spare-report pin-check sram-slew equiv \
+              scan-sim reset-sim gate-check gate-check-netlist supply-checks
 
 signoff: final
 	@mkdir -p $(BUILD)/signoff
