@@ -16,7 +16,7 @@ export TREE_SCAN_TCL          = $(FLOW_SCRIPTS)/scan_free.tcl
 # ---------------------------------------------------------------- repair
 # Margins cover the step from the flow's wire estimates to the extracted
 # parasitics of sign-off (corner rules about 11% from nominal).
-export SETUP_SLACK_MARGIN     = 0.05
+export SETUP_SLACK_MARGIN     = 0.25
 export HOLD_SLACK_MARGIN      = 0.10
 
 # ---------------------------------------------------------------- global route
