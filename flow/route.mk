@@ -10,6 +10,7 @@
 #   make layout-rules-bad the same report, shown failing on tests/cases
 #   make clock-report     clock latency and skew at ss and ff
 #   make spare-report     spare clusters of the routed layout (-placed: placed)
+#   make spare-map        runs/edrx_spare_map.png, spare cells in red
 #   make route-pictures   runs/edrx_cts.png and runs/edrx_routed.png
 #
 # Included by the Makefile after its own variables. ROUTE_WORK and
@@ -32,7 +33,7 @@ ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/rules.tcl tools/flow.mk
 
 .PHONY: cts route final eco layout-rules layout-rules-bad clock-report spare-report spare-report-placed \
-        spare-report-bad route-pictures
+        spare-report-bad spare-map route-pictures
 
 # ---------------------------------------------------------------- clock tree
 cts: place
@@ -128,6 +129,10 @@ spare-report-bad: place
 	echo "spare-report-bad: the report failed both bad layouts, as it must"
 
 # ---------------------------------------------------------------- pictures
+spare-map: $(LAYOUT_TARGET)
+	python3 scripts/layout_map.py $(LAYOUT_DEF) runs/edrx_spare_map.png --lef $(CELL_LEF) --lef $(BUILD)/kit/$(SRAM).lef \
+	    --mark 'red=spare_*' --scale 0.4
+
 route-pictures: $(LAYOUT_TARGET)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE_RESULTS)/4_cts.def PICTURE_PNG=runs/edrx_cts.png \
 	    PICTURE_LEFS="$(ROUTE_LEFS)" $(PICTURE_EXE) -no_init -exit scripts/picture.tcl
