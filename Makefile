@@ -256,7 +256,20 @@ gate-check-bad:
 	        echo "gate-check-bad: some run passed or failed for another reason"; exit 1; \
 	    fi
 
-.PHONY: gate-check gate-check-netlist gate-check-bad
+# The configuration case with the configuration copy's gate forced open must
+# fail on the bench's own checks, not on the monitor.
+gate-check-config-bad:
+	@mkdir -p $(OWNCHECKS)/gate_check_bad
+	@log=$(OWNCHECKS)/gate_check_bad/config_gate_fault.log; \
+	$(PIN) $(GATE_SIM) $(GATE_FILES) +test=config +config_gate_fault > $$log 2>&1; \
+	if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH FAIL: clock gate' $$log; then \
+	    echo "gate-check-config-bad: $$(grep -m1 '^BENCH FAIL' $$log)"; \
+	    echo "gate-check-config-bad: the config run failed with the configuration gate forced open, as it must"; \
+	else \
+	    echo "gate-check-config-bad: the config run did not fail on its own checks, see $$log"; exit 1; \
+	fi
+
+.PHONY: gate-check gate-check-netlist gate-check-bad gate-check-config-bad
 
 # ---------------------------------------------------------------- supply netlist
 # The hand-off netlist with supplies through the proof and both runs
@@ -298,8 +311,8 @@ equiv-spares-bad:
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
 ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad pin-check-bad bench gate-check gate-check-bad \
-    mutants place early check-floorplan spare-report-placed spare-report-bad final layout-rules spare-report pin-check \
-    route-signoff
+    gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad final layout-rules \
+    spare-report pin-check route-signoff
 	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v
 	@echo "ci: all steps passed"

@@ -40,9 +40,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=regs", "+test=workload", "+test=rates", "+test=preambles", "+test=drift",
+    "plusargs": ["+test=regs", "+test=workload", "+test=rates +then=preambles", "+test=drift",
                  "+test=errors", "+test=resets", "+test=noise", "+test=enable", "+test=sfd",
-                 "+test=firstpath", "+test=aborts"]
+                 "+test=firstpath", "+test=aborts", "+test=config"]
   },
   "spec": "doc/plan.rst",
   "model": "model/edrx_model.py",

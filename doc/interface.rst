@@ -60,8 +60,8 @@ release of the core reset, and this count is the time base of
 -----------
 
 All ``rx_*`` outputs come from registers. ``rx_valid`` is high for one cycle
-per byte. ``rx_last`` and ``rx_error`` are meaningful only with
-``rx_valid``. ``rx_sfd`` is a one-cycle pulse exactly 6 cycles after the
+per byte. ``rx_data``, ``rx_last`` and ``rx_error`` are low in every cycle
+in which ``rx_valid`` is low (Section 5). ``rx_sfd`` is a one-cycle pulse exactly 6 cycles after the
 cycle in which the input word holding the last chip of the SFD is at the
 pins. ``rx_timestamp`` changes only in the cycle of ``rx_sfd`` and then
 holds the chip index of the first chip of the PHR, as the receiver places
@@ -168,10 +168,10 @@ edge of its clock after the pin rises. The first word accepted is the one
 with ``sample_valid`` high at the third rising edge of ``clk`` after
 ``rst_n`` rises (at the edges before it, the input register is still in
 reset). ``apb_pready`` rises at the third rising edge of ``pclk`` after
-``presetn`` rises. A transfer whose setup phase begins at the second rising
-edge or later is answered without a wait, and an earlier one waits with
-``apb_pready`` low. ``apb_pready`` is high only in the access phase of an
-answered transfer.
+``presetn`` rises and stays high from then on, in transfers and between
+them, until ``presetn`` falls again. A transfer whose setup phase begins at
+the second rising edge or later is answered without a wait, and an earlier
+one waits with ``apb_pready`` low.
 
 4.2 Core reset alone
 --------------------
@@ -193,8 +193,7 @@ zero once CORE_READY is set, until the core reports new values.
 
 When ``presetn`` alone is asserted, the configuration registers return to
 their reset values with the receiver disabled, and APB transfers wait with
-``apb_pready`` low. ``apb_pready`` is high only in the access phase of an
-answered transfer. The core sees the enable fall, abandons any frame, goes
+``apb_pready`` low. The core sees the enable fall, abandons any frame, goes
 to IDLE and closes an open byte stream with a termination beat. When the
 APB side leaves reset, the pending flag is set and the reset values are
 transferred to the core. A transfer in flight when ``presetn`` falls
@@ -259,3 +258,71 @@ Write to SEARCH_STATS                                      apb_pslverr, nothing 
 Two lanes with equal peaks                                 Lower hypothesis wins
 Equal peaks within a lane                                  Lower code offset wins
 =========================================================  ==============================================
+
+5. Outputs in every cycle
+=========================
+
+Every functional output comes from a register, so its value in any cycle
+is the one that the last rising edge of its clock, or a reset, gave it.
+The value of each output in every cycle is listed below, for ``rx_*`` in
+``clk`` cycles and for ``apb_*`` in ``pclk`` cycles. Before the first reset
+of its side an output is unknown. Each reset clears the output registers of
+its own side only. A core reset does not act on the APB outputs, and an APB
+reset reaches ``rx_*`` only through the disable that it causes
+(Section 4.3).
+
+=============  ==========================  ===================================================
+Output         When                        Value
+=============  ==========================  ===================================================
+rx_valid       Core reset                  Low, from ``rst_n`` falling
+rx_valid       Otherwise                   High for exactly one cycle per beat
+rx_data        ``rx_valid`` high           The byte, or zero in a termination beat
+rx_data        ``rx_valid`` low            Zero
+rx_last        ``rx_valid`` high           High on the last beat of the frame
+rx_last        ``rx_valid`` low            Low
+rx_error       ``rx_valid`` high           High only with ``rx_last`` (Section 2.2)
+rx_error       ``rx_valid`` low            Low
+rx_sfd         Every cycle                 High for the one cycle of each marker, else low
+rx_timestamp   Core reset                  Zero
+rx_timestamp   With ``rx_sfd``             The frame's first PHR chip, loaded with the marker
+rx_timestamp   Otherwise                   The value of the last marker, zero before the
+                                           first marker after a core reset
+apb_pready     APB reset                   Low, from ``presetn`` falling to the third rising
+                                           edge of ``pclk`` after it rises
+apb_pready     Otherwise                   High, in transfers and between them
+apb_prdata     APB reset                   Zero, until the first rising edge at which
+                                           ``apb_pready`` rises
+apb_prdata     Access phase                The transfer's read data, loaded at the end of its
+                                           setup phase, zero for a write or a refused access
+apb_prdata     Between transfers           Held: the last transfer's response as loaded
+                                           again at the edge that completed it
+apb_prdata     Setup phase                 Held, as between transfers
+apb_pslverr    APB reset                   Low
+apb_pslverr    Access phase                High for a refused access, loaded at the end of
+                                           the setup phase
+apb_pslverr    First cycle after a         The transfer's response as loaded again at the
+               transfer                    edge that completed it
+apb_pslverr    Later cycles without a      Low
+               transfer
+apb_pslverr    Setup phase                 Low, or the last transfer's response when the
+                                           setup phase directly follows its access phase
+=============  ==========================  ===================================================
+
+The slave loads ``apb_prdata`` and ``apb_pslverr`` at every rising edge of
+``pclk`` at which ``apb_psel`` is high, from the address, direction and
+core readiness at that edge, and clears ``apb_pslverr`` at every rising
+edge at which ``apb_psel`` is low. ``apb_prdata`` holds at those edges.
+The edge that completes a transfer therefore loads its response a second
+time. For a write, a read of a configuration register and an access to an
+address that is not listed, that gives the same values as the access
+phase. STATUS, the core-side registers and the core's readiness can change
+at that edge, so after a read of one of these registers ``apb_prdata`` and
+``apb_pslverr`` hold the response at the completing edge, which may differ
+from the one that the transfer returned. In a setup phase
+that directly follows a transfer, both outputs still show that transfer's
+response, and they take the new transfer's at the end of its setup phase.
+
+``scan_out`` is not a functional output. The RTL ties it low, and in the
+netlist each bit is driven by the last flip-flop of its scan chain, which
+holds functional state in the func mode.
+

@@ -1308,6 +1308,101 @@ def case_aborts():
     return case
 
 
+# Symbols of the code-5 preamble that pass before CODE and SCR_SEED are
+# written, inside the first group of its search
+CONFIG_WRITE_SYMBOL = 6
+
+# Groups of the timeout meeting. The cycle after each group's last word
+# that is left idle was placed by a run of the design: it is the cycle in
+# which the bus stage would hold a word as the group's result comes, so the
+# timer has counted exactly one group of words by the next result. Only
+# this place depends on the design's latencies, not the expected counts.
+MEETING_GROUPS = 6
+MEETING_PAUSE = 177
+
+
+def case_config():
+    case = Case("config", seed=113)
+    old = config(5)
+    new = config(6)
+
+    # CODE and SCR_SEED written while a code-5 preamble is searched, which
+    # the core takes only at the IDLE after that frame
+    searched = frame(5, 12, rx.RATE_6M8, preamble=128, salt=90)
+    p1 = 2 * rx.BINS + 150
+    end1 = p1 + frame_chips(searched)
+    restart = after_gap(end1)
+    found = frame(6, 10, rx.RATE_6M8, salt=91)
+    p2 = restart + 3 * rx.BINS + 211
+    case.new_segment(p2 + frame_chips(found) + 2000)
+    case.place(searched, p1)
+    case.place(found, p2)
+    case.want(searched.payload)
+    case.want(found.payload)
+    case.render()
+    seg = case.segment
+
+    case.program(0, old)
+    case.session(0, old, stop_chip=restart)
+    case.play_to_chip(p1 + CONFIG_WRITE_SYMBOL * rx.BINS)
+    written = case.cycle
+    case.write(written, rx.REG_SCR_SEED, new.scr_seed)
+    case.write(written, rx.REG_CODE, new.code_mag)
+    finish_frame(case, end1)
+    case.session(restart, new)
+    case.play_all()
+    case.idle(2000)
+
+    # After a core reset, noise at one word a cycle in which every group
+    # detects and SFD_TIMEOUT is one group long, so that each timeout falls
+    # on the chip of the next group's result, and the idle cycle puts it in
+    # that result's cycle.
+    reset = case.cycle
+    meeting = replace(new, det_ratio=0x10, sfd_timeout=rx.SYMS_PER_GRP)
+    case.cmd(OP_CORE_RESET, reset, 0, 100)
+    case.write(reset + 30, rx.REG_DET_RATIO, meeting.det_ratio)
+    case.write(reset + 30, rx.REG_SFD_TIMEOUT, meeting.sfd_timeout)
+    case.idle(1100)
+    case.new_segment(MEETING_GROUPS * rx.GROUP_CHIPS + 8 * COUNT_TAIL)
+    case.render(dense=True)
+    case.session(0, meeting)
+    for g in range(MEETING_GROUPS):
+        case.play_to_chip((g + 1) * rx.GROUP_CHIPS)
+        case.play(MEETING_PAUSE - 1)
+        case.idle(1)
+    case.play_all()
+    case.solve()
+
+    # the registers read the new set at once, and the transfer waits
+    first = case.runs[0].detections[0]
+    if case.cycle_of_chip(seg, first.group_end - 1) < written + 400:
+        raise RuntimeError("config: the writes do not fall before the first detecting group ends")
+    case.read(written + 100, rx.REG_CODE, new.code_mag)
+    case.read(written + 100, rx.REG_SCR_SEED, new.scr_seed)
+    case.read(written + 100, rx.REG_STATUS, 0x2, mask=0x2)
+    case.read(written + 100, rx.REG_CORE_STATE, 1)
+
+    found_frames = case.runs[0].frames
+    if len(found_frames) != 2 or found_frames[1].reference.result.start < restart:
+        raise RuntimeError("config: the second frame is not found by the new code")
+    for record in found_frames:
+        read_after(case, record.end_chip, rx.REG_TIMESTAMP, record.timestamp, delay=600, segment=0)
+        read_after(case, record.end_chip, rx.REG_PHR, record.phr.register(), delay=700, segment=0)
+    stats_after(case, found_frames[1].end_chip, segment=0)
+
+    # every timeout counts, and so does each next entry into SFD
+    met = case.runs[1]
+    if (len(met.detections) != MEETING_GROUPS or len(met.sfd_timeouts) != MEETING_GROUPS - 1
+            or met.frames):
+        raise RuntimeError("config: the groups do not each detect and meet the timeout")
+    for timeout, later in zip(met.sfd_timeouts, met.groups[1:]):
+        if timeout.chip != later.start + rx.GROUP_CHIPS + met.timing.result:
+            raise RuntimeError("config: a timeout and the next result are not on one chip")
+    stats_after(case, MEETING_GROUPS * rx.GROUP_CHIPS - 1, delay=1800, segment=1)
+    case.end(case.cycle + 1000)
+    return case
+
+
 CASE_BUILDERS = {
     "smoke": case_smoke,
     "workload": case_workload,
@@ -1321,6 +1416,7 @@ CASE_BUILDERS = {
     "sfd": case_sfd,
     "firstpath": case_firstpath,
     "aborts": case_aborts,
+    "config": case_config,
 }
 
 

@@ -6,8 +6,9 @@
   // Gates and their pins
   // ==========================================================================
 
-  localparam int NUM_GATES = 35;
-  localparam int GATE_B    = 1;
+  localparam int NUM_GATES   = 35;
+  localparam int GATE_B      = 1;
+  localparam int GATE_CONFIG = 13;
 
   localparam string GATE_NAME [NUM_GATES] = '{
     "u_search.g_group[0].u_clk_gate",
@@ -286,6 +287,23 @@
     end
   end
 
+  // +config_gate_fault does the same to the gate of the core's copy of the
+  // configuration. The monitor leaves that gate alone then, so that the run
+  // shows what the testbench's own checks see of it.
+  bit config_gate_forced = 1'b0;
+
+  initial begin
+    if ($test$plusargs("config_gate_fault")) begin
+      config_gate_forced = 1'b1;
+`ifdef EDRX_GATE_NETLIST
+      force dut.\u_cfg_sync.u_cfg_gate.u_cell .GCLK = dut.\u_cfg_sync.u_cfg_gate.u_cell .CLK;
+`else
+      force dut.u_cfg_sync.u_cfg_gate.u_cell.GCLK = dut.u_cfg_sync.u_cfg_gate.u_cell.CLK;
+`endif
+      $display("note: %s forced open, and not judged", GATE_NAME[GATE_CONFIG]);
+    end
+  end
+
   // ==========================================================================
   // Cycle check
   // ==========================================================================
@@ -298,6 +316,7 @@
     string enable;
 
     if (!results_armed || failed || test_mode !== 1'b0) return;
+    if (config_gate_forced && gate == GATE_CONFIG) return;
     if ($isunknown(held)) begin
       fail($sformatf("clock gate %s: enable unknown in the low phase", GATE_NAME[gate]));
       return;
@@ -352,6 +371,7 @@
       $display("clock gate %s open %7d  closed %7d", name, gate_open[gate], gate_closed[gate]);
     end
     for (int gate = 0; gate < NUM_GATES && !failed; gate++) begin
+      if (config_gate_forced && gate == GATE_CONFIG) continue;
       if (gate_closed[gate] == 0) begin
         fail($sformatf("clock gate %s was never seen closed", GATE_NAME[gate]));
       end else if (gate_open[gate] == 0) begin
