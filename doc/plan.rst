@@ -846,15 +846,15 @@ gated clock and keeps no hold multiplexer, so the enable is its load
 condition and a gate held open changes the register. The gates are listed
 below in the order of the savings estimated in the power breakdown.
 
-=====================================  ==========  ===================================  =====
-Gate                                   Flip-flops  Enable                               Duty
-=====================================  ==========  ===================================  =====
-u_search.u_window_gate                 544         ``seq_state`` is PASS                2.2%
-u_search.g_hyp[h].u_combine.u_clk_gate 4 x 123     ``seq_state`` is PASS                2.2%
-u_status_sync.u_held_gate              151         ``send`` (report and taken equal)    12%
-u_cfg_sync.u_cfg_gate                  133         ``capture`` (request, core idle)     0.01%
-u_frame.u_sfd.u_act_gate               79          ``bus_valid`` and ``d2_switch``      0.01%
-=====================================  ==========  ===================================  =====
+========================================  ==========  ===================================  =====
+Gate                                      Flip-flops  Enable                               Duty
+========================================  ==========  ===================================  =====
+u_search.u_window_gate                    544         ``seq_state`` is PASS                2.2%
+u_search.g_hyp[h].u_combine.u_clk_gate    4 x 123     ``seq_state`` is PASS                2.2%
+u_status_sync.u_held_gate                 151         ``send`` (report and taken equal)    12%
+u_cfg_sync.u_cfg_gate                     133         ``capture`` (request, core idle)     0.01%
+u_frame.u_sfd.u_act_gate                  79          ``bus_valid`` and ``d2_switch``      0.01%
+========================================  ==========  ===================================  =====
 
 The segment windows and the combiners shift and add in every cycle, but
 their results are used only while a pass runs. The lanes take the combined
@@ -1024,7 +1024,7 @@ The round, in order:
 12.3 Spare cells
 ----------------
 
-eco/spares.tcl covers the core with 150 um tiles from its lower-left corner
+flow/spares.tcl covers the core with 150 um tiles from its lower-left corner
 and puts one cluster in every tile whose free sites hold four padded
 clusters, skipping macros, their 10 um halos and blockages. A cluster is a
 conb_1 and, tied to its LO output, two inv_2, two nand2_2, two nor2_2, an
@@ -1074,3 +1074,109 @@ pass the proof, the scan shift run (16 chains at their traced lengths) and
 the reset run. The bench cases are those of the Verification plan, section
 6, within the twelve runs. The mutant check's counts are recorded with the
 draw as it falls.
+
+13. Re-implementation with full cell padding
+============================================
+
+Release 1.3 places and routes the block again from the flow, with the
+padding rule of Section 7.3 applied to every cell that it names. The rule
+gives one site of padding on each side of every cell with six or more pins
+other than the supplies. The flow's rule step counted only pins of use
+SIGNAL and so missed the clock pin, which left the scan flip-flops with
+reset or enable (sdfrtp, sedfxtp), six pins with CLK, without padding from
+release 1.0 on. In the release 1.2 layout 2,176 of the 5,012 cells with six
+or more such pins lack a free site on a side (run record Release 1.2). A
+layout that breaks a manufacturing rule cannot be handed off.
+
+Padding needs a new placement. The ECO of release 1.2 kept every cell of
+the release 1.1 layout where it was, under a [frozen] table, so it cannot
+take the fix, and release 1.3 is built from the sources through the whole
+flow. Releases 1.1 and 1.2 are built from their own commits (d988a0f and
+801f83f).
+
+13.1 What stays and what moves
+------------------------------
+
+Release 1.3 keeps the function and interface of release 1.2. The items of
+release 1.2 that stay and those that change are listed below.
+
+=====================================  ==============================================
+Item                                   Release 1.3
+=====================================  ==============================================
+Function, ports and registers          As release 1.2, SEARCH_STATS included
+Outline, floorplan and macros          As release 1.2
+Pins and pin order                     As release 1.2, held by the pin check (13.3)
+Power grid and reserved band           As release 1.2
+Clock plan                             As release 1.2 (trunks, gates, tree, balance)
+Targets                                As release 1.2, both power goals included
+Padded masters                         91, of which 15 are new
+Placement                              New, every cell may move
+Spare clusters                         A stage of the flow, placed FIRM
+Scan chains                            Stitched again by the flow
+Pin antenna areas                      Follow the new placement
+=====================================  ==============================================
+
+13.2 Padding, spares and scan
+-----------------------------
+
+The rule step counts every pin but the supplies, as the floorplan check
+already does. Fifteen masters join the 76 padded so far: sdfrtp, sdfstp
+and sedfxtp in sizes 1, 2 and 4, sdfxbp_1 and _2, sdfrtn_1, dfbbn_1 and _2,
+and dfbbp_1. sdfxtp (five pins), the clock gates, fa and mux2 stay
+unpadded. Padding about 5,000 more cells takes about 0.0125 mm2, about
+0.2 points of utilization.
+
+The spare clusters of Section 12.3 become a stage of the flow after the
+scan stitch and global placement and before detailed placement. They use
+the same 150 um tiles and the same cells, and are placed FIRM at once, so
+that detailed placement, the clock tree, repair and the clock balance place
+other cells around them and the reach of about 110 um holds to the end.
+The stitcher takes every cell with an SCD pin, and the spares are added
+after it, so they stay off the chains. The tile beside the halo of
+u_seg_b3 in the channel to u_seg_b2 has a free strip of 11.56 um, narrower
+than one padded sdfrtp_1 (12.42 um), so its cluster is placed before that
+channel fills or the nearest tile takes it. The spare report runs on the
+placed layout as well as on the routed one.
+
+The scan chains come from the flow's own stitcher after the first
+placement, so the 15 clk chains again differ by at most 2 flip-flops
+(47 at release 1.2). Each placement is judged at global routing, with no
+overflow and a worst setup slack at ss no worse than about -0.48 ns (5% of
+the period), before detailed routing starts.
+
+13.3 Sources, pins and checks
+-----------------------------
+
+The release 1.2 patches go into rtl/, tb/, model/ and tests/cases, so the
+sources hold SEARCH_STATS and make builds no patched copy. The ECO round of
+Section 12.2 leaves the default build. The fault patch of the marker
+latency (tests/faults/late_sfd.patch) applies to rtl/. The testbench checks
+every functional output in every cycle, whether its valid is high or not,
+on the RTL and at gate level, against the values of the interface document.
+The scan ports are left out of that check, because the RTL ties scan_out
+low and the stitched netlist drives it from the chains. Cases may be joined
+into fewer runs within the sign-off's twelve runs and 40 s, each run
+keeping every check it has. A run freed this way takes the
+configuration-gate case that release 1.1 left out (Verification plan,
+section 5.1), a CODE and scrambler seed write while a code-5 preamble is
+searched, which fails with the configuration gate held open.
+
+The sign-off configuration names rtl/ and has no [frozen] table, since
+every cell may move. The pins are held by the project's own comparison
+instead. ``make pin-check`` compares every pin's layer, shape and position,
+the pin order and the outline of the built abstract with
+tests/cases/pins_release_1_2.csv, which scripts/pin_table.py generates from
+the abstract of release 1.2, and fails on any difference. ``make
+pin-check-bad`` shows it failing on a moved pin. The antenna areas of the
+pins follow the placement, so the integration notes list those that change.
+
+Every check of release 1.2 runs on the new layout, with the floorplan
+check's padding item passing and the scan shift run's chain spread at 2 or
+less. The mutant draw depends on the text of each mutated expression, so
+on the new sources it is expected to fall as at release 1.2, with 25 of 30
+caught and the same five survivors, none of which a port shows. Each
+survivor gets a better test wherever a port can show it. A survivor that
+the sign-off's own rules would replace or set aside, but whose analysis
+does not finish in its time limit, is listed with the project's proof or
+check that stands in for it. Unless a better test catches one, the mutant
+check stays open and the run with the release bars ends in SIGNOFF FAIL.
