@@ -381,23 +381,23 @@ RTL runs at release 1.1 (``make gate-check``). The bank columns give bank
 enable and aborts runs the two profile banks differ by one profile read or
 write, and in the enable run the group A banks by one cycle.
 
-=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ===========  ===========
-Run        Windows,      Status        Config-     Active      Group A        Group A        Group B        Group B        Profile      Profile
-           combiners     copy          uration     weights     port 0         port 1         port 0         port 1         port 0       port 1
-=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ===========  ===========
-regs       708/32,195    4,253/28,650  149/32,754  4/32,899    6,106/26,797   5,300/27,603   4,224/28,679   3,728/29,175   496/32,407   196/32,707
-workload   1,416/63,697  7,538/57,575  9/65,104    8/65,105    14,083/51,030  12,285/52,828  8,448/56,665   7,456/57,657   992/64,121   392/64,721
-rates      1,593/60,928  7,239/55,282  9/62,512    9/62,512    12,693/49,828  11,081/51,440  8,833/53,688   7,779/54,742   992/61,529   392/62,129
-preambles  1,947/49,602  5,973/45,576  9/51,540    10/51,539   13,583/37,966  11,909/39,640  10,685/40,864  9,383/42,166   1,240/50,309 490/51,059
-drift      1,593/57,220  6,811/52,002  9/58,804    9/58,804    15,064/43,749  13,142/45,671  8,823/49,990   7,769/51,044   992/57,821   392/58,421
-errors     2,124/54,568  6,566/50,126  9/56,683    12/56,680   17,644/39,048  15,226/41,466  12,672/44,020  11,184/45,508  1,488/55,204 588/56,104
-resets     1,416/51,225  6,189/46,452  19/52,622   8/52,633    11,363/41,278  9,813/42,828   8,448/44,193   7,456/45,185   992/51,649   392/52,249
-noise      2,655/58,004  7,024/53,635  12/60,647   2/60,657    17,518/43,141  15,410/45,249  15,866/44,793  13,944/46,715  248/60,411   98/60,561
-enable     1,471/47,103  5,629/42,945  11/48,563   3/48,571    13,256/35,318  11,644/36,930  6,984/41,590   6,084/42,490   248/48,326   98/48,476
-sfd        1,416/53,814  6,397/48,833  9/55,221    6/55,224    11,072/44,158  9,646/45,584   8,448/46,782   7,456/47,774   744/54,486   294/54,936
-firstpath  1,416/54,732  6,503/49,645  12/56,136   8/56,140    12,649/43,499  10,975/45,173  8,448/47,700   7,456/48,692   992/55,156   392/55,756
-aborts     1,770/52,527  6,380/47,917  10/54,287   8/54,289    15,257/39,040  13,335/40,962  9,117/45,180   8,001/46,296   1,240/53,057 490/53,807
-=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ===========  ===========
+=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ============  ===========
+Run        Windows,      Status        Config-     Active      Group A        Group A        Group B        Group B        Profile       Profile
+           combiners     copy          uration     weights     port 0         port 1         port 0         port 1         port 0        port 1
+=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ============  ===========
+regs       708/32,195    4,253/28,650  149/32,754  4/32,899    6,106/26,797   5,300/27,603   4,224/28,679   3,728/29,175   496/32,407    196/32,707
+workload   1,416/63,697  7,538/57,575  9/65,104    8/65,105    14,083/51,030  12,285/52,828  8,448/56,665   7,456/57,657   992/64,121    392/64,721
+rates      1,593/60,928  7,239/55,282  9/62,512    9/62,512    12,693/49,828  11,081/51,440  8,833/53,688   7,779/54,742   992/61,529    392/62,129
+preambles  1,947/49,602  5,973/45,576  9/51,540    10/51,539   13,583/37,966  11,909/39,640  10,685/40,864  9,383/42,166   1,240/50,309  490/51,059
+drift      1,593/57,220  6,811/52,002  9/58,804    9/58,804    15,064/43,749  13,142/45,671  8,823/49,990   7,769/51,044   992/57,821    392/58,421
+errors     2,124/54,568  6,566/50,126  9/56,683    12/56,680   17,644/39,048  15,226/41,466  12,672/44,020  11,184/45,508  1,488/55,204  588/56,104
+resets     1,416/51,225  6,189/46,452  19/52,622   8/52,633    11,363/41,278  9,813/42,828   8,448/44,193   7,456/45,185   992/51,649    392/52,249
+noise      2,655/58,004  7,024/53,635  12/60,647   2/60,657    17,518/43,141  15,410/45,249  15,866/44,793  13,944/46,715  248/60,411    98/60,561
+enable     1,471/47,103  5,629/42,945  11/48,563   3/48,571    13,256/35,318  11,644/36,930  6,984/41,590   6,084/42,490   248/48,326    98/48,476
+sfd        1,416/53,814  6,397/48,833  9/55,221    6/55,224    11,072/44,158  9,646/45,584   8,448/46,782   7,456/47,774   744/54,486    294/54,936
+firstpath  1,416/54,732  6,503/49,645  12/56,136   8/56,140    12,649/43,499  10,975/45,173  8,448/47,700   7,456/48,692   992/55,156    392/55,756
+aborts     1,770/52,527  6,380/47,917  10/54,287   8/54,289    15,257/39,040  13,335/40,962  9,117/45,180   8,001/46,296   1,240/53,057  490/53,807
+=========  ============  ============  ==========  ==========  =============  =============  =============  =============  ============  ===========
 
 4.5 Faulty runs
 ---------------
@@ -423,6 +423,11 @@ Mutant 19                    Mutant check's netlist       The same failure in ev
 Data gate's CLK tied to 0    RTL, sfd run                 Fails at the end: "clock gate
 in a copy of the monitor                                  u_frame.u_data_gate was never seen closed"
 ===========================  ===========================  ==========================================
+
+The plusarg ``+config_gate_fault`` forces GCLK of the configuration
+gate (``u_cfg_sync.u_cfg_gate``) open in the same way, and the monitor
+then leaves that gate unjudged, so that the run shows what the
+testbench's own checks see (Section 7.3).
 
 To repeat a run, the testbench is built with ``EDRX_GATE_CHECK`` defined
 (and ``EDRX_GATE_NETLIST`` for a netlist) and run with the run's plusargs
@@ -487,8 +492,9 @@ No.   Mutant                                            Status at release 1.1
 A case that writes CODE and the scrambler seed while the receiver
 searches a code-5 preamble passes on the design and fails with the
 configuration gate held open (rx_timestamp 0x00914d against 0x00919d),
-but the sign-off takes at most 12 bench runs and all 12 are the locked
-cases, so it was not added. It would not reach any drawn mutant either.
+but the sign-off takes at most 12 bench runs and all 12 were the locked
+cases, so it was not added at release 1.1. It would not reach any drawn
+mutant either. Release 1.3 adds it as the config run (Section 7.3).
 
 The text below describes the check at release 1.0.1.
 
@@ -566,10 +572,10 @@ Release 1.2 adds SEARCH_STATS (0x064), whose DETECTIONS field counts the
 receiver's changes from SEARCH to SFD and whose SFD_TIMEOUTS field counts
 the changes back to SEARCH on the SFD timeout. The sign-off takes at most
 twelve bench runs and all twelve are in use, so the cases are added to the
-existing runs. eco/bench.patch changes the testbench and the model, the
-patched generator writes the vectors into build/eco/src/tests/cases, and
-the patched testbench reads them from there. Every run keeps the checks it
-had, and only the noise run gets more stimulus. The workload run has no
+existing runs. At release 1.2 a patch changed the testbench and the model,
+and the patched generator wrote the vectors into the build folder. From
+release 1.3 on these changes are in tb/, model/ and tests/cases. Every run
+keeps the checks it had, and only the noise run gets more stimulus. The workload run has no
 SEARCH_STATS access, so its traffic and its measured window are those of
 release 1.1.
 
@@ -682,14 +688,16 @@ noise run. Bits 5 to 15 and the wrap from 65,535 to 0 are not reached,
 since bit k needs 2 to the power k groups that detect, about 1,984 cycles
 each at one word a cycle.
 
-No case has a detection result in the cycle in which the timeout ends, or
-a refreshed profile that becomes active in that cycle. The model places a
-result and a timeout on the same chip when consecutive groups detect and
-SFD_TIMEOUT is 32, but the specification does not fix the cycle in which
-SFD_TIMEOUT symbols have passed, that is, which word is counted first and
-whether the state changes with the last counted word or a cycle after it.
-With one word a cycle and SFD_TIMEOUT 32, the design took each next result
-as a refresh (1/0 after six groups), where the model gives 6/5.
+At release 1.2 no case had a detection result in the cycle in which the
+timeout ends. The model places a result and a timeout on the same chip when
+consecutive groups detect and SFD_TIMEOUT is 32, but the specification does
+not fix the cycle in which SFD_TIMEOUT symbols have passed, that is, which
+word is counted first and whether the state changes with the last counted
+word or a cycle after it. With one word a cycle and SFD_TIMEOUT 32, the
+design took each next result as a refresh (1/0 after six groups), where the
+model gives 6/5. Release 1.3 reaches the case with one idle cycle placed by
+a run of the design (Section 7.4). No case has a refreshed profile that
+becomes active in the cycle of a timeout.
 
 The 16-cycle bound on the status crossing is not checked. A read is
 placed at least 60 cycles after the latest corner of a change, which is
@@ -697,3 +705,214 @@ later than the design's own change by the corner's margin, about 20
 cycles for a timeout and several hundred for a detection. No read falls
 in the cycle of a count, so the rule that both fields come from one cycle
 is not checked either, and no APB reset falls in the SFD state.
+
+7. Testbench at release 1.3
+===========================
+
+7.1 Runs
+--------
+
+The sign-off takes at most twelve bench runs, which design.json lists.
+Release 1.3 plays the rates and preambles cases in one run, one after the
+other, which frees a run for the configuration-gate case (config). A case
+played second starts with both resets, as every case does, and keeps all of
+its checks, its end-of-case status reads included. The runs are listed
+below. The cases are described in the vectors' own README.
+
+================================  ===================  ===========================================
+Plusargs                          Cases                Checked beyond the expected events
+================================  ===================  ===========================================
+``+test=regs``                    Register checks,     Reset values, read and write, drift
+                                  smoke                saturation, refusals, resets alone, status
+                                                       timing, SEARCH_STATS through both resets
+``+test=workload``                workload             sample_msps over the continuous input
+``+test=rates +then=preambles``   rates, preambles     SEARCH_STATS after frames and refreshes
+``+test=drift``                   drift                DET_INFO and DET_SUM of five groups
+``+test=errors``                  errors               PHR and FRAMES after failed blocks
+``+test=resets``                  resets               Core reset and APB reset in payloads
+``+test=noise``                   noise                No detection on noise, counting groups
+``+test=enable``                  enable               Disables in search, in a pass and in SFD
+``+test=sfd``                     sfd                  SFD timeout, hop-0 hazard, refused writes
+``+test=firstpath``               firstpath            FIRST_PATH and TIMESTAMP of four frames
+``+test=aborts``                  aborts               Disable in the first-path reads, core reset
+                                                       in SFD
+``+test=config``                  config               Configuration taken only at IDLE, and a
+                                                       detection in the cycle of each timeout
+================================  ===================  ===========================================
+
+7.2 Outputs in every cycle
+--------------------------
+
+Every functional output is compared in every cycle with the value that the
+interface gives it (Interface, Section 5), once both resets have acted.
+The ``rx_*`` outputs are judged at every falling edge of ``clk`` and the
+``apb_*`` outputs at every falling edge of ``pclk``, and an unknown value
+fails the run. The rules are listed below.
+
+=================================  ==========================================================
+Outputs                            Rule checked
+=================================  ==========================================================
+rx_*                               All low in a core reset and 2 ns after ``rst_n`` falls
+rx_valid                           Each beat is the next expected event of the model
+rx_data, rx_last, rx_error         Low in every cycle without ``rx_valid``
+rx_sfd                             Each pulse is the next expected event, 6 cycles after the
+                                   word that completes the SFD, with no beat of the frame
+                                   before it
+rx_timestamp                       Within one chip of the model's value at each marker,
+                                   unchanged in every other cycle, zero from a core reset
+                                   to the first marker
+apb_pready                         Low from ``presetn`` falling to the third rising edge
+                                   after it rises, high in every other cycle
+apb_pslverr                        Low in reset and after every rising edge with
+                                   ``apb_psel`` low
+apb_prdata                         Zero in reset, unchanged across every rising edge with
+                                   ``apb_psel`` low
+apb_prdata, apb_pslverr            After the edge that completes a transfer, equal to the
+                                   access phase's values for a write, a configuration
+                                   register and a refused access. Zero data for every
+                                   write and refusal, and zero unused bits in every read
+=================================  ==========================================================
+
+STATUS and the core-side registers can change at the completing edge, so
+after a read of one of them the held value may differ from the returned
+one. The testbench then checks its unused bits only, and counts the read.
+When the next transfer is a read of the same register, as in a poll, its
+value is compared with the one held, and the matches are counted too. The
+twelve runs judge 284,426 ``pclk`` cycles. In them 33 reads found their
+register changed at the completing edge, and 32 of these were confirmed by
+the next read, with the same counts on the RTL and on the synthesized
+netlist. The regs run
+leaves two idle ``pclk`` cycles after each refused access to an unlisted
+address, because back-to-back transfers leave no cycle in which
+``apb_pslverr`` must be low.
+
+The checks were seen to fail on copies of the RTL that each break one
+rule, kept outside the repository, as listed below for the regs and config
+runs.
+
+===================================================  ======================================================
+Copy                                                 First failure
+===================================================  ======================================================
+``apb_pready`` high only in the access phase, as     "apb_pready low 3 rising edges after presetn rose"
+the interface of release 1.2 stated
+``apb_pslverr`` not cleared between transfers        "apb_pslverr high after a rising edge with apb_psel
+                                                     low" (regs); config passes, having no refusal
+``apb_prdata`` loaded at every edge                  "apb_prdata changed from 0x00000000 to 0x00000001
+                                                     between transfers"
+``rx_data`` not cleared without a beat               "rx_data 0x72, rx_last 0, rx_error 0 while rx_valid
+                                                     is low"
+===================================================  ======================================================
+
+``scan_out`` is not checked. The RTL ties it low, while in the netlists the
+chains drive it, so no one value holds for both.
+
+7.3 Configuration gate
+----------------------
+
+The configuration copy in the core is clocked through
+``u_cfg_sync.u_cfg_gate``, which opens only to take a requested set while
+the core is idle. A write made while the core searches is loaded into the
+holding copy at once, so a gate that stays open would hand it to the core
+in mid-search. The config run writes SCR_SEED and CODE (code 6) six
+symbols into the search of a 128-symbol code-5 preamble, reads CODE,
+SCR_SEED, STATUS.CFG_PENDING and CORE_STATE 100 cycles later, and expects
+the frame decoded with code 5 and its seed, and then a code-6 frame found
+with the new set.
+
+With ``+config_gate_fault`` the gate's output is forced to its clock. The
+config run then fails on the RTL and on the synthesized netlist with
+"event 1: expected byte 0xa2 last 0 error 0, got byte 0x00 last 1 error 1
+(byte 0 of the frame)": the frame is still found, and its PHR, demodulated
+with the new seed, fails. The other eleven runs pass with the fault, as at
+release 1.1. The failing run is repeated with the simulator command and
+files of ``make gate-check`` (``GATE_SIM`` and ``GATE_FILES``) and the
+plusargs ``+test=config +config_gate_fault``. It shows the fault when its
+log holds a ``BENCH FAIL`` line that does not name a clock gate.
+
+7.4 Detection in the timeout cycle
+----------------------------------
+
+A group that detects in the cycle in which the SFD timeout ends counts as
+that timeout, and its next entry into SFD counts once (specification,
+Section 12.1). The model places the two events on one chip when the input
+runs at one word a cycle, consecutive groups detect and SFD_TIMEOUT is one
+group (32 symbols), at every latency corner. The config run has six such
+noise groups after a core reset (ratio 1.0), and the model gives 6/5
+(DETECTIONS/SFD_TIMEOUTS) after them.
+
+At one word a cycle alone the design counts one word too few by the next
+result, which then refreshes the profile a cycle before the timeout (1/0,
+as at release 1.2). The vectors therefore leave one cycle idle 177 cycles
+after each group's last word, so that the timer has counted exactly one
+group of words in the cycle before the next result. That place was found
+by a run of the design. A copy of the testbench that printed the
+controller's state showed all five results at the timeout's own cycle
+(``clk`` edges 39,250, 41,235, 43,220, 45,205 and 47,190), and the run reads
+6/5. With the idle cycle at 175, 176, 178, 179 or 180 cycles instead, every
+next result came before the timeout and the same read gave 1/0, so the
+case lies on exactly that cycle. The testbench itself does not see which cycle was met, only the
+counts that follow from it.
+
+7.5 Results
+-----------
+
+The results at release 1.3 are listed below.
+
+=====================================================  ============================================
+Run                                                    Result
+=====================================================  ============================================
+``signoff run --only design,bench,coverage``           Pass. 12 runs, 10.2 s of simulation in
+                                                       all in Verilator. Lines 99.52% (1,879 of
+                                                       1,888), branches 99.20% (745 of 751)
+``signoff run --only faults``                          Pass: the late marker fails the regs run
+                                                       ("rx_timestamp changed from 0x0095b3 to
+                                                       0x017634 without rx_sfd")
+``make gate-check``                                    Pass, 12 runs on the RTL
+``make gate-check GATE_NETLIST=build/synth/edrx.v``    Pass, 12 runs on the synthesized netlist
+``make gate-check-bad``                                Every run fails on the group B gate
+``+config_gate_fault``                                 The config run fails on the RTL and on the
+                                                       synthesized netlist, the others pass
+=====================================================  ============================================
+
+The figures are search_cycles 179, sfd_latency_min and sfd_latency_max 6
+and sample_msps 499.22, as at release 1.2. Two runs each of regs and config
+on the synthesized netlist from random start states passed as well.
+
+The run times of the sign-off's bench check are listed below, in Verilator
+with three runs at a time on three cores, without the build. The cap is
+40 s for all runs together.
+
+====================================  ==========  ==========
+Run                                   Simulated   Wall time
+====================================  ==========  ==========
+regs                                  318 us      0.44 s
+workload                              626 us      1.04 s
+rates, then preambles                 1,097 us    2.36 s
+drift                                 566 us      0.64 s
+errors                                545 us      0.67 s
+resets                                506 us      0.66 s
+noise                                 915 us      1.22 s
+enable                                467 us      0.61 s
+sfd                                   531 us      0.72 s
+firstpath                             540 us      0.63 s
+aborts                                522 us      0.68 s
+config                                478 us      0.58 s
+All 12                                7,111 us    10.2 s
+====================================  ==========  ==========
+
+
+7.6 Not covered
+---------------
+
+The held value of a STATUS or core-side read is checked against the next
+read of the same register only, and one of the 33 such reads in the twelve
+runs was not confirmed that way. The cycle of the timeout meeting rests on
+the design's latencies, which the specification leaves open, so a design
+that counted the words of the timeout differently would read another count
+in the config run without being wrong. No case has a refreshed profile that
+becomes active in the cycle of a timeout.
+
+The sign-off's gate-level check (both netlists from random starts and from
+all ones) and ``make gate-check-netlist`` on the hand-off netlist were not
+run for this section, because no release 1.3 layout had been handed off.
+The mutant check was not run either.
