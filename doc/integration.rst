@@ -112,6 +112,106 @@ South   met2   0.14 x 0.49    y 0 to 0.49
 The abstract holds the rectangle of every pin. Port functions, budgets,
 drivers and loads are given in the interface document, Section 1.
 
+2.1 Pin antenna areas
+---------------------
+
+The pins, their order and the outline are those of release 1.2, which
+``make pin-check`` holds against a table generated from the release 1.2
+abstract. The antenna areas of the PIN blocks follow the placement,
+because they give the gate and diffusion area that each pin's net reaches
+inside the block. The chip's antenna check must read the release 1.3
+abstract. The pins whose areas changed from release 1.2 are listed below,
+83 of 198, as ``scripts/pin_table.py --antenna`` gives them (um2, "-"
+where the abstract states no area of that kind).
+
+==============  ========  ========  =============  =============
+Pin             Gate 1.2  Gate 1.3  Diffusion 1.2  Diffusion 1.3
+==============  ========  ========  =============  =============
+clk             0.9900    2.9700    -              -
+rst_n           0.1965    0.9900    -              -
+sample_valid    0.4950    0.2475    -              -
+rx_sfd          -         -         1.3365         0.8910
+rx_valid        -         -         0.4455         0.3406
+rx_last         -         -         0.4455         0.3406
+rx_data[1]      -         -         2.0904         1.3365
+rx_data[2]      -         -         0.8910         1.3365
+rx_data[3]      -         -         0.8910         1.3365
+rx_data[6]      -         -         1.7820         1.3365
+rx_data[7]      -         -         1.3365         0.8910
+pclk            2.9700    0.9900    -              -
+presetn         0.1590    0.4950    -              -
+apb_psel        0.1590    0.1965    -              -
+apb_penable     0.4950    1.9800    -              -
+apb_pwrite      0.2130    0.1965    -              -
+apb_paddr[0]    0.1965    0.4950    -              -
+apb_paddr[1]    0.1965    0.4950    -              -
+apb_paddr[2]    1.9800    0.2130    -              -
+apb_paddr[4]    0.4950    0.2130    -              -
+apb_paddr[5]    0.2130    0.2475    -              -
+apb_paddr[6]    1.4850    0.4950    -              -
+apb_paddr[9]    0.1965    1.4850    -              -
+apb_pwdata[0]   0.1965    0.2130    -              -
+apb_pwdata[1]   0.1590    0.2130    -              0.4347
+apb_pwdata[2]   0.1590    0.4950    -              -
+apb_pwdata[4]   0.1965    0.2475    -              0.4347
+apb_pwdata[5]   0.1965    0.1590    -              -
+apb_pwdata[6]   0.1965    0.1590    -              -
+apb_pwdata[10]  0.2130    0.1590    -              -
+apb_pwdata[11]  0.1965    0.1590    -              -
+apb_pwdata[14]  0.2130    0.1590    -              -
+apb_pwdata[15]  0.1590    0.2130    -              -
+apb_pwdata[16]  0.1965    0.1590    -              -
+apb_pwdata[17]  0.1590    0.1965    -              -
+apb_pwdata[18]  0.1590    0.2130    -              -
+apb_pwdata[19]  0.1965    0.2130    -              -
+apb_pwdata[20]  0.1965    0.1590    -              -
+apb_pwdata[21]  0.1965    0.1590    -              -
+apb_pwdata[22]  0.1965    0.1590    -              -
+apb_pwdata[23]  0.1965    0.2130    -              -
+apb_pwdata[24]  0.1965    0.1590    -              -
+apb_pwdata[25]  0.1965    0.2130    -              -
+apb_pwdata[26]  0.1590    0.2130    -              -
+apb_pwdata[27]  0.1965    0.1590    -              -
+apb_pwdata[29]  0.1965    0.1590    -              -
+apb_pwdata[30]  0.1965    0.1590    -              -
+apb_pwdata[31]  0.1965    0.2130    -              -
+apb_prdata[0]   -         -         0.3406         0.3834
+apb_prdata[1]   -         -         0.3406         0.8910
+apb_prdata[2]   -         -         0.3406         0.4455
+apb_prdata[3]   -         -         0.3406         0.8910
+apb_prdata[4]   -         -         0.3406         1.3365
+apb_prdata[5]   -         -         0.4455         0.8910
+apb_prdata[6]   -         -         0.3406         1.7820
+apb_prdata[7]   -         -         0.3406         0.4455
+apb_prdata[15]  -         -         0.3406         0.4455
+apb_prdata[16]  -         -         0.3406         0.4455
+apb_prdata[17]  -         -         0.3406         0.4455
+apb_pslverr     -         -         0.4290         2.0904
+scan_en         0.2130    0.1965    -              -
+scan_in[0]      0.4950    0.4950    0.4347         -
+scan_out[0]     -         -         0.4455         0.3406
+scan_in[1]      0.2475    0.9900    -              -
+scan_out[1]     -         -         0.7952         0.4455
+scan_in[2]      0.1590    0.1260    -              -
+scan_out[2]     -         -         0.4455         0.3406
+scan_in[3]      0.1965    0.2130    -              -
+scan_out[3]     -         -         0.3406         0.4455
+scan_out[4]     -         -         0.4455         0.3406
+scan_out[5]     -         -         0.4455         0.3406
+scan_in[9]      0.2130    0.1260    -              -
+scan_in[10]     0.2130    0.1260    -              -
+scan_out[10]    -         -         0.3406         0.8910
+scan_in[11]     0.2130    0.1965    -              -
+scan_out[11]    -         -         0.7952         0.3406
+scan_in[12]     0.1590    0.9900    -              -
+scan_out[12]    -         -         0.3406         1.3365
+scan_in[13]     0.1590    0.2475    -              -
+scan_out[13]    -         -         1.0752         0.4455
+scan_in[14]     0.4950    0.9900    -              -
+scan_out[14]    -         -         0.8910         0.4455
+scan_out[15]    -         -         0.4455         0.3406
+==============  ========  ========  =============  =============
+
 3. Power
 ========
 
