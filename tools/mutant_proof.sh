@@ -40,9 +40,25 @@ for tool in gatesyn eqcheck python3; do
     command -v $tool > /dev/null || cannot_run "$tool not found"
 done
 
+# ---------------------------------------------------------------- sources
+# The RTL files that design.json lists, copied flat into one folder
+copy_sources() {
+    mkdir -p "$1"
+    python3 - "$here" "$1" << 'EOF' || return 1
+import json, shutil, sys
+from pathlib import Path
+root, target = Path(sys.argv[1]), Path(sys.argv[2])
+files = json.loads((root / "design.json").read_text())["files"]
+if not files:
+    sys.exit("mutant proof: design.json lists no files")
+for name in files:
+    shutil.copy(root / name, target / Path(name).name)
+EOF
+}
+
 # ---------------------------------------------------------------- edits
 # Each edit replaces one exact text, which must occur exactly once, in a
-# file of a copy of rtl/.
+# file of a copy of the sources.
 replace() {
     python3 - "$@" << 'EOF' || return 1
 import sys
@@ -54,7 +70,7 @@ open(path, "w").write(text.replace(old, new))
 EOF
 }
 
-# Mutant and bad copy of each number, as an edit of the copied rtl/
+# Mutant and bad copy of each number, as an edit of the copied sources
 mutate() {
     local rtl=$1 number=$2 kind=$3
     case $number-$kind in
@@ -364,9 +380,15 @@ for number in $numbers; do
     mkdir -p "$folder/in"
     folder=$(realpath "$folder")
 
-    # golden and changed copies of rtl/
-    cp -r "$here/rtl" "$folder/golden"
-    cp -r "$here/rtl" "$folder/$kind"
+    # golden and changed copies of the design's sources
+    copy_sources "$folder/golden" || cannot_run "sources of design.json not copied"
+    copy_sources "$folder/$kind" || cannot_run "sources of design.json not copied"
+    for module in $modules; do
+        case $module in
+            edrx_profile_unit|edrx_symbol_unit) ;;
+            *) [ -f "$folder/golden/$module.sv" ] || cannot_run "$module.sv is not a source of design.json" ;;
+        esac
+    done
     if [ "$number" = 19 ]; then
         mask_idle_pins "$folder/golden" || cannot_run "pins of mutant 19 not masked"
         mask_idle_pins "$folder/$kind" || cannot_run "pins of mutant 19 not masked"
