@@ -565,6 +565,54 @@ The proofs of mutants 19 and 25 compare the address and data pins of a
 macro port only while that port is enabled, and every proof holds
 test_mode at 0.
 
+5.4 Release 1.3
+---------------
+
+On the release 1.3 sources, which hold SEARCH_STATS and the fault patch
+of the marker latency in rtl/, the draw falls as at releases 1.1 and 1.2.
+The check catches 25 of 30 (83.3%, one short of the bar of 26) and 19 of
+20 of the control draw (bar 14), and replaces mutants 6, 17, 18, 32 and 97,
+which its own proof shows equivalent. No mutant falls in the new counters
+or their read path. The same counts and survivors came out before and
+after the every-cycle output check and the config run were added.
+
+The testbench now checks every functional output in every cycle, valid or
+not (Section 7.2), so a survivor would also be caught by rx_data, rx_last
+or rx_error while rx_valid is low, by rx_timestamp between markers or by
+apb_prdata between transfers. None of the six survivors reaches a port in
+any cycle, because each changes only registers that are written again
+before they are read, the pins of a disabled macro port, or a decoder
+state that no frame reaches. The sign-off's own analysis, which would
+replace a mutant proved to change no output and set aside one that shows
+only when a clock gate's test pin rises, did not finish for any of them
+in its time, so each is listed below with the project's check that stands
+in for it (run record Surviving mutants, bench case and proofs, section 7).
+
+====  ============================================  ==============================  ==========================
+No.   Mutant                                        Stand-in                        Result
+====  ============================================  ==============================  ==========================
+19    test_mode stuck at 1 on the group B clock     Clock-gate monitor with the     Fails every run, as it
+      gate                                          group B gate forced open        must (make gate-check-bad)
+                                                    Proof on edrx_search            No answer after 1,324 s
+24    RS locator length limit 4 read as 5           Proof on edrx_rs_dec            Equivalent, 284 s
+25    First-path start inverted for the issue       Proof on edrx_profile_unit      Equivalent, 40 s
+      counter
+27    RS Chien state taken as idle for index_j      Proof on edrx_rs_dec with the   Equivalent, 5 s
+                                                    index_j relation
+33    CORE_INVERSE read with bit 2 inverted in      Assertion block_while_busy in   Holds in every run, no
+      the state compare that holds root_count       every run                       proof
+98    SFD switch flag without reset                 Proof on edrx_symbol_unit       No answer after 1,226 s
+====  ============================================  ==============================  ==========================
+
+Mutant 33 differs only when an RS block ends while the decoder is in
+CORE_INVERSE. The shortest block is 54 bits, which take at least 432
+cycles at 6.81 Mb/s even at one word a cycle, and the decoder is past
+CORE_INVERSE about 273 cycles after a block ends. The bad copies of
+mutants 24, 25 and 27 are found to differ, and that of mutant 19 gets no
+answer, so the proof of 19 is not seen to work on its unit. Mutants 19
+and 98 therefore rest on the monitor, the reading of the RTL and the bench
+runs with each mutant switched on. The shortfall stands in tb/pending.
+
 6. Search statistics cases
 ==========================
 

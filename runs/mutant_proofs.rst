@@ -243,3 +243,82 @@ No.   Reason
 The reason that no output shows mutant 98 rests on reading the RTL and on
 the bench runs. The sign-off check still counts all five as survivors, and
 its bars are met with them. No bad copy was made for mutant 98.
+
+7. Release 1.3
+==============
+
+Release 1.3 holds SEARCH_STATS and the marker-latency fault in rtl/, so
+the check and the proofs run on the sources themselves. The script takes
+its files from design.json and copies them twice, as before. The mutant
+check was run with::
+
+    taskset -c 11-14 signoff run signoff/edrx.toml --only mutants -j 4 --out OUT
+
+It took 514 s and drew as at releases 1.1 and 1.2. Its summary line reads::
+
+    OPEN  mutants      1 of 2 items passed, 514 s
+    fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+
+The survivors are 19, 24, 25, 27 and 33 of the full draw and 98 of the
+control draw, with the changes given in Section 1. Mutant 33 inverts bit 2
+of the CORE_INVERSE constant in the state compare that holds root_count,
+so root_count is cleared when an RS block ends while the decoder is in
+CORE_INVERSE. The sign-off proved 6, 17, 18, 32 and 97 equivalent.
+
+The proofs were run with::
+
+    MUTANT_PROOF_THREADS=4 taskset -c 11-14 tools/mutant_proof.sh
+    MUTANT_PROOF_THREADS=4 taskset -c 11-14 tools/mutant_proof.sh --bad
+
+Both runs used the budget of 1,800 s on cores 11 to 14. The results are
+listed below.
+
+====  ==================  ========  ==========================================
+No.   Unit                Time      Result
+====  ==================  ========  ==========================================
+24    edrx_rs_dec         284 s     equivalent, from a reset of 2 cycles
+27    edrx_rs_dec         5 s       equivalent, with the index_j relation
+25    edrx_profile_unit   40 s      equivalent, from a reset of 2 cycles
+98    edrx_symbol_unit    1,226 s   no answer, the clear pin of d2_switch
+                                    paired and differing
+19    edrx_search         1,324 s   no answer, 570 points paired by name or
+                                    behaviour still differ
+bad   24                  225 s     differs at byte_data[4], as it must
+bad   27                  47 s      differs at byte_data[1], as it must
+bad   25                  3 s       differs at prof_p1_addr[12], as it must
+bad   19                  1,387 s   no answer, so the check is not seen to
+                                    work on this unit
+====  ==================  ========  ==========================================
+
+Both runs of the script exit with 2, the first for mutants 98 and 19 and
+the second for the bad copy of 19, because a proof without an answer
+counts as failed. Mutant 33 has no proof. On edrx_rs_dec alone it is not
+equal, because a free bit input can end a block at any time. It differs
+only when a block ends while the decoder inverts, and the decoder's
+assertion block_while_busy, which every bench run checks on the design,
+fails on any block end while the decoder is busy. The shortest RS block is 9
+symbols (54 bits), and the demodulator gives one bit per data symbol of
+64 chips (8 words) at 6.81 Mb/s, so two block ends lie at least 432 cycles
+apart even at one word a cycle. The decoder leaves CORE_INVERSE for the
+last time at most about 273 cycles after a block ends (eight
+Berlekamp-Massey iterations, the evaluator, 63 Chien positions and four
+roots).
+
+The mutant check was run again on the testbench that judges every
+functional output in every cycle, with the config run added and rates and
+preambles joined in one run. It took 538 s and gave the same draw, the
+same verdict for every mutant and the same summary line, 25 of 30 and 19
+of 20. Only the run named for a caught mutant changed, mostly to the regs
+run. Every survivor passed all twelve runs.
+
+==============================  ==================  ==================
+Run                             All                 Control
+==============================  ==================  ==================
+Release 1.2 (patched copy)      25 of 30            19 of 20
+Release 1.3 sources             25 of 30            19 of 20
+Every-cycle testbench           25 of 30            19 of 20
+==============================  ==================  ==================
+
+Mutants 24, 25 and 27 are proved on the release 1.3 sources. Mutants 19
+and 98 got no answer, and mutant 33 has only the assertion and the timing
+argument above, so the three stay open.
