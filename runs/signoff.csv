@@ -3,18 +3,18 @@ edrx,bench_sample_msps,499.22
 edrx,bench_search_cycles,179
 edrx,bench_sfd_latency_max,6
 edrx,bench_sfd_latency_min,6
-edrx,cell_area_um2,1.53317e+06
-edrx,cell_power_mw,34.9281
+edrx,cell_area_um2,1.53851e+06
+edrx,cell_power_mw,35.3055
 edrx,core_area_um2,5.91489e+06
 edrx,die_area_um2,6.02122e+06
 edrx,excepted_endpoints,1308
 edrx,exceptions,16
-edrx,hold_slack_ns,0.090078
+edrx,hold_slack_ns,0.100395
 edrx,max_delays_ns,9.615
 edrx,period_ns,9.615
-edrx,power_mw,100.336
-edrx,setup_slack_ns,0.278201
+edrx,power_mw,100.716
+edrx,setup_slack_ns,0.310318
 edrx,sfd_latency_spread,0
 edrx,synth_cells,84628
 edrx,timed_endpoints,150449
-edrx,wire_length_um,5.29002e+06
+edrx,wire_length_um,5.46871e+06
