@@ -18,7 +18,7 @@ edge and the scan ports on the south edge. The block takes ``clk``
 (104 MHz) and ``pclk`` (40 MHz) from the chip and divides neither.
 
 Timing, power and IR figures in this document come from the whole sign-off
-and the own checks of release 1.2 (run record Release 1.2), unless a table
+and the own checks of release 1.3 (run record Release 1.3), unless a table
 names another run.
 
 1.1 Outline
@@ -239,10 +239,10 @@ its east edge.
 3.2 Current
 -----------
 
-The sign-off's workload run drew 100.3 mW at ss_100C_1v60, of which
-65.4 mW is reported in the macros (an estimate, Section 9) and 34.9 mW in
-the cells. At 1.60 V each supply thus carries 62.5 mA, or 3.3 mA a strap
-on average, about 1.6 mA at each end when both ends are fed. Release 1.0.1
+The sign-off's workload run drew 100.7 mW at ss_100C_1v60, of which
+65.4 mW is reported in the macros (an estimate, Section 9) and 35.3 mW in
+the cells. At 1.60 V each supply thus carries 62.9 mA, or 3.3 mA a strap
+on average, about 1.7 mA at each end when both ends are fed. Release 1.0.1
 drew 141.9 mW, before the macro clock pins and five register groups were
 gated.
 
@@ -251,12 +251,12 @@ gated.
 
 The block's static drop is measured from ideal sources at its strap ends,
 so the drop of the chip's grid up to those ends adds to it. The block's
-limit is 2% of 1.60 V (32 mV) a rail, and the layout dropped 0.48%
-(7.6 mV) at the workload's power. The chip's
+limit is 2% of 1.60 V (32 mV) a rail, and the layout dropped 0.46%
+(7.3 mV) at the workload's power. The chip's
 grid must hold the strap ends within the chip's budget less the block's
 share. A chip that allots the block its full limit keeps its own drop within
 its budget less 2%, and one that allots the measured drop keeps it within
-its budget less 0.48%, which must then be refreshed with each new
+its budget less 0.46%, which must then be refreshed with each new
 layout of the block.
 
 4. Reserved met3 tracks
@@ -308,16 +308,16 @@ the stages of the tree.
 =============  =====  =========  ===================  ===================
 Corner         Clock  Sinks      Mean latency         Skew
 =============  =====  =========  ===================  ===================
-ss_100C_1v60   clk    registers  3.502 ns             0.295 ns
-ss_100C_1v60   clk    macros     3.497 ns             0.363 ns
-ss_100C_1v60   pclk   registers  1.313 ns             0.014 ns
-ff_n40C_1v95   clk    registers  1.424 ns             0.185 ns
-ff_n40C_1v95   clk    macros     1.372 ns             0.170 ns
-ff_n40C_1v95   pclk   registers  0.563 ns             0.014 ns
+ss_100C_1v60   clk    registers  3.476 ns             0.265 ns
+ss_100C_1v60   clk    macros     3.498 ns             0.234 ns
+ss_100C_1v60   pclk   registers  1.361 ns             0.018 ns
+ff_n40C_1v95   clk    registers  1.417 ns             0.139 ns
+ff_n40C_1v95   clk    macros     1.373 ns             0.107 ns
+ff_n40C_1v95   pclk   registers  0.590 ns             0.012 ns
 =============  =====  =========  ===================  ===================
 
-At ss the latest clk registers arrive 0.164 ns after the registers' mean
-and the latest macro clock pin 0.182 ns, within the project's own bound of
+At ss the latest clk registers arrive 0.148 ns after the registers' mean
+and the latest macro clock pin 0.120 ns, within the project's own bound of
 2% of the period (0.192 ns), after a step that speeds up late branches on
 the routed layout (run records Late clk branch north of the band and
 Clock tree with gated SRAM clocks). Every SRAM clock pin is driven by a
@@ -326,9 +326,9 @@ only in the cycles in which the port is selected. The chip sees the spread
 only through the port registers, which sign-off holds to that bound and
 which pass.
 
-The sign-off's clock check read a latency of 3.563 ns at ss (2.022 ns at
-tt and 1.379 ns at ff), a skew of 0.324 ns, a clock slew of 139 ps and a
-port skew of 0.142 ns. The latency grew by 0.35 ns from release 1.0.1,
+The sign-off's clock check read a latency of 3.564 ns at ss (2.017 ns at
+tt and 1.375 ns at ff), a skew of 0.368 ns, a clock slew of 109 ps and a
+port skew of 0.140 ns. The latency grew by 0.35 ns from release 1.0.1,
 because the gated groups and macro pins add a gate to their branches and
 the tree balances the rest to them. The standalone constraints of the hand-off views
 state the insertion delays of each corner. The constraints drive the clock
@@ -431,20 +431,16 @@ held high, which opens all clock gates and holds both synchronized resets
 released, and ``clk`` and ``pclk`` both run at 40 ns (25 MHz). The shift
 budgets are 16 ns in and out at that period, counted from the mean clock
 arrival as in Section 5.2. The chains are listed below as traced on the
-release 1.2 layout (35,994 flip-flops on chains): release 1.1's chains of
-2,362 and 466 flip-flops, with the 98 registers of the ECO stitched into the
-chain of their clock that passed nearest.
+release 1.3 layout (35,994 flip-flops on chains), as the flow stitched
+them after the first placement.
 
-========  =====  ========  ==================
-Chains    Clock  Length    One load at 40 ns
-========  =====  ========  ==================
-0 to 7    clk    2,362     94.5 us
-8         clk    2,373     94.9 us
-9         clk    2,409     96.4 us
-10        clk    2,370     94.8 us
-11 to 14  clk    2,362     94.5 us
-15        pclk   498       19.9 us
-========  =====  ========  ==================
+==============================  =====  ========  ==================
+Chains                          Clock  Length    One load at 40 ns
+==============================  =====  ========  ==================
+0, 2, 4, 5, 7, 9, 10, 12, 14    clk    2,366     94.6 us
+1, 3, 6, 8, 11, 13              clk    2,367     94.7 us
+15                              pclk   498       19.9 us
+==============================  =====  ========  ==================
 
 No chain crosses between the clocks or ends on a synchronizer's first stage,
 and no stage of a synchronizer but the last feeds a new flip-flop. The
@@ -645,7 +641,7 @@ with its tile and cells. Each has a conb_1 whose LO output ties every input
 of two inv_2, two nand2_2, two nor2_2, an a21oi_2, an o21ai_2, a mux2_2, an
 xor2_1, a buf_4 and two sdfrtp_1; outputs are open and no spare is on a
 chain or clocked, so they draw leakage only. No standard-cell site lies
-farther than 107.67 um from a cluster. Every spare but the flip-flops, and
+farther than 107.28 um from a cluster (107.67 um at release 1.2). Every spare but the flip-flops, and
 every tie net, is dont_touch.
 
 A metal fix that uses a spare clears dont_touch on the cells and tie net it
