@@ -43,4 +43,6 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 42,release_1_2.rst,final,109725,35994,6021225,59.2,,,,,0,"fresh clone of 52dc871, empty build: make eco-layout spare-report in 4 min 23 s; release 1.1 DEF f759be4f and ECO DEF b878e3c1 equal to the work tree's; spare report PASS"
 43,release_1_2.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"release 1.2 at 801f83f from a fresh clone: make signoff SIGNOFF OPEN (32 passed, mutants 25/30 open) in 54 min; own checks PASS, padding and chain spread listed; DEFs f759be4f and b878e3c1 equal; record 21/21"
 44,release_1_2.rst,signoff,109725,35994,6021225,59.2,0.278,0.0,0.090,,0,"--release at 801f83f: SIGNOFF FAIL, 32 passed, failed: mutants 25/30 (control 19/20); frozen 0 moved, 3,493 added, 1,729 nets rerouted; drc 0, lvs 10/10; 38 min"
-45,release_1_3.rst,signoff,111216,35994,6021225,59.3,0.310,0.0,0.100,,0,"whole sign-off --record of the padded layout (work tree): SIGNOFF OPEN, 30 passed, mutants 25/30 open; frozen N/A; power 100.72 mW, cells 35.31 mW; drc 0, lvs 10/10"
+45,release_1_3.rst,final,,35994,6021225,,0.093,0.0,0.097,1 edge over by 1 track,0,"padded layout from the flow, setup margin 0.05: cell_padding 0 short, spare reach 107.28 um, clk chains 2,366/2,367; sign-off routing and slack PASS, setup +0.093 ns at ss; not kept"
+46,release_1_3.rst,final,111216,35994,6021225,59.3,0.310,0.0,0.100,1 edge over by 1 track,0,"padded layout, setup margin 0.25: global route setup +0.356 ns, routed +0.316 ns (flow); sign-off routing and slack PASS; clock report 0.148/0.120 ns ss"
+47,release_1_3.rst,signoff,111216,35994,6021225,59.3,0.310,0.0,0.100,,0,"whole sign-off --record of the padded layout (work tree): SIGNOFF OPEN, 30 passed, mutants 25/30 open; frozen N/A; power 100.72 mW, cells 35.31 mW; drc 0, lvs 10/10"
