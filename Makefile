@@ -80,8 +80,8 @@ place: floorplan
 early: place
 	signoff run signoff/edrx.toml --early $(PLACED_DEF)
 
-# The frozen release 1.1 placement, whose misses that tb/pending lists are
-# printed as pending.
+# Floorplan, padding and scan targets on the placed layout. A miss that
+# tb/pending lists is printed as pending.
 check-floorplan: place
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=flow/config.mk CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef" \
 	    CHECK_PENDING=tb/pending $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

@@ -497,13 +497,13 @@ pins as macro pins, held to the constraints' limit in place of the view's
 10.1 Covered
 ------------
 
-The whole sign-off of the release 1.2 layout and the project's own checks
-ran from a fresh clone of the release commit 801f83f (run record Release
-1.2). make signoff gave SIGNOFF OPEN and the run with the release bars
-SIGNOFF FAIL, each with 32 checks passed and the mutant check open (25 of
-30 mutants caught against a bar of 26, listed in tb/pending). Its DRC and
-LVS read the hand-off GDS (build/views/edrx.gds), the file that ships.
-Its checks are listed below by group.
+The whole sign-off of the release 1.3 layout and the project's own checks
+ran from a fresh clone of the release commit e4e6d9c (run record Release
+1.3). make signoff gave SIGNOFF OPEN and the run with the release bars
+SIGNOFF FAIL, each with 31 checks passed and the mutant check open (25 of
+30 mutants caught against a bar of 26, listed in tb/pending). Its DRC
+and LVS read the hand-off GDS (build/views/edrx.gds), the file that
+ships. Its checks are listed below by group.
 
 ==============  ==========================================================  ============
 Group           Checks                                                      Result
@@ -515,9 +515,10 @@ Layout          placement, macros, grid, routing, antenna, power, ir        pass
 Decks           drc, lvs (the kit's decks)                                  pass
 Timing          corners, parasitics, slack, clocks, electrical, sdc,        pass
                 constrained, exceptions
-Logic           frozen (against the rebuilt release 1.1 layout)              pass
 Project         rebuilt, goals, faults, record                              pass
-Not judged      levels (no hardened block among the macros)                 n/a
+Not judged      frozen (no [frozen] table: the pin check of Section 2.1     n/a
+                holds the pins), levels (no hardened block among the
+                macros)
 ==============  ==========================================================  ============
 
 The main figures of the run are listed below. Power, IR
@@ -526,25 +527,25 @@ drop and the clock figures are given in Sections 3 and 5.
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
-Setup slack, worst            +0.278 ns (func, ss_100C_1v60)
-Hold slack, worst             +0.090 ns (ff_n40C_1v95)
-Utilization (sign-off)        59.2%
-Cells placed, synthesized     109,725, 84,628
+Setup slack, worst            +0.310 ns (func, ss_100C_1v60)
+Hold slack, worst             +0.100 ns (ff_n40C_1v95)
+Utilization (sign-off)        59.3%
+Cells placed, synthesized     111,216, 84,628
 Router violations             0
 Die area                      6,021,225 um2
 Bench                         499.22 Msps, 179 cycles, SFD latency 6
-Power, cells                  100.3 mW, 34.9 mW (goals 115 and 37.0 mW)
+Power, cells                  100.7 mW, 35.3 mW (goals 115 and 37.0 mW)
 ============================  ==========================================
 
-The project's own checks ran on the same layout and all passed, two of them
-with a miss that tb/pending lists (the padding count of the frozen
-placement, and the clk chains 47 flip-flops apart after the ECO): the
-floorplan and scan targets, the spare-cell report, the reserved-track and clock-trunk report, the
-clock report with every macro clock pin, the SRAM input slew check with
-the clock pins, the equivalence proof, the scan shift run through all 16
-chains and the four-state reset run of both hand-off netlists (edrx.v and
-edrx_pwr.v), and the testbench runs with the clock-gate monitor of all 35
-gates on the RTL and on edrx.v.
+The project's own checks ran on the same layout and all passed: the
+floorplan, padding and scan targets, the spare-cell report on the placed
+and the routed layout, the pin check against release 1.2's table, the
+reserved-track and clock-trunk report, the clock report with every macro
+clock pin, the SRAM input slew check with the clock pins, the equivalence
+proof, the scan shift run through all 16 chains and the four-state reset
+run of both hand-off netlists (edrx.v and edrx_pwr.v), and the testbench
+runs with the clock-gate monitor of all 35 gates on the RTL and on
+edrx.v.
 
 10.2 Not covered
 ----------------
@@ -615,11 +616,11 @@ The largest hold difference is at apb_paddr[2] at ss. The standalone
 constraints and the sign-off's own constraints give the same flat timing
 at every port within 0.001 ns. ``make views-check-bad`` shows the abstract
 check failing on four damaged copies (a moved pin, a blocked reserved
-track, two swapped pins, a wrong outline). No DRC was run on the hand-off
-GDS with its added pin metal, the hand-off netlists were not simulated
-or proved equal apart from the flow's own final netlist, and the SPEF
-files come from the flow's extractor with the kit's rules, not from the
-sign-off's extraction.
+track, two swapped pins, a wrong outline). The sign-off's DRC and LVS
+read the hand-off GDS with its added pin metal, and the own checks prove
+both hand-off netlists equal to the RTL and simulate their scan shift and
+reset (Section 10.1). The SPEF files come from the flow's extractor with
+the kit's rules, not from the sign-off's extraction.
 
 12. Release 1.2: SEARCH_STATS and spare cells
 =============================================
@@ -641,8 +642,8 @@ with its tile and cells. Each has a conb_1 whose LO output ties every input
 of two inv_2, two nand2_2, two nor2_2, an a21oi_2, an o21ai_2, a mux2_2, an
 xor2_1, a buf_4 and two sdfrtp_1; outputs are open and no spare is on a
 chain or clocked, so they draw leakage only. No standard-cell site lies
-farther than 107.28 um from a cluster (107.67 um at release 1.2). Every spare but the flip-flops, and
-every tie net, is dont_touch.
+farther than 107.28 um from a cluster (107.67 um at release 1.2). Every
+spare but the flip-flops, and every tie net, is dont_touch.
 
 A metal fix that uses a spare clears dont_touch on the cells and tie net it
 changes, cuts the spare's inputs from the tie net and joins them to the
@@ -653,3 +654,24 @@ clock report (``make clock-report``, 0.192 ns) on its layout; its SCD and
 SCE go into the chain that passes by (never after a synchronizer's first
 stage), and the fix runs the scan shift run again with the new chain
 length.
+
+13. Release 1.3: a new placement
+================================
+
+Release 1.3 keeps release 1.2's function, registers, ports, outline,
+floorplan, macros, pins and pin order, grid, reserved tracks and clock
+plan, and places and routes every cell again (specification, section 13),
+so that every cell with six or more pins other than the supplies has a
+free site on each side. For the chip this changes the following:
+
+* The abstract views/edrx.lef keeps every pin's shape and place; 83 of the
+  198 pins changed their antenna areas (Section 2.1), and the chip's
+  antenna check reads the new ones.
+* The timing models and the port budgets of Section 5 come from the new
+  layout; clock insertion delay at ss is 3.564 ns (3.563 ns at release
+  1.2).
+* The 225 spare clusters are placed by the flow on the same 150 um tiles,
+  with the same names and cells (Section 12); their reach is 107.28 um.
+* The scan chains are stitched anew: the 16 chains keep their ports, and
+  the clk chains hold 2,366 or 2,367 flip-flops, so the shift takes 2,367
+  cycles (Section 7).

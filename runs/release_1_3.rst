@@ -16,12 +16,12 @@ every pin but the supplies, so 91 masters are padded in place of 76. The
 floorplan check counted the cells with six or more such pins that lack a
 free site on a side, as listed below.
 
-=====================================  ==================  =====================
-Layout                                 Cells counted       Without a free site
-=====================================  ==================  =====================
-Release 1.2 (frozen release 1.1 cells) 5,012               2,176
-Release 1.3, placed                    5,578               0
-=====================================  ==================  =====================
+======================================  ==================  =====================
+Layout                                  Cells counted       Without a free site
+======================================  ==================  =====================
+Release 1.2 (frozen release 1.1 cells)  5,012               2,176
+Release 1.3, placed                     5,578               0
+======================================  ==================  =====================
 
 The count grew with the spare flip-flops (450 sdfrtp_1) and the repair's
 larger cells. The clk scan chains came out 2,366 or 2,367 long (47 apart at
@@ -57,16 +57,24 @@ setup margin, which was 0.05 ns, and the new placement left 33 endpoints
 below it where release 1.1's had left the worst at +0.234 ns. With a
 margin of 0.25 ns for every repair (flow/config_route.mk) the second
 layout came out at +0.310 ns, and its routed clock balance ended with the
-registers 0.148 ns and the macro clock pins 0.120 ns from the mean. The
-repair's upsizing costs 0.38 mW of cell power against release 1.2 (section
-4), within the goal of 37.0 mW. The second layout is release 1.3.
+registers 0.148 ns and the macro clock pins 0.120 ns from the mean. Its
+cells draw 0.38 mW more than release 1.2's (section 4), within the goal of
+37.0 mW: 0.16 mW in the clock tree and 0.21 mW in the other logic, with
+3.4% more wire. The first layout got no power figure from the sign-off,
+so how much of this the larger margin costs, and how much the padded
+placement's longer wires, was not measured. A power recovery after the
+repairs at global route (repair_timing -recover_power 100, tried with a
+setup margin of 0.35 and 0.25 ns and with none, on the second layout's
+global routes) resized no cell and left the flow's power figure as it
+was, so it is not in the flow. The second layout is release 1.3.
 
 3. Runs
 =======
 
 The runs below were made at 8 threads for the layout and 10 jobs for the
-sign-off on the work tree, whose sources, flow, constraints and sign-off
-configuration equal those of the release commit.
+sign-off, on the work tree, whose sources, flow, constraints and sign-off
+configuration equal those of the release commit, and on a fresh clone of
+the release commit e4e6d9c with an empty build folder.
 
 ==============  ===================================================  ==================
 Where           Run                                                  Verdict
@@ -79,7 +87,26 @@ work tree       signoff run signoff/edrx.toml --record, 46 min       OPEN (mutan
                                                                      runs/signoff.csv
 work tree       own checks on that layout (make -k)                  every own check
                                                                      passes
-@@CLONE_ROWS@@
+e4e6d9c clone   make signoff THREADS=8 SIGNOFF_JOBS=10 from an       OPEN (mutants), 31
+                empty build folder (flow, views, whole sign-off,     passed (lock,
+                own checks), 58 min 25 s; the flow took 3 min        rebuilt, record 21
+                from the netlist to GDS, final DEF MD5               of 21); every own
+                80d8d65c... as in the work tree                      check passes
+e4e6d9c clone   make check-floorplan-bad, layout-rules-bad,          each fails its bad
+                spare-report-bad, pin-check-bad, sram-slew-bad,      input, as it must
+                scan-sim-bad, reset-sim-bad, equiv-spares-bad
+e4e6d9c clone   make equiv-bad, first NAND2 of the placed            no answer after
+                netlist made a NOR2                                  722 s (exit 2):
+                                                                     the bad target
+                                                                     failed
+e4e6d9c clone   signoff run signoff/edrx.toml --release -j 10,       FAIL, 31 passed;
+                44 min 44 s                                          failed: mutants 25
+                                                                     of 30 (control 19
+                                                                     of 20); record 21
+                                                                     of 21
+work tree       make equiv-bad on the clone's edrx.v with the        not equivalent in
+                case of commit 420f84f (a NAND2 that reaches a       82 s, as it must
+                macro pin)
 ==============  ===================================================  ==================
 
 The own checks on the work-tree layout, with their results:
@@ -116,40 +143,45 @@ gate-check-config-bad              the config run fails on its own checks with t
 ===================
 
 Release 1.2 figures are those of its release run at 801f83f, release 1.3
-figures those of the work-tree sign-off above.
+figures those of the work-tree sign-off above, which the record check of
+both clone runs found equal (21 of 21).
 
-================================  ==============  ==============
-Figure                            Release 1.2     Release 1.3
-================================  ==============  ==============
-Cells placed (sign-off)           109,725         111,216
-Flip-flops (registers)            35,994          35,994
-Spare cells                       3,150 (225)     3,150 (225)
-Padded masters                    76              91
-Cells short of padding            2,176 of 5,012  0 of 5,578
-Utilization (sign-off)            59.2%           59.3%
-Setup slack, ss                   +0.278 ns       +0.310 ns
-Hold slack, ff                    +0.090 ns       +0.100 ns
-Block power (power_mw)            100.34 mW       100.72 mW
-Cells (cell_power_mw)             34.93 mW        35.31 mW
-Clock tree and gates              13.34 mW        13.50 mW
-Flip-flops                        18.09 mW        18.09 mW
-Other logic                       3.50 mW         3.71 mW
-Macros (limits and view)          65.41 mW        65.41 mW
-IR drop                           0.48% (7.6 mV)  0.46% (7.3 mV)
-Clock latency, ss (sign-off)      3.563 ns        3.564 ns
-Clock report ss, registers/macro  0.161/0.182 ns  0.148/0.120 ns
-Clock report ff, registers/macro  0.103/0.138 ns  0.071/0.099 ns
-Clock trunk nets                  981             678
-Scan chains, clk / pclk           2,362-2,409/498 2,366-2,367/498
-Spare reach                       107.67 um       107.28 um
-Wire length                       5.29 m          5.47 m
-Mutants (draw / control)          25/30, 19/20    25/30, 19/20
-Coverage, lines / branches        99.5% / 99.2%   99.5% / 99.2%
-Bench runs, simulated time        12, 4.1 s       12, 10.2 s
-================================  ==============  ==============
+================================  ================  ================
+Figure                            Release 1.2       Release 1.3
+================================  ================  ================
+Cells placed (sign-off)           109,725           111,216
+Flip-flops (registers)            35,994            35,994
+Spare cells                       3,150 (225)       3,150 (225)
+Padded masters                    76                91
+Cells short of padding            2,176 of 5,012    0 of 5,578
+Utilization (sign-off)            59.2%             59.3%
+Setup slack, ss                   +0.278 ns         +0.310 ns
+Hold slack, ff                    +0.090 ns         +0.100 ns
+Block power (power_mw)            100.34 mW         100.72 mW
+Cells (cell_power_mw)             34.93 mW          35.31 mW
+Clock tree and gates              13.34 mW          13.50 mW
+Flip-flops                        18.09 mW          18.09 mW
+Other logic                       3.50 mW           3.71 mW
+Macros (limits and view)          65.41 mW          65.41 mW
+IR drop                           0.48% (7.6 mV)    0.46% (7.3 mV)
+Clock latency, ss (sign-off)      3.563 ns          3.564 ns
+Clock skew, ss (sign-off)         0.324 ns          0.368 ns
+Clock report ss, registers/macro  0.161/0.182 ns    0.148/0.120 ns
+Clock report ff, registers/macro  0.103/0.138 ns    0.071/0.099 ns
+Clock trunk nets                  981               678
+Scan chains, clk / pclk           2,362-2,409/498   2,366-2,367/498
+Spare reach                       107.67 um         107.28 um
+Wire length                       5.29 m            5.47 m
+Mutants (draw / control)          25/30, 19/20      25/30, 19/20
+Coverage, lines / branches        99.5% / 99.2%     99.5% / 99.2%
+Bench runs, simulated time        12, 4.1 s         12, 10.2 s
+================================  ================  ================
 
-Every figure is at least as good as release 1.2's but the power, which
-rose by 0.38 mW in the cells (section 2), and the wire length.
+Every figure is at least as good as release 1.2's but four: the cell
+power, 0.38 mW higher (section 2); the wire length; the sign-off's clock
+skew at ss, 0.044 ns wider, while the project's clock report, which
+bounds each register and macro clock pin against the mean, came out
+narrower; and the clock latency, 0.001 ns longer.
 
 5. Worst paths
 ==============
@@ -235,4 +267,56 @@ No.   Place                       Change
 7. Report excerpt
 =================
 
-@@EXCERPT@@
+Report lines of the run with the release bars from the fresh clone of
+e4e6d9c (``signoff run signoff/edrx.toml --release -j 10``), in the
+order printed; the mutant line's list of survivors is cut short here.
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  bench        16 of 16 items passed, 72 s
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 196 s
+   PASS  crossings    8 of 8 items passed, 221 s
+   PASS  antenna      1 of 1 items passed, 224 s
+   PASS  equiv        6 of 6 items passed, 235 s
+   PASS  grid         7 of 7 items passed, 251 s
+   PASS  macros       7 of 7 items passed, 423 s
+   PASS  placement    4 of 4 items passed, 434 s
+   PASS  power        4 of 4 items passed, 1081 s
+   PASS  gatesim      24 of 24 items passed, 1319 s
+   PASS  rtl          7 of 7 items passed, 1328 s
+   PASS  electrical   19 of 19 items passed, 1349 s
+   PASS  parasitics   3 of 3 items passed, 1352 s
+   PASS  corners      12 of 12 items passed, 1357 s
+   PASS  slack        45 of 45 items passed, 1358 s
+   PASS  ir           2 of 2 items passed, 1363 s
+   PASS  lvs          10 of 10 items passed, 1414 s
+   FAIL  mutants      1 of 2 items passed, 1475 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent) [...]
+   PASS  routing      6 of 6 items passed, 1547 s
+   PASS  exceptions   3 of 3 items passed, 1589 s
+   PASS  clocks       16 of 16 items passed, 1590 s
+   PASS  constrained  19 of 19 items passed, 1590 s
+   PASS  sdc          21 of 21 items passed, 1590 s
+   PASS  drc          3 of 3 items passed, 2595 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 73 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_search_cycles=179 bench_sfd_latency_min=6 bench_sfd_latency_max=6
+     bench_sample_msps=499.22 synth_cells=84628 die_area_um2=6.0212e+06
+     core_area_um2=5.9149e+06 cell_area_um2=1.5385e+06 wire_length_um=5.4687e+06
+     power_mw=100.72 period_ns=9.615 setup_slack_ns=0.31032 hold_slack_ns=0.10039
+     timed_endpoints=1.5045e+05 exceptions=16 excepted_endpoints=1308
+     max_delays_ns=9.615 sfd_latency_spread=0 cell_power_mw=35.305
+   SIGNOFF FAIL edrx (not signed off): 31 passed; failed: mutants; not applicable: frozen, levels
+
+The make signoff run of the same clone printed the same lines with OPEN
+in place of FAIL for the mutant check, and ended with SIGNOFF OPEN edrx
+(not signed off): 31 passed; open: mutants; not applicable: frozen,
+levels.

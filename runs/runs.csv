@@ -46,3 +46,6 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 45,release_1_3.rst,final,,35994,6021225,,0.093,0.0,0.097,1 edge over by 1 track,0,"padded layout from the flow, setup margin 0.05: cell_padding 0 short, spare reach 107.28 um, clk chains 2,366/2,367; sign-off routing and slack PASS, setup +0.093 ns at ss; not kept"
 46,release_1_3.rst,final,111216,35994,6021225,59.3,0.310,0.0,0.100,1 edge over by 1 track,0,"padded layout, setup margin 0.25: global route setup +0.356 ns, routed +0.316 ns (flow); sign-off routing and slack PASS; clock report 0.148/0.120 ns ss"
 47,release_1_3.rst,signoff,111216,35994,6021225,59.3,0.310,0.0,0.100,,0,"whole sign-off --record of the padded layout (work tree): SIGNOFF OPEN, 30 passed, mutants 25/30 open; frozen N/A; power 100.72 mW, cells 35.31 mW; drc 0, lvs 10/10"
+48,release_1_3.rst,global_route,,35994,6021225,59.5,0.356,0.0,0.100,1 edge over by 1 track,,"power recovery after the global-route repairs of layout 46 (repair_timing -recover_power 100 with setup margin 0.35 or 0.25 ns, and with none): no cell resized, flow power unchanged; not kept"
+49,release_1_3.rst,signoff,111216,35994,6021225,59.3,0.310,0.0,0.100,,0,"release 1.3 at e4e6d9c from a fresh clone: make signoff SIGNOFF OPEN (31 passed, mutants 25/30 open) in 58 min; every own check PASS, bad checks fail as they must but equiv-bad (no answer, 722 s); final DEF 80d8d65c as in the work tree; record 21/21"
+50,release_1_3.rst,signoff,111216,35994,6021225,59.3,0.310,0.0,0.100,,0,"--release at e4e6d9c: SIGNOFF FAIL, 31 passed, failed: mutants 25/30 (control 19/20); drc 3/3, lvs 10/10; record 21/21; 45 min"
