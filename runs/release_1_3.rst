@@ -59,14 +59,29 @@ margin of 0.25 ns for every repair (flow/config_route.mk) the second
 layout came out at +0.310 ns, and its routed clock balance ended with the
 registers 0.148 ns and the macro clock pins 0.120 ns from the mean. Its
 cells draw 0.38 mW more than release 1.2's (section 4), within the goal of
-37.0 mW: 0.16 mW in the clock tree and 0.21 mW in the other logic, with
-3.4% more wire. The first layout got no power figure from the sign-off,
-so how much of this the larger margin costs, and how much the padded
-placement's longer wires, was not measured. A power recovery after the
-repairs at global route (repair_timing -recover_power 100, tried with a
-setup margin of 0.35 and 0.25 ns and with none, on the second layout's
-global routes) resized no cell and left the flow's power figure as it
-was, so it is not in the flow. The second layout is release 1.3.
+37.0 mW. The first layout, built again from the release commit with the
+margin at 0.05 ns (sign-off setup +0.093 and hold +0.097 ns, as first), drew
+34.91 mW in the cells in the sign-off's power check (``signoff run
+--only power,slack``, 19 min), so the rise is the larger margin's cost
+and the padded placement alone costs none:
+
+=========================  ==============  ==============  ==============
+Cell power (mW)            Release 1.2     Margin 0.05     Margin 0.25
+=========================  ==============  ==============  ==============
+Clock tree and gates       13.34           13.37           13.50
+Flip-flops                 18.09           18.06           18.09
+Other logic                3.50            3.48            3.71
+Cells                      34.93           34.91           35.31
+Block (power_mw)           100.34          100.32          100.72
+=========================  ==============  ==============  ==============
+
+Neither layout is at release 1.2's figures in both setup and power; a
+margin between the two was not tried for want of time for its sign-off
+runs. A power recovery after the repairs at global route (repair_timing
+-recover_power 100, tried with a setup margin of 0.35 and 0.25 ns and with
+none, on the second layout's global routes) resized no cell and left the
+flow's power figure as it was, so it is not in the flow. The second
+layout is release 1.3.
 
 3. Runs
 =======
@@ -178,7 +193,8 @@ Bench runs, simulated time        12, 4.1 s         12, 10.2 s
 ================================  ================  ================
 
 Every figure is at least as good as release 1.2's but four: the cell
-power, 0.38 mW higher (section 2); the wire length; the sign-off's clock
+power, 0.38 mW higher, the cost of the repairs' larger setup margin
+(section 2); the wire length; the sign-off's clock
 skew at ss, 0.044 ns wider, while the project's clock report, which
 bounds each register and macro clock pin against the mean, came out
 narrower; and the clock latency, 0.001 ns longer.

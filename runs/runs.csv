@@ -49,3 +49,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 48,release_1_3.rst,global_route,,35994,6021225,59.5,0.356,0.0,0.100,1 edge over by 1 track,,"power recovery after the global-route repairs of layout 46 (repair_timing -recover_power 100 with setup margin 0.35 or 0.25 ns, and with none): no cell resized, flow power unchanged; not kept"
 49,release_1_3.rst,signoff,111216,35994,6021225,59.3,0.310,0.0,0.100,,0,"release 1.3 at e4e6d9c from a fresh clone: make signoff SIGNOFF OPEN (31 passed, mutants 25/30 open) in 58 min; every own check PASS, bad checks fail as they must but equiv-bad (no answer, 722 s); final DEF 80d8d65c as in the work tree; record 21/21"
 50,release_1_3.rst,signoff,111216,35994,6021225,59.3,0.310,0.0,0.100,,0,"--release at e4e6d9c: SIGNOFF FAIL, 31 passed, failed: mutants 25/30 (control 19/20); drc 3/3, lvs 10/10; record 21/21; 45 min"
+51,release_1_3.rst,signoff,,35994,6021225,,0.093,0.0,0.097,,,"first layout (setup margin 0.05) built again from the release commit: signoff --only power,slack: power 100.32 mW, cells 34.91 mW (clock 13.37, flip-flops 18.06, other 3.48); the 0.25 ns margin costs 0.40 mW; 19 min"
