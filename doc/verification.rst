@@ -964,3 +964,165 @@ The sign-off's gate-level check (both netlists from random starts and from
 all ones) and ``make gate-check-netlist`` on the hand-off netlist were not
 run for this section, because no release 1.3 layout had been handed off.
 The mutant check was not run either.
+
+8. SFD timeout disabled (release 1.3.1)
+=======================================
+
+Release 1.3.1 makes SFD_TIMEOUT = 0 mean that no timeout ends the SFD
+state (specification, Section 14.1). The state is then left only by the
+SFD match, a disable, an APB reset or a core reset, SFD_TIMEOUTS does not
+count, and the symbol count of the timer goes on and wraps from 255 to 0.
+Values 1 to 255 behave as at release 1.3. rtl/, tb/, model/ and
+tests/cases stay at release 1.3, and the testbench, model and vector
+changes are patches in eco/ (bench.patch, and cases.patch, which
+``make eco-cases-patch`` generates), applied by ``make eco-src`` to the
+copy in build/eco/src that the release 1.3.1 sign-off configuration names.
+
+8.1 Cases
+---------
+
+The bench keeps its twelve runs and every check of each. The new cases are
+appended to four runs, each after a core reset inside which SFD_TIMEOUT is
+written, so that the core takes it with the whole set as it leaves reset.
+The stimulus and commands of release 1.3 stay as they were ahead of
+them, and only the end of each of these runs moves. The cases are listed below, with SEARCH_STATS values given as
+DETECTIONS/SFD_TIMEOUTS in the order of the reads.
+
+=======  ===============================================================  =====================
+Run      Case                                                             Values read
+=======  ===============================================================  =====================
+sfd      SFD_TIMEOUT 0. A 64-symbol code-8 preamble without SFD, then     0/0, 1/0, 1/0
+         about 285 symbols of zero energy, then a fresh 80-symbol
+         preamble, the SFD and a 6-byte frame at 6.81 Mb/s, decoded in
+         full. The timer counts 288 symbols without a restart, from the
+         last group of the first preamble to the first group of the
+         fresh one. CORE_STATE reads SFD 4 symbols after the wrap
+enable   SFD_TIMEOUT 0. A 64-symbol code-2 preamble without SFD, then     1/0, 1/0
+         zero energy. SFD_TIMEOUT 1 is written in SFD after the wrap,
+         with STATUS.CFG_PENDING read set and CORE_STATE still SFD, and
+         the receiver is disabled 278 symbols after the last detection
+         result. IDLE at once, CFG_PENDING clear, neither count changes
+resets   SFD_TIMEOUT 0. A 64-symbol code-7 preamble without SFD, then a   1/0, refused, 0/0,
+         core reset alone 126 symbols after the last detection result,    1/0, 1/0, 1/0
+         then the same preamble and an APB reset alone at the same
+         place. Each reset is followed by a SEARCH_STATS read in the
+         first ``pclk`` cycle after it ends. After the APB reset
+         SFD_TIMEOUT reads 0x50, CTRL 0 and CORE_STATE IDLE
+config   SFD_TIMEOUT 1. A 64-symbol code-6 frame, whose two detecting     0/0, 2/2
+         groups each end in a timeout before the first path, so the
+         frame is never found
+=======  ===============================================================  =====================
+
+A long preamble alone does not wrap the count, because every group that
+detects in SFD restarts it, so the sfd and enable cases hold a stretch of
+zero energy in which no group detects. The generator checks at every
+latency corner of the vectors' own README that one stay in SFD counts at
+least 264 symbols without a restart, that CORE_STATE is read only where
+every corner is in SFD, and that the counts are the same at every corner.
+The first read after the core reset of the resets run was refused, which
+the interface allows. In that run the sessions of the model end at the
+resets in SFD, so they expect no termination beat.
+
+8.2 Model and commands
+----------------------
+
+The model holds the timer's symbol count, which stops at a nonzero
+SFD_TIMEOUT and wraps at 256 when it is 0, and finds the timeout from it.
+A timeout of 1 to 3 symbols ends before the first path is ready, so the
+model places it on the chip of the entry into SFD, which matches the
+one-cycle SFD state of the ordering table. It lists every stay in SFD with
+the timer spans between the detection results that restart the count.
+
+One command is added to the case files. The testbench waits for the end of
+the reset listed before it and fails the run unless the read's setup phase
+falls in the first ``pclk`` cycle after that end. The testbench reads the
+vectors from build/eco/src/tests/cases.
+
+====  ============================================================================
+Op    Action
+====  ============================================================================
+11    APB read of the address in the first ``pclk`` cycle after the reset listed
+      before it ends, compared with data. After a core reset, zero data with
+      ``apb_pslverr`` also passes
+====  ============================================================================
+
+``make eco-model-check`` runs the frame generator's check and
+``gen_cases.py --check`` in build/eco/src. With one command line of the
+enable case changed, the check failed with "differs:
+tests/cases/enable.cmd".
+
+8.3 Results
+-----------
+
+``signoff run signoff/edrx_1_3_1.toml --only lock,design,bench,coverage``
+passes on the patched copy. All twelve runs end in BENCH PASS, with
+search_cycles 179, sfd_latency_min and sfd_latency_max 6 and sample_msps
+499.22, as at release 1.3. Coverage is 99.52% of lines (1,879 of 1,888)
+and 99.20% of branches (745 of 751), the same figures as at release 1.3. The lock check had no lock to compare with. The four runs
+that grew are listed below, in Verilator with six runs at a time on six
+cores, without the build. The release 1.3 figures were taken with three
+runs at a time (Section 7.5).
+
+=========  ==========  ==========  ==========  ==========
+Run        Simulated   Wall time   Release     Release
+                                   1.3, sim.   1.3, wall
+=========  ==========  ==========  ==========  ==========
+sfd        1,044 us    1.22 s      531 us      0.72 s
+enable     873 us      0.99 s      467 us      0.61 s
+resets     930 us      1.15 s      506 us      0.66 s
+config     613 us      0.84 s      478 us      0.58 s
+All 12     8,585 us    10.2 s      7,111 us    10.2 s
+=========  ==========  ==========  ==========  ==========
+
+The whole bench check took 38 s with its build. The vectors grow by about
+155,000 stimulus cycles to about 825,000.
+
+The same testbench and vectors were built in Verilator on copies of the
+patched sources in the build folder, with the RTL changed as listed below.
+The release 1.3 RTL fails the three runs whose new cases hold
+SFD_TIMEOUT = 0, and passes the other nine. Each of them stops at the
+first CORE_STATE read in SFD, which reads SEARCH because every detection
+leaves SFD after one cycle. With the CORE_STATE reads taken out of the
+case files the same runs stop at the next SEARCH_STATS read (sfd 3/3,
+enable 3/3, resets 2/2 against 1/0), and with the SEARCH_STATS reads also
+taken out the sfd run stops at its TIMESTAMP read (zero, as no marker came)
+while the enable and resets runs pass, since their stays end in a disable
+or a reset anyway.
+
+======================================  =====================  ===================  ===================================
+RTL                                     Runs made              Runs failed          First failure
+======================================  =====================  ===================  ===================================
+Release 1.3 edrx_ctrl (eco/rtl.patch    All 12                 sfd, enable, resets  CORE_STATE reads 0x1, expected 0x2
+reversed)
+SFD_TIMEOUT = 0 taken as 256 symbols    sfd, enable, resets,   sfd, enable          CORE_STATE reads 0x1, expected 0x2
+                                        config
+======================================  =====================  ===================  ===================================
+
+Command 11 was seen to fail on two changed copies of the resets case: one
+placed 300 cycles after its reset ("the reset before it ended 1922.0 ns
+earlier, not in this pclk cycle") and one expecting 2/0 after the APB
+reset ("read 0x00000001, expected 0x00000002").
+
+8.4 Mutants
+-----------
+
+``signoff run signoff/edrx_1_3_1.toml --only mutants`` on the patched copy
+gives the draw of release 1.3. It catches 25 of 30 (83.3%, bar 26) and 19
+of 20 of the control draw (bar 14), replaces mutants 6, 17, 18, 32 and 97
+as proved equivalent, and leaves survivors 19, 24, 25, 27 and 33 and
+control mutant 98, which Section 5.4 covers. No mutant falls on the new
+zero test. The check took 368 s and fails on its bar, as at release 1.3.
+
+8.5 Not covered
+---------------
+
+The new cases run on the RTL only. The gate-level check of the sign-off
+and the clock-gate monitor were not run on them. No case writes
+SFD_TIMEOUT = 0 while the core searches or receives and lets it take effect
+at the IDLE after a frame, because the search restart after a frame falls
+at a latency that the specification leaves open. Each case sets the value
+in a core reset instead, and the enable case shows only that a write in SFD
+waits. The count's wrap is shown by the counts and the state, never read
+directly, since the timer is not a register. The only value between 1 and
+255 run in the new cases is 1. The vectors' own README does not yet list
+command 11 or the new cases, because tests/cases stays at release 1.3.
