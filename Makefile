@@ -31,6 +31,38 @@ PLACED_DEF := $(RESULTS)/3_place.def
 
 RTL        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# ---------------------------------------------------------------- release
+# Release 1.3.1 is the metal fix on the routed release 1.3 layout (eco/eco.mk),
+# judged by its own configuration on the patched copy of the sources. With
+# RELEASE=1.3 the checks judge the release 1.3 layout and sources instead.
+RELEASE ?= 1.3.1
+ifeq ($(RELEASE),1.3.1)
+SIGNOFF_CONFIG := signoff/edrx_1_3_1.toml
+DESIGN_JSON    := eco/design.json
+RELEASE_SRC    := eco-src
+RELEASE_SYNTH  := eco-synth
+RELEASE_NET    := $(BUILD)/eco/synth/edrx.v
+RELEASE_TB     := $(BUILD)/eco/src/tb
+LAYOUT_DIR     := $(BUILD)/flow/results/sky130hd/edrx/eco_1_3_1
+LAYOUT_DEF     := $(LAYOUT_DIR)/6_final.def
+LAYOUT_SPEF    := $(LAYOUT_DIR)/6_final.spef
+LAYOUT_STAMP   := $(STAMPS)/eco-layout
+LAYOUT_TARGET  := eco-layout
+VIEWS_FROM     := $(LAYOUT_DIR)
+else ifeq ($(RELEASE),1.3)
+SIGNOFF_CONFIG := signoff/edrx.toml
+DESIGN_JSON    := design.json
+RELEASE_SRC    :=
+RELEASE_SYNTH  := synth
+RELEASE_NET    := $(BUILD)/synth/edrx.v
+RELEASE_TB     := tb
+LAYOUT_DIR     := $(BUILD)/flow/results/sky130hd/edrx/base
+LAYOUT_TARGET  := final
+else
+$(error RELEASE is 1.3.1 or 1.3)
+endif
+RELEASE_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
 .PHONY: all kit synth floorplan place early check-floorplan check-floorplan-bad picture power-sources clean
 
 all: place
@@ -78,7 +110,7 @@ place: floorplan
 
 # ---------------------------------------------------------------- checks
 early: place
-	signoff run signoff/edrx.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Floorplan, padding and scan targets on the placed layout. A miss that
 # tb/pending lists is printed as pending.
@@ -108,6 +140,8 @@ power-sources: place
 # ---------------------------------------------------------------- clock tree to GDS
 include flow/route.mk
 include flow/views.mk
+include eco/eco.mk
+include eco/cases.mk
 
 # ---------------------------------------------------------------- pins
 # The outline, pins and pin order of release 1.2, held by a pin table made
@@ -171,11 +205,11 @@ model-check:
 # Lock, design, bench and coverage checks of the sign-off, and the mutants.
 SIGNOFF_JOBS ?= 8
 
-bench:
-	signoff run signoff/edrx.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+bench: $(RELEASE_SRC)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
-mutants:
-	signoff run signoff/edrx.toml --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
+mutants: $(RELEASE_SRC)
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
 # Equivalence proofs of the surviving mutants on their smallest units, and
 # changed copies that must differ. A proof without an answer fails.
@@ -202,12 +236,12 @@ scan-sim: $(SIM_SOURCE)
 scan-sim-bad: $(SIM_SOURCE)
 	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/scan_bad
 
-reset-sim: synth $(SIM_SOURCE)
-	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth
+reset-sim: $(RELEASE_SYNTH) $(SIM_SOURCE)
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(RELEASE_NET) $(OWNCHECKS)/reset_synth
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/reset_layout
 
-reset-sim-bad: synth $(SIM_SOURCE)
-	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
+reset-sim-bad: $(RELEASE_SYNTH) $(SIM_SOURCE)
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(RELEASE_NET) $(OWNCHECKS)/reset_synth_bad
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
 
 # ---------------------------------------------------------------- clock-gate check
@@ -215,13 +249,13 @@ reset-sim-bad: synth $(SIM_SOURCE)
 # netlist in GATE_NETLIST. The bad target forces the group B gate open and
 # passes only if the monitor fails every run.
 GATE_NETLIST ?=
-GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 GATE_FOLDER   = gate_check$(if $(GATE_NETLIST),_netlist)
-GATE_TB      := tb
+GATE_TB      := $(RELEASE_TB)
 
 ifeq ($(GATE_NETLIST),)
 GATE_FILES = +define+EDRX_GATE_CHECK +incdir+$(GATE_TB) $(GATE_TB)/models/sky130_fd_sc_hd__sdlclkp_4.sv \
-             $(GATE_TB)/models/$(SRAM).sv $(RTL) $(GATE_TB)/edrx_tb.sv
+             $(GATE_TB)/models/$(SRAM).sv $(RELEASE_RTL) $(GATE_TB)/edrx_tb.sv
 else
 GATE_FILES = +define+EDRX_GATE_CHECK +define+EDRX_GATE_NETLIST +define+FUNCTIONAL +define+UNIT_DELAY= +incdir+$(GATE_TB) \
              -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
@@ -238,7 +272,7 @@ gate_runs = for run in $(GATE_RUNS); do \
 	    fi; \
 	done
 
-gate-check:
+gate-check: $(RELEASE_SRC)
 	@mkdir -p $(OWNCHECKS)/$(GATE_FOLDER)
 	@$(call gate_runs,$(GATE_FOLDER),) | tee $(OWNCHECKS)/$(GATE_FOLDER).txt; \
 	    ! grep -q ' fails' $(OWNCHECKS)/$(GATE_FOLDER).txt
@@ -247,7 +281,7 @@ gate-check:
 gate-check-netlist: views-netlist
 	$(MAKE) gate-check GATE_NETLIST=$(VIEWS)/edrx.v
 
-gate-check-bad:
+gate-check-bad: $(RELEASE_SRC)
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@$(call gate_runs,gate_check_bad,+gate_fault) | tee $(OWNCHECKS)/gate_check_bad.txt; \
 	    if [ $$(grep -c 'BENCH FAIL: clock gate u_search.g_group\[1\]' $(OWNCHECKS)/gate_check_bad.txt) -eq $(words $(GATE_RUNS)) ]; then \
@@ -258,7 +292,7 @@ gate-check-bad:
 
 # The configuration case with the configuration copy's gate forced open must
 # fail on the bench's own checks, not on the monitor.
-gate-check-config-bad:
+gate-check-config-bad: $(RELEASE_SRC)
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@log=$(OWNCHECKS)/gate_check_bad/config_gate_fault.log; \
 	$(PIN) $(GATE_SIM) $(GATE_FILES) +test=config +config_gate_fault > $$log 2>&1; \
@@ -286,24 +320,30 @@ NETLIST      ?=
 EQUIV_FROM   := $(or $(NETLIST),$(PLACED_DEF))
 EQUIV_NAME   := $(notdir $(patsubst %/,%,$(dir $(EQUIV_FROM))))_$(basename $(notdir $(EQUIV_FROM)))
 EQUIV_WORK   ?= $(BUILD)/equiv/$(EQUIV_NAME)
-EQUIV_SOURCE := $(if $(NETLIST),$(if $(call in_views,$(NETLIST)),views-netlist),place)
+EQUIV_SOURCE := $(RELEASE_SRC) $(if $(NETLIST),$(if $(call in_views,$(NETLIST)),views-netlist),place)
 
 equiv: $(EQUIV_SOURCE)
 	@scripts/redo.sh $(STAMPS)/equiv_$(EQUIV_NAME) "$(EQUIV_WORK)/report.json" \
-	    "$(EQUIV_FROM) $(RTL) $(EQUIVALENCE_FILES)" -- \
-	    env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
+	    "$(EQUIV_FROM) $(RELEASE_RTL) $(EQUIVALENCE_FILES)" -- \
+	    env EQUIV_DESIGN=$(DESIGN_JSON) $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
 
 # A copy of the netlist with one gate changed must fail the proof.
 equiv-bad: $(EQUIV_SOURCE)
-	env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
+	env EQUIV_DESIGN=$(DESIGN_JSON) $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
 
-# A spare whose output another cell reads must stop the proof's netlist copy.
+# A free spare whose output another cell reads, and a spare with inputs on
+# its tie net and on a signal net, must each stop the proof's netlist copy.
 equiv-spares-bad:
 	@mkdir -p $(BUILD)/equiv
 	@if tclsh tools/equivalence_spares.tcl tests/cases/equiv_spares_bad.v $(BUILD)/equiv/spares_bad.v > /dev/null 2>&1; then \
 	    echo "equiv-spares-bad: a spare that drives a cell was left out"; exit 1; \
 	else \
 	    echo "equiv-spares-bad: the copy stopped on a spare that drives a cell, as it must"; \
+	fi
+	@if tclsh tools/equivalence_spares.tcl tests/cases/equiv_spares_half.v $(BUILD)/equiv/spares_half.v > /dev/null 2>&1; then \
+	    echo "equiv-spares-bad: a spare joined to its tie net and a signal net was passed"; exit 1; \
+	else \
+	    echo "equiv-spares-bad: the copy stopped on a spare joined to its tie net and a signal net, as it must"; \
 	fi
 
 .PHONY: equiv equiv-bad equiv-spares-bad
@@ -320,8 +360,8 @@ ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad pin-check-
 # Routing and timing of the routed layout by the sign-off. A router
 # violation, an open net or a negative slack fails unless tb/pending
 # lists it.
-route-signoff: final
-	signoff run signoff/edrx.toml --only routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/route
+route-signoff: $(LAYOUT_TARGET)
+	signoff run $(SIGNOFF_CONFIG) --only routing,slack -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/route
 
 # ---------------------------------------------------------------- sign-off
 # The hand-off views first, which sign-off compares with the committed
@@ -331,10 +371,10 @@ route-signoff: final
 OWN_CHECKS := check-floorplan layout-rules clock-report spare-report-placed spare-report pin-check sram-slew equiv \
               scan-sim reset-sim gate-check gate-check-netlist supply-checks
 
-signoff: final
+signoff: $(LAYOUT_TARGET)
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) views
-	signoff run signoff/edrx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
 	    status=$${PIPESTATUS[0]}; \
 	    $(MAKE) -k $(OWN_CHECKS) NETLIST=$(VIEWS)/edrx.v SIM_NETLIST=$(VIEWS)/edrx.v || own=1; \
 	    tail -1 $(BUILD)/signoff/edrx.log; \
@@ -345,7 +385,7 @@ signoff: final
 # Power of the last whole sign-off run by unit, clock domain and kind, and
 # the registers clocked while they hold, from its power check
 power-breakdown:
-	python3 scripts/power_breakdown.py $(BUILD)/signoff/edrx $(ROUTE_RESULTS)/6_final.v --out $(BUILD)/power_breakdown.rst
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/edrx $(LAYOUT_DIR)/6_final.v --out $(BUILD)/power_breakdown.rst
 
 .PHONY: power-breakdown model-check bench mutants mutant-proof mutant-proof-bad scan-sim scan-sim-bad reset-sim reset-sim-bad ci route-signoff signoff
 

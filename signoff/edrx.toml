@@ -217,12 +217,12 @@ patch = "tests/faults/late_sfd.patch"
 fails = "bench"
 
 # ---------------------------------------------------------------- hand-off views
-# The committed abstract and timing models must equal the ones that make
-# views builds from this layout.
+# The committed abstract and timing models of release 1.3 must equal the
+# ones that make views RELEASE=1.3 builds from its layout.
 [[rebuilt]]
-committed = "views/edrx.lef"
+committed = "views/release_1_3/edrx.lef"
 built     = "build/views/edrx.lef"
 
 [[rebuilt]]
-committed = "views/edrx_*.lib"
+committed = "views/release_1_3/edrx_*.lib"
 built     = "build/views/edrx_*.lib"
