@@ -15,6 +15,9 @@ from pathlib import Path
 STDCELL = "sky130_fd_sc_hd__"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO", "Z"}
 PHYSICAL = re.compile(r"__(fill|tapvpwrvgnd|decap|diode)_\d+$")
+FLIP_FLOP = re.compile(r"__s?e?df\w*_\d+$")
+LATCH = re.compile(r"__(dl[rx]\w*|lpflow_inputisolatch)_\d+$")
+TIE = re.compile(r"__conb_\d+$")
 TABLE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 SUM_TOLERANCE = 0.001
 PAIRED = {"A1": "A2", "A2": "A1", "B1": "B2", "B2": "B1"}
@@ -136,8 +139,13 @@ def classify(cell, pins):
         return "macro"
     if "dlclkp" in cell:
         return "gate"
-    if "CLK" in pins and ("Q" in pins or "Q_N" in pins):
+
+    # A flip-flop is known by its master, since a spare one has no output
+    # connected and the sign-off still counts it as sequential.
+    if FLIP_FLOP.search(cell):
         return "flop"
+    if LATCH.search(cell):
+        fail(f"latch master {short(cell)} is not handled")
     if not any(is_output(cell, pin) for pin in pins):
         return "load"
     if set(pins) == {"A", "X"}:
@@ -341,8 +349,16 @@ def main():
             return f"{root}, macro clock pins" if kinds[name] == "macro" else f"{root}, registers"
         return root
 
-    flops = [name for name, kind in kinds.items() if kind == "flop"]
+    # A flip-flop that no clock reaches must be a spare, with CLK on a tie cell.
+    clocked = {name for name, pin in sinks if kinds[name] == "flop"}
+    flops = [name for name, kind in kinds.items() if kind == "flop" and name in clocked]
+    tied = [name for name, kind in kinds.items() if kind == "flop" and name not in clocked]
+    for name in tied:
+        source = driver.get(cells[name][1].get("CLK"), (None,))[0]
+        if source is None or not TIE.search(cells[source][0]):
+            fail(f"flip-flop {name} is clocked neither from {arguments.clocks} nor by a tie cell")
     units = {name: register_unit(name) for name in flops}
+    units.update((name, "tied flip-flops") for name in tied)
     register_units = set(units.values())
 
     def owner_unit(name):
@@ -389,7 +405,7 @@ def main():
     limits = arguments.macro_mw * 1e-3 * len(macros)
     parts = {
         "clock_power_mw": sum(watts(name) for name in clock_cells),
-        "sequential_power_mw": sum(watts(name) for name in flops),
+        "sequential_power_mw": sum(watts(name) for name in flops + tied),
         "combinational_power_mw": sum(watts(name) for name in logic) + physical_power[3],
         "macro_power_mw": sum(watts(name) for name in macros) + limits,
     }
@@ -447,7 +463,7 @@ def main():
     # ------------------------------------------------------------ table: units
     tables = {}
     unit_rows = {unit: [0, 0.0, 0.0, 0.0] for unit in unit_names + ["clock trunk"]}
-    for name in flops:
+    for name in flops + tied:
         unit_rows[units[name]][0] += 1
         unit_rows[units[name]][1] += watts(name)
     for name in logic:
@@ -541,8 +557,11 @@ def main():
             (clock_label, [name for name in clock_cells if kinds[name] != "gate"]),
             ("Clock gates", gates),
             ("Flip-flops", flops),
+            ("Flip-flops with CLK tied", tied),
             ("Other logic", logic),
             ("Macros (view)", macros)):
+        if not names and label.endswith("tied"):
+            continue
         internal, switching, leakage, total = kind_sum(names)
         rows.append([label, len(names), mw(internal), mw(switching), mw(leakage), mw(total),
                      percent(total / parts["power_mw"])])
@@ -770,8 +789,9 @@ def main():
     else:
         sys.stdout.write(text)
     print(f"power_breakdown: {len(cells)} netlist instances, {sum(physical.values())} physical "
-          f"cells, {len(clock_cells)} clock cells, {len(flops)} flip-flops, every part within "
-          f"{SUM_TOLERANCE * 100:g}% of report.json", file=sys.stderr)
+          f"cells, {len(clock_cells)} clock cells, {len(flops)} clocked and {len(tied)} tied "
+          f"flip-flops, every part within {SUM_TOLERANCE * 100:g}% of report.json",
+          file=sys.stderr)
 
 
 if __name__ == "__main__":
