@@ -657,3 +657,55 @@ as at release 1.2, with 25 of 30 caught and the same five survivors, none
 of which a port shows. The run with the release bars then ends in SIGNOFF
 FAIL unless a better test catches one. Specification 13.3 states that
 outcome.
+
+10. Review of the metal-only fix plan
+=====================================
+
+A review of the metal-only fix plan of release 1.3.1 against the
+requirements and the plan, with the sign-off's help on the [frozen] table
+and on ECOs, gave the two findings below, numbered on from section 9,
+before the plan became section 14 of the specification. It found the
+function at its limits and mode changes, the frozen keys, the masks, the
+antennas, the reserved tracks and the spare cell types and reach sound.
+The timing of the new routes cannot be settled from the documents, which
+give no slack for the control paths, so the whole sign-off on the fixed
+layout decides it (run record Release 1.3.1). Each row gives the fix taken
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 26
+     - The wrap case never wraps the symbol count. With SFD_TIMEOUT = 0
+       and a 1,024-symbol preamble whose SFD comes more than 256 symbols
+       after the detection, every later group of 32 symbols still detects
+       in SFD, refreshes the profile and restarts the count, which peaks
+       near 34 and never passes 255. The case passes whatever the design
+       does at the wrap.
+     - Medium
+     - After the detection, more than 256 symbols with no detecting group
+       (zero energy), then a fresh preamble of at least 64 symbols, the
+       SFD and a whole frame, decoded in full with DETECTIONS + 1 and
+       SFD_TIMEOUTS unchanged. The case with a disable in SFD gets the
+       same silent stretch (specification 14.5).
+     - That case in one of the twelve bench runs, on the RTL and on the
+       hand-off netlist, in the release 1.3.1 sign-off
+   * - 27
+     - Nothing holds the wiring of the nets that the fix does not touch.
+       The router moves neighbouring nets and clock trunks unless they are
+       held. If the hold misses a net and a trunk segment is rerouted on
+       met3 or met4, the frozen clock_tree item (cells, places and sinks),
+       the met5 and via4 layers, the mask XOR, the trunk rule report and
+       the clock bound all still pass, and nets_rerouted is only recorded.
+     - Low
+     - The fix script lists the nets whose pins change, and a goal in the
+       release 1.3.1 sign-off configuration bounds nets_rerouted to that
+       count (specification 14.5).
+     - The [frozen] check's figures against that goal in the release
+       1.3.1 sign-off

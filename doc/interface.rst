@@ -93,7 +93,7 @@ Offset  Register      Bits    Field      Reset     Meaning
 0x00C   FP_CFG        7:0     FRAC       0x40      First-path fraction, 8 fraction bits (0.25)
 0x00C   FP_CFG        29:16   FLOOR      0         First-path floor on D
 0x010   SCR_SEED      14:0    SEED       0         Scrambler state at the first PHR symbol
-0x014   SFD_TIMEOUT   7:0     SYMBOLS    80        Symbols after a detection without SFD
+0x014   SFD_TIMEOUT   7:0     SYMBOLS    80        SFD timeout, 1 to 255 symbols, 0 for none
 0x020   DRIFT_0       6:0     STEP       -16       Hypothesis 0 drift, 1/16 bin per segment
 0x024   DRIFT_1       6:0     STEP       -8        Hypothesis 1
 0x028   DRIFT_2       6:0     STEP       0         Hypothesis 2
@@ -110,6 +110,15 @@ and a value outside -32 to +32 is stored saturated to that range. Reads
 return the stored value sign-extended to 32 bits. Hypotheses at or above NUM_HYP are not correlated, but their
 registers exist. SCR_SEED is derived by software from the preamble code as
 the standard's scrambler section states.
+
+SFD_TIMEOUT limits the wait for the SFD. When SFD_TIMEOUT symbols (1 to
+255, 62 accepted words each) pass after the latest detecting group's
+result without an SFD match, the state returns from SFD to SEARCH. This is
+the SFD timeout. A value of 0 disables it. The SFD state is then left only
+by the SFD match, a disable, an APB reset or a core reset, and the symbol
+count wraps from 255 to 0 without being read. A new value reaches the core
+only at the next IDLE (Section 4.4), so it never changes while the state is
+SFD.
 
 The status registers are listed below. All of them are read-only. STATUS
 is on the ``pclk`` side. The others are core-side copies, which read zero
@@ -148,8 +157,9 @@ followed. Both fields count changes of the receiver state that CORE_STATE
 reports. DETECTIONS counts the changes from SEARCH to SFD, which take place
 when a detecting group's profile, first path and weights are ready, 376
 cycles after its detection result. SFD_TIMEOUTS counts the changes from SFD
-back to SEARCH, which only the SFD timeout causes. A change from SFD to PHR
-(the SFD match) or to IDLE (a disable or a reset) is counted in neither.
+back to SEARCH, which only the SFD timeout causes, so it does not change
+while SFD_TIMEOUT is 0. A change from SFD to PHR (the SFD match) or to IDLE
+(a disable or a reset) is counted in neither.
 Neither is a later detecting group that refreshes the profile while the
 state stays SFD, so a long preamble adds one to DETECTIONS however many of
 its groups detect. Each counter is incremented one ``clk`` cycle after the
@@ -248,10 +258,12 @@ CTRL.ENABLE set while a transfer is pending                Core enabled after th
 Frame arrives while the previous payload is decoded        Search restarts after rx_last; its preamble is missed until then
 Group fills while the other group is still read            Cannot occur: a group takes 3,307 cycles, a readout about 420
 Profile refresh after the SFD match                        Discarded; profile and timestamp frozen
-Group detects while the state is SFD (a refresh)           Profile refreshed, timeout restarted, not counted
-Detection result in the cycle in which the timeout ends    SEARCH (SFD_TIMEOUTS + 1) and timeout restarted, then SFD (DETECTIONS + 1) when that group's first path is ready
+Group detects while the state is SFD (a refresh)           Profile refreshed, symbol count restarted, not counted
+Detection result in the cycle in which the timeout ends    SEARCH (SFD_TIMEOUTS + 1) and symbol count restarted, then SFD (DETECTIONS + 1) when that group's first path is ready
 Refresh's first path ready in the cycle the timeout ends   SEARCH (SFD_TIMEOUTS + 1), then SFD (DETECTIONS + 1) at the next detecting group's first path
-SFD_TIMEOUT of 3 symbols or less                           Timeout ends before the first path, so SFD lasts one cycle (DETECTIONS + 1, SFD_TIMEOUTS + 1)
+SFD_TIMEOUT of 1 to 3 symbols, 3 words in 5 cycles         Timeout ends before the first path, so SFD lasts one cycle (DETECTIONS + 1, SFD_TIMEOUTS + 1)
+SFD_TIMEOUT of 0                                           No timeout: SFD ends only on the SFD match, a disable, an APB reset or a core reset, and SFD_TIMEOUTS does not change
+Symbol count passes 255 with SFD_TIMEOUT of 0              The count wraps to 0 and nothing reads it, so no timeout and the state stays SFD
 SEARCH_STATS read in the cycle of a count                  Old or new value, both fields from one cycle, new value within 16 pclk cycles
 CTRL.ENABLE cleared or APB reset while in SFD              IDLE at once, neither counter changes
 Write to SEARCH_STATS                                      apb_pslverr, nothing changes

@@ -416,9 +416,10 @@ configuration transfer is requested. A detecting group moves SEARCH to SFD
 once its profile, first path and weights are ready. In SFD every later
 detecting group refreshes the profile. When SFD_TIMEOUT symbols (62 words
 each) pass after the latest detecting group's result without a match, the
-detector is disarmed and the state returns to SEARCH. The SFD match moves
-the state to PHR and stops the search. A good PHR moves it to PAYLOAD, and
-a failed one ends the frame with a termination beat. After the frame's
+detector is disarmed and the state returns to SEARCH. An SFD_TIMEOUT of 0
+disables this timeout (Section 14). The SFD match moves the state to PHR
+and stops the search. A good PHR moves it to PAYLOAD, and a failed one
+ends the frame with a termination beat. After the frame's
 ``rx_last`` the state passes through IDLE for at least one cycle and then
 returns to SEARCH, which starts a new search (Section 2.2).
 
@@ -619,8 +620,8 @@ so a 0.30 um wire on a track 0.34 um from a rail would clear them by only
 therefore takes a phase 1.02 um from the rails and stops with an error if
 no phase reaches that. It also keeps every clock net above the last buffer
 level on met3 and met4, and gives one site of padding on each side of every
-master with six or more signal pins (76 masters), found by querying the
-library.
+master with six or more pins other than the supplies (91 masters since
+release 1.3, Section 13), found by querying the library.
 
 7.4 Pins
 --------
@@ -1038,7 +1039,10 @@ stops at a dont_touch flip-flop. None is on a chain and none is clocked,
 so they draw leakage only. scripts/spare_report.tcl lists every cluster
 with its tile, cells and tie net and fails if a cluster is incomplete or a
 site lies more than 110 um from the nearest cluster (half a tile's diagonal
-is 106 um).
+is 106 um). Since release 1.3.1 it also lists the spares that a metal fix
+has used (every input on a signal net, the output loaded), which count as
+present, and gives the reach of the free spares of each type; a spare that
+is neither free nor used fails.
 
 A metal fix that uses a spare clears dont_touch on the cells and the tie
 net it changes, cuts the spare's inputs from the tie net and joins them to
@@ -1180,3 +1184,175 @@ the sign-off's own rules would replace or set aside, but whose analysis
 does not finish in its time limit, is listed with the project's proof or
 check that stands in for it. Unless a better test catches one, the mutant
 check stays open and the run with the release bars ends in SIGNOFF FAIL.
+
+14. SFD timeout disabled by zero, in metal alone
+================================================
+
+Release 1.3 (commit e4e6d9c) returns from SFD to SEARCH when SFD_TIMEOUT
+symbols, 1 to 255, pass without an SFD. A MAC that runs the receive window
+on its own timer needs the receiver to wait in SFD until the SFD arrives or
+the MAC disables it. Release 1.3.1 gives SFD_TIMEOUT = 0 that meaning.
+
+The release 1.3 layout is routed and closed, and the change is one term of
+the controller's timeout, a few gates wide. It is therefore made in metal
+alone on the spare clusters of Section 12.3, and every cell of release 1.3,
+fillers and spares included, keeps its master, place and orientation.
+Every layer below the metal contacts then stays as it is, and the new
+release needs new masks for the contacts and metal layers only.
+
+14.1 What stays and what changes
+--------------------------------
+
+The items of release 1.3 that stay and those that change are listed below.
+
+=====================================  ==============================================
+Item                                   Release 1.3.1
+=====================================  ==============================================
+Function                               As release 1.3, with SFD_TIMEOUT = 0 added
+Ports and registers                    As release 1.3
+Outline, floorplan and macros          As release 1.3
+Pins and pin order                     As release 1.3
+Power grid and reserved band           As release 1.3
+Clock tree                             As release 1.3 (trunks, gates, buffers, sinks)
+Targets                                As release 1.3, both power goals included
+Cells, fillers included                As release 1.3, none added, removed, resized
+                                       or moved
+Spare cells                            About ten take the fix's logic
+Scan chains                            As release 1.3
+Wiring                                 Changed on met1 to met4, with their vias and
+                                       the mcon cuts, on the fix's nets only
+=====================================  ==============================================
+
+The masks that the fix changes and those that it leaves are listed below.
+
+=============================================  ======================================
+Layers                                         Release 1.3.1
+=============================================  ======================================
+nwell, diff, tap, poly, implants, licon1, li1  As release 1.3
+mcon                                           Changed at the pins of the fix's nets
+met1, via, met2, via2, met3, via3, met4        Changed on the fix's nets
+via4, met5                                     As release 1.3
+Macros                                         As release 1.3
+=============================================  ======================================
+
+14.2 Function
+-------------
+
+With SFD_TIMEOUT = 0 the SFD state is left only by the SFD match (to PHR),
+by a disable or an APB reset (to IDLE), or by a core reset. No timeout ends
+it, SFD_TIMEOUTS does not count, and later detecting groups still refresh
+the profile. The symbol count goes on counting and wraps from 255 to 0,
+but nothing reads it. Values 1 to 255 work as at release 1.3, including
+the SFD state of one cycle for 1 to 3 symbols, and the reset value stays
+80. Configuration reaches the core only in IDLE (Interface, section 4.4),
+so the value never changes while the state is SFD.
+
+The zero test reads the core's copy of SFD_TIMEOUT in the ``clk`` domain,
+not the ``pclk`` register, so the fix adds no crossing. In the RTL the
+timeout of edrx_ctrl also requires a nonzero SFD_TIMEOUT (eco/rtl.patch).
+The interface document gives the register and the new rows of the
+ordering table (Interface, sections 3 and 4.6).
+
+14.3 Sources and build
+----------------------
+
+rtl/, tb/, model/ and tests/cases stay at release 1.3, so that make still
+rebuilds its layout. The RTL, model, testbench and vector changes are the
+patches eco/rtl.patch, eco/bench.patch and eco/cases.patch, which make
+applies to a copy in build/eco/src. eco/design.json describes that copy,
+and the release 1.3.1 sign-off configuration (signoff/edrx_1_3_1.toml)
+names it. The fault patch of the marker latency has its own version for
+the copy (tests/faults/late_sfd_1_3_1.patch). The steps are targets of
+eco/eco.mk:
+
+1. ``eco-start`` rebuilds release 1.3 from rtl/ through the flow and
+   compares its final DEF with the released one (eco/start.md5).
+2. ``eco-src`` builds the patched copy.
+3. ``eco-synth`` synthesizes the patched RTL with the project's synthesis
+   script and constraints.
+4. ``eco-layout`` runs the fix on the start database as a scripted stage
+   (variant eco_1_3_1), then the final report and the GDS.
+
+``make signoff`` runs these after release 1.3 and signs off release 1.3.1
+with its own configuration. The configuration of release 1.3 stays and
+still gives release 1.3's result on the rebuilt layout.
+
+14.4 The fix
+------------
+
+The fan-in of every register whose next state changes (the receiver state,
+the SFD timer and the enable of the SFD_TIMEOUTS counter) is compared
+between the patched synthesis and the start netlist to find the smallest
+change. It is the zero test of the eight SFD_TIMEOUT bits and one gate on
+the net or nets that carry the timeout term. That logic is written in the
+spare cell types alone (inv_2, nand2_2, nor2_2, a21oi_2, o21ai_2, mux2_2,
+xor2_1, buf_4), about ten cells, and mapped onto the free spares of the
+clusters nearest the controller logic and the core's copy of
+SFD_TIMEOUT. The fix needs no register, so the spare flip-flops stay
+unused and the scan chains stay as they are.
+
+Each used spare's inputs leave the cluster's tie net and join the fix's
+nets. A start gate that no longer drives anything stays in place with its
+inputs connected and its output open. No cell is added, removed, resized
+or moved, no filler is taken out and no antenna diode is inserted, because
+each of these would change a layer below mcon.
+
+The fix script lists the nets whose pins change, and only those are
+routed. Every other net, the clock trunks and the power grid keep their
+wiring: they are held as special wiring while the new routes are made, and
+the new routes are spliced into the patched DEF. An antenna violation on a
+new net is repaired in its route, with a jumper up a layer near the gate.
+A timing or slew miss on a new net is repaired in its route or with a
+spare buf_4, never with a new cell. The new routes stay off the reserved
+met3 tracks.
+
+The spares used, their clusters, the nets routed and the slack of the new
+paths are given in the run record Release 1.3.1.
+
+14.5 Sign-off and checks
+------------------------
+
+The release 1.3.1 configuration includes the same locked limits and adds a
+[frozen] table whose start is the rebuilt release 1.3 final DEF. It keeps
+base_layers, clock_tree, pins, pin_order and outline, and met5 and via4
+through its layers key, with no exception. The figures cells_added,
+cells_removed, cells_resized and cells_moved must be 0. A goal in the same
+configuration bounds nets_rerouted to the number of nets that the fix
+script lists, so a neighbouring net or clock trunk that the router moves
+fails the run (review finding 27).
+
+The equivalence is proved three ways: by the sign-off against the patched
+synthesis, by the sign-off against the patched RTL, and by the project's
+own proof of both hand-off netlists, with and without supplies, against
+the patched RTL. The same proof of the release 1.3.1 netlist against the
+release 1.3 RTL must fail, which shows that the change is in the layout.
+
+A script of the project compares the release 1.3.1 GDS with the release
+1.3 GDS layer by layer with an XOR. Every layer below mcon, the macros,
+via4 and met5 must be identical, and the report lists each changed layer
+with its shape counts. The script is seen to fail once on a GDS with one
+poly shape moved.
+
+Every check of release 1.3 runs on the release 1.3.1 layout: the whole
+sign-off in both modes, both rule reports, the floorplan check with
+cell_padding, the clock report (0.192 ns at ss and ff), SRAM input slew,
+the pin check, the spare report, the scan shift and reset runs on both
+hand-off netlists, the clock-gate monitor, the power goals and the views.
+The spare report counts the used spares by cluster and gives the reach of
+the spares left.
+
+The bench keeps its twelve runs, and the new cases go into their vector
+files, made by the patched model:
+
+* SFD_TIMEOUT = 0 and, after the detection, more than 256 symbols with
+  zero energy (about 270), so that the symbol count passes 255 with no
+  detecting group to restart it. A fresh preamble of at least 64 symbols,
+  the SFD and a whole frame follow, and the frame is decoded in full with
+  DETECTIONS + 1 and SFD_TIMEOUTS unchanged.
+* SFD_TIMEOUT = 0, a detection and the same silent stretch, ended by a
+  disable.
+* SFD_TIMEOUT = 1, which still times out.
+
+A long preamble alone never reaches the wrap, because every detecting group
+in SFD restarts the count (review finding 26). The mutant draw falls as it
+falls on the patched sources.
