@@ -116,17 +116,18 @@ spare-report-placed: place
 spare-report: $(LAYOUT_TARGET)
 	@set -o pipefail; $(call spare_report,$(LAYOUT_DEF)) | grep -v "^\[INFO ODB"
 
-# A layout with one cluster taken away and one with a spare input cut must
-# each end the report on its FAIL line; this target passes only if both do.
+# A layout with one cluster taken away, one with a spare input cut and one
+# with a spare half hooked up must each end the report on its FAIL line;
+# this target passes only if all three do.
 spare-report-bad: place
-	@for fault in cluster input; do \
+	@for fault in cluster input half; do \
 	    verdict=$$(SPARE_FAULT=$$fault SPARE_EXTRA=tests/cases/spare_report_bad.tcl $(call spare_report,$(PLACED_DEF)) 2>&1 | tail -1); \
 	    case "$$verdict" in \
 	        "spare_report: FAIL"*) echo "spare-report-bad, $$fault: $$verdict" ;; \
 	        *) echo "spare-report-bad: the $$fault fault did not fail the report: $$verdict"; exit 1 ;; \
 	    esac; \
 	done; \
-	echo "spare-report-bad: the report failed both bad layouts, as it must"
+	echo "spare-report-bad: the report failed all three bad layouts, as it must"
 
 # ---------------------------------------------------------------- pictures
 spare-map: $(LAYOUT_TARGET)

@@ -1,12 +1,13 @@
 # ============================================================================
-# spare_report.tcl : spare-cell clusters and their reach
+# spare_report.tcl : spare-cell clusters, their use and reach
 # ============================================================================
 #
 # openroad -no_init -exit scripts/spare_report.tcl, with
 #   SPARE_DEF    placed or routed DEF with the spare cells
 #   SPARE_LEFS   technology, cell and macro LEF files
 #   SPARE_EXTRA  optional file sourced after the DEF is read (bad cases)
-# Lists every cluster and ends on a PASS or FAIL line, exiting with 1 on a
+# Lists every cluster, the spares that a metal fix has used and the reach of
+# those still free, and ends on a PASS or FAIL line, exiting with 1 on a
 # failure.
 
 foreach lef $::env(SPARE_LEFS) {
@@ -19,6 +20,27 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 set core  [$block getCoreArea]
 proc um {value} {
     expr {$value / $::dbu}
+}
+
+# Drivers and loads of a net
+proc net_ends {net} {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        switch [[$iterm getMTerm] getIoType] {
+            INPUT  {incr loads}
+            OUTPUT {incr drivers}
+            INOUT  {incr drivers; incr loads}
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        switch [$bterm getIoType] {
+            INPUT  {incr drivers}
+            OUTPUT {incr loads}
+            INOUT  {incr drivers; incr loads}
+        }
+    }
+    list $drivers $loads
 }
 
 if {[info exists ::env(SPARE_EXTRA)] && $::env(SPARE_EXTRA) ne ""} {
@@ -45,8 +67,13 @@ set cluster_cells {
     sdfrtp_1  2
 }
 set cells_per_cluster [tcl::mathop::+ {*}[dict values $cluster_cells]]
+set logic_kinds [lsearch -all -inline -not -exact [dict keys $cluster_cells] conb_1]
+set logic_per_cluster [expr {$cells_per_cluster - [dict get $cluster_cells conb_1]}]
 
-puts "\nSpare cells of [file tail $::env(SPARE_DEF)]\n"
+puts "\nSpare cells of [file tail $::env(SPARE_DEF)]"
+puts "A spare is free while all its inputs are tied and its output is open, and the reach\
+    of free spares is given per cell type, because a metal fix takes each gate from the\
+    nearest cluster with a free cell of that type.\n"
 
 # ---------------------------------------------------------------- clusters
 set clusters {}
@@ -63,6 +90,8 @@ foreach inst [$block getInsts] {
 
 set failures {}
 set complete 0
+set used {}
+set free_kinds {}
 set spare_area 0.0
 set centres {}
 foreach prefix [lsort [dict keys $clusters]] {
@@ -91,19 +120,32 @@ foreach prefix [lsort [dict keys $clusters]] {
         }
     }
 
-    # Tie net: driven by the tie cell's LO, every input on it, nothing else
+    # Tie net and spare pins
+    # A spare is free while every input is on the tie net and its output is
+    # open. It is used once every input is on a driven signal net and its
+    # output drives a load. Anything between is a fault of the metal fix.
     set tie [$block findNet ${prefix}_tie]
     set inputs 0
+    set used_here 0
+    set free_here {}
     if {$tie eq "NULL"} {
         lappend problems "no net ${prefix}_tie"
     }
     foreach inst $members {
+        set name [$inst getName]
         set is_tie [string equal [[$inst getMaster] getName] sky130_fd_sc_hd__conb_1]
+        set before [llength $problems]
+        set off 0
+        set tied {}
+        set hooked {}
+        set open {}
+        set driving {}
+        set idle {}
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             set type [$mterm getSigType]
             set net [$iterm getNet]
-            set pin "[$inst getName]/[$mterm getName]"
+            set pin "$name/[$mterm getName]"
             if {$type in {POWER GROUND}} {
                 if {$net eq "NULL" || [$net getSigType] ne $type} {
                     lappend problems "$pin not on a $type net"
@@ -112,13 +154,60 @@ foreach prefix [lsort [dict keys $clusters]] {
                 if {$net ne $tie} {
                     lappend problems "$pin does not drive the tie net"
                 }
-            } elseif {[$mterm getIoType] eq "INPUT"} {
-                incr inputs
-                if {$net ne $tie || $tie eq "NULL"} {
-                    lappend problems "$pin off the tie net"
+            } elseif {$is_tie} {
+                if {$net ne "NULL"} {
+                    lappend problems "$pin connected to [$net getName]"
                 }
-            } elseif {$net ne "NULL"} {
-                lappend problems "$pin connected to [$net getName]"
+            } elseif {[$mterm getIoType] eq "INPUT"} {
+                if {$net eq $tie && $tie ne "NULL"} {
+                    incr inputs
+                    lappend tied [$mterm getName]
+                    continue
+                }
+                incr off
+                if {$net eq "NULL"} {
+                    lappend problems "$pin off the tie net"
+                } elseif {[$net getSigType] in {POWER GROUND}} {
+                    lappend problems "$pin on the supply net [$net getName]"
+                } elseif {[lindex [net_ends $net] 0] == 0} {
+                    lappend problems "$pin on [$net getName], which has no driver"
+                } else {
+                    lappend hooked [list [$mterm getName] [$net getName]]
+                }
+            } elseif {$net eq "NULL"} {
+                lappend open [$mterm getName]
+            } else {
+                lassign [net_ends $net] drivers loads
+                if {$drivers > 1} {
+                    lappend problems "$pin shares [$net getName] with another driver"
+                }
+                if {$loads} {
+                    lappend driving [list [$mterm getName] [$net getName]]
+                } else {
+                    lappend idle [list [$mterm getName] [$net getName]]
+                }
+            }
+        }
+        if {$is_tie} continue
+
+        if {!$off && ![llength $driving] && ![llength $idle]} {
+            lappend free_here $inst
+        } elseif {!$off} {
+            foreach pair [concat $driving $idle] {
+                lappend problems "$name/[lindex $pair 0] connected to [lindex $pair 1]"
+            }
+        } else {
+            set missing [concat \
+                [lmap pin $tied {string cat $pin " tied"}] \
+                [lmap pin $open {string cat $pin " open"}] \
+                [lmap pair $idle {string cat [lindex $pair 0] " drives nothing on " [lindex $pair 1]}]]
+            if {[llength $missing]} {
+                set on [lmap pair $hooked {string cat [lindex $pair 0] " on " [lindex $pair 1]}]
+                lappend problems "$name neither free nor used: [join [concat $on $missing] {, }]"
+            }
+            if {[llength $problems] == $before} {
+                lappend used [list $prefix $name [[$inst getMaster] getName] [concat $hooked $driving]]
+                incr used_here
             }
         }
     }
@@ -178,7 +267,17 @@ foreach prefix [lsort [dict keys $clusters]] {
         set place "not placed"
     }
 
+    set counts {}
+    foreach inst $free_here {
+        regexp {^(.+)_\d+$} [string range [$inst getName] [string length ${prefix}_] end] -> kind
+        dict incr counts $kind
+    }
+    dict set free_kinds $prefix $counts
+
     set verdict [expr {[llength $problems] ? "INCOMPLETE" : "complete"}]
+    if {$used_here} {
+        append verdict ", $used_here used"
+    }
     if {![llength $problems]} {
         incr complete
     } else {
@@ -233,8 +332,6 @@ proc envelope {points y} {
     list $hull $bounds
 }
 
-set worst -1.0
-set worst_at {}
 set lines {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -242,9 +339,15 @@ foreach row [$block getRows] {
     dict lappend lines [um [expr {([$box yMin] + [$box yMax]) / 2.0}]] \
         [list [um [expr {[$box xMin] + $half_site}]] [um [expr {[$box xMax] - $half_site}]]]
 }
-set points [lsort -real -index 0 $centres]
-if {[llength $points]} {
-    dict for {y spans} $lines {
+
+proc reach {centres} {
+    set worst -1.0
+    set worst_at {}
+    set points [lsort -real -index 0 $centres]
+    if {![llength $points]} {
+        return [list $worst {}]
+    }
+    dict for {y spans} $::lines {
         lassign [envelope $points $y] hull bounds
         foreach span $spans {
             lassign $span span_low span_high
@@ -265,7 +368,70 @@ if {[llength $points]} {
             }
         }
     }
+    list $worst $worst_at
 }
+
+lassign [reach $centres] worst worst_at
+
+# Free reach by type, once for every distinct set of clusters
+# The free reach has no bound, because every metal fix uses up spares where it
+# is made and moves the free reach there. The bound holds for all clusters.
+set free_reach {}
+set reach_of_set [dict create [lsort [lmap centre $centres {lindex $centre 2}]] [list $worst $worst_at]]
+foreach kind $logic_kinds {
+    set points [lmap centre $centres {
+        if {![dict exists $free_kinds [lindex $centre 2] $kind]} continue
+        set centre
+    }]
+    set key [lsort [lmap point $points {lindex $point 2}]]
+    if {![dict exists $reach_of_set $key]} {
+        dict set reach_of_set $key [reach $points]
+    }
+    dict set free_reach $kind [list [llength $points] {*}[dict get $reach_of_set $key]]
+}
+
+# ---------------------------------------------------------------- used spares
+puts "\nUsed spares, with the nets on their pins\n"
+if {![llength $used]} {
+    puts "none"
+} else {
+    puts [format "%-14s  %-9s  %-12s  %-26s  %s" cluster "free left" cell master pins]
+    set previous ""
+    foreach entry [lsort -index 1 $used] {
+        lassign $entry prefix name master pins
+        set free_left ""
+        set cluster ""
+        if {$prefix ne $previous} {
+            set cluster $prefix
+            set free_left [format "%d of %d" \
+                [tcl::mathop::+ 0 {*}[dict values [dict get $free_kinds $prefix]]] $logic_per_cluster]
+            set previous $prefix
+        }
+        puts [format "%-14s  %-9s  %-12s  %-26s  %s" $cluster $free_left \
+            [string range $name [string length ${prefix}_] end] $master \
+            [join [lmap pair $pins {join $pair " "}] {, }]]
+    }
+}
+
+puts "\nReach of the free spares by type\n"
+puts [format "%-9s  %8s  %10s  %-19s  %s" type clusters reach "from the site at" "to"]
+set free_worst -1.0
+set exhausted {}
+foreach kind $logic_kinds {
+    lassign [dict get $free_reach $kind] count distance at
+    if {!$count} {
+        puts [format "%-9s  %8d  %10s" $kind 0 "none free"]
+        lappend exhausted $kind
+        continue
+    }
+    lassign $at x y nearest
+    puts [format "%-9s  %8d  %7.2f um  %8.2f %8.2f   %s" $kind $count $distance $x $y $nearest]
+    set free_worst [expr {max($free_worst, $distance)}]
+}
+set free_worst_kinds [lmap kind $logic_kinds {
+    if {[lindex [dict get $free_reach $kind] 1] < $free_worst - 0.005} continue
+    set kind
+}]
 
 # ---------------------------------------------------------------- verdict
 set cluster_count [dict size $clusters]
@@ -274,6 +440,10 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 puts ""
 puts [format "clusters          %d, %d complete, %d cells each" $cluster_count $complete $cells_per_cluster]
 puts [format "spare cells       %d, %.0f um2 (%.2f%% of the core)" $spare_cells $spare_area [expr {100.0 * $spare_area / $core_area}]]
+set used_clusters [llength [lsort -unique [lmap entry $used {lindex $entry 0}]]]
+set free_count [tcl::mathop::+ 0 {*}[lmap counts [dict values $free_kinds] {tcl::mathop::+ 0 {*}[dict values $counts]}]]
+puts [format "used spares       %d in %d clusters, %d of %d logic spares free" \
+    [llength $used] $used_clusters $free_count [expr {$cluster_count * $logic_per_cluster}]]
 if {$cluster_count == 0} {
     lappend failures "no spare cluster found"
 } else {
@@ -283,11 +453,19 @@ if {$cluster_count == 0} {
     if {$worst > $distance_bound} {
         lappend failures [format "a site lies %.2f um from the nearest cluster, over %.1f um" $worst $distance_bound]
     }
+    if {[llength $exhausted]} {
+        puts "free reach        none for [join $exhausted {, }], no cluster has a free one"
+    } elseif {[llength $free_worst_kinds] == [llength $logic_kinds]} {
+        puts [format "free reach        %.2f um, for every type (no bound)" $free_worst]
+    } else {
+        puts [format "free reach        %.2f um, for %s (no bound)" $free_worst [join $free_worst_kinds {, }]]
+    }
 }
 puts ""
 if {[llength $failures]} {
     puts "spare_report: FAIL: [join [lrange $failures 0 5] {; }][expr {[llength $failures] > 6 ? "; [expr {[llength $failures] - 6}] more" : ""}]"
     exit 1
 }
-puts [format "spare_report: PASS: %d clusters complete, every site within %.2f um of one" $cluster_count $worst]
+puts [format "spare_report: PASS: %d clusters complete, every site within %.2f um of one, %d %s used" \
+    $cluster_count $worst [llength $used] [expr {[llength $used] == 1 ? "spare" : "spares"}]]
 exit 0
