@@ -49,6 +49,8 @@ LAYOUT_SPEF    := $(LAYOUT_DIR)/6_final.spef
 LAYOUT_STAMP   := $(STAMPS)/eco-layout
 LAYOUT_TARGET  := eco-layout
 VIEWS_FROM     := $(LAYOUT_DIR)
+RELEASE_CI     := eco-model-check eco-layout
+RELEASE_CHECKS := gds-xor gds-xor-bad eco-equiv-old-bad eco-old-netlist-bad
 else ifeq ($(RELEASE),1.3)
 SIGNOFF_CONFIG := signoff/edrx.toml
 DESIGN_JSON    := design.json
@@ -58,6 +60,8 @@ RELEASE_NET    := $(BUILD)/synth/edrx.v
 RELEASE_TB     := tb
 LAYOUT_DIR     := $(BUILD)/flow/results/sky130hd/edrx/base
 LAYOUT_TARGET  := final
+RELEASE_CI     :=
+RELEASE_CHECKS :=
 else
 $(error RELEASE is 1.3.1 or 1.3)
 endif
@@ -110,7 +114,7 @@ place: floorplan
 
 # ---------------------------------------------------------------- checks
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run signoff/edrx.toml --early $(PLACED_DEF)
 
 # Floorplan, padding and scan targets on the placed layout. A miss that
 # tb/pending lists is printed as pending.
@@ -351,8 +355,8 @@ equiv-spares-bad:
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
 ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad pin-check-bad bench gate-check gate-check-bad \
-    gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad final layout-rules \
-    spare-report pin-check route-signoff
+    gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad final $(RELEASE_CI) \
+    layout-rules spare-report pin-check route-signoff
 	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v
 	@echo "ci: all steps passed"
@@ -369,7 +373,7 @@ route-signoff: $(LAYOUT_TARGET)
 # layout and the project's own checks on the hand-off netlists. Every own check runs whatever the verdict and the others' results,
 # and the target fails if sign-off or any of them does.
 OWN_CHECKS := check-floorplan layout-rules clock-report spare-report-placed spare-report pin-check sram-slew equiv \
-              scan-sim reset-sim gate-check gate-check-netlist supply-checks
+              scan-sim reset-sim gate-check gate-check-netlist supply-checks $(RELEASE_CHECKS)
 
 signoff: $(LAYOUT_TARGET)
 	@mkdir -p $(BUILD)/signoff

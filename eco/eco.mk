@@ -100,7 +100,7 @@ XOR_OLD  ?= $(ROUTE_RESULTS)/6_final.gds
 XOR_NEW  ?= $(ECO_LAYOUT)/6_final.gds
 XOR_WORK := $(BUILD)/gds_xor
 
-.PHONY: gds-xor gds-xor-bad eco-equiv-old-bad
+.PHONY: gds-xor gds-xor-bad eco-equiv-old-bad eco-old-netlist-bad
 
 gds-xor: eco-layout
 	@mkdir -p $(XOR_WORK)
@@ -124,8 +124,11 @@ gds-xor-bad: final
 
 # ---------------------------------------------------------------- proof against release 1.3
 # The release 1.3.1 hand-off netlist against the release 1.3 RTL must be
-# found different, which shows that the fix is in it. No answer fails too.
+# found different, which shows that the fix is in it. No answer fails too:
+# the difference lies behind a detection and an SFD_TIMEOUT of 0, deeper
+# than the checker's search from reset reaches.
 eco-equiv-old-bad: views-netlist
+	@mkdir -p $(BUILD)/equiv
 	@env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) $(VIEWS)/edrx.v $(BUILD)/equiv/release_1_3_rtl \
 	    > $(BUILD)/equiv/release_1_3_rtl.txt 2>&1; status=$$?; tail -1 $(BUILD)/equiv/release_1_3_rtl.txt; \
 	case $$status in \
@@ -133,3 +136,30 @@ eco-equiv-old-bad: views-netlist
 	    0) echo "eco-equiv-old-bad: the release 1.3.1 netlist equals the release 1.3 RTL, so the fix is not in it"; exit 1 ;; \
 	    *) echo "eco-equiv-old-bad: no answer (exit status $$status)"; exit 1 ;; \
 	esac
+
+# The release 1.3 netlist, written from the start layout as the hand-off
+# netlist is, must fail the runs that hold the new cases on the release
+# 1.3.1 bench, on the bench's own checks. gate-check-netlist shows the
+# release 1.3.1 netlist passing them.
+ECO_OLD_NETLIST := $(ECO_WORK)/release_1_3/edrx.v
+ECO_NEW_RUNS    := sfd enable resets
+
+eco-old-netlist-bad: eco-start eco-src
+	@mkdir -p $(ECO_WORK)/release_1_3 $(OWNCHECKS)/old_netlist
+	@scripts/redo.sh $(STAMPS)/eco-old-netlist "$(ECO_OLD_NETLIST)" \
+	    "$(ROUTE_RESULTS)/6_final.def $(VIEWS_LEFS) scripts/views_netlist.tcl" -- \
+	    sh -c 'VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_DEF=$(ROUTE_RESULTS)/6_final.def VIEWS_NETLIST=$(ECO_OLD_NETLIST) \
+	        VIEWS_NETLIST_PWR=$(ECO_WORK)/release_1_3/edrx_pwr.v \
+	        $(VIEWS_WRITE) scripts/views_netlist.tcl > $(ECO_WORK)/release_1_3/netlist.log 2>&1'
+	@for run in $(ECO_NEW_RUNS); do \
+	    log=$(OWNCHECKS)/old_netlist/$$run.log; \
+	    $(PIN) $(GATE_SIM) +define+EDRX_GATE_CHECK +define+EDRX_GATE_NETLIST +define+FUNCTIONAL +define+UNIT_DELAY= \
+	        +incdir+$(ECO_SRC)/tb -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
+	        $(ECO_SRC)/tb/models/$(SRAM).sv $(ECO_OLD_NETLIST) $(ECO_SRC)/tb/edrx_tb.sv +test=$$run > $$log 2>&1; \
+	    if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH FAIL: clock gate' $$log; then \
+	        echo "eco-old-netlist-bad: $$run: $$(grep -m1 '^BENCH FAIL' $$log)"; \
+	    else \
+	        echo "eco-old-netlist-bad: the release 1.3 netlist did not fail run $$run on its own checks, see $$log"; exit 1; \
+	    fi; \
+	done; \
+	echo "eco-old-netlist-bad: the release 1.3 netlist failed every run with the new cases, as it must"
