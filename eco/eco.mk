@@ -163,3 +163,17 @@ eco-old-netlist-bad: eco-start eco-src
 	    fi; \
 	done; \
 	echo "eco-old-netlist-bad: the release 1.3 netlist failed every run with the new cases, as it must"
+
+# ---------------------------------------------------------------- paths of the fix
+# Worst setup and hold slack through every used spare and the start gate
+# of the timeout term, on the hand-off netlist and parasitics.
+ECO_PATH_PINS  = _056286_/X $(shell sed -n 's/^  {\(spare_[^ ]*\) .*/\1/p' $(ECO_PATCH_TCL) 2>/dev/null | sed 's|$$|/Y|')
+eco_paths = PATHS_CORNER=$(1) PATHS_NETLIST=$(VIEWS)/edrx.v PATHS_SPEF=$(VIEWS)/edrx_$(2).spef \
+            PATHS_LIBS="$(KIT_CELLS)/lib/sky130_fd_sc_hd__$(1).lib $(KIT_MACROS)/lib/$(SRAM)_TT_1p8V_25C.lib" \
+            PATHS_SDC=$(VIEWS)/edrx_func.sdc PATHS_PINS="$(ECO_PATH_PINS)" \
+            $(PIN) sta -no_init -no_splash -exit scripts/fix_paths.tcl
+
+.PHONY: eco-paths
+eco-paths: views-netlist views-sdc-func views-spef-ss_100C_1v60 views-spef-ff_n40C_1v95
+	@$(call eco_paths,ss_100C_1v60,max) | grep -v '^Warning'
+	@$(call eco_paths,ff_n40C_1v95,min) | grep -v '^Warning'
