@@ -177,3 +177,8 @@ eco_paths = PATHS_CORNER=$(1) PATHS_NETLIST=$(VIEWS)/edrx.v PATHS_SPEF=$(VIEWS)/
 eco-paths: views-netlist views-sdc-func views-spef-ss_100C_1v60 views-spef-ff_n40C_1v95
 	@$(call eco_paths,ss_100C_1v60,max) | grep -v '^Warning'
 	@$(call eco_paths,ff_n40C_1v95,min) | grep -v '^Warning'
+
+# Pins, routed length and bounding box of every net that the fix changed
+.PHONY: eco-nets
+eco-nets: eco-layout
+	@python3 scripts/fix_nets.py $(ECO_LAYOUT)/6_final.def $(ECO_NETS)
