@@ -182,3 +182,14 @@ eco-paths: views-netlist views-sdc-func views-spef-ss_100C_1v60 views-spef-ff_n4
 .PHONY: eco-nets
 eco-nets: eco-layout
 	@python3 scripts/fix_nets.py $(ECO_LAYOUT)/6_final.def $(ECO_NETS)
+
+# Picture of the fix's area: its nets and used spares highlighted, the
+# other wiring left out
+ECO_PICTURE_AREA := 1790 960 1910 1160
+
+.PHONY: eco-picture
+eco-picture: eco-layout
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_LAYOUT)/6_final.def PICTURE_LEFS="$(ROUTE_LEFS)" \
+	    PICTURE_NETS=$(ECO_NETS) PICTURE_CELLS="$(shell sed -n 's/^  {\(spare_[^ ]*\) .*/\1/p' $(ECO_PATCH_TCL))" \
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_PNG=runs/edrx_fix.png \
+	    $(PICTURE_EXE) -no_init -gui -exit scripts/fix_picture.tcl
