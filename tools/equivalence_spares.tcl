@@ -40,7 +40,9 @@ foreach line $lines {
             set wired 0
             set outputs {}
             foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*([^)\s]+)\s*\)} $block] {
-                if {$pin in {Q Q_N X Y HI LO}} {
+                if {$pin in {VPWR VGND VPB VNB}} {
+                    continue
+                } elseif {$pin in {Q Q_N X Y HI LO}} {
                     lappend outputs $net
                 } elseif {[string match *_tie $net]} {
                     incr tied
