@@ -19,7 +19,8 @@ edge and the scan ports on the south edge. The block takes ``clk``
 
 Timing, power and IR figures in this document come from the whole sign-off
 and the own checks of release 1.3 (run record Release 1.3), unless a table
-names another run.
+names another run. Release 1.3.1 changes them by at most 1.4 ps and
+0.001 mW (run record Release 1.3.1, section 6).
 
 1.1 Outline
 -----------
@@ -501,7 +502,10 @@ The whole sign-off of the release 1.3 layout and the project's own checks
 ran from a fresh clone of the release commit e4e6d9c (run record Release
 1.3). make signoff gave SIGNOFF OPEN and the run with the release bars
 SIGNOFF FAIL, each with 31 checks passed and the mutant check open (25 of
-30 mutants caught against a bar of 26, listed in tb/pending). Its DRC
+30 mutants caught against a bar of 26, listed in tb/pending). The whole
+sign-off of release 1.3.1 gave SIGNOFF OPEN with 31 passed, open on the
+mutants alone, and its frozen check, which release 1.3 did not have,
+passed with 0 cells changed and 19 nets rerouted (Section 14). Its DRC
 and LVS read the hand-off GDS (build/views/edrx.gds), the file that
 ships. Its checks are listed below by group.
 
@@ -675,3 +679,52 @@ free site on each side. For the chip this changes the following:
 * The scan chains are stitched anew: the 16 chains keep their ports, and
   the clk chains hold 2,366 or 2,367 flip-flops, so the shift takes 2,367
   cycles (Section 7).
+
+14. Release 1.3.1: SFD timeout disabled by zero
+===============================================
+
+Release 1.3.1 changes one register meaning and is made in metal alone on
+the routed release 1.3 layout (specification, section 14). SFD_TIMEOUT = 0
+now disables the SFD timeout: the receiver then stays in SFD until the SFD
+match, a disable (CTRL.ENABLE cleared), an APB reset or a core reset, and
+SFD_TIMEOUTS does not count. At release 1.3 a value of 0 timed out at
+once and left SFD after one cycle, so software that wrote 0 for that must
+write 1 now. Values 1 to 255 and the reset value of 80 are unchanged
+(Interface, section 3).
+
+For the chip the release changes the following:
+
+* Every cell, filler and spare keeps its master, place and orientation, and
+  every layer below mcon, the macros, via4 and met5 are those of release
+  1.3. Only the masks listed below change.
+* The pins, their order and shapes, the outline and the abstract
+  (views/edrx.lef, identical to release 1.3's) are unchanged, and so are
+  the antenna areas of every pin (Section 2.1): no net that reaches a pin
+  was touched.
+* The timing models differ from release 1.3's by at most 0.0001 ns in a
+  few tables. Release 1.3's views are kept in views/release_1_3.
+* Eight spare cells of clusters c12_r06 and c12_r07 are used, and the
+  other 223 clusters are untouched. Every site still lies within 107.28 um
+  of a cluster, and within that distance of a free cell of every spare
+  type but nor2_2 (166.98 um) and o21ai_2 (149.99 um), whose nearest
+  free cells around those two clusters are now one tile away
+  (``make spare-report``).
+
+The masks that change are listed below, with the shapes that differ in the
+mask XOR of the two GDS files (``make gds-xor``).
+
+=============  ===========  ==============  ===========
+Mask           GDS layer    Shapes changed  Area um2
+=============  ===========  ==============  ===========
+mcon           67/44        343             1.719
+met1           68/20        1,058           50.748
+via            68/44        155             1.940
+met2           69/20        492             107.368
+via2           69/44        35              1.024
+met3           70/20        74              78.172
+via3           70/44        8               0.320
+met4           71/20        12              63.103
+=============  ===========  ==============  ===========
+
+The chip must take the new masks for these eight layers and may keep
+release 1.3's for all others.
