@@ -502,10 +502,12 @@ The whole sign-off of the release 1.3 layout and the project's own checks
 ran from a fresh clone of the release commit e4e6d9c (run record Release
 1.3). make signoff gave SIGNOFF OPEN and the run with the release bars
 SIGNOFF FAIL, each with 31 checks passed and the mutant check open (25 of
-30 mutants caught against a bar of 26, listed in tb/pending). The whole
-sign-off of release 1.3.1 gave SIGNOFF OPEN with 31 passed, open on the
-mutants alone, and its frozen check, which release 1.3 did not have,
-passed with 0 cells changed and 19 nets rerouted (Section 14). Its DRC
+30 mutants caught against a bar of 26, listed in tb/pending). From a fresh
+clone of the release 1.3.1 commit ec42681, make signoff gave SIGNOFF OPEN
+and the run with the release bars SIGNOFF FAIL, each with 32 checks passed
+and the mutant check open as above. Its frozen check, which release 1.3
+did not have, passed with 0 cells changed and 19 nets rerouted (Section
+14). Its DRC
 and LVS read the hand-off GDS (build/views/edrx.gds), the file that
 ships. Its checks are listed below by group.
 

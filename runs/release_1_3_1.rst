@@ -179,6 +179,27 @@ with a trace (tools/README.rst, section 6). The target fails, as a check
 without an answer must, and stays in as a listed miss. The gate-level runs
 of the release 1.3 netlist on the release 1.3.1 bench show the difference.
 
+The release commit ec42681 was then run from a fresh clone with an empty
+build folder, beside the project's shared limits so that the lock check
+compares them, as listed below. A first clone run was stopped by the
+machine running out of memory while the CI rehearsal ran beside it, and is
+not counted.
+
+==============================================  ===================================================
+Run                                             Result
+==============================================  ===================================================
+make signoff, 91 min                            SIGNOFF OPEN, 32 passed (lock, frozen, rebuilt,
+                                                record 21/21), open: mutants 25/30, control 19/20;
+                                                own checks pass but eco-equiv-old-bad (no answer,
+                                                722 s)
+the bad targets, gds-xor-bad among them         each fails its bad input, as it must
+signoff run ... --release -j 8, 49 min          SIGNOFF FAIL, 32 passed, failed: mutants
+.ci/run (empty HOME, 4 threads), 47 min         ci: all steps passed
+==============================================  ===================================================
+
+The clone's release 1.3 DEF was 80d8d65c..., the released one, and its
+release 1.3.1 DEF fd10971e..., the work tree's.
+
 5. Mutants
 ==========
 
@@ -186,8 +207,8 @@ On the release 1.3.1 sources the sign-off drew the same mutants as at
 release 1.3 and caught 25 of 30 (bar 26), with survivors 19, 24, 25, 27
 and 33; none of the draw falls on the new zero test. The control draw
 caught 20 of 20 in the recorded run, with mutant 98 (d2_switch without
-reset) set aside by rule, where a run of the same sources on the mutant
-check alone had left it a survivor (19 of 20). The sign-off's report
+reset) set aside by rule, where a run of the mutant check alone and both
+clone runs left it a survivor (19 of 20). The sign-off's report
 shows no analysis without an answer on 24, 25 or 27 (its proof logs of
 them are empty), so the pending row keeps its own reasons.
 

@@ -52,3 +52,5 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 51,release_1_3.rst,signoff,,35994,6021225,,0.093,0.0,0.097,,,"first layout (setup margin 0.05) built again from the release commit: signoff --only power,slack: power 100.32 mW, cells 34.91 mW (clock 13.37, flip-flops 18.06, other 3.48); the 0.25 ns margin costs 0.40 mW; 19 min"
 52,release_1_3_1.rst,eco,111216,35994,6021225,59.3,0.315,0.0,0.100,,0,"metal-only fix on the rebuilt release 1.3 layout (start DEF 80d8d65c): 8 spares of c12_r06 and c12_r07, 19 nets routed in a scratch session with the other 112,367 nets held as special wiring; 0 router and 0 antenna violations; flow's final report setup +0.315 ns, hold +0.100 ns; about 1 min"
 53,release_1_3_1.rst,signoff,111216,35994,6021225,59.3,0.309,0.0,0.100,,0,"whole sign-off --record of release 1.3.1 (work tree, 03e313c): SIGNOFF OPEN, 31 passed, mutants 25/30 open (control 20/20); frozen 0 added/removed/resized/moved, 19 nets rerouted (goal 19); power 100.72 mW, cells 35.31 mW; drc 0; 46 min"
+54,release_1_3_1.rst,signoff,111216,35994,6021225,59.3,0.309,0.0,0.100,,0,"release 1.3.1 at ec42681 from a fresh clone: make signoff SIGNOFF OPEN (32 passed, mutants 25/30 open, control 19/20) in 91 min; own checks pass but eco-equiv-old-bad (no answer, 722 s); DEFs 80d8d65c (1.3) and fd10971e (1.3.1) as in the work tree; record 21/21"
+55,release_1_3_1.rst,signoff,111216,35994,6021225,59.3,0.309,0.0,0.100,,0,"--release at ec42681: SIGNOFF FAIL, 32 passed, failed: mutants 25/30 (control 19/20); record 21/21; 49 min"
