@@ -180,8 +180,8 @@ without an answer must, and stays in as a listed miss. The gate-level runs
 of the release 1.3 netlist on the release 1.3.1 bench show the difference.
 
 The release commit ec42681 was then run from a fresh clone with an empty
-build folder, beside the project's shared limits so that the lock check
-compares them, as listed below. A first clone run was stopped by the
+build folder, placed where the lock check finds the specification's
+locked limits, as listed below. A first clone run was stopped by the
 machine running out of memory while the CI rehearsal ran beside it, and is
 not counted.
 
