@@ -256,28 +256,41 @@ GATE_NETLIST ?=
 GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 GATE_FOLDER   = gate_check$(if $(GATE_NETLIST),_netlist)
 GATE_TB      := $(RELEASE_TB)
+GATE_CLONES  ?= $(OWNCHECKS)/gate_clones
+
+# Netlist $(1) with the listing of its clones in folder $(2)
+gate_netlist_files = +define+EDRX_GATE_CHECK +define+EDRX_GATE_NETLIST +define+FUNCTIONAL +define+UNIT_DELAY= \
+                     +incdir+$(2) +incdir+$(GATE_TB) \
+                     -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
+                     $(GATE_TB)/models/$(SRAM).sv $(1) $(GATE_TB)/edrx_tb.sv
 
 ifeq ($(GATE_NETLIST),)
 GATE_FILES = +define+EDRX_GATE_CHECK +incdir+$(GATE_TB) $(GATE_TB)/models/sky130_fd_sc_hd__sdlclkp_4.sv \
              $(GATE_TB)/models/$(SRAM).sv $(RELEASE_RTL) $(GATE_TB)/edrx_tb.sv
 else
-GATE_FILES = +define+EDRX_GATE_CHECK +define+EDRX_GATE_NETLIST +define+FUNCTIONAL +define+UNIT_DELAY= +incdir+$(GATE_TB) \
-             -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
-             $(GATE_TB)/models/$(SRAM).sv $(GATE_NETLIST) $(GATE_TB)/edrx_tb.sv
+GATE_FILES = $(call gate_netlist_files,$(GATE_NETLIST),$(GATE_CLONES))
 endif
+
+# The netlist's gate clones and matched cells, listed for the monitor
+gate_clones = $(if $(GATE_NETLIST),mkdir -p $(GATE_CLONES) && \
+	      python3 scripts/gate_clones.py --monitor $(GATE_TB)/edrx_gate_check.svh \
+	          $(GATE_NETLIST) $(GATE_CLONES)/edrx_gate_clones.svh,true)
 
 gate_runs = for run in $(GATE_RUNS); do \
 	    log=$(OWNCHECKS)/$(1)/$${run//[+=,]/}.log; \
+	    start=$$(date +%s); \
 	    $(PIN) $(GATE_SIM) $(GATE_FILES) $${run//,/ } $(2) > $$log 2>&1; \
+	    seconds=$$(( $$(date +%s) - start )); \
 	    if grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
-	        echo "$(1): $$run passes"; \
+	        echo "$(1): $$run passes ($$seconds s)"; \
 	    else \
-	        echo "$(1): $$run fails, $$(grep -m1 '^BENCH FAIL' $$log || echo 'no verdict')"; \
+	        echo "$(1): $$run fails, $$(grep -m1 '^BENCH FAIL' $$log || echo 'no verdict') ($$seconds s)"; \
 	    fi; \
 	done
 
 gate-check: $(RELEASE_SRC)
 	@mkdir -p $(OWNCHECKS)/$(GATE_FOLDER)
+	@$(gate_clones)
 	@$(call gate_runs,$(GATE_FOLDER),) | tee $(OWNCHECKS)/$(GATE_FOLDER).txt; \
 	    ! grep -q ' fails' $(OWNCHECKS)/$(GATE_FOLDER).txt
 
@@ -287,6 +300,7 @@ gate-check-netlist: views-netlist
 
 gate-check-bad: $(RELEASE_SRC)
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
+	@$(gate_clones)
 	@$(call gate_runs,gate_check_bad,+gate_fault) | tee $(OWNCHECKS)/gate_check_bad.txt; \
 	    if [ $$(grep -c 'BENCH FAIL: clock gate u_search.g_group\[1\]' $(OWNCHECKS)/gate_check_bad.txt) -eq $(words $(GATE_RUNS)) ]; then \
 	        echo "gate-check-bad: the monitor failed every run with the group B gate forced open, as it must"; \
@@ -298,6 +312,7 @@ gate-check-bad: $(RELEASE_SRC)
 # fail on the bench's own checks, not on the monitor.
 gate-check-config-bad: $(RELEASE_SRC)
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
+	@$(gate_clones)
 	@log=$(OWNCHECKS)/gate_check_bad/config_gate_fault.log; \
 	$(PIN) $(GATE_SIM) $(GATE_FILES) +test=config +config_gate_fault > $$log 2>&1; \
 	if grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH FAIL: clock gate' $$log; then \
@@ -307,7 +322,49 @@ gate-check-config-bad: $(RELEASE_SRC)
 	    echo "gate-check-config-bad: the config run did not fail on its own checks, see $$log"; exit 1; \
 	fi
 
-.PHONY: gate-check gate-check-netlist gate-check-bad gate-check-config-bad
+# Copies of CLONE_SOURCE with two clones of the lane 0 gate and a matched
+# cell. The listing must stop on a clone with another enable net, on a
+# clone without its original and on a matched cell whose GATE is tied low.
+# The monitor must fail a run on a clone whose clock pin is tied low and on
+# a matched cell clocked from a gate. This target passes only if the good
+# copy is listed and every bad copy fails for its own reason.
+CLONE_SOURCE ?= $(VIEWS)/edrx.v
+CLONE_WORK   := $(OWNCHECKS)/gate_clones_bad
+CLONE_LANE   := u_search.g_hyp\[0\].u_lane.u_clk_gate
+clone_listing = mkdir -p $(CLONE_WORK)/$(1) && python3 scripts/gate_clones.py --monitor $(GATE_TB)/edrx_gate_check.svh \
+	        $(CLONE_WORK)/$(1).v $(CLONE_WORK)/$(1)/edrx_gate_clones.svh > $(CLONE_WORK)/$(1).txt 2>&1
+clone_stops   = if $(call clone_listing,$(1)); then \
+	            echo "gate-check-clones-bad: $(1) was listed"; exit 1; \
+	        elif grep -q '^gate_clones: $(2)' $(CLONE_WORK)/$(1).txt; then \
+	            echo "gate-check-clones-bad: $(1): $$(grep -m1 '^gate_clones: $(2)' $(CLONE_WORK)/$(1).txt)"; \
+	        else \
+	            cat $(CLONE_WORK)/$(1).txt; echo "gate-check-clones-bad: $(1) stopped for another reason"; exit 1; \
+	        fi
+clone_fails   = $(call clone_listing,$(1)) || { cat $(CLONE_WORK)/$(1).txt; \
+	            echo "gate-check-clones-bad: $(1) was not listed"; exit 1; }; \
+	        log=$(CLONE_WORK)/$(1).log; run=$(firstword $(GATE_RUNS)); \
+	        $(PIN) $(GATE_SIM) $(call gate_netlist_files,$(CLONE_WORK)/$(1).v,$(CLONE_WORK)/$(1)) $${run//,/ } > $$log 2>&1; \
+	        if grep -q '^BENCH FAIL: $(2)' $$log; then \
+	            echo "gate-check-clones-bad: $(1): $$(grep -m1 '^BENCH FAIL' $$log)"; \
+	        else \
+	            echo "gate-check-clones-bad: the run of $(1) did not fail on it, see $$log"; exit 1; \
+	        fi
+
+gate-check-clones-bad: $(RELEASE_SRC) $(if $(call in_views,$(CLONE_SOURCE)),views-netlist)
+	@mkdir -p $(CLONE_WORK)
+	@python3 tests/cases/gate_clone_netlist.py $(CLONE_SOURCE) $(CLONE_WORK)
+	@$(call clone_listing,clones_good) || { cat $(CLONE_WORK)/clones_good.txt; \
+	    echo "gate-check-clones-bad: the good copy was not listed, so the bad copies prove nothing"; exit 1; }
+	@grep -q '^gate_clones: 35 gates, 2 clones, 1 matched cell,' $(CLONE_WORK)/clones_good.txt || { \
+	    cat $(CLONE_WORK)/clones_good.txt; echo "gate-check-clones-bad: the good copy's counts are wrong"; exit 1; }
+	@$(call clone_stops,clone_other_enable,clone $(CLONE_LANE).u_cell_r005: GATE on net)
+	@$(call clone_stops,clone_orphan,clone u_search.g_hyp\[5\].u_lane.u_clk_gate.u_cell_r005: its original)
+	@$(call clone_stops,matched_untied,matched cell clk_match_r012: GATE is tied low)
+	@$(call clone_fails,clone_unclocked,clock gate $(CLONE_LANE) copy r003 was never seen closed)
+	@$(call clone_fails,matched_gated,matched cell clk_match_r012: no clock pulse)
+	@echo "gate-check-clones-bad: every bad copy failed for its own reason, as it must"
+
+.PHONY: gate-check gate-check-netlist gate-check-bad gate-check-config-bad gate-check-clones-bad
 
 # ---------------------------------------------------------------- supply netlist
 # The hand-off netlist with supplies through the proof and both runs

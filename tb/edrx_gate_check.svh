@@ -269,6 +269,49 @@
 `endif
 
   // ==========================================================================
+  // Clones and matched cells
+  // ==========================================================================
+
+  // A layout may copy a gate once for each tap region. Every copy but one is
+  // named after its gate with the region appended (u_cell_r017), and a gate
+  // cell held enabled for the ungated registers of a region is named
+  // clk_match_r017. scripts/gate_clones.py lists both from the netlist.
+`ifdef EDRX_GATE_NETLIST
+  `include "edrx_gate_clones.svh"
+`else
+  localparam int NUM_CLONES    = 0;
+  localparam int NUM_MATCHED   = 0;
+  localparam int CLONE_SLOTS   = 1;
+  localparam int MATCHED_SLOTS = 1;
+
+  localparam int    GATE_CLONES  [NUM_GATES]     = '{default: 0};
+  localparam int    CLONE_GATE   [CLONE_SLOTS]   = '{0};
+  localparam string CLONE_REGION [CLONE_SLOTS]   = '{""};
+  localparam string MATCHED_NAME [MATCHED_SLOTS] = '{""};
+
+  logic [CLONE_SLOTS-1:0]   clone_clk    = '0;
+  logic [CLONE_SLOTS-1:0]   clone_enable = '0;
+  logic [CLONE_SLOTS-1:0]   clone_out    = '0;
+  logic [MATCHED_SLOTS-1:0] matched_out  = '0;
+`endif
+
+  // Gates first, then their clones
+  localparam int NUM_TAPS = NUM_GATES + NUM_CLONES;
+
+  wire [NUM_GATES+CLONE_SLOTS-1:0] tap_clk    = {clone_clk, gate_clk};
+  wire [NUM_GATES+CLONE_SLOTS-1:0] tap_enable = {clone_enable, gate_enable};
+  wire [NUM_GATES+CLONE_SLOTS-1:0] tap_out    = {clone_out, gate_out};
+
+  function automatic int tap_gate(int tap);
+    return tap < NUM_GATES ? tap : CLONE_GATE[tap - NUM_GATES];
+  endfunction
+
+  function automatic string tap_name(int tap);
+    if (tap < NUM_GATES) return GATE_NAME[tap];
+    return $sformatf("%s copy %s", GATE_NAME[tap_gate(tap)], CLONE_REGION[tap - NUM_GATES]);
+  endfunction
+
+  // ==========================================================================
   // Forced fault
   // ==========================================================================
 
@@ -308,50 +351,71 @@
   // Cycle check
   // ==========================================================================
 
-  int unsigned gate_open   [NUM_GATES];
-  int unsigned gate_closed [NUM_GATES];
+  int unsigned tap_open   [NUM_GATES+CLONE_SLOTS];
+  int unsigned tap_closed [NUM_GATES+CLONE_SLOTS];
 
-  function automatic void judge_gate(int gate, logic held, bit rose);
+  function automatic void judge_tap(int tap, logic held, bit rose);
     string seen;
     string enable;
 
     if (!results_armed || failed || test_mode !== 1'b0) return;
-    if (config_gate_forced && gate == GATE_CONFIG) return;
+    if (config_gate_forced && tap_gate(tap) == GATE_CONFIG) return;
     if ($isunknown(held)) begin
-      fail($sformatf("clock gate %s: enable unknown in the low phase", GATE_NAME[gate]));
+      fail($sformatf("clock gate %s: enable unknown in the low phase", tap_name(tap)));
       return;
     end
     if (rose != held) begin
       seen   = rose ? "rose" : "stayed low";
       enable = held ? "high" : "low";
       fail($sformatf("clock gate %s: gated clock %s after the enable was %s in the low phase",
-                     GATE_NAME[gate], seen, enable));
+                     tap_name(tap), seen, enable));
       return;
     end
-    if (held) gate_open[gate] = gate_open[gate] + 1;
-    else      gate_closed[gate] = gate_closed[gate] + 1;
+    if (held) tap_open[tap] = tap_open[tap] + 1;
+    else      tap_closed[tap] = tap_closed[tap] + 1;
   endfunction
 
   // The cell's latch follows the enable while its clock is low, so the value
   // held at the rising edge decides the whole high phase. The high phase is
   // judged at the falling edge that ends it.
-  for (genvar g = 0; g < NUM_GATES; g++) begin : g_gate
+  for (genvar t = 0; t < NUM_TAPS; t++) begin : g_gate
     logic held = 1'b0;
     bit   high = 1'b0;
     bit   rose = 1'b0;
 
-    always @(gate_clk[g] or gate_enable[g]) begin
-      if (gate_clk[g] === 1'b1) begin
+    always @(tap_clk[t] or tap_enable[t]) begin
+      if (tap_clk[t] === 1'b1) begin
         high = 1'b1;
-      end else if (gate_clk[g] === 1'b0) begin
-        if (high) judge_gate(g, held, rose);
+      end else if (tap_clk[t] === 1'b0) begin
+        if (high) judge_tap(t, held, rose);
         high = 1'b0;
         rose = 1'b0;
-        held = gate_enable[g];
+        held = tap_enable[t];
       end
     end
 
-    always @(posedge gate_out[g]) begin
+    always @(posedge tap_out[t]) begin
+      rose = 1'b1;
+    end
+  end
+
+  // A matched cell stands in for a gate above ungated registers, so its
+  // output must pulse in every cycle of the block's clock, whatever its own
+  // clock pin is joined to.
+  int unsigned matched_cycles [MATCHED_SLOTS];
+
+  for (genvar m = 0; m < NUM_MATCHED; m++) begin : g_matched
+    bit rose = 1'b0;
+
+    always @(negedge clk) begin
+      if (results_armed && !failed && test_mode === 1'b0) begin
+        if (!rose) fail($sformatf("matched cell %s: no clock pulse in a cycle of clk", MATCHED_NAME[m]));
+        else matched_cycles[m] = matched_cycles[m] + 1;
+      end
+      rose = 1'b0;
+    end
+
+    always @(posedge matched_out[m]) begin
       rose = 1'b1;
     end
   end
@@ -361,21 +425,47 @@
   // ==========================================================================
 
   // Every run enables the receiver after a reset and reaches rx_sfd, so each
-  // gate must be seen both open and closed in every run.
+  // gate and each copy must be seen both open and closed in every run.
+  function automatic string padded(string name, int width);
+    while (name.len() < width) name = {name, " "};
+    return name;
+  endfunction
+
   function automatic void report_gates();
-    string name;
+    int unsigned open_count;
+    int unsigned closed_count;
 
     for (int gate = 0; gate < NUM_GATES; gate++) begin
-      name = GATE_NAME[gate];
-      while (name.len() < 40) name = {name, " "};
-      $display("clock gate %s open %7d  closed %7d", name, gate_open[gate], gate_closed[gate]);
-    end
-    for (int gate = 0; gate < NUM_GATES && !failed; gate++) begin
-      if (config_gate_forced && gate == GATE_CONFIG) continue;
-      if (gate_closed[gate] == 0) begin
-        fail($sformatf("clock gate %s was never seen closed", GATE_NAME[gate]));
-      end else if (gate_open[gate] == 0) begin
-        fail($sformatf("clock gate %s was never seen open", GATE_NAME[gate]));
+      open_count   = 0;
+      closed_count = 0;
+      for (int tap = 0; tap < NUM_TAPS; tap++) begin
+        if (tap_gate(tap) == gate) begin
+          open_count   = open_count + tap_open[tap];
+          closed_count = closed_count + tap_closed[tap];
+        end
       end
+      $display("clock gate %s copies %2d  open %7d  closed %7d",
+               padded(GATE_NAME[gate], 40), GATE_CLONES[gate] + 1, open_count, closed_count);
+      for (int tap = NUM_GATES; tap < NUM_TAPS; tap++) begin
+        if (tap_gate(tap) == gate) begin
+          $display("  copy %s  open %7d  closed %7d",
+                   padded(CLONE_REGION[tap - NUM_GATES], 54), tap_open[tap], tap_closed[tap]);
+        end
+      end
+    end
+    for (int m = 0; m < NUM_MATCHED; m++) begin
+      $display("matched cell %s pulsed in %7d clk cycles", padded(MATCHED_NAME[m], 46), matched_cycles[m]);
+    end
+
+    for (int tap = 0; tap < NUM_TAPS && !failed; tap++) begin
+      if (config_gate_forced && tap_gate(tap) == GATE_CONFIG) continue;
+      if (tap_closed[tap] == 0) begin
+        fail($sformatf("clock gate %s was never seen closed", tap_name(tap)));
+      end else if (tap_open[tap] == 0) begin
+        fail($sformatf("clock gate %s was never seen open", tap_name(tap)));
+      end
+    end
+    for (int m = 0; m < NUM_MATCHED && !failed; m++) begin
+      if (matched_cycles[m] == 0) fail($sformatf("matched cell %s was never seen", MATCHED_NAME[m]));
     end
   endfunction
