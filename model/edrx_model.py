@@ -27,6 +27,7 @@ GROUP_CHIPS = SYMS_PER_GRP * BINS
 CHIP_MOD = 1 << 24
 
 CORR_MAX = (1 << 14) - 1
+SFD_COUNT_MOD = 256
 FF_LIMIT = 63488
 PHR_SYMBOLS = 19
 SFD_MAGNITUDE = (0, 1, 0, 1, 1, 0, 0, 1)
@@ -712,6 +713,62 @@ def search_stats(detections, timeouts):
     return ((timeouts & 0xFFFF) << 16) | (detections & 0xFFFF)
 
 
+# ---------------------------------------------------------------- SFD timer
+def sfd_symbol_count(symbols, sfd_timeout):
+    """Symbol count of the SFD timer after the given number of symbols since
+    the last detection result. It holds at a nonzero SFD_TIMEOUT and wraps at
+    256 when SFD_TIMEOUT is 0."""
+    if sfd_timeout == 0:
+        return symbols % SFD_COUNT_MOD
+    return min(symbols, sfd_timeout)
+
+
+def sfd_timed_out(symbols, sfd_timeout):
+    """SFD_TIMEOUT = 0 disables the timeout."""
+    return sfd_timeout != 0 and sfd_symbol_count(symbols, sfd_timeout) >= sfd_timeout
+
+
+def timeout_symbols(sfd_timeout):
+    """Symbols from a detection result to the timeout, or None when the
+    count only wraps. One whole wrap of the count is tried."""
+    for symbols in range(SFD_COUNT_MOD + 1):
+        if sfd_timed_out(symbols, sfd_timeout):
+            return symbols
+    return None
+
+
+@dataclass
+class TimerSpan:
+    """Chips that the SFD timer counts in the SFD state without a restart,
+    from a detection result (start) to the next result or the end of the
+    state (stop)."""
+    start: int
+    stop: int
+    sfd_timeout: int
+
+    @property
+    def symbols(self):
+        return (self.stop - self.start) // BINS
+
+    @property
+    def count(self):
+        return sfd_symbol_count(self.symbols, self.sfd_timeout)
+
+    @property
+    def wraps(self):
+        return self.symbols // SFD_COUNT_MOD if self.sfd_timeout == 0 else 0
+
+
+@dataclass
+class SfdStay:
+    """One stay in the SFD state: its entry and exit chips, how it ended
+    (match, timeout or stop) and the timer spans inside it."""
+    entry: int
+    exit: int
+    end: str
+    spans: list
+
+
 class Receiver:
     def __init__(self, energy, timing=None):
         self.energy = np.asarray(energy, dtype=np.int64)
@@ -721,6 +778,7 @@ class Receiver:
         self.events = []
         self.detections = []
         self.sfd_timeouts = []
+        self.sfd_stays = []
         self.late_hits = []
 
     # -------------------------------------------------------------- session
@@ -756,8 +814,23 @@ class Receiver:
             g += 1
         taps = cfg.code_taps()
 
+        symbols = timeout_symbols(cfg.sfd_timeout)
+
+        def result_chip(res):
+            return res.start + GROUP_CHIPS + self.timing.result
+
         def expiry(res):
-            return res.start + GROUP_CHIPS + self.timing.result + BINS * cfg.sfd_timeout
+            if symbols is None:
+                return float("inf")
+            return result_chip(res) + BINS * symbols
+
+        def leave(chip, end):
+            """Close the stay in SFD, with a timer span from every detection
+            result that restarted the count."""
+            restarts = [entry_result] + [result_chip(r) for r in results
+                                         if r.hit and entry_result < result_chip(r) < chip]
+            spans = [TimerSpan(a, b, cfg.sfd_timeout) for a, b in zip(restarts, restarts[1:] + [chip])]
+            self.sfd_stays.append(SfdStay(entered, chip, end, spans))
 
         def searching_at_stop():
             self._log_groups(results, stop)
@@ -780,6 +853,8 @@ class Receiver:
                     return searching_at_stop()
                 res = pending.pop(0)
                 self.detections.append(StateChange(activation, res.start + GROUP_CHIPS))
+                entered = activation
+                entry_result = result_chip(res)
                 ref = make_reference(res, cfg)
                 detector = SfdDetector()
                 timeout = expiry(res)
@@ -808,16 +883,22 @@ class Receiver:
                     break
                 timeout = expiry(res)
                 timeout_group = res.start + GROUP_CHIPS
+            # A timeout of 1 to 3 symbols has ended before the first path is
+            # ready, so the state stays in SFD for its entry cycle alone.
             if sym_start >= timeout and timeout < stop:
-                self.sfd_timeouts.append(StateChange(timeout, timeout_group, cfg.sfd_timeout))
+                chip = max(timeout, entered)
+                self.sfd_timeouts.append(StateChange(chip, timeout_group, cfg.sfd_timeout))
+                leave(chip, "timeout")
                 ref = None
                 continue
             if sym_stop > stop:
+                leave(stop, "stop")
                 self._log_groups(results, stop)
                 return None
             sig, noise = symbol_energies(self.energy, sym_start, sym_stop, ref.weights, taps)
             if detector.symbol(sig, noise):
                 match_chip = sym_stop - 1
+                leave(match_chip, "match")
                 self._log_groups(results, match_chip)
                 return FrameRecord(match_chip, sym_stop, next_ref, sfd_trace=detector.trace)
             if switched:

@@ -35,6 +35,7 @@ OP_READ_ERROR = 7
 OP_WRITE_ERROR = 8
 OP_READ_AFTER_RESET = 9
 OP_READ_AT_END = 10
+OP_READ_FIRST = 11
 
 # 3 words in 5 cycles
 RATE_PATTERN = (1, 0, 1, 0, 1)
@@ -177,6 +178,12 @@ class Case:
         """A core-side read in the first cycle after a core reset, which
         reads zero whether or not the core is ready."""
         self.cmd(OP_READ_AFTER_RESET, cycle, addr, 0)
+
+    def read_first(self, cycle, addr, data):
+        """A read whose setup phase falls in the first pclk cycle after the
+        reset listed before it ends. After a core reset a refusal with zero
+        data also passes."""
+        self.cmd(OP_READ_FIRST, cycle, addr, data)
 
     # ---------------------------------------------------------------- model
     def session(self, start_chip, cfg, stop_chip=None, stop_kind="end"):
@@ -444,6 +451,70 @@ def detections(case, segment=0):
     if len(counts) != 1:
         raise RuntimeError(f"{case.name}: the number of detections depends on latency")
     return counts.pop()
+
+
+# Symbols that the SFD timer must count in one stay without a restart, so
+# that its count passes 255 to 0 with some symbols to spare
+WRAP_SYMBOLS = 264
+
+# Chips kept between a CORE_STATE read and the entry into SFD or the exit
+# from it at every corner
+STATE_MARGIN = 4000
+
+
+def orphan_preamble(code):
+    return fg.Frame(code=code, preamble=64, sfd=(), data=False, taps=TAPS)
+
+
+def sfd_stays(case, segment):
+    """Stays in SFD of a segment, one list for each latency corner."""
+    return [runs[segment].sfd_stays for runs in case.corners]
+
+
+def longest_span(case, segment):
+    """The longest timer span of a segment, which must wrap the count at
+    every corner. The nominal corner's span is returned."""
+    found = []
+    for stays in sfd_stays(case, segment):
+        spans = [span for stay in stays for span in stay.spans]
+        if not spans:
+            raise RuntimeError(f"{case.name}: no stay in SFD")
+        longest = max(spans, key=lambda span: span.symbols)
+        if longest.symbols < WRAP_SYMBOLS or not longest.wraps:
+            raise RuntimeError(f"{case.name}: the SFD count stops at {longest.symbols} symbols "
+                               f"without passing 255")
+        found.append(longest)
+    return found[1]
+
+
+def read_state_in_sfd(case, segment, chip):
+    """CORE_STATE reads SFD at chip, which lies inside one stay at every corner."""
+    for stays in sfd_stays(case, segment):
+        if not any(stay.entry + STATE_MARGIN < chip < stay.exit - STATE_MARGIN for stay in stays):
+            raise RuntimeError(f"{case.name}: the CORE_STATE read at chip {chip} is not inside SFD")
+    case.read(case.cycle_of_chip(case.segments[segment], chip), rx.REG_CORE_STATE, 2)
+
+
+def counts(case, segment):
+    """Detections, SFD timeouts and frames of a segment, the same at every corner."""
+    found = {(len(runs[segment].detections), len(runs[segment].sfd_timeouts), len(runs[segment].frames))
+             for runs in case.corners}
+    if len(found) != 1:
+        raise RuntimeError(f"{case.name}: the counts of segment {segment} depend on latency")
+    return found.pop()
+
+
+def restart_with_timeout(case, sfd_timeout, enable=False):
+    """Core reset with SFD_TIMEOUT written inside it, so that the core
+    takes it with the whole set when it leaves reset."""
+    case.idle(20)
+    reset = case.cycle
+    case.cmd(OP_CORE_RESET, reset, 0, 100)
+    case.write(reset + 30, rx.REG_SFD_TIMEOUT, sfd_timeout)
+    if enable:
+        case.write(reset + 30, rx.REG_CTRL, 1)
+    case.idle(1100)
+    return reset
 
 
 class EarlyLateOnly(rx.Demodulator):
@@ -861,6 +932,38 @@ def case_resets():
     case.idle(1200)
     case.session(case.next_chip(), new)
     case.play_all()
+    case.idle(3000)
+
+    # SFD_TIMEOUT = 0: a core reset alone, then an APB reset alone, each
+    # over 120 symbols after the last detection of a preamble without SFD
+    endless = replace(new, sfd_timeout=0)
+    restart_with_timeout(case, 0)
+    held = 3 * rx.BINS + 100
+    stay_stop = 6 * rx.GROUP_CHIPS
+    case.new_segment(stay_stop + 4000)
+    case.place(orphan_preamble(7), held)
+    case.render()
+    case.session(0, endless, stop_chip=stay_stop, stop_kind="reset")
+    case.play_to_chip(stay_stop)
+    case.idle(20)
+    core_reset = case.cycle
+    case.cmd(OP_CORE_RESET, core_reset, 0, 100)
+    case.read_first(core_reset, rx.REG_SEARCH_STATS, 0)
+    case.read(core_reset + 100, rx.REG_SFD_TIMEOUT, 0)
+    case.idle(1100)
+
+    case.new_segment(stay_stop + 6000)
+    case.place(orphan_preamble(7), held)
+    case.render()
+    case.session(0, endless, stop_chip=stay_stop, stop_kind="disable")
+    case.play_to_chip(stay_stop)
+    apb_reset = case.cycle
+    case.cmd(OP_APB_RESET, apb_reset, 0, 8)
+    case.read_first(apb_reset, rx.REG_SEARCH_STATS, 1)
+    case.read(apb_reset + 100, rx.REG_SFD_TIMEOUT, 0x50)
+    case.read(apb_reset + 100, rx.REG_CTRL, 0)
+    case.read(apb_reset + 300, rx.REG_CORE_STATE, 0)
+    case.play_all()
     case.solve()
 
     # counted before the core reset, cleared by it, kept through the APB reset
@@ -868,11 +971,25 @@ def case_resets():
     case.cmd(OP_READ_ERROR, reset + 30, rx.REG_SEARCH_STATS)
     case.read_stats(reset + 400)
     found_frames = case.runs[1].frames
-    stats_after(case, found_frames[0].end_chip)
+    stats_after(case, found_frames[0].end_chip, segment=1)
     if case.read_stats(after) != 2:
         raise RuntimeError("resets: the APB reset does not fall after two detections")
-    stats_after(case, found_frames[2].end_chip)
-    case.end(case.cycle + 3000)
+    stats_after(case, found_frames[2].end_chip, segment=1)
+
+    # both resets fall in SFD, long after 80 symbols without a restart
+    for segment, stop_cycle in ((2, core_reset), (3, apb_reset)):
+        if counts(case, segment) != (1, 0, 0):
+            raise RuntimeError("resets: the preamble without SFD does not enter SFD once")
+        for stays in sfd_stays(case, segment):
+            span = stays[-1].spans[-1]
+            if stays[-1].end != "stop" or span.symbols < 90:
+                raise RuntimeError("resets: a reset does not fall in SFD after 90 symbols")
+        read_state_in_sfd(case, segment, stay_stop - 12 * rx.BINS)
+        if case.read_stats(stop_cycle - 300) != 1:
+            raise RuntimeError("resets: the count before a reset in SFD is not 1/0")
+    case.read_stats(core_reset + 400)
+    case.read_stats(apb_reset + 400)
+    case.end(case.cycle + 1000)
     return case
 
 
@@ -972,6 +1089,11 @@ def case_noise():
 # timeout
 SFD_DISABLE_LEAD = 8000
 
+# Symbol of the enable run's last segment at which a receiver that has
+# stayed in SFD with SFD_TIMEOUT = 0 since its last detection (about symbol
+# 98) is disabled, after its symbol count has wrapped
+ENDLESS_DISABLE = 376
+
 
 def case_enable():
     case = Case("enable", seed=109)
@@ -1028,6 +1150,34 @@ def case_enable():
     off = case.next_chip()
     case.session(third, second, stop_chip=off, stop_kind="disable")
     case.play_all()
+    case.idle(1000)
+    last_read = case.cycle - 300
+
+    # SFD_TIMEOUT = 0 after a core reset: a preamble without SFD, silence
+    # past the wrap of the symbol count, a write of SFD_TIMEOUT in SFD that
+    # waits for IDLE, and a disable
+    endless = replace(second, sfd_timeout=0)
+    restart_with_timeout(case, 0, enable=True)
+    held = 3 * rx.BINS + 100
+    silent = held + 64 * rx.BINS
+    case.new_segment(ENDLESS_DISABLE * rx.BINS + 6000)
+    case.air.set_noise(silent, ENDLESS_DISABLE * rx.BINS + 6000, 0.0)
+    case.place(orphan_preamble(2), held)
+    case.render()
+    case.play_to_chip((ENDLESS_DISABLE - 12) * rx.BINS)
+    rewrite = case.cycle
+    case.write(rewrite, rx.REG_SFD_TIMEOUT, 1)
+    case.read(rewrite + 200, rx.REG_STATUS, 0x2, mask=0x2)
+    case.read(rewrite + 200, rx.REG_SFD_TIMEOUT, 1)
+    case.play_to_chip(ENDLESS_DISABLE * rx.BINS)
+    endless_disable = case.cycle
+    case.write(endless_disable, rx.REG_CTRL, 0)
+    case.play(8)
+    endless_off = case.next_chip()
+    case.session(0, endless, stop_chip=endless_off, stop_kind="disable")
+    case.read(endless_disable + 300, rx.REG_CORE_STATE, 0)
+    case.read(endless_disable + 300, rx.REG_STATUS, 0x0, mask=0x2)
+    case.play_all()
     case.solve()
 
     for g in case.runs[0].groups:
@@ -1038,11 +1188,25 @@ def case_enable():
         record = runs[0]
         if len(record.detections) != 2 or record.sfd_timeouts or record.detections[1].chip >= off:
             raise RuntimeError("enable: the disable does not fall in SFD")
-    stats_after(case, case.runs[0].frames[0].end_chip)
+    stats_after(case, case.runs[0].frames[0].end_chip, segment=0)
     case.read_stats(disable - 300)
     case.read_stats(disable + 300)
+    case.read_stats(last_read)
+
+    # one detection and no timeout, however long the silence, and the
+    # disable changes neither count
+    if counts(case, 1) != (1, 0, 0):
+        raise RuntimeError("enable: the preamble without SFD does not enter SFD once")
+    span = longest_span(case, 1)
+    for stays in sfd_stays(case, 1):
+        if stays[-1].end != "stop" or stays[-1].spans[-1].symbols < WRAP_SYMBOLS:
+            raise RuntimeError("enable: the disable does not fall after the wrap")
+    if case.cycle_of_chip(case.segments[1], span.start + rx.SFD_COUNT_MOD * rx.BINS) + 300 > rewrite:
+        raise RuntimeError("enable: SFD_TIMEOUT is written before the count wraps")
+    read_state_in_sfd(case, 1, (ENDLESS_DISABLE - 10) * rx.BINS)
+    if case.read_stats(endless_disable - 300) != 1 or case.read_stats(endless_disable + 300) != 1:
+        raise RuntimeError("enable: the disable after the silence changes a count")
     case.end(case.cycle + 1000)
-    case.read_stats(case.end_cycle - 300)
     return case
 
 
@@ -1056,6 +1220,14 @@ def hop_zero_seed(code):
         if hop == 0:
             return trial
     raise RuntimeError("no seed")
+
+
+# The sfd run's fresh preamble after the silence: its first symbol and its
+# length. Its first group ends nine groups after the one that holds the end
+# of the preamble without SFD, and its last full group ends well before
+# its SFD.
+FRESH_SYMBOL = 352
+FRESH_PREAMBLE = 80
 
 
 def case_sfd():
@@ -1095,6 +1267,25 @@ def case_sfd():
     case.play_to_chip(phr - 24)
     case.play(5, dense=True)
     case.play_all()
+    case.idle(3000)
+
+    # SFD_TIMEOUT = 0 after a core reset: a preamble without SFD, silence
+    # past the wrap of the symbol count, then a fresh preamble and a frame
+    endless = replace(cfg, sfd_timeout=0)
+    reset = restart_with_timeout(case, 0)
+    held = 3 * rx.BINS + 100
+    silent = held + 64 * rx.BINS
+    fresh = frame(8, 6, rx.RATE_6M8, preamble=FRESH_PREAMBLE, salt=62, seed=seed)
+    p3 = FRESH_SYMBOL * rx.BINS + 248
+    end3 = p3 + frame_chips(fresh)
+    case.new_segment(end3 + 2000)
+    case.air.set_noise(silent, p3, 0.0)
+    case.place(orphan_preamble(8), held)
+    case.place(fresh, p3)
+    case.want(fresh.payload)
+    case.render()
+    case.session(0, endless)
+    case.play_all()
     case.solve()
 
     frames = case.runs[0].frames
@@ -1105,7 +1296,8 @@ def case_sfd():
     if not (seg.word_cycle[word + 1] == seg.word_cycle[word] + 1
             and seg.word_cycle[word + 2] == seg.word_cycle[word] + 2):
         raise RuntimeError("sfd: words after the SFD are not back to back")
-    read_after(case, frames[1].timestamp + 19 * 512, rx.REG_PHR, frames[1].phr.register(), delay=300)
+    read_after(case, frames[1].timestamp + 19 * 512, rx.REG_PHR, frames[1].phr.register(), delay=300,
+               segment=0)
 
     # Four symbols after the orphan preamble's timeout the core must be
     # searching again. The group after the last detecting one must not detect,
@@ -1126,7 +1318,26 @@ def case_sfd():
     case.write_refused(timed_out + 10, rx.REG_SEARCH_STATS, 0xFFFFFFFF)
     case.write_refused(timed_out + 10, rx.REG_SEARCH_STATS, 0)
     case.read_stats(timed_out + 20)
-    stats_after(case, frames[1].end_chip)
+    stats_after(case, frames[1].end_chip, segment=0)
+
+    # one detection and no timeout, the count wrapped in the silence, and
+    # the fresh preamble refreshes the profile in SFD
+    if counts(case, 1) != (1, 0, 1):
+        raise RuntimeError("sfd: the frame after the silence is not found in one stay")
+    span = longest_span(case, 1)
+    wrapped = span.start + (rx.SFD_COUNT_MOD + 4) * rx.BINS
+    if span.stop - wrapped < STATE_MARGIN or span.stop > p3 + FRESH_PREAMBLE * rx.BINS:
+        raise RuntimeError("sfd: the count does not wrap before the fresh preamble restarts it")
+    record = case.runs[1].frames[0]
+    if record.reference.result.start < p3 - rx.GROUP_CHIPS:
+        raise RuntimeError("sfd: the frame is not found with a profile of the fresh preamble")
+    case.read_stats(reset + 400)
+    read_state_in_sfd(case, 1, wrapped)
+    case.read_stats(case.cycle_of_chip(case.segments[1], wrapped))
+    read_after(case, record.end_chip, rx.REG_TIMESTAMP, record.timestamp, delay=600, segment=1)
+    read_after(case, record.end_chip, rx.REG_PHR, record.phr.register(), delay=700, segment=1)
+    if stats_after(case, record.end_chip, segment=1) != 1:
+        raise RuntimeError("sfd: the frame after the silence does not leave 1/0")
     case.end(case.cycle + 3000)
     return case
 
@@ -1371,6 +1582,20 @@ def case_config():
         case.play(MEETING_PAUSE - 1)
         case.idle(1)
     case.play_all()
+    case.idle(1000)
+
+    # SFD_TIMEOUT = 1 after a core reset: every detection ends in a timeout
+    # before the first path, so the frame is never found
+    brief = replace(new, sfd_timeout=1)
+    brief_reset = restart_with_timeout(case, 1)
+    case.write(brief_reset + 30, rx.REG_DET_RATIO, brief.det_ratio)
+    unseen = frame(6, 10, rx.RATE_6M8, salt=92)
+    p3 = 3 * rx.BINS + 211
+    case.new_segment(p3 + frame_chips(unseen) + 2000)
+    case.place(unseen, p3)
+    case.render()
+    case.session(0, brief)
+    case.play_all()
     case.solve()
 
     # the registers read the new set at once, and the transfer waits
@@ -1399,6 +1624,16 @@ def case_config():
         if timeout.chip != later.start + rx.GROUP_CHIPS + met.timing.result:
             raise RuntimeError("config: a timeout and the next result are not on one chip")
     stats_after(case, MEETING_GROUPS * rx.GROUP_CHIPS - 1, delay=1800, segment=1)
+
+    # every detection of the frame counts once in each field
+    entries, timeouts, found_brief = counts(case, 2)
+    if entries < 1 or timeouts != entries or found_brief:
+        raise RuntimeError("config: SFD_TIMEOUT = 1 does not end every detection in a timeout")
+    for stays in sfd_stays(case, 2):
+        if any(stay.end != "timeout" or stay.exit != stay.entry for stay in stays):
+            raise RuntimeError("config: a stay in SFD with SFD_TIMEOUT = 1 lasts more than its entry")
+    case.read_stats(brief_reset + 400)
+    stats_after(case, p3 + frame_chips(unseen), segment=2)
     case.end(case.cycle + 1000)
     return case
 
