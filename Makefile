@@ -31,43 +31,14 @@ PLACED_DEF := $(RESULTS)/3_place.def
 
 RTL        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# ---------------------------------------------------------------- release
-# Release 1.3.1 is the metal fix on the routed release 1.3 layout (eco/eco.mk),
-# judged by its own configuration on the patched copy of the sources. With
-# RELEASE=1.3 the checks judge the release 1.3 layout and sources instead.
-RELEASE ?= 1.3.1
-ifeq ($(RELEASE),1.3.1)
-SIGNOFF_CONFIG := signoff/edrx_1_3_1.toml
-DESIGN_JSON    := eco/design.json
-RELEASE_SRC    := eco-src
-RELEASE_SYNTH  := eco-synth
-RELEASE_NET    := $(BUILD)/eco/synth/edrx.v
-RELEASE_TB     := $(BUILD)/eco/src/tb
-LAYOUT_DIR     := $(BUILD)/flow/results/sky130hd/edrx/eco_1_3_1
-LAYOUT_DEF     := $(LAYOUT_DIR)/6_final.def
-LAYOUT_SPEF    := $(LAYOUT_DIR)/6_final.spef
-LAYOUT_STAMP   := $(STAMPS)/eco-layout
-LAYOUT_TARGET  := eco-layout
-VIEWS_FROM     := $(LAYOUT_DIR)
-RELEASE_CI     := eco-model-check eco-layout
-RELEASE_CHECKS := gds-xor gds-xor-bad eco-equiv-old-bad eco-old-netlist-bad
-else ifeq ($(RELEASE),1.3)
+# ---------------------------------------------------------------- sign-off and layout
+# The configuration that judges the build, and the routed layout that the
+# reports, views and sign-off read: the flow's own variant.
 SIGNOFF_CONFIG := signoff/edrx.toml
-DESIGN_JSON    := design.json
-RELEASE_SRC    :=
-RELEASE_SYNTH  := synth
-RELEASE_NET    := $(BUILD)/synth/edrx.v
-RELEASE_TB     := tb
-LAYOUT_DIR     := $(BUILD)/flow/results/sky130hd/edrx/base
+LAYOUT_DIR     := $(RESULTS)
 LAYOUT_TARGET  := final
-RELEASE_CI     :=
-RELEASE_CHECKS :=
-else
-$(error RELEASE is 1.3.1 or 1.3)
-endif
-RELEASE_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: all kit synth floorplan place early check-floorplan check-floorplan-bad picture power-sources clean
+.PHONY: all kit synth floorplan place early check-floorplan check-floorplan-bad picture power-sources bench-cases clean
 
 all: place
 
@@ -114,7 +85,7 @@ place: floorplan
 
 # ---------------------------------------------------------------- checks
 early: place
-	signoff run signoff/edrx.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Floorplan, padding and scan targets on the placed layout. A miss that
 # tb/pending lists is printed as pending.
@@ -144,8 +115,6 @@ power-sources: place
 # ---------------------------------------------------------------- clock tree to GDS
 include flow/route.mk
 include flow/views.mk
-include eco/eco.mk
-include eco/cases.mk
 
 # ---------------------------------------------------------------- pins
 # The outline, pins and pin order of release 1.2, held by a pin table made
@@ -206,13 +175,23 @@ model-check:
 	python3 model/check_frame_gen.py
 	python3 model/gen_cases.py --check
 
+# The locked testbench reads its vectors from build/eco/src/tests/cases, the
+# folder of release 1.3.1's patched copy. tests/cases is copied there
+# unchanged, and every target that runs the bench depends on the copy.
+BENCH_CASES := $(BUILD)/eco/src/tests/cases
+
+bench-cases:
+	@scripts/redo.sh $(STAMPS)/bench-cases "$(patsubst tests/cases/%,$(BENCH_CASES)/%,$(wildcard tests/cases/*))" \
+	    "tests/cases" -- \
+	    sh -c 'rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES)) && cp -r tests/cases $(BENCH_CASES)'
+
 # Lock, design, bench and coverage checks of the sign-off, and the mutants.
 SIGNOFF_JOBS ?= 8
 
-bench: $(RELEASE_SRC)
+bench: bench-cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
-mutants: $(RELEASE_SRC)
+mutants: bench-cases
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
 # Equivalence proofs of the surviving mutants on their smallest units, and
@@ -240,12 +219,12 @@ scan-sim: $(SIM_SOURCE)
 scan-sim-bad: $(SIM_SOURCE)
 	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/scan_bad
 
-reset-sim: $(RELEASE_SYNTH) $(SIM_SOURCE)
-	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(RELEASE_NET) $(OWNCHECKS)/reset_synth
+reset-sim: synth $(SIM_SOURCE)
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/reset_layout
 
-reset-sim-bad: $(RELEASE_SYNTH) $(SIM_SOURCE)
-	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(RELEASE_NET) $(OWNCHECKS)/reset_synth_bad
+reset-sim-bad: synth $(SIM_SOURCE)
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
 
 # ---------------------------------------------------------------- clock-gate check
@@ -253,13 +232,13 @@ reset-sim-bad: $(RELEASE_SYNTH) $(SIM_SOURCE)
 # netlist in GATE_NETLIST. The bad target forces the group B gate open and
 # passes only if the monitor fails every run.
 GATE_NETLIST ?=
-GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATE_FOLDER   = gate_check$(if $(GATE_NETLIST),_netlist)
-GATE_TB      := $(RELEASE_TB)
+GATE_TB      := tb
 
 ifeq ($(GATE_NETLIST),)
 GATE_FILES = +define+EDRX_GATE_CHECK +incdir+$(GATE_TB) $(GATE_TB)/models/sky130_fd_sc_hd__sdlclkp_4.sv \
-             $(GATE_TB)/models/$(SRAM).sv $(RELEASE_RTL) $(GATE_TB)/edrx_tb.sv
+             $(GATE_TB)/models/$(SRAM).sv $(RTL) $(GATE_TB)/edrx_tb.sv
 else
 GATE_FILES = +define+EDRX_GATE_CHECK +define+EDRX_GATE_NETLIST +define+FUNCTIONAL +define+UNIT_DELAY= +incdir+$(GATE_TB) \
              -v $(KIT_CELLS)/verilog/primitives.v -v $(KIT_CELLS)/verilog/sky130_fd_sc_hd.v \
@@ -276,7 +255,7 @@ gate_runs = for run in $(GATE_RUNS); do \
 	    fi; \
 	done
 
-gate-check: $(RELEASE_SRC)
+gate-check: bench-cases
 	@mkdir -p $(OWNCHECKS)/$(GATE_FOLDER)
 	@$(call gate_runs,$(GATE_FOLDER),) | tee $(OWNCHECKS)/$(GATE_FOLDER).txt; \
 	    ! grep -q ' fails' $(OWNCHECKS)/$(GATE_FOLDER).txt
@@ -285,7 +264,7 @@ gate-check: $(RELEASE_SRC)
 gate-check-netlist: views-netlist
 	$(MAKE) gate-check GATE_NETLIST=$(VIEWS)/edrx.v
 
-gate-check-bad: $(RELEASE_SRC)
+gate-check-bad: bench-cases
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@$(call gate_runs,gate_check_bad,+gate_fault) | tee $(OWNCHECKS)/gate_check_bad.txt; \
 	    if [ $$(grep -c 'BENCH FAIL: clock gate u_search.g_group\[1\]' $(OWNCHECKS)/gate_check_bad.txt) -eq $(words $(GATE_RUNS)) ]; then \
@@ -296,7 +275,7 @@ gate-check-bad: $(RELEASE_SRC)
 
 # The configuration case with the configuration copy's gate forced open must
 # fail on the bench's own checks, not on the monitor.
-gate-check-config-bad: $(RELEASE_SRC)
+gate-check-config-bad: bench-cases
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@log=$(OWNCHECKS)/gate_check_bad/config_gate_fault.log; \
 	$(PIN) $(GATE_SIM) $(GATE_FILES) +test=config +config_gate_fault > $$log 2>&1; \
@@ -324,16 +303,16 @@ NETLIST      ?=
 EQUIV_FROM   := $(or $(NETLIST),$(PLACED_DEF))
 EQUIV_NAME   := $(notdir $(patsubst %/,%,$(dir $(EQUIV_FROM))))_$(basename $(notdir $(EQUIV_FROM)))
 EQUIV_WORK   ?= $(BUILD)/equiv/$(EQUIV_NAME)
-EQUIV_SOURCE := $(RELEASE_SRC) $(if $(NETLIST),$(if $(call in_views,$(NETLIST)),views-netlist),place)
+EQUIV_SOURCE := $(if $(NETLIST),$(if $(call in_views,$(NETLIST)),views-netlist),place)
 
 equiv: $(EQUIV_SOURCE)
 	@scripts/redo.sh $(STAMPS)/equiv_$(EQUIV_NAME) "$(EQUIV_WORK)/report.json" \
-	    "$(EQUIV_FROM) $(RELEASE_RTL) $(EQUIVALENCE_FILES)" -- \
-	    env EQUIV_DESIGN=$(DESIGN_JSON) $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
+	    "$(EQUIV_FROM) $(RTL) $(EQUIVALENCE_FILES)" -- \
+	    env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
 
 # A copy of the netlist with one gate changed must fail the proof.
 equiv-bad: $(EQUIV_SOURCE)
-	env EQUIV_DESIGN=$(DESIGN_JSON) $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
+	env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
 
 # A free spare whose output another cell reads, and a spare with inputs on
 # its tie net and on a signal net, must each stop the proof's netlist copy.
@@ -355,8 +334,8 @@ equiv-spares-bad:
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
 ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad pin-check-bad bench gate-check gate-check-bad \
-    gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad final $(RELEASE_CI) \
-    layout-rules spare-report pin-check route-signoff
+    gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad final layout-rules \
+    spare-report pin-check route-signoff
 	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v
 	@echo "ci: all steps passed"
@@ -373,9 +352,9 @@ route-signoff: $(LAYOUT_TARGET)
 # layout and the project's own checks on the hand-off netlists. Every own check runs whatever the verdict and the others' results,
 # and the target fails if sign-off or any of them does.
 OWN_CHECKS := check-floorplan layout-rules clock-report spare-report-placed spare-report pin-check sram-slew equiv \
-              scan-sim reset-sim gate-check gate-check-netlist supply-checks $(RELEASE_CHECKS)
+              scan-sim reset-sim gate-check gate-check-netlist supply-checks
 
-signoff: $(LAYOUT_TARGET)
+signoff: bench-cases $(LAYOUT_TARGET)
 	@mkdir -p $(BUILD)/signoff
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
