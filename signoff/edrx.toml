@@ -211,18 +211,22 @@ max    = 115.0
 
 # ---------------------------------------------------------------- faults
 # The marker latency must be the same in every frame, so a marker one cycle
-# late in every second frame must fail the bench.
+# late in every second frame must fail the bench. The bench reads its
+# vectors from the build folder, whose large files a fault's copy of a big
+# build leaves out unless they are named.
 [[fault]]
 patch = "tests/faults/late_sfd.patch"
 fails = "bench"
+needs = ["build/eco/src/tests/cases/*"]
 
 # ---------------------------------------------------------------- hand-off views
-# The committed abstract and timing models of release 1.3 must equal the
-# ones that make views RELEASE=1.3 builds from its layout.
+# The committed abstract and timing models must equal the ones that make
+# views builds from this layout. views/ holds release 1.3.1's until make
+# views-update replaces them with those of the new layout.
 [[rebuilt]]
-committed = "views/release_1_3/edrx.lef"
+committed = "views/edrx.lef"
 built     = "build/views/edrx.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/edrx_*.lib"
+committed = "views/edrx_*.lib"
 built     = "build/views/edrx_*.lib"
