@@ -349,20 +349,23 @@ route-signoff: $(LAYOUT_TARGET)
 # ---------------------------------------------------------------- sign-off
 # The hand-off views first, which sign-off compares with the committed
 # ones and whose GDS it judges, then the whole sign-off on the routed
-# layout and the project's own checks on the hand-off netlists. Every own check runs whatever the verdict and the others' results,
-# and the target fails if sign-off or any of them does.
+# layout and the project's own checks on the hand-off netlists. Every own
+# check runs whatever the verdict and the others' results, and the target
+# fails if sign-off or any of them does.
 OWN_CHECKS := check-floorplan layout-rules clock-report spare-report-placed spare-report pin-check sram-slew equiv \
               scan-sim reset-sim gate-check gate-check-netlist supply-checks
 
+# The sign-off run keeps its exit status in a file and stays off the lines
+# that call make, because make -n runs every line that names $(MAKE).
 signoff: bench-cases $(LAYOUT_TARGET)
-	@mkdir -p $(BUILD)/signoff
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/edrx.status $(BUILD)/signoff/own.failed
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
-	    status=$${PIPESTATUS[0]}; \
-	    $(MAKE) -k $(OWN_CHECKS) NETLIST=$(VIEWS)/edrx.v SIM_NETLIST=$(VIEWS)/edrx.v || own=1; \
-	    tail -1 $(BUILD)/signoff/edrx.log; \
-	    if [ -n "$$own" ]; then echo "signoff: an own check failed, see above"; exit 1; fi; \
-	    exit $$status
+	    echo $${PIPESTATUS[0]} > $(BUILD)/signoff/edrx.status
+	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(VIEWS)/edrx.v SIM_NETLIST=$(VIEWS)/edrx.v || touch $(BUILD)/signoff/own.failed
+	@tail -1 $(BUILD)/signoff/edrx.log; \
+	    if [ -f $(BUILD)/signoff/own.failed ]; then echo "signoff: an own check failed, see above"; exit 1; fi; \
+	    exit $$(cat $(BUILD)/signoff/edrx.status)
 
 # ---------------------------------------------------------------- power breakdown
 # Power of the last whole sign-off run by unit, clock domain and kind, and
