@@ -704,7 +704,8 @@ For the chip the release changes the following:
   the antenna areas of every pin (Section 2.1): no net that reaches a pin
   was touched.
 * The timing models differ from release 1.3's by at most 0.0001 ns in a
-  few tables. Release 1.3's views are kept in views/release_1_3.
+  few tables. Release 1.3's views are those of views/ at its commit
+  e4e6d9c.
 * Eight spare cells of clusters c12_r06 and c12_r07 are used, and the
   other 223 clusters are untouched. Every site still lies within 107.28 um
   of a cluster, and within that distance of a free cell of every spare

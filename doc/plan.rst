@@ -1277,6 +1277,12 @@ eco/eco.mk:
 with its own configuration. The configuration of release 1.3 stays and
 still gives release 1.3's result on the rebuilt layout.
 
+After release 1.3.1 the patches are folded into rtl/, tb/, model/ and
+tests/cases, and eco/design.json, the release 1.3.1 configuration and its
+fault patch leave the default build with them. Release 1.3.1 is built
+from its commit ec42681, and the fix scripts stay in eco/ for the next
+metal fix.
+
 14.4 The fix
 ------------
 

@@ -972,11 +972,16 @@ Release 1.3.1 makes SFD_TIMEOUT = 0 mean that no timeout ends the SFD
 state (specification, Section 14.1). The state is then left only by the
 SFD match, a disable, an APB reset or a core reset, SFD_TIMEOUTS does not
 count, and the symbol count of the timer goes on and wraps from 255 to 0.
-Values 1 to 255 behave as at release 1.3. rtl/, tb/, model/ and
-tests/cases stay at release 1.3, and the testbench, model and vector
-changes are patches in eco/ (bench.patch, and cases.patch, which
-``make eco-cases-patch`` generates), applied by ``make eco-src`` to the
-copy in build/eco/src that the release 1.3.1 sign-off configuration names.
+Values 1 to 255 behave as at release 1.3.
+
+At release 1.3.1, rtl/, tb/, model/ and tests/cases stayed at release 1.3,
+and the RTL, testbench, model and vector changes were patches in eco/ that
+make applied to a copy in build/eco/src, which the release 1.3.1 sign-off
+configuration named. From release 1.4 the patches are folded into the
+sources, which equal that copy byte for byte, and the default sign-off
+configuration (signoff/edrx.toml) judges them. The figures below come
+from the patched copy at release 1.3.1 unless a run on the folded sources
+is named.
 
 8.1 Cases
 ---------
@@ -1035,8 +1040,7 @@ the timer spans between the detection results that restart the count.
 
 One command is added to the case files. The testbench waits for the end of
 the reset listed before it and fails the run unless the read's setup phase
-falls in the first ``pclk`` cycle after that end. The testbench reads the
-vectors from build/eco/src/tests/cases.
+falls in the first ``pclk`` cycle after that end.
 
 ====  ============================================================================
 Op    Action
@@ -1046,20 +1050,36 @@ Op    Action
       ``apb_pslverr`` also passes
 ====  ============================================================================
 
-``make eco-model-check`` runs the frame generator's check and
-``gen_cases.py --check`` in build/eco/src. With one command line of the
-enable case changed, the check failed with "differs:
-tests/cases/enable.cmd".
+The testbench reads the vectors from build/eco/src/tests/cases, the folder
+of the patched copy, because the bench patch set that path. The testbench
+is locked for release 1.4 with that path in it, so it cannot read
+tests/cases directly. ``make bench-cases`` therefore copies tests/cases to
+that folder unchanged, under a content stamp, and every target that runs
+the bench depends on it. A bench run started outside make needs that copy
+first.
+
+``make model-check`` runs the frame generator's check and ``gen_cases.py
+--check`` on tests/cases, as ``make eco-model-check`` did in the patched
+copy at release 1.3.1. With one command line of the enable case changed,
+the check failed with "differs: tests/cases/enable.cmd", in the patched
+copy and again in a scratch copy of the folded sources.
 
 8.3 Results
 -----------
 
-``signoff run signoff/edrx_1_3_1.toml --only lock,design,bench,coverage``
-passes on the patched copy. All twelve runs end in BENCH PASS, with
-search_cycles 179, sfd_latency_min and sfd_latency_max 6 and sample_msps
-499.22, as at release 1.3. Coverage is 99.52% of lines (1,879 of 1,888)
-and 99.20% of branches (745 of 751), the same figures as at release 1.3. The lock check had no lock to compare with. The four runs
-that grew are listed below, in Verilator with six runs at a time on six
+On the folded sources, ``make bench`` (lock, design, bench and coverage of
+signoff/edrx.toml) passes, with the lock compared and the same bench
+figures and coverage as below. ``make gate-check`` passes all twelve runs
+with the clock-gate monitor on the RTL, and ``make gate-check-bad`` fails
+all twelve on the group B gate, as it must.
+
+At release 1.3.1, ``signoff run signoff/edrx_1_3_1.toml --only
+lock,design,bench,coverage`` passed on the patched copy. All twelve runs
+end in BENCH PASS, with search_cycles 179, sfd_latency_min and
+sfd_latency_max 6 and sample_msps 499.22, as at release 1.3. Coverage is
+99.52% of lines (1,879 of 1,888) and 99.20% of branches (745 of 751), the
+same figures as at release 1.3. The lock check had no lock to compare
+with then. The four runs that grew are listed below, in Verilator with six runs at a time on six
 cores, without the build. The release 1.3 figures were taken with three
 runs at a time (Section 7.5).
 
@@ -1092,8 +1112,8 @@ or a reset anyway.
 ======================================  =====================  ===================  ===================================
 RTL                                     Runs made              Runs failed          First failure
 ======================================  =====================  ===================  ===================================
-Release 1.3 edrx_ctrl (eco/rtl.patch    All 12                 sfd, enable, resets  CORE_STATE reads 0x1, expected 0x2
-reversed)
+Release 1.3 edrx_ctrl (zero test        All 12                 sfd, enable, resets  CORE_STATE reads 0x1, expected 0x2
+taken out)
 SFD_TIMEOUT = 0 taken as 256 symbols    sfd, enable, resets,   sfd, enable          CORE_STATE reads 0x1, expected 0x2
                                         config
 ======================================  =====================  ===================  ===================================
@@ -1116,13 +1136,15 @@ zero test. The check took 368 s and fails on its bar, as at release 1.3.
 8.5 Not covered
 ---------------
 
-The new cases run on the RTL only. The gate-level check of the sign-off
-and the clock-gate monitor were not run on them. No case writes
+On the folded sources the new cases have run on the RTL only, in the
+bench check and under the clock-gate monitor. The sign-off's gate-level
+check and the monitor on a netlist wait for the release 1.4 layout. No case writes
 SFD_TIMEOUT = 0 while the core searches or receives and lets it take effect
 at the IDLE after a frame, because the search restart after a frame falls
 at a latency that the specification leaves open. Each case sets the value
 in a core reset instead, and the enable case shows only that a write in SFD
 waits. The count's wrap is shown by the counts and the state, never read
 directly, since the timer is not a register. The only value between 1 and
-255 run in the new cases is 1. The vectors' own README does not yet list
-command 11 or the new cases, because tests/cases stays at release 1.3.
+255 run in the new cases is 1. The vectors' own README does not list
+command 11 or the new cases, because tests/cases is held equal to the
+release 1.3.1 copy while the testbench and vectors are locked.
