@@ -1133,6 +1133,12 @@ as proved equivalent, and leaves survivors 19, 24, 25, 27 and 33 and
 control mutant 98, which Section 5.4 covers. No mutant falls on the new
 zero test. The check took 368 s and fails on its bar, as at release 1.3.
 
+On the folded sources ``make mutants`` (signoff/edrx.toml) gives the same
+draw and the same survivors 19, 24, 25, 27 and 33. It catches 25 of 30
+with four others proved equivalent, and 20 of 20 of the control draw with
+mutant 98 set aside by rule. It took 639 s at three jobs and ends OPEN on
+the row of tb/pending.
+
 8.5 Not covered
 ---------------
 
