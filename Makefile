@@ -31,43 +31,14 @@ PLACED_DEF := $(RESULTS)/3_place.def
 
 RTL        ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# ---------------------------------------------------------------- release
-# Release 1.3.1 is the metal fix on the routed release 1.3 layout (eco/eco.mk),
-# judged by its own configuration on the patched copy of the sources. With
-# RELEASE=1.3 the checks judge the release 1.3 layout and sources instead.
-RELEASE ?= 1.3.1
-ifeq ($(RELEASE),1.3.1)
-SIGNOFF_CONFIG := signoff/edrx_1_3_1.toml
-DESIGN_JSON    := eco/design.json
-RELEASE_SRC    := eco-src
-RELEASE_SYNTH  := eco-synth
-RELEASE_NET    := $(BUILD)/eco/synth/edrx.v
-RELEASE_TB     := $(BUILD)/eco/src/tb
-LAYOUT_DIR     := $(BUILD)/flow/results/sky130hd/edrx/eco_1_3_1
-LAYOUT_DEF     := $(LAYOUT_DIR)/6_final.def
-LAYOUT_SPEF    := $(LAYOUT_DIR)/6_final.spef
-LAYOUT_STAMP   := $(STAMPS)/eco-layout
-LAYOUT_TARGET  := eco-layout
-VIEWS_FROM     := $(LAYOUT_DIR)
-RELEASE_CI     := eco-model-check eco-layout
-RELEASE_CHECKS := gds-xor gds-xor-bad eco-equiv-old-bad eco-old-netlist-bad
-else ifeq ($(RELEASE),1.3)
+# ---------------------------------------------------------------- sign-off and layout
+# The configuration that judges the build, and the routed layout that the
+# reports, views and sign-off read: the flow's own variant.
 SIGNOFF_CONFIG := signoff/edrx.toml
-DESIGN_JSON    := design.json
-RELEASE_SRC    :=
-RELEASE_SYNTH  := synth
-RELEASE_NET    := $(BUILD)/synth/edrx.v
-RELEASE_TB     := tb
-LAYOUT_DIR     := $(BUILD)/flow/results/sky130hd/edrx/base
+LAYOUT_DIR     := $(RESULTS)
 LAYOUT_TARGET  := final
-RELEASE_CI     :=
-RELEASE_CHECKS :=
-else
-$(error RELEASE is 1.3.1 or 1.3)
-endif
-RELEASE_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-.PHONY: all kit synth floorplan place early check-floorplan check-floorplan-bad picture power-sources clean
+.PHONY: all kit synth floorplan place early check-floorplan check-floorplan-bad picture power-sources bench-cases clean
 
 all: place
 
@@ -114,7 +85,7 @@ place: floorplan
 
 # ---------------------------------------------------------------- checks
 early: place
-	signoff run signoff/edrx.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Floorplan, padding and scan targets on the placed layout. A miss that
 # tb/pending lists is printed as pending.
@@ -144,8 +115,6 @@ power-sources: place
 # ---------------------------------------------------------------- clock tree to GDS
 include flow/route.mk
 include flow/views.mk
-include eco/eco.mk
-include eco/cases.mk
 
 # ---------------------------------------------------------------- pins
 # The outline, pins and pin order of release 1.2, held by a pin table made
@@ -206,13 +175,23 @@ model-check:
 	python3 model/check_frame_gen.py
 	python3 model/gen_cases.py --check
 
+# The locked testbench reads its vectors from build/eco/src/tests/cases, the
+# folder of release 1.3.1's patched copy. tests/cases is copied there
+# unchanged, and every target that runs the bench depends on the copy.
+BENCH_CASES := $(BUILD)/eco/src/tests/cases
+
+bench-cases:
+	@scripts/redo.sh $(STAMPS)/bench-cases "$(patsubst tests/cases/%,$(BENCH_CASES)/%,$(wildcard tests/cases/*))" \
+	    "tests/cases" -- \
+	    sh -c 'rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES)) && cp -r tests/cases $(BENCH_CASES)'
+
 # Lock, design, bench and coverage checks of the sign-off, and the mutants.
 SIGNOFF_JOBS ?= 8
 
-bench: $(RELEASE_SRC)
+bench: bench-cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
-mutants: $(RELEASE_SRC)
+mutants: bench-cases
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
 # Equivalence proofs of the surviving mutants on their smallest units, and
@@ -240,12 +219,12 @@ scan-sim: $(SIM_SOURCE)
 scan-sim-bad: $(SIM_SOURCE)
 	$(SIM_ENV) $(PIN) scripts/scan_shift_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/scan_bad
 
-reset-sim: $(RELEASE_SYNTH) $(SIM_SOURCE)
-	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(RELEASE_NET) $(OWNCHECKS)/reset_synth
+reset-sim: synth $(SIM_SOURCE)
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh $(SIM_NETLIST) $(OWNCHECKS)/reset_layout
 
-reset-sim-bad: $(RELEASE_SYNTH) $(SIM_SOURCE)
-	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(RELEASE_NET) $(OWNCHECKS)/reset_synth_bad
+reset-sim-bad: synth $(SIM_SOURCE)
+	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(BUILD)/synth/edrx.v $(OWNCHECKS)/reset_synth_bad
 	$(SIM_ENV) $(PIN) scripts/reset_sim.sh --bad $(SIM_NETLIST) $(OWNCHECKS)/reset_layout_bad
 
 # ---------------------------------------------------------------- clock-gate check
@@ -253,9 +232,9 @@ reset-sim-bad: $(RELEASE_SYNTH) $(SIM_SOURCE)
 # netlist in GATE_NETLIST. The bad target forces the group B gate open and
 # passes only if the monitor fails every run.
 GATE_NETLIST ?=
-GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+GATE_RUNS    := $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 GATE_FOLDER   = gate_check$(if $(GATE_NETLIST),_netlist)
-GATE_TB      := $(RELEASE_TB)
+GATE_TB      := tb
 GATE_CLONES  ?= $(OWNCHECKS)/gate_clones
 
 # Netlist $(1) with the listing of its clones in folder $(2)
@@ -266,7 +245,7 @@ gate_netlist_files = +define+EDRX_GATE_CHECK +define+EDRX_GATE_NETLIST +define+F
 
 ifeq ($(GATE_NETLIST),)
 GATE_FILES = +define+EDRX_GATE_CHECK +incdir+$(GATE_TB) $(GATE_TB)/models/sky130_fd_sc_hd__sdlclkp_4.sv \
-             $(GATE_TB)/models/$(SRAM).sv $(RELEASE_RTL) $(GATE_TB)/edrx_tb.sv
+             $(GATE_TB)/models/$(SRAM).sv $(RTL) $(GATE_TB)/edrx_tb.sv
 else
 GATE_FILES = $(call gate_netlist_files,$(GATE_NETLIST),$(GATE_CLONES))
 endif
@@ -288,7 +267,7 @@ gate_runs = for run in $(GATE_RUNS); do \
 	    fi; \
 	done
 
-gate-check: $(RELEASE_SRC)
+gate-check: bench-cases
 	@mkdir -p $(OWNCHECKS)/$(GATE_FOLDER)
 	@$(gate_clones)
 	@$(call gate_runs,$(GATE_FOLDER),) | tee $(OWNCHECKS)/$(GATE_FOLDER).txt; \
@@ -298,7 +277,7 @@ gate-check: $(RELEASE_SRC)
 gate-check-netlist: views-netlist
 	$(MAKE) gate-check GATE_NETLIST=$(VIEWS)/edrx.v
 
-gate-check-bad: $(RELEASE_SRC)
+gate-check-bad: bench-cases
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@$(gate_clones)
 	@$(call gate_runs,gate_check_bad,+gate_fault) | tee $(OWNCHECKS)/gate_check_bad.txt; \
@@ -310,7 +289,7 @@ gate-check-bad: $(RELEASE_SRC)
 
 # The configuration case with the configuration copy's gate forced open must
 # fail on the bench's own checks, not on the monitor.
-gate-check-config-bad: $(RELEASE_SRC)
+gate-check-config-bad: bench-cases
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@$(gate_clones)
 	@log=$(OWNCHECKS)/gate_check_bad/config_gate_fault.log; \
@@ -350,7 +329,7 @@ clone_fails   = $(call clone_listing,$(1)) || { cat $(CLONE_WORK)/$(1).txt; \
 	            echo "gate-check-clones-bad: the run of $(1) did not fail on it, see $$log"; exit 1; \
 	        fi
 
-gate-check-clones-bad: $(RELEASE_SRC) $(if $(call in_views,$(CLONE_SOURCE)),views-netlist)
+gate-check-clones-bad: bench-cases $(if $(call in_views,$(CLONE_SOURCE)),views-netlist)
 	@mkdir -p $(CLONE_WORK)
 	@python3 tests/cases/gate_clone_netlist.py $(CLONE_SOURCE) $(CLONE_WORK)
 	@$(call clone_listing,clones_good) || { cat $(CLONE_WORK)/clones_good.txt; \
@@ -381,16 +360,16 @@ NETLIST      ?=
 EQUIV_FROM   := $(or $(NETLIST),$(PLACED_DEF))
 EQUIV_NAME   := $(notdir $(patsubst %/,%,$(dir $(EQUIV_FROM))))_$(basename $(notdir $(EQUIV_FROM)))
 EQUIV_WORK   ?= $(BUILD)/equiv/$(EQUIV_NAME)
-EQUIV_SOURCE := $(RELEASE_SRC) $(if $(NETLIST),$(if $(call in_views,$(NETLIST)),views-netlist),place)
+EQUIV_SOURCE := $(if $(NETLIST),$(if $(call in_views,$(NETLIST)),views-netlist),place)
 
 equiv: $(EQUIV_SOURCE)
 	@scripts/redo.sh $(STAMPS)/equiv_$(EQUIV_NAME) "$(EQUIV_WORK)/report.json" \
-	    "$(EQUIV_FROM) $(RELEASE_RTL) $(EQUIVALENCE_FILES)" -- \
-	    env EQUIV_DESIGN=$(DESIGN_JSON) $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
+	    "$(EQUIV_FROM) $(RTL) $(EQUIVALENCE_FILES)" -- \
+	    env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) $(EQUIV_FROM) $(EQUIV_WORK)
 
 # A copy of the netlist with one gate changed must fail the proof.
 equiv-bad: $(EQUIV_SOURCE)
-	env EQUIV_DESIGN=$(DESIGN_JSON) $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
+	env EQUIV_DESIGN=design.json $(PIN) $(EQUIVALENCE) --bad $(EQUIV_FROM) $(EQUIV_WORK)_bad
 
 # A free spare whose output another cell reads, and a spare with inputs on
 # its tie net and on a signal net, must each stop the proof's netlist copy.
@@ -412,8 +391,8 @@ equiv-spares-bad:
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
 ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad pin-check-bad bench gate-check gate-check-bad \
-    gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad final $(RELEASE_CI) \
-    layout-rules spare-report pin-check route-signoff
+    gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad final layout-rules \
+    spare-report pin-check route-signoff
 	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v
 	@echo "ci: all steps passed"
@@ -427,20 +406,23 @@ route-signoff: $(LAYOUT_TARGET)
 # ---------------------------------------------------------------- sign-off
 # The hand-off views first, which sign-off compares with the committed
 # ones and whose GDS it judges, then the whole sign-off on the routed
-# layout and the project's own checks on the hand-off netlists. Every own check runs whatever the verdict and the others' results,
-# and the target fails if sign-off or any of them does.
+# layout and the project's own checks on the hand-off netlists. Every own
+# check runs whatever the verdict and the others' results, and the target
+# fails if sign-off or any of them does.
 OWN_CHECKS := check-floorplan layout-rules clock-report spare-report-placed spare-report pin-check sram-slew equiv \
-              scan-sim reset-sim gate-check gate-check-netlist supply-checks $(RELEASE_CHECKS)
+              scan-sim reset-sim gate-check gate-check-netlist supply-checks
 
-signoff: $(LAYOUT_TARGET)
-	@mkdir -p $(BUILD)/signoff
+# The sign-off run keeps its exit status in a file and stays off the lines
+# that call make, because make -n runs every line that names $(MAKE).
+signoff: bench-cases $(LAYOUT_TARGET)
+	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/edrx.status $(BUILD)/signoff/own.failed
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \
-	    status=$${PIPESTATUS[0]}; \
-	    $(MAKE) -k $(OWN_CHECKS) NETLIST=$(VIEWS)/edrx.v SIM_NETLIST=$(VIEWS)/edrx.v || own=1; \
-	    tail -1 $(BUILD)/signoff/edrx.log; \
-	    if [ -n "$$own" ]; then echo "signoff: an own check failed, see above"; exit 1; fi; \
-	    exit $$status
+	    echo $${PIPESTATUS[0]} > $(BUILD)/signoff/edrx.status
+	$(MAKE) -k $(OWN_CHECKS) NETLIST=$(VIEWS)/edrx.v SIM_NETLIST=$(VIEWS)/edrx.v || touch $(BUILD)/signoff/own.failed
+	@tail -1 $(BUILD)/signoff/edrx.log; \
+	    if [ -f $(BUILD)/signoff/own.failed ]; then echo "signoff: an own check failed, see above"; exit 1; fi; \
+	    exit $$(cat $(BUILD)/signoff/edrx.status)
 
 # ---------------------------------------------------------------- power breakdown
 # Power of the last whole sign-off run by unit, clock domain and kind, and
