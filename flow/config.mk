@@ -67,7 +67,6 @@ export PRE_DETAIL_PLACE_TCL           = $(FLOW_SCRIPTS)/place_spares.tcl
 export POST_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/place_report.tcl
 
 # ---------------------------------------------------------------- later stages
-export PRE_CTS_TCL                    = $(FLOW_SCRIPTS)/macro_gates.tcl
 export PRE_GLOBAL_ROUTE_TCL           = $(FLOW_SCRIPTS)/rules.tcl
 
 # ---------------------------------------------------------------- routing

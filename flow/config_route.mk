@@ -6,8 +6,31 @@
 # config.mk names for the same steps.
 
 # ---------------------------------------------------------------- clock tree
-# The tree step builds the tree alone. cts.tcl then checks the macro clock
-# pins, reads the constraints again against the built tree and repairs.
+# clock_tree.tcl builds the clk tree from the sink map before the tree step
+# (plan, clock distribution): a root beside the clk pin, trunk stages of at
+# most CLOCK_TRUNK_STAGE um, a top tree of halvings with inverters at the
+# levels of CLOCK_TREE_DRIVEN, taps over 2^CLOCK_TAP_LEVELS regions, the
+# gate level (gate copies, matched cells, SRAM gates) and one leaf level.
+# Top-tree nets keep CLOCK_TOP_SPACING times the spacing. The tree step
+# builds only the pclk tree. cts.tcl sizes the designed levels towards the
+# register mean, reads the constraints again and repairs.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_tree.tcl
+export CLOCK_TAP_LEVELS       = 5
+export CLOCK_TREE_DRIVEN      = 0 1 2 3 5
+export CLOCK_STAGE_CELL       = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TRUNK_STAGE      = 900
+export CLOCK_TAP_CELL         = sky130_fd_sc_hd__clkinv_16
+export CLOCK_TAP_LOADS        = 28
+export CLOCK_ROOT_CELL        = sky130_fd_sc_hd__clkinv_4
+export CLOCK_GATE_LEAVES      = 2
+export CLOCK_GATE_SPAN        = 260
+export CLOCK_LEAF_SINKS       = 48
+export CLOCK_LEAF_SPAN        = 300
+export CLOCK_TOP_SPACING      = 2
+export CTS_ARGS               = -clk_nets pclk -sink_clustering_enable -apply_ndr none
+export CLOCK_REPORT_TCL       = $(FLOW_SCRIPTS)/clock_report.tcl
+export CLOCK_SIZES_TCL        = $(FLOW_SCRIPTS)/clock_sizes.tcl
+export CLOCK_SIZE_FAST_LIMIT  = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
 export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/edrx_func.sdc
@@ -31,12 +54,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The detailed router may leave the global guides' layers, so a hook of the
 # tools holds the clock trunks to met3 and met4 before each detailed route.
 export PRE_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/tools/trunk_routing.tcl
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_balance.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_trim.tcl
 
-# Late clock branches are sped up on the routed and extracted layout
-# (clock_balance.tcl), until the latest register lies within BALANCE_TARGET
-# of the registers' mean at ss. The clock report allows 0.192 ns.
-export BALANCE_TARGET         = 0.150
+# The routed and extracted layout is trimmed (clock_trim.tcl): tap-level
+# cells of every region, and gate-level and leaf cells whose sinks lie more
+# than CLOCK_TRIM_WINDOW ns from the registers' mean at ss, are resized up
+# or down. The clock report allows 0.192 ns.
+export CLOCK_TRIM_WINDOW      = 0.05
 export BALANCE_RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ---------------------------------------------------------------- finishing

@@ -12,6 +12,9 @@
 #   make spare-report     spare clusters of the routed layout (-placed: placed)
 #   make spare-map        runs/edrx_spare_map.png, spare cells in red
 #   make route-pictures   runs/edrx_cts.png and runs/edrx_routed.png
+#   make sink-map         clk sinks of the placed layout by gate, with a picture
+#   make stage-sweep      one trunk stage on routed met3 and met4 wire at ss and ff
+#   make leaf-wire        routed clk leaf nets against the flow's estimate
 #
 # Included by the Makefile after its own variables. ROUTE_WORK and
 # ROUTE_CONFIG move these stages to another work folder or configuration;
@@ -38,13 +41,13 @@ ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/rules.tcl tools/flow.
 # ---------------------------------------------------------------- clock tree
 cts: place
 	@scripts/redo.sh $(STAMPS)/cts "$(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.def" \
-	    "$(STAMPS)/place $(ROUTE_SETTINGS) flow/cts.tcl flow/scan_free.tcl constraints" -- \
+	    "$(STAMPS)/place $(ROUTE_SETTINGS) flow/clock_tree.tcl flow/clock_sizes.tcl flow/clock_report.tcl flow/cts.tcl flow/sram_pins.tcl flow/scan_free.tcl constraints" -- \
 	    $(PIN) $(ORFS_ROUTE) do-cts
 
 # ---------------------------------------------------------------- routing
 route: cts
 	@scripts/redo.sh $(STAMPS)/route "$(ROUTE_RESULTS)/5_route.odb" \
-	    "$(STAMPS)/cts $(ROUTE_SETTINGS) flow/route.tcl flow/clock_balance.tcl flow/trunk_repair.tcl tools/trunk_routing.tcl" -- \
+	    "$(STAMPS)/cts $(ROUTE_SETTINGS) flow/route.tcl flow/clock_trim.tcl flow/clock_sizes.tcl flow/clock_report.tcl flow/trunk_repair.tcl tools/trunk_routing.tcl" -- \
 	    $(PIN) $(ORFS_ROUTE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ---------------------------------------------------------------- finishing
@@ -139,3 +142,68 @@ route-pictures: $(LAYOUT_TARGET)
 	    PICTURE_LEFS="$(ROUTE_LEFS)" $(PICTURE_EXE) -no_init -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=runs/edrx_routed.png \
 	    PICTURE_LEFS="$(ROUTE_LEFS)" $(PICTURE_EXE) -no_init -exit scripts/picture.tcl
+
+# ---------------------------------------------------------------- clock distribution data
+# The sink map of the placed layout before the tree, the one-stage sweep of
+# the trunk cells and the leaf-net wire of a routed layout, from which the
+# clock tree's structure and settings are chosen (plan, clock distribution).
+CLOCK_DATA := $(BUILD)/clock
+SINK_MAP   := python3 scripts/sink_map.py --lef $(CELL_LEF) --lef $(BUILD)/kit/$(SRAM).lef
+
+.PHONY: sink-map sink-map-bad stage-sweep stage-sweep-bad leaf-wire leaf-wire-bad
+
+sink-map: place
+	$(PIN) $(SINK_MAP) $(PLACED_DEF) $(CLOCK_DATA)/sink_map --png runs/edrx_sink_map.png
+
+# The map must stop on a layout without a clk net and on one without sinks
+sink-map-bad: place
+	@mkdir -p $(CLOCK_DATA)/sink_map_bad
+	@sed '/^    - clk (/,/;\s*$$/d' $(PLACED_DEF) > $(CLOCK_DATA)/sink_map_bad/no_clock.def
+	@sed '/^    - clk (/,/;\s*$$/c\    - clk ( PIN clk ) + USE SIGNAL ;' $(PLACED_DEF) > $(CLOCK_DATA)/sink_map_bad/no_sinks.def
+	@for case in no_clock no_sinks; do \
+	    if $(PIN) $(SINK_MAP) $(CLOCK_DATA)/sink_map_bad/$$case.def $(CLOCK_DATA)/sink_map_bad/$$case; then \
+	        echo "sink-map-bad: the map passed $$case"; exit 1; \
+	    fi; \
+	done; echo "sink-map-bad: both bad layouts failed, as they must"
+
+stage-sweep: kit
+	@mkdir -p $(CLOCK_DATA) $(STAMPS)
+	@scripts/redo.sh $(STAMPS)/stage-sweep "$(CLOCK_DATA)/stage_sweep.csv $(CLOCK_DATA)/stage_sweep.txt" \
+	    "scripts/stage_sweep.tcl flow/pdn.tcl $(TECH_LEF) $(CELL_LEF) $(FLOW_HOME)/platforms/sky130hd" -- \
+	    bash -c 'SWEEP_OUT=$(CLOCK_DATA) SWEEP_THREADS=2 $(PIN) $(LAYOUT_EXE) -no_init -threads 2 -exit \
+	        scripts/stage_sweep.tcl > $(CLOCK_DATA)/stage_sweep.log 2>&1 || { tail -n 5 $(CLOCK_DATA)/stage_sweep.log; exit 1; }'
+	@cat $(CLOCK_DATA)/stage_sweep.txt
+
+# A vertical chain allowed onto met2 must fail the sweep
+stage-sweep-bad:
+	@mkdir -p $(CLOCK_DATA)/bad
+	@if SWEEP_OUT=$(CLOCK_DATA)/bad SWEEP_LAYERS=met2-met3 SWEEP_CELLS=clkinv_16_pair SWEEP_SHAPES=vertical \
+	    SWEEP_LENGTHS=500 $(PIN) $(LAYOUT_EXE) -no_init -threads 2 -exit scripts/stage_sweep.tcl \
+	    > $(CLOCK_DATA)/bad/stage_sweep.log 2>&1; then \
+	    echo "stage-sweep-bad: the sweep passed a chain routed on met2"; exit 1; \
+	else \
+	    grep -h "stage-sweep: FAIL" $(CLOCK_DATA)/bad/cases/*/case.log; \
+	    echo "stage-sweep-bad: the sweep failed the chain routed on met2, as it must"; \
+	fi
+
+LEAF_WIRE := $(CLOCK_DATA)/leaf_wire
+leaf_wire = LEAF_LIBS="$(CLOCK_CORNER_LIBS_ss)" LEAF_LEFS="$(ROUTE_LEFS)" LEAF_DEF=$(1) \
+	    LEAF_SPEF=$(LAYOUT_SPEF) LEAF_SIGNOFF_SPEF=$(2) LEAF_SDC=constraints/edrx_func.sdc \
+	    LEAF_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl LEAF_OUT=$(LEAF_WIRE) \
+	    $(PIN) $(OPENROAD) -no_init -exit scripts/leaf_wire.tcl | grep -v "^\[INFO ODB\|STA-1140\|^OpenROAD\|^Features\|license"
+
+leaf-wire: $(LAYOUT_TARGET)
+	@mkdir -p $(LEAF_WIRE)
+	@set -o pipefail; $(call leaf_wire,$(LAYOUT_DEF),$(if $(wildcard $(VIEWS)/edrx_max.spef),$(VIEWS)/edrx_max.spef)) | tee $(LEAF_WIRE).txt
+
+# A copy of the layout without wiring on its leaf nets must stop the report
+leaf-wire-bad: $(LAYOUT_TARGET)
+	@mkdir -p $(LEAF_WIRE)
+	@awk '/^    - / { leaf = ($$2 ~ /^clk(net_leaf|_leaf)_/) } \
+	    leaf && /^      (\+ ROUTED|NEW) / { if ($$0 ~ / ;$$/) print "      ;"; next } { print }' \
+	    $(LAYOUT_DEF) > $(LEAF_WIRE)/unrouted_leaf.def
+	@set -o pipefail; if $(call leaf_wire,$(LEAF_WIRE)/unrouted_leaf.def,) | tail -3; then \
+	    echo "leaf-wire-bad: the report ran on a layout without leaf wiring"; exit 1; \
+	else \
+	    echo "leaf-wire-bad: the report stopped on a layout without leaf wiring, as it must"; \
+	fi
