@@ -5,6 +5,8 @@
 # The designed levels keep their cells and places; only sizes change. A
 # light leaf may take a delay buffer of the clock family as its driver, so
 # that it comes no earlier than the others without a stage of its own.
+# No size may leave a sink's clock slew above CLOCK_SINK_SLEW at ss, nor a
+# tree cell's output slew above CLOCK_STAGE_SLEW.
 # Working down the tree, each tap, then each gate-level cell, then each
 # leaf driver takes the size that brings the sinks below it nearest the
 # registers' mean at ss, as long as the fast corner's offset does not grow
@@ -96,6 +98,22 @@ proc ::offsets {pins means} {
     list [expr {$slow / $count - $slow_mean}] [expr {$fast / $count - $fast_mean}]
 }
 
+# Largest slew at the sinks below a leaf, or at a tree cell's output
+proc ::slew_ok {inst level pins} {
+    if {$level eq "leaf"} {
+        set limit $::env(CLOCK_SINK_SLEW)
+    } else {
+        set pins [list [get_pins [string map {\\ ""} "[$inst getName]/[[[::output_pin $inst] getMTerm] getName]"]]]
+        set limit $::env(CLOCK_STAGE_SLEW)
+    }
+    foreach pin $pins {
+        if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc ::size_level {level {window 0.0}} {
     set means [::register_means]
     set changed 0
@@ -112,12 +130,15 @@ proc ::size_level {level {window 0.0}} {
         set best $own
         lassign [::offsets $pins $means] slow fast
         set best_score [expr {abs($slow)}]
-        if {$best_score <= $window} continue
+        if {![::slew_ok $inst $level $pins]} {
+            set best_score 1e9
+        } elseif {$best_score <= $window} continue
         foreach master [dict get $::size_choices $level] {
             if {$master eq $own} continue
             $inst swapMaster [[ord::get_db] findMaster $master]
             lassign [::offsets $pins $means] slow fast
-            if {abs($slow) < $best_score - 0.002 && abs($fast) <= max($::env(CLOCK_SIZE_FAST_LIMIT), abs($slow))} {
+            if {abs($slow) < $best_score - 0.002 && abs($fast) <= max($::env(CLOCK_SIZE_FAST_LIMIT), abs($slow))
+                && [::slew_ok $inst $level $pins]} {
                 set best $master
                 set best_score [expr {abs($slow)}]
             }

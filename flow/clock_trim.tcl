@@ -89,16 +89,27 @@ foreach level {tap sram gate leaf} {
 }
 
 # ---------------------------------------------------------------- routing
-if {$trimmed} {
+# The trim moves clock arrivals after the flow's hold repair, so hold is
+# repaired again on the extracted parasitics where it fell below the margin.
+set hold_low [expr {[worst_slack -min] < $::env(CLOCK_TRIM_HOLD)}]
+if {$trimmed || $hold_low} {
     source $::env(RULES_TCL)
     global_route -start_incremental
+    if {$hold_low} {
+        set before_cells [llength [$::trim_block getInsts]]
+        repair_timing -hold -hold_margin $::env(CLOCK_TRIM_HOLD)
+        utl::info FLW 1043 "[expr {[llength [$::trim_block getInsts]] - $before_cells}] hold buffers added after the trim"
+    }
     foreach inst $::unfixed {
         $inst setPlacementStatus PLACED
     }
     set moved {}
     foreach inst [$::trim_block getInsts] {
         set name [$inst getName]
-        if {![dict exists $sizes_before $name]} continue
+        if {![dict exists $sizes_before $name]} {
+            lappend moved $inst
+            continue
+        }
         if {[lindex [dict get $sizes_before $name] 0] ne [[$inst getMaster] getName]} {
             lappend moved $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -116,8 +127,11 @@ if {$trimmed} {
     set touched {}
     foreach inst [$::trim_block getInsts] {
         set name [$inst getName]
-        if {![dict exists $sizes_before $name]} continue
-        lassign [dict get $sizes_before $name] master x y
+        if {[dict exists $sizes_before $name]} {
+            lassign [dict get $sizes_before $name] master x y
+        } else {
+            set master ""
+        }
         if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -6,6 +6,18 @@
 # config.mk names for the same steps.
 
 # ---------------------------------------------------------------- clock tree
+# Two trees. The default (CLOCK_TREE = builder) is release 1.3.1's: the
+# tree step builds the tree, and cts.tcl places the macro clock gates,
+# balances the register gates, reads the constraints again and repairs.
+# CLOCK_TREE = designed builds the clk tree of the plan's clock
+# distribution section, which is not yet closed (run record Clock
+# distribution).
+CLOCK_TREE ?= builder
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/edrx_func.sdc
+export TREE_SCAN_TCL          = $(FLOW_SCRIPTS)/scan_free.tcl
+
+ifeq ($(CLOCK_TREE),designed)
 # clock_tree.tcl builds the clk tree from the sink map before the tree step
 # (plan, clock distribution): a root beside the clk pin, trunk stages of at
 # most CLOCK_TRUNK_STAGE um, a top tree of halvings with inverters at the
@@ -22,19 +34,23 @@ export CLOCK_TRUNK_STAGE      = 900
 export CLOCK_TAP_CELL         = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TAP_LOADS        = 28
 export CLOCK_ROOT_CELL        = sky130_fd_sc_hd__clkinv_4
-export CLOCK_GATE_LEAVES      = 2
+export CLOCK_GATE_LEAVES      = 3
 export CLOCK_GATE_SPAN        = 260
-export CLOCK_LEAF_SINKS       = 48
-export CLOCK_LEAF_SPAN        = 300
+export CLOCK_LEAF_SINKS       = 24
+export CLOCK_LEAF_SPAN        = 120
 export CLOCK_TOP_SPACING      = 2
 export CTS_ARGS               = -clk_nets pclk -sink_clustering_enable -apply_ndr none
 export CLOCK_REPORT_TCL       = $(FLOW_SCRIPTS)/clock_report.tcl
 export CLOCK_SIZES_TCL        = $(FLOW_SCRIPTS)/clock_sizes.tcl
 export CLOCK_SIZE_FAST_LIMIT  = 0.08
-export SKIP_CTS_REPAIR_TIMING = 1
+# Sign-off holds register clock pins to 150 ps at tt, about 0.23 ns at ss.
+export CLOCK_SINK_SLEW        = 0.20
+export CLOCK_STAGE_SLEW       = 0.35
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_designed.tcl
+else
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/macro_gates.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts.tcl
-export TREE_SDC_FILE          = $(PROJECT_ROOT)/constraints/edrx_func.sdc
-export TREE_SCAN_TCL          = $(FLOW_SCRIPTS)/scan_free.tcl
+endif
 
 # ---------------------------------------------------------------- repair
 # Margins cover the step from the flow's wire estimates to the extracted
@@ -54,13 +70,23 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The detailed router may leave the global guides' layers, so a hook of the
 # tools holds the clock trunks to met3 and met4 before each detailed route.
 export PRE_DETAIL_ROUTE_TCL   = $(PROJECT_ROOT)/tools/trunk_routing.tcl
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_trim.tcl
 
+ifeq ($(CLOCK_TREE),designed)
 # The routed and extracted layout is trimmed (clock_trim.tcl): tap-level
 # cells of every region, and gate-level and leaf cells whose sinks lie more
 # than CLOCK_TRIM_WINDOW ns from the registers' mean at ss, are resized up
-# or down. The clock report allows 0.192 ns.
+# or down, and hold is repaired again to CLOCK_TRIM_HOLD. The clock report
+# allows 0.192 ns.
 export CLOCK_TRIM_WINDOW      = 0.05
+export CLOCK_TRIM_HOLD        = 0.10
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_trim.tcl
+else
+# Late clock branches are sped up on the routed and extracted layout
+# (clock_balance.tcl), until the latest register lies within BALANCE_TARGET
+# of the registers' mean at ss. The clock report allows 0.192 ns.
+export BALANCE_TARGET         = 0.150
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_balance.tcl
+endif
 export BALANCE_RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ---------------------------------------------------------------- finishing

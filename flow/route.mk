@@ -24,6 +24,7 @@
 ROUTE_WORK     ?= $(BUILD)/flow
 ROUTE_CONFIG   ?= $(CURDIR)/flow/config.mk
 ROUTE_RESULTS  := $(ROUTE_WORK)/results/sky130hd/edrx/base
+CLOCK_TREE     ?= builder
 ROUTE_REPORTS  := $(ROUTE_WORK)/reports/sky130hd/edrx/base
 ECO_RESULTS    := $(ROUTE_WORK)/results/sky130hd/edrx/eco
 ROUTE_LEFS     := $(TECH_LEF) $(CELL_LEF) $(BUILD)/kit/$(SRAM).lef
@@ -41,13 +42,13 @@ ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/rules.tcl tools/flow.
 # ---------------------------------------------------------------- clock tree
 cts: place
 	@scripts/redo.sh $(STAMPS)/cts "$(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.def" \
-	    "$(STAMPS)/place $(ROUTE_SETTINGS) flow/clock_tree.tcl flow/clock_sizes.tcl flow/clock_report.tcl flow/cts.tcl flow/sram_pins.tcl flow/scan_free.tcl constraints" -- \
+	    "$(STAMPS)/place $(ROUTE_SETTINGS) flow/clock_tree.tcl flow/clock_sizes.tcl flow/clock_report.tcl flow/cts.tcl flow/cts_designed.tcl flow/macro_gates.tcl flow/sram_pins.tcl flow/scan_free.tcl constraints tree=$(CLOCK_TREE)" -- \
 	    $(PIN) $(ORFS_ROUTE) do-cts
 
 # ---------------------------------------------------------------- routing
 route: cts
 	@scripts/redo.sh $(STAMPS)/route "$(ROUTE_RESULTS)/5_route.odb" \
-	    "$(STAMPS)/cts $(ROUTE_SETTINGS) flow/route.tcl flow/clock_trim.tcl flow/clock_sizes.tcl flow/clock_report.tcl flow/trunk_repair.tcl tools/trunk_routing.tcl" -- \
+	    "$(STAMPS)/cts $(ROUTE_SETTINGS) flow/route.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_sizes.tcl flow/clock_report.tcl flow/trunk_repair.tcl tools/trunk_routing.tcl" -- \
 	    $(PIN) $(ORFS_ROUTE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ---------------------------------------------------------------- finishing

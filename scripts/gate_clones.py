@@ -13,7 +13,7 @@ DEFAULT_MONITOR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
 
 GATE_MASTER = re.compile(r"^sky130_fd_sc_hd__sdlclkp_(1|2|4)$")
 TIE_MASTER = "sky130_fd_sc_hd__conb_1"
-BUFFER_MASTER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+BUFFER_MASTER = re.compile(r"^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER_MASTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
 
 CLONE_NAME = re.compile(r"^(?P<original>.+)_r(?P<region>\d{3})$")
@@ -169,6 +169,21 @@ def from_test_port(net, drivers):
     return False
 
 
+# The net a signal is repeated from: buffers and inverter pairs that the
+# layout's repair put on a net with many loads are followed back to the
+# first net that no buffer or inverter drives, with the count of inversions.
+def source_of(net, drivers):
+    inverted = 0
+    for _ in range(64):
+        found = drivers.get(net, [])
+        if len(found) != 1 or found[0][0] == "tie" or found[0][2] is None:
+            return net, inverted
+        if found[0][0] == "inverter":
+            inverted ^= 1
+        net = found[0][2]
+    return net, inverted
+
+
 # ---------------------------------------------------------------- monitor's gates
 def monitor_gates(path):
     with open(path) as handle:
@@ -223,8 +238,9 @@ def find_taps(cells, drivers, gates):
                 continue
             original_pins = cells[original][1]
             for pin in ("GATE", "SCE"):
-                if pins.get(pin) != original_pins.get(pin):
-                    errors.append(f"clone {name}: {pin} on net {pins.get(pin)}, its original's on {original_pins.get(pin)}")
+                if source_of(pins.get(pin), drivers) != source_of(original_pins.get(pin), drivers):
+                    errors.append(f"clone {name}: {pin} on net {pins.get(pin)}, its original's on {original_pins.get(pin)}, "
+                                  "which no buffer joins")
                     break
             else:
                 clones.append((name, cell_gate[original], clone.group("region")))

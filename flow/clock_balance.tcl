@@ -1,0 +1,310 @@
+# ============================================================================
+# clock_balance.tcl : late clock branches sped up after routing
+# ============================================================================
+
+# The tree step balances its branches on estimated wires. Routed and
+# extracted, a branch north of the band came out up to 0.19 ns after the
+# registers' mean at ss, against 0.06 ns estimated, because its leaf
+# drivers see slow edges from long trunk and leaf wires. Here the routed
+# layout is extracted as the final report extracts it, and each branch whose
+# registers all lie late gets a larger buffer at its top, so that the
+# latest register or macro clock pin comes back within BALANCE_TARGET of
+# the registers' mean. A walk up the tree passes clock gates by their CLK
+# pin, and a size stays only if it brings the latest sinks earlier. Only
+# resized buffers move; their nets are routed again. The trunk pin access
+# repair runs after it.
+
+source $::env(PRE_DETAIL_ROUTE_TCL)
+
+set ::balance_block  [ord::get_db_block]
+set ::balance_period [get_property [get_clocks clk] period]
+set ::balance_target $::env(BALANCE_TARGET)
+set ::balance_floor  [expr {-$::balance_target}]
+set ::balance_rounds 12
+
+# The extraction reaches the timer through a SPEF, as in the final report.
+proc ::extract_routed {} {
+    extract_parasitics -ext_model_file $::env(BALANCE_RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_2_balance.spef
+    read_spef $::env(RESULTS_DIR)/5_2_balance.spef
+}
+define_process_corner -ext_model_index 0 X
+::extract_routed
+
+# ---------------------------------------------------------------- arrivals
+# Late rising arrival at the slow corner, as the clock report reads it.
+set ::register_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {![$master isBlock]} {
+        lappend ::register_pins [get_full_name $pin]
+    }
+}
+
+# Macro clock pins are held to the same bound from the registers' mean.
+set ::macro_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock]} {
+        lappend ::macro_pins [get_full_name $pin]
+    }
+}
+
+proc ::arrival {pin} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        utl::error FLW 997 "no clock arrival at $pin"
+    }
+    return $arrival
+}
+
+proc ::register_arrivals {} {
+    set arrivals {}
+    foreach pin $::register_pins {
+        dict set arrivals $pin [::arrival $pin]
+    }
+    return $arrivals
+}
+
+proc ::mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Register clock pins below a clock buffer, through buffers, inverters and
+# clock gates, named as the timer names them (the database escapes brackets)
+proc ::subtree_pins {inst} {
+    set pins {}
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} continue
+            if {[$load findITerm Q] ne "NULL" || [$load findITerm Q_N] ne "NULL"} {
+                lappend pins [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"]
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# The next stage up the tree; a clock gate's is the driver of its CLK pin.
+proc ::tree_driver {inst} {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                return [$other getInst]
+            }
+        }
+        return "NULL"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    return [$other getInst]
+                }
+            }
+        }
+    }
+    return "NULL"
+}
+
+proc ::leaf_driver {pin} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+# Larger cells of the same kind; clock gates, and anything else, keep
+# their size.
+proc ::larger_masters {master} {
+    if {![regexp {^(sky130_fd_sc_hd__(?:clkbuf|buf|clkinv|inv))_(\d+)$} $master -> kind size]} {
+        return {}
+    }
+    set sizes [dict get {
+        sky130_fd_sc_hd__clkbuf {1 2 4 8 16}
+        sky130_fd_sc_hd__buf    {1 2 4 6 8 12 16}
+        sky130_fd_sc_hd__clkinv {1 2 4 8 16}
+        sky130_fd_sc_hd__inv    {1 2 4 6 8 12 16}
+    } $kind]
+    set larger {}
+    foreach other $sizes {
+        if {$other > $size} {
+            lappend larger ${kind}_$other
+        }
+    }
+    return $larger
+}
+
+# Largest distance of a branch's registers from the mean, in either
+# direction,
+# of the round's mean. A branch holds a few hundred of the 35,000 registers,
+# so the mean is taken as fixed within a round.
+proc ::branch_score {pins mean} {
+    set late -1e9
+    set early 1e9
+    foreach pin $pins {
+        set offset [expr {[::arrival $pin] - $mean}]
+        set late [expr {max($late, $offset)}]
+        set early [expr {min($early, $offset)}]
+    }
+    list [expr {max($late, -$early)}] $late $early
+}
+
+proc ::report_spread {stage} {
+    set arrivals [::register_arrivals]
+    set values [dict values $arrivals]
+    set mean [::mean $values]
+    set sorted [lsort -real $values]
+    set macro_latest [expr {[tcl::mathfunc::max {*}[lmap pin $::macro_pins {::arrival $pin}]] - $mean}]
+    utl::info FLW 991 [format "%s: registers at ss %.3f to %.3f ns, mean %.3f ns, latest %+.3f ns from it, latest macro pin %+.3f ns" \
+        $stage [lindex $sorted 0] [lindex $sorted end] $mean [expr {[lindex $sorted end] - $mean}] $macro_latest]
+    foreach scene {slow fast} {
+        utl::info FLW 992 [format "%s, %s: setup WNS %.3f ns, hold WNS %.3f ns" $stage $scene \
+            [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+    return [expr {max([lindex $sorted end] - $mean, $macro_latest)}]
+}
+
+# ---------------------------------------------------------------- branches
+# Each round takes the latest register, walks up its branch to the highest
+# buffer whose registers all lie after the mean, and tries every larger
+# size of each buffer on that walk; the size that brings the branch nearest
+# the mean stays.
+set latest [::report_spread "routed"]
+set resized {}
+set before_sizes {}
+foreach inst [$::balance_block getInsts] {
+    dict set before_sizes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+for {set round 0} {$round < $::balance_rounds && $latest > $::balance_target} {incr round} {
+    set arrivals [::register_arrivals]
+    set mean [::mean [dict values $arrivals]]
+    set worst_pin ""
+    set worst_offset -1e9
+    set macro_arrivals {}
+    foreach pin $::macro_pins {
+        dict set macro_arrivals $pin [::arrival $pin]
+    }
+    dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
+        if {$arrival - $mean > $worst_offset} {
+            set worst_pin $pin
+            set worst_offset [expr {$arrival - $mean}]
+        }
+    }
+    set extra [expr {[dict exists $macro_arrivals $worst_pin] ? [list $worst_pin] : {}}]
+
+    set walk {}
+    set inst [::leaf_driver $worst_pin]
+    while {$inst ne "NULL" && [[$inst getMaster] getName] ne ""} {
+        set pins [concat [lmap pin [::subtree_pins $inst] {if {![dict exists $arrivals $pin]} continue; set pin}] $extra]
+        set early 1e9
+        foreach pin $pins {
+            set early [expr {min($early, [::arrival $pin] - $mean)}]
+        }
+        if {$early < 0} break
+        lappend walk [list $inst $pins]
+        set inst [::tree_driver $inst]
+    }
+
+    # A larger buffer loads the stage above it, which delays the other
+    # branches there, so a size stays only if the latest of the registers
+    # near the top of the spread comes earlier too.
+    set watched {}
+    dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
+        if {$arrival - $mean > $worst_offset - 0.1} {
+            lappend watched $pin
+        }
+    }
+
+    set best ""
+    set best_score [lindex [::branch_score [lindex $walk 0 1] $mean] 0]
+    foreach step $walk {
+        lassign $step inst pins
+        if {[$inst isDoNotTouch]} continue
+        set own [[$inst getMaster] getName]
+        foreach master [::larger_masters $own] {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            lassign [::branch_score $pins $mean] score late early
+            set watched_late [lindex [::branch_score $watched $mean] 1]
+            if {$early >= $::balance_floor && $score < $best_score && $watched_late < $worst_offset} {
+                set best [list $inst $master $own $late $early]
+                set best_score $score
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $own]
+    }
+    if {$best eq ""} {
+        utl::warn FLW 993 [format "%s is %+.3f ns from the mean and no larger buffer above it brings it nearer" \
+            $worst_pin $worst_offset]
+        break
+    }
+    lassign $best inst master own late early
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend resized $inst
+    utl::info FLW 994 [format "%s %s to %s: its branch now %+.3f to %+.3f ns from the mean" \
+        [$inst getName] $own $master $early $late]
+    set latest [::report_spread "round [expr {$round + 1}]"]
+}
+
+# ---------------------------------------------------------------- routing
+if {[llength $resized]} {
+    source [file join [file dirname [info script]] rules.tcl]
+    global_route -start_incremental
+    foreach inst [$::balance_block getInsts] {
+        if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$::balance_block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set touched {}
+    foreach inst [$::balance_block getInsts] {
+        set name [$inst getName]
+        lassign [dict get $before_sizes $name] master x y
+        if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set touched $net 1
+            }
+        }
+    }
+    foreach net [dict keys $touched] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    utl::info FLW 995 "[llength $resized] clock buffers resized, [dict size $touched] nets routed again"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
+    ::extract_routed
+    ::report_spread "routed again"
+} else {
+    utl::info FLW 996 "no clock buffer resized"
+}
+
+source [file join [file dirname [info script]] trunk_repair.tcl]
