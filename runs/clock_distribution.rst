@@ -1,0 +1,254 @@
+..
+   ============================================================================
+   clock_distribution.rst : clk tree designed from the sink map
+   ============================================================================
+
+=======================================
+Clock distribution
+=======================================
+
+1. Cause
+========
+
+At release 1.3.1 the clk tree is 3.476 ns deep at ss on the registers'
+mean, with about 0.66 ns of balancing buffers on the latest path (run
+record Clock insertion delay). The plan's clock distribution section asks
+for a tree designed from the sink map, a trunk, a balanced top tree to
+taps, one gate level with the clock gates copied per region, matched cells
+for the ungated registers and one leaf level, with a mean of 2.70 ns or
+less at ss. This record gives the data the structure was chosen from, the
+structures that were built and routed, and where the latency goes. All
+figures come from the flow's own extraction after detailed routing
+(rcx_patterns rules, the measure of the project's clock report) unless a
+sign-off run is named. Runs were made on the working tree from commit
+527b8a8 onwards.
+
+2. Sink map
+===========
+
+``make sink-map`` reads the placed DEF before the tree (picture
+runs/edrx_sink_map.png). The placement of the folded release 1.3.1
+sources gives these domains:
+
+========================  ======  ======================  ========================
+Domain                    Sinks   Centroid (um)           Box (um)
+========================  ======  ======================  ========================
+4 lane gates              7,203   750-2,682, 315-1,504    each about 1,600 x 950
+4 combiner gates            123   1,343-1,744, 771-1,001  up to 890 x 470
+2 group gates               577   1,211-1,223, 559-1,334  about 2,200 x 800
+Data gate                 1,981   753, 1,525              1,200 x 840
+Window gate                 544   1,445, 917              317 x 389
+Held, configuration, SFD  395     near 1,250, 1,250       up to 690 x 170
+Ungated                   2,118   1,058, 1,117            2,870 x 1,330
+SRAM clock pins              20   on the macro edges      rows at y 253 and 1,292
+========================  ======  ======================  ========================
+
+Sinks cover the whole core outside the ten macros: the band between the
+macro rows holds most of them, the strips above and below the rows and
+the channels between the macros the rest. The four lanes, 81% of the
+sinks, each spread over about a third of the die, and the smaller gated
+domains and the ungated registers are scattered over most of it. No
+region is served by one domain alone.
+
+3. Stage sweep
+==============
+
+``make stage-sweep`` places chains of stages on a small layout with the
+block's power grid, routes them on met3 and met4 only, extracts them and
+times the middle stage. Delay per millimetre at ss, routed (platform
+rules), with the flow's placement estimate beside it:
+
+=================  =========  ================  ==============  ==============
+Stage              Length     Routed ns/mm      Routed slew     Estimate ns/mm
+=================  =========  ================  ==============  ==============
+clkinv_16 pair     500 um     0.461             0.101 ns        0.598
+clkinv_16 pair     800 um     0.339             0.133 ns        0.496
+clkinv_16 pair     1,000 um   0.299             0.155 ns        0.465
+clkinv_16 pair     1,500 um   0.248             0.212 ns        0.441
+clkinv_8 pair      800 um     0.399             0.185 ns        0.594
+clkbuf_16          800 um     0.432
+clkinv_16 pair,    2 x 500    0.644 per mm of   0.188 ns
+branching                     path (0.322 ns)
+=================  =========  ================  ==============  ==============
+
+The slow library's 0.33 ns/mm for a pair over 500 um holds only from
+about 800 um. A stage that splits costs about 0.09 ns more than a plain
+one of the same path length. The sweep's wire sees no neighbours (0.10 to
+0.11 fF/um); in the block the trunk nets came out at about 0.18 fF/um
+routed, close to the estimate, and twice the spacing on the 56 top-tree
+nets changed the mean by 17 ps only. A single clkinv_16 per stage, with
+the count of inversions kept even over the whole path, is faster than the
+pair, whose first inverter only drives the second, so the tree uses
+single inverters.
+
+4. Leaf nets
+============
+
+``make leaf-wire`` compares the 2,458 routed leaf nets of release 1.3.1
+with the flow's estimate. Their wire capacitance is 1.05 times the
+estimate (1.05 in the band, 1.05 outside), their length 1.29 times, and
+band sinks arrive 19 ps earlier than the others routed against 16 ps
+later estimated. The estimate of release 1.0.1 that finding 32 quotes
+(0.113 ns estimated, 0.297 ns routed) does not recur, so the tree keeps
+the flow's estimate for leaf nets; the band factor is 1.0.
+
+5. Structures
+=============
+
+Each structure below was built by flow/clock_tree.tcl on one placement
+(release 1.3 sources) and routed; the mean is the routed register mean at
+ss before the trim.
+
+====  ==================================================  =========  =============
+No.   Structure                                           Mean (ss)  Sinks from
+                                                                     the mean
+====  ==================================================  =========  =============
+1     H-tree to 128 taps (16 x 8 regions), a clkinv_16    3.796 ns   -0.51/+0.29
+      tap a region, gate copies of up to 3 leaves
+2     H-tree to 64 taps, stages at levels 0, 1, 2, 4      3.670 ns   -0.56/+0.38
+3     H-tree to 32 taps, whose inverters drive the gate   3.605 ns   -0.56/+0.35
+      level directly
+3a    as 3, top-tree nets at twice the spacing            3.645 ns   -0.59/+0.33
+3b    as 3, centre driving four branches at once          4.019 ns   -0.25/+0.21
+3c    as 3, taps split at 28 loads, cells sized to the    3.737 ns   -0.24/+0.18
+      mean at the tree step, SRAM gates behind two
+      small inverters; after the trim                     3.774 ns   -0.17/+0.14
+====  ==================================================  =========  =============
+
+Release 1.3.1 gives 3.476 ns with the tree builder's own tree. None of the
+designed structures comes below it, and 2.70 ns is missed by about 1 ns.
+
+6. Where the latency goes
+=========================
+
+One of the median paths of structure 3 at ss, routed:
+
+=====================  ======================  ==============  ==========
+Stage                  Cell                    Load            Delay
+=====================  ======================  ==============  ==========
+clk port, root         clkinv_4                0.037 pF        0.267 ns
+Trunk, 2 stages        clkinv_16               0.16, 0.19 pF   0.473 ns
+Centre                 clkinv_16               0.355 pF        0.401 ns
+Levels 1 to 3          clkinv_16               0.20-0.34 pF    1.110 ns
+Tap                    clkinv_16 (14 loads)    0.223 pF        0.381 ns
+Gate copy              sdlclkp_4 (3 leaves)    0.040 pF        0.521 ns
+Leaf                   clkbuf_16 (47 sinks)    0.135 pF        0.439 ns
+Sum                                                            3.59 ns
+=====================  ======================  ==============  ==========
+
+The budget of finding 28 with the swept and measured figures in place of
+the estimates:
+
+================================  ===================  ==================
+Part                              Finding 28           Measured
+================================  ===================  ==================
+Trunk and top tree, about 4.2 mm  1.4 ns + root stage  2.25 ns (port to
+                                                       tap input)
+Tap level                         none                 0.38 ns
+Gate                              0.31 ns              0.45-0.52 ns
+One leaf level                    0.32-0.45 ns         0.35-0.44 ns
+Sum                               2.3-2.5 ns           3.5-3.6 ns
+================================  ===================  ==================
+
+What limits it:
+
+* Every stage costs 0.3 to 0.44 ns at ss. A clkinv_16 that drives the
+  0.2 to 0.37 pF of a branching stage (two arms of 500 to 770 um at
+  0.18 fF/um, and the next inverters' 0.041 pF inputs) needs 0.3 to
+  0.44 ns; lighter stages need more of them. Six inverters stand between
+  the trunk's end and the gate level.
+* The gate level needs a tap stage. The copies that keep every gate within
+  one leaf level number about 560 on this placement (the lanes 87 to 97
+  each, the scattered domains and 114 matched cells the rest), about
+  2.5 pF of clock pins before their wire, which no top-tree inverter can
+  drive directly.
+* A gate copy costs 0.45 to 0.52 ns even with two or three leaves, since
+  sdlclkp_4's clock-to-output is 0.34 ns at ss before any load, against
+  0.31 ns for a gate that drives one buffer.
+* Balance costs latency. The light branches (matched cells with few
+  sinks, small copies, the SRAM gates behind one buf_12) come early and
+  can only be slowed down to the mean, so sizing towards the mean raised
+  it by 0.04 to 0.09 ns.
+
+7. Clone trial
+==============
+
+One routed layout of structure 3c with 561 gate copies and 114 matched
+cells (folded sources, work tree at 527b8a8) was taken through:
+
+==========================================  =================================
+Check                                       Result
+==========================================  =================================
+Sign-off rtl (--only)                       pass, 7 of 7, 1,039 s; 9 of
+                                            108,642 points on random cycles
+Sign-off equiv (--only)                     pass, 6 of 6, 91 s
+Sign-off slack (gating checks included)     fail, hold -0.005 ns at ff on one
+                                            input port path (sample_energy
+                                            [39]); setup +0.225 ns
+Sign-off clocks                             fail, clock slew 515.66 ps at tt
+                                            (limit 150 ps) on 19,446 of
+                                            35,994 register clock pins
+Own proof of 6_final.v against the RTL      no answer (301 s): 1,004 gate
+                                            cells without a partner in the
+                                            RTL, the matched cells among
+                                            them; again no answer with the
+                                            checker's settings for clock
+                                            gates read as enables and for
+                                            copied gates
+Scan shift (make scan-sim)                  pass, 16 chains of 35,994
+Reset (make reset-sim)                      pass on both netlists
+Gate monitor on the netlist                 pass 12 of 12, every copy
+(gate-check GATE_NETLIST)                   counted under its gate (lane 0:
+                                            96 copies)
+==========================================  =================================
+
+The own proof is shown unable to follow the copies. The plan's fallback
+for that case is to split the gates per region in the RTL, one gate
+wrapper a region on a shared enable, so that every gate cell of the
+layout has its partner in the RTL. That has not been done yet. The slew
+failure came from leaves of 48 sinks over 300 um and from the light
+leaves that the sizing gave delay cells; the leaves were then limited to
+24 sinks over 120 um and every size to a sink slew of 0.20 ns at ss. The
+hold miss came from the trim, which moved clock arrivals after the flow's
+hold repair; the trim now repairs hold again.
+
+8. Last layout
+==============
+
+The tree as it stands (``make final CLOCK_TREE=designed``, commit
+87abf52's settings: leaves of at most 24 sinks over 120 um, every size held
+to a sink slew of 0.20 ns at ss, hold repaired again after the trim) on
+the folded sources gives:
+
+==================================  ================================
+Figure                              Value
+==================================  ================================
+Routed register mean, ss            3.676 ns, 3.692 ns after the trim
+Routed register mean, ff            1.398 ns, 1.404 ns after the trim
+Clock report at ss                  mean 3.693 ns, -0.496/+0.233 ns
+                                    from it, FAIL (bound 0.192 ns);
+                                    SRAM pins within 0.095 ns
+Cells resized by the trim           320
+Hold buffers added after the trim   1,919
+Flow setup and hold WNS after trim  +0.200 ns (ss), +0.135 ns (ff)
+Flow run, floorplan to GDS          6 min 38 s on 8 threads
+==================================  ================================
+
+The early sinks are lane registers under light leaves that the slew limit
+keeps from the delay cells, so the trim cannot slow them to the mean. The
+trim's hold repair to 0.10 ns added far more buffers than the flow's own
+repair. No whole sign-off was run on this layout.
+
+9. Open
+=======
+
+* 2.70 ns is missed after the structures of section 5; the best routed
+  mean within the skew bound was 3.77 ns (structure 3c before the slew
+  limit), above release 1.3.1's 3.48 ns. The flow's default stays the
+  tree builder's tree until a designed tree beats it.
+* The own proof does not follow gate copies; the gates are not yet split
+  per region in the RTL (the plan's fallback).
+* The last layout misses the clock report's bound (-0.496 ns) and adds
+  1,919 hold buffers in the trim.
+* Power of the designed tree, the stage table of the final structure, the
+  count of cells below each tap and a whole sign-off are not recorded.
