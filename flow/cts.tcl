@@ -304,6 +304,59 @@ proc ::advance_gate_pin {iterm} {
     return [expr {$best ne $home}]
 }
 
+# A late gated pin whose gate cannot take its clock from higher up (the
+# nets above are driven by small tree buffers, so a far load only slows
+# them) speeds up its own branch instead: each of the five tree cells
+# above its gate is tried at the larger sizes of its kind, and the size
+# that brings the pin nearest the register mean stays, if no other macro
+# clock pin gets worse than the tolerance. The registers under that cell
+# come earlier with it; the register gates below and the routed balance
+# take them back.
+set ::speed_cells {
+    buf    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+            sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16}
+    inv    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+            sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}
+}
+
+proc ::speed_gate_pin {iterm} {
+    set net [[::delay_input $iterm] getNet]
+    set best_score [::pin_score $iterm]
+    set others [::others_score $iterm]
+    set best ""
+    for {set level 0} {$level < 5} {incr level} {
+        set driver [::net_driver $net]
+        if {$driver eq "" || [llength [$net getBTerms]]} break
+        set inst [$driver getInst]
+        set input [::single_input $inst]
+        if {$input eq "" || [$inst isDoNotTouch]} break
+        set home [$inst getMaster]
+        set kind [expr {[string match *inv* [$home getName]] ? "inv" : "buf"}]
+        if {![string match *buf* [$home getName]] && $kind eq "buf"} break
+        foreach name [dict get $::speed_cells $kind] {
+            if {$name eq [$home getName]} continue
+            $inst swapMaster [[ord::get_db] findMaster $name]
+            estimate_parasitics -placement
+            set score [::pin_score $iterm]
+            if {$score < $best_score && [::others_score $iterm] <= max($others, $::macro_tolerance)} {
+                set best [list $inst $name]
+                set best_score $score
+            }
+        }
+        $inst swapMaster $home
+        set net [$input getNet]
+    }
+    if {$best eq ""} {
+        estimate_parasitics -placement
+        return 0
+    }
+    lassign $best inst name
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    utl::info FLW 949 [format "%s: %s above its gate resized to %s" [::pin_name $iterm] [$inst getName] $name]
+    return 1
+}
+
 # The tree gives a macro clock pin a leaf buffer of its own beside it,
 # which becomes the pin's driver at the driver's size. Any other pin gets a
 # new driver.
@@ -392,7 +445,8 @@ foreach iterm [::macro_clock_pins] {
                 break
             }
             set added 1
-        } elseif {[info exists added] || ([::pin_gate $iterm] ne "" && ![::advance_gate_pin $iterm])
+        } elseif {[info exists added] || ([::pin_gate $iterm] ne "" && ![::advance_gate_pin $iterm]
+                                              && ![::speed_gate_pin $iterm])
                   || ([::pin_gate $iterm] eq "" && ![::advance_macro_pin $iterm $slow_offset])} {
             utl::warn FLW 952 "[::pin_name $iterm] is late and no balancing buffer above it can go, or one was just added, so it stays"
             break
@@ -403,15 +457,27 @@ foreach iterm [::macro_clock_pins] {
     }
 }
 
+# A pin late at slow by more than the tolerance but within the clock
+# report's bound is left to the routed balance (clock_balance.tcl), which
+# speeds late macro clock pins as it does late registers; an early pin, a
+# pin off at fast, or one beyond the bound stops the flow.
+set ::macro_late_bound 0.192
 set worst 0.0
+set worst_late 0.0
 foreach iterm [::macro_clock_pins] {
     lassign [::macro_offsets $iterm] slow_offset fast_offset
-    set worst [expr {max($worst, abs($slow_offset), abs($fast_offset))}]
+    if {$slow_offset > $::macro_tolerance && $slow_offset <= $::macro_late_bound} {
+        set worst_late [expr {max($worst_late, $slow_offset)}]
+        set worst [expr {max($worst, abs($fast_offset))}]
+        utl::warn FLW 950 [format "%s is %+.3f ns late at slow, left to the routed balance" [::pin_name $iterm] $slow_offset]
+    } else {
+        set worst [expr {max($worst, abs($slow_offset), abs($fast_offset))}]
+    }
     utl::info FLW 954 [format "%-24s %+.3f ns at slow, %+.3f ns at fast from the register mean" \
         [::pin_name $iterm] $slow_offset $fast_offset]
 }
-utl::info FLW 955 [format "register mean %.3f ns at slow, %.3f ns at fast; %d steps on macro clock pins, worst offset %.3f ns" \
-    [dict get $::register_mean slow] [dict get $::register_mean fast] $steps $worst]
+utl::info FLW 955 [format "register mean %.3f ns at slow, %.3f ns at fast; %d steps on macro clock pins, worst offset %.3f ns, latest pin left to the routed balance %+.3f ns" \
+    [dict get $::register_mean slow] [dict get $::register_mean fast] $steps $worst $worst_late]
 if {$worst > $::macro_tolerance} {
     utl::error FLW 956 [format "a macro clock pin is %.3f ns from the register mean (tolerance %.2f ns)" $worst $::macro_tolerance]
 }
