@@ -1362,3 +1362,381 @@ files, made by the patched model:
 A long preamble alone never reaches the wrap, because every detecting group
 in SFD restarts the count (review finding 26). The mutant draw falls as it
 falls on the patched sources.
+
+15. Clock distribution by design
+================================
+
+At release 1.3.1 the ``clk`` tree is 3.48 ns deep at ss on the registers'
+mean and 1.42 ns at ff, 36% of the period, in 11 to 16 stages. The chip
+balances the front end's and the MAC's clocks to this latency at every
+corner, so the 2.1 ns between the corners and the variation over the
+tree's divergent stages fall on the chip's margins and on the block's own
+setup. The run record Clock insertion delay traced the latest path to three
+causes: the trunk reaches x = 1,850 um only after 1.56 ns, about 0.66 ns of
+balancing buffers pad the ungated branches to the depth of the gated ones,
+and leaf drivers of six leaves over up to 150 um cost 0.77 ns. Release 1.4
+therefore designs the ``clk`` tree from the sink map, with one fixed depth
+below every tap, and leaves the tree builder the ``pclk`` tree alone.
+
+The flow builds the designed tree with ``make final CLOCK_TREE=designed``.
+It does not yet meet its targets (Section 15.10), so the default flow keeps
+the tree builder's tree of release 1.3.1. The function, outline,
+floorplan, macros, pins and pin order, power grid, band, scan chains,
+constraints and every target of release 1.3.1 stay as they are, and cells
+may move. The settings named in this section are those of the designed
+tree in the flow's route settings.
+
+15.1 Sink map
+-------------
+
+``make sink-map`` reads the placed layout before the tree and writes the
+``clk`` sinks of each domain as counts and centroids on a grid, with a
+picture (runs/edrx_sink_map.png). The domains of the folded sources are
+listed below.
+
+===============================  =====  ===========  =========================
+Domain                           Gates  Sinks        Spread (um)
+===============================  =====  ===========  =========================
+Correlator lanes                 4      7,203 each   about 1,600 x 950 each
+Combiners                        4      123 each     up to 890 x 470
+Groups                           2      577 each     about 2,200 x 800
+Data phase                       1      1,981        1,200 x 840
+Segment windows                  1      544          317 x 389
+Held status, configuration, SFD  3      395 in all   up to 690 x 170
+Ungated registers                none   2,118        2,870 x 1,330
+SRAM clock pins                  20     20           both macro rows
+===============================  =====  ===========  =========================
+
+The lanes hold 81% of the sinks and each spreads over about a third of the
+die, and the other gated domains and the ungated registers are scattered
+over most of it. No region is served by one domain alone, so a gate placed
+as one cell above all its sinks would need balancing buffers again. Each
+gate is therefore copied per region (Section 15.5).
+
+15.2 Trunk
+----------
+
+The root, a clkinv_4 (CLOCK_ROOT_CELL), is placed 8 um inside the west
+core edge at the height of the ``clk`` pin, and the first trunk stage
+(clk_trunk_0) 6 um east of it. The trunk runs east along the pin's row to
+the x of the core centre and then to the centre, with clkinv_16 stages
+(CLOCK_STAGE_CELL) spaced evenly along the run and no more than 900 um
+apart (CLOCK_TRUNK_STAGE). The pin lies at y = 1,126.4 um and the core
+centre at x = 1,550.2 um, y = 971.0 um, so the run is about 1,705 um and
+takes one more stage (clk_trunk_1), with spans of about 830 and 850 um.
+
+The stage length is taken from ``make stage-sweep``, which places chains of
+stages on a small layout with the block's power grid, routes them on met3
+and met4 alone, extracts them and times the middle stage at ss. The swept
+figures of a clkinv_16 pair stage are listed below (run record Clock
+distribution, section 3).
+
+========  ============  ===========  ==============
+Length    Routed ns/mm  Routed slew  Estimate ns/mm
+========  ============  ===========  ==============
+500 um    0.461         0.101 ns     0.598
+800 um    0.339         0.133 ns     0.496
+1,000 um  0.299         0.155 ns     0.465
+1,500 um  0.248         0.212 ns     0.441
+========  ============  ===========  ==============
+
+The slow library's 0.33 ns/mm for a 500 um stage is reached on routed wire
+only from about 800 um. Longer stages cost less per millimetre but their
+slew grows, and a stage that branches costs about 0.09 ns more than a plain
+one of the same path length. The trunk's 900 um lies between the 800 and
+1,000 um points, at 0.30 to 0.34 ns/mm with a slew of 0.13 to 0.16 ns. The
+sweep's wire has no neighbours (0.10 to 0.11 fF/um), while the block's
+routed trunk nets came out at about 0.18 fF/um, close to the flow's
+estimate. Each stage is one clkinv_16 rather than a pair, because the
+first inverter of a pair only drives the second.
+
+15.3 Top tree
+-------------
+
+The top tree halves the core five times (CLOCK_TAP_LEVELS), across x first
+and then alternately across y and x. The 32 boxes of the last halving are
+the tap regions, 8 columns by 4 rows of 385.0 x 480.1 um. A region is
+numbered row x 8 + column from the south-west corner, so r000 is the
+south-west region and r031 the north-east one.
+
+A clkinv_16 stands at the node of each box of levels 0 to 3
+(CLOCK_TREE_DRIVEN = 0 1 2 3 5), at the centre of the box. Level 4 is not
+driven, so each level 3 inverter drives the taps of four regions. A node
+whose centre falls on a macro is moved to the nearest edge of the macro's
+12 um halo, and every node stays at least 8 um inside the core. Only nodes
+above a region with loads are built. The arms of the halvings are 770, 480
+and 385 um long, and a region's centre lies 240 + 193 um from its level 3
+node, so every region's centre is about 2,070 um of path from the core
+centre and 3,770 um from the ``clk`` pin. Nodes moved off the macros make
+the branches differ in length, and the difference is left to the sizing of
+the taps and the levels below them (Section 15.8).
+
+The stages from the ``clk`` pin to the gate level are listed below.
+
+=========================  ===========  ========================================
+Stage                      Cell         Name
+=========================  ===========  ========================================
+Root                       clkinv_4     clk_root
+Trunk                      clkinv_16    clk_trunk_0, clk_trunk_1
+Top tree, level 0          clkinv_16    clk_top, at the core centre
+Top tree, levels 1 to 3    clkinv_16    clk_top_<i>, clk_top_<i>_<j> and so on
+Tap                        clkinv_16    clk_tap_r<region><letter>
+=========================  ===========  ========================================
+
+Each stage's output net is its name with _net appended. The path holds
+eight inverters, so the gates see ``clk`` uninverted. The script counts the
+inversions from the root to the taps and adds one trunk stage when the
+count is odd. The root, trunk, top-tree and tap cells are legalized and
+then placed FIRM.
+
+15.4 Taps
+---------
+
+The register gate copies and matched cells of a region (Section 15.5) are
+shared among taps of at most 28 loads each (CLOCK_TAP_LOADS). The loads
+are split along the longer side of their spread at the rank that keeps the
+counts even, and each tap, a clkinv_16 (CLOCK_TAP_CELL), is placed at the
+mean place of its loads. The taps of a region are lettered a, b, c and so
+on (clk_tap_r005a). The SRAM gates of a region are not counted among the
+28 and hang from its tap a (Section 15.6). A region whose only loads are
+SRAM gates gets a single tap a, placed at its first SRAM gate.
+
+15.5 Gate level
+---------------
+
+Below its tap every register sink sees the same cells: one gate-level
+cell, one leaf driver, then the sink. The SRAM clock pins differ, as
+Section 15.6 describes. The gate-level cells are listed below.
+
+============  ===============  =======================  ==========================
+Cell          Master           GATE and SCE             Name
+============  ===============  =======================  ==========================
+Gate          as synthesized   enable, test_mode        unchanged
+Copy          sdlclkp_4        the gate's two nets      <gate>_r<copy>
+Matched cell  sdlclkp_4        tied high and tied low   clk_match_r<number>
+SRAM gate     sdlclkp_4        enable, test_mode        unchanged
+============  ===============  =======================  ==========================
+
+The registers of each register gate are split into groups, each of which
+one gate cell drives through at most three leaf drivers
+(CLOCK_GATE_LEAVES) over at most 260 um of width plus height
+(CLOCK_GATE_SPAN). A group that would need more leaf drivers is halved at
+its median until it fits. Each group belongs to the region of its
+centroid, and its gate cell is placed at that centroid, so every copy
+drives sinks of one region. The group with the most registers keeps the
+original gate cell, which moves to its centroid and keeps its name and
+master. Every other group gets a new sdlclkp_4 on the same GATE and SCE
+nets as the original. The RTL keeps one gate a group.
+
+A copy is named after the original gate cell with _r and a three-digit
+copy number appended, for example
+``u_search.g_hyp[0].u_lane.u_clk_gate.u_cell_r005``. The copy number counts
+the groups of that gate from 000 in ascending region order, and within a
+region in the order of the split. The number of the group that keeps the
+original is left out. The number is not a region, and a lane gate has
+about 90 copies. The output net of a gate-level cell is
+clk_gate_g<gate>_<copy>_net, where <gate> is the gate's place among the
+register gates on the ``clk`` net.
+
+The ungated registers are grouped by the same rules, and each group hangs
+from a matched cell. It is an sdlclkp_4, the master of the copies, whose
+GATE pin is tied high and SCE pin tied low by a conb_1 of its own
+(clk_match_r<number>_tie). It never closes and has a gate's delay at every
+corner, so the ungated branches need no balancing buffers. The number of
+clk_match_r<number> counts the matched cells of the whole block from 000
+in region order, and is not a region either.
+
+The clock-gate monitor is not locked with the testbench, so it can count
+copies. On a netlist, scripts/gate_clones.py lists every sdlclkp cell that
+is not one of the monitor's 35 gates. A cell named <gate>_r and three
+digits is a copy, counted under its gate, when its GATE and SCE nets come
+from the original's nets through buffers or inverter pairs at most. A cell
+named clk_match_r and three digits is a matched cell when a tie cell holds
+its GATE high and its SCE is tied low or driven from test_mode. A copy of
+an SRAM gate, a copy on other nets and any other gate cell stop the
+listing. The monitor then requires every copy, like its gate, to be seen
+open and closed in every run, and lists the matched cells apart, each of
+which must pulse in every ``clk`` cycle of the functional mode. ``make
+gate-check-clones-bad`` shows the listing and the monitor failing on bad
+copies.
+
+One routed layout with 561 copies and 114 matched cells passed the
+sign-off's rtl and equivalence checks, the scan shift and reset runs and
+the monitor in 12 of 12 runs. The project's own equivalence proof gave no
+answer on it, with 1,004 gate cells that have no partner in the RTL (run
+record Clock distribution, section 7). The answer to that is to split the
+gates per region in the RTL, one gate wrapper a region on a shared enable,
+so that every gate cell of the layout has its partner. That split is not
+yet made.
+
+15.6 SRAM clock pins
+--------------------
+
+Each of the 20 SRAM clock pins keeps its own gate and a buf_12 in front of
+it (Section 11.2). The script sets every SRAM gate to sdlclkp_4 and places
+it 20 um in front of its pin, and the buf_12 (sram_clock_driver_<n>) 12 um
+in front of the pin on the same side. The gate drives only the buffer, so
+its output net is a trunk, and the buffer is the pin's leaf level. SRAM
+gates are never copied.
+
+The SRAM gates of a region hang from the region's tap a through two
+clkinv_1 in series (clk_sram_r<region>_a, then clk_sram_r<region>), placed
+at the region's centre. The pair keeps the sense of the edge and gives the
+light SRAM branches a delay that sizing can set, since a gate that drives
+one buf_12 would otherwise come early. The script stops if an SRAM clock
+pin is not driven by a clock gate, if ``clk`` reaches a cell that is
+neither a gate nor a register, or if a register gate drives anything but
+registers.
+
+15.7 Leaf level
+---------------
+
+Below each gate-level cell the group's sinks are split into leaves of at
+most 24 sinks (CLOCK_LEAF_SINKS) over at most 120 um of width plus height
+(CLOCK_LEAF_SPAN), each cut along the longer side at the rank that keeps
+the counts even. Each leaf is driven by a clock buffer at the centroid of
+its sinks, a clkbuf_8 for more than 8 sinks and a clkbuf_4 otherwise. The
+drivers are named clk_leaf_r<region>_g<gate>_<copy>_<n> below a gate or
+copy and clk_leaf_r<region>_m<number>_<n> below a matched cell, and the
+clock reports read a sink's region from that name. The leaf nets are the
+last level and may use met1 and met2. Every net above them, the gate and
+SRAM inverter outputs included, is a trunk and is routed on met3 and met4
+alone.
+
+``make leaf-wire`` compared the 2,458 routed leaf nets of release 1.3.1
+with the flow's estimate (run record Clock distribution, section 4). Their
+wire capacitance came to 1.05 times the estimate both in and outside the
+band, and their length to 1.29 times. Band sinks arrived 19 ps before the
+others when routed, against 16 ps after them in the estimate. The release
+1.0.1 figures of review finding 32 (0.113 ns estimated, 0.297 ns routed)
+do not recur, so the tree is sized on the flow's own estimate with no
+factor for the band.
+
+15.8 Sizing, routing rule and trim
+----------------------------------
+
+The tree builder builds only the ``pclk`` tree and keeps the ``clk`` tree
+as built. After it, the constraints are read again, so that the port
+budgets count from the registers' mean, and the designed levels are sized
+in two rounds, each going over the taps, the SRAM inverters, the
+gate-level cells and the leaf drivers in that order. The gate level covers
+every sdlclkp cell, whether gate, copy, matched cell or SRAM gate. Each
+cell takes the master that brings the mean arrival of the register and
+SRAM clock pins below it nearest the registers' mean at ss, on these
+conditions:
+
+* the gain is at least 2 ps;
+* the offset at ff stays within 0.08 ns (CLOCK_SIZE_FAST_LIMIT), or within
+  the offset at ss where that is larger;
+* no sink below a leaf driver has a clock slew above 0.20 ns at ss
+  (CLOCK_SINK_SLEW), which stands for the sign-off's 150 ps at tt;
+* no other sized cell has an output slew above 0.35 ns (CLOCK_STAGE_SLEW).
+
+The masters open to each level are listed below. The root, trunk and
+top-tree inverters keep their size.
+
+=============  ======================================================
+Level          Masters
+=============  ======================================================
+Tap            clkinv_1, 2, 4, 8 and 16, inv_12
+SRAM inverter  clkinv_1, 2 and 4, clkinvlp_2 and 4
+Gate level     sdlclkp_1, 2 and 4
+Leaf driver    clkbuf_1, 2, 4, 8 and 16, clkdlybuf4s15, s18, s25 and
+               s50 in sizes 1 and 2
+=============  ======================================================
+
+A light leaf can thus take a clock delay buffer and come no earlier than
+the others without a stage of its own. Resized cells are legalized and the
+top-tree cells placed FIRM again. Design and timing repair follow with the
+flow's margins (0.25 ns for setup, 0.10 ns for hold).
+
+The root's output net and every trunk, top-tree and tap output net keep
+twice the layer's spacing (CLOCK_TOP_SPACING) through a non-default rule,
+which cuts their coupling to neighbours. The run record found that the
+rule moves the routed mean by less than 0.05 ns. No wire is made FIXED,
+because fixed wires stall the router, and a routing hook holds every trunk
+net to met3 and met4 before each detailed route.
+
+After detailed routing the layout is extracted as the final report
+extracts it, and the sizing runs once more on the extracted parasitics,
+over the same levels and masters, up or down, in one pass. A cell is tried
+only where the mean of its sinks lies more than 0.05 ns (CLOCK_TRIM_WINDOW)
+from the registers' mean at ss, or where a slew limit is broken. The trim
+moves clock arrivals after the flow's hold repair, so where the worst hold
+slack is then below 0.10 ns (CLOCK_TRIM_HOLD), hold is repaired again to
+that margin. Resized and added cells are legalized with every other cell
+held in place, their nets are routed again and the layout is extracted
+again. The trim writes each tap's sinks before and after (count, mean,
+earliest and latest offset at ss, and the masters of the tap and of the
+SRAM inverters) to clock_trim.txt in the reports, and the trunk pin access
+repair runs after it. The structure, not the trim, sets the latency.
+
+15.9 Shift mode and pclk
+------------------------
+
+Shift mode uses the same tree. ``test_mode`` drives the SCE pin of every
+gate, and each copy shares its original's SCE net, so every gate and copy
+is open in shift, and the matched cells are open in both modes. The copies
+and matched cells are therefore timed in both modes. None of them is a scan
+cell, so the chains stay as stitched, by location. ``pclk`` keeps the tree
+builder's own small tree, with sink clustering and no non-default rule, as
+at release 1.3.1.
+
+15.10 Latency budget and status
+-------------------------------
+
+In a balanced tree every sink carries the delay of the farthest branch.
+Review finding 28 budgeted the path from the ``clk`` pin to the far
+corner, about 4.2 mm, at the slow library's 0.33 ns/mm, and added the gate
+and one leaf level. The run record Clock distribution, section 6, replaces
+those estimates with the swept figures and the stages of a median path of
+the routed tree, as listed below.
+
+================================  ===================  ========================
+Part                              Finding 28           Routed, ss
+================================  ===================  ========================
+Trunk and top tree, about 4.2 mm  1.4 ns + root stage  2.25 ns, pin to tap input
+Tap                               none                 0.38 ns
+Gate                              0.31 ns              0.45 to 0.52 ns
+One leaf level                    0.32 to 0.45 ns      0.35 to 0.44 ns
+Sum                               2.3 to 2.5 ns        3.5 to 3.6 ns
+================================  ===================  ========================
+
+Four things set the figure. Every stage costs 0.3 to 0.44 ns at ss,
+because a clkinv_16 that drives a branching stage (two arms of 500 to
+770 um and the next inverters' inputs, 0.2 to 0.37 pF) needs that long,
+and the centre, three top-tree levels and the tap stand between the
+trunk and the gate level. The gate level needs a tap stage, since about
+560 copies and matched cells present about 2.5 pF of clock pins before
+their wire, which no top-tree inverter can drive. A gate copy costs 0.45
+to 0.52 ns even with two or three leaves, since sdlclkp_4 takes 0.34 ns
+at ss from clock to output before any load. Balance costs latency too,
+because the light branches come early and can only be slowed to the mean,
+which raised the mean by 0.04 to 0.09 ns.
+
+The targets of the designed tree are listed below against its last layout
+(run record Clock distribution, section 8), on which no whole sign-off was
+run.
+
+=============================================  ===========  ===================================
+Target                                         Limit        Last layout
+=============================================  ===========  ===================================
+Mean register latency at ss (clock report)     <= 2.70 ns   3.693 ns (1.404 ns at ff)
+Every register and SRAM clock pin to the mean  <= 0.192 ns  -0.496 to +0.233 ns at ss, SRAM
+                                                            pins within 0.095 ns
+Setup at ss, hold at ss and ff                 >= 0         flow only: setup +0.200 ns at ss,
+                                                            hold +0.135 ns at ff
+Clock network power, workload at ss            <= 13.50 mW  not measured
+Cell power, workload at ss                     <= 35.31 mW  not measured
+Every other check of release 1.3.1             as at 1.3.1  not run
+=============================================  ===========  ===================================
+
+The 2.70 ns target is not met by any structure built so far. The routed
+register means of the six structures tried lie between 3.605 and
+4.019 ns at ss (run record Clock distribution, section 5), all above the
+3.476 ns of the tree builder's tree and about 1 ns above the target, and
+the last layout also misses the 0.192 ns bound. The default flow therefore
+keeps the tree builder's tree, and the views, the integration notes and
+the insertion delays stay those of release 1.3.1. If three different,
+well-founded structures miss 2.70 ns, the best figure is listed with what
+limits it, and the release goes on.
