@@ -1486,8 +1486,8 @@ Tap                        clkinv_16    clk_tap_r<region><letter>
 Each stage's output net is its name with _net appended. The path holds
 eight inverters, so the gates see ``clk`` uninverted. The script counts the
 inversions from the root to the taps and adds one trunk stage when the
-count is odd. The root, trunk, top-tree and tap cells are legalized and
-then placed FIRM.
+count is odd. The root, trunk, top-tree and tap cells, with the SRAM
+inverters of Section 15.6, are legalized and then placed FIRM.
 
 15.4 Taps
 ---------
@@ -1523,7 +1523,7 @@ one gate cell drives through at most three leaf drivers
 (CLOCK_GATE_SPAN). A group that would need more leaf drivers is halved at
 its median until it fits. Each group belongs to the region of its
 centroid, and its gate cell is placed at that centroid, so every copy
-drives sinks of one region. The group with the most registers keeps the
+belongs to one region. The group with the most registers keeps the
 original gate cell, which moves to its centroid and keeps its name and
 master. Every other group gets a new sdlclkp_4 on the same GATE and SCE
 nets as the original. The RTL keeps one gate a group.
@@ -1562,12 +1562,13 @@ copies.
 
 One routed layout with 561 copies and 114 matched cells passed the
 sign-off's rtl and equivalence checks, the scan shift and reset runs and
-the monitor in 12 of 12 runs. The project's own equivalence proof gave no
-answer on it, with 1,004 gate cells that have no partner in the RTL (run
-record Clock distribution, section 7). The answer to that is to split the
-gates per region in the RTL, one gate wrapper a region on a shared enable,
-so that every gate cell of the layout has its partner. That split is not
-yet made.
+the monitor in 12 of 12 runs. Its slack and clock-slew checks failed, and
+the flow was mended for both without a new sign-off run. The project's own
+equivalence proof gave no answer on it, with 1,004 gate cells that have no
+partner in the RTL (run record Clock distribution, section 7). The gates
+are therefore to be split per region in the RTL, one gate wrapper a region
+on a shared enable, so that every gate cell of the layout has its partner.
+That split is not yet made.
 
 15.6 SRAM clock pins
 --------------------
@@ -1598,7 +1599,7 @@ the counts even. Each leaf is driven by a clock buffer at the centroid of
 its sinks, a clkbuf_8 for more than 8 sinks and a clkbuf_4 otherwise. The
 drivers are named clk_leaf_r<region>_g<gate>_<copy>_<n> below a gate or
 copy and clk_leaf_r<region>_m<number>_<n> below a matched cell, and the
-clock reports read a sink's region from that name. The leaf nets are the
+flow's clock report reads a sink's region from that name. The leaf nets are the
 last level and may use met1 and met2. Every net above them, the gate and
 SRAM inverter outputs included, is a trunk and is routed on met3 and met4
 alone.
@@ -1622,15 +1623,15 @@ in two rounds, each going over the taps, the SRAM inverters, the
 gate-level cells and the leaf drivers in that order. The gate level covers
 every sdlclkp cell, whether gate, copy, matched cell or SRAM gate. Each
 cell takes the master that brings the mean arrival of the register and
-SRAM clock pins below it nearest the registers' mean at ss, on these
-conditions:
+SRAM clock pins below it nearest the registers' mean at ss, on the
+following conditions.
 
-* the gain is at least 2 ps;
-* the offset at ff stays within 0.08 ns (CLOCK_SIZE_FAST_LIMIT), or within
-  the offset at ss where that is larger;
-* no sink below a leaf driver has a clock slew above 0.20 ns at ss
-  (CLOCK_SINK_SLEW), which stands for the sign-off's 150 ps at tt;
-* no other sized cell has an output slew above 0.35 ns (CLOCK_STAGE_SLEW).
+* The gain is at least 2 ps.
+* The offset at ff stays within 0.08 ns (CLOCK_SIZE_FAST_LIMIT), or within
+  the offset at ss where that is larger.
+* No sink below a leaf driver has a clock slew above 0.20 ns at ss
+  (CLOCK_SINK_SLEW), which stands for the sign-off's 150 ps at tt.
+* No other sized cell has an output slew above 0.35 ns (CLOCK_STAGE_SLEW).
 
 The masters open to each level are listed below. The root, trunk and
 top-tree inverters keep their size.
@@ -1646,8 +1647,8 @@ Leaf driver    clkbuf_1, 2, 4, 8 and 16, clkdlybuf4s15, s18, s25 and
 =============  ======================================================
 
 A light leaf can thus take a clock delay buffer and come no earlier than
-the others without a stage of its own. Resized cells are legalized and the
-top-tree cells placed FIRM again. Design and timing repair follow with the
+the others without a stage of its own. Resized cells are legalized, and
+resized taps and SRAM inverters are placed FIRM again. Design and timing repair follow with the
 flow's margins (0.25 ns for setup, 0.10 ns for hold).
 
 The root's output net and every trunk, top-tree and tap output net keep
@@ -1676,11 +1677,11 @@ repair runs after it. The structure, not the trim, sets the latency.
 
 Shift mode uses the same tree. ``test_mode`` drives the SCE pin of every
 gate, and each copy shares its original's SCE net, so every gate and copy
-is open in shift, and the matched cells are open in both modes. The copies
-and matched cells are therefore timed in both modes. None of them is a scan
-cell, so the chains stay as stitched, by location. ``pclk`` keeps the tree
-builder's own small tree, with sink clustering and no non-default rule, as
-at release 1.3.1.
+is open in shift, while the matched cells are always open. The copies and
+matched cells are therefore timed in both modes. None of them is a scan
+cell, so the chains stay as stitched, by location. ``pclk`` keeps a small
+tree of the tree builder's own, built with sink clustering and no
+non-default rule.
 
 15.10 Latency budget and status
 -------------------------------
