@@ -709,3 +709,121 @@ and the test or run that covers it.
        count (specification 14.5).
      - The [frozen] check's figures against that goal in the release
        1.3.1 sign-off
+
+11. Review of the clock distribution plan
+=========================================
+
+A review of the clock distribution plan of release 1.4 against the
+requirements, the plan, the run records Clock insertion delay and Clock
+tree with gated SRAM clocks, the integration notes, the clock hooks and the
+clock-gate monitor gave the five findings below, numbered on from section
+10, before the plan became section 15 of the specification. It checked the
+latency target against the slow library and kept 2.70 ns, since a
+clkinv_16 pair stage over about 500 um of met4 gives about 0.33 ns/mm,
+which brings the far-corner path of about 4.2 mm with the gate and one
+leaf level to about 2.3 to 2.5 ns. Each row gives the fix taken and the
+make target, script or section of the run record Clock distribution that
+covers it, and says where that cover is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 28
+     - In a balanced tree every sink carries the delay of the farthest
+       branch. The plan's floor of 2.3 ns for the wire alone, with the
+       gate (0.31 ns at ss) and one leaf level (0.32 to 0.45 ns), gives
+       2.9 to 3.1 ns, and two local levels give about 3.4 ns, all above
+       the 2.70 ns target.
+     - High
+     - The floor is derived from the slow library at 0.33 ns/mm, about
+       1.4 ns plus the root stage for 4.2 mm, and the budget to 2.70 ns is
+       written as trunk and top tree, gate and one leaf level. The swept
+       and routed figures replace the estimates (specification 15.2 and
+       15.10).
+     - make stage-sweep and the run record, section 3, for the stage
+       figures, the budget with routed figures in section 6, and make
+       clock-report for the mean at ss. Open: the routed mean is 3.6 to
+       3.7 ns, so 2.70 ns is not met, and the stage table of the latest
+       and the earliest sink before and after is not recorded for a final
+       structure.
+   * - 29
+     - With the tree builder run below each gate alone, a lane copy of
+       several hundred registers gets two local levels, a combiner copy
+       one, and an SRAM pin only its gate and buf_12. The SRAM pins then
+       arrive 0.2 to 0.7 ns before the register mean at ss, and the
+       post-tree hook adds buffers or moves gates onto the designed
+       levels.
+     - High
+     - Every register sees one fixed depth below its tap (gate copy or
+       matched cell, one leaf driver, the sink), with groups sized so that
+       a copy drives at most three leaf drivers over 260 um. Each SRAM
+       gate keeps its buf_12 as the leaf level and hangs from its region's
+       first tap through two small inverters that sizing sets. The
+       designed tree's post-tree hook does not rewire its levels
+       (specification 15.5 and 15.6).
+     - flow/clock_tree.tcl, which builds the levels, and make clock-report
+       at ss and ff on every register and SRAM clock pin. Open: the last
+       layout misses the 0.192 ns bound at -0.496 ns, with the SRAM pins
+       within 0.095 ns (section 8), and the count of cells below each tap
+       is not recorded.
+   * - 30
+     - If the clock-gate monitor were locked with the testbench, its
+       netlist form, which binds the 35 gate cells by their flattened
+       names, could not count clones, and a clone that renamed the
+       original cell would stop the netlist run from elaborating.
+     - Medium
+     - The monitor is not locked. The lock holds the testbench, its models
+       and the vectors. One copy keeps the original gate cell and its
+       name, the others are named <gate>_r<copy>, and a gate cell held
+       enabled as a matched cell is named clk_match_r<number> and listed
+       apart (specification 15.5).
+     - scripts/gate_clones.py and make gate-check on a netlist
+       (GATE_NETLIST), which passed 12 of 12 runs on the clone trial with
+       every copy counted under its gate (section 7). make
+       gate-check-clones-bad and make gate-check-bad must fail.
+   * - 31
+     - If clones cannot pass a check, a whole group gate at its centroid
+       drives up to 577 registers spread over about 2,170 um and needs
+       three levels. Without balancing buffers the 0.192 ns bound fails,
+       and with them the 0.66 ns returns.
+     - Medium
+     - The fallback splits the gates per region in the RTL, one gate
+       wrapper a region on a shared enable. A placed netlist with clones
+       is taken through the checks before the layout relies on them
+       (specification 15.5).
+     - The clone trial of section 7, in which the sign-off's rtl and
+       equivalence checks, scan shift, reset and the monitor pass, and
+       the slack and clock checks failed and were mended in the flow
+       without a new sign-off run. Open: the project's own proof gives no
+       answer on the copies, so the fallback is needed, and the gates are
+       not yet split per region in the RTL.
+   * - 32
+     - Leaf nets in the band route longer than the tree step estimates
+       (register spread 0.113 ns estimated, 0.297 ns routed at release
+       1.0.1), so the band regions, which hold most sinks and set the
+       mean, come out late, and the outer strips (group adders, SRAM
+       port 0 pins, status copy) more than 0.192 ns early. A post-route
+       step that only speeds up late branches cannot slow them.
+     - Medium
+     - The leaf-net estimate is taken from the routed leaf nets of
+       release 1.3.1, and a scripted trim after routing resizes the tap
+       cells and the cells below them up or down (specification 15.7 and
+       15.8).
+     - make leaf-wire and section 4 for the estimate (wire capacitance
+       1.05 times the estimate in and outside the band, so no band
+       factor). flow/clock_trim.tcl with its before-and-after table
+       clock_trim.txt, and make clock-report on the routed layout at ss
+       and ff, for the trim. Open: the trim table of a closed layout is
+       not recorded. On the last layout the trim resized 320 cells, could
+       not slow the early lane sinks under light leaves, and its hold
+       repair added 1,919 buffers (section 8).
+
+The latency target is not met by any structure built so far, and the
+default flow keeps the tree builder's tree until a designed tree beats it
+(specification 15.10).
