@@ -24,8 +24,8 @@ ifeq ($(CLOCK_TREE),designed)
 # levels of CLOCK_TREE_DRIVEN, taps over 2^CLOCK_TAP_LEVELS regions, the
 # gate level (gate copies, matched cells, SRAM gates) and one leaf level.
 # Top-tree nets keep CLOCK_TOP_SPACING times the spacing. The tree step
-# builds only the pclk tree. cts.tcl sizes the designed levels towards the
-# register mean, reads the constraints again and repairs.
+# builds only the pclk tree. cts_designed.tcl sizes the designed levels
+# towards the register mean, reads the constraints again and repairs.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_tree.tcl
 export CLOCK_TAP_LEVELS       = 5
 export CLOCK_TREE_DRIVEN      = 0 1 2 3 5

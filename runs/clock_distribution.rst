@@ -76,10 +76,11 @@ about 800 um. A stage that splits costs about 0.09 ns more than a plain
 one of the same path length. The sweep's wire sees no neighbours (0.10 to
 0.11 fF/um); in the block the trunk nets came out at about 0.18 fF/um
 routed, close to the estimate, and twice the spacing on the 56 top-tree
-nets changed the mean by 17 ps only. A single clkinv_16 per stage, with
-the count of inversions kept even over the whole path, is faster than the
-pair, whose first inverter only drives the second, so the tree uses
-single inverters.
+nets moved the mean by 0.04 ns (structures 3 and 3a of section 5). A
+single clkinv_16 per stage, with the count of inversions kept even over
+the whole path, is expected to be faster than the pair, whose first
+inverter only drives the second, so the tree uses single inverters. The
+sweep has no single-inverter case, so this rests on the library tables.
 
 4. Leaf nets
 ============
@@ -155,8 +156,8 @@ What limits it:
 * Every stage costs 0.3 to 0.44 ns at ss. A clkinv_16 that drives the
   0.2 to 0.37 pF of a branching stage (two arms of 500 to 770 um at
   0.18 fF/um, and the next inverters' 0.041 pF inputs) needs 0.3 to
-  0.44 ns; lighter stages need more of them. Six inverters stand between
-  the trunk's end and the gate level.
+  0.44 ns; lighter stages need more of them. Five inverters stand between
+  the trunk's end and the gate level (centre, three levels, tap).
 * The gate level needs a tap stage. The copies that keep every gate within
   one leaf level number about 560 on this placement (the lanes 87 to 97
   each, the scattered domains and 114 matched cells the rest), about
