@@ -7,9 +7,9 @@
 # that it comes no earlier than the others without a stage of its own.
 # No size may leave a sink's clock slew above CLOCK_SINK_SLEW at ss, nor a
 # tree cell's output slew above CLOCK_STAGE_SLEW.
-# Working down the tree, each tap, then each gate-level cell, then each
-# leaf driver takes the size that brings the sinks below it nearest the
-# registers' mean at ss, as long as the fast corner's offset does not grow
+# Working down the tree, each tap, then the load cells of each gate-level
+# cell, then each gate-level cell, then each leaf driver takes the size that
+# brings the sinks below it nearest the registers' mean at ss, as long as the fast corner's offset does not grow
 # past CLOCK_SIZE_FAST_LIMIT. Sinks are the register and SRAM clock pins.
 
 set ::size_choices {
@@ -18,6 +18,8 @@ set ::size_choices {
     sram  {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinvlp_2
            sky130_fd_sc_hd__clkinvlp_4}
     gate  {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+    load  {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+           sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
     leaf  {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
            sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
            sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_1
@@ -35,6 +37,8 @@ proc ::tree_level {inst} {
         return gate
     } elseif {[string match clk_leaf_* $name]} {
         return leaf
+    } elseif {[string match clk_load_r* $name]} {
+        return load
     }
     return ""
 }
@@ -98,9 +102,17 @@ proc ::offsets {pins means} {
     list [expr {$slow / $count - $slow_mean}] [expr {$fast / $count - $fast_mean}]
 }
 
+proc ::driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+}
+
 # Largest slew at the sinks below a leaf, or at a tree cell's output
 proc ::slew_ok {inst level pins} {
-    if {$level eq "leaf"} {
+    if {$level in {leaf load}} {
         set limit $::env(CLOCK_SINK_SLEW)
     } else {
         set pins [list [get_pins [string map {\\ ""} "[$inst getName]/[[[::output_pin $inst] getMTerm] getName]"]]]
@@ -124,7 +136,11 @@ proc ::size_level {level {window 0.0}} {
         }
     }
     foreach inst $cells {
-        set pins [::sinks_below $inst]
+        if {$level eq "load"} {
+            set pins [::sinks_below [[::driver_pin [[$inst findITerm A] getNet]] getInst]]
+        } else {
+            set pins [::sinks_below $inst]
+        }
         if {![llength $pins]} continue
         set own [[$inst getMaster] getName]
         set best $own
@@ -170,7 +186,7 @@ proc ::fix_again {} {
 
 proc ::size_tree {} {
     foreach round {1 2} {
-        foreach level {tap sram gate leaf} {
+        foreach level {tap sram load gate leaf} {
             ::size_level $level
         }
     }

@@ -380,11 +380,15 @@ set ::tree_cells {}
 set ::top_nets {}
 set ::sram_tap_nets {}
 set ::tap_nets {}
+set ::tap_regions {}
 proc ::build_node {box level input_net name} {
+    lassign [::box_centre $box] x y
+    if {$level == $::tap_levels} {
+        dict lappend ::tap_regions $input_net [list [::region_of $x $y] $x $y]
+    }
     if {![::box_loaded $box]} {
         return
     }
-    lassign [::box_centre $box] x y
     if {$level == $::tap_levels} {
         set region [::region_of $x $y]
         set net ""
@@ -467,6 +471,45 @@ for {set index 1} {$index <= $stages} {incr index} {
     set trunk_net [::new_stage clk_trunk_$index $x $y $trunk_net]
 }
 ::build_node $core_box 0 $trunk_net clk_top
+
+# ---------------------------------------------------------------- equal tap loads
+# Every top-tree node above the taps drives the same number of tap inputs.
+# Where its regions hold fewer taps, load cells of the tap's master (input
+# only, output open) stand at the centres of its emptiest regions, so that
+# the node's stage delay does not depend on how many taps its regions need.
+proc ::tap_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set most_taps 0
+dict for {net regions} $::tap_regions {
+    set most_taps [expr {max($most_taps, [::tap_count $net])}]
+}
+set ::load_cells {}
+dict for {net regions} $::tap_regions {
+    set taps_in {}
+    foreach region $regions {
+        lassign $region number x y
+        set count [llength [lsearch -all -glob [lmap iterm [$net getITerms] {[$iterm getInst] getName}] [format clk_tap_r%03d* $number]]]
+        lappend taps_in [list $count $number $x $y]
+    }
+    while {[::tap_count $net] < $most_taps} {
+        set taps_in [lsort -integer -index 0 $taps_in]
+        lassign [lindex $taps_in 0] count number x y
+        set inst [::new_cell $::tap_cell [format clk_load_tap_r%03d_%d $number $count] $x [expr {$y + [::dbu [expr {2.72 * $count}]]}]]
+        [::input_pin $inst] connect $net
+        lset taps_in 0 0 [expr {$count + 1}]
+        lappend ::tree_cells $inst
+        lappend ::load_cells $inst
+    }
+}
+set tap_loads [llength $::load_cells]
+utl::info FLW 1019 "tap level: $tap_loads load cells bring every node above the taps to $most_taps tap inputs"
 utl::info FLW 1014 [format "top tree: root, %d trunk stages over %.0f um, %d cells, %d taps of %d regions (%d x %d of %.0f x %.0f um)" \
     $stages [::um $run] [llength $::tree_cells] [llength [lsearch -all -glob [lmap cell $::tree_cells {$cell getName}] clk_tap_r*]] [expr {$::columns * $::rows}] \
     $::columns $::rows [::um $::region_dx] [::um $::region_dy]]
@@ -482,6 +525,7 @@ proc ::leaf_cell {count} {
 }
 
 set ::leaf_cells {}
+set ::leaf_load_cell sky130_fd_sc_hd__clkbuf_16
 proc ::build_leaves {driver_net pins prefix} {
     set index 0
     foreach part [::split_sinks $pins $::leaf_sinks $::leaf_span] {
@@ -495,6 +539,16 @@ proc ::build_leaves {driver_net pins prefix} {
         }
         lappend ::leaf_cells $inst
         incr index
+    }
+
+    # Load cells of the leaf master bring a gate copy or matched cell with
+    # fewer leaves to CLOCK_GATE_LEAVES inputs, so that every gate-level
+    # cell drives the same load; the sizing later tunes their masters.
+    lassign [::centre_of $pins] x y
+    for {} {$index < $::gate_leaves} {incr index} {
+        set inst [::new_cell $::leaf_load_cell [string map {clk_leaf_ clk_load_} $prefix]_$index $x [expr {$y + [::dbu [expr {2.72 * $index}]]}]]
+        [::input_pin $inst] connect $driver_net
+        lappend ::load_cells $inst
     }
 }
 
@@ -583,8 +637,8 @@ dict for {gate number} $copies {
     lappend counts "[$gate getName] $number"
 }
 utl::info FLW 1018 "gate copies: [join $counts {, }]"
-utl::info FLW 1015 [format "gate level: %d register gates with %d copies, %d matched cells, %d SRAM gates; %d leaf drivers" \
-    [llength $register_gates] $clones $matched [llength $sram_gates] [llength $::leaf_cells]]
+utl::info FLW 1015 [format "gate level: %d register gates with %d copies, %d matched cells, %d SRAM gates; %d leaf drivers, %d load cells" \
+    [llength $register_gates] $clones $matched [llength $sram_gates] [llength $::leaf_cells] [expr {[llength $::load_cells] - $tap_loads}]]
 
 # ---------------------------------------------------------------- routing rule
 # Trunk and top-tree nets, tap outputs included, keep CLOCK_TOP_SPACING

@@ -5,8 +5,8 @@
 # The tree step sizes the designed levels on estimated wires. Here the
 # routed layout is extracted as the final report extracts it, and the same
 # sizing runs again on the extracted parasitics: each region's tap-level
-# cells first, up or down, then the gate level and the leaves whose sinks
-# lie more than CLOCK_TRIM_WINDOW from the mean. Resized cells are
+# cells first, up or down, then the gate level with its load cells and the
+# leaves whose sinks lie more than CLOCK_TRIM_WINDOW from the mean. Resized cells are
 # legalized in place and their nets routed again. Before and after, each
 # region's sinks are written to clock_trim.txt. The trunk pin access repair
 # runs after it.
@@ -84,7 +84,7 @@ foreach inst [$::trim_block getInsts] {
 }
 set ::trim_window $::env(CLOCK_TRIM_WINDOW)
 set trimmed 0
-foreach level {tap sram gate leaf} {
+foreach level {tap sram load gate leaf} {
     incr trimmed [::size_level $level $::trim_window]
 }
 

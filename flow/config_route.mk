@@ -75,10 +75,13 @@ ifeq ($(CLOCK_TREE),designed)
 # The routed and extracted layout is trimmed (clock_trim.tcl): tap-level
 # cells of every region, and gate-level and leaf cells whose sinks lie more
 # than CLOCK_TRIM_WINDOW ns from the registers' mean at ss, are resized up
-# or down, and hold is repaired again to CLOCK_TRIM_HOLD. The clock report
-# allows 0.192 ns.
+# or down, and hold is repaired again where it falls below CLOCK_TRIM_HOLD.
+# The trim works on extracted parasitics, so it keeps only the margin to the
+# sign-off's corner rules. At the flow's 0.10 ns it added 1,919 hold
+# buffers to a layout whose hold slack was 0.092 ns at ff before the trim.
+# The clock report allows 0.192 ns.
 export CLOCK_TRIM_WINDOW      = 0.05
-export CLOCK_TRIM_HOLD        = 0.10
+export CLOCK_TRIM_HOLD        = 0.05
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_trim.tcl
 else
 # Late clock branches are sped up on the routed and extracted layout
