@@ -184,10 +184,77 @@ proc ::fix_again {} {
     set ::unfixed {}
 }
 
+# ---------------------------------------------------------------- tap loads
+# A resized tap changes the load of the node above it and so the arrival
+# of every region below that node, and nodes differ in wire. After the taps
+# are sized, the load cells beside them take the masters that bring every
+# node's load, wire included, nearest to that of the most loaded node with
+# its load cells at the smallest master.
+set ::load_choices {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__clkinv_16}
+
+proc ::input_capacitance {master} {
+    get_property [lindex [get_lib_pins */$master/A] 0] capacitance
+}
+
+proc ::balance_tap_loads {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clk_load_tap_* [$inst getName]]} {
+            dict lappend nets [[$inst findITerm A] getNet] $inst
+        }
+    }
+    set smallest [::input_capacitance [lindex $::load_choices 0]]
+    set bases {}
+    set target 0.0
+    dict for {net loads} $nets {
+        set base [get_property [get_nets [$net getName]] capacitance]
+        foreach inst $loads {
+            set base [expr {$base - [::input_capacitance [[$inst getMaster] getName]]}]
+        }
+        dict set bases $net $base
+        set target [expr {max($target, $base + [llength $loads] * $smallest)}]
+    }
+    set changed 0
+    set misses {}
+    dict for {net loads} $nets {
+        set needed [expr {$target - [dict get $bases $net]}]
+        set left [llength $loads]
+        foreach inst $loads {
+            set share [expr {$needed / $left}]
+            set best ""
+            foreach master $::load_choices {
+                set capacitance [::input_capacitance $master]
+                if {$best eq "" || abs($capacitance - $share) < abs($best_capacitance - $share)} {
+                    set best $master
+                    set best_capacitance $capacitance
+                }
+            }
+            if {$best ne [[$inst getMaster] getName]} {
+                $inst swapMaster [[ord::get_db] findMaster $best]
+                incr changed
+                if {[$inst getPlacementStatus] eq "FIRM"} {
+                    $inst setPlacementStatus PLACED
+                    lappend ::unfixed $inst
+                }
+            }
+            set needed [expr {$needed - $best_capacitance}]
+            incr left -1
+        }
+        lappend misses [format %.0f [expr {1000 * $needed}]]
+    }
+    utl::info FLW 1031 [format "tap loads: %d of %d load cells resized towards %.3f pF a node; left over by node (fF): %s" \
+        $changed [llength [concat {*}[dict values $nets]]] $target [join $misses " "]]
+    return $changed
+}
+
 proc ::size_tree {} {
     foreach round {1 2} {
         foreach level {tap sram load gate leaf} {
             ::size_level $level
+            if {$level eq "tap"} {
+                ::balance_tap_loads
+            }
         }
     }
 }

@@ -473,10 +473,12 @@ for {set index 1} {$index <= $stages} {incr index} {
 ::build_node $core_box 0 $trunk_net clk_top
 
 # ---------------------------------------------------------------- equal tap loads
-# Every top-tree node above the taps drives the same number of tap inputs.
-# Where its regions hold fewer taps, load cells of the tap's master (input
-# only, output open) stand at the centres of its emptiest regions, so that
-# the node's stage delay does not depend on how many taps its regions need.
+# Every top-tree node above the taps drives the same number of tap inputs,
+# and CLOCK_TAP_SPARE_LOADS more. Where its regions hold fewer taps, load
+# cells of the tap's master (input only, output open) stand at the centres
+# of its emptiest regions, so that the node's stage delay does not depend on
+# how many taps its regions need. The sizing later resizes the load cells so
+# that every node drives the same capacitance, wire included.
 proc ::tap_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -498,7 +500,7 @@ dict for {net regions} $::tap_regions {
         set count [llength [lsearch -all -glob [lmap iterm [$net getITerms] {[$iterm getInst] getName}] [format clk_tap_r%03d* $number]]]
         lappend taps_in [list $count $number $x $y]
     }
-    while {[::tap_count $net] < $most_taps} {
+    while {[::tap_count $net] < $most_taps + $::env(CLOCK_TAP_SPARE_LOADS)} {
         set taps_in [lsort -integer -index 0 $taps_in]
         lassign [lindex $taps_in 0] count number x y
         set inst [::new_cell $::tap_cell [format clk_load_tap_r%03d_%d $number $count] $x [expr {$y + [::dbu [expr {2.72 * $count}]]}]]
@@ -509,7 +511,7 @@ dict for {net regions} $::tap_regions {
     }
 }
 set tap_loads [llength $::load_cells]
-utl::info FLW 1019 "tap level: $tap_loads load cells bring every node above the taps to $most_taps tap inputs"
+utl::info FLW 1019 "tap level: $tap_loads load cells bring every node above the taps to [expr {$most_taps + $::env(CLOCK_TAP_SPARE_LOADS)}] tap inputs"
 utl::info FLW 1014 [format "top tree: root, %d trunk stages over %.0f um, %d cells, %d taps of %d regions (%d x %d of %.0f x %.0f um)" \
     $stages [::um $run] [llength $::tree_cells] [llength [lsearch -all -glob [lmap cell $::tree_cells {$cell getName}] clk_tap_r*]] [expr {$::columns * $::rows}] \
     $::columns $::rows [::um $::region_dx] [::um $::region_dy]]

@@ -86,6 +86,9 @@ set ::trim_window $::env(CLOCK_TRIM_WINDOW)
 set trimmed 0
 foreach level {tap sram load gate leaf} {
     incr trimmed [::size_level $level $::trim_window]
+    if {$level eq "tap"} {
+        incr trimmed [::balance_tap_loads]
+    }
 }
 
 # ---------------------------------------------------------------- routing

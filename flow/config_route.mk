@@ -33,6 +33,8 @@ export CLOCK_STAGE_CELL       = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TRUNK_STAGE      = 900
 export CLOCK_TAP_CELL         = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TAP_LOADS        = 28
+# Load cells beyond the most taps of any node, resized to equal node loads
+export CLOCK_TAP_SPARE_LOADS  = 2
 export CLOCK_ROOT_CELL        = sky130_fd_sc_hd__clkinv_4
 export CLOCK_GATE_LEAVES      = 3
 export CLOCK_GATE_SPAN        = 260
