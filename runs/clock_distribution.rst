@@ -212,8 +212,8 @@ leaves that the sizing gave delay cells; the leaves were then limited to
 hold miss came from the trim, which moved clock arrivals after the flow's
 hold repair; the trim now repairs hold again.
 
-8. Last layout
-==============
+8. Layout with unequal loads
+============================
 
 The tree as it stands (``make final CLOCK_TREE=designed``, commit
 87abf52's settings: leaves of at most 24 sinks over 120 um, every size held
@@ -239,16 +239,136 @@ keeps from the delay cells, so the trim cannot slow them to the mean. The
 trim's hold repair to 0.10 ns added far more buffers than the flow's own
 repair. No whole sign-off was run on this layout.
 
-9. Open
-=======
+9. Early and late sinks
+=======================
 
-* 2.70 ns is missed after the structures of section 5; the best routed
-  mean within the skew bound was 3.77 ns (structure 3c before the slew
-  limit), above release 1.3.1's 3.48 ns. The flow's default stays the
-  tree builder's tree until a designed tree beats it.
-* The own proof does not follow gate copies; the gates are not yet split
-  per region in the RTL (the plan's fallback).
-* The last layout misses the clock report's bound (-0.496 ns) and adds
-  1,919 hold buffers in the trim.
-* Power of the designed tree, the stage table of the final structure, the
-  count of cells below each tap and a whole sign-off are not recorded.
+The routed layout of section 8 was traced sink by sink at ss: for every
+register clock pin, the arrival at the input of its tap, the tap's, gate
+copy's and leaf's delay, and the fanout of each. The earliest and the
+latest sink compare as follows.
+
+==========================  ===============================  ===============================
+Stage (ss, routed)          Earliest, -0.496 ns (lane 2      Latest, +0.233 ns (lane 3
+                            ring register, region 6)         register, region 20)
+==========================  ===============================  ===============================
+Node above the tap          4 tap inputs, slew 0.298 ns      7 tap inputs, slew 0.555 ns
+Arrival at the tap input    2.193 ns                         2.421 ns
+Tap                         inv_12, 9 loads, 0.322 ns        clkinv_16, 29 loads, 0.536 ns
+Gate copy                   sdlclkp_4, 1 leaf, 0.346 ns      sdlclkp_4, 3 leaves, 0.564 ns
+Leaf                        clkbuf_4, 9 sinks, 0.333 ns      clkbuf_16, 24 sinks, 0.386 ns
+==========================  ===============================  ===============================
+
+Each level above the leaf adds about 0.2 ns between the two, and every
+time the early sink's stage is the lightly loaded one. The eight nodes
+above the taps drove 4 to 7 taps, since a region takes one tap for every
+28 gate-level cells, and their arrivals at the taps spread by 0.23 ns. The
+1,248 sinks under gate copies with one leaf lay 0.117 ns before the mean on
+average, and those under two leaves 0.011 ns before it. The leaves
+themselves differ little: the mean leaf delay is 0.34 to 0.40 ns in every
+group of sink counts from 1 to 24. The tree step's estimate showed the same
+pattern (-0.465 ns, with the same sinks earliest), so the cause was in the
+structure and not in the routing.
+
+10. Equal loads at every level
+==============================
+
+Load cells now give every driver of a level the same load, so that the
+sizing only has to correct what remains. A load cell is a cell of the
+level's own master with its input on the clock net and its output open.
+It pads no path, and no buffer was added to any clock path.
+
+* Every node above the taps drives the most taps of any node plus
+  CLOCK_TAP_SPARE_LOADS (2), the missing ones as load cells of the tap
+  master at the centres of its emptiest regions. After the taps are sized,
+  the load cells of each node take the inverter masters that bring the
+  node's net capacitance, wire included, to that of the most loaded node.
+  Without this step the resized taps (inv_12, and clkinv_2 on the two
+  regions that hold only an SRAM gate) left the nodes at 0.52 to 0.62 pF.
+* Every gate copy and matched cell drives CLOCK_GATE_LEAVES (3) inputs,
+  the missing ones as load cells of the leaf master beside its sinks. The
+  sizing then tunes their masters with the copy's own sinks as its measure.
+* The trim balances the node loads again on the extracted parasitics and
+  repairs hold only where it falls below CLOCK_TRIM_HOLD (0.05 ns), since
+  it works on the extracted parasitics already.
+
+The tree step's spread on the same placement is listed below.
+
+=====================================  ==========  ==================  ==================
+Tree step, estimated                   Mean (ss)   Sinks at ss         Sinks at ff
+=====================================  ==========  ==================  ==================
+Section 8 (87abf52's settings)         3.904 ns    -0.465/+0.196 ns    -0.185/+0.075 ns
+Equal tap and leaf counts (613298f)    3.969 ns    -0.206/+0.128 ns    not run
+Node capacitance balanced (eb2fb75)    4.028 ns    -0.152/+0.122 ns    -0.063/+0.046 ns
+=====================================  ==========  ==================  ==================
+
+The layout at eb2fb75 has 597 load cells: 24 above the taps and 573
+beside gate copies and matched cells.
+
+11. Routed runs
+===============
+
+Each run below is ``make final CLOCK_TREE=designed`` on the folded sources
+from the floorplan, on 4 threads. The layout at 613298f was stopped at
+the tree step, because the next change was already shown better there.
+
+==========  ======================  =================  =================  =================
+Commit      Stage                   Mean at ss         Mean at ff         Sinks at ss
+==========  ======================  =================  =================  =================
+1fa7f8a     routed, before trim     3.676 ns           1.398 ns           -0.476/+0.248 ns
+1fa7f8a     after trim              3.692 ns           1.404 ns           -0.496/+0.233 ns
+eb2fb75     routed, before trim     3.800 ns           1.442 ns           -0.170/+0.161 ns
+eb2fb75     after trim              3.845 ns           1.459 ns           -0.161/+0.118 ns
+==========  ======================  =================  =================  =================
+
+The project's clock report on the layout at eb2fb75 passes at both
+corners, as these lines show.
+
+::
+
+    clk    registers    35496     3.686     3.847     3.975     0.290     0.161     0.192
+    clk    macros          20     3.776     3.839     3.900     0.124     0.071     0.192
+    clock_report: PASS at ss for 6_final.def
+    clk    registers    35496     1.548     1.614     1.673     0.125     0.065     0.192
+    clk    macros          20     1.546     1.588     1.626     0.081     0.068     0.192
+    clock_report: PASS at ff for 6_final.def
+
+The other checks on that layout are listed below.
+
+=====================================  ==========================  ==========================
+Check                                  1fa7f8a                     eb2fb75
+=====================================  ==========================  ==========================
+Clock report, ss                       FAIL, 0.496 ns off          PASS, 0.161 ns off
+Clock report, ff                       not recorded                PASS, 0.065 ns off
+Register clock-pin slew at ss          0.210 ns                    0.207 ns (147 pins on 7
+                                                                   leaves above 0.200 ns)
+Cells resized by the trim              320                         445
+Hold buffers added by the trim         1,919                       0 (hold at ff 0.070 ns)
+Hold buffers of the tree step repair   not recorded                169
+Flow setup WNS at ss after the trim    +0.200 ns                   +0.207 ns
+Layout rules                           not run                     PASS, 1,022 trunk nets
+SRAM input slew (make sram-slew)       not run                     PASS, 0.0696 ns at ss,
+                                                                   0.0307 ns at ff
+=====================================  ==========================  ==========================
+
+The register mean at ss rose by 0.15 ns with the load cells, because the
+lightly loaded branches are now slowed to the heavy ones rather than the
+reverse. The register slew limit of the sizing (CLOCK_SINK_SLEW, 0.20 ns
+at ss) was met on the estimate, and 7 leaves came out up to 0.007 ns over
+it after routing.
+
+12. Open
+========
+
+* 2.70 ns is missed after the structures of section 5. The layout at
+  eb2fb75 meets the skew bound at a register mean of 3.85 ns at ss
+  (1.61 ns at ff), above release 1.3.1's 3.48 ns. The nodes above the taps
+  drive about 0.6 pF at a slew near 0.6 ns, which is where the next
+  reduction would start. The flow's default stays the tree builder's tree
+  until a designed tree beats it.
+* 147 register clock pins on 7 leaves reach 0.201 to 0.207 ns at ss,
+  above the 0.20 ns that the sizing held on the estimate. A sizing limit a
+  little below 0.20 ns would leave room for routing, and has not been run.
+* The own proof does not follow gate copies or load cells; the gates are
+  not yet split per region in the RTL (the plan's fallback).
+* Power of the designed tree with its load cells, and a whole sign-off,
+  are not recorded.

@@ -54,3 +54,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 53,release_1_3_1.rst,signoff,111216,35994,6021225,59.3,0.309,0.0,0.100,,0,"whole sign-off --record of release 1.3.1 (work tree, 03e313c): SIGNOFF OPEN, 31 passed, mutants 25/30 open (control 20/20); frozen 0 added/removed/resized/moved, 19 nets rerouted (goal 19); power 100.72 mW, cells 35.31 mW; drc 0; 46 min"
 54,release_1_3_1.rst,signoff,111216,35994,6021225,59.3,0.309,0.0,0.100,,0,"release 1.3.1 at ec42681 from a fresh clone: make signoff SIGNOFF OPEN (32 passed, mutants 25/30 open, control 19/20) in 91 min; own checks pass but eco-equiv-old-bad (no answer, 722 s); DEFs 80d8d65c (1.3) and fd10971e (1.3.1) as in the work tree; record 21/21"
 55,release_1_3_1.rst,signoff,111216,35994,6021225,59.3,0.309,0.0,0.100,,0,"--release at ec42681: SIGNOFF FAIL, 32 passed, failed: mutants 25/30 (control 19/20); record 21/21; 49 min"
+56,clock_distribution.rst,route,,35994,6021225,60,0.207,0.0,0.070,,0,"CLOCK_TREE=designed at eb2fb75 (load cells, node loads balanced): clock report PASS at ss (mean 3.847 ns, 0.161 ns off) and ff (1.614 ns, 0.065 ns off); trim 445 cells resized, 0 hold buffers; register clock slew 0.207 ns at ss; flow figures after the trim"
