@@ -33,6 +33,8 @@ export CLOCK_STAGE_CELL       = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TRUNK_STAGE      = 900
 export CLOCK_TAP_CELL         = sky130_fd_sc_hd__clkinv_16
 export CLOCK_TAP_LOADS        = 28
+# Load cells beyond the most taps of any node, resized to equal node loads
+export CLOCK_TAP_SPARE_LOADS  = 2
 export CLOCK_ROOT_CELL        = sky130_fd_sc_hd__clkinv_4
 export CLOCK_GATE_LEAVES      = 3
 export CLOCK_GATE_SPAN        = 260
@@ -75,10 +77,13 @@ ifeq ($(CLOCK_TREE),designed)
 # The routed and extracted layout is trimmed (clock_trim.tcl): tap-level
 # cells of every region, and gate-level and leaf cells whose sinks lie more
 # than CLOCK_TRIM_WINDOW ns from the registers' mean at ss, are resized up
-# or down, and hold is repaired again to CLOCK_TRIM_HOLD. The clock report
-# allows 0.192 ns.
+# or down, and hold is repaired again where it falls below CLOCK_TRIM_HOLD.
+# The trim works on extracted parasitics, so it keeps only the margin to the
+# sign-off's corner rules. At the flow's 0.10 ns it added 1,919 hold
+# buffers to a layout whose hold slack was 0.092 ns at ff before the trim.
+# The clock report allows 0.192 ns.
 export CLOCK_TRIM_WINDOW      = 0.05
-export CLOCK_TRIM_HOLD        = 0.10
+export CLOCK_TRIM_HOLD        = 0.05
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_trim.tcl
 else
 # Late clock branches are sped up on the routed and extracted layout
