@@ -9,6 +9,7 @@
 #   make layout-rules     reserved met3 tracks and clock trunk layers
 #   make layout-rules-bad the same report, shown failing on tests/cases
 #   make clock-report     clock latency and skew at ss and ff
+#   make clock-paths      stages to the earliest and latest clk sinks at ss
 #   make spare-report     spare clusters of the routed layout (-placed: placed)
 #   make spare-map        runs/edrx_spare_map.png, spare cells in red
 #   make route-pictures   runs/edrx_cts.png and runs/edrx_routed.png
@@ -36,8 +37,8 @@ ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/rules.tcl tools/flow.mk
 
-.PHONY: cts route final eco layout-rules layout-rules-bad clock-report spare-report spare-report-placed \
-        spare-report-bad spare-map route-pictures
+.PHONY: cts route final eco layout-rules layout-rules-bad clock-report clock-paths clock-paths-bad \
+        spare-report spare-report-placed spare-report-bad spare-map route-pictures
 
 # ---------------------------------------------------------------- clock tree
 cts: place
@@ -107,6 +108,37 @@ clock-report: $(LAYOUT_TARGET)
 	            | tee $(ROUTE_REPORTS)/clock_$$corner.txt.part || exit 1; \
 	        mv $(ROUTE_REPORTS)/clock_$$corner.txt.part $(ROUTE_REPORTS)/clock_$$corner.txt; \
 	    done'
+
+clock_paths = CLOCK_CORNER=ss CLOCK_LIBS="$(CLOCK_CORNER_LIBS_ss)" CLOCK_LEFS="$(ROUTE_LEFS)" CLOCK_DEF=$(1) \
+	    CLOCK_SPEF=$(2) CLOCK_SDC=constraints/edrx_func.sdc \
+	    $(PIN) $(OPENROAD) -no_init -exit scripts/clock_paths.tcl \
+	    | grep -v "^\[INFO ODB\|STA-1140\|^OpenROAD\|^Features\|license"
+
+clock-paths: $(LAYOUT_TARGET)
+	@scripts/redo.sh $(STAMPS)/clock-paths "$(ROUTE_REPORTS)/clock_paths_ss.txt" \
+	    "$(LAYOUT_STAMP) $(LAYOUT_DEF) $(LAYOUT_SPEF) scripts/clock_paths.tcl constraints/edrx_func.sdc" -- \
+	    bash -o pipefail -c '$(call clock_paths,$(LAYOUT_DEF),$(LAYOUT_SPEF)) \
+	        | tee $(ROUTE_REPORTS)/clock_paths_ss.txt.part && \
+	        mv $(ROUTE_REPORTS)/clock_paths_ss.txt.part $(ROUTE_REPORTS)/clock_paths_ss.txt'
+
+# A layout without its parasitics and a copy whose clk net reaches no sink
+# must each stop the report on its FAIL line; this target passes only if
+# both do.
+CLOCK_PATHS_BAD := $(BUILD)/clock/clock_paths_bad
+
+clock-paths-bad: $(LAYOUT_TARGET)
+	@mkdir -p $(CLOCK_PATHS_BAD)
+	@sed '/^    - clk (/,/;\s*$$/c\    - clk ( PIN clk ) + USE CLOCK ;' $(LAYOUT_DEF) > $(CLOCK_PATHS_BAD)/no_sinks.def
+	@for case in no_spef no_sinks; do \
+	    if [ $$case = no_spef ]; then def=$(LAYOUT_DEF); spef=$(CLOCK_PATHS_BAD)/missing.spef; \
+	    else def=$(CLOCK_PATHS_BAD)/no_sinks.def; spef=$(LAYOUT_SPEF); fi; \
+	    verdict=$$($(call clock_paths,$$def,$$spef) | tail -1); \
+	    case "$$verdict" in \
+	        "clock_paths: FAIL"*) echo "clock-paths-bad, $$case: $$verdict" ;; \
+	        *) echo "clock-paths-bad: the $$case layout did not fail the report: $$verdict"; exit 1 ;; \
+	    esac; \
+	done; \
+	echo "clock-paths-bad: the report failed both bad layouts, as it must"
 
 # ---------------------------------------------------------------- spares
 # Every spare cluster with its tile, cells and tie net, and the largest
