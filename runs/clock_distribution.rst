@@ -357,7 +357,223 @@ reverse. The register slew limit of the sizing (CLOCK_SINK_SLEW, 0.20 ns
 at ss) was met on the estimate, and 7 leaves came out up to 0.007 ns over
 it after routing.
 
-12. Open
+12. Paths below the taps
+========================
+
+``make clock-paths`` (scripts/clock_paths.tcl) follows the ``clk`` net
+from the port through buffers, inverters and clock gates (CLK to GCLK) by
+connectivity, and times every stage at ss on the routed layout with the
+flow's extraction (6_final.spef), as the clock report does. A cell on the
+clock net whose output is open is a load cell and is counted apart from
+the paths. The report fails on a layout or parasitics it cannot read, on a
+clock that reaches no register, and on any cell that is neither a buffer,
+an inverter, a clock gate nor a sink, and ``make clock-paths-bad`` shows
+it failing without parasitics and on a copy whose ``clk`` net has no
+sinks. The three routed layouts traced are listed below.
+
+==============  ===================  ===========  ======  ================  =====  ============
+Layout          Source               Register     Cells   Earliest and      Load   Tree
+                                     mean (ss)    on      latest from the   cells
+                                                  paths   mean
+==============  ===================  ===========  ======  ================  =====  ============
+Release 1.3.1   ec42681, ECO layout  3.476 ns     3,118   -0.117/+0.148 ns  0      tree builder
+Folded default  flow of 1fa7f8a      3.598 ns     1,779   -0.083/+0.107 ns  0      tree builder
+Designed        eb2fb75              3.847 ns     3,101   -0.161/+0.129 ns  597    designed
+==============  ===================  ===========  ======  ================  =====  ============
+
+Each register mean equals the one the clock report gives for the same
+layout, because both take the rising arrival at the same 35,496 register
+clock pins, and the report checks that its walk reaches every
+register that the timer clocks from the port. In the stage tables below,
+Delay is the cell's own, from input to output, and Arrival is at the
+cell's output with the wire before it included. That wire takes 0.03 ns
+or less on every stage but the first, where the port's wire takes 0.09 to
+0.22 ns. Load is the driven net's capacitance, wire and pins, with the
+number of pins it drives.
+
+12.1 Release 1.3.1
+------------------
+
+The latest register of release 1.3.1 is
+``u_search.g_group[1].u_seg_read.read0_addr[24]$_DFF_P_``, at 3.623 ns.
+
+====  =====================================  =========  =========  ====  ==========  =========  ============
+No.   Cell                                   Master     Load (pF)  Pins  Delay (ns)  Slew (ns)  Arrival (ns)
+====  =====================================  =========  =========  ====  ==========  =========  ============
+port  clk                                               0.0284     1                 0.229      0.000
+1     clkbuf_0_clk                           inv_12     0.1212     1     0.180       0.116      0.356
+2     clkbuf_1_0_0_clk                       clkinv_16  0.1318     1     0.174       0.142      0.542
+3     clkbuf_2_0_0_clk                       clkinv_16  0.1584     3     0.218       0.178      0.774
+4     clkbuf_3_0_0_clk                       bufinv_8   0.0326     1     0.434       0.105      1.212
+5     clkbuf_4_0_0_clk                       inv_8      0.0368     1     0.092       0.050      1.306
+6     clkbuf_5_0_0_clk                       inv_16     0.1237     2     0.178       0.179      1.485
+7     clkbuf_6_0__f_clk                      buf_16     0.1093     3     0.335       0.187      1.826
+8     clkbuf_leaf_4_clk                      clkbuf_2   0.0056     1     0.252       0.068      2.081
+9     u_search.g_group[1].u_clk_gate.u_cell  sdlclkp_4  0.0128     2     0.337       0.102      2.419
+10    clkbuf_1_0_0__000651_                  buf_6      0.0208     1     0.216       0.085      2.635
+11    clkbuf_2_0_0__000651_                  inv_8      0.0540     1     0.096       0.061      2.732
+12    clkbuf_3_0_0__000651_                  clkinv_16  0.1692     4     0.175       0.174      2.909
+13    clkbuf_4_2_0__000651_                  inv_16     0.1836     2     0.174       0.134      3.091
+14    clkbuf_5_2__f__000651_                 clkinv_16  0.1506     4     0.200       0.160      3.306
+15    clkbuf_leaf_7__000651_                 buf_6      0.0496     13    0.311       0.168      3.622
+sink  clock pin                                                                      0.168      3.623
+====  =====================================  =========  =========  ====  ==========  =========  ============
+
+The earliest register is ``u_search.g_hyp[2].u_lane.ring[1056]$_DFF_P_``,
+at 3.358 ns.
+
+====  ==========================================  =========  =========  ====  ==========  =========  ============
+No.   Cell                                        Master     Load (pF)  Pins  Delay (ns)  Slew (ns)  Arrival (ns)
+====  ==========================================  =========  =========  ====  ==========  =========  ============
+port  clk                                                    0.0284     1                 0.229      0.000
+1     clkbuf_0_clk                                inv_12     0.1212     1     0.180       0.116      0.356
+2     clkbuf_1_0_0_clk                            clkinv_16  0.1318     1     0.174       0.142      0.542
+3     clkbuf_2_0_0_clk                            clkinv_16  0.1584     3     0.218       0.178      0.774
+4     clkbuf_3_1_0_clk                            inv_6      0.0425     1     0.211       0.145      0.989
+5     clkbuf_4_1_0_clk                            clkinv_16  0.1571     2     0.217       0.178      1.207
+6     clkbuf_5_1__f_clk                           clkinv_8   0.1010     2     0.235       0.182      1.457
+7     clkbuf_leaf_1_clk                           buf_16     0.1046     2     0.331       0.180      1.790
+8     u_search.g_hyp[2].u_lane.u_clk_gate.u_cell  sdlclkp_4  0.0100     1     0.368       0.091      2.161
+9     clkbuf_0__000645_                           buf_12     0.0545     3     0.242       0.115      2.404
+10    clkbuf_2_0_0__000645_                       inv_4      0.0526     1     0.148       0.112      2.553
+11    clkbuf_3_0_0__000645_                       clkinv_16  0.1434     3     0.181       0.152      2.736
+12    clkbuf_4_0_0__000645_                       inv_16     0.1581     3     0.153       0.109      2.898
+13    clkbuf_5_2__f__000645_                      clkinv_16  0.1221     9     0.168       0.132      3.070
+14    clkbuf_leaf_19__000645_                     buf_6      0.0443     16    0.286       0.152      3.358
+sink  clock pin                                                                           0.152      3.358
+====  ==========================================  =========  =========  ====  ==========  =========  ============
+
+The two paths part after stage 3, and the 0.265 ns between them arises
+above the clock gates. The latest register reaches its gate (group 1) at
+2.082 ns, through one stage more than the earliest, whose lane gate it
+reaches at 1.793 ns. That stage is a bufinv_8 of 0.434 ns on 0.033 pF
+(stage 4), and a clkbuf_2 of 0.252 ns drives the gate (stage 8). Below
+the gates both paths take six cells and 1.20 ns.
+
+12.2 Designed tree
+------------------
+
+The latest register of the designed layout is
+``u_search.g_hyp[3].u_lane.ring[0]$_DFF_P_``, at 3.975 ns. Stage 8 is its
+tap.
+
+====  ===============================================  =========  =========  ====  ==========  =========  ============
+No.   Cell                                             Master     Load (pF)  Pins  Delay (ns)  Slew (ns)  Arrival (ns)
+====  ===============================================  =========  =========  ====  ==========  =========  ============
+port  clk                                                         0.0131     1                 0.117      0.000
+1     clk_root                                         clkinv_4   0.0418     1     0.178       0.137      0.267
+2     clk_trunk_0                                      clkinv_16  0.1699     1     0.206       0.179      0.475
+3     clk_trunk_1                                      clkinv_16  0.1831     1     0.248       0.205      0.744
+4     clk_top                                          clkinv_16  0.3393     2     0.360       0.334      1.128
+5     clk_top_1                                        clkinv_16  0.2305     2     0.353       0.267      1.506
+6     clk_top_1_1                                      clkinv_16  0.2071     2     0.301       0.224      1.825
+7     clk_top_1_1_0                                    clkinv_16  0.6104     9     0.572       0.605      2.416
+8     clk_tap_r020a                                    clkinv_16  0.3315     29    0.563       0.364      3.009
+9     u_search.g_hyp[3].u_lane.u_clk_gate.u_cell_r010  sdlclkp_4  0.0439     3     0.566       0.230      3.585
+10    clk_leaf_r020_g02_010_2                          clkbuf_16  0.0806     24    0.385       0.149      3.971
+sink  clock pin                                                                                0.149      3.975
+====  ===============================================  =========  =========  ====  ==========  =========  ============
+
+The earliest register is ``u_search.g_hyp[0].u_lane.ring[5497]$_DFF_P_``,
+at 3.686 ns.
+
+====  ===============================================  =========  =========  ====  ==========  =========  ============
+No.   Cell                                             Master     Load (pF)  Pins  Delay (ns)  Slew (ns)  Arrival (ns)
+====  ===============================================  =========  =========  ====  ==========  =========  ============
+port  clk                                                         0.0131     1                 0.117      0.000
+1     clk_root                                         clkinv_4   0.0418     1     0.178       0.137      0.267
+2     clk_trunk_0                                      clkinv_16  0.1699     1     0.206       0.179      0.475
+3     clk_trunk_1                                      clkinv_16  0.1831     1     0.248       0.205      0.744
+4     clk_top                                          clkinv_16  0.3393     2     0.360       0.334      1.128
+5     clk_top_0                                        clkinv_16  0.2152     2     0.341       0.251      1.493
+6     clk_top_0_0                                      clkinv_16  0.2054     2     0.293       0.219      1.801
+7     clk_top_0_0_1                                    clkinv_16  0.5958     9     0.559       0.591      2.377
+8     clk_tap_r003b                                    clkinv_16  0.1902     17    0.443       0.265      2.842
+9     u_search.g_hyp[0].u_lane.u_clk_gate.u_cell_r019  sdlclkp_2  0.0167     3     0.454       0.165      3.300
+10    clk_leaf_r003_g08_019_1                          clkbuf_4   0.0324     9     0.385       0.172      3.685
+sink  clock pin                                                                                0.172      3.686
+====  ===============================================  =========  =========  ====  ==========  =========  ============
+
+Both paths pass ten cells of the same masters down to the tap, and they
+differ in the loads of their tap and gate levels. They reach their taps within 0.047 ns of each
+other. The latest tap drives 29 pins (0.332 pF) in 0.563 ns, against 17
+pins (0.190 pF) in 0.443 ns, and its gate copy is a sdlclkp_4 of
+0.566 ns, against a sdlclkp_2 of 0.454 ns. The leaf drivers take
+0.385 ns on both. The slowest stage of either path is the node above the
+tap (0.56 to 0.57 ns), which drives about 0.60 pF at an output slew near
+0.6 ns.
+
+12.3 Folded default
+-------------------
+
+The folded default has the tree builder's tree, as release 1.3.1 has.
+Its two paths are summed up below.
+
+=========================  =================================  ==================================
+Figure                     Latest                             Earliest
+=========================  =================================  ==================================
+Register                   ``u_frame.u_first_path``           ``u_search.g_hyp[0].u_lane``
+                           ``.mul_frac[7]$_DFFE_PP_``         ``.ring[4319]$_DFF_P_``
+Arrival                    3.705 ns, +0.107 ns                3.516 ns, -0.083 ns
+Cells from the port        14                                 16
+Clock gate                 none                               lane 0 gate, stage 9, input at
+                                                              1.890 ns, 0.372 ns
+Below the gate             none                               7 cells, 1.254 ns
+Slowest stages             buf_12 (9 pins, 0.158 pF) 0.364    sdlclkp_4 0.372 ns, buf_16 (3 pins,
+                           ns, buf_2 (1 pin, 0.013 pF)        0.065 pF) 0.259 ns
+                           0.340 ns
+=========================  =================================  ==================================
+
+The latest register is ungated. Its path passes four buffers of light
+load (stages 7, 10, 11 and 13, 0.006 to 0.016 pF), with which the tree
+builder brings the ungated branches to the depth of the gated ones.
+
+12.4 Cells below the taps
+-------------------------
+
+The cells on each sink's path below its tap are counted in the designed
+layout as listed below.
+
+===================  =========  ================
+Cells below the tap  Registers  SRAM clock pins
+===================  =========  ================
+2                    35,496     0
+4                    0          20
+===================  =========  ================
+
+Every register sees exactly two cells below its tap, a gate-level cell
+(gate, copy or matched cell) and a leaf driver, so the equal depth that
+review finding 29 asks for holds on every register. Each SRAM clock pin
+sees the two SRAM inverters of its region, its gate and its buf_12, as
+section 15.6 of the plan builds them, and the 20 pins lie within 0.071 ns
+of the register mean (section 11).
+
+The tree builder's trees have no taps, so their cells are counted from
+the ``clk`` port, as listed below.
+
+=====================  =========  =========  ==============  ==============
+Cells from the port    Release    Release    Folded default  Folded default
+                       1.3.1,     1.3.1,     registers       SRAM pins
+                       registers  SRAM pins
+=====================  =========  =========  ==============  ==============
+12                     446        3          0               0
+13                     2,582      15         1,191           5
+14                     14,804     2          8,980           12
+15                     17,087     0          8,282           1
+16                     0          0          17,043          2
+17                     577        0          0               0
+=====================  =========  =========  ==============  ==============
+
+On both, the registers sit at four or five different depths, and depth
+does not decide arrival. In the folded default the earliest register lies
+16 cells deep and the latest 14.
+
+``make clock-paths`` was checked with ``make -n`` only. The three reports
+came from the script run directly on each layout with the target's
+settings. Only ss was traced. The paths at ff, and the sign-off's own
+extraction, were not.
+
+13. Open
 ========
 
 * 2.70 ns is missed after the structures of section 5. The layout at
