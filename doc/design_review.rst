@@ -747,11 +747,11 @@ covers it, and says where that cover is still open.
        and routed figures replace the estimates (specification 15.2 and
        15.10).
      - make stage-sweep and the run record, section 3, for the stage
-       figures, the budget with routed figures in section 6, and make
-       clock-report for the mean at ss. Open: the routed mean is 3.6 to
-       3.7 ns, so 2.70 ns is not met, and the stage table of the latest
-       and the earliest sink before and after is not recorded for a final
-       structure.
+       figures, the budget with routed figures in section 6, make
+       clock-report for the mean at ss, and make clock-paths for the stage
+       tables of the latest and the earliest sink of release 1.3.1 and of
+       the designed layout (section 12). Open: the routed mean of the
+       designed tree is 3.6 to 3.85 ns, so 2.70 ns is not met.
    * - 29
      - With the tree builder run below each gate alone, a lane copy of
        several hundred registers gets two local levels, a combiner copy
@@ -768,10 +768,11 @@ covers it, and says where that cover is still open.
        designed tree's post-tree hook does not rewire its levels
        (specification 15.5 and 15.6).
      - flow/clock_tree.tcl, which builds the levels, and make clock-report
-       at ss and ff on every register and SRAM clock pin. Open: the last
-       layout misses the 0.192 ns bound at -0.496 ns, with the SRAM pins
-       within 0.095 ns (section 8), and the count of cells below each tap
-       is not recorded.
+       at ss and ff on every register and SRAM clock pin, which passes on
+       the layout at eb2fb75 (0.161 ns at ss, 0.065 ns at ff, section 11).
+       make clock-paths counts the cells below each tap: 2 for every
+       register and 4 for every SRAM clock pin on that layout (section
+       12.4).
    * - 30
      - If the clock-gate monitor were locked with the testbench, its
        netlist form, which binds the 35 gate cells by their flattened
@@ -819,10 +820,11 @@ covers it, and says where that cover is still open.
        1.05 times the estimate in and outside the band, so no band
        factor). flow/clock_trim.tcl with its before-and-after table
        clock_trim.txt, and make clock-report on the routed layout at ss
-       and ff, for the trim. Open: the trim table of a closed layout is
-       not recorded. On the last layout the trim resized 320 cells, could
-       not slow the early lane sinks under light leaves, and its hold
-       repair added 1,919 buffers (section 8).
+       and ff, for the trim. On the layout at eb2fb75, which meets the
+       bound, the trim resized 445 cells and added no hold buffers, and its
+       table is in section 13. On the earlier layout of section 8 it could
+       not slow the early lane sinks and its hold repair added 1,919
+       buffers.
 
 The latency target is not met by any structure built so far, and the
 default flow keeps the tree builder's tree until a designed tree beats it

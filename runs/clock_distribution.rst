@@ -573,7 +573,76 @@ came from the script run directly on each layout with the target's
 settings. Only ss was traced. The paths at ff, and the sign-off's own
 extraction, were not.
 
-13. Open
+13. Trim table
+==============
+
+The trim of the layout at eb2fb75 (flow/clock_trim.tcl, after detailed
+routing, extracted as the clock report extracts) wrote the table below to
+clock_trim.txt. Each row is one tap with its sinks' offsets from the
+register mean at ss before and after, and the masters of the tap and of
+the region's SRAM inverters. The trim also resizes the gate-level, leaf
+and load cells of sinks more than 0.05 ns from the mean, which the table
+counts in its first line only.
+
+::
+
+    Clock trim at ss: register mean 3.800 ns before, 3.845 ns after; 445 cells resized
+
+    region   sinks  before: mean, min, max        after: mean, min, max         tap before, after     SRAM before, after
+    r000a         1  -0.160 -0.160 -0.160          +0.049 +0.049 +0.049          clkinv_2  clkinv_2   clkinvlp_4 clkinvlp_4
+    r001a       874  -0.039 -0.141 +0.031          -0.052 -0.147 +0.023          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r008a      1089  -0.064 -0.147 -0.009          -0.009 -0.088 +0.052          clkinv_16 clkinv_16  -         -
+    r009a       818  -0.021 -0.116 +0.071          +0.004 -0.070 +0.048          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r009b      1001  -0.044 -0.170 +0.001          -0.036 -0.139 +0.014          clkinv_16 clkinv_16  -         -
+    r002a       910  -0.030 -0.086 +0.066          -0.002 -0.083 +0.048          clkinv_16 clkinv_16  -         -
+    r003a      1048  -0.035 -0.106 +0.077          -0.000 -0.077 +0.063          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r003b       572  -0.011 -0.101 +0.143          -0.046 -0.161 +0.046          clkinv_16 clkinv_16  -         -
+    r010a       875  -0.024 -0.092 +0.051          +0.010 -0.045 +0.069          clkinv_16 clkinv_16  clkinv_4  clkinv_4
+    r010b       739  +0.008 -0.043 +0.029          -0.018 -0.060 +0.003          clkinv_8  clkinv_8   -         -
+    r011a       875  +0.060 -0.000 +0.101          +0.037 -0.065 +0.076          clkinv_16 clkinv_16  -         -
+    r011b       703  +0.042 -0.011 +0.105          +0.020 -0.047 +0.080          clkinv_16 clkinv_16  -         -
+    r016a       491  -0.016 -0.090 +0.126          -0.031 -0.083 +0.056          inv_12    inv_12     -         -
+    r016b       432  -0.003 -0.055 +0.077          -0.004 -0.047 +0.051          clkinv_8  clkinv_8   -         -
+    r017a       543  -0.068 -0.150 +0.049          -0.055 -0.134 +0.063          clkinv_16 clkinv_16  clkinvlp_4 clkinvlp_4
+    r017b       267  +0.030 -0.082 +0.113          -0.072 -0.145 +0.085          inv_12    clkinv_16  -         -
+    r024a         1  -0.127 -0.127 -0.127          -0.071 -0.071 -0.071          clkinv_2  clkinv_2   clkinv_2  clkinv_2
+    r025a       268  -0.019 -0.061 +0.087          -0.025 -0.073 +0.061          inv_12    inv_12     clkinv_2  clkinv_2
+    r018a       728  -0.013 -0.078 +0.089          -0.022 -0.080 +0.076          clkinv_16 clkinv_16  clkinv_4  clkinv_4
+    r018b       545  -0.012 -0.098 +0.050          -0.011 -0.072 +0.064          clkinv_16 clkinv_16  -         -
+    r019a       654  +0.038 -0.029 +0.135          +0.014 -0.087 +0.101          clkinv_16 clkinv_16  -         -
+    r019b       331  +0.031 -0.021 +0.100          +0.013 -0.063 +0.055          clkinv_16 clkinv_16  -         -
+    r026a       724  -0.032 -0.097 +0.057          -0.027 -0.057 +0.056          clkinv_16 clkinv_16  -         -
+    r027a       290  +0.044 -0.027 +0.130          +0.025 -0.049 +0.108          inv_12    inv_12     clkinv_2  clkinv_2
+    r027b       766  -0.025 -0.105 +0.043          +0.007 -0.069 +0.065          clkinv_16 clkinv_16  -         -
+    r004a      1462  +0.014 -0.038 +0.085          +0.030 -0.022 +0.101          clkinv_16 clkinv_16  -         -
+    r005a       701  -0.011 -0.070 +0.040          +0.021 -0.042 +0.099          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r005b       727  -0.067 -0.125 -0.018          -0.013 -0.056 +0.048          clkinv_16 clkinv_8   -         -
+    r012a       992  +0.032 -0.043 +0.085          +0.046 -0.030 +0.098          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r012b       600  +0.002 -0.044 +0.095          +0.016 -0.038 +0.056          clkinv_16 clkinv_16  -         -
+    r013a       808  -0.010 -0.081 +0.131          -0.009 -0.063 +0.067          clkinv_16 clkinv_16  -         -
+    r013b       653  -0.027 -0.063 +0.082          -0.003 -0.034 +0.075          clkinv_16 clkinv_16  -         -
+    r006a       320  -0.042 -0.110 -0.014          -0.040 -0.109 +0.015          inv_12    inv_12     clkinv_4  clkinv_4
+    r014a       928  -0.022 -0.094 +0.031          -0.012 -0.084 +0.032          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r014b       762  -0.019 -0.115 +0.034          -0.029 -0.130 +0.005          clkinv_16 clkinv_16  -         -
+    r015a      1686  +0.051 -0.070 +0.088          +0.034 -0.087 +0.071          clkinv_16 clkinv_16  clkinv_4  clkinv_4
+    r020a       653  +0.091 +0.018 +0.149          +0.057 -0.013 +0.118          clkinv_16 clkinv_16  clkinv_4  clkinv_4
+    r020b       877  +0.080 +0.016 +0.127          +0.049 -0.027 +0.097          clkinv_16 clkinv_16  -         -
+    r021a       921  +0.026 -0.019 +0.108          +0.012 -0.032 +0.062          clkinv_16 clkinv_16  -         -
+    r021b       558  +0.051 -0.012 +0.129          +0.000 -0.048 +0.065          clkinv_16 clkinv_16  -         -
+    r028a       651  +0.101 -0.010 +0.161          -0.009 -0.052 +0.060          clkinv_16 clkinv_16  -         -
+    r028b      1145  +0.021 -0.040 +0.151          -0.021 -0.082 +0.069          clkinv_16 clkinv_16  -         -
+    r029a      1072  +0.063 -0.002 +0.087          +0.035 -0.030 +0.060          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r022a      1095  -0.011 -0.050 +0.044          -0.008 -0.045 +0.038          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r022b       980  -0.016 -0.083 +0.055          -0.025 -0.075 +0.051          clkinv_16 clkinv_16  -         -
+    r023a       457  -0.019 -0.136 +0.041          +0.000 -0.099 +0.050          clkinv_16 clkinv_16  clkinv_2  clkinv_2
+    r023b      1175  -0.035 -0.102 +0.042          -0.009 -0.113 +0.107          clkinv_16 clkinv_16  -         -
+    r030a       748  -0.068 -0.103 -0.011          -0.003 -0.069 +0.046          inv_12    inv_12     clkinv_4  clkinv_4
+
+After the trim every region lies within -0.161 and +0.118 ns of the mean
+(the clock report gives -0.161 and +0.128 ns after the final stages). The
+regions of one sink (r000a and r024a) hold only an SRAM gate.
+
+14. Open
 ========
 
 * 2.70 ns is missed after the structures of section 5. The layout at
