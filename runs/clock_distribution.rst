@@ -642,7 +642,57 @@ After the trim every region lies within -0.161 and +0.118 ns of the mean
 (the clock report gives -0.161 and +0.128 ns after the final stages). The
 regions of one sink (r000a and r024a) hold only an SRAM gate.
 
-14. Open
+14. Sign-off checks and power
+=============================
+
+The designed layout at eb2fb75 and the default flow's layout on the
+folded sources (flow of 1fa7f8a) were taken through the sign-off's
+clocks, slack and power checks alone (``signoff run signoff/edrx.toml
+--only ...`` with its own --out, in worktrees of those commits). No whole
+sign-off ran on either. Release 1.3.1's figures are those of its whole
+sign-off (run record Release 1.3.1). The results are listed below.
+
+==============================  ==============  ================  ================
+Figure                          Release 1.3.1   Folded, default   Designed tree
+                                (ec42681)       tree (1fa7f8a)    (eb2fb75)
+==============================  ==============  ================  ================
+Sign-off clocks                 pass            pass, 16 of 16    pass, 16 of 16
+Clock check latency, ss         3.564 ns        3.667 ns          4.042 ns
+Clock check latency, ff         not recorded    1.429 ns          1.585 ns
+Register clock slew             not recorded    123.3 ps          130.0 ps
+Sign-off slack                  pass            pass, 45 of 45    pass, 45 of 45
+Setup at ss                     +0.309 ns       +0.379 ns         +0.267 ns
+Hold at ff                      +0.100 ns       +0.084 ns         +0.052 ns
+Clock power (limit 13.50 mW)    13.50 mW        11.71 mW          21.82 mW
+Cell power (goal 37.0 mW)       35.31 mW        33.18 mW          43.34 mW
+Block power (goal 115 mW)       100.72 mW       98.59 mW          108.75 mW
+==============================  ==============  ================  ================
+
+The designed tree misses the clock power limit by 8.3 mW and the cell
+power goal by 6.3 mW. The instances of the power check, summed by the
+tree's own cell names, show where it goes (mW, workload at ss):
+
+====================================  =====  =======
+Cells                                 Count  Power
+====================================  =====  =======
+Leaf drivers (clk_leaf)               2,073  7.91
+Taps (clk_tap)                        48     3.59
+Load cells (clk_load, clk_load_tap)   597    2.86
+Matched cells (clk_match)             140    1.99
+Top tree (clk_top)                    15     1.97
+Gate copies and original gates        762    2.66
+SRAM inverters, trunk and root        43     0.38
+====================================  =====  =======
+
+Every gate copy and matched cell takes the full clock on its CLK pin in
+every cycle, and the one-depth rule doubles the leaf drivers (2,073
+against 1,036 leaves in the default tree), most of them clkbuf_16. The
+load cells that close the skew bound cost 2.86 mW on their own.
+scripts/power_breakdown.py stops on the designed layout (a load cell has
+no sink below it), so the breakdown above was summed from the power
+check's instance table directly.
+
+15. Open
 ========
 
 * 2.70 ns is missed after the structures of section 5. The layout at
@@ -656,5 +706,9 @@ regions of one sink (r000a and r024a) hold only an SRAM gate.
   little below 0.20 ns would leave room for routing, and has not been run.
 * The own proof does not follow gate copies or load cells; the gates are
   not yet split per region in the RTL (the plan's fallback).
-* Power of the designed tree with its load cells, and a whole sign-off,
-  are not recorded.
+* The designed tree draws 21.82 mW of clock power against the 13.50 mW
+  limit and the default tree's 11.71 mW (section 14), and its sign-off
+  clock latency is 4.04 ns against 3.67 ns. It therefore fails both
+  targets of the job, and the default stays the tree builder's tree.
+* No whole sign-off ran on the designed layout. scripts/power_breakdown.py
+  stops on its load cells.
