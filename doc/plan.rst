@@ -1715,29 +1715,32 @@ at ss from clock to output before any load. Balance costs latency too,
 because the light branches come early and can only be slowed to the mean,
 which raised the mean by 0.04 to 0.09 ns.
 
-The targets of the designed tree are listed below against its last layout
-(run record Clock distribution, section 8), on which no whole sign-off was
-run.
+Load cells bring every node above the taps and every gate-level cell to
+the same load (run record Clock distribution, section 10). They close the
+skew bound, and raise the mean by about 0.15 ns. The targets of the
+designed tree are listed below against its layout at commit eb2fb75 (run
+record Clock distribution, sections 11 and 14), on which the sign-off's
+clocks, slack and power checks ran alone and no whole sign-off ran.
 
 =============================================  ===========  ===================================
-Target                                         Limit        Last layout
+Target                                         Limit        Designed layout (eb2fb75)
 =============================================  ===========  ===================================
-Mean register latency at ss (clock report)     <= 2.70 ns   3.693 ns (1.404 ns at ff)
-Every register and SRAM clock pin to the mean  <= 0.192 ns  -0.496 to +0.233 ns at ss, SRAM
-                                                            pins within 0.095 ns
-Setup at ss, hold at ss and ff                 >= 0         flow only: setup +0.200 ns at ss,
-                                                            hold +0.135 ns at ff
-Clock network power, workload at ss            <= 13.50 mW  not measured
-Cell power, workload at ss                     <= 35.31 mW  not measured
+Mean register latency at ss (clock report)     <= 2.70 ns   3.847 ns (1.614 ns at ff)
+Every register and SRAM clock pin to the mean  <= 0.192 ns  0.161 ns at ss, 0.065 ns at ff
+Setup at ss, hold at ss and ff (sign-off)      >= 0         +0.267 ns at ss, +0.052 ns at ff
+Clock network power, workload at ss            <= 13.50 mW  21.82 mW
+Cell power, workload at ss                     <= 35.31 mW  43.34 mW
 Every other check of release 1.3.1             as at 1.3.1  not run
 =============================================  ===========  ===================================
 
-The 2.70 ns target is not met by any structure built so far. The routed
-register means of the six structures tried lie between 3.605 and
-4.019 ns at ss (run record Clock distribution, section 5), all above the
-3.476 ns of the tree builder's tree and about 1 ns above the target, and
-the last layout also misses the 0.192 ns bound. The default flow therefore
-keeps the tree builder's tree, and the views, the integration notes and
-the insertion delays stay those of release 1.3.1. If three different,
-well-founded structures miss 2.70 ns, the best figure is listed with what
-limits it, and the release goes on.
+Neither the 2.70 ns target nor the power limit is met. The routed
+register means of the structures tried lie between 3.605 and 4.019 ns at
+ss before the load cells and at 3.847 ns with them, all above the tree
+builder's 3.476 ns at release 1.3.1 and 3.598 ns on the folded sources.
+The one depth below every tap costs power in every cycle: each gate copy
+and matched cell is clocked whether or not its group is enabled, and the
+leaf drivers are twice as many as in the tree builder's tree. The default
+flow therefore keeps the tree builder's tree, and the views, the
+integration notes and the insertion delays stay those of release 1.3.1.
+If three different, well-founded structures miss 2.70 ns, the best figure
+is listed with what limits it, and the release goes on.
