@@ -688,9 +688,12 @@ Every gate copy and matched cell takes the full clock on its CLK pin in
 every cycle, and the one-depth rule doubles the leaf drivers (2,073
 against 1,036 leaves in the default tree), most of them clkbuf_16. The
 load cells that close the skew bound cost 2.86 mW on their own.
-scripts/power_breakdown.py stops on the designed layout (a load cell has
-no sink below it), so the breakdown above was summed from the power
-check's instance table directly.
+The table above was summed from the power check's instance table by
+the tree's cell names. scripts/power_breakdown.py first stopped on this
+layout, because a load cell has no sink below it; it now lists load cells
+in a row of their own (2.86 mW), and gives every gate copy and matched
+cell a domain row of its own. Its sums agree with the power check within
+0.1%, and its output on the default tree's run is unchanged.
 
 15. Open
 ========
@@ -710,5 +713,4 @@ check's instance table directly.
   limit and the default tree's 11.71 mW (section 14), and its sign-off
   clock latency is 4.04 ns against 3.67 ns. It therefore fails both
   targets of the job, and the default stays the tree builder's tree.
-* No whole sign-off ran on the designed layout. scripts/power_breakdown.py
-  stops on its load cells.
+* No whole sign-off ran on the designed layout.

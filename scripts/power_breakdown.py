@@ -498,6 +498,7 @@ def main():
                        for sink in ("registers", "macro clock pins")]
     domain_rows = {domain: [0, 0, 0.0, 0, 0.0, 0, 0.0] for domain in domains}
     trunk = {port: [0, 0.0] for port in clock_ports}
+    load_cells = [0, 0.0]
     for (name, pin), domain in domain_of.items():
         row = domain_rows[domain]
         if kinds[name] == "flop":
@@ -514,6 +515,10 @@ def main():
             else:
                 row[5] += 1
                 row[6] += watts(name)
+        elif not below_domains[name]:
+            # load cell of a designed tree: a clock cell with no sink below it
+            load_cells[0] += 1
+            load_cells[1] += watts(name)
         else:
             port = clock_root(input_net(name))
             trunk[port][0] += 1
@@ -534,10 +539,12 @@ def main():
     for port, (count, port_watts) in trunk.items():
         if count:
             rows.append([f"{port}, shared tree", "", "", "", "", "", count, mw(port_watts), ""])
+    if load_cells[0]:
+        rows.append(["load cells", "", "", "", "", "", load_cells[0], mw(load_cells[1]), ""])
     sums = [sum(row[index] for row in domain_rows.values()) for index in range(7)]
     rows.append(["Total", sums[0], sums[1], mw(sums[2]), sums[3], mw(sums[4]),
-                 sums[5] + sum(count for count, _ in trunk.values()),
-                 mw(sums[6] + sum(port_watts for _, port_watts in trunk.values())), ""])
+                 sums[5] + sum(count for count, _ in trunk.values()) + load_cells[0],
+                 mw(sums[6] + sum(port_watts for _, port_watts in trunk.values()) + load_cells[1]), ""])
     tables["domains"] = table(
         "Flip-flops and clock power by clock domain are listed below, in mW. Open is the time "
         "the gate's GATE pin is high.",
