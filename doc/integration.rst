@@ -344,8 +344,9 @@ the clock at the block's registers, not from the clock pin. Once the tree is
 built, the constraints give each port delay a reference pin,
 the register clock pin nearest the mean latency of its clock. An input
 delay of 3.8 ns on the samples thus means that the data must reach the west
-pins 3.8 ns after the ``clk`` edge reaches the block's registers, which is
-about 3.17 ns after it reaches the ``clk`` pin at ss.
+pins 3.8 ns after the ``clk`` edge reaches the block's registers, that is,
+the corner's mean register latency (Section 5.1) plus 3.8 ns after the edge
+reaches the ``clk`` pin.
 
 The chip's tree must therefore treat the ``clk`` pin as a sink with an
 insertion delay equal to the mean register latency of the corner, and

@@ -142,7 +142,7 @@ Offset  Register        Bits    Field          Meaning
 0x058   TIMESTAMP       23:0    CHIP           Last rx_timestamp
 0x05C   PHR             18:0    BITS           Last PHR as corrected, p0 in bit 0
 0x05C   PHR             24      OK             It passed
-0x05C   PHR             25      CORRECTED      A single error was corrected
+0x05C   PHR             25      CORRECTED      A single error was corrected in a PHR that passed
 0x060   FRAMES          15:0    COUNT          Frames ended (rx_last beats)
 0x060   FRAMES          31:16   ERRORS         Of these, with rx_error
 0x064   SEARCH_STATS    15:0    DETECTIONS     Changes of state from SEARCH to SFD

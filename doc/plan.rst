@@ -63,8 +63,9 @@ index. Words are never refused, so the input needs no flow control.
 2.2 Search and accumulation
 ---------------------------
 
-A search starts when the receiver enters the search state (Section 3). The
-first word accepted on the bus stage after that start begins symbol 0 of
+A search starts when the state enters SEARCH from IDLE (Section 3). It goes
+on unchanged through SFD and through a return to SEARCH on the SFD timeout.
+The first word accepted on the bus stage after that start begins symbol 0 of
 the search, and its chip 0 is bin 0. Its chip index is the search's start
 chip, a_s. Every later chip a belongs to bin n = (a - a_s) mod 496 of
 symbol m = floor((a - a_s) / 496). Because 496 = 62 x 8, a word never
@@ -348,8 +349,11 @@ than 0 is a double error and fails the PHR. The PHR also fails when the
 rate field is neither 01 (0.85 Mb/s) nor 10 (6.81 Mb/s), or when the length
 is 0.
 
-These check sets agree with public simulation code of the standard. The
-standard's own table was not available for comparison.
+C0 to C4 agree with public simulation code of the standard, which takes C5
+over the 13 data bits alone. A PHR from such a transmitter whose C0 to C4
+have odd parity is therefore taken here for a single error in C5. The
+standard's own table was not available for comparison, and the difference
+is listed as an open item.
 
 2.12 Payload and RS decoding
 ----------------------------
