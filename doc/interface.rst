@@ -71,6 +71,18 @@ disable or an APB reset, ends with a termination beat (``rx_valid``,
 ``rx_last`` and ``rx_error`` high, ``rx_data`` zero). A core reset drives
 every ``rx_*`` output low at once and sends no termination beat.
 
+The latest beats are listed below, counted from the cycle of the event at
+the pins or in the core.
+
+=====================================  ======================================  ===========
+Beat                                   Counted from                            Cycles
+=====================================  ======================================  ===========
+Every byte of an RS block              Input word with the block's last chip   350 at most
+Termination beat after a failed PHR    Input word with the PHR's last chip     4 at most
+Termination beat after a disable       First cycle of the synchronized enable  exactly 3
+                                       low (Section 4.4)
+=====================================  ======================================  ===========
+
 3. Registers
 ============
 
@@ -255,7 +267,7 @@ APB write to a register while its transfer is in flight    The new value follows
 Configuration write while enabled                          Takes effect at the next IDLE
 CTRL.ENABLE cleared during a search or frame               IDLE at once, stream closed, lanes cleared
 CTRL.ENABLE set while a transfer is pending                Core enabled after the acknowledge
-Frame arrives while the previous payload is decoded        Search restarts after rx_last; its preamble is missed until then
+Frame arrives while the previous payload is decoded        Search restarts with the first word at the pins in or after the rx_last cycle, or the cycle before it after a failed PHR; the preamble is missed until then
 Group fills while the other group is still read            Cannot occur: a group takes 3,307 cycles, a readout about 420
 Profile refresh after the SFD match                        Discarded; profile and timestamp frozen
 Group detects while the state is SFD (a refresh)           Profile refreshed, symbol count restarted, not counted

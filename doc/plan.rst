@@ -347,7 +347,9 @@ clean PHR. Q = 1 is a single error: S = 0 flips C5, S = 2^k flips C_k, and
 S = v_i flips p_i, while any other S fails the PHR. Q = 0 with S other
 than 0 is a double error and fails the PHR. The PHR also fails when the
 rate field is neither 01 (0.85 Mb/s) nor 10 (6.81 Mb/s), or when the length
-is 0.
+is 0. The result is ready at most 1 cycle after the cycle in which the input
+word holding the last chip of symbol 18 is at the input pins, and the
+termination beat of a failed PHR follows 3 cycles after the result.
 
 C0 to C4 agree with public simulation code of the standard, which takes C5
 over the 13 data bits alone. A PHR from such a transmitter whose C0 to C4
@@ -386,7 +388,10 @@ positions and the values by Forney. A block fails when the locator degree
 exceeds 4 or when the number of roots among the sent positions differs
 from the degree, and it is then passed on uncorrected. Up to 4 symbol
 errors a block are corrected. The decoder is serial and corrects a block
-while the next one is received.
+while the next one is received. Every byte of a block leaves at most 350
+cycles after the cycle in which the input word holding the block's last
+chip is at the input pins, at either data rate, and pauses in the input
+never lengthen this.
 
 2.13 Byte output
 ----------------
@@ -397,7 +402,10 @@ the frame's last byte, and ``rx_error`` is high with it when a block failed.
 Every ``rx_sfd`` is followed by exactly one ``rx_last``. A frame that ends
 without a good byte stream (a failed PHR, a disabled receiver or an APB
 reset after ``rx_sfd``) is closed by one termination beat: ``rx_valid``,
-``rx_last`` and ``rx_error`` high with ``rx_data`` zero.
+``rx_last`` and ``rx_error`` high with ``rx_data`` zero. When the
+synchronized enable falls while a byte stream is open, the termination beat
+is at the output pins exactly 3 cycles after the first cycle in which the
+synchronized enable is low.
 
 3. Receiver control
 ===================
@@ -423,9 +431,15 @@ each) pass after the latest detecting group's result without a match, the
 detector is disarmed and the state returns to SEARCH. An SFD_TIMEOUT of 0
 disables this timeout (Section 14). The SFD match moves the state to PHR
 and stops the search. A good PHR moves it to PAYLOAD, and a failed one
-ends the frame with a termination beat. After the frame's
-``rx_last`` the state passes through IDLE for at least one cycle and then
-returns to SEARCH, which starts a new search (Section 2.2).
+ends the frame with a termination beat. After a frame that ends with its
+last byte, the state is IDLE in the cycle after the one in which
+``rx_last`` is at the pins and SEARCH from the cycle after that, and the
+first word accepted at the pins in or after the ``rx_last`` cycle begins the
+new search (Section 2.2). After a failed PHR the state is IDLE from two
+cycles before the termination beat to the beat's cycle and SEARCH from the
+cycle after it, and the first word accepted at the pins in or after the
+cycle before the beat begins the new search. In both cases IDLE lasts
+longer while the enable is low or a configuration transfer is requested.
 
 When the synchronized enable falls, the core goes to IDLE at once from any
 state, abandons the search and the frame, and closes an open byte stream
