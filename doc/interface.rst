@@ -138,7 +138,7 @@ Offset  Register        Bits    Field          Meaning
 0x04C   DET_SUM         18:0    SUM            Last group's profile sum
 0x050   SEARCH_CYCLES   7:0     LAST           Last group: cycles from its last word to result
 0x050   SEARCH_CYCLES   15:8    MAX            Largest LAST since the core reset
-0x054   FIRST_PATH      8:0     BIN            First path of the active profile
+0x054   FIRST_PATH      8:0     BIN            First path of the profile in use by the SFD detector
 0x058   TIMESTAMP       23:0    CHIP           Last rx_timestamp
 0x05C   PHR             18:0    BITS           Last PHR as corrected, p0 in bit 0
 0x05C   PHR             24      OK             It passed
@@ -267,7 +267,7 @@ Symbol count passes 255 with SFD_TIMEOUT of 0              The count wraps to 0 
 SEARCH_STATS read in the cycle of a count                  Old or new value, both fields from one cycle, new value within 16 pclk cycles
 CTRL.ENABLE cleared or APB reset while in SFD              IDLE at once, neither counter changes
 Write to SEARCH_STATS                                      apb_pslverr, nothing changes
-Two lanes with equal peaks                                 Lower hypothesis wins
+Two lanes with equal peaks                                 Smaller abs(DRIFT_h) wins, then lower h
 Equal peaks within a lane                                  Lower code offset wins
 =========================================================  ==============================================
 

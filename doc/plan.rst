@@ -148,8 +148,10 @@ through all of these.
 -------------
 
 Each lane finds its peak, the largest C(h, t) over t, taking the lowest t on
-a tie. The winner is the lane with the largest peak, taking the lowest h on
-a tie. Its offset is the code phase t_p. The profile sum is
+a tie. The winner is the lane with the largest peak. Among lanes with equal
+peaks the one with the smallest abs(d(h)) wins, and among those the lowest
+h, so that a frame without drift whose pulses straddle two chips stays on
+the zero step. Its offset is the code phase t_p. The profile sum is
 
     Sigma = sum over n of P(h, n)
 
@@ -217,21 +219,46 @@ in bins is
 
 and the symbol is taken to start at the chip
 
-    b(m) = a_g + 496 m + f + o(m)     (modulo 2^24)
+    b(m) = a_g + 496 m + f + o(m) + K     (modulo 2^24)
 
-where a_g is the chip index of the group's first chip. The SFD detector
-uses b(m) for its symbol windows, so the last chip of symbol m is
-b(m + 1) - 1 and its length is 495, 496 or 497 chips.
+where a_g is the chip index of the group's first chip and K is the
+correction of the early/late loop below, 0 where the profile takes effect.
+The SFD detector uses b(m) for its symbol windows, so the last chip of
+symbol m is b(m + 1) - 1.
+
+The drift steps are 1/2 bin a segment (126 ppm) apart, so the winning step
+leaves a residual drift of up to 63 ppm, which moves the pulses by more
+than a chip in the 30 to 70 symbols between a group and the end of the SFD.
+An early/late loop in the SFD detector removes it. For every symbol the
+detector forms, besides the signal energy Es(m) of Section 2.9, the signal
+energies of the window taken one chip early and one chip late,
+
+    Ee(m) = sum of ws(q + 1) x e(b(m) + q)
+
+    El(m) = sum of ws(q - 1) x e(b(m) + q)
+
+over the chips of the symbol with offset q = a - b(m) below 496, where
+ws(p) = w(p mod 16) when 0 <= p <= 495 and abs(c(p div 16)) = 1, and
+ws(p) = 0 otherwise (17 bits each). A counter U is updated after the
+decision of every symbol m decided 1. It is incremented when
+El(m) > Es(m) and El(m) > Ee(m), and decremented when Ee(m) > Es(m) and
+Ee(m) > El(m). When U reaches +2, K is incremented, which moves the end of
+symbol m + 1 and every later boundary one chip later, and U returns to 0.
+When U reaches -2, K is decremented in the same way. Both U and K are 0
+when the detector is armed and where a new profile takes effect (Section
+2.9), and the decision of the symbol that ends there does not change U.
+Symbols are therefore 494 to 498 chips long, except the symbol in which a
+new profile takes effect.
 
 2.9 SFD detection and marker
 ----------------------------
 
-The SFD detector is armed when a profile becomes active and its first path
-and weights are known. It takes the words of the bus stage. For each symbol
-m, every chip a in [b(m), b(m + 1)) has the offset q = a - b(m), the code
-position k = q div 16 and the window index j = q mod 16 (a chip with q of
-496 is ignored). It adds w(j) x e(a) to the signal energy Es(m) when
-abs(c(k)) = 1 and to the noise energy En(m) when abs(c(k)) = 0 (17 bits each).
+The SFD detector takes the words of the bus stage. For each symbol m, every
+chip a in [b(m), b(m + 1)) has the offset q = a - b(m), the code position
+k = q div 16 and the window index j = q mod 16 (a chip with q of 496 or
+more is ignored). It adds w(j) x e(a) to the signal energy Es(m) when
+abs(c(k)) = 1 and to the noise energy En(m) when abs(c(k)) = 0 (17 bits
+each).
 
 Two running averages are kept, R for the preamble symbol energy and N for
 the noise energy. The first symbol after arming loads R = Es and N = En
@@ -248,20 +275,39 @@ standard's 8-symbol SFD, and the preamble stands clear of the noise, that is
 R > N' + (N' >>> 2) + (N' >>> 3) with the values of R and N' that gave
 the threshold. In the model, a detector armed by a false detection on noise
 matched within 80 symbols in 31 of 300 trials without the guard and in 1
-with it, while a preamble at 1.75 times the noise reference still matches. The decision history is filled with ones when the
-detector is armed.
+with it, while a preamble at 1.75 times the noise reference still matches.
+The decision history is filled with ones when the detector is armed.
 
-When a new profile becomes active while the detector is armed, its first
-path, weights and symbol starts take effect from the first boundary b(m) of
-the new reference that is at least 248 chips after the start of the symbol
-in progress, and the symbol in progress ends there with the old weights and
-code positions. The decision history is kept. Because the new weights can
-have another scale (the largest weight always lies between 8 and 15), both
-averages are scaled at the switch by the ratio of the weight sums,
+A profile becomes active, with its first path and weights, exactly 555
+cycles after the cycle in which its group's last word is at the input pins.
+The detector fixes the symbol positions of each input word two words before
+that word reaches the bus stage. A boundary is therefore in time for a
+profile when the input word two words before the word that holds the
+boundary's chip is at the input pins 15 or more cycles after the cycle in
+which the profile becomes active. Every word arrival counts, so an input
+pause delays no rule below.
+
+The detector is armed when a profile becomes active in the SEARCH state.
+The first symbol after arming is the one that starts at the first boundary
+b(m) of that profile that is in time.
+
+When a new profile becomes active while the detector is armed, the symbol
+in progress is the one whose start is not in time for the new profile and
+whose end is. Its end is moved to the first boundary b'(n) of the new
+reference that is at least 248 chips after its start, when that boundary
+is in time. The symbol then ends at b'(n) with the old weights and code
+positions, and the new profile takes effect there. When b'(n) is not in
+time, the symbol in progress ends at its own end under the old profile, and
+the new profile takes effect at the first boundary b'(n) that is at least
+248 chips after that end, which closes the next symbol in the same way. The
+decision history is kept. Because the new weights can have another scale
+(the largest weight always lies between 8 and 15), both averages are scaled
+by the ratio of the weight sums,
 
     R = floor(R x W' / W)      N = floor(N x W' / W)
 
-where W and W' are the sums of the old and the new weights.
+after the decision of the symbol that ends where the new profile takes
+effect, where W and W' are the sums of the old and the new weights.
 
 The marker ``rx_sfd`` is a one-cycle pulse exactly 6 cycles after the cycle
 in which the input word holding the last chip of the last SFD symbol,
@@ -271,6 +317,12 @@ sum, compare and match (the marker), and the east output register. No
 stage waits on anything that varies from frame to frame. In the same cycle
 ``rx_timestamp`` takes b(m + 1), the chip index of the first chip of the
 PHR, and holds it until the next marker.
+
+The frame uses the profile in effect at b(m + 1): its weights and drift step
+for the data phase, and its first path in FIRST_PATH, which always reads
+the first path of the profile in effect at the detector. When a new profile
+takes effect exactly at the end of the SFD, the frame therefore uses the
+new profile.
 
 2.10 Data phase and BPM demodulation
 ------------------------------------
@@ -754,8 +806,11 @@ NUM_HYP  Cells      Flip-flops   Cell area with scan flip-flops
 One lane holds 6,944 ring flip-flops and 124 saturating tap adders, about
 15,100 cells against the 10,500 first estimated, so four lanes come nearest
 90,000. The default drift steps of the first four hypotheses are -16, -8, 0
-and +8 (in 1/16 bin a segment), which covers about -250 to +125 ppm of
-crystal offset with the zero step for the common case.
+and +8 (in 1/16 bin a segment, 15.75 ppm each). They cover -252 to +126 ppm
+of crystal offset, about -250 to +125 ppm, with the zero step for the common
+case. Between two steps the residual drift is at most 63 ppm, or one chip in
+32 symbols, which the early/late loop of the SFD detector (Section 2.8)
+follows with a move after two symbols.
 
 10. RTL freeze
 ==============
