@@ -14,6 +14,7 @@ module edrx_detect
   input  logic                              sum_first,
   input  logic [3:0][PROF_W-1:0]            sum_bins,
   input  logic [7:0]                        det_ratio,
+  input  logic [NUM_HYP-1:0][DRIFT_W-1:0]   drift,
 
   // lane peaks, stable from start on
   input  logic                              start,
@@ -102,14 +103,25 @@ module edrx_detect
   // ==========================================================================
 
   typedef struct packed {
-    logic [CORR_W-1:0] value;
-    logic [HYP_W-1:0]  hyp;
-    logic [8:0]        index;
+    logic [CORR_W-1:0]  value;
+    logic [DRIFT_W-2:0] step;
+    logic [HYP_W-1:0]   hyp;
+    logic [8:0]         index;
   } candidate_t;
 
+  // Drift step magnitudes, stable outside IDLE
+  logic [NUM_HYP-1:0][DRIFT_W-2:0] step_size;
+
+  always_comb begin
+    for (int h = 0; h < NUM_HYP; h++) begin
+      step_size[h] = drift[h][DRIFT_W-1] ? (DRIFT_W-1)'(-drift[h]) : drift[h][DRIFT_W-2:0];
+    end
+  end
+
   // Leaves sit at LEAVES-1 onwards, lane 0 leftmost. The right candidate
-  // wins only when strictly larger, so the lower hypothesis wins a tie.
-  // Unused leaves hold zero and lose every comparison.
+  // wins when its peak is larger, or equal with a smaller step, so a tie
+  // goes to the smallest step and then to the lower hypothesis. Unused
+  // leaves hold zero with the largest step and lose every comparison.
   candidate_t tree [2*LEAVES-1];
   candidate_t node [LEAVES-1];
 
@@ -118,16 +130,21 @@ module edrx_detect
       tree[p] = node[p];
     end
     for (int h = 0; h < LEAVES; h++) begin
-      tree[LEAVES-1+h] = {CORR_W'(0), HYP_W'(h), 9'd0};
+      tree[LEAVES-1+h] = {CORR_W'(0), {(DRIFT_W-1){1'b1}}, HYP_W'(h), 9'd0};
     end
     for (int h = 0; h < NUM_HYP; h++) begin
-      tree[LEAVES-1+h] = {peak_value[h], HYP_W'(h), peak_index[h]};
+      tree[LEAVES-1+h] = {peak_value[h], step_size[h], HYP_W'(h), peak_index[h]};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < LEAVES-1; p++) begin
-      node[p] <= (tree[2*p+2].value > tree[2*p+1].value) ? tree[2*p+2] : tree[2*p+1];
+      if ((tree[2*p+2].value > tree[2*p+1].value) ||
+          ((tree[2*p+2].value == tree[2*p+1].value) && (tree[2*p+2].step < tree[2*p+1].step))) begin
+        node[p] <= tree[2*p+2];
+      end else begin
+        node[p] <= tree[2*p+1];
+      end
     end
   end
 

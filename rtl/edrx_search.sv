@@ -443,6 +443,7 @@ module edrx_search
     .sum_first    (sum_first),
     .sum_bins     (combined[0]),
     .det_ratio    (cfg.det_ratio),
+    .drift        (cfg.drift[NUM_HYP-1:0]),
     .start        (det_start),
     .peak_value   (lane_peak_value),
     .peak_index   (lane_peak_index),
