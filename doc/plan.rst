@@ -240,15 +240,22 @@ energies of the window taken one chip early and one chip late,
 over the chips of the symbol with offset q = a - b(m) below 496, where
 ws(p) = w(p mod 16) when 0 <= p <= 495 and abs(c(p div 16)) = 1, and
 ws(p) = 0 otherwise (17 bits each). A counter U is updated after the
-decision of every symbol m decided 1. It is incremented when
-El(m) > Es(m) and El(m) > Ee(m), and decremented when Ee(m) > Es(m) and
-Ee(m) > El(m). When U reaches +2, K is incremented, which moves the end of
-symbol m + 1 and every later boundary one chip later, and U returns to 0.
-When U reaches -2, K is decremented in the same way. Both U and K are 0
-when the detector is armed and where a new profile takes effect (Section
-2.9), and the decision of the symbol that ends there does not change U.
-Symbols are therefore 494 to 498 chips long, except the symbol in which a
-new profile takes effect.
+decision of every symbol m for which the largest of Es(m), Ee(m) and El(m)
+exceeds the threshold T of that decision (Section 2.9). It is incremented
+when El(m) > Es(m) and El(m) > Ee(m), and decremented when Ee(m) > Es(m)
+and Ee(m) > El(m). When U reaches +3, K is incremented, which moves the end
+of symbol m + 1 and every later boundary one chip later, and U returns to 0.
+When U reaches -3, K is decremented in the same way.
+
+A symbol that ends with a drift step (o(m + 1) differs from o(m)) was
+measured against the alignment before that step. Its decision therefore
+sets U to 0 instead of updating it, and a move is not made (U still
+returns to 0) when symbol m + 1 ends with a drift step, which moves the
+window itself. Both U and K are 0 when the detector is armed and where a
+new profile takes effect (Section 2.9), and the decision of the symbol that
+ends there sets U to 0. The first symbol after arming has no decision
+and no effect on U. Symbols are therefore 494 to 498 chips long, except
+the symbol in which a new profile takes effect.
 
 2.9 SFD detection and marker
 ----------------------------
@@ -810,7 +817,7 @@ and +8 (in 1/16 bin a segment, 15.75 ppm each). They cover -252 to +126 ppm
 of crystal offset, about -250 to +125 ppm, with the zero step for the common
 case. Between two steps the residual drift is at most 63 ppm, or one chip in
 32 symbols, which the early/late loop of the SFD detector (Section 2.8)
-follows with a move after two symbols.
+follows with a move after three symbols.
 
 10. RTL freeze
 ==============

@@ -4,6 +4,7 @@
 
 from dataclasses import dataclass, field
 
+import bisect
 import re
 from pathlib import Path
 
@@ -31,6 +32,13 @@ SFD_COUNT_MOD = 256
 FF_LIMIT = 63488
 PHR_SYMBOLS = 19
 SFD_MAGNITUDE = (0, 1, 0, 1, 1, 0, 0, 1)
+
+# SFD detector: profile activation and lead in clk cycles, switch spacing
+# in chips, early/late loop limit
+PROFILE_CYCLES = 555
+LEAD_CYCLES = 15
+SWITCH_CHIPS = 248
+LOOP_LIMIT = 3
 
 # data rates: symbol length and burst length in chips
 RATE_850K = 1
@@ -167,7 +175,8 @@ def detect_group(seg_prof, cfg):
         corrs.append(corr)
         peaks.append(peak)
         phases.append(phase)
-    hyp = int(np.argmax(peaks))
+    # equal peaks: smallest step magnitude, then lowest hypothesis
+    hyp = min(range(len(steps)), key=lambda h: (-peaks[h], abs(steps[h]), h))
     hit = BINS * peaks[hyp] > cfg.det_ratio * total
     return GroupResult(hit, phases[hyp], hyp, peaks[hyp], total, steps[hyp],
                        corrs[hyp], peaks, phases)
@@ -247,16 +256,42 @@ def make_reference(result, cfg):
 
 def symbol_energies(energy, start, stop, weights, code_taps):
     """Es and En of one symbol window; offsets of 496 and beyond are ignored."""
+    sig, noise, _, _ = window_energies(energy, start, stop, weights, code_taps)
+    return sig, noise
+
+
+def window_energies(energy, start, stop, weights, code_taps):
+    """Es, En, Ee and El of one symbol window. Ee and El weight each chip
+    with the signal weight of the next and of the previous offset."""
+    def signal_weight(p):
+        if 0 <= p < BINS and code_taps[p // 16]:
+            return weights[p % 16]
+        return 0
+
     sig = 0
     noise = 0
+    early = 0
+    late = 0
     for a in range(start, min(stop, start + BINS)):
         q = a - start
-        term = weights[q % 16] * int(energy[a])
+        e = int(energy[a])
+        term = weights[q % 16] * e
         if code_taps[q // 16]:
             sig += term
         else:
             noise += term
-    return sig, noise
+        early += signal_weight(q + 1) * e
+        late += signal_weight(q - 1) * e
+    return sig, noise, early, late
+
+
+def loop_step(sig, early, late):
+    """Early/late vote of one symbol decided 1: +1 later, -1 earlier."""
+    if late > sig and late > early:
+        return 1
+    if early > sig and early > late:
+        return -1
+    return 0
 
 
 class SfdDetector:
@@ -266,6 +301,7 @@ class SfdDetector:
         self.ref_avg = 0
         self.noise_avg = 0
         self.trace = []
+        self.moves = []
 
     def rescale(self, old_weights, new_weights):
         """A refreshed profile changes the weights' scale: scale both averages."""
@@ -283,6 +319,7 @@ class SfdDetector:
             return False
         scaled = self.noise_avg + (self.noise_avg >> 4) + (self.noise_avg >> 8)
         threshold = (self.ref_avg + scaled) >> 1
+        self.threshold = threshold
         bit = 1 if sig > threshold else 0
         # a preamble must stand 3/8 above the noise before a match counts
         qualified = self.ref_avg > scaled + (scaled >> 2) + (scaled >> 3)
@@ -678,10 +715,26 @@ class Event:
 
 @dataclass
 class Timing:
-    """Latencies of the implementation, in chips after the chip named."""
+    """Latencies of the implementation, in chips after the chip named.
+    With word_cycle, the pin cycle of every input word, profiles become
+    active PROFILE_CYCLES after their group's last word and boundaries are
+    in time by the specification's cycle rule instead."""
     arm: int = 2400
     result: int = 960
     restart: int = 2000
+    word_cycle: object = None
+
+    def activation(self, group_end):
+        """Chip at which the profile of the group ending at group_end becomes
+        active, and the first chip that is in time for it."""
+        if self.word_cycle is None:
+            chip = group_end + self.arm
+            return chip, chip
+        cycles = self.word_cycle
+        active = cycles[group_end // 8 - 1] + PROFILE_CYCLES
+        word = bisect.bisect_left(cycles, active)
+        lead = bisect.bisect_left(cycles, active + LEAD_CYCLES) + 2
+        return 8 * word, 8 * lead
 
 
 @dataclass
@@ -844,10 +897,11 @@ class Receiver:
         timeout = None
         timeout_group = None
         m = None
+        deferred = None
         while True:
             activation = None
             if pending:
-                activation = pending[0].start + GROUP_CHIPS + self.timing.arm
+                activation, in_time = self.timing.activation(pending[0].start + GROUP_CHIPS)
             if ref is None:
                 if activation is None or activation >= stop:
                     return searching_at_stop()
@@ -859,22 +913,37 @@ class Receiver:
                 detector = SfdDetector()
                 timeout = expiry(res)
                 timeout_group = res.start + GROUP_CHIPS
-                m = ref.first_boundary_from(activation)
+                m = ref.first_boundary_from(in_time)
+                shift = 0
+                votes = 0
                 sym_start = ref.boundary(m)
                 continue
 
-            sym_stop = ref.boundary(m + 1)
+            sym_stop = ref.boundary(m + 1) + shift
             next_ref = ref
             next_m = m + 1
             switched = False
-            if activation is not None and activation < sym_stop and activation < stop:
+            if deferred is not None:
+                next_ref = deferred
+                next_m = next_ref.first_boundary_from(sym_start + SWITCH_CHIPS)
+                sym_stop = next_ref.boundary(next_m)
+                switched = True
+                deferred = None
+            elif activation is not None and in_time <= sym_stop and activation < stop:
                 res = pending.pop(0)
                 timeout = expiry(res)
                 timeout_group = res.start + GROUP_CHIPS
-                next_ref = make_reference(res, cfg)
-                next_m = next_ref.first_boundary_from(sym_start + 248)
-                sym_stop = next_ref.boundary(next_m)
-                switched = True
+                fresh = make_reference(res, cfg)
+                n = fresh.first_boundary_from(sym_start + SWITCH_CHIPS)
+                if fresh.boundary(n) >= in_time:
+                    next_ref = fresh
+                    next_m = n
+                    sym_stop = fresh.boundary(n)
+                    switched = True
+                else:
+                    # too late for this symbol: it ends on the old grid and
+                    # the next one closes at the switch
+                    deferred = fresh
 
             # A result before the timeout restarts it even while its profile
             # is still being written. One in the timeout's own chip does not.
@@ -890,19 +959,34 @@ class Receiver:
                 self.sfd_timeouts.append(StateChange(chip, timeout_group, cfg.sfd_timeout))
                 leave(chip, "timeout")
                 ref = None
+                deferred = None
                 continue
             if sym_stop > stop:
                 leave(stop, "stop")
                 self._log_groups(results, stop)
                 return None
-            sig, noise = symbol_energies(self.energy, sym_start, sym_stop, ref.weights, taps)
+            sig, noise, early, late = window_energies(self.energy, sym_start, sym_stop, ref.weights, taps)
+            decided = detector.loaded
             if detector.symbol(sig, noise):
                 match_chip = sym_stop - 1
                 leave(match_chip, "match")
                 self._log_groups(results, match_chip)
                 return FrameRecord(match_chip, sym_stop, next_ref, sfd_trace=detector.trace)
+            stepped = drift_offset(ref.step, m + 1) != drift_offset(ref.step, m)
+            if switched or stepped:
+                votes = 0
+            elif decided and max(sig, early, late) > detector.threshold:
+                votes += loop_step(sig, early, late)
+                if abs(votes) == LOOP_LIMIT:
+                    # a drift step at the end of the next symbol stands for the move
+                    if drift_offset(ref.step, m + 2) == drift_offset(ref.step, m + 1):
+                        shift += votes // LOOP_LIMIT
+                        detector.moves.append((sym_stop, votes // LOOP_LIMIT))
+                    votes = 0
             if switched:
                 detector.rescale(ref.weights, next_ref.weights)
+                shift = 0
+                votes = 0
             ref = next_ref
             m = next_m
             sym_start = sym_stop

@@ -86,6 +86,7 @@ module edrx_frame
   logic [CHIP_W-1:0]    sfd_bound;
   logic [15:0][WEIGHT_W-1:0] act_weight;
   logic [DRIFT_W-1:0]   act_drift;
+  logic [BIN_W-1:0]     act_first;
 
   logic                 bit_valid;
   logic                 bit_value;
@@ -220,7 +221,8 @@ module edrx_frame
     .sfd_near     (sfd_near),
     .sfd_bound    (sfd_bound),
     .act_weight   (act_weight),
-    .act_drift    (act_drift)
+    .act_drift    (act_drift),
+    .act_first    (act_first)
   );
 
   // ==========================================================================
@@ -386,17 +388,6 @@ module edrx_frame
     end
   end
 
-  // The first path reads zero until the first profile of the core's life.
-  logic fp_seen;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fp_seen <= 1'b0;
-    end else if (ref_load) begin
-      fp_seen <= 1'b1;
-    end
-  end
-
   always_comb begin
     status               = '0;
     status.state         = state;
@@ -407,7 +398,7 @@ module edrx_frame
     status.det_sum       = stat_det_sum;
     status.search_last   = stat_search_last;
     status.search_max    = stat_search_max;
-    status.fp_bin        = fp_seen ? fp_first : '0;
+    status.fp_bin        = act_first;
     status.timestamp     = rx_timestamp;
     status.phr_bits      = stat_phr_bits;
     status.phr_ok        = stat_phr_ok;

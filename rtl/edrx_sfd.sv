@@ -30,59 +30,74 @@ module edrx_sfd
   output logic                        sfd_near,
   output logic [CHIP_W-1:0]           sfd_bound,
   output logic [15:0][WEIGHT_W-1:0]   act_weight,
-  output logic [DRIFT_W-1:0]          act_drift
+  output logic [DRIFT_W-1:0]          act_drift,
+  output logic [BIN_W-1:0]            act_first
 );
 
-  localparam int                 POS_W       = 10;
-  localparam int                 WSUM_W      = 12;
-  localparam int                 ESUM_W      = 17;
-  localparam int                 AVG_W       = 18;
-  localparam logic [CHIP_W-1:0]  LEAD_CHIPS  = CHIP_W'(32);
-  localparam logic [CHIP_W-1:0]  HOLD_CHIPS  = CHIP_W'(248);
-  localparam logic [6:0]         SFD_HISTORY = 7'b0101100;
-  localparam int                 TOTAL_W     = 8;
-  localparam int                 WORK_W      = ESUM_W + TOTAL_W + 1;
-  localparam logic [4:0]         SCALE_MUL   = 5'd8;
-  localparam logic [4:0]         SCALE_DIV   = 5'd25;
+  localparam int                 POS_W        = 10;
+  localparam int                 WSUM_W       = 12;
+  localparam int                 ESUM_W       = 17;
+  localparam int                 AVG_W        = 18;
+  localparam logic [CHIP_W-1:0]  SWITCH_CHIPS = CHIP_W'(248);
+  localparam logic [CHIP_W-1:0]  PERIOD_CHIPS = CHIP_W'(NUM_BINS - 1);
+  localparam logic [4:0]         LEAD_CYCLES  = 5'd16;
+  localparam logic [6:0]         SFD_HISTORY  = 7'b0101100;
+  localparam int                 TOTAL_W      = 8;
+  localparam int                 WORK_W       = ESUM_W + TOTAL_W + 1;
+  localparam logic [4:0]         SCALE_MUL    = 5'd8;
+  localparam logic [4:0]         SCALE_DIV    = 5'd25;
 
   // ==========================================================================
-  // Boundary stepper
+  // Boundary steppers
   // ==========================================================================
 
-  // During the catch-up step_bound walks the new reference forward from the
-  // end of its group. Afterwards it holds the boundary that follows w3_bound.
-  logic [CHIP_W-1:0]    step_bound;
-  logic [6:0]           step_frac;
-  logic [DRIFT_W-1:0]   step_drift;
-  logic                 step_catch;
-  logic                 step_ready;
-  logic                 catch_act;
-  logic                 catch_behind;
-  logic                 catch_stale;
+  // w3_bound, w3_frac and w3_drift hold the end of the symbol in progress on
+  // the grid in use. The walker follows the grid of a newly active profile
+  // until it takes over.
+  logic [CHIP_W-1:0]    w3_bound;
+  logic [6:0]           w3_frac;
+  logic [DRIFT_W-1:0]   w3_drift;
+  logic [CHIP_W-1:0]    walk_bound;
+  logic [6:0]           walk_frac;
+  logic [DRIFT_W-1:0]   walk_drift;
 
-  logic signed [8:0]    frac_sum;
-  logic [CHIP_W-1:0]    step_len;
-  logic [CHIP_W-1:0]    step_next;
+  logic signed [8:0]    grid_sum;
+  logic [CHIP_W-1:0]    grid_len;
+  logic [CHIP_W-1:0]    grid_next;
+  logic signed [8:0]    walk_sum;
+  logic [CHIP_W-1:0]    walk_len;
+  logic [CHIP_W-1:0]    walk_next;
+
+  assign grid_sum = $signed({2'b00, w3_frac}) + $signed({{2{w3_drift[DRIFT_W-1]}}, w3_drift});
+  assign walk_sum = $signed({2'b00, walk_frac}) + $signed({{2{walk_drift[DRIFT_W-1]}}, walk_drift});
+
+  always_comb begin
+    if (grid_sum[8]) begin
+      grid_len = CHIP_W'(NUM_BINS - 1);
+    end else if (grid_sum[7]) begin
+      grid_len = CHIP_W'(NUM_BINS + 1);
+    end else begin
+      grid_len = CHIP_W'(NUM_BINS);
+    end
+
+    if (walk_sum[8]) begin
+      walk_len = CHIP_W'(NUM_BINS - 1);
+    end else if (walk_sum[7]) begin
+      walk_len = CHIP_W'(NUM_BINS + 1);
+    end else begin
+      walk_len = CHIP_W'(NUM_BINS);
+    end
+  end
+
+  assign grid_next = w3_bound + grid_len;
+  assign walk_next = walk_bound + walk_len;
+
+  // The walk starts at symbol 32, the first after the group, with
+  // o(32) = floor((28d + 64) / 128).
   logic signed [11:0]   init_acc;
   logic [CHIP_W-1:0]    init_offset;
   logic [CHIP_W-1:0]    init_bound;
 
-  assign frac_sum = $signed({2'b00, step_frac}) + $signed({{2{step_drift[DRIFT_W-1]}}, step_drift});
-
-  always_comb begin
-    if (frac_sum[8]) begin
-      step_len = CHIP_W'(NUM_BINS - 1);
-    end else if (frac_sum[7]) begin
-      step_len = CHIP_W'(NUM_BINS + 1);
-    end else begin
-      step_len = CHIP_W'(NUM_BINS);
-    end
-  end
-
-  assign step_next = step_bound + step_len;
-
-  // The walk starts at symbol 32, the first after the group, with
-  // o(32) = floor((28d + 64) / 128).
   assign init_acc    = 12'sd64 + ($signed({{5{ref_drift[DRIFT_W-1]}}, ref_drift}) <<< 5) - ($signed({{5{ref_drift[DRIFT_W-1]}}, ref_drift}) <<< 2);
   assign init_offset = CHIP_W'($signed(init_acc >>> 7));
   assign init_bound  = ref_grp_chip + CHIP_W'(SYMS_PER_SEG * SEGS_PER_GRP * NUM_BINS) + CHIP_W'(ref_first) + init_offset;
@@ -92,63 +107,74 @@ module edrx_sfd
   // ==========================================================================
 
   // D3, D2 and D1 describe the third, second and first word still to come on
-  // the bus, and all three advance with every bus word.
+  // the bus, and all three advance with every bus word. A boundary is fixed
+  // once its word leaves D3.
   logic [CHIP_W-1:0]    w3_chip;
   logic [CHIP_W-1:0]    w3_start;
-  logic [CHIP_W-1:0]    w3_bound;
   logic                 w3_track;
   logic                 w3_bound_ok;
   logic                 switch_pending;
+  logic                 w3_stepped;
   logic [CHIP_W-1:0]    closing_bound;
 
   logic [CHIP_W-1:0]    w3_rem;
   logic                 w3_close;
   logic                 w3_advance_close;
-  logic [CHIP_W-1:0]    ahead_word;
-  logic [CHIP_W-1:0]    ahead_symbol;
-  logic                 need_step;
-  logic                 install;
-  logic                 step_now;
 
   assign w3_rem           = w3_bound - w3_chip;
   assign w3_close         = w3_bound_ok && (w3_rem[CHIP_W-1:4] == '0) && (w3_rem[3:0] <= 4'd8);
   assign w3_advance_close = bus_valid && w3_close;
 
-  // The catch-up compares in one cycle and steps or installs in the next, so
-  // the lead covers two words of bus progress, and a symbol that closes in
-  // between makes the comparison stale.
-  assign ahead_word   = step_bound - w3_chip - LEAD_CHIPS;
-  assign ahead_symbol = step_bound - w3_start - HOLD_CHIPS;
-  assign need_step    = ahead_word[CHIP_W-1] || (w3_track && ahead_symbol[CHIP_W-1]);
-  assign install      = step_catch && catch_act && !catch_behind && !catch_stale && !w3_advance_close && !ref_load;
-  assign step_now     = (step_catch && catch_act && catch_behind && !ref_load) || install || (w3_advance_close && step_ready);
+  // Profile switch
+  logic                 walk_busy;
+  logic [4:0]           walk_count;
+  logic                 walk_waited;
+  logic                 switch_defer;
+  logic                 move_late;
+  logic                 move_early;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      catch_act    <= 1'b0;
-      catch_behind <= 1'b0;
-      catch_stale  <= 1'b0;
-    end else if (ref_load || !step_catch) begin
-      catch_act    <= 1'b0;
-      catch_behind <= 1'b0;
-      catch_stale  <= 1'b0;
-    end else begin
-      catch_act <= !catch_act;
-      if (!catch_act) begin
-        catch_behind <= need_step;
-        catch_stale  <= w3_advance_close;
-      end
-    end
-  end
+  logic [CHIP_W-1:0]    open_chip;
+  logic [CHIP_W-1:0]    walk_target;
+  logic [CHIP_W-1:0]    walk_gap;
+  logic [CHIP_W-1:0]    walk_ahead;
+  logic [CHIP_W-1:0]    next_ahead;
+  logic                 walk_behind;
+  logic                 walk_open;
+  logic                 decide;
+  logic                 install_arm;
+  logic                 install_now;
+  logic                 install_late;
+  logic                 defer_now;
+  logic                 move_ok;
+
+  // First chip whose word has not left D3 by the next cycle
+  assign open_chip   = bus_valid ? w3_chip + CHIP_W'(CHIPS_PER_WORD) : w3_chip;
+  assign walk_target = w3_track ? w3_start + SWITCH_CHIPS : w3_chip;
+  assign walk_gap    = walk_bound - walk_target;
+  assign walk_behind = walk_gap[CHIP_W-1];
+  assign walk_ahead  = walk_bound - open_chip;
+  assign next_ahead  = walk_next - open_chip;
+  assign walk_open   = !walk_ahead[CHIP_W-1];
+
+  // The walk must have settled by the lead. While tracking, a symbol that
+  // closes just then restarts it, and its new target is far in time.
+  assign decide       = walk_busy && !switch_defer && (walk_count == LEAD_CYCLES) && !ref_load;
+  assign install_arm  = decide && !w3_track;
+  assign install_now  = decide && w3_track && !w3_advance_close && !walk_behind && walk_open;
+  assign defer_now    = decide && w3_track && !w3_advance_close && !walk_behind && !walk_open;
+  assign install_late = walk_busy && switch_defer && !w3_bound_ok && !walk_behind && !ref_load;
+  assign move_ok      = w3_track && w3_bound_ok && !switch_pending && !w3_stepped && !install_now && !install_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w3_chip        <= CHIP_W'(2 * CHIPS_PER_WORD);
       w3_track       <= 1'b0;
       w3_bound_ok    <= 1'b0;
-      step_catch     <= 1'b0;
-      step_ready     <= 1'b0;
       switch_pending <= 1'b0;
+      switch_defer   <= 1'b0;
+      walk_busy      <= 1'b0;
+      walk_count     <= '0;
+      walk_waited    <= 1'b0;
     end else begin
       if (bus_valid) begin
         w3_chip <= w3_chip + CHIP_W'(CHIPS_PER_WORD);
@@ -157,24 +183,34 @@ module edrx_sfd
       if (!arm && !ref_load) begin
         w3_track       <= 1'b0;
         w3_bound_ok    <= 1'b0;
-        step_catch     <= 1'b0;
-        step_ready     <= 1'b0;
         switch_pending <= 1'b0;
+        switch_defer   <= 1'b0;
+        walk_busy      <= 1'b0;
+        walk_count     <= '0;
+        walk_waited    <= 1'b0;
       end else begin
         if (ref_load) begin
-          step_catch <= 1'b1;
-          step_ready <= 1'b0;
-        end else if (install) begin
-          step_catch <= 1'b0;
-          step_ready <= 1'b1;
+          walk_busy   <= 1'b1;
+          walk_count  <= 5'd1;
+          walk_waited <= 1'b0;
+        end else if (walk_busy && (walk_count != LEAD_CYCLES)) begin
+          walk_count <= walk_count + 5'd1;
         end
 
-        if (install) begin
+        if (decide) begin
+          walk_waited <= 1'b1;
+        end
+
+        if (install_arm || install_now || install_late) begin
+          walk_busy      <= 1'b0;
+          switch_defer   <= 1'b0;
           w3_bound_ok    <= 1'b1;
           switch_pending <= 1'b1;
+        end else if (defer_now) begin
+          switch_defer <= 1'b1;
         end else if (w3_advance_close) begin
           w3_track       <= 1'b1;
-          w3_bound_ok    <= step_ready;
+          w3_bound_ok    <= !switch_defer;
           switch_pending <= 1'b0;
         end
       end
@@ -183,16 +219,35 @@ module edrx_sfd
 
   always_ff @(posedge clk) begin
     if (ref_load) begin
-      step_bound <= init_bound;
-      step_frac  <= init_acc[6:0];
-      step_drift <= ref_drift;
-    end else if (step_now) begin
-      step_bound <= step_next;
-      step_frac  <= frac_sum[6:0];
+      walk_bound <= init_bound;
+      walk_frac  <= init_acc[6:0];
+      walk_drift <= ref_drift;
+    end else if (walk_busy && (walk_behind || (install_arm && !walk_open))) begin
+      walk_bound <= walk_next;
+      walk_frac  <= walk_sum[6:0];
     end
 
-    if (install || w3_advance_close) begin
-      w3_bound <= step_bound;
+    if (install_arm && !walk_open) begin
+      w3_bound <= walk_next;
+      w3_frac  <= walk_sum[6:0];
+      w3_drift <= walk_drift;
+    end else if (install_arm || install_now || install_late) begin
+      w3_bound <= walk_bound;
+      w3_frac  <= walk_frac;
+      w3_drift <= walk_drift;
+    end else if (w3_advance_close) begin
+      w3_bound <= grid_next;
+      w3_frac  <= grid_sum[6:0];
+    end else if (move_ok && move_late) begin
+      w3_bound <= w3_bound + CHIP_W'(1);
+    end else if (move_ok && move_early) begin
+      w3_bound <= w3_bound - CHIP_W'(1);
+    end
+
+    if (install_arm || install_now || install_late) begin
+      w3_stepped <= 1'b0;
+    end else if (w3_advance_close) begin
+      w3_stepped <= grid_len != CHIP_W'(NUM_BINS);
     end
 
     if (w3_advance_close) begin
@@ -211,9 +266,11 @@ module edrx_sfd
   logic                 w3_far;
   logic [5:0]           w3_code_pos;
   logic [6:0]           w3_code_next;
+  logic [5:0]           w3_code_prev;
   logic [63:0]          code_ext;
 
   logic [3:0]           d2_phase;
+  logic                 d2_sig_prev;
   logic                 d2_sig0;
   logic                 d2_sig1;
   logic                 d2_count0;
@@ -222,11 +279,13 @@ module edrx_sfd
   logic                 d2_track;
   logic [3:0]           d2_rem;
   logic                 d2_switch;
+  logic                 d2_step;
 
   assign w3_offset    = w3_chip - w3_start;
   assign w3_far       = |w3_offset[CHIP_W-1:POS_W];
   assign w3_code_pos  = w3_offset[POS_W-1:4];
   assign w3_code_next = {1'b0, w3_code_pos} + 7'd1;
+  assign w3_code_prev = w3_code_pos - 6'd1;
   assign code_ext     = {{(64-CODE_LEN){1'b0}}, code_mag};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -234,12 +293,14 @@ module edrx_sfd
       d2_bound  <= 1'b0;
       d2_track  <= 1'b0;
       d2_switch <= 1'b0;
+      d2_step   <= 1'b0;
       d2_count0 <= 1'b0;
       d2_count1 <= 1'b0;
     end else if (bus_valid) begin
       d2_bound  <= w3_close;
       d2_track  <= w3_track;
       d2_switch <= w3_close && switch_pending;
+      d2_step   <= w3_close && w3_stepped;
       d2_count0 <= w3_track && !w3_far && (w3_code_pos < 6'(CODE_LEN));
       d2_count1 <= w3_track && !w3_far && (w3_code_next < 7'(CODE_LEN));
     end
@@ -247,10 +308,11 @@ module edrx_sfd
 
   always_ff @(posedge clk) begin
     if (bus_valid) begin
-      d2_phase <= w3_offset[3:0];
-      d2_sig0  <= code_ext[w3_code_pos];
-      d2_sig1  <= code_ext[w3_code_next[5:0]];
-      d2_rem   <= w3_rem[3:0];
+      d2_phase    <= w3_offset[3:0];
+      d2_sig_prev <= (w3_code_pos != '0) && code_ext[w3_code_prev];
+      d2_sig0     <= code_ext[w3_code_pos];
+      d2_sig1     <= code_ext[w3_code_next[5:0]];
+      d2_rem      <= w3_rem[3:0];
     end
   end
 
@@ -258,13 +320,19 @@ module edrx_sfd
   // Stage D1: chip weights and classes
   // ==========================================================================
 
+  // Beside its own weight, each chip takes the signal weights of the next
+  // and the previous offset, for the window one chip early and one late.
   logic [7:0][WEIGHT_W-1:0]   d1_weight;
+  logic [7:0][WEIGHT_W-1:0]   d1_early;
+  logic [7:0][WEIGHT_W-1:0]   d1_late;
   logic [7:0]                 d1_sig;
   logic [7:0]                 d1_partb;
   logic                       d1_bound;
   logic                       d1_close;
 
   logic [7:0][WEIGHT_W-1:0]   chip_weight;
+  logic [7:0][WEIGHT_W-1:0]   chip_early;
+  logic [7:0][WEIGHT_W-1:0]   chip_late;
   logic [7:0]                 chip_sig;
   logic [7:0]                 chip_partb;
   logic [15:0][WEIGHT_W-1:0]  next_weight;
@@ -274,19 +342,34 @@ module edrx_sfd
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic [4:0] phase_sum;
+      logic [4:0] phase_prev;
+      logic [4:0] phase_next;
       logic [2:0] partb_pos;
+      logic       counted;
+      logic       sig_prev;
+      logic       sig_next;
       phase_sum     = {1'b0, d2_phase} + 5'(i);
+      phase_prev    = phase_sum - 5'd1;
+      phase_next    = phase_sum + 5'd1;
       partb_pos     = 3'(4'(i) - d2_rem);
+      counted       = phase_sum[4] ? d2_count1 : d2_count0;
+      sig_next      = phase_next[4] ? d2_sig1 : d2_sig0;
+      if (phase_sum == '0) begin
+        sig_prev = d2_sig_prev;
+      end else begin
+        sig_prev = phase_prev[4] ? d2_sig1 : d2_sig0;
+      end
       chip_partb[i] = d2_bound && (4'(i) >= d2_rem);
       if (chip_partb[i]) begin
         chip_weight[i] = next_weight[partb_pos];
         chip_sig[i]    = code_mag[0];
+        chip_early[i]  = code_mag[0] ? next_weight[4'(partb_pos) + 4'd1] : '0;
+        chip_late[i]   = (code_mag[0] && (partb_pos != '0)) ? next_weight[partb_pos - 3'd1] : '0;
       end else begin
-        chip_weight[i] = act_weight[phase_sum[3:0]];
+        chip_weight[i] = counted ? act_weight[phase_sum[3:0]] : '0;
         chip_sig[i]    = phase_sum[4] ? d2_sig1 : d2_sig0;
-        if (!(phase_sum[4] ? d2_count1 : d2_count0)) begin
-          chip_weight[i] = '0;
-        end
+        chip_early[i]  = (counted && sig_next) ? act_weight[phase_next[3:0]] : '0;
+        chip_late[i]   = (counted && sig_prev) ? act_weight[phase_prev[3:0]] : '0;
       end
     end
   end
@@ -304,6 +387,8 @@ module edrx_sfd
   always_ff @(posedge clk) begin
     if (bus_valid) begin
       d1_weight <= chip_weight;
+      d1_early  <= chip_early;
+      d1_late   <= chip_late;
       d1_sig    <= chip_sig;
       d1_partb  <= chip_partb;
     end
@@ -324,7 +409,15 @@ module edrx_sfd
 
   always_ff @(posedge act_clk) begin
     act_weight <= ref_weight;
-    act_drift  <= step_drift;
+    act_drift  <= w3_drift;
+  end
+
+  always_ff @(posedge act_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      act_first <= '0;
+    end else begin
+      act_first <= ref_first;
+    end
   end
 
   // ==========================================================================
@@ -364,6 +457,8 @@ module edrx_sfd
   // ==========================================================================
 
   logic [7:0][8:0]          s3_product;
+  logic [7:0][8:0]          s3_early;
+  logic [7:0][8:0]          s3_late;
   logic [7:0]               s3_sig;
   logic [7:0]               s3_partb;
   logic                     s3_valid;
@@ -385,6 +480,8 @@ module edrx_sfd
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       s3_product[i] <= 9'(d1_weight[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
+      s3_early[i]   <= 9'(d1_early[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
+      s3_late[i]    <= 9'(d1_late[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
     end
     s3_sig   <= d1_sig;
     s3_partb <= d1_partb;
@@ -398,6 +495,10 @@ module edrx_sfd
   logic [WSUM_W-1:0]   s4_sig_b;
   logic [WSUM_W-1:0]   s4_noise_a;
   logic [WSUM_W-1:0]   s4_noise_b;
+  logic [WSUM_W-1:0]   s4_early_a;
+  logic [WSUM_W-1:0]   s4_early_b;
+  logic [WSUM_W-1:0]   s4_late_a;
+  logic [WSUM_W-1:0]   s4_late_b;
   logic                s4_valid;
   logic                s4_bound;
   logic                s4_close;
@@ -406,13 +507,28 @@ module edrx_sfd
   logic [WSUM_W-1:0]   word_sig_b;
   logic [WSUM_W-1:0]   word_noise_a;
   logic [WSUM_W-1:0]   word_noise_b;
+  logic [WSUM_W-1:0]   word_early_a;
+  logic [WSUM_W-1:0]   word_early_b;
+  logic [WSUM_W-1:0]   word_late_a;
+  logic [WSUM_W-1:0]   word_late_b;
 
   always_comb begin
     word_sig_a   = '0;
     word_sig_b   = '0;
     word_noise_a = '0;
     word_noise_b = '0;
+    word_early_a = '0;
+    word_early_b = '0;
+    word_late_a  = '0;
+    word_late_b  = '0;
     for (int i = 0; i < 8; i++) begin
+      if (s3_partb[i]) begin
+        word_early_b = word_early_b + WSUM_W'(s3_early[i]);
+        word_late_b  = word_late_b + WSUM_W'(s3_late[i]);
+      end else begin
+        word_early_a = word_early_a + WSUM_W'(s3_early[i]);
+        word_late_a  = word_late_a + WSUM_W'(s3_late[i]);
+      end
       if (s3_sig[i] && !s3_partb[i]) begin
         word_sig_a = word_sig_a + WSUM_W'(s3_product[i]);
       end
@@ -445,6 +561,10 @@ module edrx_sfd
     s4_sig_b   <= word_sig_b;
     s4_noise_a <= word_noise_a;
     s4_noise_b <= word_noise_b;
+    s4_early_a <= word_early_a;
+    s4_early_b <= word_early_b;
+    s4_late_a  <= word_late_a;
+    s4_late_b  <= word_late_b;
   end
 
   // ==========================================================================
@@ -453,7 +573,11 @@ module edrx_sfd
 
   logic [ESUM_W-1:0]   acc_sig;
   logic [ESUM_W-1:0]   acc_noise;
+  logic [ESUM_W-1:0]   acc_early;
+  logic [ESUM_W-1:0]   acc_late;
   logic [ESUM_W-1:0]   sym_sig;
+  logic [ESUM_W-1:0]   sym_early;
+  logic [ESUM_W-1:0]   sym_late;
   logic [ESUM_W-1:0]   sym_noise;
   logic [AVG_W-1:0]    threshold;
   logic [ESUM_W-1:0]   ref_avg;
@@ -463,6 +587,8 @@ module edrx_sfd
 
   assign sym_sig   = acc_sig + ESUM_W'(s4_sig_a);
   assign sym_noise = acc_noise + ESUM_W'(s4_noise_a);
+  assign sym_early = acc_early + ESUM_W'(s4_early_a);
+  assign sym_late  = acc_late + ESUM_W'(s4_late_a);
   assign sym_bit   = {1'b0, sym_sig} > threshold;
   assign sfd_match = s4_close && sfd_near && arm && enable && sym_bit && preamble_clear;
 
@@ -471,9 +597,13 @@ module edrx_sfd
       if (s4_bound) begin
         acc_sig   <= ESUM_W'(s4_sig_b);
         acc_noise <= ESUM_W'(s4_noise_b);
+        acc_early <= ESUM_W'(s4_early_b);
+        acc_late  <= ESUM_W'(s4_late_b);
       end else begin
         acc_sig   <= sym_sig;
         acc_noise <= sym_noise;
+        acc_early <= sym_early;
+        acc_late  <= sym_late;
       end
     end
   end
@@ -482,6 +612,8 @@ module edrx_sfd
   logic                dec_bit;
   logic [ESUM_W-1:0]   dec_sig;
   logic [ESUM_W-1:0]   dec_noise;
+  logic [ESUM_W-1:0]   dec_early;
+  logic [ESUM_W-1:0]   dec_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -497,6 +629,8 @@ module edrx_sfd
     dec_bit   <= sym_bit;
     dec_sig   <= sym_sig;
     dec_noise <= sym_noise;
+    dec_early <= sym_early;
+    dec_late  <= sym_late;
   end
 
   // ==========================================================================
@@ -640,12 +774,103 @@ module edrx_sfd
   end
 
   // ==========================================================================
+  // Early/late loop
+  // ==========================================================================
+
+  // A symbol that ends at a profile switch or with a drift step was measured
+  // against the alignment before it, so its vote is dropped and the count
+  // restarts. A move is dropped too when the drift step of the symbol in
+  // progress already makes it.
+  logic                 loop_skip;
+  logic                 loop_restart;
+  logic                 loop_valid;
+  logic                 loop_up;
+  logic                 loop_down;
+  logic                 loop_heard;
+  logic signed [2:0]    loop_count;
+
+  assign loop_restart = bus_valid && (d2_switch || d2_step);
+  assign loop_heard   = dec_bit || ({1'b0, dec_early} > threshold) || ({1'b0, dec_late} > threshold);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_skip  <= 1'b0;
+      loop_valid <= 1'b0;
+      loop_count <= '0;
+      move_late  <= 1'b0;
+      move_early <= 1'b0;
+    end else begin
+      if (!arm) begin
+        loop_skip <= 1'b0;
+      end else if (loop_restart) begin
+        loop_skip <= 1'b1;
+      end else if (dec_valid) begin
+        loop_skip <= 1'b0;
+      end
+
+      loop_valid <= arm && dec_valid && have_ref && loop_heard && !loop_skip;
+      move_late  <= 1'b0;
+      move_early <= 1'b0;
+
+      if (!arm || loop_restart) begin
+        loop_count <= '0;
+      end else if (loop_valid && loop_up) begin
+        if (loop_count == 3'sd2) begin
+          loop_count <= '0;
+          move_late  <= 1'b1;
+        end else begin
+          loop_count <= loop_count + 3'sd1;
+        end
+      end else if (loop_valid && loop_down) begin
+        if (loop_count == -3'sd2) begin
+          loop_count <= '0;
+          move_early <= 1'b1;
+        end else begin
+          loop_count <= loop_count - 3'sd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loop_up   <= (dec_late > dec_sig) && (dec_late > dec_early);
+    loop_down <= (dec_early > dec_sig) && (dec_early > dec_late);
+  end
+
+  // ==========================================================================
   // Checks
   // ==========================================================================
 
   // The word pipeline counts chips on its own and must stay with the bus.
   a_word_step: assert property (@(posedge clk) disable iff (!rst_n)
     bus_valid |-> (w3_chip == bus_chip + CHIP_W'(2 * CHIPS_PER_WORD)));
+
+  // The first boundary after arming is the first in time, so the walk must
+  // stand within one symbol of the words still open.
+  a_arm_first: assert property (@(posedge clk) disable iff (!rst_n)
+    install_arm |-> (walk_open ? (walk_ahead < PERIOD_CHIPS) : (next_ahead < PERIOD_CHIPS)));
+
+  // A switch boundary is the first of the new grid 248 chips after the start
+  // of the symbol in progress, and it is still ahead of D3.
+  a_switch_first: assert property (@(posedge clk) disable iff (!rst_n)
+    (install_now || install_late) |-> (walk_gap < PERIOD_CHIPS) && walk_open);
+
+  // The walk settles within the lead, and a switch is deferred only in the
+  // cycle that the lead names.
+  a_walk_lead: assert property (@(posedge clk) disable iff (!rst_n)
+    (decide && !walk_waited && w3_track && !w3_advance_close) |-> !walk_behind);
+  a_defer_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+    defer_now |-> !walk_waited);
+
+  // A refresh never arrives while a switch is still in flight.
+  a_refresh_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    (ref_load && arm && w3_track) |-> !walk_busy && !switch_pending);
+
+  // A loop move lands in the symbol after its decision, far from its end.
+  a_move_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    (move_late || move_early) |-> !w3_advance_close);
+  a_skip_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    loop_restart |-> !dec_valid);
 
   // A scale must be over before the next decision reads the averages.
   a_scale_done: assert property (@(posedge clk) disable iff (!rst_n)
