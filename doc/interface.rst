@@ -259,6 +259,7 @@ Frame arrives while the previous payload is decoded        Search restarts after
 Group fills while the other group is still read            Cannot occur: a group takes 3,307 cycles, a readout about 420
 Profile refresh after the SFD match                        Discarded; profile and timestamp frozen
 Group detects while the state is SFD (a refresh)           Profile refreshed, symbol count restarted, not counted
+Refresh ready too late for its switch boundary             Symbol ends on the old grid, new profile one symbol later (receiver specification, Section 2.9)
 Detection result in the cycle in which the timeout ends    SEARCH (SFD_TIMEOUTS + 1) and symbol count restarted, then SFD (DETECTIONS + 1) when that group's first path is ready
 Refresh's first path ready in the cycle the timeout ends   SEARCH (SFD_TIMEOUTS + 1), then SFD (DETECTIONS + 1) at the next detecting group's first path
 SFD_TIMEOUT of 1 to 3 symbols, 3 words in 5 cycles         Timeout ends before the first path, so SFD lasts one cycle (DETECTIONS + 1, SFD_TIMEOUTS + 1)
