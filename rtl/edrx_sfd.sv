@@ -110,7 +110,9 @@ module edrx_sfd
   // the bus, and all three advance with every bus word. A boundary is fixed
   // once its word leaves D3.
   logic [CHIP_W-1:0]    w3_chip;
+  logic [CHIP_W-1:0]    w3_chip_next;
   logic [CHIP_W-1:0]    w3_start;
+  logic [CHIP_W-1:0]    w3_hold_end;
   logic                 w3_track;
   logic                 w3_bound_ok;
   logic                 switch_pending;
@@ -147,9 +149,10 @@ module edrx_sfd
   logic                 defer_now;
   logic                 move_ok;
 
-  // First chip whose word has not left D3 by the next cycle
-  assign open_chip   = bus_valid ? w3_chip + CHIP_W'(CHIPS_PER_WORD) : w3_chip;
-  assign walk_target = w3_track ? w3_start + SWITCH_CHIPS : w3_chip;
+  // First chip whose word has not left D3 by the next cycle. Both targets
+  // are registered sums, so that each compare is one subtraction deep.
+  assign open_chip   = bus_valid ? w3_chip_next : w3_chip;
+  assign walk_target = w3_track ? w3_hold_end : w3_chip;
   assign walk_gap    = walk_bound - walk_target;
   assign walk_behind = walk_gap[CHIP_W-1];
   assign walk_ahead  = walk_bound - open_chip;
@@ -168,6 +171,7 @@ module edrx_sfd
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w3_chip        <= CHIP_W'(2 * CHIPS_PER_WORD);
+      w3_chip_next   <= CHIP_W'(3 * CHIPS_PER_WORD);
       w3_track       <= 1'b0;
       w3_bound_ok    <= 1'b0;
       switch_pending <= 1'b0;
@@ -177,7 +181,8 @@ module edrx_sfd
       walk_waited    <= 1'b0;
     end else begin
       if (bus_valid) begin
-        w3_chip <= w3_chip + CHIP_W'(CHIPS_PER_WORD);
+        w3_chip      <= w3_chip_next;
+        w3_chip_next <= w3_chip_next + CHIP_W'(CHIPS_PER_WORD);
       end
 
       if (!arm && !ref_load) begin
@@ -252,6 +257,7 @@ module edrx_sfd
 
     if (w3_advance_close) begin
       w3_start      <= w3_bound;
+      w3_hold_end   <= w3_bound + SWITCH_CHIPS;
       closing_bound <= w3_bound;
     end
   end
@@ -844,6 +850,8 @@ module edrx_sfd
   // The word pipeline counts chips on its own and must stay with the bus.
   a_word_step: assert property (@(posedge clk) disable iff (!rst_n)
     bus_valid |-> (w3_chip == bus_chip + CHIP_W'(2 * CHIPS_PER_WORD)));
+  a_word_next: assert property (@(posedge clk) disable iff (!rst_n)
+    w3_chip_next == w3_chip + CHIP_W'(CHIPS_PER_WORD));
 
   // The first boundary after arming is the first in time, so the walk must
   // stand within one symbol of the words still open.
