@@ -250,8 +250,8 @@ When U reaches -3, K is decremented in the same way.
 A symbol that ends with a drift step (o(m + 1) differs from o(m)) was
 measured against the alignment before that step. Its decision therefore
 sets U to 0 instead of updating it, and a move is not made (U still
-returns to 0) when symbol m + 1 ends with a drift step, which moves the
-window itself. Both U and K are 0 when the detector is armed and where a
+returns to 0) when symbol m + 1 ends with a drift step in the same
+direction, which moves the window itself. Both U and K are 0 when the detector is armed and where a
 new profile takes effect (Section 2.9), and the decision of the symbol that
 ends there sets U to 0. The first symbol after arming has no decision
 and no effect on U. Symbols are therefore 494 to 498 chips long, except

@@ -978,8 +978,10 @@ class Receiver:
             elif decided and max(sig, early, late) > detector.threshold:
                 votes += loop_step(sig, early, late)
                 if abs(votes) == LOOP_LIMIT:
-                    # a drift step at the end of the next symbol stands for the move
-                    if drift_offset(ref.step, m + 2) == drift_offset(ref.step, m + 1):
+                    # a drift step the same way at the end of the next symbol
+                    # stands for the move
+                    step_next = drift_offset(ref.step, m + 2) - drift_offset(ref.step, m + 1)
+                    if step_next != votes // LOOP_LIMIT:
                         shift += votes // LOOP_LIMIT
                         detector.moves.append((sym_stop, votes // LOOP_LIMIT))
                     votes = 0

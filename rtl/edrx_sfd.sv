@@ -117,6 +117,7 @@ module edrx_sfd
   logic                 w3_bound_ok;
   logic                 switch_pending;
   logic                 w3_stepped;
+  logic                 w3_step_late;
   logic [CHIP_W-1:0]    closing_bound;
 
   logic [CHIP_W-1:0]    w3_rem;
@@ -148,6 +149,8 @@ module edrx_sfd
   logic                 install_late;
   logic                 defer_now;
   logic                 move_ok;
+  logic                 move_late_ok;
+  logic                 move_early_ok;
 
   // First chip whose word has not left D3 by the next cycle. Both targets
   // are registered sums, so that each compare is one subtraction deep.
@@ -166,7 +169,9 @@ module edrx_sfd
   assign install_now  = decide && w3_track && !w3_advance_close && !walk_behind && walk_open;
   assign defer_now    = decide && w3_track && !w3_advance_close && !walk_behind && !walk_open;
   assign install_late = walk_busy && switch_defer && !w3_bound_ok && !walk_behind && !ref_load;
-  assign move_ok      = w3_track && w3_bound_ok && !switch_pending && !w3_stepped && !install_now && !install_late;
+  assign move_ok       = w3_track && w3_bound_ok && !switch_pending && !install_now && !install_late;
+  assign move_late_ok  = move_ok && !(w3_stepped && w3_step_late);
+  assign move_early_ok = move_ok && !(w3_stepped && !w3_step_late);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,16 +248,18 @@ module edrx_sfd
     end else if (w3_advance_close) begin
       w3_bound <= grid_next;
       w3_frac  <= grid_sum[6:0];
-    end else if (move_ok && move_late) begin
+    end else if (move_late_ok && move_late) begin
       w3_bound <= w3_bound + CHIP_W'(1);
-    end else if (move_ok && move_early) begin
+    end else if (move_early_ok && move_early) begin
       w3_bound <= w3_bound - CHIP_W'(1);
     end
 
     if (install_arm || install_now || install_late) begin
-      w3_stepped <= 1'b0;
+      w3_stepped   <= 1'b0;
+      w3_step_late <= 1'b0;
     end else if (w3_advance_close) begin
-      w3_stepped <= grid_len != CHIP_W'(NUM_BINS);
+      w3_stepped   <= grid_len != CHIP_W'(NUM_BINS);
+      w3_step_late <= grid_len == CHIP_W'(NUM_BINS + 1);
     end
 
     if (w3_advance_close) begin
@@ -785,8 +792,8 @@ module edrx_sfd
 
   // A symbol that ends at a profile switch or with a drift step was measured
   // against the alignment before it, so its vote is dropped and the count
-  // restarts. A move is dropped too when the drift step of the symbol in
-  // progress already makes it.
+  // restarts. A move is dropped too when a drift step the same way at the
+  // end of the symbol in progress already makes it.
   logic                 loop_skip;
   logic                 loop_restart;
   logic                 loop_valid;
@@ -863,10 +870,11 @@ module edrx_sfd
   a_switch_first: assert property (@(posedge clk) disable iff (!rst_n)
     (install_now || install_late) |-> (walk_gap < PERIOD_CHIPS) && walk_open);
 
-  // The walk settles within the lead, and a switch is deferred only in the
+  // The walk settles within the lead, unless a symbol has just closed and
+  // moved its target on by one step, and a switch is deferred only in the
   // cycle that the lead names.
   a_walk_lead: assert property (@(posedge clk) disable iff (!rst_n)
-    (decide && !walk_waited && w3_track && !w3_advance_close) |-> !walk_behind);
+    (decide && !walk_waited && w3_track && !w3_advance_close && !$past(w3_advance_close)) |-> !walk_behind);
   a_defer_cycle: assert property (@(posedge clk) disable iff (!rst_n)
     defer_now |-> !walk_waited);
 
