@@ -164,11 +164,11 @@ module edrx_sfd
 
   // The walk must have settled by the lead. While tracking, a symbol that
   // closes just then restarts it, and its new target is far in time.
-  assign decide       = walk_busy && !switch_defer && (walk_count == LEAD_CYCLES) && !ref_load;
-  assign install_arm  = decide && !w3_track;
-  assign install_now  = decide && w3_track && !w3_advance_close && !walk_behind && walk_open;
-  assign defer_now    = decide && w3_track && !w3_advance_close && !walk_behind && !walk_open;
-  assign install_late = walk_busy && switch_defer && !w3_bound_ok && !walk_behind && !ref_load;
+  assign decide        = walk_busy && !switch_defer && (walk_count == LEAD_CYCLES) && !ref_load;
+  assign install_arm   = decide && !w3_track;
+  assign install_now   = decide && w3_track && !w3_advance_close && !walk_behind && walk_open;
+  assign defer_now     = decide && w3_track && !w3_advance_close && !walk_behind && !walk_open;
+  assign install_late  = walk_busy && switch_defer && !w3_bound_ok && !walk_behind && !ref_load;
   assign move_ok       = w3_track && w3_bound_ok && !switch_pending && !install_now && !install_late;
   assign move_late_ok  = move_ok && !(w3_stepped && w3_step_late);
   assign move_early_ok = move_ok && !(w3_stepped && !w3_step_late);
