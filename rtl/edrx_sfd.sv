@@ -121,10 +121,12 @@ module edrx_sfd
   logic [CHIP_W-1:0]    closing_bound;
 
   logic [CHIP_W-1:0]    w3_rem;
+  logic [CHIP_W-1:0]    chip_step;
   logic                 w3_close;
   logic                 w3_advance_close;
 
-  assign w3_rem           = w3_bound - w3_chip;
+  // w3_rem holds w3_bound - w3_chip as a register of its own, so that the
+  // close test, which loads most of the stage, reads no subtraction.
   assign w3_close         = w3_bound_ok && (w3_rem[CHIP_W-1:4] == '0) && (w3_rem[3:0] <= 4'd8);
   assign w3_advance_close = bus_valid && w3_close;
 
@@ -155,6 +157,7 @@ module edrx_sfd
   // First chip whose word has not left D3 by the next cycle. Both targets
   // are registered sums, so that each compare is one subtraction deep.
   assign open_chip   = bus_valid ? w3_chip_next : w3_chip;
+  assign chip_step   = bus_valid ? CHIP_W'(CHIPS_PER_WORD) : '0;
   assign walk_target = w3_track ? w3_hold_end : w3_chip;
   assign walk_gap    = walk_bound - walk_target;
   assign walk_behind = walk_gap[CHIP_W-1];
@@ -239,19 +242,26 @@ module edrx_sfd
 
     if (install_arm && !walk_open) begin
       w3_bound <= walk_next;
+      w3_rem   <= next_ahead;
       w3_frac  <= walk_sum[6:0];
       w3_drift <= walk_drift;
     end else if (install_arm || install_now || install_late) begin
       w3_bound <= walk_bound;
+      w3_rem   <= walk_ahead;
       w3_frac  <= walk_frac;
       w3_drift <= walk_drift;
     end else if (w3_advance_close) begin
       w3_bound <= grid_next;
+      w3_rem   <= w3_rem + grid_len - chip_step;
       w3_frac  <= grid_sum[6:0];
     end else if (move_late_ok && move_late) begin
       w3_bound <= w3_bound + CHIP_W'(1);
+      w3_rem   <= w3_rem + CHIP_W'(1) - chip_step;
     end else if (move_early_ok && move_early) begin
       w3_bound <= w3_bound - CHIP_W'(1);
+      w3_rem   <= w3_rem - CHIP_W'(1) - chip_step;
+    end else begin
+      w3_rem <= w3_rem - chip_step;
     end
 
     if (install_arm || install_now || install_late) begin
@@ -859,6 +869,8 @@ module edrx_sfd
     bus_valid |-> (w3_chip == bus_chip + CHIP_W'(2 * CHIPS_PER_WORD)));
   a_word_next: assert property (@(posedge clk) disable iff (!rst_n)
     w3_chip_next == w3_chip + CHIP_W'(CHIPS_PER_WORD));
+  a_word_rem: assert property (@(posedge clk) disable iff (!rst_n)
+    w3_bound_ok |-> (w3_rem == w3_bound - w3_chip));
 
   // The first boundary after arming is the first in time, so the walk must
   // stand within one symbol of the words still open.
