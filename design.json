@@ -40,9 +40,10 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=regs", "+test=workload", "+test=rates +then=preambles", "+test=drift",
-                 "+test=errors", "+test=resets", "+test=noise", "+test=enable", "+test=sfd",
-                 "+test=firstpath", "+test=aborts", "+test=config"]
+    "plusargs": ["+test=regs", "+test=workload", "+test=rates +then=preambles",
+                 "+test=drift +then=offsets", "+test=errors +then=arming", "+test=resets",
+                 "+test=noise", "+test=enable", "+test=sfd +then=ties",
+                 "+test=firstpath +then=switch", "+test=aborts +then=pause", "+test=config"]
   },
   "spec": "doc/plan.rst",
   "model": "model/edrx_model.py",

@@ -96,6 +96,8 @@ class Case:
         self.stats_reads = []
         self.timestamps = []
         self.intent = []
+        self.exact = False
+        self.slack = 1
 
     # ---------------------------------------------------------------- samples
     def new_segment(self, chips):
@@ -209,6 +211,8 @@ class Case:
         for seg in self.segments:
             rate = 8.0 if self.dense or seg.dense else CHIPS_PER_CYCLE
             timing = rx.Timing(arm=int(arm * rate), result=int(result * rate))
+            if self.exact:
+                timing.word_cycle = seg.word_cycle
             receiver = rx.Receiver(seg.energy, timing)
             sent = 8 * len(seg.word_cycle)
             for start, stop, cfg, kind in seg.sessions:
@@ -227,7 +231,7 @@ class Case:
             events = [e.word() for r in runs for e in r.events]
             outcomes.append((events, runs))
         for events, _ in outcomes[1:]:
-            if events != outcomes[0][0]:
+            if self.settled(events) != self.settled(outcomes[0][0]):
                 raise RuntimeError(f"{self.name}: expected events depend on latency")
         self.runs = outcomes[1][1]
         self.corners = [runs for _, runs in outcomes]
@@ -235,6 +239,20 @@ class Case:
         self.settle_timestamps()
         self.check_intent()
         return self.runs
+
+    def settled(self, events):
+        """Events with every rx_sfd value taken to the true chip within one
+        chip of it, which the testbench expects at every corner."""
+        truths = [t % rx.CHIP_MOD for _, t in self.truths]
+        found = []
+        for word in events:
+            if word >> 60 == rx.EV_SFD:
+                value = word & 0xFFFFFF
+                near = [t for t in truths if abs(t - value) <= 1]
+                if near:
+                    word = (rx.EV_SFD << 60) | near[0]
+            found.append(word)
+        return found
 
     def group_at(self, segment_index, group_start):
         """The same group's result at every latency corner, which must agree."""
@@ -374,9 +392,11 @@ class Case:
                 model = placed[found]
                 truths = [t for s, t in self.truths if s == segment[found]]
                 truth = min(truths, key=lambda t: abs(t - model))
-                if abs(truth - model) > 1:
+                if abs(truth - model) > self.slack:
                     raise RuntimeError(f"{self.name}: model places the PHR at {model}, true {truth}")
                 self.timestamps.append((truth, model))
+                if abs(truth - model) > 1:
+                    truth = model
                 word = (rx.EV_SFD << 60) | (truth % rx.CHIP_MOD)
                 found += 1
             expected.append(word)
@@ -1638,6 +1658,327 @@ def case_config():
     return case
 
 
+# ============================================================================
+# Drift coverage of the SFD detector
+# ============================================================================
+
+# Two-chip pulses and sparse noise, in which about one chip in three
+# carries 1 to 3
+TWO_CHIP = ((0, 22.0), (1, 12.0))
+SPARSE_NOISE = 0.45
+
+# Offsets across the coverage of the default steps, about 20 ppm apart. A
+# pulse that straddles two chips between two steps can be timed up to two
+# chips early, and the expected rx_sfd value is then the model's.
+DRIFT_SLACK = 2
+OFFSETS_PPM = tuple(round(-250.0 + 375.0 * k / 19, 1) for k in range(20))
+
+
+def placed_frames(frames, leads, start=0):
+    """Place frames one after another, each lead chips after the search
+    that follows the previous one starts. Returns the places and ends."""
+    places = []
+    ends = []
+    chip = start
+    for f, lead in zip(frames, leads):
+        places.append(chip + lead)
+        ends.append(chip + lead + frame_chips(f))
+        chip = after_gap(ends[-1])
+    return places, ends
+
+
+def received_as_sent(case, frames, segment=0):
+    """Every frame reaches rx_sfd once and gives its own payload, at every
+    latency corner."""
+    for runs in case.corners:
+        found = runs[segment].frames
+        data = [bytes(r.data) for r in found]
+        if data != [f.payload for f in frames]:
+            raise RuntimeError(f"{case.name}: {len(found)} of {len(frames)} frames received as sent")
+
+
+def case_offsets():
+    case = Case("offsets", noise=SPARSE_NOISE, seed=114)
+    case.exact = True
+    case.slack = DRIFT_SLACK
+    cfg = config(5)
+
+    # Every group alignment differs: the preamble starts a few symbols and
+    # a few chips into the search.
+    frames = [frame(5, 6, rx.RATE_6M8, preamble=120, salt=100 + i, taps=TWO_CHIP, ppm=ppm)
+              for i, ppm in enumerate(OFFSETS_PPM)]
+    leads = [(3 + 7 * i % 29) * rx.BINS + 61 * i % rx.BINS for i in range(len(frames))]
+    places, ends = placed_frames(frames, leads)
+    case.new_segment(ends[-1] + 2000)
+    for f, p in zip(frames, places):
+        case.place(f, p)
+        case.want(f.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    for end in ends:
+        finish_frame(case, end)
+    case.play_all()
+    case.solve()
+    received_as_sent(case, frames)
+    case.end(case.cycle + 1000)
+    return case
+
+
+# Equal energy on two adjacent chips, as from a pulse that straddles a chip
+# boundary. The frames have no noise, so that every group ties exactly.
+TIE_ENERGIES = (22.0, 14.0, 26.0, 18.0, 12.0)
+
+
+def case_ties():
+    case = Case("ties", noise=0.0, seed=115)
+    case.exact = True
+    cfg = config(3)
+
+    # one frame as a single pulse half a chip off the grid
+    shapes = [((0, e), (1, e)) for e in TIE_ENERGIES]
+    shapes[3] = ((0.5, 2 * TIE_ENERGIES[3]),)
+    frames = [frame(3, 6, rx.RATE_6M8, preamble=96, salt=130 + i, taps=taps)
+              for i, taps in enumerate(shapes)]
+    leads = [(5 + 11 * i % 23) * rx.BINS + 97 * i % rx.BINS for i in range(len(frames))]
+    places, ends = placed_frames(frames, leads)
+    case.new_segment(ends[-1] + 2000)
+    for f, p in zip(frames, places):
+        case.place(f, p)
+        case.want(f.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    for end in ends:
+        finish_frame(case, end)
+    case.play_all()
+    case.solve()
+    received_as_sent(case, frames)
+
+    # Every detecting group ties between the steps 0 and -8, and the zero
+    # step wins.
+    tied = [g for g in case.runs[0].groups if g.hit]
+    for g in tied:
+        lanes = g.lane_peaks
+        if lanes[1] != lanes[2] or max(lanes) != lanes[2] or g.step != 0:
+            raise RuntimeError(f"ties: the group at chip {g.start} does not tie")
+    case.check_group(0, tied[1].start)
+    case.end(case.cycle + 1000)
+    return case
+
+
+# ============================================================================
+# Profile switch near a symbol boundary
+# ============================================================================
+
+# A profile takes effect PROFILE_CYCLES after its group's last word is at
+# the input pins, and a boundary is in time for it when the word two words
+# before the boundary's word comes LEAD_CYCLES or more after that.
+PROFILE_CYCLES = 555
+LEAD_CYCLES = 15
+IN_TIME_WORDS = LEAD_CYCLES + 2
+
+
+def boundary_after(group_end, words, chip):
+    """Chip of a boundary in the word that comes the given number of words
+    after a group's profile takes effect, at one word a cycle."""
+    return group_end + 8 * (PROFILE_CYCLES - 1 + words) + chip
+
+
+def in_time(seg, group_end, chip):
+    """The specification's rule, from the pin cycles of the input words."""
+    active = seg.word_cycle[group_end // 8 - 1] + PROFILE_CYCLES
+    word = chip // 8 - 2
+    return word < len(seg.word_cycle) and seg.word_cycle[word] >= active + LEAD_CYCLES
+
+
+# Input pause of the pause run, from a word after the last word of group 2,
+# the last full group of the preamble, to cycles after that word, so that
+# group 2's profile becomes ready while no word comes
+PAUSE_CYCLES = 700
+PAUSE_WORDS = range(16)
+PAUSE_PREAMBLE = 96
+
+
+def case_pause():
+    case = Case("pause", seed=116)
+    case.dense = True
+    case.exact = True
+    cfg = config(7)
+
+    # The first word after the pause lies j words before the boundary that
+    # starts SFD symbol i, and group 2's profile has the same grid.
+    frames = []
+    start = 0
+    for j in PAUSE_WORDS:
+        first = 37 * j % 400
+        f = frame(7, 6, rx.RATE_6M8, preamble=PAUSE_PREAMBLE, salt=150 + j)
+        i = 4 + j % 4
+        boundary = (PAUSE_PREAMBLE + i) * rx.BINS + first
+        resume = boundary // 8 - j
+        frames.append((start, start + first, f, resume))
+        start = after_gap(start + first + frame_chips(f))
+    case.new_segment(start + 2000)
+    for _, place, f, _ in frames:
+        case.place(f, place)
+        case.want(f.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    seg = case.segment
+    pauses = []
+    for search, place, f, resume in frames:
+        group_end = search + 3 * rx.GROUP_CHIPS
+        case.play_to_chip(group_end)
+        last = case.cycle_of_chip(seg, group_end - 1)
+        case.play_to_chip(8 * (search // 8 + resume))
+        case.idle(last + PAUSE_CYCLES - case.cycle)
+        pauses.append((last, case.cycle, search + 8 * resume))
+        finish_frame(case, place + frame_chips(f))
+    case.play_all()
+    case.solve()
+    received_as_sent(case, [f for _, _, f, _ in frames])
+
+    # The pause starts after group 2's result and ends after its profile,
+    # and the boundary lies j words after the pause.
+    for (search, place, f, resume), (last, back, chip), j in zip(frames, pauses, PAUSE_WORDS):
+        stop = case.segments[0].word_cycle[chip // 8 - 1]
+        if not last + 200 < stop < last + PROFILE_CYCLES < back:
+            raise RuntimeError("pause: the profile is not ready inside the pause")
+        refresh = [g for g in case.runs[0].groups if g.start == search + 2 * rx.GROUP_CHIPS]
+        if not refresh or not refresh[0].hit:
+            raise RuntimeError("pause: group 2 does not detect")
+        reference = rx.make_reference(refresh[0], cfg)
+        bound = reference.boundary(reference.first_boundary_from(chip))
+        if bound // 8 - chip // 8 != j or bound >= place + f.data_start():
+            raise RuntimeError(f"pause: no SFD boundary {j} words after the pause")
+        if in_time(case.segments[0], search + 3 * rx.GROUP_CHIPS, bound) != (j >= 2):
+            raise RuntimeError("pause: the boundary is not in time as intended")
+    case.end(case.cycle + 1000)
+    return case
+
+
+# Switch run: cycles from group 3's profile taking effect to the word that
+# holds the end of the SFD under that profile. The main path has a second
+# chip, and from group 3 on a weaker path comes 3 chips earlier.
+SWITCH_WORDS = tuple(range(0, 41, 2)) + (17, 19)
+MAIN_PATH = ((0, 22.0), (1, 9.0))
+EARLY_PATH = 12.0
+EARLY_CHIPS = 3
+
+
+def case_switch():
+    case = Case("switch", seed=117)
+    case.dense = True
+    case.exact = True
+    cfg = config(8)
+
+    frames = []
+    start = 0
+    for i, k in enumerate(SWITCH_WORDS):
+        group_end = start + 4 * rx.GROUP_CHIPS
+        end_new = boundary_after(group_end, k, 5 * i % 8)
+        end_old = end_new + EARLY_CHIPS
+        first = (end_old - start) % rx.BINS
+        symbols = (end_old - start - first) // rx.BINS
+        f = frame(8, 6, rx.RATE_6M8, preamble=symbols - 8, salt=170 + i, taps=MAIN_PATH)
+        frames.append((start, start + first, f, k, end_old))
+        start = after_gap(start + first + frame_chips(f))
+    case.new_segment(start + 2000)
+    for search, place, f, _, _ in frames:
+        case.place(f, place)
+        case.want(f.payload)
+        early = fg.Air(case.air.length, 0.0)
+        truth, _, _ = early.place(replace(f, taps=((0, EARLY_PATH),)), float(place - EARLY_CHIPS))
+        begin = search + 3 * rx.GROUP_CHIPS
+        case.air.signal[begin:] += early.signal[begin:]
+        case.truths.append((len(case.segments), truth))
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    for search, place, f, _, _ in frames:
+        finish_frame(case, place + frame_chips(f))
+    case.play_all()
+    case.solve()
+    received_as_sent(case, [f for _, _, f, _, _ in frames])
+
+    # The frame takes group 3's profile when the end of the SFD under it is
+    # in time, and then the early path's timestamp and first path.
+    seg = case.segments[0]
+    for (search, place, f, k, end_old), record in zip(frames, case.runs[0].frames):
+        group_end = search + 4 * rx.GROUP_CHIPS
+        switched = in_time(seg, group_end, end_old - EARLY_CHIPS)
+        earlier = in_time(seg, group_end, end_old - EARLY_CHIPS - 8)
+        if switched != (k >= IN_TIME_WORDS) or earlier != (k > IN_TIME_WORDS):
+            raise RuntimeError("switch: the end of the SFD is not placed as intended")
+        path = place - EARLY_CHIPS if switched else place
+        ref = record.reference
+        if (ref.result.start != search + 3 * rx.GROUP_CHIPS) != (not switched):
+            raise RuntimeError(f"switch: frame at {k} words does not use the intended profile")
+        if record.timestamp != path + f.data_start() or ref.first != (path - search) % rx.BINS:
+            raise RuntimeError(f"switch: frame at {k} words is not timed by one profile")
+        read_after(case, record.end_chip, rx.REG_FIRST_PATH, ref.first, delay=600)
+        read_after(case, record.end_chip, rx.REG_TIMESTAMP, record.timestamp, delay=600)
+    case.end(case.cycle + 1000)
+    return case
+
+
+# Arming run: cycles from the first profile taking effect to the word that
+# holds a boundary. The first symbol after arming, by the specification's
+# rule, is the last of the preamble, so a detector that arms one symbol late
+# loads its averages from the first SFD symbol and misses the SFD.
+ARMING_WORDS = tuple(range(0, 41, 2)) + tuple(range(17, 27, 2))
+
+
+def case_arming():
+    case = Case("arming", seed=118)
+    case.dense = True
+    case.exact = True
+    cfg = config(2)
+
+    frames = []
+    start = 0
+    for i, k in enumerate(ARMING_WORDS):
+        group_end = start + rx.GROUP_CHIPS
+        bound = boundary_after(group_end, k, 3 * i % 8)
+        last = bound if k >= IN_TIME_WORDS else bound + rx.BINS
+        first = (last - start) % rx.BINS
+        symbols = (last - start - first) // rx.BINS + 1
+        f = frame(2, 6, rx.RATE_6M8, preamble=symbols, salt=200 + i)
+        frames.append((start, start + first, f, k, bound))
+        start = after_gap(start + first + frame_chips(f))
+    case.new_segment(start + 2000)
+    for _, place, f, _, _ in frames:
+        case.place(f, place)
+        case.want(f.payload)
+    case.render()
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    for _, place, f, _, _ in frames:
+        finish_frame(case, place + frame_chips(f))
+    case.play_all()
+    case.solve()
+    received_as_sent(case, [f for _, _, f, _, _ in frames])
+
+    # each frame is armed by group 0, and the boundary is in time from 17 words
+    seg = case.segments[0]
+    for (search, place, f, k, bound), record in zip(frames, case.runs[0].frames):
+        group_end = search + rx.GROUP_CHIPS
+        earlier = in_time(seg, group_end, bound - 8)
+        if in_time(seg, group_end, bound) != (k >= IN_TIME_WORDS) or earlier != (k > IN_TIME_WORDS):
+            raise RuntimeError("arming: the boundary is not placed as intended")
+        if record.reference.result.start != search or len(record.sfd_trace) != 9:
+            raise RuntimeError(f"arming: frame at {k} words is not armed on its last preamble symbol")
+        read_after(case, record.end_chip, rx.REG_TIMESTAMP, record.timestamp, delay=600)
+    case.end(case.cycle + 1000)
+    return case
+
+
 CASE_BUILDERS = {
     "smoke": case_smoke,
     "workload": case_workload,
@@ -1652,6 +1993,11 @@ CASE_BUILDERS = {
     "firstpath": case_firstpath,
     "aborts": case_aborts,
     "config": case_config,
+    "offsets": case_offsets,
+    "ties": case_ties,
+    "pause": case_pause,
+    "switch": case_switch,
+    "arming": case_arming,
 }
 
 
