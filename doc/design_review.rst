@@ -61,7 +61,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - Medium
      - 20-bin window of five chunks, 129-cycle pass with three lead cycles
        (specification 2.3).
-     - Bench run drift (steps of -2.0, -1.5, +1.0 and +2.0 bins a segment, energy only at bins 490 and 491 of segment 3)
+     - Bench run drift (steps of -2.0, -1.5, +1.0 and +2.0 bins a segment, energy only at bins 492 and 493 of segment 2 and 490 and 491 of segment 3)
    * - 7
      - The SFD energy stage could not close at the slow corner.
      - Medium

@@ -760,7 +760,8 @@ def case_drift():
     late = restart + 14 * rx.BINS
     ends = [p + frame_chips(f) for p, f in zip(places, frames)] + [late + frame_chips(tracked)]
 
-    # energy only at bins 490 and 491 of segment 3
+    # energy only at bins 492 and 493 of segment 2 and 490 and 491 of
+    # segment 3, which the -2.0 step alone aligns, across the wrap
     edge = after_gap(ends[-1])
     case.new_segment(edge + rx.GROUP_CHIPS + 3000)
     for f, p in zip(frames, places):
@@ -769,10 +770,11 @@ def case_drift():
     case.place(tracked, late)
     case.want(tracked.payload)
     case.air.set_noise(edge, edge + rx.GROUP_CHIPS + 3000, 0.0)
-    for sym in range(rx.SYMS_PER_SEG):
-        base = edge + 3 * rx.SYMS_PER_SEG * rx.BINS + sym * rx.BINS
-        case.air.add_energy(base + 490, 20.0)
-        case.air.add_energy(base + 491, 9.0)
+    for segment, bin in ((2, 492), (3, 490)):
+        for sym in range(rx.SYMS_PER_SEG):
+            base = edge + segment * rx.SYMS_PER_SEG * rx.BINS + sym * rx.BINS
+            case.air.add_energy(base + bin, 20.0)
+            case.air.add_energy(base + bin + 1, 9.0)
     case.render()
 
     case.program(0, cfg)
