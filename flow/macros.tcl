@@ -2,18 +2,20 @@
 # macros.tcl : SRAM rows above and below the band
 # ============================================================================
 
-# Two rows of five macros leave the middle third of the core free. The south
-# row (group A, then the first profile bank) stands R0 in the lower third
-# and the north row (group B, then the second profile bank) stands MX in the
-# upper third, so that port 1 of every macro faces the band and port 0 faces
-# the logic strip along the outer edge. The rows touch the band. The end
-# macros stand one edge channel inside the west and east core edges, because
-# address pins of both ports lie on the macro's side edges and their drivers
-# must stand in front of them. The channels between segment banks hold their
-# accumulate logic and are wider than the one before the profile bank.
+# Two rows of five macros leave the middle third of the block's height, the
+# band, free. The south row (group A, then the first profile bank) stands R0
+# below it and the north row (group B, then the second profile bank) stands
+# MX above it, so that port 1 of every macro faces the band and port 0 faces
+# the logic strip along the outer edge. Each row stands on the row grid as
+# close to the band as that allows. The end macros stand one edge channel
+# inside the west and east core edges, because address pins of both ports
+# lie on the macro's side edges and their drivers must stand in front of
+# them. The channels between segment banks hold their accumulate logic and
+# are wider than the one before the profile bank.
 
 set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -49,8 +51,8 @@ foreach weight [lrange $channel_weights 0 end-1] {
 lappend columns [expr {[$core xMax] - $edge - $macro_width}]
 
 # ---------------------------------------------------------------- rows
-set band_low  [expr {[$core yMin] + [$core dy] / 3}]
-set band_high [expr {[$core yMin] + 2 * [$core dy] / 3}]
+set band_low  [expr {[$die yMin] + [$die dy] / 3}]
+set band_high [expr {[$die yMin] + 2 * [$die dy] / 3}]
 set south_y [expr {[$core yMin] + ($band_low - $macro_height - [$core yMin]) / $row_height * $row_height}]
 set north_y [expr {[$core yMin] + ($band_high - [$core yMin] + $row_height - 1) / $row_height * $row_height}]
 
@@ -72,5 +74,6 @@ set gaps {}
 for {set index 1} {$index < 5} {incr index} {
     lappend gaps [expr {([lindex $columns $index] - [lindex $columns $index-1] - $macro_width) / double($dbu)}]
 }
-utl::info FLW 932 [format "macros: south row at y %.2f um, north row at y %.2f um, channels %s um" \
-    [expr {$south_y / double($dbu)}] [expr {$north_y / double($dbu)}] $gaps]
+utl::info FLW 932 [format "macros: south row at y %.2f um, north row at y %.2f um, band y %.2f to %.2f um, channels %s um" \
+    [expr {$south_y / double($dbu)}] [expr {$north_y / double($dbu)}] \
+    [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}] $gaps]

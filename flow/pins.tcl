@@ -3,10 +3,10 @@
 # ============================================================================
 
 # Samples enter on the west edge and results leave on the east edge, both on
-# met3 inside the middle third of the core height and never on a reserved
-# track. APB is on the north edge and test on the south edge, both on met2
-# over the middle half of the edge. Each group is spread evenly over its span
-# in the order listed, west to east or north to south.
+# met3 inside the band and never on a reserved track. APB is on the north
+# edge and test on the south edge, both on met2 over the middle half of the
+# edge. Each group is spread evenly over its span in the order listed, west
+# to east or north to south.
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -105,11 +105,16 @@ proc place_edge {edge layer ports tracks} {
 }
 
 # ---------------------------------------------------------------- spans
-set band_low   [expr {[$core yMin] + [$core dy] / 3}]
-set band_high  [expr {[$core yMin] + 2 * [$core dy] / 3}]
-set band_quarter [expr {($band_high - $band_low) / 4}]
-set side_low   [expr {$band_low + $band_quarter}]
-set side_high  [expr {$band_high - $band_quarter}]
+# The band is the middle third of the die. West and east pins keep the span
+# of the frozen pin order, the middle half of the core's middle third
+# (y 811.0 to 1,131.1 um), which lies inside the band.
+set band_low   [expr {[$die yMin] + [$die dy] / 3}]
+set band_high  [expr {[$die yMin] + 2 * [$die dy] / 3}]
+set side_low   [expr {[$core yMin] + [$core dy] / 3 + [$core dy] / 12}]
+set side_high  [expr {[$core yMin] + 2 * [$core dy] / 3 - [$core dy] / 12}]
+if {$side_low < $band_low || $side_high > $band_high} {
+    utl::error FLW 915 "the west and east pin span leaves the band"
+}
 
 set edge_quarter [expr {[$die dx] / 4}]
 set top_low    [expr {[$die xMin] + $edge_quarter}]

@@ -12,9 +12,11 @@ set dbu   [$tech getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- reserved met3 tracks
 # One met3 track in four, counted on the kit's met3 grid, is kept free from
-# the west edge to the east edge across the middle third of the core height
-# for the chip's own east-west routes. Each reserved track takes a blockage
-# of one met3 wire width, so every other wire keeps the kit's spacing to it.
+# the west edge to the east edge across the middle third of the block's
+# height for the chip's own east-west routes. Each reserved track takes a
+# blockage of one met3 wire width, so every other wire keeps the kit's
+# spacing to it. The band is the middle third of the die, not of the core,
+# because the chip places the block as a macro of its outline.
 #
 # Of the four phases of the count, the one whose tracks lie farthest from the
 # nearest rail centre is taken. With rows that start on a multiple of the
@@ -31,10 +33,9 @@ if {[lindex $tracks 1] - [lindex $tracks 0] != $met3_pitch} {
     utl::error FLW 901 "met3 track grid does not follow the kit's pitch of [expr {$met3_pitch / double($dbu)}] um"
 }
 
-set core      [$block getCoreArea]
 set die       [$block getDieArea]
-set band_low  [expr {[$core yMin] + [$core dy] / 3}]
-set band_high [expr {[$core yMin] + 2 * [$core dy] / 3}]
+set band_low  [expr {[$die yMin] + [$die dy] / 3}]
+set band_high [expr {[$die yMin] + 2 * [$die dy] / 3}]
 
 set rails {}
 foreach row [$block getRows] {
@@ -72,24 +73,34 @@ if {$clearance < 3 * $met3_pitch / 2} {
     utl::error FLW 902 "reserved met3 tracks come within [expr {$clearance / double($dbu)}] um of a rail: rows are not aligned to the met3 grid"
 }
 
-set existing 0
+set band_tracks {}
+for {set index $reserved_phase} {$index < [llength $tracks]} {incr index 4} {
+    set y [lindex $tracks $index]
+    if {$y >= $band_low && $y <= $band_high} {
+        lappend band_tracks $y
+    }
+}
+
+# A database that already holds the blockages must hold exactly these, since
+# the step only adds and would leave a stale set in place.
+set existing {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $met3 && [$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
-        incr existing
+        lappend existing [expr {([$box yMin] + [$box yMax]) / 2}]
     }
 }
-if {$existing == 0} {
-    set reserved 0
-    for {set index $reserved_phase} {$index < [llength $tracks]} {incr index 4} {
-        set y [lindex $tracks $index]
-        if {$y < $band_low || $y > $band_high} continue
+set existing [lsort -integer $existing]
+if {[llength $existing] && $existing ne $band_tracks} {
+    utl::error FLW 905 "the database holds [llength $existing] met3 track blockages, not the [llength $band_tracks] of the band"
+}
+if {![llength $existing]} {
+    foreach y $band_tracks {
         odb::dbObstruction_create $block $met3 [$die xMin] [expr {$y - $met3_width / 2}] \
             [$die xMax] [expr {$y + $met3_width / 2}]
-        incr reserved
     }
     utl::info FLW 903 [format "reserved %d met3 tracks (phase %d of 4) in y %.2f to %.2f um, clearance to rail centres by phase: %s um" \
-        $reserved $reserved_phase [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}] \
+        [llength $band_tracks] $reserved_phase [expr {$band_low / double($dbu)}] [expr {$band_high / double($dbu)}] \
         [lmap value $phase_clearance {expr {$value / double($dbu)}}]]
 }
 
