@@ -56,8 +56,9 @@ set chain_count         16
 set south_row {u_seg_a0 u_seg_a1 u_seg_a2 u_seg_a3 u_prof_0}
 set north_row {u_seg_b0 u_seg_b1 u_seg_b2 u_seg_b3 u_prof_1}
 
-set band_low  [expr {[$core yMin] + [$core dy] / 3.0}]
-set band_high [expr {[$core yMin] + 2.0 * [$core dy] / 3.0}]
+# The band is the middle third of the die, as the chip sees the block.
+set band_low  [expr {[$die yMin] + [$die dy] / 3.0}]
+set band_high [expr {[$die yMin] + 2.0 * [$die dy] / 3.0}]
 
 puts "\nFloorplan and scan targets for [file tail $::env(CHECK_DEF)]\n"
 
@@ -236,8 +237,8 @@ set on_grid [expr {[llength $reserved] > 0 && ([lindex $reserved 0] - [$met3 get
 set inside [expr {[llength $reserved] > 0 && [lindex $reserved 0] >= $band_low && [lindex $reserved end] <= $band_high
                   && [lindex $reserved 0] - 4 * $pitch < $band_low && [lindex $reserved end] + 4 * $pitch > $band_high}]
 verdict [expr {$regular && $on_grid && $inside && abs([llength $reserved] - $expected) <= 1}] reserved_tracks \
-    [format "%d blockages on every fourth met3 track (%.2f um pitch) across the band, edge to edge" \
-        [llength $reserved] [um [expr {4 * $pitch}]]]
+    [format "%d blockages on every fourth met3 track (%.2f um pitch) across the band (y %.2f to %.2f um), edge to edge" \
+        [llength $reserved] [um [expr {4 * $pitch}]] [um $band_low] [um $band_high]]
 
 set rails {}
 foreach row [$block getRows] {

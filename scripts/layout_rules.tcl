@@ -26,7 +26,6 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [expr {double([$tech getDbUnitsPerMicron])}]
 set die   [$block getDieArea]
-set core  [$block getCoreArea]
 proc um {value} {
     format %.3f [expr {$value / $::dbu}]
 }
@@ -94,7 +93,7 @@ proc special_shapes {net} {
 }
 
 # ---------------------------------------------------------------- reserved met3 tracks
-# One met3 track in four is reserved across the middle third of the core
+# One met3 track in four is reserved across the middle third of the die
 # height. Of the four phases on the kit's met3 grid, the reserved one lies
 # farthest from the rail centres, as the setup step chose it. A shape counts
 # when a met3 wire of minimum width on a reserved track would not keep the
@@ -104,8 +103,8 @@ set width   [$met3 getWidth]
 set spacing [$met3 getSpacing]
 set reach   [expr {$width / 2 + $spacing}]
 
-set band_low  [expr {[$core yMin] + [$core dy] / 3}]
-set band_high [expr {[$core yMin] + 2 * [$core dy] / 3}]
+set band_low  [expr {[$die yMin] + [$die dy] / 3}]
+set band_high [expr {[$die yMin] + 2 * [$die dy] / 3}]
 set tracks    [[$block findTrackGrid $met3] getGridY]
 
 set rails {}

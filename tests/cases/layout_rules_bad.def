@@ -2,7 +2,9 @@
 # layout_rules_bad.def : layout that breaks both manufacturing rules
 # ============================================================================
 # Net sample runs on the reserved met3 track at y 22.78 um across the band,
-# and the clock trunk from port clk to root_buffer runs 18.7 um on met1.
+# net result on the one at y 30.94 um, which lies in the middle third of the
+# die but not of the core, and the clock trunk from port clk to root_buffer
+# runs 18.7 um on met1.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -57,6 +59,8 @@ NETS 4 ;
       NEW met2 ( 3000 23460 ) ( * 22780 )
       NEW met3 ( 3000 22780 ) ( 42000 * ) ;
     - result ( PIN result ) ( sample_reg Q ) + USE SIGNAL
-      + ROUTED met3 ( 46000 32300 ) ( 60320 * ) ;
+      + ROUTED met3 ( 46000 30940 ) ( 58000 * )
+      NEW met2 ( 58000 30940 ) ( * 32300 )
+      NEW met3 ( 58000 32300 ) ( 60320 * ) ;
 END NETS
 END DESIGN
