@@ -34,7 +34,6 @@ set block  [ord::get_db_block]
 set tech   [[ord::get_db] getTech]
 set dbu    [expr {double([$tech getDbUnitsPerMicron])}]
 set die    [$block getDieArea]
-set core   [$block getCoreArea]
 set master [[ord::get_db] findMaster [$block getName]]
 proc um {value} {
     format %.3f [expr {$value / $::dbu}]
@@ -189,15 +188,15 @@ verdict [expr {$uncovered == 0 && $straps > 0}] supply_pins "$straps met5 straps
 
 # ---------------------------------------------------------------- reserved met3 tracks
 # The reserved tracks are found from the layout as the setup step chooses
-# them: one met3 track in four across the middle third of the core height,
+# them: one met3 track in four across the middle third of the die height,
 # in the phase farthest from the rail centres. A track is open when no
 # obstruction and no pin of the abstract comes within met3 spacing of a
 # wire of minimum width on it, over the whole width of the die.
 set met3    [$tech findLayer met3]
 set reach   [expr {[$met3 getWidth] / 2 + [$met3 getSpacing]}]
 set tracks  [[$block findTrackGrid $met3] getGridY]
-set band_low  [expr {[$core yMin] + [$core dy] / 3}]
-set band_high [expr {[$core yMin] + 2 * [$core dy] / 3}]
+set band_low  [expr {[$die yMin] + [$die dy] / 3}]
+set band_high [expr {[$die yMin] + 2 * [$die dy] / 3}]
 
 set rails {}
 foreach row [$block getRows] {

@@ -46,12 +46,10 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [expr {double([$block getDefUnits])}]
 
-# The band is the middle third of the core height.
-set core [$block getCoreArea]
-set core_low  [expr {[$core yMin] / $dbu}]
-set core_high [expr {[$core yMax] / $dbu}]
-set band_low  [expr {$core_low + ($core_high - $core_low) / 3.0}]
-set band_high [expr {$core_low + 2.0 * ($core_high - $core_low) / 3.0}]
+# The band is the middle third of the die height.
+set die [$block getDieArea]
+set band_low  [expr {([$die yMin] + [$die dy] / 3.0) / $dbu}]
+set band_high [expr {([$die yMin] + 2.0 * [$die dy] / 3.0) / $dbu}]
 
 # ---------------------------------------------------------------- leaf nets
 # A leaf net drives at least one register or SRAM clock pin of the clock.

@@ -139,16 +139,15 @@ foreach {name use} {VDD POWER VSS GROUND} {
 # ---------------------------------------------------------------- reserved met3 tracks
 # The routed DEF no longer holds the setup step's blockages, so the tracks
 # are found again from its met3 track grid and rows as that step chose
-# them: one met3 track in four across the middle third of the core height,
+# them: one met3 track in four across the middle third of the die height,
 # in the phase farthest from the rail centres. The abstract leaves each
 # track and met3 spacing on either side open, so that the chip's own wire
 # of minimum width fits on it.
-set core  [$block getCoreArea]
 set met3  [$tech findLayer met3]
 set reach [expr {[$met3 getWidth] / 2 + [$met3 getSpacing]}]
 set tracks [[$block findTrackGrid $met3] getGridY]
-set band_low  [expr {[$core yMin] + [$core dy] / 3}]
-set band_high [expr {[$core yMin] + 2 * [$core dy] / 3}]
+set band_low  [expr {[$die yMin] + [$die dy] / 3}]
+set band_high [expr {[$die yMin] + 2 * [$die dy] / 3}]
 
 set rails {}
 foreach row [$block getRows] {
