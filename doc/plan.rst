@@ -560,9 +560,9 @@ one ``clk`` period, ignoring clock latency, with its hold check removed.
 ============
 
 The floorplan follows the data flow. Samples enter on the west edge inside a
-macro-free band across the middle third of the height, the two bank groups
-stand in rows above and below the band with port 1 facing it, and the
-results leave on the east edge.
+macro-free band across the middle third of the block's height, the two bank
+groups stand in rows above and below the band with port 1 facing it, and
+the results leave on the east edge.
 
 7.1 Outline
 -----------
@@ -591,20 +591,26 @@ met3 tracks keep one position against the rails in every row.
 7.2 Macros and the band
 -----------------------
 
-The middle third of the core height (y from 651 to 1,291 um) holds no
-macro. The macros stand in two rows of five, 39.56 um inside the west and
-east core edges, because the address pins of both ports lie on the macro's
-side edges and each needs its driver in front of it (section 8.1). After
-the 10 um halo this leaves rows of 29.56 um, wide enough for a tap, where
-a narrower channel loses its rows and sends the drivers round the macro's
-corner. The
-south row (u_seg_a0 to a3, then u_prof_0) is placed R0 at
-y = 252.96 um and the north row (u_seg_b0 to b3, then u_prof_1) MX at
-y = 1,292.00 um, so port 1 of every macro faces the band and port 0 faces
-a strip of about 240 um along the outer edge. The 5 x 479.78 um of macros
-and the two edge channels leave 602 um of the width for four channels,
-shared in the ratio 3:3:3:2 so that the channels beside the segment banks'
-accumulate logic are the widest (164.22, 164.22, 164.22 and 109.48 um).
+The band is the middle third of the block's height, y = 647.36 to
+1,294.72 um, taken from the die outline because the chip places the block
+as a macro of its outline. It holds no macro. The macros stand in two rows
+of five, 39.56 um inside the west and east core edges, because the address
+pins of both ports lie on the macro's side edges and each needs its driver
+in front of it (section 8.1). After the 10 um halo this leaves rows of
+29.56 um, wide enough for a tap, where a narrower channel loses its rows
+and sends the drivers round the macro's corner.
+
+Each row stands on the 2.72 um row grid as close to the band as the grid
+allows, so the macro pins keep one position on the met1 and met3 tracks.
+The south row (u_seg_a0 to a3, then u_prof_0) is placed R0 at
+y = 247.52 um, with its top edge at 645.02 um, and the north row (u_seg_b0
+to b3, then u_prof_1) MX at y = 1,294.72 um, on the upper edge of the band.
+Port 1 of every macro faces the band and port 0 faces a strip along the
+outer edge, 236.64 um deep in the south and 238.98 um in the north. The
+5 x 479.78 um of macros and the two edge channels leave 602 um of the width
+for four channels, shared in the ratio 3:3:3:2 so that the channels beside
+the segment banks' accumulate logic are the widest (164.22, 164.22, 164.22
+and 109.48 um).
 
 7.3 Manufacturing rules
 -----------------------
@@ -612,7 +618,7 @@ accumulate logic are the widest (164.22, 164.22, 164.22 and 109.48 um).
 A setup step reads the installed kit at build time and applies the three
 rules without changing any layer. It reserves every fourth met3 track,
 counted on the kit's met3 track grid, as a routing blockage from the west
-edge to the east edge across the band (236 tracks). Of the four phases of
+edge to the east edge across the band (238 tracks). Of the four phases of
 that count, two lie 0.34 um from the rail centres and two 1.02 um. The
 power grid's via stacks put met3 pads 0.165 um either side of each rail,
 so a 0.30 um wire on a track 0.34 um from a rail would clear them by only
@@ -629,7 +635,8 @@ release 1.3, Section 13), found by querying the library.
 The ports are placed by a script in a fixed order: samples on the west
 edge and results on the east edge, on met3 inside the band on unreserved
 tracks, APB on the north edge and scan on the south edge, on met2 over the
-middle half of the edge.
+middle half of the edge. The west and east ports keep the span of the
+frozen pin order, the middle 320 um of the band (y = 811.0 to 1,131.1 um).
 
 7.5 Power grid
 --------------
