@@ -57,3 +57,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 56,clock_distribution.rst,route,,35994,6021225,60,0.207,0.0,0.070,,0,"CLOCK_TREE=designed at eb2fb75 (load cells, node loads balanced): clock report PASS at ss (mean 3.847 ns, 0.161 ns off) and ff (1.614 ns, 0.065 ns off); trim 445 cells resized, 0 hold buffers; register clock slew 0.207 ns at ss; flow figures after the trim"
 57,clock_distribution.rst,signoff,111174,35994,6021225,,0.379,0.0,0.084,,0,"default tree on the folded sources (flow of 1fa7f8a), sign-off --only routing,slack,clocks,power: all pass; clock check latency 3.667 ns ss, 1.429 ns ff; clock report mean 3.598 ns ss (0.107 ns off); clock power 11.71 mW, cells 33.18 mW, block 98.59 mW"
 58,clock_distribution.rst,signoff,,35994,6021225,,0.267,0.0,0.052,,0,"designed tree at eb2fb75, sign-off --only clocks,slack,power: clocks and slack pass; clock check latency 4.042 ns ss, 1.585 ns ff; clock power 21.82 mW (limit 13.50), cells 43.34 mW (goal 37.0), block 108.75 mW"
+59,reserved_band.rst,signoff,111363,35994,6021225,,0.387,0.0,0.038,0,0,"band from the die outline at 5af1269 (238 tracks, macro rows at 247.52 and 1294.72 um), flow at 4 threads in 4 min: sign-off --only routing,slack pass in 23 min; layout rules, floorplan, pin and abstract checks pass; clock report FAIL at ss (u_seg_a0 clk0 -0.242 ns, tree of 2,818 buffers); rebuild at 3679389 matched run 57"
