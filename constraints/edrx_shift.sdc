@@ -101,7 +101,7 @@ set pclk_crossing [get_pins -of_objects [all_registers -clock pclk -cells] \
 set_max_delay 9.615 -ignore_clock_latency -from [get_clocks pclk] -to $clk_crossing
 set_false_path -hold -from [get_clocks pclk] -to $clk_crossing
 
-# clk to pclk: status toggles, held status words and the core reset that
-# clears the pclk copy of the status toggle, bounded likewise.
+# clk to pclk: status toggles, held status words, the acknowledge and the
+# core reset level, bounded likewise.
 set_max_delay 9.615 -ignore_clock_latency -from [get_clocks clk] -to $pclk_crossing
 set_false_path -hold -from [get_clocks clk] -to $pclk_crossing

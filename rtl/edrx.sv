@@ -99,6 +99,7 @@ module edrx
   edrx_status_t  status;
   edrx_status_t  status_apb;
   logic          core_ready_apb;
+  logic          link_up_core;
 
   edrx_apb_regs u_apb_regs (
     .pclk           (pclk),
@@ -133,6 +134,7 @@ module edrx
     .core_rst_n     (core_rst_n),
     .test_mode      (test_mode),
     .core_idle      (core_idle),
+    .link_up_core   (link_up_core),
     .cfg            (cfg),
     .cfg_enable     (cfg_enable),
     .cfg_busy       (cfg_busy)
@@ -142,6 +144,7 @@ module edrx
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .status         (status),
+    .link_up_core   (link_up_core),
     .pclk           (pclk),
     .apb_rst_n      (apb_rst_n),
     .test_mode      (test_mode),

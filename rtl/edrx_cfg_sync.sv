@@ -20,6 +20,7 @@ module edrx_cfg_sync
   input  logic       core_rst_n,
   input  logic       test_mode,
   input  logic       core_idle,
+  input  logic       link_up_core,
   output edrx_cfg_t  cfg,
   output logic       cfg_enable,
   output logic       cfg_busy
@@ -30,13 +31,14 @@ module edrx_cfg_sync
   // Request, pclk side
   // ==========================================================================
 
-  // The handshake toggles are reset with the core on both sides, never by
-  // presetn. An APB reset then lets a transfer in flight finish with the
-  // holding copy it started with.
-  logic       link_rst_n;
+  // core_ready_apb is the core reset as seen on pclk, so every register here
+  // follows the core reset on a pclk edge. The handshake toggles are cleared
+  // by it and never by presetn. An APB reset then lets a transfer in flight
+  // finish with the holding copy it started with.
   logic       link_up;
   logic       pending;
   logic       req_apb;
+  logic       ack_sync;
   logic       ack_apb;
   logic       req_core;
   logic       ack_core;
@@ -44,25 +46,24 @@ module edrx_cfg_sync
   logic       launch;
   edrx_cfg_t  hold;
 
-  assign link_rst_n = apb_rst_n & core_ready_apb;
-  assign in_flight  = req_apb ^ ack_apb;
-  assign launch     = pending && link_up && !in_flight;
+  assign in_flight = req_apb ^ ack_apb;
+  assign launch    = pending && link_up && !in_flight;
 
-  always_ff @(posedge pclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       link_up <= 1'b0;
     end else begin
-      link_up <= 1'b1;
+      link_up <= core_ready_apb;
     end
   end
 
   // pending is held set through either reset and cleared when the holding
   // copy is loaded. A write in that cycle or later sets it again, which
   // starts a second transfer.
-  always_ff @(posedge pclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       pending <= 1'b1;
-    end else if (cfg_write_apb) begin
+    end else if (!core_ready_apb || cfg_write_apb) begin
       pending <= 1'b1;
     end else if (launch) begin
       pending <= 1'b0;
@@ -77,7 +78,7 @@ module edrx_cfg_sync
     end
   end
 
-  always_ff @(posedge pclk or negedge core_ready_apb) begin
+  always_ff @(posedge pclk) begin
     if (!core_ready_apb) begin
       req_apb <= 1'b0;
     end else if (launch) begin
@@ -85,22 +86,29 @@ module edrx_cfg_sync
     end
   end
 
+  // The acknowledge passes one register more than the core reset, so that
+  // an acknowledge cleared by the core reset never ends a transfer before
+  // the pclk side sees the reset.
   edrx_sync u_ack_sync (
     .clk   (pclk),
-    .rst_n (core_ready_apb),
+    .rst_n (1'b1),
     .d     (ack_core),
-    .q     (ack_apb)
+    .q     (ack_sync)
   );
 
-  assign cfg_pending_apb = pending || in_flight;
+  always_ff @(posedge pclk) begin
+    ack_apb <= ack_sync;
+  end
+
+  assign cfg_pending_apb = pending || in_flight || !core_ready_apb;
 
   // Hold the core in IDLE while anything is pending or in flight. Otherwise
   // a write made during a transfer lets the core start between the two
   // transfers with a set the registers no longer hold.
   logic busy_send;
 
-  always_ff @(posedge pclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       busy_send <= 1'b1;
     end else begin
       busy_send <= cfg_pending_apb;
@@ -112,18 +120,18 @@ module edrx_cfg_sync
   // ==========================================================================
 
   // A rising enable waits until no transfer is pending or in flight, a
-  // falling one passes at once. Either reset clears it asynchronously.
+  // falling one passes at once. Either reset clears it.
   logic enable_send;
 
-  always_ff @(posedge pclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       enable_send <= 1'b0;
     end else begin
-      enable_send <= enable_apb && (enable_send || !cfg_pending_apb);
+      enable_send <= core_ready_apb && enable_apb && (enable_send || !cfg_pending_apb);
     end
   end
 
-  assign enable_core_apb = enable_send;
+  assign enable_core_apb = enable_send && core_ready_apb;
 
   // ==========================================================================
   // Capture, clk side
@@ -140,8 +148,8 @@ module edrx_cfg_sync
     .q     (req_core)
   );
 
-  // The core leaves reset held in IDLE until the pclk side reports that
-  // nothing is pending.
+  // The core leaves reset held in IDLE until the link is up again and the
+  // pclk side reports that nothing is pending.
   edrx_sync #(
     .RESET_VALUE (1'b1)
   ) u_busy_sync (
@@ -152,8 +160,8 @@ module edrx_cfg_sync
   );
 
   assign requested = req_core ^ ack_core;
-  assign capture   = requested && core_idle;
-  assign cfg_busy  = requested || busy_core;
+  assign capture   = requested && core_idle && link_up_core;
+  assign cfg_busy  = requested || busy_core || !link_up_core;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

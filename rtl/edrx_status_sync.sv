@@ -9,6 +9,7 @@ module edrx_status_sync
   input  logic          clk,
   input  logic          core_rst_n,
   input  edrx_status_t  status,
+  output logic          link_up_core,
 
   // pclk side
   input  logic          pclk,
@@ -22,14 +23,46 @@ module edrx_status_sync
   // Core reset in pclk
   // ==========================================================================
 
-  // Reset the pclk side of both handshakes with the core, so that neither
-  // side takes a toggle cleared by the reset for a report.
-  edrx_rst_sync u_core_rst_apb (
-    .clk       (pclk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_ready_apb)
+  // The core reset reaches pclk as a level, core_down, that stays set until
+  // the pclk side has answered it, so a reset of any width is seen there.
+  // Every pclk register then clears on a pclk edge, and none that the APB
+  // slave reads is cleared asynchronously by the core reset.
+  logic core_down;
+  logic core_down_apb;
+  logic ready_core;
+
+  edrx_sync u_down_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_down),
+    .q     (core_down_apb)
   );
+
+  assign core_ready_apb = !core_down_apb;
+
+  // Reset value one, so that only a sample taken after the reset can clear
+  // core_down.
+  edrx_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ready_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (core_ready_apb),
+    .q     (ready_core)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_down <= 1'b1;
+    end else if (!ready_core) begin
+      core_down <= 1'b0;
+    end
+  end
+
+  // The clk side runs neither handshake until the pclk side has cleared its
+  // half and come back up. Until then a short core reset could meet pclk
+  // toggles from before it.
+  assign link_up_core = !core_down && ready_core;
 
   // ==========================================================================
   // Report, clk side
@@ -49,7 +82,7 @@ module edrx_status_sync
   );
 
   // A new report is sent as soon as the previous one was taken.
-  assign send = (report_core == taken_core);
+  assign send = (report_core == taken_core) && link_up_core;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -76,16 +109,24 @@ module edrx_status_sync
   // Copy, pclk side
   // ==========================================================================
 
+  // The toggle passes one register more than core_down, so that a toggle
+  // cleared by the core reset is never taken before the pclk side sees the
+  // reset.
+  logic report_sync;
   logic report_apb;
 
   edrx_sync u_report_sync (
     .clk   (pclk),
-    .rst_n (core_ready_apb),
+    .rst_n (1'b1),
     .d     (report_core),
-    .q     (report_apb)
+    .q     (report_sync)
   );
 
-  always_ff @(posedge pclk or negedge core_ready_apb) begin
+  always_ff @(posedge pclk) begin
+    report_apb <= report_sync;
+  end
+
+  always_ff @(posedge pclk) begin
     if (!core_ready_apb) begin
       taken_apb  <= 1'b0;
       status_apb <= '0;

@@ -55,15 +55,14 @@ reason = "test_mode holds both synchronized resets released, so in shift the raw
 # ---------------------------------------------------------------- configuration and status crossings
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_sync.ack_core", "u_cfg_sync.busy_send", "u_cfg_sync.enable_send",
-          "u_cfg_sync.req_apb", "u_status_sync.report_core", "u_status_sync.taken_apb"]
-reason = "request, acknowledge, busy, enable and report levels, each through a two-flop synchronizer"
+from   = ["u_status_sync.core_down", "u_status_sync.u_down_sync.sync_q"]
+reason = "the core reset crosses to pclk as the level core_down, which its assertion sets asynchronously and which is cleared only after the pclk side has answered through the returning synchronizer, so a reset of any width is seen and the pclk registers follow both its assertion and its release on pclk edges"
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_core_rst_sync.sync_q"]
-modes  = ["func"]
-reason = "the synchronized core reset clears the pclk copy of the status toggle through a reset synchronizer of the pclk domain"
+scheme = "synchroniser"
+from   = ["u_cfg_sync.ack_core", "u_cfg_sync.busy_send", "u_cfg_sync.enable_send",
+          "u_cfg_sync.req_apb", "u_status_sync.report_core", "u_status_sync.taken_apb"]
+reason = "request, acknowledge, busy, enable and report levels, each through a two-flop synchronizer, the acknowledge and the report with one register more in pclk"
 
 [[crossing]]
 scheme = "qualified"
