@@ -188,12 +188,31 @@ one waits with ``apb_pready`` low.
 
 When ``rst_n`` alone is asserted, the receiver drops any frame at once,
 every ``rx_*`` output is low, sample words are ignored until the
-synchronizer releases, and the APB registers keep their values. APB
-accesses to core-side registers complete with ``apb_pslverr`` at the
-latest from the third rising edge of ``pclk`` after ``rst_n`` falls, and
-until STATUS.CORE_READY reads one, and STATUS shows CORE_READY low. The pending flag is held set while the core is in
-reset (Section 4.4), and after the release the core stays in IDLE with the enable held low until
-the whole configuration has been transferred. It then searches with the
+synchronizer releases, and the APB registers keep their values. The APB
+side sees the core reset on ``pclk`` edges, when it is asserted and when it
+is released. The core holds the reset toward ``pclk`` until the APB side
+has answered it, so a reset of any width is seen.
+
+STATUS.CORE_READY reads zero, and accesses to core-side registers are
+refused with ``apb_pslverr`` and zero read data, in every transfer whose
+setup phase ends at the third rising edge of ``pclk`` after ``rst_n``
+falls or later. A transfer whose setup phase ends earlier returns a value
+that the core reported before the reset, with OKAY. If ``rst_n`` falls
+within the setup and hold window of the first of these edges, the change
+can come one edge later. From the same transfer on, STATUS shows
+CFG_PENDING set and ENABLE_CORE low, and the pending flag stays set while
+the core is in reset (Section 4.4).
+
+After the core reset synchronizer releases (Section 4.1), the core answers
+within three ``clk`` cycles and the answer passes two ``pclk`` edges.
+CORE_READY therefore reads one from the transfer whose setup phase ends at
+the fourth or fifth rising edge of ``pclk`` after the release, depending on
+the phase of the two clocks, or one edge later when a synchronizer settles
+late. This holds once the APB side has seen the reset, which it has for a
+reset longer than four ``pclk`` cycles. After a shorter one, the release
+waits until it has. Until then accesses to core-side registers are still
+refused. The core stays in IDLE with the enable held low until the whole
+configuration has been transferred. It then searches with the
 configuration that the registers read. The core-side status registers,
 FRAMES and SEARCH_STATS included, are cleared by the core reset and read
 zero once CORE_READY is set, until the core reports new values.
