@@ -20,7 +20,8 @@ set ::balance_block  [ord::get_db_block]
 set ::balance_period [get_property [get_clocks clk] period]
 set ::balance_target $::env(BALANCE_TARGET)
 set ::balance_floor  [expr {-$::balance_target}]
-set ::balance_rounds 12
+set ::balance_rounds 30
+set ::balance_passes 3
 
 # The extraction reaches the timer through a SPEF, as in the final report.
 proc ::extract_routed {} {
@@ -188,123 +189,128 @@ proc ::report_spread {stage} {
 # Each round takes the latest register, walks up its branch to the highest
 # buffer whose registers all lie after the mean, and tries every larger
 # size of each buffer on that walk; the size that brings the branch nearest
-# the mean stays.
+# the mean stays. A resized buffer's nets are then routed again, which can
+# move its branch by a few tens of picoseconds, so the rounds and the
+# routing repeat while the latest sink is still past the target.
 set latest [::report_spread "routed"]
-set resized {}
-set before_sizes {}
-foreach inst [$::balance_block getInsts] {
-    dict set before_sizes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-for {set round 0} {$round < $::balance_rounds && $latest > $::balance_target} {incr round} {
-    set arrivals [::register_arrivals]
-    set mean [::mean [dict values $arrivals]]
-    set worst_pin ""
-    set worst_offset -1e9
-    set macro_arrivals {}
-    foreach pin $::macro_pins {
-        dict set macro_arrivals $pin [::arrival $pin]
+for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {incr pass} {
+    set resized {}
+    set before_sizes {}
+    foreach inst [$::balance_block getInsts] {
+        dict set before_sizes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
-        if {$arrival - $mean > $worst_offset} {
-            set worst_pin $pin
-            set worst_offset [expr {$arrival - $mean}]
+
+    for {set round 0} {$round < $::balance_rounds && $latest > $::balance_target} {incr round} {
+        set arrivals [::register_arrivals]
+        set mean [::mean [dict values $arrivals]]
+        set worst_pin ""
+        set worst_offset -1e9
+        set macro_arrivals {}
+        foreach pin $::macro_pins {
+            dict set macro_arrivals $pin [::arrival $pin]
         }
-    }
-    set extra [expr {[dict exists $macro_arrivals $worst_pin] ? [list $worst_pin] : {}}]
-
-    set walk {}
-    set inst [::leaf_driver $worst_pin]
-    while {$inst ne "NULL" && [[$inst getMaster] getName] ne ""} {
-        set pins [concat [lmap pin [::subtree_pins $inst] {if {![dict exists $arrivals $pin]} continue; set pin}] $extra]
-        set early 1e9
-        foreach pin $pins {
-            set early [expr {min($early, [::arrival $pin] - $mean)}]
-        }
-        if {$early < 0} break
-        lappend walk [list $inst $pins]
-        set inst [::tree_driver $inst]
-    }
-
-    # A larger buffer loads the stage above it, which delays the other
-    # branches there, so a size stays only if the latest of the registers
-    # near the top of the spread comes earlier too.
-    set watched {}
-    dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
-        if {$arrival - $mean > $worst_offset - 0.1} {
-            lappend watched $pin
-        }
-    }
-
-    set best ""
-    set best_score [lindex [::branch_score [lindex $walk 0 1] $mean] 0]
-    foreach step $walk {
-        lassign $step inst pins
-        if {[$inst isDoNotTouch]} continue
-        set own [[$inst getMaster] getName]
-        foreach master [::larger_masters $own] {
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            lassign [::branch_score $pins $mean] score late early
-            set watched_late [lindex [::branch_score $watched $mean] 1]
-            if {$early >= $::balance_floor && $score < $best_score && $watched_late < $worst_offset} {
-                set best [list $inst $master $own $late $early]
-                set best_score $score
+        dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
+            if {$arrival - $mean > $worst_offset} {
+                set worst_pin $pin
+                set worst_offset [expr {$arrival - $mean}]
             }
         }
-        $inst swapMaster [[ord::get_db] findMaster $own]
+        set extra [expr {[dict exists $macro_arrivals $worst_pin] ? [list $worst_pin] : {}}]
+
+        set walk {}
+        set inst [::leaf_driver $worst_pin]
+        while {$inst ne "NULL" && [[$inst getMaster] getName] ne ""} {
+            set pins [concat [lmap pin [::subtree_pins $inst] {if {![dict exists $arrivals $pin]} continue; set pin}] $extra]
+            set early 1e9
+            foreach pin $pins {
+                set early [expr {min($early, [::arrival $pin] - $mean)}]
+            }
+            if {$early < 0} break
+            lappend walk [list $inst $pins]
+            set inst [::tree_driver $inst]
+        }
+
+        # A larger buffer loads the stage above it, which delays the other
+        # branches there, so a size stays only if the latest of the registers
+        # near the top of the spread comes earlier too.
+        set watched {}
+        dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
+            if {$arrival - $mean > $worst_offset - 0.1} {
+                lappend watched $pin
+            }
+        }
+
+        set best ""
+        set best_score [lindex [::branch_score [lindex $walk 0 1] $mean] 0]
+        foreach step $walk {
+            lassign $step inst pins
+            if {[$inst isDoNotTouch]} continue
+            set own [[$inst getMaster] getName]
+            foreach master [::larger_masters $own] {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                lassign [::branch_score $pins $mean] score late early
+                set watched_late [lindex [::branch_score $watched $mean] 1]
+                if {$early >= $::balance_floor && $score < $best_score && $watched_late < $worst_offset} {
+                    set best [list $inst $master $own $late $early]
+                    set best_score $score
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $own]
+        }
+        if {$best eq ""} {
+            utl::warn FLW 993 [format "%s is %+.3f ns from the mean and no larger buffer above it brings it nearer" \
+                $worst_pin $worst_offset]
+            break
+        }
+        lassign $best inst master own late early
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend resized $inst
+        utl::info FLW 994 [format "%s %s to %s: its branch now %+.3f to %+.3f ns from the mean" \
+            [$inst getName] $own $master $early $late]
+        set latest [::report_spread "round [expr {$round + 1}]"]
     }
-    if {$best eq ""} {
-        utl::warn FLW 993 [format "%s is %+.3f ns from the mean and no larger buffer above it brings it nearer" \
-            $worst_pin $worst_offset]
+
+    # Resized buffers' nets routed again
+    if {[llength $resized]} {
+        source [file join [file dirname [info script]] rules.tcl]
+        global_route -start_incremental
+        foreach inst [$::balance_block getInsts] {
+            if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$::balance_block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+
+        set touched {}
+        foreach inst [$::balance_block getInsts] {
+            set name [$inst getName]
+            lassign [dict get $before_sizes $name] master x y
+            if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    dict set touched $net 1
+                }
+            }
+        }
+        foreach net [dict keys $touched] {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        utl::info FLW 995 "[llength $resized] clock buffers resized, [dict size $touched] nets routed again"
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+
+        ::extract_routed
+        set latest [::report_spread "routed again, pass $pass"]
+    } else {
+        utl::info FLW 996 "no clock buffer resized"
         break
     }
-    lassign $best inst master own late early
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    lappend resized $inst
-    utl::info FLW 994 [format "%s %s to %s: its branch now %+.3f to %+.3f ns from the mean" \
-        [$inst getName] $own $master $early $late]
-    set latest [::report_spread "round [expr {$round + 1}]"]
-}
-
-# ---------------------------------------------------------------- routing
-if {[llength $resized]} {
-    source [file join [file dirname [info script]] rules.tcl]
-    global_route -start_incremental
-    foreach inst [$::balance_block getInsts] {
-        if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$::balance_block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-
-    set touched {}
-    foreach inst [$::balance_block getInsts] {
-        set name [$inst getName]
-        lassign [dict get $before_sizes $name] master x y
-        if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set touched $net 1
-            }
-        }
-    }
-    foreach net [dict keys $touched] {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    utl::info FLW 995 "[llength $resized] clock buffers resized, [dict size $touched] nets routed again"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-
-    ::extract_routed
-    ::report_spread "routed again"
-} else {
-    utl::info FLW 996 "no clock buffer resized"
 }
 
 source [file join [file dirname [info script]] trunk_repair.tcl]
