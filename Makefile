@@ -38,7 +38,7 @@ SIGNOFF_CONFIG := signoff/edrx.toml
 LAYOUT_DIR     := $(RESULTS)
 LAYOUT_TARGET  := final
 
-.PHONY: all kit synth floorplan place early check-floorplan check-floorplan-bad picture power-sources bench-cases clean
+.PHONY: all kit synth floorplan place early check-floorplan check-floorplan-bad picture power-sources clean
 
 all: place
 
@@ -175,23 +175,13 @@ model-check:
 	python3 model/check_frame_gen.py
 	python3 model/gen_cases.py --check
 
-# The locked testbench reads its vectors from build/eco/src/tests/cases, the
-# folder of release 1.3.1's patched copy. tests/cases is copied there
-# unchanged, and every target that runs the bench depends on the copy.
-BENCH_CASES := $(BUILD)/eco/src/tests/cases
-
-bench-cases:
-	@scripts/redo.sh $(STAMPS)/bench-cases "$(patsubst tests/cases/%,$(BENCH_CASES)/%,$(wildcard tests/cases/*))" \
-	    "tests/cases" -- \
-	    sh -c 'rm -rf $(BENCH_CASES) && mkdir -p $(dir $(BENCH_CASES)) && cp -r tests/cases $(BENCH_CASES)'
-
 # Lock, design, bench and coverage checks of the sign-off, and the mutants.
 SIGNOFF_JOBS ?= 8
 
-bench: bench-cases
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
 
-mutants: bench-cases
+mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mutants
 
 # Equivalence proofs of the surviving mutants on their smallest units, and
@@ -267,7 +257,7 @@ gate_runs = for run in $(GATE_RUNS); do \
 	    fi; \
 	done
 
-gate-check: bench-cases
+gate-check:
 	@mkdir -p $(OWNCHECKS)/$(GATE_FOLDER)
 	@$(gate_clones)
 	@$(call gate_runs,$(GATE_FOLDER),) | tee $(OWNCHECKS)/$(GATE_FOLDER).txt; \
@@ -277,7 +267,7 @@ gate-check: bench-cases
 gate-check-netlist: views-netlist
 	$(MAKE) gate-check GATE_NETLIST=$(VIEWS)/edrx.v
 
-gate-check-bad: bench-cases
+gate-check-bad:
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@$(gate_clones)
 	@$(call gate_runs,gate_check_bad,+gate_fault) | tee $(OWNCHECKS)/gate_check_bad.txt; \
@@ -289,7 +279,7 @@ gate-check-bad: bench-cases
 
 # The configuration case with the configuration copy's gate forced open must
 # fail on the bench's own checks, not on the monitor.
-gate-check-config-bad: bench-cases
+gate-check-config-bad:
 	@mkdir -p $(OWNCHECKS)/gate_check_bad
 	@$(gate_clones)
 	@log=$(OWNCHECKS)/gate_check_bad/config_gate_fault.log; \
@@ -329,7 +319,7 @@ clone_fails   = $(call clone_listing,$(1)) || { cat $(CLONE_WORK)/$(1).txt; \
 	            echo "gate-check-clones-bad: the run of $(1) did not fail on it, see $$log"; exit 1; \
 	        fi
 
-gate-check-clones-bad: bench-cases $(if $(call in_views,$(CLONE_SOURCE)),views-netlist)
+gate-check-clones-bad: $(if $(call in_views,$(CLONE_SOURCE)),views-netlist)
 	@mkdir -p $(CLONE_WORK)
 	@python3 tests/cases/gate_clone_netlist.py $(CLONE_SOURCE) $(CLONE_WORK)
 	@$(call clone_listing,clones_good) || { cat $(CLONE_WORK)/clones_good.txt; \
@@ -414,7 +404,7 @@ OWN_CHECKS := check-floorplan layout-rules clock-report spare-report-placed spar
 
 # The sign-off run keeps its exit status in a file and stays off the lines
 # that call make, because make -n runs every line that names $(MAKE).
-signoff: bench-cases $(LAYOUT_TARGET)
+signoff: $(LAYOUT_TARGET)
 	@mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/edrx.status $(BUILD)/signoff/own.failed
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/edrx 2>&1 | tee $(BUILD)/signoff/edrx.log; \

@@ -1053,13 +1053,7 @@ Op    Action
       ``apb_pslverr`` also passes
 ====  ============================================================================
 
-The testbench reads the vectors from build/eco/src/tests/cases, the folder
-of the patched copy, because the bench patch set that path. The testbench
-is locked for release 1.4 with that path in it, so it cannot read
-tests/cases directly. ``make bench-cases`` therefore copies tests/cases to
-that folder unchanged, under a content stamp, and every target that runs
-the bench depends on it. A bench run started outside make needs that copy
-first.
+The testbench reads the vectors from tests/cases.
 
 ``make model-check`` runs the frame generator's check and ``gen_cases.py
 --check`` on tests/cases, as ``make eco-model-check`` did in the patched

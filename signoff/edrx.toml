@@ -210,13 +210,13 @@ max    = 115.0
 
 # ---------------------------------------------------------------- faults
 # The marker latency must be the same in every frame, so a marker one cycle
-# late in every second frame must fail the bench. The bench reads its
-# vectors from the build folder, whose large files a fault's copy of a big
-# build leaves out unless they are named.
+# late in every second frame must fail the bench. The vectors are named,
+# because a fault's copy of a big project leaves out large files unless
+# they are.
 [[fault]]
 patch = "tests/faults/late_sfd.patch"
 fails = "bench"
-needs = ["build/eco/src/tests/cases/*"]
+needs = ["tests/cases/*"]
 
 # ---------------------------------------------------------------- hand-off views
 # The committed abstract and timing models must equal the ones that make
