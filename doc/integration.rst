@@ -379,8 +379,9 @@ Step  Action
       ``rst_n`` and ``presetn``. Every ``rx_*`` output goes low at once.
 2     Release both resets, in either order. Each is released through a
       two-stage synchronizer of its own clock.
-3     STATUS.CORE_READY reads 1 once the core is out of reset. Until then APB
-      accesses to core-side registers complete with ``apb_pslverr``.
+3     STATUS.CORE_READY reads 1 a few ``pclk`` cycles after the core reset is
+      released. Until then APB accesses to core-side registers complete
+      with ``apb_pslverr``.
 4     Write CODE, DET_RATIO, FP_CFG, SCR_SEED, SFD_TIMEOUT and DRIFT_0 to
       DRIFT_3. CODE resets to zero, with which no group detects, so it must
       be written.

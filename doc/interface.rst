@@ -246,18 +246,24 @@ FRAMES and SEARCH_STATS go on from where they were.
 --------------------------
 
 A pending flag in the ``pclk`` domain is set by every write to a
-configuration register other than CTRL and is held set while either reset
-is asserted. While it is set, both sides are out of reset and no transfer
+configuration register other than CTRL and is held set while ``presetn``
+is asserted and while the APB side sees the core in reset (Section 4.2).
+While it is set, both sides are out of reset and no transfer
 is in flight, the whole register set is copied into a holding copy, which
 ``presetn`` does not clear, and the flag is cleared. The copy is sent to
 the core by a request and acknowledge handshake, and the core takes it
 only in IDLE. The core does not leave IDLE while the flag is set or a
 transfer is in flight, so a write made after the holding copy was loaded
-reaches the core in a second transfer before it starts.
+reaches the core in a second transfer before it starts. With the core in
+IDLE, a transfer ends (CFG_PENDING falls) within 4 ``pclk`` cycles and 3
+``clk`` cycles of the ``pclk`` edge that set the flag, and within 5 and 4
+when a synchronizer settles late.
 
 The enable crosses as its own synchronized level. A rising enable reaches
 the core only when no transfer is pending or in progress and the core is
-out of reset. A falling enable reaches the core within one ``pclk`` cycle
+out of reset. It then reaches the core within one ``pclk`` cycle and two
+``clk`` cycles, and the core leaves IDLE one ``clk`` cycle later (one
+``clk`` cycle more when the synchronizer settles late). A falling enable reaches the core within one ``pclk`` cycle
 and three ``clk`` cycles, an APB reset within three ``clk`` cycles, and a
 core reset at once. A write
 to a configuration register while the receiver searches or receives takes
@@ -270,9 +276,10 @@ differs from what the registers read.
 -------------------
 
 Status reaches ``pclk`` as held registers qualified by a synchronized
-toggle. The ``pclk`` copy of the toggle and the registers are reset with
-the core, so nothing is stored while the core is in reset, and a core
-reset after any number of reports reads back the same reset values.
+toggle. The ``pclk`` copy of the toggle and the registers are cleared on
+``pclk`` edges while the APB side sees the core in reset (Section 4.2), so
+nothing is stored while the core is in reset, and a core reset after any
+number of reports reads back the same reset values.
 
 4.6 Requests that meet
 ----------------------
