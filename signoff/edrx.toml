@@ -220,8 +220,7 @@ needs = ["tests/cases/*"]
 
 # ---------------------------------------------------------------- hand-off views
 # The committed abstract and timing models must equal the ones that make
-# views builds from this layout. views/ holds release 1.3.1's until make
-# views-update replaces them with those of the new layout.
+# views builds from this layout (make views-update copies them).
 [[rebuilt]]
 committed = "views/edrx.lef"
 built     = "build/views/edrx.lef"
