@@ -151,8 +151,10 @@ through all of these.
 Each lane finds its peak, the largest C(h, t) over t, taking the lowest t on
 a tie. The winner is the lane with the largest peak. Among lanes with equal
 peaks the one with the smallest abs(d(h)) wins, and among those the lowest
-h, so that a frame without drift whose pulses straddle two chips stays on
-the zero step. Its offset is the code phase t_p. The profile sum is
+h, so that a noise-free frame without drift whose pulses straddle two chips
+stays on the zero step. Under noise such a frame can go to a neighbouring
+step, which the SFD detector must follow (Section 2.8). Its offset is the
+code phase t_p. The profile sum is
 
     Sigma = sum over n of P(h, n)
 
@@ -223,14 +225,21 @@ and the symbol is taken to start at the chip
     b(m) = a_g + 496 m + f + o(m) + K     (modulo 2^24)
 
 where a_g is the chip index of the group's first chip and K is the
-correction of the early/late loop below, 0 where the profile takes effect.
-The SFD detector uses b(m) for its symbol windows, so the last chip of
-symbol m is b(m + 1) - 1.
+correction of the early/late loop below. The SFD detector uses b(m) for its
+symbol windows, so the last chip of symbol m is b(m + 1) - 1. Differences
+of chip positions in this section and in Section 2.9 (the offset q, the
+spacing of 248 chips and K') are taken modulo 2^24 and read as signed
+values.
 
-The drift steps are 1/2 bin a segment (126 ppm) apart, so the winning step
-leaves a residual drift of up to 63 ppm, which moves the pulses by more
-than a chip in the 30 to 70 symbols between a group and the end of the SFD.
-An early/late loop in the SFD detector removes it. For every symbol the
+The drift steps are 1/2 bin a segment (126 ppm) apart. Because a step
+shifts the segments by whole bins, two neighbouring steps differ for a
+pulse that straddles two chips only in how its two halves line up, and
+either can win. The residual drift is therefore up to about 120 ppm rather
+than half the spacing (without noise, a frame at -10 ppm with the pulse at
+9/16 of a chip goes to the -8 step, and one at -120 ppm at 15/16 of a chip
+to the zero step). That moves the pulses by one chip in about 17 symbols,
+or up to four chips in the 30 to 70 symbols between a group and the end of
+the SFD. An early/late loop in the SFD detector removes it. For every symbol the
 detector forms, besides the signal energy Es(m) of Section 2.9, the signal
 energies of the window taken one chip early and one chip late,
 
@@ -241,8 +250,7 @@ energies of the window taken one chip early and one chip late,
 over the chips of the symbol with offset q = a - b(m) below 496, where
 ws(p) = w(p mod 16) when 0 <= p <= 495 and abs(c(p div 16)) = 1, and
 ws(p) = 0 otherwise (17 bits each). A counter U is updated after the
-decision of every symbol m for which the largest of Es(m), Ee(m) and El(m)
-exceeds the threshold T of that decision (Section 2.9). It is incremented
+decision of every symbol m with bit(m) = 1 (Section 2.9). It is incremented
 when El(m) > Es(m) and El(m) > Ee(m), and decremented when Ee(m) > Es(m)
 and Ee(m) > El(m). When U reaches +3, K is incremented, which moves the end
 of symbol m + 1 and every later boundary one chip later, and U returns to 0.
@@ -250,13 +258,31 @@ When U reaches -3, K is decremented in the same way.
 
 A symbol that ends with a drift step (o(m + 1) differs from o(m)) was
 measured against the alignment before that step. Its decision therefore
-sets U to 0 instead of updating it, and a move is not made (U still
-returns to 0) when symbol m + 1 ends with a drift step in the same
-direction, which moves the window itself. Both U and K are 0 when the detector is armed and where a
-new profile takes effect (Section 2.9), and the decision of the symbol that
-ends there sets U to 0. The first symbol after arming has no decision
-and no effect on U. Symbols are therefore 494 to 498 chips long, except
-the symbol in which a new profile takes effect.
+sets U to 0 instead of updating it. A move is not made (U still returns to
+0) when one of the symbols m + 1 to m + 3 ends with a drift step in the
+same direction, that is when o(m + 4) - o(m + 1) has the sign of the move,
+because that step moves the window itself. Both U and K are 0 when the
+detector is armed. The first symbol after arming has no decision and no
+effect on U.
+
+Where a new profile takes effect at its boundary b'(n) (Section 2.9), the
+tracked timing is carried over. With m the symbol that ends at b'(n), b(m +
+1) + K the end that it would have had on the old grid (K including a move
+made after the decision of symbol m - 1), and L = (t_p - f) mod 496 the
+lead of the first path on the code phase (0 to 15) of the old profile and
+L' that of the new one,
+
+    K' = b(m + 1) + K - b'(n) + L - L'
+
+The new grid then takes K = K' from the next boundary on, so that the
+symbol after the switch ends at b'(n + 1) + K'. When abs(K') exceeds 4 the
+new profile is taken as it stands and K = 0. The decision of the symbol
+that ends at b'(n) sets U to 0.
+
+Symbols are therefore 495 to 497 chips long, because a move and a drift
+step in the same direction never end one symbol and abs(d) <= 32 gives at
+most one step a symbol. The exceptions are the symbol that ends at b'(n),
+and the one after it, which also takes K'.
 
 2.9 SFD detection and marker
 ----------------------------
@@ -274,16 +300,19 @@ without a decision. For every later symbol, with N' = N + (N >>> 4) +
 (N >>> 8) (which scales the 15 zero positions to 16), the threshold and the
 decision are
 
-    T = (R + N') >>> 1          bit(m) = 1 when Es(m) > T, else 0
+    T = (R + N') >>> 1          bit(m) = 1 when E(m) > T, else 0
 
-and then N = N + ((En - N) >>> 3), and, only when bit(m) = 1,
-R = R + ((Es - R) >>> 3). The SFD matches at symbol m when the decisions of
+where E(m) is the largest of Es(m), Ee(m) and El(m) (Section 2.8), so that
+a single path that the window misses by one chip still reads 1. Then N =
+N + ((En - N) >>> 3), and, only when bit(m) = 1, R = R + ((E - R) >>> 3).
+The SFD matches at symbol m when the decisions of
 symbols m - 7 to m, oldest first, read 0 1 0 1 1 0 0 1, the magnitude of the
 standard's 8-symbol SFD, and the preamble stands clear of the noise, that is
 R > N' + (N' >>> 2) + (N' >>> 3) with the values of R and N' that gave
-the threshold. In the model, a detector armed by a false detection on noise
-matched within 80 symbols in 31 of 300 trials without the guard and in 1
-with it, while a preamble at 1.75 times the noise reference still matches.
+the threshold. In the model, a detector armed on a group of noise alone
+(mean chip energy 1) matched within 80 symbols in 60 of 300 trials without
+the guard and in none with it, while a preamble at 1.75 times the noise
+reference still matches.
 The decision history is filled with ones when the detector is armed.
 
 A profile becomes active, with its first path and weights, exactly 555
@@ -315,7 +344,8 @@ by the ratio of the weight sums,
     R = floor(R x W' / W)      N = floor(N x W' / W)
 
 after the decision of the symbol that ends where the new profile takes
-effect, where W and W' are the sums of the old and the new weights.
+effect and after that symbol's update of R and N, where W and W' are the
+sums of the old and the new weights.
 
 The marker ``rx_sfd`` is a one-cycle pulse exactly 6 cycles after the cycle
 in which the input word holding the last chip of the last SFD symbol,
@@ -840,9 +870,11 @@ One lane holds 6,944 ring flip-flops and 124 saturating tap adders, about
 90,000. The default drift steps of the first four hypotheses are -16, -8, 0
 and +8 (in 1/16 bin a segment, 15.75 ppm each). They cover -252 to +126 ppm
 of crystal offset, about -250 to +125 ppm, with the zero step for the common
-case. Between two steps the residual drift is at most 63 ppm, or one chip in
-32 symbols, which the early/late loop of the SFD detector (Section 2.8)
-follows with a move after three symbols.
+case. A pulse that straddles two chips can send a frame to the step next to
+the nearest, so the residual drift reaches about 120 ppm, or one chip in
+about 17 symbols (Section 2.8). The early/late loop of the SFD detector
+follows it with a move after three symbols and keeps its timing across a
+profile switch.
 
 10. RTL freeze
 ==============
