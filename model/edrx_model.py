@@ -34,11 +34,12 @@ PHR_SYMBOLS = 19
 SFD_MAGNITUDE = (0, 1, 0, 1, 1, 0, 0, 1)
 
 # SFD detector: profile activation and lead in clk cycles, switch spacing
-# in chips, early/late loop limit
+# in chips, early/late loop limit, largest timing carried across a switch
 PROFILE_CYCLES = 555
 LEAD_CYCLES = 15
 SWITCH_CHIPS = 248
 LOOP_LIMIT = 3
+CARRY_LIMIT = 4
 
 # data rates: symbol length and burst length in chips
 RATE_850K = 1
@@ -244,6 +245,20 @@ class Reference:
         return m
 
 
+def carried_timing(old, old_stop, fresh, n):
+    """K' of a profile switch: the old grid's tracked end of the switch
+    symbol against b'(n), corrected for a change of the first path's lead
+    on the code phase, and 0 when that exceeds CARRY_LIMIT chips."""
+    change = path_lead(old) - path_lead(fresh)
+    carry = (old_stop - fresh.boundary(n) + change + CHIP_MOD // 2) % CHIP_MOD - CHIP_MOD // 2
+    return carry if abs(carry) <= CARRY_LIMIT else 0
+
+
+def path_lead(ref):
+    """t_p - f, 0 to 15 chips."""
+    return (ref.result.phase - ref.first) % BINS
+
+
 def make_reference(result, cfg):
     first = first_path(result.corr, result.phase, cfg.fp_frac, cfg.fp_floor)
     weights = window_weights(result.corr, first)
@@ -310,22 +325,25 @@ class SfdDetector:
         self.ref_avg = (self.ref_avg * new_sum) // old_sum
         self.noise_avg = (self.noise_avg * new_sum) // old_sum
 
-    def symbol(self, sig, noise):
+    def symbol(self, sig, noise, early=0, late=0):
+        """One symbol. The decision and R take the largest of Es, Ee and El,
+        so that a window a chip off a single path still reads 1."""
         if not self.loaded:
             self.ref_avg = sig
             self.noise_avg = noise
             self.loaded = True
             self.trace.append((sig, noise, None))
             return False
+        peak = max(sig, early, late)
         scaled = self.noise_avg + (self.noise_avg >> 4) + (self.noise_avg >> 8)
         threshold = (self.ref_avg + scaled) >> 1
         self.threshold = threshold
-        bit = 1 if sig > threshold else 0
+        bit = 1 if peak > threshold else 0
         # a preamble must stand 3/8 above the noise before a match counts
         qualified = self.ref_avg > scaled + (scaled >> 2) + (scaled >> 3)
         self.noise_avg += (noise - self.noise_avg) >> 3
         if bit:
-            self.ref_avg += (sig - self.ref_avg) >> 3
+            self.ref_avg += (peak - self.ref_avg) >> 3
         self.history = self.history[1:] + [bit]
         self.trace.append((sig, noise, bit))
         return qualified and tuple(self.history) == SFD_MAGNITUDE
@@ -923,9 +941,11 @@ class Receiver:
             next_ref = ref
             next_m = m + 1
             switched = False
+            carry = 0
             if deferred is not None:
                 next_ref = deferred
                 next_m = next_ref.first_boundary_from(sym_start + SWITCH_CHIPS)
+                carry = carried_timing(ref, sym_stop, next_ref, next_m)
                 sym_stop = next_ref.boundary(next_m)
                 switched = True
                 deferred = None
@@ -938,6 +958,7 @@ class Receiver:
                 if fresh.boundary(n) >= in_time:
                     next_ref = fresh
                     next_m = n
+                    carry = carried_timing(ref, sym_stop, fresh, n)
                     sym_stop = fresh.boundary(n)
                     switched = True
                 else:
@@ -967,7 +988,7 @@ class Receiver:
                 return None
             sig, noise, early, late = window_energies(self.energy, sym_start, sym_stop, ref.weights, taps)
             decided = detector.loaded
-            if detector.symbol(sig, noise):
+            if detector.symbol(sig, noise, early, late):
                 match_chip = sym_stop - 1
                 leave(match_chip, "match")
                 self._log_groups(results, match_chip)
@@ -975,19 +996,20 @@ class Receiver:
             stepped = drift_offset(ref.step, m + 1) != drift_offset(ref.step, m)
             if switched or stepped:
                 votes = 0
-            elif decided and max(sig, early, late) > detector.threshold:
+            elif decided and detector.trace[-1][2]:
                 votes += loop_step(sig, early, late)
                 if abs(votes) == LOOP_LIMIT:
-                    # a drift step the same way at the end of the next symbol
-                    # stands for the move
-                    step_next = drift_offset(ref.step, m + 2) - drift_offset(ref.step, m + 1)
-                    if step_next != votes // LOOP_LIMIT:
-                        shift += votes // LOOP_LIMIT
-                        detector.moves.append((sym_stop, votes // LOOP_LIMIT))
+                    # a drift step the same way at the end of one of the
+                    # next three symbols stands for the move
+                    move = votes // LOOP_LIMIT
+                    ahead = drift_offset(ref.step, m + 4) - drift_offset(ref.step, m + 1)
+                    if ahead * move <= 0:
+                        shift += move
+                        detector.moves.append((sym_stop, move))
                     votes = 0
             if switched:
                 detector.rescale(ref.weights, next_ref.weights)
-                shift = 0
+                shift = carry
                 votes = 0
             ref = next_ref
             m = next_m
