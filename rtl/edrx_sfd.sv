@@ -16,6 +16,7 @@ module edrx_sfd
   input  logic                        ref_load,
   input  logic [CHIP_W-1:0]           ref_grp_chip,
   input  logic [BIN_W-1:0]            ref_first,
+  input  logic [BIN_W-1:0]            ref_phase,
   input  logic [DRIFT_W-1:0]          ref_drift,
   input  logic [15:0][WEIGHT_W-1:0]   ref_weight,
 
@@ -46,6 +47,7 @@ module edrx_sfd
   localparam int                 WORK_W       = ESUM_W + TOTAL_W + 1;
   localparam logic [4:0]         SCALE_MUL    = 5'd8;
   localparam logic [4:0]         SCALE_DIV    = 5'd25;
+  localparam int                 CARRY_LIMIT  = 4;
 
   // ==========================================================================
   // Boundary steppers
@@ -153,6 +155,10 @@ module edrx_sfd
   logic                 move_ok;
   logic                 move_late_ok;
   logic                 move_early_ok;
+  logic                 ahead_late;
+  logic                 ahead_early;
+  logic                 carry_apply;
+  logic [CHIP_W-1:0]    carry_value;
 
   // First chip whose word has not left D3 by the next cycle. Both targets
   // are registered sums, so that each compare is one subtraction deep.
@@ -173,8 +179,8 @@ module edrx_sfd
   assign defer_now     = decide && w3_track && !w3_advance_close && !walk_behind && !walk_open;
   assign install_late  = walk_busy && switch_defer && !w3_bound_ok && !walk_behind && !ref_load;
   assign move_ok       = w3_track && w3_bound_ok && !switch_pending && !install_now && !install_late;
-  assign move_late_ok  = move_ok && !(w3_stepped && w3_step_late);
-  assign move_early_ok = move_ok && !(w3_stepped && !w3_step_late);
+  assign move_late_ok  = move_ok && !ahead_late;
+  assign move_early_ok = move_ok && !ahead_early;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,6 +260,9 @@ module edrx_sfd
       w3_bound <= grid_next;
       w3_rem   <= w3_rem + grid_len - chip_step;
       w3_frac  <= grid_sum[6:0];
+    end else if (carry_apply) begin
+      w3_bound <= w3_bound + carry_value;
+      w3_rem   <= w3_rem + carry_value - chip_step;
     end else if (move_late_ok && move_late) begin
       w3_bound <= w3_bound + CHIP_W'(1);
       w3_rem   <= w3_rem + CHIP_W'(1) - chip_step;
@@ -280,6 +289,97 @@ module edrx_sfd
   end
 
   assign sfd_bound = closing_bound;
+
+  // ==========================================================================
+  // Lookahead of the loop and timing carried across a switch
+  // ==========================================================================
+
+  // A move decided after symbol m lands on the end of symbol m + 1. The
+  // flags say whether one of symbols m + 1 to m + 3 ends with a drift step,
+  // from the grid of the last close. An install does not change them, so
+  // that a move taken into the carry is judged on the old grid.
+  logic                 close_seen;
+  logic signed [9:0]    ahead_sum;
+
+  assign ahead_sum = $signed({3'b000, w3_frac}) + ($signed({{3{w3_drift[DRIFT_W-1]}}, w3_drift}) <<< 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_seen  <= 1'b0;
+      ahead_late  <= 1'b0;
+      ahead_early <= 1'b0;
+    end else begin
+      close_seen <= w3_advance_close;
+      if (close_seen) begin
+        ahead_late  <= (w3_stepped && w3_step_late) || (!ahead_sum[9] && (ahead_sum[8:7] != 2'b00));
+        ahead_early <= (w3_stepped && !w3_step_late) || ahead_sum[9];
+      end
+    end
+  end
+
+  // carry_end follows the old grid's end of the switch symbol, with the
+  // change of the path lead, and takes a move that the switch kept off
+  // w3_bound. At the switch close its distance to b'(n) is K'.
+  logic [3:0]           ref_lead;
+  logic [3:0]           act_lead;
+  logic signed [5:0]    lead_change;
+  logic signed [5:0]    install_adjust;
+  logic [CHIP_W-1:0]    carry_end;
+  logic [CHIP_W-1:0]    carry_gap;
+  logic                 carry_armed;
+  logic                 carry_wait;
+  logic                 hold_late;
+  logic                 hold_early;
+  logic                 carry_fit;
+
+  assign lead_change    = $signed({2'b00, act_lead}) - $signed({2'b00, ref_lead});
+  assign hold_late      = move_late && !ahead_late && w3_track && (switch_pending || install_now || install_late);
+  assign hold_early     = move_early && !ahead_early && w3_track && (switch_pending || install_now || install_late);
+  assign install_adjust = lead_change + (hold_late ? 6'sd1 : 6'sd0) - (hold_early ? 6'sd1 : 6'sd0);
+  assign carry_fit      = (carry_gap[CHIP_W-1:3] == '0) ? (carry_gap[2:0] <= 3'(CARRY_LIMIT)) :
+                          (carry_gap[CHIP_W-1:3] == '1) && (carry_gap[2:0] >= 3'(8 - CARRY_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (ref_load) begin
+      ref_lead <= 4'(ref_phase - ref_first);
+    end
+
+    if (install_now || install_late) begin
+      carry_end <= w3_bound + CHIP_W'(install_adjust);
+    end else if (hold_late) begin
+      carry_end <= carry_end + CHIP_W'(1);
+    end else if (hold_early) begin
+      carry_end <= carry_end - CHIP_W'(1);
+    end
+
+    if (w3_advance_close) begin
+      carry_gap <= carry_end - w3_bound;
+    end
+
+    if (carry_wait) begin
+      carry_value <= carry_fit ? carry_gap : '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_armed <= 1'b0;
+      carry_wait  <= 1'b0;
+      carry_apply <= 1'b0;
+    end else if (!arm) begin
+      carry_armed <= 1'b0;
+      carry_wait  <= 1'b0;
+      carry_apply <= 1'b0;
+    end else begin
+      if (install_now || install_late) begin
+        carry_armed <= 1'b1;
+      end else if (w3_advance_close) begin
+        carry_armed <= 1'b0;
+      end
+      carry_wait  <= w3_advance_close && carry_armed;
+      carry_apply <= carry_wait;
+    end
+  end
 
   // ==========================================================================
   // Stage D2: position of chip 0 and code bits
@@ -433,6 +533,7 @@ module edrx_sfd
   always_ff @(posedge act_clk) begin
     act_weight <= ref_weight;
     act_drift  <= w3_drift;
+    act_lead   <= ref_lead;
   end
 
   always_ff @(posedge act_clk or negedge rst_n) begin
@@ -607,12 +708,18 @@ module edrx_sfd
   logic [ESUM_W-1:0]   noise_avg;
   logic                preamble_clear;
   logic                sym_bit;
+  logic                sig_bit;
+  logic                early_bit;
+  logic                late_bit;
 
   assign sym_sig   = acc_sig + ESUM_W'(s4_sig_a);
   assign sym_noise = acc_noise + ESUM_W'(s4_noise_a);
   assign sym_early = acc_early + ESUM_W'(s4_early_a);
   assign sym_late  = acc_late + ESUM_W'(s4_late_a);
-  assign sym_bit   = {1'b0, sym_sig} > threshold;
+  assign sig_bit   = {1'b0, sym_sig} > threshold;
+  assign early_bit = {1'b0, sym_early} > threshold;
+  assign late_bit  = {1'b0, sym_late} > threshold;
+  assign sym_bit   = sig_bit || early_bit || late_bit;
   assign sfd_match = s4_close && sfd_near && arm && enable && sym_bit && preamble_clear;
 
   always_ff @(posedge clk) begin
@@ -637,6 +744,9 @@ module edrx_sfd
   logic [ESUM_W-1:0]   dec_noise;
   logic [ESUM_W-1:0]   dec_early;
   logic [ESUM_W-1:0]   dec_late;
+  logic                dec_early_top;
+  logic                dec_late_top;
+  logic [ESUM_W-1:0]   dec_peak;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -649,11 +759,24 @@ module edrx_sfd
   end
 
   always_ff @(posedge clk) begin
-    dec_bit   <= sym_bit;
-    dec_sig   <= sym_sig;
-    dec_noise <= sym_noise;
-    dec_early <= sym_early;
-    dec_late  <= sym_late;
+    dec_bit       <= sym_bit;
+    dec_sig       <= sym_sig;
+    dec_noise     <= sym_noise;
+    dec_early     <= sym_early;
+    dec_late      <= sym_late;
+    dec_early_top <= sym_early > sym_sig;
+    dec_late_top  <= (sym_late > sym_sig) && (sym_late > sym_early);
+  end
+
+  // R follows the largest of the three energies
+  always_comb begin
+    if (dec_late_top) begin
+      dec_peak = dec_late;
+    end else if (dec_early_top) begin
+      dec_peak = dec_early;
+    end else begin
+      dec_peak = dec_sig;
+    end
   end
 
   // ==========================================================================
@@ -749,7 +872,7 @@ module edrx_sfd
   logic signed [AVG_W-1:0] ref_diff;
 
   assign noise_diff = $signed({1'b0, dec_noise}) - $signed({1'b0, noise_avg});
-  assign ref_diff   = $signed({1'b0, dec_sig}) - $signed({1'b0, ref_avg});
+  assign ref_diff   = $signed({1'b0, dec_peak}) - $signed({1'b0, ref_avg});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -802,18 +925,16 @@ module edrx_sfd
 
   // A symbol that ends at a profile switch or with a drift step was measured
   // against the alignment before it, so its vote is dropped and the count
-  // restarts. A move is dropped too when a drift step the same way at the
-  // end of the symbol in progress already makes it.
+  // restarts. A move is dropped too when a drift step the same way in one of
+  // the next three symbols already makes it.
   logic                 loop_skip;
   logic                 loop_restart;
   logic                 loop_valid;
   logic                 loop_up;
   logic                 loop_down;
-  logic                 loop_heard;
   logic signed [2:0]    loop_count;
 
   assign loop_restart = bus_valid && (d2_switch || d2_step);
-  assign loop_heard   = dec_bit || ({1'b0, dec_early} > threshold) || ({1'b0, dec_late} > threshold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -831,7 +952,7 @@ module edrx_sfd
         loop_skip <= 1'b0;
       end
 
-      loop_valid <= arm && dec_valid && have_ref && loop_heard && !loop_skip;
+      loop_valid <= arm && dec_valid && have_ref && dec_bit && !loop_skip;
       move_late  <= 1'b0;
       move_early <= 1'b0;
 
@@ -899,6 +1020,20 @@ module edrx_sfd
     (move_late || move_early) |-> !w3_advance_close);
   a_skip_apart: assert property (@(posedge clk) disable iff (!rst_n)
     loop_restart |-> !dec_valid);
+  a_ahead_settled: assert property (@(posedge clk) disable iff (!rst_n)
+    (move_late || move_early) |-> !close_seen);
+
+  // Every move lands on w3_bound or in the carry, never between a deferred
+  // close and its install.
+  a_move_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    ((move_late || move_early) && w3_track) |-> (w3_bound_ok || install_late));
+
+  // The carry lands in the symbol after the switch, far from both its ends,
+  // and stays within its limit.
+  a_carry_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    carry_apply |-> !w3_advance_close && !move_late && !move_early && !install_now && !install_late && !switch_pending);
+  a_carry_range: assert property (@(posedge clk) disable iff (!rst_n)
+    carry_apply |-> (int'($signed(carry_value)) <= CARRY_LIMIT) && (int'($signed(carry_value)) >= -CARRY_LIMIT));
 
   // A scale must be over before the next decision reads the averages.
   a_scale_done: assert property (@(posedge clk) disable iff (!rst_n)
