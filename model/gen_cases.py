@@ -1981,6 +1981,123 @@ def case_arming():
     return case
 
 
+# ============================================================================
+# Single paths off the chip grid
+# ============================================================================
+
+# One tap of 12, sparse noise. Every frame gets its own noise and its own
+# search, which starts with the pattern at phase 0, so that a frame is
+# received or lost alone, whatever frames come before it.
+LONE_ENERGY = 12.0
+LONE_NOISE = 0.3
+LONE_PREAMBLE = 96
+
+
+@dataclass
+class Lone:
+    """Frame at ppm whose SFD starts the given number of symbols after the
+    end of its search's group 2, the last full group of the preamble, with
+    the pulse phase chips after a chip boundary. A negative number shortens
+    the preamble."""
+    ppm: float
+    symbols: int
+    phase: float
+    seed: int
+
+
+def lone_frame(spec, salt):
+    preamble = LONE_PREAMBLE + min(spec.symbols, 0)
+    return frame(5, 6, rx.RATE_6M8, preamble=preamble, salt=salt, ppm=spec.ppm,
+                 taps=((spec.phase, LONE_ENERGY),))
+
+
+def lone_case(name, specs, dense=False, salt=0):
+    case = Case(name, noise=LONE_NOISE)
+    case.exact = True
+    case.dense = dense
+    case.slack = DRIFT_SLACK
+    cfg = config(5)
+
+    # frames, their searches and their own noise
+    frames = [lone_frame(spec, salt + i) for i, spec in enumerate(specs)]
+    starts = [0]
+    places = []
+    for spec, f in zip(specs, frames):
+        places.append(starts[-1] + max(spec.symbols, 0) * rx.BINS)
+        starts.append(after_gap(places[-1] + frame_chips(f)))
+    energy = np.zeros(starts[-1], dtype=np.int64)
+    truths = []
+    for spec, f, begin, stop, place in zip(specs, frames, starts, starts[1:], places):
+        air = fg.Air(stop - begin, LONE_NOISE)
+        truth, _, _ = air.place(f, float(place - begin))
+        energy[begin:stop] = air.render(np.random.default_rng(spec.seed))
+        truths.append(begin + truth)
+        case.want(f.payload)
+    case.truths += [(len(case.segments), t) for t in truths]
+    case.segment = Segment(energy, dense=dense)
+    case.segments.append(case.segment)
+    case.word = 0
+
+    case.program(0, cfg)
+    case.session(0, cfg)
+    for f, place in zip(frames, places):
+        case.phase = 0
+        finish_frame(case, place + frame_chips(f))
+    case.solve()
+    received_as_sent(case, frames)
+    case.starts = starts[:-1]
+    case.end(case.cycle + 1000)
+    return case
+
+
+# Half-chip pulses without drift. Group 2 often picks a step next to the
+# zero step, and its profile takes effect from inside the SFD to about ten
+# symbols before it.
+HALFCHIP = (Lone(0.0, -1, 0.5, 6), Lone(0.0, 1, 0.5, 7), Lone(0.0, 3, 0.5, 6),
+            Lone(0.0, 5, 0.5, 7), Lone(0.0, 8, 0.5, 6), Lone(0.0, 11, 0.5, 7),
+            Lone(0.0, 14, 0.5, 7))
+SWITCH_SPAN = 11 * rx.BINS
+
+
+def case_halfchip():
+    case = lone_case("halfchip", HALFCHIP, salt=220)
+
+    # every frame switches to group 2's profile near its SFD
+    timing = rx.Timing(word_cycle=case.segments[0].word_cycle)
+    for record, (_, truth), start in zip(case.runs[0].frames, case.truths, case.starts):
+        ref = record.reference
+        active, _ = timing.activation(ref.result.start + rx.GROUP_CHIPS)
+        sfd = truth - len(fg.SFD_SHORT) * rx.BINS
+        if ref.result.start != start + 2 * rx.GROUP_CHIPS or not sfd - SWITCH_SPAN < active < truth:
+            raise RuntimeError(f"halfchip: the frame at chip {truth} is not switched near its SFD")
+    return case
+
+
+# Single paths over the steps' coverage at random sub-chip phases, the first
+# four at -10, -150, -198.7 and +83 ppm with phases at which the step choice,
+# a drift step a chip off or a loop move and a drift step together lose them
+SINGLEPATH = (Lone(-10.0, -3, 0.75, 2), Lone(-150.0, 10, 0.6875, 1),
+              Lone(-198.7, 9, 0.361, 24), Lone(83.0, -4, 0.75, 21),
+              Lone(-225.9, 1, 0.679, 10), Lone(-129.0, 2, 0.626, 88),
+              Lone(-81.8, -1, 0.236, 17), Lone(-42.8, 2, 0.191, 69),
+              Lone(76.3, 2, 0.895, 11))
+
+# The same at one word a cycle, and three half-chip pulses without drift
+SINGLEFAST = (Lone(-227.3, -3, 0.418, 83), Lone(-173.2, 8, 0.366, 129),
+              Lone(-118.9, 6, 0.366, 56), Lone(-69.8, 7, 0.062, 189),
+              Lone(-24.6, 4, 0.52, 181), Lone(57.6, 5, 0.101, 230),
+              Lone(106.2, 1, 0.524, 103), Lone(0.0, 3, 0.5, 6),
+              Lone(0.0, 6, 0.5, 8), Lone(0.0, 15, 0.5, 7))
+
+
+def case_singlepath():
+    return lone_case("singlepath", SINGLEPATH, salt=240)
+
+
+def case_singlefast():
+    return lone_case("singlefast", SINGLEFAST, dense=True, salt=260)
+
+
 CASE_BUILDERS = {
     "smoke": case_smoke,
     "workload": case_workload,
@@ -2000,6 +2117,9 @@ CASE_BUILDERS = {
     "pause": case_pause,
     "switch": case_switch,
     "arming": case_arming,
+    "halfchip": case_halfchip,
+    "singlepath": case_singlepath,
+    "singlefast": case_singlefast,
 }
 
 
