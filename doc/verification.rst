@@ -766,30 +766,31 @@ other, which frees a run for the configuration-gate case (config). A case
 played second starts with both resets, as every case does, and keeps all of
 its checks, its end-of-case status reads included. The cases for the SFD
 detector's drift coverage and profile switch (offsets, ties, pause, switch
-and arming) are each played after an older case in the same way. The runs
-are listed below. The cases are described in the vectors' own README.
+and arming) are each played after an older case in the same way, and so are
+the single-path cases (halfchip, singlepath and singlefast). The runs are
+listed below. The cases are described in the vectors' own README.
 
-================================  ===================  ===========================================
-Plusargs                          Cases                Checked beyond the expected events
-================================  ===================  ===========================================
-``+test=regs``                    Register checks,     Reset values, read and write, drift
-                                  smoke                saturation, refusals, resets alone, status
-                                                       timing, SEARCH_STATS through both resets
-``+test=workload``                workload             sample_msps over the continuous input
-``+test=rates +then=preambles``   rates, preambles     SEARCH_STATS after frames and refreshes
-``+test=drift +then=offsets``     drift, offsets       DET_INFO and DET_SUM of five groups
-``+test=errors +then=arming``     errors, arming       PHR and FRAMES after failed blocks
-``+test=resets``                  resets               Core reset and APB reset in payloads
-``+test=noise``                   noise                No detection on noise, counting groups
-``+test=enable``                  enable               Disables in search, in a pass and in SFD
-``+test=sfd +then=ties``          sfd, ties            SFD timeout, hop-0 hazard, refused
-                                                       writes, HYP of a tie
-``+test=firstpath +then=switch``  firstpath, switch    FIRST_PATH and TIMESTAMP of every frame
-``+test=aborts +then=pause``      aborts, pause        Disable in the first-path reads, core reset
-                                                       in SFD
-``+test=config``                  config               Configuration taken only at IDLE, and a
-                                                       detection in the cycle of each timeout
-================================  ===================  ===========================================
+==================================  ===================  ===========================================
+Plusargs                            Cases                Checked beyond the expected events
+==================================  ===================  ===========================================
+``+test=regs``                      Register checks,     Reset values, read and write, drift
+                                    smoke                saturation, refusals, resets alone, status
+                                                         timing, SEARCH_STATS through both resets
+``+test=workload``                  workload             sample_msps over the continuous input
+``+test=rates +then=preambles``     rates, preambles     SEARCH_STATS after frames and refreshes
+``+test=drift +then=offsets``       drift, offsets       DET_INFO and DET_SUM of five groups
+``+test=errors +then=arming``       errors, arming       PHR and FRAMES after failed blocks
+``+test=resets +then=halfchip``     resets, halfchip     Core reset and APB reset in payloads
+``+test=noise``                     noise                No detection on noise, counting groups
+``+test=enable +then=singlepath``   enable, singlepath   Disables in search, in a pass and in SFD
+``+test=sfd +then=ties``            sfd, ties            SFD timeout, hop-0 hazard, refused
+                                                         writes, HYP of a tie
+``+test=firstpath +then=switch``    firstpath, switch    FIRST_PATH and TIMESTAMP of every frame
+``+test=aborts +then=pause``        aborts, pause        Disable in the first-path reads, core reset
+                                                         in SFD
+``+test=config +then=singlefast``   config, singlefast   Configuration taken only at IDLE, and a
+                                                         detection in the cycle of each timeout
+==================================  ===================  ===========================================
 
 7.2 Outputs in every cycle
 --------------------------
