@@ -266,13 +266,11 @@ detector is armed. The first symbol after arming has no decision and no
 effect on U.
 
 Where a new profile takes effect at its boundary b'(n) (Section 2.9), the
-tracked timing is carried over. With m the symbol that ends at b'(n), b(m +
-1) + K the end that it would have had on the old grid (K including a move
-made after the decision of symbol m - 1), and L = (t_p - f) mod 496 the
-lead of the first path on the code phase (0 to 15) of the old profile and
-L' that of the new one,
+tracked timing is carried over. With m the symbol that ends at b'(n) and
+b(m + 1) + K the end that it would have had on the old grid (K including a
+move made after the decision of symbol m - 1),
 
-    K' = b(m + 1) + K - b'(n) + L - L'
+    K' = b(m + 1) + K - b'(n)
 
 The new grid then takes K = K' from the next boundary on, so that the
 symbol after the switch ends at b'(n + 1) + K'. When abs(K') exceeds 4 the
