@@ -245,18 +245,11 @@ class Reference:
         return m
 
 
-def carried_timing(old, old_stop, fresh, n):
+def carried_timing(old_stop, fresh, n):
     """K' of a profile switch: the old grid's tracked end of the switch
-    symbol against b'(n), corrected for a change of the first path's lead
-    on the code phase, and 0 when that exceeds CARRY_LIMIT chips."""
-    change = path_lead(old) - path_lead(fresh)
-    carry = (old_stop - fresh.boundary(n) + change + CHIP_MOD // 2) % CHIP_MOD - CHIP_MOD // 2
+    symbol against b'(n), and 0 beyond CARRY_LIMIT chips."""
+    carry = (old_stop - fresh.boundary(n) + CHIP_MOD // 2) % CHIP_MOD - CHIP_MOD // 2
     return carry if abs(carry) <= CARRY_LIMIT else 0
-
-
-def path_lead(ref):
-    """t_p - f, 0 to 15 chips."""
-    return (ref.result.phase - ref.first) % BINS
 
 
 def make_reference(result, cfg):
@@ -945,7 +938,7 @@ class Receiver:
             if deferred is not None:
                 next_ref = deferred
                 next_m = next_ref.first_boundary_from(sym_start + SWITCH_CHIPS)
-                carry = carried_timing(ref, sym_stop, next_ref, next_m)
+                carry = carried_timing(sym_stop, next_ref, next_m)
                 sym_stop = next_ref.boundary(next_m)
                 switched = True
                 deferred = None
@@ -958,7 +951,7 @@ class Receiver:
                 if fresh.boundary(n) >= in_time:
                     next_ref = fresh
                     next_m = n
-                    carry = carried_timing(ref, sym_stop, fresh, n)
+                    carry = carried_timing(sym_stop, fresh, n)
                     sym_stop = fresh.boundary(n)
                     switched = True
                 else:
