@@ -16,7 +16,6 @@ module edrx_sfd
   input  logic                        ref_load,
   input  logic [CHIP_W-1:0]           ref_grp_chip,
   input  logic [BIN_W-1:0]            ref_first,
-  input  logic [BIN_W-1:0]            ref_phase,
   input  logic [DRIFT_W-1:0]          ref_drift,
   input  logic [15:0][WEIGHT_W-1:0]   ref_weight,
 
@@ -317,13 +316,10 @@ module edrx_sfd
     end
   end
 
-  // carry_end follows the old grid's end of the switch symbol, with the
-  // change of the path lead, and takes a move that the switch kept off
-  // w3_bound. At the switch close its distance to b'(n) is K'.
-  logic [3:0]           ref_lead;
-  logic [3:0]           act_lead;
-  logic signed [5:0]    lead_change;
-  logic signed [5:0]    install_adjust;
+  // carry_end follows the old grid's end of the switch symbol and takes a
+  // move that the switch kept off w3_bound. At the switch close its distance
+  // to b'(n) is K'.
+  logic signed [1:0]    install_adjust;
   logic [CHIP_W-1:0]    carry_end;
   logic [CHIP_W-1:0]    carry_gap;
   logic                 carry_armed;
@@ -332,20 +328,15 @@ module edrx_sfd
   logic                 hold_early;
   logic                 carry_fit;
 
-  assign lead_change    = $signed({2'b00, act_lead}) - $signed({2'b00, ref_lead});
   assign hold_late      = move_late && !ahead_late && w3_track && (switch_pending || install_now || install_late);
   assign hold_early     = move_early && !ahead_early && w3_track && (switch_pending || install_now || install_late);
-  assign install_adjust = lead_change + (hold_late ? 6'sd1 : 6'sd0) - (hold_early ? 6'sd1 : 6'sd0);
+  assign install_adjust = hold_late ? 2'sd1 : (hold_early ? -2'sd1 : 2'sd0);
   assign carry_fit      = (carry_gap[CHIP_W-1:3] == '0) ? (carry_gap[2:0] <= 3'(CARRY_LIMIT)) :
                           (carry_gap[CHIP_W-1:3] == '1) && (carry_gap[2:0] >= 3'(8 - CARRY_LIMIT));
 
   always_ff @(posedge clk) begin
-    if (ref_load) begin
-      ref_lead <= 4'(ref_phase - ref_first);
-    end
-
     if (install_now || install_late) begin
-      carry_end <= w3_bound + CHIP_W'(install_adjust);
+      carry_end <= w3_bound + CHIP_W'(signed'(install_adjust));
     end else if (hold_late) begin
       carry_end <= carry_end + CHIP_W'(1);
     end else if (hold_early) begin
@@ -533,7 +524,6 @@ module edrx_sfd
   always_ff @(posedge act_clk) begin
     act_weight <= ref_weight;
     act_drift  <= w3_drift;
-    act_lead   <= ref_lead;
   end
 
   always_ff @(posedge act_clk or negedge rst_n) begin
