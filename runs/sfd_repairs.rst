@@ -83,16 +83,102 @@ group had energy in segment 3 alone, so that every step tied. Energy was
 added at bins 492 and 493 of segment 2, so that only the -2.0 step aligns
 the group, as the case intends.
 
-4. What failed or stayed open
+4. Single paths that straddle two chips
+=======================================
+
+Probing the model after the repairs above still lost frames inside the
+drift coverage, mostly single paths whose pulse straddles two chips under
+sparse noise. Three causes were found. Such a pulse lets the step next to
+the nearest win, so the residual drift reaches about 120 ppm, not 63. A
+window one chip off a single path reads 0, because the decision used Es
+alone (Es 448 against El 1,198 at -198.7 ppm). A profile switch reset K to
+0, and the new grid, extrapolated from its group about 33 symbols back,
+started 1 to 2 chips off. A loop move could also meet a drift step one
+symbol later and put the window two chips off.
+
+The fixes are in specification 2.8 and 2.9:
+
+* The decision and R take the largest of Es, Ee and El. Three compares and
+  an OR sit in the existing compare stage, so the marker keeps six stages
+  and six cycles.
+* A loop move is not made when one of the next three symbols ends with a
+  drift step in the same direction.
+* A switch carries K' = b(m + 1) + K - b'(n), the tracked end of the switch
+  symbol on the old grid less the new boundary, into the new grid from the
+  next boundary on, and drops it beyond 4 chips.
+
+A form of K' that also corrected for the change of the first path's lead
+on the code phase (t_p - f) was tried first. For a straddling pulse the
+code phase moves between the two chips from group to group while the first
+path stays, and that form set the window a chip off. It lost a random frame
+(-169.4 ppm) that the first-path form keeps, and gave 14 two-chip timestamps
+in the 3-tap sweeps against 7.
+
+The probes below ran on the model, code 5, with sparse noise (mean 0.3)
+unless noted. Before is the model at 072f059, after is the model with all
+three fixes.
+
+=========================================================  ======  ======  =====
+Probe                                                      Frames  Before  After
+=========================================================  ======  ======  =====
+Seven cases of the review                                  7       5       0
+0 ppm, single path at half a chip, 3 words in 5 cycles     48      22      0
+The same at one word a cycle                               48      24      0
++83 ppm, single path, phase 0.2 and 0.7                    48      32      0
+Random drift -250 to +125 ppm, random phase and delay      60      7       0
+3-tap sweeps at noise 1.0, 64 and 1,024 symbols            216     3       0
+=========================================================  ======  ======  =====
+
+With the decision and the lookahead alone, 18 of the 48 frames at one word
+a cycle were still lost, and 22 of 48 at 3 words in 5 cycles came 3 chips
+early. The carry removes those losses and all but 2 of those timestamps.
+The timestamp errors of the 0 ppm probe
+at 3 words in 5 cycles (model timestamp less the generator's first PHR
+chip) are listed below.
+
+=========  ==  ==  ==  =====
+Error      -1  -2  -3  Lost
+=========  ==  ==  ==  =====
+Before     23  1   2   22
+After      30  16  2   0
+=========  ==  ==  ==  =====
+
+On noise alone (a group of noise with mean chip energy 1, detector armed on
+its reference, 80 symbols, 300 trials), the detector matched in 47 trials
+with the old decision and 60 with the new one without the guard, and in
+none with the guard either way.
+
+The RTL was held to the model on five scratch cases from the probes (60
+frames of 96 to 224 preamble symbols, single path, random phase, at random
+drift, 0, +83 and -190 ppm, two at one word a cycle). Every event and every
+timestamp matched. The cases exercised K' from -4 to +2, four over the
+limit, two moves held for the carry, lookahead suppressions both ways and
+73 to 173 decisions a case made by Ee or El alone. The RTL at 072f059
+failed four of them on a missed frame. All twelve bench runs pass, and the
+committed vectors regenerate unchanged except one timestamp of the offsets
+run, which the model now places within a chip of the truth.
+
+Synthesis at ss gives 91,861 cells, 36,524 of them registers (90,450 and
+36,444 before). Its layout estimate misses the 9.61 ns clock by 0.20 ns
+(0.02 ns before). The latest paths are the stage 3 to stage 4 word sums of
+the SFD detector and a demodulator sum, which the change did not touch, and
+none of the new logic is among the four latest paths of any kind. The
+latest path runs from s3_partb[0] to s4_sig_a[10] in 9.196 ns against 8.996
+ns needed.
+
+5. What failed or stayed open
 =============================
 
-* Near-ties are still lost. Run as the ties case with sparse noise, 2 of 8
-  frames were lost in the model and the RTL: noise broke the tie toward the
-  -8 step, a refresh took effect about 5 symbols before the SFD with its
-  window a chip early, and the loop's three votes did not come in time. A
-  stress frame at +83 ppm was lost the same way. These frames are not in
-  the vectors, because the generator requires every frame of a case to be
-  received.
+* Near-ties that went to the neighbouring step are no longer lost in the
+  probes of section 4, but the timestamp of a single path at half a chip
+  can still come one or two chips early (18 of 48 at 0 ppm), when the
+  grid is off and the loop has not caught up by the end of the SFD.
+* The scratch cases of section 4 are not in the vectors.
+* K' is not applied to the symbol that ends at the switch, so an SFD that
+  ends there uses b'(n) as it stands.
+* No case starts a search near chip 2^24, so the modular differences of
+  specification 2.8 are untested.
+* The new assertions were not seen to fail on a bad input.
 * The activation latency of 555 cycles was measured constant in every run
   at both input rates and across pauses, and is not proved by construction.
 * The arming case rarely puts the first symbol near the SFD, so it is a
