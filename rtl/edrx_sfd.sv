@@ -156,8 +156,8 @@ module edrx_sfd
   logic                 move_early_ok;
   logic                 ahead_late;
   logic                 ahead_early;
-  logic                 carry_apply;
-  logic [CHIP_W-1:0]    carry_value;
+  logic                 carry_late;
+  logic                 carry_early;
 
   // First chip whose word has not left D3 by the next cycle. Both targets
   // are registered sums, so that each compare is one subtraction deep.
@@ -259,13 +259,10 @@ module edrx_sfd
       w3_bound <= grid_next;
       w3_rem   <= w3_rem + grid_len - chip_step;
       w3_frac  <= grid_sum[6:0];
-    end else if (carry_apply) begin
-      w3_bound <= w3_bound + carry_value;
-      w3_rem   <= w3_rem + carry_value - chip_step;
-    end else if (move_late_ok && move_late) begin
+    end else if ((move_late_ok && move_late) || carry_late) begin
       w3_bound <= w3_bound + CHIP_W'(1);
       w3_rem   <= w3_rem + CHIP_W'(1) - chip_step;
-    end else if (move_early_ok && move_early) begin
+    end else if ((move_early_ok && move_early) || carry_early) begin
       w3_bound <= w3_bound - CHIP_W'(1);
       w3_rem   <= w3_rem - CHIP_W'(1) - chip_step;
     end else begin
@@ -318,12 +315,16 @@ module edrx_sfd
 
   // carry_end follows the old grid's end of the switch symbol and takes a
   // move that the switch kept off w3_bound. At the switch close its distance
-  // to b'(n) is K'.
+  // to b'(n) is K', which then moves the next boundary one chip a cycle
+  // through the loop's own move path.
   logic signed [1:0]    install_adjust;
   logic [CHIP_W-1:0]    carry_end;
   logic [CHIP_W-1:0]    carry_gap;
   logic                 carry_armed;
   logic                 carry_wait;
+  logic [2:0]           carry_steps;
+  logic                 carry_back;
+  logic [2:0]           carry_size;
   logic                 hold_late;
   logic                 hold_early;
   logic                 carry_fit;
@@ -333,6 +334,9 @@ module edrx_sfd
   assign install_adjust = hold_late ? 2'sd1 : (hold_early ? -2'sd1 : 2'sd0);
   assign carry_fit      = (carry_gap[CHIP_W-1:3] == '0) ? (carry_gap[2:0] <= 3'(CARRY_LIMIT)) :
                           (carry_gap[CHIP_W-1:3] == '1) && (carry_gap[2:0] >= 3'(8 - CARRY_LIMIT));
+  assign carry_size     = carry_gap[CHIP_W-1] ? 3'(-carry_gap[2:0]) : carry_gap[2:0];
+  assign carry_late     = (carry_steps != '0) && !carry_back;
+  assign carry_early    = (carry_steps != '0) && carry_back;
 
   always_ff @(posedge clk) begin
     if (install_now || install_late) begin
@@ -343,12 +347,8 @@ module edrx_sfd
       carry_end <= carry_end - CHIP_W'(1);
     end
 
-    if (w3_advance_close) begin
+    if (carry_armed) begin
       carry_gap <= carry_end - w3_bound;
-    end
-
-    if (carry_wait) begin
-      carry_value <= carry_fit ? carry_gap : '0;
     end
   end
 
@@ -356,19 +356,26 @@ module edrx_sfd
     if (!rst_n) begin
       carry_armed <= 1'b0;
       carry_wait  <= 1'b0;
-      carry_apply <= 1'b0;
+      carry_steps <= '0;
+      carry_back  <= 1'b0;
     end else if (!arm) begin
       carry_armed <= 1'b0;
       carry_wait  <= 1'b0;
-      carry_apply <= 1'b0;
+      carry_steps <= '0;
+      carry_back  <= 1'b0;
     end else begin
       if (install_now || install_late) begin
         carry_armed <= 1'b1;
       end else if (w3_advance_close) begin
         carry_armed <= 1'b0;
       end
-      carry_wait  <= w3_advance_close && carry_armed;
-      carry_apply <= carry_wait;
+      carry_wait <= w3_advance_close && carry_armed;
+      if (carry_wait) begin
+        carry_steps <= carry_fit ? carry_size : '0;
+        carry_back  <= carry_gap[CHIP_W-1];
+      end else if (carry_steps != '0) begin
+        carry_steps <= carry_steps - 3'd1;
+      end
     end
   end
 
@@ -1021,9 +1028,9 @@ module edrx_sfd
   // The carry lands in the symbol after the switch, far from both its ends,
   // and stays within its limit.
   a_carry_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    carry_apply |-> !w3_advance_close && !move_late && !move_early && !install_now && !install_late && !switch_pending);
+    (carry_steps != '0) |-> !w3_advance_close && !move_late && !move_early && !install_now && !install_late && !switch_pending);
   a_carry_range: assert property (@(posedge clk) disable iff (!rst_n)
-    carry_apply |-> (int'($signed(carry_value)) <= CARRY_LIMIT) && (int'($signed(carry_value)) >= -CARRY_LIMIT));
+    carry_steps <= 3'(CARRY_LIMIT));
 
   // A scale must be over before the next decision reads the averages.
   a_scale_done: assert property (@(posedge clk) disable iff (!rst_n)
