@@ -156,15 +156,32 @@ limit, two moves held for the carry, lookahead suppressions both ways and
 73 to 173 decisions a case made by Ee or El alone. The RTL at 072f059
 failed four of them on a missed frame. All twelve bench runs pass, and the
 committed vectors regenerate unchanged except one timestamp of the offsets
-run, which the model now places within a chip of the truth.
+run, which the model now places within a chip of the truth. The vectors
+already reach the new logic (27 nonzero carries in the drift and offsets
+run, 14 in the firstpath and switch run, 58 decisions by Ee or El alone in
+the noise run), but no move held for the carry.
 
-Synthesis at ss gives 91,861 cells, 36,524 of them registers (90,450 and
-36,444 before). Its layout estimate misses the 9.61 ns clock by 0.20 ns
-(0.02 ns before). The latest paths are the stage 3 to stage 4 word sums of
-the SFD detector and a demodulator sum, which the change did not touch, and
-none of the new logic is among the four latest paths of any kind. The
-latest path runs from s3_partb[0] to s4_sig_a[10] in 9.196 ns against 8.996
-ns needed.
+Synthesis at ss gives 90,877 cells, 36,503 of them registers (90,450 and
+36,444 before), and its layout estimate misses the 9.61 ns clock by 0.02
+ns, as before, on the same path (the stage 3 to stage 4 word sums of the
+SFD detector, which the change did not touch). Placement at two threads
+then gives the setup and hold slacks below, with ideal clocks.
+
+==========================================  =========  =========  =========
+Design                                      Setup WNS  Setup TNS  Hold WNS
+==========================================  =========  =========  =========
+Before (072f059, 8 threads)                 0.118 ns   0.0 ns     0.082 ns
+Carry applied by its own adder (74d28f5)    -0.063 ns  -0.094 ns  0.053 ns
+Carry applied through the move path         0.176 ns   0.0 ns     0.079 ns
+==========================================  =========  =========  =========
+
+The first form of the RTL applied K' with a 24-bit adder and a mux branch
+of its own on w3_bound and w3_rem (91,861 cells, estimate missed by 0.20
+ns). Its three placed misses lay on unchanged paths (a combiner pair sum
+and the rescale's divider), with w3_rem at 0.02 ns and the new carry
+distance register at 0.07 ns. The carry now moves the boundary one chip a
+cycle through the loop's move branches, and its distance register loads on
+a flag instead of the close.
 
 5. What failed or stayed open
 =============================
