@@ -239,9 +239,9 @@ than half the spacing (without noise, a frame at -10 ppm with the pulse at
 9/16 of a chip goes to the -8 step, and one at -120 ppm at 15/16 of a chip
 to the zero step). That moves the pulses by one chip in about 17 symbols,
 or up to four chips in the 30 to 70 symbols between a group and the end of
-the SFD. An early/late loop in the SFD detector removes it. For every symbol the
-detector forms, besides the signal energy Es(m) of Section 2.9, the signal
-energies of the window taken one chip early and one chip late,
+the SFD. An early/late loop in the SFD detector removes it. For every
+symbol the detector forms, besides the signal energy Es(m) of Section 2.9,
+the signal energies of the window taken one chip early and one chip late,
 
     Ee(m) = sum of ws(q + 1) x e(b(m) + q)
 
@@ -301,9 +301,9 @@ decision are
     T = (R + N') >>> 1          bit(m) = 1 when E(m) > T, else 0
 
 where E(m) is the largest of Es(m), Ee(m) and El(m) (Section 2.8), so that
-a single path that the window misses by one chip still reads 1. Then N =
-N + ((En - N) >>> 3), and, only when bit(m) = 1, R = R + ((E - R) >>> 3).
-The SFD matches at symbol m when the decisions of
+a single path that the window misses by one chip still reads 1. Then
+N = N + ((En - N) >>> 3), and, only when bit(m) = 1,
+R = R + ((E - R) >>> 3). The SFD matches at symbol m when the decisions of
 symbols m - 7 to m, oldest first, read 0 1 0 1 1 0 0 1, the magnitude of the
 standard's 8-symbol SFD, and the preamble stands clear of the noise, that is
 R > N' + (N' >>> 2) + (N' >>> 3) with the values of R and N' that gave
