@@ -837,7 +837,8 @@ The early/late loop and the exact profile switch of specification 2.5, 2.8
 and 2.9 were reviewed by working frames through the reference model. Cases
 are given as drift, symbols from the end of group 32 to the SFD, sub-chip
 phase of the pulse and noise seed, on code 5 with a 1,024-symbol preamble
-and sparse noise (mean 0.3). The rows below give each finding and its fix.
+and sparse noise (mean 0.3). The rows below, numbered on from section 11,
+give each finding and its fix.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +849,7 @@ and sparse noise (mean 0.3). The rows below give each finding and its fix.
      - Severity
      - Fix or reason for none
      - Covered by
-   * - 1
+   * - 33
      - A switch set K to 0, and the new grid, extrapolated from a group
        about 33 symbols back, started 1 to 2 chips off. At 0 ppm with a
        single path at half a chip (x = 8, seed 4) the -8 step won and the
@@ -857,51 +858,57 @@ and sparse noise (mean 0.3). The rows below give each finding and its fix.
      - The tracked timing is carried across the switch as K', the old
        grid's end of the switch symbol less b'(n), from the next boundary
        on, and dropped beyond 4 chips (specification 2.8).
-     - Assertions a_move_kept, a_carry_apart and a_carry_range in the SFD
+     - Bench runs resets +then=halfchip and config +then=singlefast, and
+       assertions a_move_kept, a_carry_apart and a_carry_range in the SFD
        detector. Run record SFD detector repairs, section 4.
-   * - 2
+   * - 34
      - The stated residual drift of 63 ppm is untrue: a pulse that
        straddles two chips can send a frame to the step beyond the
        nearest (-10 ppm to -8, -120 ppm to 0).
      - High
      - The bound is stated as about 120 ppm (specification 2.8 and 9),
        and findings 1, 3 and 4 keep the detector on the pulses within it.
-     - Run record SFD detector repairs, section 4 (random drift probe).
-   * - 3
+     - Bench run enable +then=singlepath. Run record SFD detector
+       repairs, section 4 (random drift probe).
+   * - 35
      - A loop move and a drift step one symbol later added up (+83 ppm,
        x = -4, phase 0.75, seed 2), and the SFD ones read 0.
      - High
      - A move is not made when one of the next three symbols ends with a
        drift step in the same direction (specification 2.8).
-     - Assertion a_ahead_settled. Run record SFD detector repairs,
-       section 4.
-   * - 4
+     - Bench run enable +then=singlepath (+83 ppm frame) and assertion
+       a_ahead_settled. Run record SFD detector repairs, section 4.
+   * - 36
      - One chip of misalignment lost a single-path frame (-198.7 ppm,
        x = 9, phase 0.82, seed 27): Es 448 against El 1,198.
      - High
      - The decision and R take the largest of Es, Ee and El, in the
        existing compare stage (specification 2.9). The noise guard trial
        was re-run.
-     - Run record SFD detector repairs, section 4.
-   * - 5
+     - Bench runs enable +then=singlepath and config +then=singlefast.
+       Run record SFD detector repairs, section 4.
+   * - 37
      - A core-side read is answered for up to 50 ns after the core reset
        asserts.
      - Medium
-     - Not changed in this work, and listed.
-     - None.
-   * - 6
+     - Not changed. The interface's section 4.2 lets the refusal start
+       at the third rising edge of pclk, which leaves room for the
+       two-stage synchronizer, and the window is listed in the README's
+       open items.
+     - Crossing report (run record Core reset toward the APB slave).
+   * - 38
      - The order of the rescale and the update of R and N was not stated.
      - Medium
      - The rescale follows that symbol's update of R and N
        (specification 2.9).
      - Bench runs firstpath +then=switch and drift +then=offsets.
-   * - 7
+   * - 39
      - Symbol lengths were stated as 494 to 498 chips.
      - Low
      - Stated as 495 to 497, with the switch symbol and the one after it
        apart (specification 2.8).
      - None beyond the bench.
-   * - 8
+   * - 40
      - The 2^24 wrap of chip differences was not stated.
      - Low
      - Stated for q, the 248-chip spacing and K' (specification 2.8).
