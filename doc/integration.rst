@@ -34,7 +34,7 @@ Quantity                   Value
 Die                        0, 0 to 3,100.40, 1,942.08 um (6.021 mm2)
 Core                       10.12, 10.88 to 3,090.28, 1,931.20 um
 Orientation                R0, long side east-west, APB edge north
-Macro-free band            y 650.99 to 1,291.09 um (middle third of the core)
+Macro-free band            y 647.36 to 1,294.72 um (middle third of the block)
 Signal layers              met1 to met4
 Supply layers              met1 rails, met4 and met5 straps, no signal on met5
 =========================  ===================================================
@@ -93,8 +93,8 @@ South   scan_en, test_mode                     2     met2   x 797.87, 843.41
 South   scan_in[n], scan_out[n], n = 0 to 15   32    met2   x 888.95 to 2,302.53
 ======  =====================================  ====  =====  ===========================
 
-West and east pins take the free met3 tracks of the middle half of the band
-(y 811.0 to 1,131.1 um), so their spacing varies with the reserved tracks
+West and east pins take the free met3 tracks of the middle 320 um of the
+band (y 811.0 to 1,131.1 um), so their spacing varies with the reserved tracks
 between them, from 6.80 to 8.16 um on the west edge and from 8.16 to
 9.52 um on the east edge. North pins are 18.40 or 18.86 um apart and south
 pins 45.54 or 46.00 um apart, over the middle half of their edge. Each pin
@@ -271,9 +271,9 @@ are listed below in block coordinates.
 Quantity              Value
 ====================  ===========================================================
 Layer and direction   met3, horizontal
-Count                 236, every fourth met3 track of the band
+Count                 238, every fourth met3 track of the band
 Pitch                 2.72 um (4 x 0.68 um)
-Centres               y = 1.02 + 2.72 m, m = 239 to 474 (651.10 to 1,290.30 um)
+Centres               y = 1.02 + 2.72 m, m = 238 to 475 (648.38 to 1,293.02 um)
 Phase                 1.02 um above a rail centre and 1.70 um below the next
 Extent                x = 0 to 3,100.40 um
 Chip wire             0.30 um wide (met3 minimum), centred on the track
@@ -594,7 +594,7 @@ View                        Content
 edrx.gds                    Merged layout with the SRAM cells, pin shapes on drawing
 edrx.lef                    Outline, 196 signal pins in the fixed order, VDD and VSS
                             on the 38 met5 straps, met1 to met4 obstructed except
-                            the 236 reserved met3 tracks, which stay open edge to edge
+                            the 238 reserved met3 tracks, which stay open edge to edge
 edrx_ss_100C_1v60.lib       Timing model at ss with max RC parasitics
 edrx_tt_025C_1v80.lib       Timing model at tt with nominal RC parasitics
 edrx_ff_n40C_1v95.lib       Timing model at ff with min RC parasitics
