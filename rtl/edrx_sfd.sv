@@ -409,7 +409,17 @@ module edrx_sfd
   assign w3_code_prev = w3_code_pos - 6'd1;
   assign code_ext     = {{(64-CODE_LEN){1'b0}}, code_mag};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Word clock of D2, D1 and stage 3
+  logic word_clk;
+
+  edrx_clk_gate u_word_gate (
+    .clk       (clk),
+    .enable    (bus_valid),
+    .test_mode (test_mode),
+    .gclk      (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       d2_bound  <= 1'b0;
       d2_track  <= 1'b0;
@@ -417,7 +427,7 @@ module edrx_sfd
       d2_step   <= 1'b0;
       d2_count0 <= 1'b0;
       d2_count1 <= 1'b0;
-    end else if (bus_valid) begin
+    end else begin
       d2_bound  <= w3_close;
       d2_track  <= w3_track;
       d2_switch <= w3_close && switch_pending;
@@ -427,14 +437,12 @@ module edrx_sfd
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_valid) begin
-      d2_phase    <= w3_offset[3:0];
-      d2_sig_prev <= (w3_code_pos != '0) && code_ext[w3_code_prev];
-      d2_sig0     <= code_ext[w3_code_pos];
-      d2_sig1     <= code_ext[w3_code_next[5:0]];
-      d2_rem      <= w3_rem[3:0];
-    end
+  always_ff @(posedge word_clk) begin
+    d2_phase    <= w3_offset[3:0];
+    d2_sig_prev <= (w3_code_pos != '0) && code_ext[w3_code_prev];
+    d2_sig0     <= code_ext[w3_code_pos];
+    d2_sig1     <= code_ext[w3_code_next[5:0]];
+    d2_rem      <= w3_rem[3:0];
   end
 
   // ==========================================================================
@@ -495,24 +503,22 @@ module edrx_sfd
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       d1_bound <= 1'b0;
       d1_close <= 1'b0;
-    end else if (bus_valid) begin
+    end else begin
       d1_bound <= d2_bound;
       d1_close <= d2_bound && d2_track;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_valid) begin
-      d1_weight <= chip_weight;
-      d1_early  <= chip_early;
-      d1_late   <= chip_late;
-      d1_sig    <= chip_sig;
-      d1_partb  <= chip_partb;
-    end
+  always_ff @(posedge word_clk) begin
+    d1_weight <= chip_weight;
+    d1_early  <= chip_early;
+    d1_late   <= chip_late;
+    d1_sig    <= chip_sig;
+    d1_partb  <= chip_partb;
   end
 
   // Active profile
@@ -598,7 +604,10 @@ module edrx_sfd
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage 3 loads with its bus word and stage 4 one cycle later. Outside a
+  // word both hold, which is safe because their data is read only under
+  // s3_valid and s4_valid.
+  always_ff @(posedge word_clk) begin
     for (int i = 0; i < 8; i++) begin
       s3_product[i] <= 9'(d1_weight[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
       s3_early[i]   <= 9'(d1_early[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
@@ -677,7 +686,16 @@ module edrx_sfd
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sum_clk;
+
+  edrx_clk_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (s3_valid),
+    .test_mode (test_mode),
+    .gclk      (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     s4_sig_a   <= word_sig_a;
     s4_sig_b   <= word_sig_b;
     s4_noise_a <= word_noise_a;
@@ -719,22 +737,32 @@ module edrx_sfd
   assign sym_bit   = sig_bit || early_bit || late_bit;
   assign sfd_match = s4_close && sfd_near && arm && enable && sym_bit && preamble_clear;
 
-  always_ff @(posedge clk) begin
-    if (s4_valid) begin
-      if (s4_bound) begin
-        acc_sig   <= ESUM_W'(s4_sig_b);
-        acc_noise <= ESUM_W'(s4_noise_b);
-        acc_early <= ESUM_W'(s4_early_b);
-        acc_late  <= ESUM_W'(s4_late_b);
-      end else begin
-        acc_sig   <= sym_sig;
-        acc_noise <= sym_noise;
-        acc_early <= sym_early;
-        acc_late  <= sym_late;
-      end
+  // Symbol sums
+  logic acc_clk;
+
+  edrx_clk_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (s4_valid),
+    .test_mode (test_mode),
+    .gclk      (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    if (s4_bound) begin
+      acc_sig   <= ESUM_W'(s4_sig_b);
+      acc_noise <= ESUM_W'(s4_noise_b);
+      acc_early <= ESUM_W'(s4_early_b);
+      acc_late  <= ESUM_W'(s4_late_b);
+    end else begin
+      acc_sig   <= sym_sig;
+      acc_noise <= sym_noise;
+      acc_early <= sym_early;
+      acc_late  <= sym_late;
     end
   end
 
+  logic                dec_load;
+  logic                dec_clk;
   logic                dec_valid;
   logic                dec_bit;
   logic [ESUM_W-1:0]   dec_sig;
@@ -745,17 +773,29 @@ module edrx_sfd
   logic                dec_late_top;
   logic [ESUM_W-1:0]   dec_peak;
 
+  assign dec_load = s4_close && arm;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sfd_mark  <= 1'b0;
       dec_valid <= 1'b0;
     end else begin
       sfd_mark  <= sfd_match;
-      dec_valid <= s4_close && arm;
+      dec_valid <= dec_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The decision registers load only for a decision, the cycle before
+  // dec_valid. They are read under dec_valid and, through loop_up and
+  // loop_down, under loop_valid one cycle later.
+  edrx_clk_gate u_dec_gate (
+    .clk       (clk),
+    .enable    (dec_load),
+    .test_mode (test_mode),
+    .gclk      (dec_clk)
+  );
+
+  always_ff @(posedge dec_clk) begin
     dec_bit       <= sym_bit;
     dec_sig       <= sym_sig;
     dec_noise     <= sym_noise;
@@ -890,7 +930,19 @@ module edrx_sfd
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic avg_load;
+  logic avg_clk;
+
+  assign avg_load = dec_valid || scale_done;
+
+  edrx_clk_gate u_avg_gate (
+    .clk       (clk),
+    .enable    (avg_load),
+    .test_mode (test_mode),
+    .gclk      (avg_clk)
+  );
+
+  always_ff @(posedge avg_clk) begin
     if (dec_valid && !have_ref) begin
       ref_avg   <= dec_sig;
       noise_avg <= dec_noise;
@@ -899,11 +951,13 @@ module edrx_sfd
       if (dec_bit) begin
         ref_avg <= ESUM_W'($signed({1'b0, ref_avg}) + (ref_diff >>> 3));
       end
-    end else if (scale_done) begin
+    end else begin
       ref_avg   <= ref_work[ESUM_W-1:0];
       noise_avg <= noise_work[ESUM_W-1:0];
     end
+  end
 
+  always_ff @(posedge clk) begin
     noise_scaled <= AVG_W'(noise_avg) + AVG_W'(noise_avg >> 4) + AVG_W'(noise_avg >> 8);
     threshold    <= (AVG_W'(ref_avg) + noise_scaled) >> 1;
     noise_guard  <= (AVG_W+1)'(noise_scaled) + (AVG_W+1)'(noise_scaled >> 2) + (AVG_W+1)'(noise_scaled >> 3);
