@@ -6,7 +6,7 @@
   // Gates and their pins
   // ==========================================================================
 
-  localparam int NUM_GATES   = 35;
+  localparam int NUM_GATES   = 40;
   localparam int GATE_B      = 1;
   localparam int GATE_CONFIG = 13;
 
@@ -45,7 +45,12 @@
     "u_prof_0.u_clk0_gate",
     "u_prof_0.u_clk1_gate",
     "u_prof_1.u_clk0_gate",
-    "u_prof_1.u_clk1_gate"
+    "u_prof_1.u_clk1_gate",
+    "u_frame.u_sfd.u_word_gate",
+    "u_frame.u_sfd.u_sum_gate",
+    "u_frame.u_sfd.u_acc_gate",
+    "u_frame.u_sfd.u_dec_gate",
+    "u_frame.u_sfd.u_avg_gate"
   };
 
   logic [NUM_GATES-1:0] gate_clk;
@@ -160,6 +165,21 @@
   assign gate_clk[34]    = dut.\u_prof_1.u_clk1_gate.u_cell .CLK;
   assign gate_enable[34] = dut.\u_prof_1.u_clk1_gate.u_cell .GATE;
   assign gate_out[34]    = dut.\u_prof_1.u_clk1_gate.u_cell .GCLK;
+  assign gate_clk[35]    = dut.\u_frame.u_sfd.u_word_gate.u_cell .CLK;
+  assign gate_enable[35] = dut.\u_frame.u_sfd.u_word_gate.u_cell .GATE;
+  assign gate_out[35]    = dut.\u_frame.u_sfd.u_word_gate.u_cell .GCLK;
+  assign gate_clk[36]    = dut.\u_frame.u_sfd.u_sum_gate.u_cell .CLK;
+  assign gate_enable[36] = dut.\u_frame.u_sfd.u_sum_gate.u_cell .GATE;
+  assign gate_out[36]    = dut.\u_frame.u_sfd.u_sum_gate.u_cell .GCLK;
+  assign gate_clk[37]    = dut.\u_frame.u_sfd.u_acc_gate.u_cell .CLK;
+  assign gate_enable[37] = dut.\u_frame.u_sfd.u_acc_gate.u_cell .GATE;
+  assign gate_out[37]    = dut.\u_frame.u_sfd.u_acc_gate.u_cell .GCLK;
+  assign gate_clk[38]    = dut.\u_frame.u_sfd.u_dec_gate.u_cell .CLK;
+  assign gate_enable[38] = dut.\u_frame.u_sfd.u_dec_gate.u_cell .GATE;
+  assign gate_out[38]    = dut.\u_frame.u_sfd.u_dec_gate.u_cell .GCLK;
+  assign gate_clk[39]    = dut.\u_frame.u_sfd.u_avg_gate.u_cell .CLK;
+  assign gate_enable[39] = dut.\u_frame.u_sfd.u_avg_gate.u_cell .GATE;
+  assign gate_out[39]    = dut.\u_frame.u_sfd.u_avg_gate.u_cell .GCLK;
 `else
   assign gate_clk[0]     = dut.u_search.g_group[0].u_clk_gate.u_cell.CLK;
   assign gate_enable[0]  = dut.u_search.g_group[0].u_clk_gate.u_cell.GATE;
@@ -266,6 +286,21 @@
   assign gate_clk[34]    = dut.u_prof_1.u_clk1_gate.u_cell.CLK;
   assign gate_enable[34] = dut.u_prof_1.u_clk1_gate.u_cell.GATE;
   assign gate_out[34]    = dut.u_prof_1.u_clk1_gate.u_cell.GCLK;
+  assign gate_clk[35]    = dut.u_frame.u_sfd.u_word_gate.u_cell.CLK;
+  assign gate_enable[35] = dut.u_frame.u_sfd.u_word_gate.u_cell.GATE;
+  assign gate_out[35]    = dut.u_frame.u_sfd.u_word_gate.u_cell.GCLK;
+  assign gate_clk[36]    = dut.u_frame.u_sfd.u_sum_gate.u_cell.CLK;
+  assign gate_enable[36] = dut.u_frame.u_sfd.u_sum_gate.u_cell.GATE;
+  assign gate_out[36]    = dut.u_frame.u_sfd.u_sum_gate.u_cell.GCLK;
+  assign gate_clk[37]    = dut.u_frame.u_sfd.u_acc_gate.u_cell.CLK;
+  assign gate_enable[37] = dut.u_frame.u_sfd.u_acc_gate.u_cell.GATE;
+  assign gate_out[37]    = dut.u_frame.u_sfd.u_acc_gate.u_cell.GCLK;
+  assign gate_clk[38]    = dut.u_frame.u_sfd.u_dec_gate.u_cell.CLK;
+  assign gate_enable[38] = dut.u_frame.u_sfd.u_dec_gate.u_cell.GATE;
+  assign gate_out[38]    = dut.u_frame.u_sfd.u_dec_gate.u_cell.GCLK;
+  assign gate_clk[39]    = dut.u_frame.u_sfd.u_avg_gate.u_cell.CLK;
+  assign gate_enable[39] = dut.u_frame.u_sfd.u_avg_gate.u_cell.GATE;
+  assign gate_out[39]    = dut.u_frame.u_sfd.u_avg_gate.u_cell.GCLK;
 `endif
 
   // ==========================================================================
