@@ -552,7 +552,7 @@ reserved-track and clock-trunk report, the clock report with every macro
 clock pin, the SRAM input slew check with the clock pins, the equivalence
 proof, the scan shift run through all 16 chains and the four-state reset
 run of both hand-off netlists (edrx.v and edrx_pwr.v), and the testbench
-runs with the clock-gate monitor of all 35 gates on the RTL and on
+runs with the clock-gate monitor of all 40 gates on the RTL and on
 edrx.v.
 
 10.2 Not covered

@@ -986,6 +986,33 @@ enable of their own, which becomes the gate's. The west input registers
 stay ungated, because their enable would be a port, and the SFD marker path
 keeps its six stages.
 
+The SFD detector's word pipeline has five gates of its own, listed below
+with their duty in the workload run. Every enable is a register or a gate
+behind registers (``bus_valid`` from the input stage, ``arm`` from the
+controller).
+
+========================================  ==========  ===================================  =====
+Gate                                      Flip-flops  Enable                               Duty
+========================================  ==========  ===================================  =====
+u_frame.u_sfd.u_word_gate                 363         ``bus_valid``                        57%
+u_frame.u_sfd.u_sum_gate                  96          ``s3_valid``                         57%
+u_frame.u_sfd.u_dec_gate                  71          ``s4_close`` and ``arm``             0.28%
+u_frame.u_sfd.u_acc_gate                  68          ``s4_valid``                         57%
+u_frame.u_sfd.u_avg_gate                  34          ``dec_valid`` or ``scale_done``      0.28%
+========================================  ==========  ===================================  =====
+
+The word gate clocks stages D2, D1 and 3, the sum gate stage 4, the
+decision gate the decision registers, and the other two the symbol sums
+and the running averages. D2, D1, the symbol sums and the averages already
+loaded on these conditions. Stage 3, stage 4 and the decision registers
+loaded in every cycle, but their data is read only under ``s3_valid``,
+``s4_valid`` and ``dec_valid`` (and under ``loop_valid`` one cycle later,
+for the loop's early and late compare). They now hold between words and
+decisions, and every value read is the same as before. The averages keep
+the hold of ``ref_avg`` on a decision of zero. Stage D3, with the word
+counter ``w3_chip`` that must follow every bus word, stays on the
+free-running clock.
+
 A gate sits among its sinks. A group presents far more clock-pin load
 than a gate can drive (the windows 0.90 pF against 0.334 pF for
 sdlclkp_4), so the tree buffers below each gate and balances the branch
@@ -1010,7 +1037,10 @@ combined profile into the lane rings (+0.226 ns). A gate adds about
 0.23 ns of its own at ss, so each gated branch must come out with the
 insertion delay of the registers it feeds, which the tree's balancing and
 the step after detailed routing hold. Where a branch cannot be held, the
-active weights move to an earlier leaf or get a stronger driver. ``test_mode``
+active weights move to an earlier leaf or get a stronger driver. The SFD
+detector's word and sum gates sit at the two ends of its stage 3 to stage
+4 word sums, the worst path of the synthesis estimate, so their two
+branches must come out with the same insertion delay. ``test_mode``
 drives the SCE pin of every gate, so in shift every gate is open, every
 gated register shifts on every edge and the macros see every edge. The
 chains stay as they are stitched, by location.
@@ -1018,8 +1048,8 @@ chains stay as they are stitched, by location.
 Each reset alone closes or opens the gates as follows. While ``rst_n`` is
 asserted, the search and SFD state, the request logic and the configuration
 handshake are held at their reset values, so the pass, ``capture`` and
-``d2_switch`` enables and every bank request are low and those gates are
-closed. The configuration copy takes its reset value asynchronously,
+``d2_switch`` enables, the SFD detector's valid flags and every bank
+request are low and those gates are closed. The configuration copy takes its reset value asynchronously,
 without a clock. ``send`` is high while both status toggles are reset, so
 the status copy keeps loading, as it did. A ``presetn`` alone leaves the
 core's gates untouched, and the configuration is taken again through the
@@ -1665,7 +1695,7 @@ in region order, and is not a region either.
 
 The clock-gate monitor is not locked with the testbench, so it can count
 copies. On a netlist, scripts/gate_clones.py lists every sdlclkp cell that
-is not one of the monitor's 35 gates. A cell named <gate>_r and three
+is not one of the monitor's 40 gates. A cell named <gate>_r and three
 digits is a copy, counted under its gate, when its GATE and SCE nets come
 from the original's nets through buffers or inverter pairs at most. A cell
 named clk_match_r and three digits is a matched cell when a tie cell holds

@@ -264,7 +264,7 @@ where the hardware could start in either state.
 4.1 Gates
 ---------
 
-edrx has 35 clock gates. Each is an ``edrx_clk_gate`` holding one
+edrx has 40 clock gates. Each is an ``edrx_clk_gate`` holding one
 sky130_fd_sc_hd__sdlclkp_4 cell (``u_cell``), whose latch follows GATE
 while CLK is low and whose GCLK is CLK while the latch holds a one.
 ``test_mode`` drives SCE and opens every gate in shift mode. The gates and
@@ -286,18 +286,25 @@ u_search.g_hyp[h].u_combine.u_clk_gate         Combiner h      Search sequencer 
 u_status_sync.u_held_gate                      Status copy     Status report and its acknowledge equal (send)
 u_cfg_sync.u_cfg_gate                          Configuration   Synchronized request while the core is idle
 u_frame.u_sfd.u_act_gate                       Active weights  Bus word of the profile switch
+u_frame.u_sfd.u_word_gate                      SFD word        Every bus word (bus_valid)
+u_frame.u_sfd.u_sum_gate                       SFD stage 4     The cycle after a bus word (s3_valid)
+u_frame.u_sfd.u_acc_gate                       SFD sums        Two cycles after a bus word (s4_valid)
+u_frame.u_sfd.u_dec_gate                       SFD decision    Last word of a symbol while armed
+u_frame.u_sfd.u_avg_gate                       SFD averages    Decision (dec_valid) and end of a rescale
 u_seg_xn.u_clk0_gate, u_prof_n.u_clk0_gate     Macro port 0    Port 0 selected (p0_en), 10 gates
 u_seg_xn.u_clk1_gate, u_prof_n.u_clk1_gate     Macro port 1    Port 1 selected (p1_en), 10 gates
 =============================================  ==============  ======================================================
 
 The four lanes share one enable, as do the windows and the four
-combiners, so their counts below are equal. The four banks of a group see
+combiners, so their counts below are equal. The SFD word, stage 4 and sums
+gates open for the same words one and two cycles apart, so their counts are
+equal too. The four banks of a group see
 the same requests, and so do the two profile banks in most runs.
 
 4.2 Check
 ---------
 
-The testbench holds a monitor of the 35 gates in tb/edrx_gate_check.svh,
+The testbench holds a monitor of the 40 gates in tb/edrx_gate_check.svh,
 which is compiled in only when the macro ``EDRX_GATE_CHECK`` is defined. It
 reads the CLK, GATE and GCLK pins of each cell. Once both resets have acted,
 and while ``test_mode`` is low, it judges every high phase of CLK at the
@@ -315,8 +322,8 @@ first group, and group B the second, which fills while the first is read
 and before any SFD can match. The data gate opens for the PHR of the first
 frame. The configuration is taken once after every reset, the status is
 reported continually, a detection writes and reads a profile bank, and the
-SFD detector switches to a profile before it can match, so the other gates
-open in every run too. Every run starts in reset, where every register
+SFD detector switches to a profile before it can match and decides
+symbols while it is armed, so the other gates open in every run too. Every run starts in reset, where every register
 gate but the status copy's is closed.
 
 With ``EDRX_GATE_NETLIST`` also defined, the monitor reaches the cells by
@@ -338,7 +345,9 @@ At release 1.0.1 the seven gates were checked on the designs listed
 below. At release 1.1 the 35 gates were checked on the RTL with the
 simulator (``make gate-check``) and on the hand-off netlist edrx.v
 (``make gate-check-netlist``) in ``make signoff``. The synthesized netlist,
-Verilator and the mutant check's netlist were not run again.
+Verilator and the mutant check's netlist were not run again. The five gates
+of the SFD detector's word pipeline were checked on the RTL with the
+simulator only.
 
 ===================================  ====  ========================================
 Design                               Runs  Result
@@ -349,6 +358,7 @@ Routed netlist (final stage), 1.0.1  12    Pass, every count equal to the RTL's
 Mutant check's netlist, 1.0.1        12    Pass
 RTL, release 1.1                     12    Pass, 35 gates, counts in Section 4.4
 Hand-off netlist edrx.v, 1.1         12    Pass, 35 gates
+RTL, SFD detector gates              12    Pass, 40 gates, counts in Section 4.4
 ===================================  ====  ========================================
 
 4.4 Counts
@@ -399,6 +409,28 @@ firstpath  1,416/54,732  6,503/49,645  12/56,136   8/56,140    12,649/43,499  10
 aborts     1,770/52,527  6,380/47,917  10/54,287   8/54,289    15,257/39,040  13,335/40,962  9,117/45,180   8,001/46,296   1,240/53,057  490/53,807
 =========  ============  ============  ==========  ==========  =============  =============  =============  =============  ============  ===========
 
+The five SFD detector gates are listed below from the RTL runs of
+``make gate-check``, by run as design.json names them. The word, stage 4
+and sums gates share one column.
+
+=====================  ===============  ===============  ===============
+Run                    SFD word,        SFD decision     SFD averages
+                       stage 4, sums
+=====================  ===============  ===============  ===============
+regs                   15,119/18,052    80/33,091        82/33,089
+workload               37,108/28,026    181/64,953       185/64,949
+rates, preambles       62,601/51,509    466/113,644      478/113,632
+drift, offsets         251,474/208,624  2,266/457,832    2,326/457,772
+errors, arming         178,390/54,773   446/232,717      448/232,715
+resets                 51,830/44,997    454/96,373       460/96,367
+noise                  67,180/27,959    239/94,900       240/94,899
+enable                 50,467/40,346    384/90,429       387/90,426
+sfd, ties              107,838/90,182   989/197,031      1,006/197,014
+firstpath, switch      270,601/65,407   2,368/333,640    2,418/333,590
+aborts, pause          164,001/58,304   1,221/221,084    1,259/221,046
+config                 38,850/25,005    276/63,579       280/63,575
+=====================  ===============  ===============  ===============
+
 4.5 Faulty runs
 ---------------
 
@@ -410,7 +442,8 @@ before the monitor saw the gate. Mutant 19 of the sign-off's draw
 (``test_mode`` stuck at 1 on SCE of the group B gate) was also run, on the
 mutant check's own netlist with only that mutant switched on. A copy of
 the monitor that has lost one cell's clock shows the end-of-run rule at
-work. The results are listed below.
+work. The two SFD detector faults were forced from a scratch module beside
+the testbench, which is not kept. The results are listed below.
 
 ===========================  ===========================  ==========================================
 Fault                        Design                       Result
@@ -422,6 +455,13 @@ Fault                        Design                       Result
 Mutant 19                    Mutant check's netlist       The same failure in every run
 Data gate's CLK tied to 0    RTL, sfd run                 Fails at the end: "clock gate
 in a copy of the monitor                                  u_frame.u_data_gate was never seen closed"
+SFD word gate's GCLK forced  RTL, workload run            Fails at clk edge 11, in reset: "clock gate
+to its CLK                                                u_frame.u_sfd.u_word_gate: gated clock rose
+                                                          after the enable was low in the low phase"
+SFD decision gate's GCLK     RTL, workload run            Fails at clk edge 4218: "clock gate
+forced to 0                                               u_frame.u_sfd.u_dec_gate: gated clock stayed
+                                                          low after the enable was high in the low
+                                                          phase"
 ===========================  ===========================  ==========================================
 
 The plusarg ``+config_gate_fault`` forces GCLK of the configuration
