@@ -183,7 +183,46 @@ distance register at 0.07 ns. The carry now moves the boundary one chip a
 cycle through the loop's move branches, and its distance register loads on
 a flag instead of the close.
 
-5. What failed or stayed open
+5. Clock gates on the word pipeline
+===================================
+
+The whole sign-off of the repaired layout measured 37.006 mW of cell power
+(clock, flip-flops and other logic, workload run at ss) against the goal of
+37.0 mW, and the SFD detector then took about 60 registers more. The
+detector's registers were all on the free-running clock apart from the
+active weights, although the word pipeline loads only with a bus word (3
+words in 5 cycles at the sustained rate) and the decision registers only
+once a symbol. Five gates now clock 632 of them, as specification 11.3
+lists. Stage 3, stage 4 and the decision registers loaded in every cycle
+before and now hold between words and decisions, where nothing reads them.
+
+The detector's ports (``sfd_match``, ``sfd_mark``, ``sfd_near``,
+``sfd_bound`` and the active profile) were traced in every cycle of the
+twelve bench runs on the RTL before and after the change, in four states,
+and every trace matched. The bench of the sign-off passes, and the
+clock-gate monitor passes every run with the five new gates seen open and
+closed. Synthesis at ss gives the figures below.
+
+===================================  ===========  ===========
+Synthesis at ss                      Before       After
+===================================  ===========  ===========
+Cells                                90,877       90,947
+Flip-flops                           36,503       36,503
+Clock gates                          35           40
+Area of the size report (um2)        1,172,781    1,167,659
+Flip-flops behind a gate in the      88           720
+SFD detector
+Estimated miss of the 9.61 ns clock  0.02 ns      0.09 ns
+===================================  ===========  ===========
+
+The flip-flops with an enable in D2, D1 and the sums become plain ones,
+which takes 5,100 um2 off the cells. The estimate's latest path stays the
+stage 3 to stage 4 word sums (``s3_sig[0]`` to ``s4_noise_b[11]``), whose
+two ends now sit behind the word and sum gates. The clock tree needed no change of
+the flow, because its hooks find every sdlclkp cell and balance the
+branch below it as they do for the other register gates.
+
+6. What failed or stayed open
 =============================
 
 * Near-ties that went to the neighbouring step are no longer lost in the
