@@ -201,7 +201,8 @@ The detector's ports (``sfd_match``, ``sfd_mark``, ``sfd_near``,
 twelve bench runs on the RTL before and after the change, in four states,
 and every trace matched. The bench of the sign-off passes, and the
 clock-gate monitor passes every run with the five new gates seen open and
-closed. Synthesis at ss gives the figures below.
+closed. Synthesis at ss gives the figures below, before the gates at
+2ab3b3f and after them.
 
 ===================================  ===========  ===========
 Synthesis at ss                      Before       After
@@ -218,9 +219,35 @@ Estimated miss of the 9.61 ns clock  0.02 ns      0.09 ns
 The flip-flops with an enable in D2, D1 and the sums become plain ones,
 which takes 5,100 um2 off the cells. The estimate's latest path stays the
 stage 3 to stage 4 word sums (``s3_sig[0]`` to ``s4_noise_b[11]``), whose
-two ends now sit behind the word and sum gates. The clock tree needed no change of
-the flow, because its hooks find every sdlclkp cell and balance the
-branch below it as they do for the other register gates.
+two ends now sit behind the word and sum gates. The clock tree needed no
+change of the flow, because its hooks find every sdlclkp cell and balance
+the branch below it as they do for the other register gates.
+
+Both versions were taken through the flow to the routed layout at four
+threads, and the sign-off's power check alone was run on each. The figures
+below are from its workload run at ss (626,367 ns).
+
+===================================  ==========  ==========
+Power check, workload at ss          Before      After
+===================================  ==========  ==========
+Clock                                14.650 mW   13.747 mW
+Sequential                           19.799 mW   18.536 mW
+Combinational                        3.862 mW    3.892 mW
+Cell power (goal 37.0 mW)            38.311 mW   36.175 mW
+Block with macros (goal 115 mW)      103.721 mW  101.579 mW
+SFD detector flip-flops (1,171)      3.920 mW    2.684 mW
+===================================  ==========  ==========
+
+Without the gates, the SFD change had taken the cell power to 38.311 mW,
+1.31 mW over the goal. The gates save 2.14 mW and leave 0.83 mW of margin.
+The flow's own timing after routing gives these slacks.
+
+=========================  ==========  ==========
+Flow after routing         Before      After
+=========================  ==========  ==========
+Setup WNS, slow            0.245 ns    0.079 ns
+Hold WNS, fast             0.074 ns    0.069 ns
+=========================  ==========  ==========
 
 6. What failed or stayed open
 =============================
@@ -242,3 +269,13 @@ branch below it as they do for the other register gates.
 * Above a drift step of 16 the grid steps every 2 to 4 symbols and the loop
   restarts at each step, so it is nearly inactive there. This lies outside
   the stated drift coverage.
+* The clock gates were checked on the RTL only. The monitor was not run on
+  the synthesized or routed netlist (``make gate-check-netlist``), and the
+  sign-off's equivalence, gate-level, slack and clock checks were not run
+  on the gated layout.
+* The setup margin after routing fell from 0.245 to 0.079 ns at slow, and
+  the path behind it was not looked at.
+* The comparison of the detector's ports before and after the gates is a
+  simulation of the twelve bench runs, not a proof. Its scratch harness is
+  not kept.
+* Gating the word pipeline on ``arm`` as well was not tried.
