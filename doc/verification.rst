@@ -346,8 +346,8 @@ below. At release 1.1 the 35 gates were checked on the RTL with the
 simulator (``make gate-check``) and on the hand-off netlist edrx.v
 (``make gate-check-netlist``) in ``make signoff``. The synthesized netlist,
 Verilator and the mutant check's netlist were not run again. The five gates
-of the SFD detector's word pipeline were checked on the RTL with the
-simulator only.
+of the SFD detector's word pipeline were checked on the RTL and on the
+routed netlist (final stage, without gate copies) with the simulator.
 
 ===================================  ====  ========================================
 Design                               Runs  Result
@@ -359,6 +359,7 @@ Mutant check's netlist, 1.0.1        12    Pass
 RTL, release 1.1                     12    Pass, 35 gates, counts in Section 4.4
 Hand-off netlist edrx.v, 1.1         12    Pass, 35 gates
 RTL, SFD detector gates              12    Pass, 40 gates, counts in Section 4.4
+Routed netlist, SFD detector gates   12    Pass, every count equal to the RTL's
 ===================================  ====  ========================================
 
 4.4 Counts

@@ -201,7 +201,8 @@ The detector's ports (``sfd_match``, ``sfd_mark``, ``sfd_near``,
 twelve bench runs on the RTL before and after the change, in four states,
 and every trace matched. The bench of the sign-off passes, and the
 clock-gate monitor passes every run with the five new gates seen open and
-closed. Synthesis at ss gives the figures below, before the gates at
+closed, on the RTL and on the routed netlist with the same counts.
+Synthesis at ss gives the figures below, before the gates at
 2ab3b3f and after them.
 
 ===================================  ===========  ===========
@@ -269,10 +270,8 @@ Hold WNS, fast             0.074 ns    0.069 ns
 * Above a drift step of 16 the grid steps every 2 to 4 symbols and the loop
   restarts at each step, so it is nearly inactive there. This lies outside
   the stated drift coverage.
-* The clock gates were checked on the RTL only. The monitor was not run on
-  the synthesized or routed netlist (``make gate-check-netlist``), and the
-  sign-off's equivalence, gate-level, slack and clock checks were not run
-  on the gated layout.
+* The sign-off's gate-level, slack and clock checks were not run on the
+  gated layout, and the monitor was not run on the hand-off netlist.
 * The setup margin after routing fell from 0.245 to 0.079 ns at slow, and
   the path behind it was not looked at.
 * The comparison of the detector's ports before and after the gates is a
