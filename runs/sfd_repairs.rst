@@ -275,8 +275,9 @@ Hold WNS, fast             0.074 ns    0.069 ns
 * The setup margin after routing fell from 0.245 to 0.079 ns at slow. The
   worst path is the expected one, ``s3_sig[0]`` to ``s4_sig_b[10]``, and
   its capture clock through the sum gate arrives 0.40 ns before the launch
-  clock through the word gate (3.17 against 3.57 ns), which repair had
-  sized down to sdlclkp_2. The two branches are not yet balanced against
+  clock through the word gate (3.17 against 3.57 ns). The final layout
+  holds the word gate as sdlclkp_2, although the flow sizes every register
+  gate to sdlclkp_4 before the tree. The two branches are not yet balanced against
   each other, as specification 11.4 asks.
 * The comparison of the detector's ports before and after the gates is a
   simulation of the twelve bench runs, not a proof. Its scratch harness is
