@@ -202,8 +202,9 @@ twelve bench runs on the RTL before and after the change, in four states,
 and every trace matched. The bench of the sign-off passes, and the
 clock-gate monitor passes every run with the five new gates seen open and
 closed, on the RTL and on the routed netlist with the same counts.
-Synthesis at ss gives the figures below, before the gates at
-2ab3b3f and after them.
+The sign-off's equivalence check passes on the gated layout.
+Synthesis at ss gives the figures below, before the gates at 2ab3b3f and
+after them.
 
 ===================================  ===========  ===========
 Synthesis at ss                      Before       After
@@ -271,7 +272,8 @@ Hold WNS, fast             0.074 ns    0.069 ns
   restarts at each step, so it is nearly inactive there. This lies outside
   the stated drift coverage.
 * The sign-off's gate-level, slack and clock checks were not run on the
-  gated layout, and the monitor was not run on the hand-off netlist.
+  gated layout, nor was the whole sign-off, and the monitor was not run on
+  the hand-off netlist.
 * The setup margin after routing fell from 0.245 to 0.079 ns at slow. The
   worst path is the expected one, ``s3_sig[0]`` to ``s4_sig_b[10]``, and
   its capture clock through the sum gate arrives 0.40 ns before the launch
