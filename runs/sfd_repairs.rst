@@ -183,7 +183,75 @@ distance register at 0.07 ns. The carry now moves the boundary one chip a
 cycle through the loop's move branches, and its distance register loads on
 a flag instead of the close.
 
-5. What failed or stayed open
+5. Clock gates on the word pipeline
+===================================
+
+The whole sign-off of the repaired layout measured 37.006 mW of cell power
+(clock, flip-flops and other logic, workload run at ss) against the goal of
+37.0 mW, and the SFD detector then took about 60 registers more. The
+detector's registers were all on the free-running clock apart from the
+active weights, although the word pipeline loads only with a bus word (3
+words in 5 cycles at the sustained rate) and the decision registers only
+once a symbol. Five gates now clock 632 of them, as specification 11.3
+lists. Stage 3, stage 4 and the decision registers loaded in every cycle
+before and now hold between words and decisions, where nothing reads them.
+
+The detector's ports (``sfd_match``, ``sfd_mark``, ``sfd_near``,
+``sfd_bound`` and the active profile) were traced in every cycle of the
+twelve bench runs on the RTL before and after the change, in four states,
+and every trace matched. The bench of the sign-off passes, and the
+clock-gate monitor passes every run with the five new gates seen open and
+closed, on the RTL and on the routed netlist with the same counts.
+The sign-off's equivalence check passes on the gated layout.
+Synthesis at ss gives the figures below, before the gates at 2ab3b3f and
+after them.
+
+===================================  ===========  ===========
+Synthesis at ss                      Before       After
+===================================  ===========  ===========
+Cells                                90,877       90,947
+Flip-flops                           36,503       36,503
+Clock gates                          35           40
+Area of the size report (um2)        1,172,781    1,167,659
+Flip-flops behind a gate in the      88           720
+SFD detector
+Estimated miss of the 9.61 ns clock  0.02 ns      0.09 ns
+===================================  ===========  ===========
+
+The flip-flops with an enable in D2, D1 and the sums become plain ones,
+which takes 5,100 um2 off the cells. The estimate's latest path stays the
+stage 3 to stage 4 word sums (``s3_sig[0]`` to ``s4_noise_b[11]``), whose
+two ends now sit behind the word and sum gates. The clock tree needed no
+change of the flow, because its hooks find every sdlclkp cell and balance
+the branch below it as they do for the other register gates.
+
+Both versions were taken through the flow to the routed layout at four
+threads, and the sign-off's power check alone was run on each. The figures
+below are from its workload run at ss (626,367 ns).
+
+===================================  ==========  ==========
+Power check, workload at ss          Before      After
+===================================  ==========  ==========
+Clock                                14.650 mW   13.747 mW
+Sequential                           19.799 mW   18.536 mW
+Combinational                        3.862 mW    3.892 mW
+Cell power (goal 37.0 mW)            38.311 mW   36.175 mW
+Block with macros (goal 115 mW)      103.721 mW  101.579 mW
+SFD detector flip-flops (1,171)      3.920 mW    2.684 mW
+===================================  ==========  ==========
+
+Without the gates, the SFD change had taken the cell power to 38.311 mW,
+1.31 mW over the goal. The gates save 2.14 mW and leave 0.83 mW of margin.
+The flow's own timing after routing gives these slacks.
+
+=========================  ==========  ==========
+Flow after routing         Before      After
+=========================  ==========  ==========
+Setup WNS, slow            0.245 ns    0.079 ns
+Hold WNS, fast             0.074 ns    0.069 ns
+=========================  ==========  ==========
+
+6. What failed or stayed open
 =============================
 
 * Near-ties that went to the neighbouring step are no longer lost in the
@@ -203,3 +271,17 @@ a flag instead of the close.
 * Above a drift step of 16 the grid steps every 2 to 4 symbols and the loop
   restarts at each step, so it is nearly inactive there. This lies outside
   the stated drift coverage.
+* The sign-off's gate-level, slack and clock checks were not run on the
+  gated layout, nor was the whole sign-off, and the monitor was not run on
+  the hand-off netlist.
+* The setup margin after routing fell from 0.245 to 0.079 ns at slow. The
+  worst path is the expected one, ``s3_sig[0]`` to ``s4_sig_b[10]``, and
+  its capture clock through the sum gate arrives 0.40 ns before the launch
+  clock through the word gate (3.17 against 3.57 ns). The final layout
+  holds the word gate as sdlclkp_2, although the flow sizes every register
+  gate to sdlclkp_4 before the tree. The two branches are not yet balanced against
+  each other, as specification 11.4 asks.
+* The comparison of the detector's ports before and after the gates is a
+  simulation of the twelve bench runs, not a proof. Its scratch harness is
+  not kept.
+* Gating the word pipeline on ``arm`` as well was not tried.
