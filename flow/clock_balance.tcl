@@ -10,9 +10,10 @@
 # registers all lie late gets a larger buffer at its top, so that the
 # latest register or macro clock pin comes back within BALANCE_TARGET of
 # the registers' mean. A walk up the tree passes clock gates by their CLK
-# pin, and a size stays only if it brings the latest sinks earlier. Only
-# resized buffers move; their nets are routed again. The trunk pin access
-# repair runs after it.
+# pin, and a size stays only if it brings the latest sinks earlier. A late
+# SRAM clock pin that no size helps may have its gate moved up the tree.
+# Only resized buffers move; their nets, and those of a moved gate, are
+# routed again. The trunk pin access repair runs after it.
 
 source $::env(PRE_DETAIL_ROUTE_TCL)
 
@@ -185,6 +186,70 @@ proc ::report_spread {stage} {
     return [expr {max([lindex $sorted end] - $mean, $macro_latest)}]
 }
 
+# A late SRAM clock pin whose gate shares its leaf net with registers that
+# must not come earlier cannot be sped up by sizes alone. Its gate's CLK
+# pin then moves to the input net of the buffer that drives it, one stage
+# earlier, where that buffer stands within GATE_REACH um of the gate, so
+# the move adds no long wire (the tree's delay chains stand so). Inverters
+# are passed in pairs, so the edge keeps its sense.
+set ::gate_reach 30.0
+
+proc ::advance_routed_gate {pin} {
+    set driver [::leaf_driver $pin]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set gate [::tree_driver $driver]
+    if {$gate eq "NULL" || ![string match *sdlclkp* [[$gate getMaster] getName]]} {
+        return {}
+    }
+    set clock_pin [$gate findITerm CLK]
+    set home [$clock_pin getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set net $home
+    set inverted 0
+    for {set level 0} {$level < 4} {incr level} {
+        set above ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set above [$iterm getInst]
+            }
+        }
+        if {$above eq "" || [llength [$net getBTerms]] || [string match *sdlclkp* [[$above getMaster] getName]]} {
+            return {}
+        }
+        lassign [$above getLocation] x y
+        if {hypot($x - $gate_x, $y - $gate_y) / double($dbu) > $::gate_reach} {
+            return {}
+        }
+        set input ""
+        foreach iterm [$above getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            return {}
+        }
+        if {[string match *inv* [[$above getMaster] getName]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [$input getNet]
+        if {!$inverted} break
+    }
+    if {$inverted} {
+        return {}
+    }
+    set kept [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $gate setDoNotTouch $kept
+    utl::info FLW 998 [format "%s: gate %s now clocked from %s, one stage earlier" $pin [$gate getName] [$net getName]]
+    return [list $home $net]
+}
+
 # ---------------------------------------------------------------- branches
 # Each round takes the latest register, walks up its branch to the highest
 # buffer whose registers all lie after the mean, and tries every larger
@@ -195,6 +260,7 @@ proc ::report_spread {stage} {
 set latest [::report_spread "routed"]
 for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {incr pass} {
     set resized {}
+    set advanced_nets {}
     set before_sizes {}
     foreach inst [$::balance_block getInsts] {
         dict set before_sizes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -258,6 +324,11 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
             $inst swapMaster [[ord::get_db] findMaster $own]
         }
         if {$best eq ""} {
+            set moved_nets [expr {[llength $extra] ? [::advance_routed_gate $worst_pin] : {}}]
+            if {[llength $moved_nets]} {
+                lappend advanced_nets {*}$moved_nets
+                break
+            }
             utl::warn FLW 993 [format "%s is %+.3f ns from the mean and no larger buffer above it brings it nearer" \
                 $worst_pin $worst_offset]
             break
@@ -271,7 +342,7 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
     }
 
     # Resized buffers' nets routed again
-    if {[llength $resized]} {
+    if {[llength $resized] || [llength $advanced_nets]} {
         source [file join [file dirname [info script]] rules.tcl]
         global_route -start_incremental
         foreach inst [$::balance_block getInsts] {
@@ -298,11 +369,16 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
                 }
             }
         }
+        foreach net $advanced_nets {
+            if {[$net getWire] ne "NULL"} {
+                dict set touched $net 1
+            }
+        }
         foreach net [dict keys $touched] {
             odb::dbWire_destroy [$net getWire]
         }
         global_route -end_incremental
-        utl::info FLW 995 "[llength $resized] clock buffers resized, [dict size $touched] nets routed again"
+        utl::info FLW 995 "[llength $resized] clock buffers resized, [expr {[llength $advanced_nets] / 2}] gates moved up the tree, [dict size $touched] nets routed again"
         detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
         ::extract_routed
