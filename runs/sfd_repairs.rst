@@ -202,7 +202,8 @@ twelve bench runs on the RTL before and after the change, in four states,
 and every trace matched. The bench of the sign-off passes, and the
 clock-gate monitor passes every run with the five new gates seen open and
 closed, on the RTL and on the routed netlist with the same counts.
-The sign-off's equivalence check passes on the gated layout.
+The sign-off's equivalence and slack checks pass on the gated layout
+(slack 45 of 45 items).
 Synthesis at ss gives the figures below, before the gates at 2ab3b3f and
 after them.
 
@@ -271,8 +272,8 @@ Hold WNS, fast             0.074 ns    0.069 ns
 * Above a drift step of 16 the grid steps every 2 to 4 symbols and the loop
   restarts at each step, so it is nearly inactive there. This lies outside
   the stated drift coverage.
-* The sign-off's gate-level, slack and clock checks were not run on the
-  gated layout, nor was the whole sign-off, and the monitor was not run on
+* The sign-off's gate-level and clock checks did not run to an end on the
+  gated layout, nor did the whole sign-off, and the monitor was not run on
   the hand-off netlist.
 * The setup margin after routing fell from 0.245 to 0.079 ns at slow. The
   worst path is the expected one, ``s3_sig[0]`` to ``s4_sig_b[10]``, and
