@@ -1183,13 +1183,32 @@ the row of tb/pending.
 
 On the folded sources the new cases have run on the RTL only, in the
 bench check and under the clock-gate monitor. The sign-off's gate-level
-check and the monitor on a netlist wait for the release 1.4 layout. No case writes
+check and the monitor on a netlist have since run on the repaired layout
+(Section 9). No case writes
 SFD_TIMEOUT = 0 while the core searches or receives and lets it take effect
 at the IDLE after a frame, because the search restart after a frame falls
 at a latency that the specification leaves open. Each case sets the value
 in a core reset instead, and the enable case shows only that a write in SFD
 waits. The count's wrap is shown by the counts and the state, never read
 directly, since the timer is not a register. The only value between 1 and
-255 run in the new cases is 1. The vectors' own README does not list
-command 11 or the new cases, because tests/cases is held equal to the
-release 1.3.1 copy while the testbench and vectors are locked.
+255 run in the new cases is 1.
+
+9. Receiver repairs
+===================
+
+The SFD detector's drift and switch repairs and the core-reset crossing
+(run records SFD detector repairs and Core reset toward the APB slave)
+brought eight cases, each played after an older one in the same run, so
+the twelve runs of the sign-off hold 21 cases (tests/cases/README.rst,
+section 6). Each new case was run on the RTL before the repair it covers
+and failed there. The core-reset crossing has no bench case, because a
+zero-delay simulation cannot show the race, and the sign-off's crossing
+report covers it.
+
+On the gated layout at commit 48b5779 the whole sign-off's bench,
+coverage (99.3% of lines, 98.7% of branches) and gate-level checks pass,
+and the mutant check catches 26 of 30 (86.7%, bar 85%) and 15 of 20 of
+the control draw (75%, bar 70%). Its survivors are 20, 24, 26 and 34, and
+of the control draw 92, 93, 94, 100 and 109, which have not been answered
+by new cases. The clock-gate monitor passes all twelve runs with the 40
+gates on the RTL and on the hand-off netlist.

@@ -58,3 +58,9 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 57,clock_distribution.rst,signoff,111174,35994,6021225,,0.379,0.0,0.084,,0,"default tree on the folded sources (flow of 1fa7f8a), sign-off --only routing,slack,clocks,power: all pass; clock check latency 3.667 ns ss, 1.429 ns ff; clock report mean 3.598 ns ss (0.107 ns off); clock power 11.71 mW, cells 33.18 mW, block 98.59 mW"
 58,clock_distribution.rst,signoff,,35994,6021225,,0.267,0.0,0.052,,0,"designed tree at eb2fb75, sign-off --only clocks,slack,power: clocks and slack pass; clock check latency 4.042 ns ss, 1.585 ns ff; clock power 21.82 mW (limit 13.50), cells 43.34 mW (goal 37.0), block 108.75 mW"
 59,reserved_band.rst,signoff,111363,35994,6021225,,0.387,0.0,0.038,0,0,"band from the die outline at 5af1269 (238 tracks, macro rows at 247.52 and 1294.72 um), flow at 4 threads in 4 min: sign-off --only routing,slack pass in 23 min; layout rules, floorplan, pin and abstract checks pass; clock report FAIL at ss (u_seg_a0 clk0 -0.242 ns, tree of 2,818 buffers); rebuild at 3679389 matched run 57"
+60,repaired_layout.rst,route,,36444,6021225,,0.170,0.0,0.055,0,0,"run 1 at f7940a1 (loop, tie rule, exact switch, band from the die), flow 8 threads: clock report FAIL at ss, registers +0.218 ns (bound 0.192); sign-off --only routing,slack pass"
+61,repaired_layout.rst,route,,36444,6021225,,0.067,0.0,0.096,0,0,"run 2 at 691932c (core-reset crossing, balance rounds and passes repeated): clock report PASS, registers 0.143 ns, macro pins 0.112 ns; flow figures"
+62,repaired_layout.rst,signoff,117265,36444,6021225,60.1,0.335,0.0,0.090,0,0,"run 3 at 072f059: whole sign-off FAIL, 29 passed; cell power 37.006 mW (goal 37.0), mutant row stale (27/30, 17/20); 49 min"
+63,repaired_layout.rst,route,,36503,6021225,,0.245,0.0,0.074,0,0,"run 4 at 2ab3b3f (decision on the largest energy, lookahead, carry): balance leaves u_seg_a3 clk0 +0.246 ns; flow figures"
+64,repaired_layout.rst,route,,36503,6021225,,0.079,0.0,0.069,0,0,"run 5 at 0afba86 (word-pipeline gates, gate moved up the tree): clock report PASS, registers 0.139 ns, macro pins 0.125 ns at ss; flow figures"
+65,repaired_layout.rst,signoff,116369,36503,6021225,60.2,0.208,0.0,0.040,0,0,"run 6 at 48b5779: whole sign-off FAIL on the stale mutant row alone, 30 passed; cell power 36.201 mW, block 101.60 mW; mutants 26/30, 15/20; every own check passes; 49 min"

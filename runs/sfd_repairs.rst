@@ -272,9 +272,10 @@ Hold WNS, fast             0.074 ns    0.069 ns
 * Above a drift step of 16 the grid steps every 2 to 4 symbols and the loop
   restarts at each step, so it is nearly inactive there. This lies outside
   the stated drift coverage.
-* The sign-off's gate-level and clock checks did not run to an end on the
-  gated layout, nor did the whole sign-off, and the monitor was not run on
-  the hand-off netlist.
+* The sign-off's gate-level and clock checks, the whole sign-off and the
+  monitor on the hand-off netlist ran later on the flow's eight-thread
+  layout of the gated sources and pass (run record Layout of the repaired
+  receiver).
 * The setup margin after routing fell from 0.245 to 0.079 ns at slow. The
   worst path is the expected one, ``s3_sig[0]`` to ``s4_sig_b[10]``, and
   its capture clock through the sum gate arrives 0.40 ns before the launch
