@@ -120,7 +120,52 @@ RTL and on the hand-off netlist (40 gates, 12 of 12 runs), and
 supply-checks. So did the bad cases that CI runs and the sign-off's early
 run on the placed DEF.
 
-5. Not run or open
-==================
+5. Sign-off without the mutant row
+==================================
 
-OPEN_OF_RUN_6
+The whole sign-off ran again at f1fce54, whose design files equal those of
+run 6, in the work tree (46 min)::
+
+    PASS  mutants      2 of 2 items passed, 2705 s
+    SIGNOFF PASS edrx: 31 passed; not applicable: frozen, levels, record
+
+Its check lines were these::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    6 of 6 items passed, 66 s
+    PASS  bench        16 of 16 items passed, 103 s
+    PASS  antenna      1 of 1 items passed, 176 s
+    PASS  coverage     3 of 3 items passed, 205 s
+    PASS  equiv        6 of 6 items passed, 223 s
+    PASS  grid         7 of 7 items passed, 264 s
+    PASS  crossings    8 of 8 items passed, 424 s
+    PASS  placement    4 of 4 items passed, 433 s
+    PASS  lvs          10 of 10 items passed, 1148 s
+    PASS  power        4 of 4 items passed, 1185 s
+    PASS  macros       7 of 7 items passed, 1229 s
+    PASS  parasitics   3 of 3 items passed, 1233 s
+    PASS  electrical   19 of 19 items passed, 1233 s
+    PASS  corners      12 of 12 items passed, 1234 s
+    PASS  slack        45 of 45 items passed, 1235 s
+    PASS  ir           2 of 2 items passed, 1814 s
+    PASS  rtl          7 of 7 items passed, 1819 s
+    PASS  exceptions   3 of 3 items passed, 1846 s
+    PASS  constrained  19 of 19 items passed, 1846 s
+    PASS  clocks       16 of 16 items passed, 1847 s
+    PASS  sdc          21 of 21 items passed, 1847 s
+    PASS  drc          3 of 3 items passed, 2105 s
+    PASS  gatesim      24 of 24 items passed, 2380 s
+    PASS  routing      6 of 6 items passed, 2458 s
+    PASS  mutants      2 of 2 items passed, 2705 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 73 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+Its figures equal run 6's, and it wrote them to runs/signoff.csv. It was
+not repeated from a fresh clone, and CI's script was not rehearsed from one
+at this commit. The open items are listed in the README, section 3.

@@ -64,3 +64,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 63,repaired_layout.rst,route,,36503,6021225,,0.245,0.0,0.074,0,0,"run 4 at 2ab3b3f (decision on the largest energy, lookahead, carry): balance leaves u_seg_a3 clk0 +0.246 ns; flow figures"
 64,repaired_layout.rst,route,,36503,6021225,,0.079,0.0,0.069,0,0,"run 5 at 0afba86 (word-pipeline gates, gate moved up the tree): clock report PASS, registers 0.139 ns, macro pins 0.125 ns at ss; flow figures"
 65,repaired_layout.rst,signoff,116369,36503,6021225,60.2,0.208,0.0,0.040,0,0,"run 6 at 48b5779: whole sign-off FAIL on the stale mutant row alone, 30 passed; cell power 36.201 mW, block 101.60 mW; mutants 26/30, 15/20; every own check passes; 49 min"
+66,repaired_layout.rst,signoff,116369,36503,6021225,60.2,0.208,0.0,0.040,0,0,"run 6 again at f1fce54 with the mutant row out of tb/pending: SIGNOFF PASS, 31 passed (frozen, levels, record N/A), --record; figures equal run 65; 46 min"
