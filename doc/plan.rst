@@ -313,8 +313,12 @@ the guard and in none with it, while a preamble at 1.75 times the noise
 reference still matches.
 The decision history is filled with ones when the detector is armed.
 
-A profile becomes active, with its first path and weights, exactly 555
-cycles after the cycle in which its group's last word is at the input pins.
+A profile becomes active, with its first path and weights, exactly 554,
+555 or 556 cycles (NUM_HYP of 2, 3 to 4, or 5 to 7) after the cycle in
+which its group's last word is at the input pins. The detection result
+comes 178, 179 or 180 cycles after that cycle, one cycle more for each
+register level of the detection tree, and the profile 376 cycles after
+the result.
 The detector fixes the symbol positions of each input word two words before
 that word reaches the bus stage. A boundary is therefore in time for a
 profile when the input word two words before the word that holds the
