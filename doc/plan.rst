@@ -228,8 +228,8 @@ where a_g is the chip index of the group's first chip and K is the
 correction of the early/late loop below. The SFD detector uses b(m) for its
 symbol windows, so the last chip of symbol m is b(m + 1) - 1. Differences
 of chip positions in this section and in Section 2.9 (the offset q, the
-spacing of 248 chips and K') are taken modulo 2^24 and read as signed
-values.
+spacing of 248 chips and the carried timing) are taken modulo 2^24 and
+read as signed values.
 
 The drift steps are 1/2 bin a segment (126 ppm) apart. Because a step
 shifts the segments by whole bins, two neighbouring steps differ for a
@@ -241,46 +241,55 @@ to the zero step). That moves the pulses by one chip in about 17 symbols,
 or up to four chips in the 30 to 70 symbols between a group and the end of
 the SFD. An early/late loop in the SFD detector removes it. For every
 symbol the detector forms, besides the signal energy Es(m) of Section 2.9,
-the signal energies of the window taken one chip early and one chip late,
+the signal energies of the window moved by p chips, for p from -2 to 2,
 
-    Ee(m) = sum of ws(q + 1) x e(b(m) + q)
-
-    El(m) = sum of ws(q - 1) x e(b(m) + q)
+    E(m, p) = sum of ws(q - p) x e(b(m) + q)
 
 over the chips of the symbol with offset q = a - b(m) below 496, where
 ws(p) = w(p mod 16) when 0 <= p <= 495 and abs(c(p div 16)) = 1, and
-ws(p) = 0 otherwise (17 bits each). A counter U is updated after the
-decision of every symbol m with bit(m) = 1 (Section 2.9). It is incremented
-when El(m) > Es(m) and El(m) > Ee(m), and decremented when Ee(m) > Es(m)
-and Ee(m) > El(m). When U reaches +3, K is incremented, which moves the end
-of symbol m + 1 and every later boundary one chip later, and U returns to 0.
-When U reaches -3, K is decremented in the same way.
+ws(p) = 0 otherwise (17 bits each). E(m, 0) is Es(m), and a negative p
+moves the window early. The late side El(m) is the larger of E(m, 1) and
+E(m, 2), and the early side Ee(m) the larger of E(m, -1) and E(m, -2).
+A vote v(m) is +1 when bit(m) = 1 (Section 2.9), El(m) > Es(m) + (Es(m) >>> 4)
+and El(m) > Ee(m), -1 when bit(m) = 1, Ee(m) > Es(m) + (Es(m) >>> 4) and
+Ee(m) > El(m), and 0 otherwise. The margin of 1/16 keeps a pulse that
+straddles two chips, which gives nearly equal energies on both sides, from
+walking the window.
 
-A symbol that ends with a drift step (o(m + 1) differs from o(m)) was
-measured against the alignment before that step. Its decision therefore
-sets U to 0 instead of updating it. A move is not made (U still returns to
-0) when one of the symbols m + 1 to m + 3 ends with a drift step in the
-same direction, that is when o(m + 4) - o(m + 1) has the sign of the move,
-because that step moves the window itself. Both U and K are 0 when the
-detector is armed. The first symbol after arming has no decision and no
-effect on U.
+A counter U takes t = U + v(m) after the decision of every symbol m. When
+the symbol ends with a drift step (o(m + 1) differs from o(m)) and t is 0
+or has the sign of o(m + 1) - o(m), t is set to 0, because the step moves
+the window itself. When t reaches +3, K is incremented, which moves the end
+of symbol m + 1 and every later boundary one chip later, and U returns to
+0. When t reaches -3, K is decremented in the same way. Otherwise U = t. A
+move is not made (U still returns to 0) when one of the symbols m + 1 to
+m + 3 ends with a drift step in the same direction, that is when
+o(m + 4) - o(m + 1) has the sign of the move, because that step moves the
+window itself. Both U and K are 0 when the detector is armed. The first
+symbol after arming has no decision and no effect on U.
 
-Where a new profile takes effect at its boundary b'(n) (Section 2.9), the
-tracked timing is carried over. With m the symbol that ends at b'(n) and
-b(m + 1) + K the end that it would have had on the old grid (K including a
-move made after the decision of symbol m - 1),
+Where a new profile takes effect (Section 2.9), the tracked timing is
+carried over when three conditions hold. Let m be the symbol that ends
+where the new profile takes effect, b'(n) the new grid's boundary there,
+and e the end b(m + 1) + K that symbol m has on the old grid without a move
+decided after symbol m - 1. The timing is carried when
 
-    K' = b(m + 1) + K - b'(n)
+* the detector is locked, that is one of the symbols m - 4 to m - 2 was
+  decided 1,
+* abs(e - b'(n)) is 4 or less, and
+* the first path lies as far before the code phase in both profiles within
+  one chip, that is abs(((t_p - f) mod 496) - ((t'_p - f') mod 496)) <= 1.
+  A larger change means that the new profile has found another first path.
 
-The new grid then takes K = K' from the next boundary on, so that the
-symbol after the switch ends at b'(n + 1) + K'. When abs(K') exceeds 4 the
-new profile is taken as it stands and K = 0. The decision of the symbol
-that ends at b'(n) sets U to 0.
+A carried symbol m ends at b(m + 1) + K, its end on the old grid, with the
+move decided after symbol m - 1 included, and the new grid takes
+K = b(m + 1) + K - b'(n) from there on. Otherwise symbol m ends at b'(n) and
+the new grid takes K = 0. Either way the decision of symbol m sets U to 0
+and casts no vote.
 
 Symbols are therefore 495 to 497 chips long, because a move and a drift
 step in the same direction never end one symbol and abs(d) <= 32 gives at
-most one step a symbol. The exceptions are the symbol that ends at b'(n),
-and the one after it, which also takes K'.
+most one step a symbol. The exception is a symbol that ends at b'(n).
 
 2.9 SFD detection and marker
 ----------------------------
@@ -300,8 +309,8 @@ decision are
 
     T = (R + N') >>> 1          bit(m) = 1 when E(m) > T, else 0
 
-where E(m) is the largest of Es(m), Ee(m) and El(m) (Section 2.8), so that
-a single path that the window misses by one chip still reads 1. Then
+where E(m) is the largest of the five energies E(m, p) (Section 2.8), so
+that a single path that the window misses by up to two chips still reads 1. Then
 N = N + ((En - N) >>> 3), and, only when bit(m) = 1,
 R = R + ((E - R) >>> 3). The SFD matches at symbol m when the decisions of
 symbols m - 7 to m, oldest first, read 0 1 0 1 1 0 0 1, the magnitude of the
@@ -332,14 +341,15 @@ b(m) of that profile that is in time.
 
 When a new profile becomes active while the detector is armed, the symbol
 in progress is the one whose start is not in time for the new profile and
-whose end is. Its end is moved to the first boundary b'(n) of the new
-reference that is at least 248 chips after its start, when that boundary
-is in time. The symbol then ends at b'(n) with the old weights and code
-positions, and the new profile takes effect there. When b'(n) is not in
-time, the symbol in progress ends at its own end under the old profile, and
-the new profile takes effect at the first boundary b'(n) that is at least
-248 chips after that end, which closes the next symbol in the same way. The
-decision history is kept. Because the new weights can have another scale
+whose end is. The new profile takes effect at the end of that symbol when
+b'(n), the first boundary of the new reference that is at least 248 chips
+after its start, is in time. The symbol then ends at b'(n), or at its end
+on the old grid when the timing is carried (Section 2.8), with the old
+weights and code positions. When b'(n) is not in time, the symbol in
+progress ends at its own end under the old profile, and the new profile
+takes effect in the same way at the end of the next symbol, with b'(n) the
+first boundary that is at least 248 chips after the start of that symbol.
+The decision history is kept. Because the new weights can have another scale
 (the largest weight always lies between 8 and 15), both averages are scaled
 by the ratio of the weight sums,
 

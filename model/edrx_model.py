@@ -39,6 +39,9 @@ PROFILE_CYCLES = 555
 LEAD_CYCLES = 15
 SWITCH_CHIPS = 248
 LOOP_LIMIT = 3
+LOOP_REACH = 2
+LOOP_MARGIN = 4
+LOCK_SYMBOLS = 3
 CARRY_LIMIT = 4
 
 # data rates: symbol length and burst length in chips
@@ -245,11 +248,18 @@ class Reference:
         return m
 
 
-def carried_timing(old_stop, fresh, n):
-    """K' of a profile switch: the old grid's tracked end of the switch
-    symbol against b'(n), and 0 beyond CARRY_LIMIT chips."""
-    carry = (old_stop - fresh.boundary(n) + CHIP_MOD // 2) % CHIP_MOD - CHIP_MOD // 2
-    return carry if abs(carry) <= CARRY_LIMIT else 0
+def path_lead(ref):
+    """Chips from the code phase back to the first path, 0 to 15."""
+    return (ref.result.phase - ref.first) % BINS
+
+
+def carried(old, old_stop, fresh, fresh_stop, locked):
+    """A switch keeps the old grid's end of the symbol when the detector is
+    locked, that end, taken before the move decided after the previous
+    symbol, lies within CARRY_LIMIT chips of b'(n), and the first path lies
+    as far before the code phase in both profiles, within one chip."""
+    return (locked and abs(old_stop - fresh_stop) <= CARRY_LIMIT
+            and abs(path_lead(old) - path_lead(fresh)) <= 1)
 
 
 def make_reference(result, cfg):
@@ -264,13 +274,14 @@ def make_reference(result, cfg):
 
 def symbol_energies(energy, start, stop, weights, code_taps):
     """Es and En of one symbol window; offsets of 496 and beyond are ignored."""
-    sig, noise, _, _ = window_energies(energy, start, stop, weights, code_taps)
+    sig, noise, _ = window_energies(energy, start, stop, weights, code_taps)
     return sig, noise
 
 
 def window_energies(energy, start, stop, weights, code_taps):
-    """Es, En, Ee and El of one symbol window. Ee and El weight each chip
-    with the signal weight of the next and of the previous offset."""
+    """Es, En and the shifted signal energies of one symbol window. shifted[p]
+    for p = -2..2 weights each chip with the signal weight of offset q - p,
+    the window moved p chips (p < 0 earlier); shifted[0] is Es."""
     def signal_weight(p):
         if 0 <= p < BINS and code_taps[p // 16]:
             return weights[p % 16]
@@ -278,8 +289,7 @@ def window_energies(energy, start, stop, weights, code_taps):
 
     sig = 0
     noise = 0
-    early = 0
-    late = 0
+    shifted = {p: 0 for p in range(-LOOP_REACH, LOOP_REACH + 1)}
     for a in range(start, min(stop, start + BINS)):
         q = a - start
         e = int(energy[a])
@@ -288,18 +298,31 @@ def window_energies(energy, start, stop, weights, code_taps):
             sig += term
         else:
             noise += term
-        early += signal_weight(q + 1) * e
-        late += signal_weight(q - 1) * e
-    return sig, noise, early, late
+        for p in shifted:
+            shifted[p] += signal_weight(q - p) * e
+    return sig, noise, shifted
 
 
-def loop_step(sig, early, late):
-    """Early/late vote of one symbol decided 1: +1 later, -1 earlier."""
-    if late > sig and late > early:
+def loop_step(shifted):
+    """Early/late vote of one symbol decided 1: +1 later, -1 earlier. Each
+    side is the larger of its two shifted energies, and it must beat Es by
+    1/16 of Es, so that a pulse split over two chips does not walk the
+    window on near-ties."""
+    sig = shifted[0]
+    late = max(shifted[1], shifted[2])
+    early = max(shifted[-1], shifted[-2])
+    bar = sig + (sig >> LOOP_MARGIN)
+    if late > bar and late > early:
         return 1
-    if early > sig and early > late:
+    if early > bar and early > late:
         return -1
     return 0
+
+
+def step_count(votes, step):
+    """Count after a symbol that ends with a drift step of sign step: the step
+    moves the window itself, so a count that leans its way restarts."""
+    return 0 if votes * step >= 0 else votes
 
 
 class SfdDetector:
@@ -318,16 +341,17 @@ class SfdDetector:
         self.ref_avg = (self.ref_avg * new_sum) // old_sum
         self.noise_avg = (self.noise_avg * new_sum) // old_sum
 
-    def symbol(self, sig, noise, early=0, late=0):
-        """One symbol. The decision and R take the largest of Es, Ee and El,
-        so that a window a chip off a single path still reads 1."""
+    def symbol(self, sig, noise, peak=None):
+        """One symbol. The decision and R take the largest of the five shifted
+        energies, so that a window two chips off a single path still reads 1."""
         if not self.loaded:
             self.ref_avg = sig
             self.noise_avg = noise
             self.loaded = True
             self.trace.append((sig, noise, None))
             return False
-        peak = max(sig, early, late)
+        if peak is None:
+            peak = sig
         scaled = self.noise_avg + (self.noise_avg >> 4) + (self.noise_avg >> 8)
         threshold = (self.ref_avg + scaled) >> 1
         self.threshold = threshold
@@ -927,6 +951,9 @@ class Receiver:
                 m = ref.first_boundary_from(in_time)
                 shift = 0
                 votes = 0
+                decisions = []
+                locked = False
+                moved = 0
                 sym_start = ref.boundary(m)
                 continue
 
@@ -934,12 +961,11 @@ class Receiver:
             next_ref = ref
             next_m = m + 1
             switched = False
-            carry = 0
             if deferred is not None:
                 next_ref = deferred
                 next_m = next_ref.first_boundary_from(sym_start + SWITCH_CHIPS)
-                carry = carried_timing(sym_stop, next_ref, next_m)
-                sym_stop = next_ref.boundary(next_m)
+                if not carried(ref, sym_stop - moved, next_ref, next_ref.boundary(next_m), locked):
+                    sym_stop = next_ref.boundary(next_m)
                 switched = True
                 deferred = None
             elif activation is not None and in_time <= sym_stop and activation < stop:
@@ -951,8 +977,8 @@ class Receiver:
                 if fresh.boundary(n) >= in_time:
                     next_ref = fresh
                     next_m = n
-                    carry = carried_timing(sym_stop, fresh, n)
-                    sym_stop = fresh.boundary(n)
+                    if not carried(ref, sym_stop - moved, fresh, fresh.boundary(n), locked):
+                        sym_stop = fresh.boundary(n)
                     switched = True
                 else:
                     # too late for this symbol: it ends on the old grid and
@@ -979,18 +1005,28 @@ class Receiver:
                 leave(stop, "stop")
                 self._log_groups(results, stop)
                 return None
-            sig, noise, early, late = window_energies(self.energy, sym_start, sym_stop, ref.weights, taps)
+            sig, noise, shifted = window_energies(self.energy, sym_start, sym_stop, ref.weights, taps)
             decided = detector.loaded
-            if detector.symbol(sig, noise, early, late):
+            if detector.symbol(sig, noise, max(shifted.values())):
                 match_chip = sym_stop - 1
                 leave(match_chip, "match")
                 self._log_groups(results, match_chip)
                 return FrameRecord(match_chip, sym_stop, next_ref, sfd_trace=detector.trace)
-            stepped = drift_offset(ref.step, m + 1) != drift_offset(ref.step, m)
-            if switched or stepped:
+            # the decisions known when the next symbol starts, which leave out
+            # this one's: the lock of a switch that ends the next symbol
+            locked = any(decisions[-LOCK_SYMBOLS:])
+            bit = decided and detector.trace[-1][2]
+            if decided:
+                decisions.append(bit)
+            step = drift_offset(ref.step, m + 1) - drift_offset(ref.step, m)
+            moved = 0
+            if switched:
                 votes = 0
-            elif decided and detector.trace[-1][2]:
-                votes += loop_step(sig, early, late)
+            else:
+                if bit:
+                    votes += loop_step(shifted)
+                if step:
+                    votes = step_count(votes, step)
                 if abs(votes) == LOOP_LIMIT:
                     # a drift step the same way at the end of one of the
                     # next three symbols stands for the move
@@ -998,11 +1034,13 @@ class Receiver:
                     ahead = drift_offset(ref.step, m + 4) - drift_offset(ref.step, m + 1)
                     if ahead * move <= 0:
                         shift += move
+                        moved = move
                         detector.moves.append((sym_stop, move))
                     votes = 0
             if switched:
+                # a carried end keeps the old grid's timing on the new grid
                 detector.rescale(ref.weights, next_ref.weights)
-                shift = carry
+                shift = sym_stop - next_ref.boundary(next_m)
                 votes = 0
             ref = next_ref
             m = next_m
