@@ -855,12 +855,11 @@ give each finding and its fix.
        single path at half a chip (x = 8, seed 4) the -8 step won and the
        SFD never matched. 22 of 48 such frames were lost.
      - High
-     - The tracked timing is carried across the switch as K', the old
-       grid's end of the switch symbol less b'(n), from the next boundary
-       on, and dropped beyond 4 chips (specification 2.8).
+     - The tracked timing is carried across the switch (specification
+       2.8, with the conditions of row 41).
      - Bench runs resets +then=halfchip and config +then=singlefast, and
-       assertions a_move_kept, a_carry_apart and a_carry_range in the SFD
-       detector. Run record SFD detector repairs, section 4.
+       assertion a_move_kept in the SFD detector. Run record SFD detector
+       repairs, section 4.
    * - 34
      - The stated residual drift of 63 ppm is untrue: a pulse that
        straddles two chips can send a frame to the step beyond the
@@ -911,5 +910,88 @@ give each finding and its fix.
    * - 40
      - The 2^24 wrap of chip differences was not stated.
      - Low
-     - Stated for q, the 248-chip spacing and K' (specification 2.8).
+     - Stated for q, the 248-chip spacing and the carried timing
+       (specification 2.8).
      - Not tested: no case starts a search near 2^24.
+
+13. Review of the SFD loop repair
+=================================
+
+The loop of specification 2.8 was repaired after frames without drift were
+lost at the ports, and the repair was reviewed by working 1,479 frames and
+noise-only runs through the reference model. The rows below, numbered on
+from section 12, give the faults, the review's findings and their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 41
+     - A frame without drift whose first detecting group won the -8 step
+       was lost (DET_INFO 0x906C1349). The window stood a chip before the
+       pulses, a drift step three symbols after arming reset the count
+       and moved it a second chip off, the early and late sums reach one
+       chip, so every later decision read 0, and each switch carried the
+       old grid's error. 11 of 48 frames with the preamble starting in
+       segment 2 of a group were lost.
+     - High
+     - Five windows, -2 to +2 chips, for the decision, R and the vote; a
+       drift step clears the count only when it leans the step's way; the
+       timing is carried only when the detector is locked, within 4 chips
+       and with the first path's lead kept, and it is applied to the
+       switch symbol itself (specification 2.8 and 2.9).
+     - COVER41
+   * - 42
+     - The assertion a_arm_first stopped a simulation at a legal arming
+       whose first boundary after the walk lay 495 or 496 chips ahead.
+     - Medium
+     - The bound is 496 chips, the most that an install can reach.
+     - COVER42
+   * - 43
+     - 38 of the 1,479 frames were received with rx_timestamp two chips
+       early (for example, two-chip pulses of 14 and 3 at -92.9 ppm, phase
+       0.91, one word a cycle). Two errors of a chip add up: FP_FRAC of
+       0.25 puts the first path on the leading chip of a split pulse, and
+       the window can still be a chip off at the marker.
+     - High
+     - Not fixed. A timestamp moved by the shift of the last SFD symbol's
+       largest energy cut the misses from 36 to 8 in a trial, but added
+       misses on weak early paths. The miss is listed in the README.
+     - Listed. Model probes (run record SFD loop repair).
+   * - 44
+     - On 1,024-symbol preambles the loop hunts: at -120 ppm a single path
+       saw 99 moves with 91 reversals, and the window stood a chip off in
+       about a third of the symbols. The statement that the loop removes
+       the residual drift was untrue.
+     - Medium
+     - The statement is corrected (specification 2.8). The loop is not
+       changed, and every such frame was received.
+     - Model probes (run record SFD loop repair).
+   * - 45
+     - With sparse noise (mean chip energy 0.3) an armed detector matched
+       the SFD on noise in 8 of 300 groups, 5 of 300 with the decision on
+       Es alone, because R settles above 1.375 times N' there.
+     - Medium
+     - Not changed by this repair, which adds no feature. Listed in the
+       README.
+     - Listed.
+   * - 46
+     - A group of silent chips holding one chip of energy 1 detects
+       (DET_INFO 0xA0020001), because 31 x peak / Sigma has no floor. At
+       mean chip energy 0.1 the receiver gave 11 false markers in 282
+       groups.
+     - Medium
+     - Not changed: the detection of specification 2.5 lies outside this
+       repair. Listed in the README.
+     - Listed.
+   * - 47
+     - The model fixes the activation latency at 555 cycles, which holds
+       for NUM_HYP of 3 and 4 only (specification 2.9).
+     - Low
+     - Not changed. The build uses NUM_HYP = 4. Listed in the README.
+     - Listed.

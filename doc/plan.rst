@@ -239,7 +239,8 @@ than half the spacing (without noise, a frame at -10 ppm with the pulse at
 9/16 of a chip goes to the -8 step, and one at -120 ppm at 15/16 of a chip
 to the zero step). That moves the pulses by one chip in about 17 symbols,
 or up to four chips in the 30 to 70 symbols between a group and the end of
-the SFD. An early/late loop in the SFD detector removes it. For every
+the SFD. An early/late loop in the SFD detector follows it, within a chip
+of the pulses for most symbols. For every
 symbol the detector forms, besides the signal energy Es(m) of Section 2.9,
 the signal energies of the window moved by p chips, for p from -2 to 2,
 
@@ -885,8 +886,9 @@ of crystal offset, about -250 to +125 ppm, with the zero step for the common
 case. A pulse that straddles two chips can send a frame to the step next to
 the nearest, so the residual drift reaches about 120 ppm, or one chip in
 about 17 symbols (Section 2.8). The early/late loop of the SFD detector
-follows it with a move after three symbols and keeps its timing across a
-profile switch.
+sees the pulses up to two chips off its window, follows them with a move
+after three votes and keeps its timing across a profile switch while it
+is locked.
 
 10. RTL freeze
 ==============
