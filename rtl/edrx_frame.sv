@@ -211,6 +211,7 @@ module edrx_frame
     .ref_load     (ref_load),
     .ref_grp_chip (act_grp_chip),
     .ref_first    (fp_first),
+    .ref_phase    (act_phase),
     .ref_drift    (prof_drift),
     .ref_weight   (fp_weight),
     .bus_valid    (bus_valid),

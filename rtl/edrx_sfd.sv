@@ -16,6 +16,7 @@ module edrx_sfd
   input  logic                        ref_load,
   input  logic [CHIP_W-1:0]           ref_grp_chip,
   input  logic [BIN_W-1:0]            ref_first,
+  input  logic [BIN_W-1:0]            ref_phase,
   input  logic [DRIFT_W-1:0]          ref_drift,
   input  logic [15:0][WEIGHT_W-1:0]   ref_weight,
 
@@ -47,6 +48,7 @@ module edrx_sfd
   localparam logic [4:0]         SCALE_MUL    = 5'd8;
   localparam logic [4:0]         SCALE_DIV    = 5'd25;
   localparam int                 CARRY_LIMIT  = 4;
+  localparam logic [CHIP_W-1:0]  ARM_REACH    = CHIP_W'(NUM_BINS);
 
   // ==========================================================================
   // Boundary steppers
@@ -156,8 +158,10 @@ module edrx_sfd
   logic                 move_early_ok;
   logic                 ahead_late;
   logic                 ahead_early;
-  logic                 carry_late;
-  logic                 carry_early;
+  logic                 carry_ok;
+  logic                 carry_install;
+  logic                 fresh_install;
+  logic                 switch_carried;
 
   // First chip whose word has not left D3 by the next cycle. Both targets
   // are registered sums, so that each compare is one subtraction deep.
@@ -177,7 +181,13 @@ module edrx_sfd
   assign install_now   = decide && w3_track && !w3_advance_close && !walk_behind && walk_open;
   assign defer_now     = decide && w3_track && !w3_advance_close && !walk_behind && !walk_open;
   assign install_late  = walk_busy && switch_defer && !w3_bound_ok && !walk_behind && !ref_load;
-  assign move_ok       = w3_track && w3_bound_ok && !switch_pending && !install_now && !install_late;
+  assign carry_install = (install_now || install_late) && carry_ok;
+  assign fresh_install = (install_now || install_late) && !carry_ok;
+
+  // A move lands on the end of the symbol in progress, which a carried
+  // switch keeps and a fresh one replaces.
+  assign move_ok       = w3_track && (w3_bound_ok || carry_install) && !fresh_install &&
+                         !(switch_pending && !switch_carried);
   assign move_late_ok  = move_ok && !ahead_late;
   assign move_early_ok = move_ok && !ahead_early;
 
@@ -188,6 +198,7 @@ module edrx_sfd
       w3_track       <= 1'b0;
       w3_bound_ok    <= 1'b0;
       switch_pending <= 1'b0;
+      switch_carried <= 1'b0;
       switch_defer   <= 1'b0;
       walk_busy      <= 1'b0;
       walk_count     <= '0;
@@ -202,6 +213,7 @@ module edrx_sfd
         w3_track       <= 1'b0;
         w3_bound_ok    <= 1'b0;
         switch_pending <= 1'b0;
+        switch_carried <= 1'b0;
         switch_defer   <= 1'b0;
         walk_busy      <= 1'b0;
         walk_count     <= '0;
@@ -224,6 +236,7 @@ module edrx_sfd
           switch_defer   <= 1'b0;
           w3_bound_ok    <= 1'b1;
           switch_pending <= 1'b1;
+          switch_carried <= carry_install;
         end else if (defer_now) begin
           switch_defer <= 1'b1;
         end else if (w3_advance_close) begin
@@ -250,7 +263,7 @@ module edrx_sfd
       w3_rem   <= next_ahead;
       w3_frac  <= walk_sum[6:0];
       w3_drift <= walk_drift;
-    end else if (install_arm || install_now || install_late) begin
+    end else if (install_arm || fresh_install) begin
       w3_bound <= walk_bound;
       w3_rem   <= walk_ahead;
       w3_frac  <= walk_frac;
@@ -259,14 +272,20 @@ module edrx_sfd
       w3_bound <= grid_next;
       w3_rem   <= w3_rem + grid_len - chip_step;
       w3_frac  <= grid_sum[6:0];
-    end else if ((move_late_ok && move_late) || carry_late) begin
-      w3_bound <= w3_bound + CHIP_W'(1);
-      w3_rem   <= w3_rem + CHIP_W'(1) - chip_step;
-    end else if ((move_early_ok && move_early) || carry_early) begin
-      w3_bound <= w3_bound - CHIP_W'(1);
-      w3_rem   <= w3_rem - CHIP_W'(1) - chip_step;
     end else begin
-      w3_rem <= w3_rem - chip_step;
+      if (carry_install) begin
+        w3_frac  <= walk_frac;
+        w3_drift <= walk_drift;
+      end
+      if (move_late_ok && move_late) begin
+        w3_bound <= w3_bound + CHIP_W'(1);
+        w3_rem   <= w3_rem + CHIP_W'(1) - chip_step;
+      end else if (move_early_ok && move_early) begin
+        w3_bound <= w3_bound - CHIP_W'(1);
+        w3_rem   <= w3_rem - CHIP_W'(1) - chip_step;
+      end else begin
+        w3_rem <= w3_rem - chip_step;
+      end
     end
 
     if (install_arm || install_now || install_late) begin
@@ -313,68 +332,46 @@ module edrx_sfd
     end
   end
 
-  // carry_end follows the old grid's end of the switch symbol and takes a
-  // move that the switch kept off w3_bound. At the switch close its distance
-  // to b'(n) is K', which then moves the next boundary one chip a cycle
-  // through the loop's own move path.
-  logic signed [1:0]    install_adjust;
-  logic [CHIP_W-1:0]    carry_end;
+  // The carry test reads the end that the symbol in progress had when it
+  // started, before a move decided after the symbol before it, and the
+  // decisions known then, which are those of the three symbols before that.
+  logic [CHIP_W-1:0]    start_end;
+  logic [2:0]           decided;
+  logic                 locked;
   logic [CHIP_W-1:0]    carry_gap;
-  logic                 carry_armed;
-  logic                 carry_wait;
-  logic [2:0]           carry_steps;
-  logic                 carry_back;
-  logic [2:0]           carry_size;
-  logic                 hold_late;
-  logic                 hold_early;
   logic                 carry_fit;
+  logic [3:0]           ref_lead;
+  logic [3:0]           act_lead;
+  logic signed [4:0]    lead_change;
+  logic                 lead_kept;
 
-  assign hold_late      = move_late && !ahead_late && w3_track && (switch_pending || install_now || install_late);
-  assign hold_early     = move_early && !ahead_early && w3_track && (switch_pending || install_now || install_late);
-  assign install_adjust = hold_late ? 2'sd1 : (hold_early ? -2'sd1 : 2'sd0);
-  assign carry_fit      = (carry_gap[CHIP_W-1:3] == '0) ? (carry_gap[2:0] <= 3'(CARRY_LIMIT)) :
-                          (carry_gap[CHIP_W-1:3] == '1) && (carry_gap[2:0] >= 3'(8 - CARRY_LIMIT));
-  assign carry_size     = carry_gap[CHIP_W-1] ? 3'(-carry_gap[2:0]) : carry_gap[2:0];
-  assign carry_late     = (carry_steps != '0) && !carry_back;
-  assign carry_early    = (carry_steps != '0) && carry_back;
+  assign carry_gap   = start_end - walk_bound;
+  assign carry_fit   = (carry_gap[CHIP_W-1:3] == '0) ? (carry_gap[2:0] <= 3'(CARRY_LIMIT)) :
+                       (carry_gap[CHIP_W-1:3] == '1) && (carry_gap[2:0] >= 3'(8 - CARRY_LIMIT));
+  assign ref_lead    = 4'(ref_phase - ref_first);
+  assign lead_change = $signed({1'b0, ref_lead}) - $signed({1'b0, act_lead});
+  assign lead_kept   = (lead_change >= -5'sd1) && (lead_change <= 5'sd1);
+  assign carry_ok    = locked && carry_fit && lead_kept;
 
   always_ff @(posedge clk) begin
-    if (install_now || install_late) begin
-      carry_end <= w3_bound + CHIP_W'(signed'(install_adjust));
-    end else if (hold_late) begin
-      carry_end <= carry_end + CHIP_W'(1);
-    end else if (hold_early) begin
-      carry_end <= carry_end - CHIP_W'(1);
-    end
-
-    if (carry_armed) begin
-      carry_gap <= carry_end - w3_bound;
+    if (w3_advance_close) begin
+      start_end <= grid_next;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carry_armed <= 1'b0;
-      carry_wait  <= 1'b0;
-      carry_steps <= '0;
-      carry_back  <= 1'b0;
+      decided <= '0;
+      locked  <= 1'b0;
     end else if (!arm) begin
-      carry_armed <= 1'b0;
-      carry_wait  <= 1'b0;
-      carry_steps <= '0;
-      carry_back  <= 1'b0;
+      decided <= '0;
+      locked  <= 1'b0;
     end else begin
-      if (install_now || install_late) begin
-        carry_armed <= 1'b1;
-      end else if (w3_advance_close) begin
-        carry_armed <= 1'b0;
+      if (dec_valid && have_ref) begin
+        decided <= {decided[1:0], dec_bit};
       end
-      carry_wait <= w3_advance_close && carry_armed;
-      if (carry_wait) begin
-        carry_steps <= carry_fit ? carry_size : '0;
-        carry_back  <= carry_gap[CHIP_W-1];
-      end else if (carry_steps != '0) begin
-        carry_steps <= carry_steps - 3'd1;
+      if (w3_advance_close) begin
+        locked <= |decided;
       end
     end
   end
@@ -401,6 +398,7 @@ module edrx_sfd
   logic [3:0]           d2_rem;
   logic                 d2_switch;
   logic                 d2_step;
+  logic                 d2_step_late;
 
   assign w3_offset    = w3_chip - w3_start;
   assign w3_far       = |w3_offset[CHIP_W-1:POS_W];
@@ -425,6 +423,7 @@ module edrx_sfd
       d2_track  <= 1'b0;
       d2_switch <= 1'b0;
       d2_step   <= 1'b0;
+      d2_step_late <= 1'b0;
       d2_count0 <= 1'b0;
       d2_count1 <= 1'b0;
     end else begin
@@ -432,6 +431,7 @@ module edrx_sfd
       d2_track  <= w3_track;
       d2_switch <= w3_close && switch_pending;
       d2_step   <= w3_close && w3_stepped;
+      d2_step_late <= w3_step_late;
       d2_count0 <= w3_track && !w3_far && (w3_code_pos < 6'(CODE_LEN));
       d2_count1 <= w3_track && !w3_far && (w3_code_next < 7'(CODE_LEN));
     end
@@ -449,11 +449,13 @@ module edrx_sfd
   // Stage D1: chip weights and classes
   // ==========================================================================
 
-  // Beside its own weight, each chip takes the signal weights of the next
-  // and the previous offset, for the window one chip early and one late.
+  // Beside its own weight, each chip takes the signal weights of the offsets
+  // one and two chips on either side, for the windows moved early and late.
   logic [7:0][WEIGHT_W-1:0]   d1_weight;
   logic [7:0][WEIGHT_W-1:0]   d1_early;
   logic [7:0][WEIGHT_W-1:0]   d1_late;
+  logic [7:0][WEIGHT_W-1:0]   d1_early2;
+  logic [7:0][WEIGHT_W-1:0]   d1_late2;
   logic [7:0]                 d1_sig;
   logic [7:0]                 d1_partb;
   logic                       d1_bound;
@@ -462,6 +464,8 @@ module edrx_sfd
   logic [7:0][WEIGHT_W-1:0]   chip_weight;
   logic [7:0][WEIGHT_W-1:0]   chip_early;
   logic [7:0][WEIGHT_W-1:0]   chip_late;
+  logic [7:0][WEIGHT_W-1:0]   chip_early2;
+  logic [7:0][WEIGHT_W-1:0]   chip_late2;
   logic [7:0]                 chip_sig;
   logic [7:0]                 chip_partb;
   logic [15:0][WEIGHT_W-1:0]  next_weight;
@@ -473,20 +477,32 @@ module edrx_sfd
       logic [4:0] phase_sum;
       logic [4:0] phase_prev;
       logic [4:0] phase_next;
+      logic [4:0] phase_prev2;
+      logic [4:0] phase_next2;
       logic [2:0] partb_pos;
       logic       counted;
       logic       sig_prev;
       logic       sig_next;
+      logic       sig_prev2;
+      logic       sig_next2;
       phase_sum     = {1'b0, d2_phase} + 5'(i);
       phase_prev    = phase_sum - 5'd1;
       phase_next    = phase_sum + 5'd1;
+      phase_prev2   = phase_sum - 5'd2;
+      phase_next2   = phase_sum + 5'd2;
       partb_pos     = 3'(4'(i) - d2_rem);
       counted       = phase_sum[4] ? d2_count1 : d2_count0;
       sig_next      = phase_next[4] ? d2_sig1 : d2_sig0;
+      sig_next2     = phase_next2[4] ? d2_sig1 : d2_sig0;
       if (phase_sum == '0) begin
         sig_prev = d2_sig_prev;
       end else begin
         sig_prev = phase_prev[4] ? d2_sig1 : d2_sig0;
+      end
+      if (phase_sum < 5'd2) begin
+        sig_prev2 = d2_sig_prev;
+      end else begin
+        sig_prev2 = phase_prev2[4] ? d2_sig1 : d2_sig0;
       end
       chip_partb[i] = d2_bound && (4'(i) >= d2_rem);
       if (chip_partb[i]) begin
@@ -494,11 +510,15 @@ module edrx_sfd
         chip_sig[i]    = code_mag[0];
         chip_early[i]  = code_mag[0] ? next_weight[4'(partb_pos) + 4'd1] : '0;
         chip_late[i]   = (code_mag[0] && (partb_pos != '0)) ? next_weight[partb_pos - 3'd1] : '0;
+        chip_early2[i] = code_mag[0] ? next_weight[4'(partb_pos) + 4'd2] : '0;
+        chip_late2[i]  = (code_mag[0] && (partb_pos >= 3'd2)) ? next_weight[partb_pos - 3'd2] : '0;
       end else begin
         chip_weight[i] = counted ? act_weight[phase_sum[3:0]] : '0;
         chip_sig[i]    = phase_sum[4] ? d2_sig1 : d2_sig0;
         chip_early[i]  = (counted && sig_next) ? act_weight[phase_next[3:0]] : '0;
         chip_late[i]   = (counted && sig_prev) ? act_weight[phase_prev[3:0]] : '0;
+        chip_early2[i] = (counted && sig_next2) ? act_weight[phase_next2[3:0]] : '0;
+        chip_late2[i]  = (counted && sig_prev2) ? act_weight[phase_prev2[3:0]] : '0;
       end
     end
   end
@@ -517,6 +537,8 @@ module edrx_sfd
     d1_weight <= chip_weight;
     d1_early  <= chip_early;
     d1_late   <= chip_late;
+    d1_early2 <= chip_early2;
+    d1_late2  <= chip_late2;
     d1_sig    <= chip_sig;
     d1_partb  <= chip_partb;
   end
@@ -542,8 +564,10 @@ module edrx_sfd
   always_ff @(posedge act_clk or negedge rst_n) begin
     if (!rst_n) begin
       act_first <= '0;
+      act_lead  <= '0;
     end else begin
       act_first <= ref_first;
+      act_lead  <= ref_lead;
     end
   end
 
@@ -586,6 +610,8 @@ module edrx_sfd
   logic [7:0][8:0]          s3_product;
   logic [7:0][8:0]          s3_early;
   logic [7:0][8:0]          s3_late;
+  logic [7:0][8:0]          s3_early2;
+  logic [7:0][8:0]          s3_late2;
   logic [7:0]               s3_sig;
   logic [7:0]               s3_partb;
   logic                     s3_valid;
@@ -612,6 +638,8 @@ module edrx_sfd
       s3_product[i] <= 9'(d1_weight[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
       s3_early[i]   <= 9'(d1_early[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
       s3_late[i]    <= 9'(d1_late[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
+      s3_early2[i]  <= 9'(d1_early2[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
+      s3_late2[i]   <= 9'(d1_late2[i]) * 9'(bus_energy[ENERGY_W*i +: ENERGY_W]);
     end
     s3_sig   <= d1_sig;
     s3_partb <= d1_partb;
@@ -629,6 +657,10 @@ module edrx_sfd
   logic [WSUM_W-1:0]   s4_early_b;
   logic [WSUM_W-1:0]   s4_late_a;
   logic [WSUM_W-1:0]   s4_late_b;
+  logic [WSUM_W-1:0]   s4_early2_a;
+  logic [WSUM_W-1:0]   s4_early2_b;
+  logic [WSUM_W-1:0]   s4_late2_a;
+  logic [WSUM_W-1:0]   s4_late2_b;
   logic                s4_valid;
   logic                s4_bound;
   logic                s4_close;
@@ -641,6 +673,10 @@ module edrx_sfd
   logic [WSUM_W-1:0]   word_early_b;
   logic [WSUM_W-1:0]   word_late_a;
   logic [WSUM_W-1:0]   word_late_b;
+  logic [WSUM_W-1:0]   word_early2_a;
+  logic [WSUM_W-1:0]   word_early2_b;
+  logic [WSUM_W-1:0]   word_late2_a;
+  logic [WSUM_W-1:0]   word_late2_b;
 
   always_comb begin
     word_sig_a   = '0;
@@ -651,13 +687,21 @@ module edrx_sfd
     word_early_b = '0;
     word_late_a  = '0;
     word_late_b  = '0;
+    word_early2_a = '0;
+    word_early2_b = '0;
+    word_late2_a  = '0;
+    word_late2_b  = '0;
     for (int i = 0; i < 8; i++) begin
       if (s3_partb[i]) begin
-        word_early_b = word_early_b + WSUM_W'(s3_early[i]);
-        word_late_b  = word_late_b + WSUM_W'(s3_late[i]);
+        word_early_b  = word_early_b + WSUM_W'(s3_early[i]);
+        word_late_b   = word_late_b + WSUM_W'(s3_late[i]);
+        word_early2_b = word_early2_b + WSUM_W'(s3_early2[i]);
+        word_late2_b  = word_late2_b + WSUM_W'(s3_late2[i]);
       end else begin
-        word_early_a = word_early_a + WSUM_W'(s3_early[i]);
-        word_late_a  = word_late_a + WSUM_W'(s3_late[i]);
+        word_early_a  = word_early_a + WSUM_W'(s3_early[i]);
+        word_late_a   = word_late_a + WSUM_W'(s3_late[i]);
+        word_early2_a = word_early2_a + WSUM_W'(s3_early2[i]);
+        word_late2_a  = word_late2_a + WSUM_W'(s3_late2[i]);
       end
       if (s3_sig[i] && !s3_partb[i]) begin
         word_sig_a = word_sig_a + WSUM_W'(s3_product[i]);
@@ -704,6 +748,10 @@ module edrx_sfd
     s4_early_b <= word_early_b;
     s4_late_a  <= word_late_a;
     s4_late_b  <= word_late_b;
+    s4_early2_a <= word_early2_a;
+    s4_early2_b <= word_early2_b;
+    s4_late2_a  <= word_late2_a;
+    s4_late2_b  <= word_late2_b;
   end
 
   // ==========================================================================
@@ -714,9 +762,13 @@ module edrx_sfd
   logic [ESUM_W-1:0]   acc_noise;
   logic [ESUM_W-1:0]   acc_early;
   logic [ESUM_W-1:0]   acc_late;
+  logic [ESUM_W-1:0]   acc_early2;
+  logic [ESUM_W-1:0]   acc_late2;
   logic [ESUM_W-1:0]   sym_sig;
   logic [ESUM_W-1:0]   sym_early;
   logic [ESUM_W-1:0]   sym_late;
+  logic [ESUM_W-1:0]   sym_early2;
+  logic [ESUM_W-1:0]   sym_late2;
   logic [ESUM_W-1:0]   sym_noise;
   logic [AVG_W-1:0]    threshold;
   logic [ESUM_W-1:0]   ref_avg;
@@ -726,15 +778,21 @@ module edrx_sfd
   logic                sig_bit;
   logic                early_bit;
   logic                late_bit;
+  logic                early2_bit;
+  logic                late2_bit;
 
   assign sym_sig   = acc_sig + ESUM_W'(s4_sig_a);
   assign sym_noise = acc_noise + ESUM_W'(s4_noise_a);
   assign sym_early = acc_early + ESUM_W'(s4_early_a);
   assign sym_late  = acc_late + ESUM_W'(s4_late_a);
+  assign sym_early2 = acc_early2 + ESUM_W'(s4_early2_a);
+  assign sym_late2  = acc_late2 + ESUM_W'(s4_late2_a);
   assign sig_bit   = {1'b0, sym_sig} > threshold;
   assign early_bit = {1'b0, sym_early} > threshold;
   assign late_bit  = {1'b0, sym_late} > threshold;
-  assign sym_bit   = sig_bit || early_bit || late_bit;
+  assign early2_bit = {1'b0, sym_early2} > threshold;
+  assign late2_bit  = {1'b0, sym_late2} > threshold;
+  assign sym_bit   = sig_bit || early_bit || late_bit || early2_bit || late2_bit;
   assign sfd_match = s4_close && sfd_near && arm && enable && sym_bit && preamble_clear;
 
   // Symbol sums
@@ -753,11 +811,15 @@ module edrx_sfd
       acc_noise <= ESUM_W'(s4_noise_b);
       acc_early <= ESUM_W'(s4_early_b);
       acc_late  <= ESUM_W'(s4_late_b);
+      acc_early2 <= ESUM_W'(s4_early2_b);
+      acc_late2  <= ESUM_W'(s4_late2_b);
     end else begin
       acc_sig   <= sym_sig;
       acc_noise <= sym_noise;
       acc_early <= sym_early;
       acc_late  <= sym_late;
+      acc_early2 <= sym_early2;
+      acc_late2  <= sym_late2;
     end
   end
 
@@ -769,8 +831,15 @@ module edrx_sfd
   logic [ESUM_W-1:0]   dec_noise;
   logic [ESUM_W-1:0]   dec_early;
   logic [ESUM_W-1:0]   dec_late;
+  logic [ESUM_W-1:0]   dec_early2;
+  logic [ESUM_W-1:0]   dec_late2;
+  logic                dec_early2_top;
+  logic                dec_late2_top;
+  logic [ESUM_W-1:0]   dec_early_side;
+  logic [ESUM_W-1:0]   dec_late_side;
   logic                dec_early_top;
   logic                dec_late_top;
+  logic [ESUM_W:0]     dec_bar;
   logic [ESUM_W-1:0]   dec_peak;
 
   assign dec_load = s4_close && arm;
@@ -801,16 +870,25 @@ module edrx_sfd
     dec_noise     <= sym_noise;
     dec_early     <= sym_early;
     dec_late      <= sym_late;
-    dec_early_top <= sym_early > sym_sig;
-    dec_late_top  <= (sym_late > sym_sig) && (sym_late > sym_early);
+    dec_early2    <= sym_early2;
+    dec_late2     <= sym_late2;
+    dec_early2_top <= sym_early2 > sym_early;
+    dec_late2_top  <= sym_late2 > sym_late;
   end
 
-  // R follows the largest of the three energies
+  // Each side is the larger of its two windows, and R follows the largest
+  // of the five energies.
+  assign dec_early_side = dec_early2_top ? dec_early2 : dec_early;
+  assign dec_late_side  = dec_late2_top ? dec_late2 : dec_late;
+  assign dec_early_top  = dec_early_side > dec_sig;
+  assign dec_late_top   = (dec_late_side > dec_sig) && (dec_late_side > dec_early_side);
+  assign dec_bar        = (ESUM_W+1)'(dec_sig) + (ESUM_W+1)'(dec_sig >> 4);
+
   always_comb begin
     if (dec_late_top) begin
-      dec_peak = dec_late;
+      dec_peak = dec_late_side;
     end else if (dec_early_top) begin
-      dec_peak = dec_early;
+      dec_peak = dec_early_side;
     end else begin
       dec_peak = dec_sig;
     end
@@ -974,26 +1052,39 @@ module edrx_sfd
   // Early/late loop
   // ==========================================================================
 
-  // A symbol that ends at a profile switch or with a drift step was measured
-  // against the alignment before it, so its vote is dropped and the count
-  // restarts. A move is dropped too when a drift step the same way in one of
-  // the next three symbols already makes it.
+  // The count starts again after a symbol that ends at a profile switch,
+  // which casts no vote. After a symbol that ends with a drift step, a count
+  // that leans the step's way starts again too, because the step moves the
+  // window itself. A move is dropped when a drift step the same way in one
+  // of the next three symbols already makes it.
   logic                 loop_skip;
   logic                 loop_restart;
   logic                 loop_valid;
   logic                 loop_up;
   logic                 loop_down;
+  logic                 step_seen;
+  logic                 step_seen_late;
+  logic                 loop_stepped;
+  logic                 loop_step_late;
   logic signed [2:0]    loop_count;
+  logic signed [2:0]    loop_sum;
+  logic                 loop_clear;
 
-  assign loop_restart = bus_valid && (d2_switch || d2_step);
+  assign loop_restart = bus_valid && d2_switch;
+  assign loop_sum     = loop_count + (loop_up ? 3'sd1 : (loop_down ? -3'sd1 : 3'sd0));
+  assign loop_clear   = loop_stepped && ((loop_sum == '0) || (loop_sum[2] != loop_step_late));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_skip  <= 1'b0;
-      loop_valid <= 1'b0;
-      loop_count <= '0;
-      move_late  <= 1'b0;
-      move_early <= 1'b0;
+      loop_skip      <= 1'b0;
+      loop_valid     <= 1'b0;
+      loop_count     <= '0;
+      step_seen      <= 1'b0;
+      step_seen_late <= 1'b0;
+      loop_stepped   <= 1'b0;
+      loop_step_late <= 1'b0;
+      move_late      <= 1'b0;
+      move_early     <= 1'b0;
     end else begin
       if (!arm) begin
         loop_skip <= 1'b0;
@@ -1003,33 +1094,43 @@ module edrx_sfd
         loop_skip <= 1'b0;
       end
 
-      loop_valid <= arm && dec_valid && have_ref && dec_bit && !loop_skip;
+      if (!arm || dec_valid) begin
+        step_seen <= 1'b0;
+      end else if (bus_valid && d2_step) begin
+        step_seen      <= 1'b1;
+        step_seen_late <= d2_step_late;
+      end
+
+      if (dec_valid) begin
+        loop_stepped   <= step_seen;
+        loop_step_late <= step_seen_late;
+      end
+
+      loop_valid <= arm && dec_valid && have_ref && !loop_skip;
       move_late  <= 1'b0;
       move_early <= 1'b0;
 
       if (!arm || loop_restart) begin
         loop_count <= '0;
-      end else if (loop_valid && loop_up) begin
-        if (loop_count == 3'sd2) begin
+      end else if (loop_valid) begin
+        if (loop_clear) begin
+          loop_count <= '0;
+        end else if (loop_sum == 3'sd3) begin
           loop_count <= '0;
           move_late  <= 1'b1;
-        end else begin
-          loop_count <= loop_count + 3'sd1;
-        end
-      end else if (loop_valid && loop_down) begin
-        if (loop_count == -3'sd2) begin
+        end else if (loop_sum == -3'sd3) begin
           loop_count <= '0;
           move_early <= 1'b1;
         end else begin
-          loop_count <= loop_count - 3'sd1;
+          loop_count <= loop_sum;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    loop_up   <= (dec_late > dec_sig) && (dec_late > dec_early);
-    loop_down <= (dec_early > dec_sig) && (dec_early > dec_late);
+    loop_up   <= dec_bit && ({1'b0, dec_late_side} > dec_bar) && (dec_late_side > dec_early_side);
+    loop_down <= dec_bit && ({1'b0, dec_early_side} > dec_bar) && (dec_early_side > dec_late_side);
   end
 
   // ==========================================================================
@@ -1045,9 +1146,10 @@ module edrx_sfd
     w3_bound_ok |-> (w3_rem == w3_bound - w3_chip));
 
   // The first boundary after arming is the first in time, so the walk must
-  // stand within one symbol of the words still open.
+  // stand within one symbol of the words still open. A symbol is up to 497
+  // chips long, and the open chip lies after the walk's last boundary.
   a_arm_first: assert property (@(posedge clk) disable iff (!rst_n)
-    install_arm |-> (walk_open ? (walk_ahead < PERIOD_CHIPS) : (next_ahead < PERIOD_CHIPS)));
+    install_arm |-> (walk_open ? (walk_ahead <= ARM_REACH) : (next_ahead <= ARM_REACH)));
 
   // A switch boundary is the first of the new grid 248 chips after the start
   // of the symbol in progress, and it is still ahead of D3.
@@ -1078,13 +1180,6 @@ module edrx_sfd
   // close and its install.
   a_move_kept: assert property (@(posedge clk) disable iff (!rst_n)
     ((move_late || move_early) && w3_track) |-> (w3_bound_ok || install_late));
-
-  // The carry lands in the symbol after the switch, far from both its ends,
-  // and stays within its limit.
-  a_carry_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    (carry_steps != '0) |-> !w3_advance_close && !move_late && !move_early && !install_now && !install_late && !switch_pending);
-  a_carry_range: assert property (@(posedge clk) disable iff (!rst_n)
-    carry_steps <= 3'(CARRY_LIMIT));
 
   // A scale must be over before the next decision reads the averages.
   a_scale_done: assert property (@(posedge clk) disable iff (!rst_n)
