@@ -359,23 +359,6 @@ module edrx_sfd
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decided <= '0;
-      locked  <= 1'b0;
-    end else if (!arm) begin
-      decided <= '0;
-      locked  <= 1'b0;
-    end else begin
-      if (dec_valid && have_ref) begin
-        decided <= {decided[1:0], dec_bit};
-      end
-      if (w3_advance_close) begin
-        locked <= |decided;
-      end
-    end
-  end
-
   // ==========================================================================
   // Stage D2: position of chip 0 and code bits
   // ==========================================================================
@@ -1005,6 +988,24 @@ module edrx_sfd
         end
       end
       sfd_near <= arm && have_ref && (history == SFD_HISTORY);
+    end
+  end
+
+  // Decisions for the carry test of a switch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided <= '0;
+      locked  <= 1'b0;
+    end else if (!arm) begin
+      decided <= '0;
+      locked  <= 1'b0;
+    end else begin
+      if (dec_valid && have_ref) begin
+        decided <= {decided[1:0], dec_bit};
+      end
+      if (w3_advance_close) begin
+        locked <= |decided;
+      end
     end
   end
 
