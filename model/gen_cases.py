@@ -1669,10 +1669,7 @@ def case_config():
 TWO_CHIP = ((0, 22.0), (1, 12.0))
 SPARSE_NOISE = 0.45
 
-# Offsets across the coverage of the default steps, about 20 ppm apart. A
-# pulse that straddles two chips between two steps can be timed up to two
-# chips early, and the expected rx_sfd value is then the model's.
-DRIFT_SLACK = 2
+# Offsets across the coverage of the default steps, about 20 ppm apart
 OFFSETS_PPM = tuple(round(-250.0 + 375.0 * k / 19, 1) for k in range(20))
 
 
@@ -1702,7 +1699,6 @@ def received_as_sent(case, frames, segment=0):
 def case_offsets():
     case = Case("offsets", noise=SPARSE_NOISE, seed=114)
     case.exact = True
-    case.slack = DRIFT_SLACK
     cfg = config(5)
 
     # Every group alignment differs: the preamble starts a few symbols and
@@ -1992,6 +1988,10 @@ LONE_ENERGY = 12.0
 LONE_NOISE = 0.3
 LONE_PREAMBLE = 96
 
+# A half-chip pulse without drift can be timed two chips early. The halfchip
+# and singlefast cases then expect the model's rx_sfd value.
+DRIFT_SLACK = 2
+
 
 @dataclass
 class Lone:
@@ -2011,11 +2011,11 @@ def lone_frame(spec, salt):
                  taps=((spec.phase, LONE_ENERGY),))
 
 
-def lone_case(name, specs, dense=False, salt=0):
+def lone_case(name, specs, dense=False, salt=0, slack=1):
     case = Case(name, noise=LONE_NOISE)
     case.exact = True
     case.dense = dense
-    case.slack = DRIFT_SLACK
+    case.slack = slack
     cfg = config(5)
 
     # frames, their searches and their own noise
@@ -2055,12 +2055,12 @@ def lone_case(name, specs, dense=False, salt=0):
 # symbols before it.
 HALFCHIP = (Lone(0.0, -1, 0.5, 6), Lone(0.0, 1, 0.5, 7), Lone(0.0, 3, 0.5, 6),
             Lone(0.0, 5, 0.5, 7), Lone(0.0, 8, 0.5, 6), Lone(0.0, 11, 0.5, 7),
-            Lone(0.0, 14, 0.5, 7))
+            Lone(0.0, 14, 0.5, 7), Lone(0.0, -2, 0.5, 4))
 SWITCH_SPAN = 11 * rx.BINS
 
 
 def case_halfchip():
-    case = lone_case("halfchip", HALFCHIP, salt=220)
+    case = lone_case("halfchip", HALFCHIP, salt=220, slack=DRIFT_SLACK)
 
     # every frame switches to group 2's profile near its SFD
     timing = rx.Timing(word_cycle=case.segments[0].word_cycle)
@@ -2082,12 +2082,14 @@ SINGLEPATH = (Lone(-10.0, -3, 0.75, 2), Lone(-150.0, 10, 0.6875, 1),
               Lone(-81.8, -1, 0.236, 17), Lone(-42.8, 2, 0.191, 69),
               Lone(76.3, 2, 0.895, 11))
 
-# The same at one word a cycle, and three half-chip pulses without drift
+# The same at one word a cycle, three half-chip pulses without drift, and
+# paths at -95.6 and -150.8 ppm
 SINGLEFAST = (Lone(-227.3, -3, 0.418, 83), Lone(-173.2, 8, 0.366, 129),
               Lone(-118.9, 6, 0.366, 56), Lone(-69.8, 7, 0.062, 189),
               Lone(-24.6, 4, 0.52, 181), Lone(57.6, 5, 0.101, 230),
               Lone(106.2, 1, 0.524, 103), Lone(0.0, 3, 0.5, 6),
-              Lone(0.0, 6, 0.5, 8), Lone(0.0, 15, 0.5, 7))
+              Lone(0.0, 6, 0.5, 8), Lone(0.0, 15, 0.5, 7), Lone(-95.6, 9, 0.787, 170),
+              Lone(-150.8, 10, 0.584, 128))
 
 
 def case_singlepath():
@@ -2095,7 +2097,7 @@ def case_singlepath():
 
 
 def case_singlefast():
-    return lone_case("singlefast", SINGLEFAST, dense=True, salt=260)
+    return lone_case("singlefast", SINGLEFAST, dense=True, salt=260, slack=DRIFT_SLACK)
 
 
 CASE_BUILDERS = {
