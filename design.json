@@ -42,7 +42,7 @@
     "seconds": 40,
     "plusargs": ["+test=regs", "+test=workload", "+test=rates +then=preambles",
                  "+test=drift +then=offsets", "+test=errors +then=arming", "+test=resets +then=halfchip",
-                 "+test=noise", "+test=enable +then=singlepath", "+test=sfd +then=ties",
+                 "+test=noise +then=steps", "+test=enable +then=singlepath", "+test=sfd +then=ties",
                  "+test=firstpath +then=switch", "+test=aborts +then=pause", "+test=config +then=singlefast"]
   },
   "spec": "doc/plan.rst",

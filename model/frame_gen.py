@@ -184,3 +184,12 @@ class Air:
         noise[0] += np.sqrt(sig)
         energy = (noise ** 2).sum(axis=0)
         return np.clip(np.floor(energy + 0.5), 0, 31).astype(np.int64)
+
+    def render_comb(self, rng, every=3, low=1, high=3):
+        """Pulse energies as placed, rounded, with noise of low to high added
+        to one chip in every, from a random first chip, saturated at 31."""
+        energy = np.floor(self.signal[:self.length] + 0.5)
+        first = int(rng.integers(0, every))
+        count = len(energy[first::every])
+        energy[first::every] += rng.integers(low, high + 1, size=count)
+        return np.clip(energy, 0, 31).astype(np.int64)

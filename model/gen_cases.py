@@ -2096,6 +2096,160 @@ def case_singlepath():
     return lone_case("singlepath", SINGLEPATH, salt=240)
 
 
+# ============================================================================
+# Groups that win a neighbouring drift step
+# ============================================================================
+
+@dataclass
+class Solo:
+    """Frame with a search of its own, whose first preamble chip lies lead
+    chips after the search starts. A fractional lead splits every pulse
+    over two chips. comb selects the noise of render_comb."""
+    frame: fg.Frame
+    lead: float
+    seed: int
+    noise: float = SPARSE_NOISE
+    comb: bool = False
+
+
+def solo_segment(case, solos, cfg, dense):
+    """One segment of solo frames, each with its own noise and search, whose
+    first word restarts the valid pattern. Returns the search starts."""
+    ends = []
+    starts = [0]
+    for solo in solos:
+        ends.append(starts[-1] + int(np.ceil(solo.lead)) + frame_chips(solo.frame))
+        starts.append(after_gap(ends[-1]))
+    energy = np.zeros(starts[-1], dtype=np.int64)
+    index = len(case.segments)
+    for solo, begin, stop in zip(solos, starts, starts[1:]):
+        air = fg.Air(stop - begin, solo.noise)
+        truth, _, _ = air.place(solo.frame, solo.lead)
+        rng = np.random.default_rng(solo.seed)
+        energy[begin:stop] = air.render_comb(rng) if solo.comb else air.render(rng)
+        case.truths.append((index, begin + truth))
+        case.want(solo.frame.payload)
+    case.segment = Segment(energy, dense=dense)
+    case.segments.append(case.segment)
+    case.word = 0
+
+    case.session(0, cfg)
+    for end in ends:
+        case.phase = 0
+        finish_frame(case, end)
+    return starts[:-1]
+
+
+# Frames whose 116-symbol preamble starts 107 chips into symbol 16 of group
+# 1, with pulses of 18 and 3 on two chips and noise of 1 to 3 on one chip
+# in three. Group 1 holds the preamble in segments 2 and 3 alone, which
+# steps -8 and 0 shift alike, so the noise of segments 0 and 1 picks the
+# step. With these seeds the -8 step wins every time.
+SPLIT_LEAD = 48 * rx.BINS + 107
+SPLIT_PULSE = ((0, 18.0), (1, 3.0))
+SPLIT_PREAMBLE = 116
+SPLIT_SEEDS = (1, 2, 3, 4, 5)
+
+
+def split_solo(seed):
+    f = frame(5, 12, rx.RATE_6M8, preamble=SPLIT_PREAMBLE, salt=280 + seed, taps=SPLIT_PULSE)
+    return Solo(f, SPLIT_LEAD, seed, comb=True)
+
+
+# Two-chip pulses of random shape at random offsets, sub-chip phases,
+# preamble places and input rates over the steps' coverage, drawn from a
+# fixed seed. The first draw is at -189 ppm with pulses of 22 and 12. The
+# case takes the first six draws, and draws 340 and 353, the only two of
+# the first 400 that a detector loop reaching one chip lost when played
+# alone.
+DRAWN_SEED = 37
+DRAWN_PICKS = tuple(range(6)) + (340, 353)
+DRAWN_PREAMBLE = 120
+DRAWN_FIRST = (12.0, 14.0, 18.0, 22.0)
+DRAWN_SECOND = (3.0, 6.0, 12.0)
+
+
+def drawn_solos(count):
+    """The first count draws, each as a solo frame and its rate."""
+    rng = np.random.default_rng(DRAWN_SEED)
+    found = []
+    for i in range(count):
+        ppm = round(float(rng.uniform(-250.0, 125.0)), 1)
+        lead = int(rng.integers(0, rx.SYMS_PER_GRP * rx.BINS)) + round(float(rng.random()), 3)
+        pulse = ((0, DRAWN_FIRST[rng.integers(4)]), (1, DRAWN_SECOND[rng.integers(3)]))
+        seed = int(rng.integers(1, 1000))
+        dense = bool(rng.random() < 0.5)
+        if i == 0:
+            ppm = -189.0
+            pulse = TWO_CHIP
+        f = frame(5, 6, rx.RATE_6M8, preamble=DRAWN_PREAMBLE, salt=290 + i % 50, taps=pulse, ppm=ppm)
+        found.append((Solo(f, lead, seed, comb=True), dense))
+    return found
+
+
+# Arming whose first boundary after the walk lies on the last chip of the
+# word that leaves stage D3 in the install cycle, so that the install takes
+# the boundary after it, up to 497 chips ahead. The frames have the steps
+# 0, +8 and -8 at one word a cycle and 0 at three words in five, and group
+# 0 of each search arms. The leads were placed by a run of the design,
+# which compared the walk's boundary with the first open chip at the
+# install. Only these places rest on the design's pipeline, and the
+# expected events do not.
+EDGE_FRAMES = ((0, 103, True), (8, 101, True), (-8, 106, True), (0, 263, False))
+EDGE_PREAMBLE = 48
+
+
+def edge_solos():
+    """Each frame as a solo frame and its rate."""
+    found = []
+    for i, (step, lead, dense) in enumerate(EDGE_FRAMES):
+        f = frame(5, 6, rx.RATE_6M8, preamble=EDGE_PREAMBLE, salt=300 + i, taps=TWO_CHIP,
+                  ppm=fg.ppm_for_step(step / 16))
+        found.append((Solo(f, lead, 310 + i), dense))
+    return found
+
+
+def case_steps():
+    case = Case("steps")
+    case.exact = True
+    cfg = config(5)
+    drawn = drawn_solos(max(DRAWN_PICKS) + 1)
+    picked = [drawn[i] for i in DRAWN_PICKS]
+    edges = edge_solos()
+    slow = [solo for solo, dense in picked + edges if not dense]
+    fast = [split_solo(seed) for seed in SPLIT_SEEDS]
+    fast += [solo for solo, dense in picked + edges if dense]
+
+    case.program(0, cfg)
+    slow_starts = solo_segment(case, slow, cfg, dense=False)
+    case.idle(20)
+    case.cmd(OP_CORE_RESET, case.cycle, 0, 100)
+    case.idle(1100)
+    fast_starts = solo_segment(case, fast, cfg, dense=True)
+    case.solve()
+    received_as_sent(case, [solo.frame for solo in slow], segment=0)
+    received_as_sent(case, [solo.frame for solo in fast], segment=1)
+
+    # group 1 of every split preamble takes the -8 step
+    for start in fast_starts[:len(SPLIT_SEEDS)]:
+        info, _ = case.check_group(1, start + rx.GROUP_CHIPS)
+        if info >> 28 != 8 | cfg.drift.index(-8):
+            raise RuntimeError(f"steps: group 1 of the search at chip {start} does not take step -8")
+
+    # group 0 arms every edge frame on its own step
+    armed = {}
+    for solo, start, record in zip(slow, slow_starts, case.runs[0].frames):
+        armed[id(solo)] = (start, record.reference)
+    for solo, start, record in zip(fast, fast_starts, case.runs[1].frames):
+        armed[id(solo)] = (start, record.reference)
+    for (solo, _), (step, _, _) in zip(edges, EDGE_FRAMES):
+        start, ref = armed[id(solo)]
+        if ref.result.start != start or ref.step != step:
+            raise RuntimeError(f"steps: the frame of step {step} is not armed by its group 0")
+    case.end(case.cycle + 1000)
+    return case
+
+
 def case_singlefast():
     return lone_case("singlefast", SINGLEFAST, dense=True, salt=260, slack=DRIFT_SLACK)
 
@@ -2122,6 +2276,7 @@ CASE_BUILDERS = {
     "halfchip": case_halfchip,
     "singlepath": case_singlepath,
     "singlefast": case_singlefast,
+    "steps": case_steps,
 }
 
 
