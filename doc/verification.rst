@@ -808,8 +808,9 @@ played second starts with both resets, as every case does, and keeps all of
 its checks, its end-of-case status reads included. The cases for the SFD
 detector's drift coverage and profile switch (offsets, ties, pause, switch
 and arming) are each played after an older case in the same way, and so are
-the single-path cases (halfchip, singlepath and singlefast). The runs are
-listed below. The cases are described in the vectors' own README.
+the single-path cases (halfchip, singlepath and singlefast) and the SFD
+detector loop case (steps). The testbench plays at most two cases in a run.
+The runs are listed below. The cases are described in the vectors' own README.
 
 ==================================  ===================  ===========================================
 Plusargs                            Cases                Checked beyond the expected events
@@ -822,7 +823,8 @@ Plusargs                            Cases                Checked beyond the expe
 ``+test=drift +then=offsets``       drift, offsets       DET_INFO and DET_SUM of five groups
 ``+test=errors +then=arming``       errors, arming       PHR and FRAMES after failed blocks
 ``+test=resets +then=halfchip``     resets, halfchip     Core reset and APB reset in payloads
-``+test=noise``                     noise                No detection on noise, counting groups
+``+test=noise +then=steps``         noise, steps         No detection on noise, counting groups,
+                                                         DET_INFO of groups that take step -8
 ``+test=enable +then=singlepath``   enable, singlepath   Disables in search, in a pass and in SFD
 ``+test=sfd +then=ties``            sfd, ties            SFD timeout, hop-0 hazard, refused
                                                          writes, HYP of a tie
@@ -1198,9 +1200,8 @@ directly, since the timer is not a register. The only value between 1 and
 
 The SFD detector's drift and switch repairs and the core-reset crossing
 (run records SFD detector repairs and Core reset toward the APB slave)
-brought eight cases, each played after an older one in the same run, so
-the twelve runs of the sign-off hold 21 cases (tests/cases/README.rst,
-section 6). Each new case was run on the RTL before the repair it covers
+brought eight cases, each played after an older one in the same run
+(tests/cases/README.rst, section 6). Each new case was run on the RTL before the repair it covers
 and failed there. The core-reset crossing has no bench case, because a
 zero-delay simulation cannot show the race, and the sign-off's crossing
 report covers it.
@@ -1212,3 +1213,109 @@ the control draw (75%, bar 70%). Its survivors are 20, 24, 26 and 34, and
 of the control draw 92, 93, 94, 100 and 109, which have not been answered
 by new cases. The clock-gate monitor passes all twelve runs with the 40
 gates on the RTL and on the hand-off netlist.
+
+10. SFD detector loop
+=====================
+
+The SFD detector's loop reaches two chips either way, keeps its count
+across a drift step against it, and carries the timing across a switch only
+when it is locked (specification, Sections 2.8 and 2.9). The arming assertion
+a_arm_first allows the boundary after the walk to lie up to 496 chips ahead.
+The cases for both go into the existing runs. A new case, steps, is played
+after the noise case, and three single paths return to the halfchip and
+singlefast cases, so the twelve runs hold 22 cases. The vectors' README
+(section 6) describes them.
+
+10.1 Cases
+----------
+
+The new frames are listed below with what they show without the repair.
+Every frame has a search of its own, and every frame must be received as
+sent at every latency corner.
+
+===========  =============================================  ============  ====================================
+Case         Frames                                         Rate          Without the repair
+===========  =============================================  ============  ====================================
+steps        Five preambles split over group 1, whose       1 a cycle     Each lost
+             segments 2 and 3 alone hold them, so group 1
+             takes step -8 (pulses of 18 and 3, noise of
+             1 to 3 on one chip in three)
+steps        Eight drawn frames of two-chip pulses of       6 at 1 a      Draws 340 and 353 lost, the other
+             random shape and phase, -248 to +68 ppm,       cycle, 2 at   six received within one chip
+             -189 ppm among them                            3 in 5
+steps        Four armings whose first boundary after the    3 at 1 a      a_arm_first stops the run
+             walk lies on the last chip of the word that    cycle, 1 at
+             leaves stage D3 in the install cycle, at       3 in 5
+             steps 0, +8 and -8
+halfchip     ``Lone(0.0, -2, 0.5, 4)``, a half-chip pulse   3 in 5        Timed 3 chips early
+             without drift
+singlefast   ``Lone(-95.6, 9, 0.787, 170)`` and             1 a cycle     Each lost
+             ``Lone(-150.8, 10, 0.584, 128)``
+===========  =============================================  ============  ====================================
+
+The leads of the four armings were placed with a copy of the RTL, kept
+outside the repository, that printed walk_bound and open_chip at
+install_arm. In all four walk_bound is one less than open_chip, so the
+install takes the next boundary 495 chips ahead (next_ahead 495), against
+the old bound of fewer than 495. The same print in a copy of the repaired
+RTL showed the condition met in all four inside the steps case.
+
+10.2 Results
+------------
+
+The model and the RTL before the repair are those of commit c8c4d0e. The
+generator ran with a copy of that model and the new vectors ran on a build
+of that RTL. The repaired RTL is that of commit e347a8a. The results are
+listed below.
+
+=================================  ===================================================  ===========
+Check                              Before the repair                                    After
+=================================  ===================================================  ===========
+Generator, steps                   "steps: 13 frames found, 17 intended"                Pass
+Generator, halfchip                "halfchip: model places the PHR at 543398, true      Pass
+                                   543401"
+Generator, singlefast              "singlefast: 11 frames found, 12 intended"           Pass
+Run noise, then steps              a_arm_first fails at the arming at three in five     Pass
+Run resets, then halfchip          "event 49: rx_timestamp 0x084aa6, expected           Pass
+                                   0x084aa9 within one chip"
+Run config, then singlefast        "event 70: rx_timestamp 0x0ca741, expected           Pass
+                                   0x0b8c3c within one chip"
+Each new frame in a case alone     Fails as the table in Section 10.1 gives             Pass
+``make model-check``               -                                                    Pass
+``make gate-check``                -                                                    Pass, 12
+                                                                                        runs
+Sign-off's design and bench        -                                                    Pass, 12
+checks                                                                                  runs
+=================================  ===================================================  ===========
+
+The figures are unchanged: search_cycles 179, sfd_latency_min and
+sfd_latency_max 6, and sample_msps 499.22.
+
+The timestamp of every frame of the offsets, singlepath and steps cases
+lies within one chip of the true chip. The halfchip and singlefast cases
+keep a slack of two chips, because the model still places six half-chip
+frames without drift two chips early (halfchip frames 4 to 7, singlefast
+frames 9 and 10). The testbench expects the model's value for these frames.
+
+Run one at a time on one core, the noise run takes 5.2 s with the steps
+case against 1.6 s without it. All twelve runs took 35.2 s with the new
+cases and 36.5 s without them on the same core, so the machine's load
+moved the total more than the new cases did. The sign-off's bench check,
+which runs six at a time, counted 42 s and 49 s in two runs, against 44 s
+before, which is above its 40 s guide for the gate-level and mutant checks.
+
+10.3 Not covered
+----------------
+
+Six of the eight drawn frames are received within one chip without the
+repair as well, so they cover the drift range but do not show the fault.
+The model places 9 of the first 400 draws of the same stream two chips
+early when they are played alone (draw 7 at 65.8 ppm, for example), and
+none of them is in the case. The arming distance of 496 chips, after a
+symbol of 497 chips, is not reached. With the reset steps the install
+falls on symbol 41 of the walk at the latest, and the first symbol of 497
+chips under the +8 step is symbol 43. The leads of the armings rest on the
+design's pipeline, so a design with other latencies would pass the case
+without meeting the condition. The gate-level, coverage and mutant checks of the
+sign-off were not run for this section, nor the clock-gate monitor on a
+netlist.
