@@ -1286,10 +1286,12 @@ Each new frame in a case alone     Fails as the table in Section 10.1 gives     
                                                                                         runs
 Sign-off's design and bench        -                                                    Pass, 12
 checks                                                                                  runs
+Sign-off's coverage check          -                                                    Pass
 =================================  ===================================================  ===========
 
 The figures are unchanged: search_cycles 179, sfd_latency_min and
-sfd_latency_max 6, and sample_msps 499.22.
+sfd_latency_max 6, and sample_msps 499.22. Coverage reaches 99.48% of the
+lines (2,098 of 2,109) and 99.16% of the branches (826 of 833).
 
 The timestamp of every frame of the offsets, singlepath and steps cases
 lies within one chip of the true chip. The halfchip and singlefast cases
@@ -1301,8 +1303,9 @@ Run one at a time on one core, the noise run takes 5.2 s with the steps
 case against 1.6 s without it. All twelve runs took 35.2 s with the new
 cases and 36.5 s without them on the same core, so the machine's load
 moved the total more than the new cases did. The sign-off's bench check,
-which runs six at a time, counted 42 s and 49 s in two runs, against 44 s
-before, which is above its 40 s guide for the gate-level and mutant checks.
+which runs six at a time, counted 42 s, 49 s and 61 s in three runs on a
+loaded machine, against 44 s before, which is above its 40 s guide for the
+gate-level and mutant checks.
 
 10.3 Not covered
 ----------------
@@ -1311,11 +1314,13 @@ Six of the eight drawn frames are received within one chip without the
 repair as well, so they cover the drift range but do not show the fault.
 The model places 9 of the first 400 draws of the same stream two chips
 early when they are played alone (draw 7 at 65.8 ppm, for example), and
-none of them is in the case. The arming distance of 496 chips, after a
-symbol of 497 chips, is not reached. With the reset steps the install
-falls on symbol 41 of the walk at the latest, and the first symbol of 497
-chips under the +8 step is symbol 43. The leads of the armings rest on the
-design's pipeline, so a design with other latencies would pass the case
-without meeting the condition. The gate-level, coverage and mutant checks of the
-sign-off were not run for this section, nor the clock-gate monitor on a
-netlist.
+none of them is in the case. Drawn the same way at -189 ppm with pulses of
+22 and 12, 18 of 200 frames are placed two chips early, as many as before
+the repair, although none is lost either way. The arming distance of 496
+chips, after a symbol of 497 chips, is not reached. With the reset steps
+the install falls on symbol 41 of the walk at the latest, and the first
+symbol of 497 chips under the +8 step is symbol 43. The leads of the
+armings rest on the design's pipeline, so a design with other latencies
+would pass the case without meeting the condition. The gate-level and
+mutant checks of the sign-off were not run for this section, nor the
+clock-gate monitor on a netlist.
