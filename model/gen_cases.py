@@ -2182,7 +2182,7 @@ def drawn_solos(count):
         if i == 0:
             ppm = -189.0
             pulse = TWO_CHIP
-        f = frame(5, 6, rx.RATE_6M8, preamble=DRAWN_PREAMBLE, salt=290 + i % 50, taps=pulse, ppm=ppm)
+        f = frame(5, 6, rx.RATE_6M8, preamble=DRAWN_PREAMBLE, salt=290 + i, taps=pulse, ppm=ppm)
         found.append((Solo(f, lead, seed, comb=True), dense))
     return found
 
