@@ -1287,11 +1287,17 @@ Each new frame in a case alone     Fails as the table in Section 10.1 gives     
 Sign-off's design and bench        -                                                    Pass, 12
 checks                                                                                  runs
 Sign-off's coverage check          -                                                    Pass
+Sign-off's mutant check            -                                                    Pass
 =================================  ===================================================  ===========
 
 The figures are unchanged: search_cycles 179, sfd_latency_min and
 sfd_latency_max 6, and sample_msps 499.22. Coverage reaches 99.48% of the
-lines (2,098 of 2,109) and 99.16% of the branches (826 of 833).
+lines (2,098 of 2,109) and 99.16% of the branches (826 of 833). The mutant
+check on the repaired RTL catches 26 of 30 (86.7%, bar 85%) and 18 of 20 of
+the control draw (90%, bar 70%). Its survivors are 20, 25, 27 and 29, and
+of the control draw 91 (d2_switch of the SFD detector without its reset)
+and 98 (the test of a negative carry gap in carry_fit held at 0), which
+no case answers yet.
 
 The timestamp of every frame of the offsets, singlepath and steps cases
 lies within one chip of the true chip. The halfchip and singlefast cases
@@ -1321,6 +1327,6 @@ chips, after a symbol of 497 chips, is not reached. With the reset steps
 the install falls on symbol 41 of the walk at the latest, and the first
 symbol of 497 chips under the +8 step is symbol 43. The leads of the
 armings rest on the design's pipeline, so a design with other latencies
-would pass the case without meeting the condition. The gate-level and
-mutant checks of the sign-off were not run for this section, nor the
-clock-gate monitor on a netlist.
+would pass the case without meeting the condition. The sign-off's
+gate-level check was not run for this section, nor the clock-gate monitor
+on a netlist.
