@@ -1309,8 +1309,8 @@ Run one at a time on one core, the noise run takes 5.2 s with the steps
 case against 1.6 s without it. All twelve runs took 35.2 s with the new
 cases and 36.5 s without them on the same core, so the machine's load
 moved the total more than the new cases did. The sign-off's bench check,
-which runs six at a time, counted 42 s, 49 s and 61 s in three runs on a
-loaded machine, against 44 s before, which is above its 40 s guide for the
+which runs six at a time, counted 42 s to 61 s in four runs on a loaded
+machine (46 s in the last), against 44 s before, which is above its 40 s guide for the
 gate-level and mutant checks.
 
 10.3 Not covered
