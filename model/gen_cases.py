@@ -1453,6 +1453,7 @@ def case_firstpath():
 # the count of reads it then holds is odd. The core reset falls while the
 # SFD detector holds a profile switch for its next word.
 ABORT_DELAY = 446
+FIRST_PATH_WORDS = 100
 SWITCH_LEAD = 17845
 
 
@@ -1530,6 +1531,11 @@ def case_aborts():
                    segment=segment)
         read_after(case, record.end_chip, rx.REG_PHR, record.phr.register(), delay=700,
                    segment=segment)
+
+    # No profile is in effect after the core reset. FIRST_PATH must still
+    # read zero once the first words of the next search have passed the
+    # stage whose switch flag the reset fell on.
+    read_after(case, 8 * FIRST_PATH_WORDS, rx.REG_FIRST_PATH, 0, delay=0, segment=1)
 
     # The count before the core reset depends on where the disable meets the
     # first profile, so it is not read. The reset falls in SFD and clears it.
