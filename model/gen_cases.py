@@ -2051,6 +2051,10 @@ def lone_case(name, specs, dense=False, salt=0, slack=1):
         finish_frame(case, place + frame_chips(f))
     case.solve()
     received_as_sent(case, frames)
+
+    # exact timestamps, where a carried switch shows its chip
+    for record in case.runs[0].frames:
+        read_after(case, record.end_chip, rx.REG_TIMESTAMP, record.timestamp, delay=600)
     case.starts = starts[:-1]
     case.end(case.cycle + 1000)
     return case
