@@ -1297,7 +1297,7 @@ check on the repaired RTL catches 26 of 30 (86.7%, bar 85%) and 18 of 20 of
 the control draw (90%, bar 70%). Its survivors are 20, 25, 27 and 29, and
 of the control draw 91 (d2_switch of the SFD detector without its reset)
 and 98 (the test of a negative carry gap in carry_fit held at 0), which
-no case answers yet.
+Section 10.4 answers.
 
 The timestamp of every frame of the offsets, singlepath and steps cases
 lies within one chip of the true chip. The halfchip and singlefast cases
@@ -1330,3 +1330,71 @@ armings rest on the design's pipeline, so a design with other latencies
 would pass the case without meeting the condition. The sign-off's
 gate-level check was not run for this section, nor the clock-gate monitor
 on a netlist.
+
+10.4 Mutant survivors
+---------------------
+
+The two control survivors in the SFD detector are answered by register
+reads added to existing cases, listed below. Each mutant was put by hand
+into a copy of the RTL kept outside the repository, and all twelve runs
+were played on a build of that copy and on one of the RTL.
+
+====  ===============================  ==================================  ===============================  ======
+No.   Mutant                           Reads added                         With the mutant                  RTL
+====  ===============================  ==================================  ===============================  ======
+91    d2_switch without its reset      FIRST_PATH 100 words into the       Run aborts, then pause: "read    Pass
+                                       search after the aborts run's       0x000000d3, expected
+                                       core reset, which falls while the   0x00000000"
+                                       switch flag is set
+98    Negative carry gap test of       TIMESTAMP after every frame of      Run enable, then singlepath:     Pass
+      carry_fit held at 0              the halfchip, singlepath and        0x07128d against 0x07128b.
+                                       singlefast cases                    Run config, then singlefast:
+                                                                           0x094e70 against 0x094e6f
+====  ===============================  ==================================  ===============================  ======
+
+No profile is in effect after a core reset, so FIRST_PATH reads zero
+until a profile takes effect. Without its reset the switch flag outlives
+the reset, and the first word of the next search loads the first path of
+the profile that was about to take effect (0xd3). It stays in FIRST_PATH
+until the frame's own profile replaces it. The other registers that the
+flag loads are loaded again before anything reads them. This is the
+control mutant that Sections 5.2 and 5.4 list as 98. The aborts run drove
+it then too, but read FIRST_PATH only after the next frame, when the
+value had been replaced.
+
+A switch whose old end e lies one to four chips before b'(n) is carried.
+A copy of the model that carries only when e - b'(n) is 0 to 4 changed
+the timestamps of two frames in the halfchip, singlepath, singlefast,
+steps, offsets, arming, switch, pause and ties cases. Singlepath frame 7
+(``Lone(-81.8, -1, 0.236, 17)``) moves from 463,499 to 463,501, and
+singlefast frame 9 (``Lone(0.0, 6, 0.5, 8)``) from 609,903 to 609,904,
+against true chips of 463,500 and 609,905. The other cases were not
+compared. The copy of the RTL gives the same values. Both stay within the
+one-chip window of ``rx_sfd``, so only an exact TIMESTAMP read shows them.
+The RTL gives the model's timestamp in all 29 frames of the three cases,
+the six known misses included.
+
+Survivor 29 (core_state[3] stuck at 1 in the Chien state test that feeds
+index_j) is the mutant that Section 5 lists as 27. Its proof
+(``tools/mutant_proof.sh 27``) still shows it equal to the design on
+edrx_rs_dec on this RTL, in 4 s, so no case can show it at a port.
+Survivors 20, 25 and 27 are the mutants that Section 5 lists as 19, 24
+and 25.
+
+The results are listed below.
+
+============================================  ===============================================
+Check                                         Result
+============================================  ===============================================
+``make model-check``                          Pass
+Sign-off's design and bench checks            Pass, 12 runs, 45 s in all
+Sign-off's coverage check                     Pass, 99.48% of lines, 99.16% of branches
+Sign-off's mutant check                       Pass, 26 of 30 (86.7%, bar 85%) and 20 of 20 of
+                                              the control draw (100%, bar 70%), 444 s
+============================================  ===============================================
+
+The survivors are 20, 25, 27 and 29, all of the overall draw. The
+figures are unchanged (search_cycles 179, sfd_latency_min and
+sfd_latency_max 6, sample_msps 499.22). The bench time stays above the
+40 s guide, as in Section 10.2. The sign-off's gate-level check was not
+run on the new reads.
