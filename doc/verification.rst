@@ -1379,7 +1379,10 @@ index_j) is the mutant that Section 5 lists as 27. Its proof
 (``tools/mutant_proof.sh 27``) still shows it equal to the design on
 edrx_rs_dec on this RTL, in 4 s, so no case can show it at a port.
 Survivors 20, 25 and 27 are the mutants that Section 5 lists as 19, 24
-and 25.
+and 25. The sources of edrx_rs_dec, edrx_first_path and edrx_chan_prof
+have not changed since those proofs. A new run of the proof of 24 on this
+RTL gave no answer within 1,200 s, against 180 s to 284 s recorded before,
+and was stopped there, so the proofs of 24 and 25 were not repeated.
 
 The results are listed below.
 
