@@ -10,10 +10,14 @@
 # registers all lie late gets a larger buffer at its top, so that the
 # latest register or macro clock pin comes back within BALANCE_TARGET of
 # the registers' mean. A walk up the tree passes clock gates by their CLK
-# pin, and a size stays only if it brings the latest sinks earlier. A late
-# SRAM clock pin that no size helps may have its gate moved up the tree.
-# Only resized buffers move; their nets, and those of a moved gate, are
-# routed again. The trunk pin access repair runs after it.
+# pin, and a size stays only if it brings the latest sinks earlier. Where
+# no size helps, a late SRAM clock pin may have its gate moved up the tree,
+# a late group of gated registers may have its gate moved up with a smaller
+# gate, and a buffer of the largest size whose load slows its edge may have
+# its load split with a second buffer. A sink that none of these helps is
+# set aside, and the rounds go on with the next latest one. Only resized
+# and added cells and moved gates move; their nets are routed again. The
+# trunk pin access repair runs after it.
 
 source $::env(PRE_DETAIL_ROUTE_TCL)
 
@@ -22,7 +26,7 @@ set ::balance_period [get_property [get_clocks clk] period]
 set ::balance_target $::env(BALANCE_TARGET)
 set ::balance_floor  [expr {-$::balance_target}]
 set ::balance_rounds 30
-set ::balance_passes 3
+set ::balance_passes 4
 
 # The extraction reaches the timer through a SPEF, as in the final report.
 proc ::extract_routed {} {
@@ -136,8 +140,22 @@ proc ::leaf_driver {pin} {
 }
 
 # Larger cells of the same kind; clock gates, and anything else, keep
-# their size.
+# their size. A bufinv cell is a buffer and an inverter in one, with about
+# twice an inverter's own delay (a bufinv_8 took 0.485 ns for 0.061 pF on
+# the late half of the tree), so inverters of its drive or more may stand
+# in for it as well.
 proc ::larger_masters {master} {
+    if {[regexp {^sky130_fd_sc_hd__bufinv_(\d+)$} $master -> size]} {
+        set larger [expr {$size < 16 ? {sky130_fd_sc_hd__bufinv_16} : {}}]
+        foreach kind {sky130_fd_sc_hd__clkinv sky130_fd_sc_hd__inv} {
+            foreach other {8 16} {
+                if {$other >= $size} {
+                    lappend larger ${kind}_$other
+                }
+            }
+        }
+        return $larger
+    }
     if {![regexp {^(sky130_fd_sc_hd__(?:clkbuf|buf|clkinv|inv))_(\d+)$} $master -> kind size]} {
         return {}
     }
@@ -203,11 +221,20 @@ proc ::advance_routed_gate {pin} {
     if {$gate eq "NULL" || ![string match *sdlclkp* [[$gate getMaster] getName]]} {
         return {}
     }
-    set clock_pin [$gate findITerm CLK]
-    set home [$clock_pin getNet]
+    set target [::gate_target $gate $::gate_reach]
+    if {![llength $target]} {
+        return {}
+    }
+    ::move_gate $gate [lindex $target 0] $pin
+}
+
+# The net one stage above a gate's clock net, reached through a buffer or
+# a pair of inverters standing within reach of the gate, and the input pin
+# of the last of them, or nothing.
+proc ::gate_target {gate reach} {
+    set net [[$gate findITerm CLK] getNet]
     lassign [$gate getLocation] gate_x gate_y
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-    set net $home
     set inverted 0
     for {set level 0} {$level < 4} {incr level} {
         set above ""
@@ -220,7 +247,7 @@ proc ::advance_routed_gate {pin} {
             return {}
         }
         lassign [$above getLocation] x y
-        if {hypot($x - $gate_x, $y - $gate_y) / double($dbu) > $::gate_reach} {
+        if {hypot($x - $gate_x, $y - $gate_y) / double($dbu) > $reach} {
             return {}
         }
         set input ""
@@ -241,13 +268,175 @@ proc ::advance_routed_gate {pin} {
     if {$inverted} {
         return {}
     }
+    list $net $input
+}
+
+proc ::move_gate {gate net why} {
+    set clock_pin [$gate findITerm CLK]
+    set home [$clock_pin getNet]
     set kept [$gate isDoNotTouch]
     $gate setDoNotTouch 0
     $clock_pin disconnect
     $clock_pin connect $net
     $gate setDoNotTouch $kept
-    utl::info FLW 998 [format "%s: gate %s now clocked from %s, one stage earlier" $pin [$gate getName] [$net getName]]
+    utl::info FLW 998 [format "%s: gate %s now clocked from %s, one stage earlier" $why [$gate getName] [$net getName]]
     return [list $home $net]
+}
+
+# A register gate whose whole group lies late moves up the tree in the same
+# way when the group then stays above the floor and its latest register
+# comes earlier. A group holds a hundred registers or more, so the wire to
+# a net up to REGISTER_GATE_REACH um away costs a few picoseconds. A stage
+# is about 0.26 to 0.29 ns, more than such a group lies late (a combiner's
+# group lay at +0.07 to +0.17 ns), so the move is tried with each smaller
+# gate size too, whose slower edge gives some of it back, and the move and
+# size that bring the group nearest the mean stay.
+set ::register_gate_reach 100.0
+
+proc ::advance_register_gate {walk mean worst_offset} {
+    foreach step $walk {
+        lassign $step gate pins
+        set own [[$gate getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__sdlclkp_(\d+)$} $own -> own_size]} continue
+        set target [::gate_target $gate $::register_gate_reach]
+        if {![llength $target]} continue
+        set net [lindex $target 0]
+        lassign [::branch_score $pins $mean] best_score
+        set clock_pin [$gate findITerm CLK]
+        set home [$clock_pin getNet]
+        set kept [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        $clock_pin disconnect
+        $clock_pin connect $net
+        set best ""
+        foreach size {1 2 4} {
+            if {$size > $own_size} continue
+            $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$size]
+            lassign [::branch_score $pins $mean] score late early
+            if {$early >= $::balance_floor && $score < $best_score && $late < $worst_offset} {
+                set best [list $size $late $early]
+                set best_score $score
+            }
+        }
+        $gate swapMaster [[ord::get_db] findMaster $own]
+        $clock_pin disconnect
+        $clock_pin connect $home
+        $gate setDoNotTouch $kept
+        if {$best eq ""} continue
+        lassign $best size late early
+        $gate setDoNotTouch 0
+        $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_$size]
+        $gate setDoNotTouch $kept
+        return [list $gate [::move_gate $gate $net [format "%d registers now %+.3f to %+.3f ns with sdlclkp_%d" \
+            [llength $pins] $early $late $size]]]
+    }
+    return {}
+}
+
+# A buffer that already has the largest size and still gives a slow edge
+# drives loads spread far apart (a stage-10 buf_16 drove 0.20 pF over loads
+# 180 to 500 um away, with a 0.32 ns edge). On the balanced branches the
+# edges lie between 0.05 and 0.16 ns, so one slower than SPLIT_SLEW marks
+# such a buffer. Its loads are split along their wider spread, and the half
+# farther from it goes to a second buffer of the same cell beside it, driven
+# from the same net, so that each output carries about half the wire and
+# the input net gains one pin. A second buffer at the far half's centre was
+# tried: its input wire of 500 um slowed the stage above, and the latest
+# register went from +0.22 to +0.35 ns.
+set ::split_slew 0.18
+
+proc ::output_slew {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [get_pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return 0.0
+}
+
+proc ::split_driver {walk} {
+    set chosen ""
+    set chosen_slew $::split_slew
+    foreach step $walk {
+        set inst [lindex $step 0]
+        if {[$inst isDoNotTouch] || [llength [::larger_masters [[$inst getMaster] getName]]]} continue
+        if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv)_\d+$} [[$inst getMaster] getName]]} continue
+        set slew [::output_slew $inst]
+        if {$slew > $chosen_slew} {
+            set chosen $inst
+            set chosen_slew $slew
+        }
+    }
+    if {$chosen eq ""} {
+        return {}
+    }
+
+    set input ""
+    set output ""
+    foreach iterm [$chosen getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set input $iterm
+        }
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+        return {}
+    }
+
+    # wider spread, split at the median
+    lassign [$chosen getLocation] home_x home_y
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set home [lindex [list $home_x $home_y] $axis]
+    set order [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+    set half [expr {[llength $order] / 2}]
+    set low [lrange $order 0 [expr {$half - 1}]]
+    set high [lrange $order $half end]
+    set low_centre [::mean [lmap entry $low {lindex $entry 1}]]
+    set high_centre [::mean [lmap entry $high {lindex $entry 1}]]
+    set moved [expr {abs($low_centre - $home) > abs($high_centre - $home) ? $low : $high}]
+
+    set suffix 1
+    while {[$::balance_block findInst "[$chosen getName]_split$suffix"] ne "NULL"} {
+        incr suffix
+    }
+    set twin [odb::dbInst_create $::balance_block [$chosen getMaster] "[$chosen getName]_split$suffix"]
+    $twin setLocation $home_x $home_y
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $::balance_block "[$net getName]_split$suffix"]
+    $twin_net setSigType CLOCK
+    foreach iterm [$twin getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            $iterm connect [$input getNet]
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            $iterm connect $twin_net
+        }
+    }
+    foreach entry $moved {
+        set iterm [lindex $entry 0]
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $twin_net
+        $load setDoNotTouch $kept
+    }
+    utl::info FLW 999 [format "%s (%s, %.3f ns edge): %d of its %d loads now driven by %s" \
+        [$chosen getName] [[$chosen getMaster] getName] $chosen_slew [llength $moved] [llength $loads] [$twin getName]]
+    return [list $twin [list $net $twin_net [$input getNet]]]
 }
 
 # ---------------------------------------------------------------- branches
@@ -260,7 +449,9 @@ proc ::advance_routed_gate {pin} {
 set latest [::report_spread "routed"]
 for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {incr pass} {
     set resized {}
+    set added {}
     set advanced_nets {}
+    set stuck {}
     set before_sizes {}
     foreach inst [$::balance_block getInsts] {
         dict set before_sizes [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -276,11 +467,12 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
             dict set macro_arrivals $pin [::arrival $pin]
         }
         dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
-            if {$arrival - $mean > $worst_offset} {
+            if {$arrival - $mean > $worst_offset && ![dict exists $stuck $pin]} {
                 set worst_pin $pin
                 set worst_offset [expr {$arrival - $mean}]
             }
         }
+        if {$worst_pin eq ""} break
         set extra [expr {[dict exists $macro_arrivals $worst_pin] ? [list $worst_pin] : {}}]
 
         set walk {}
@@ -329,9 +521,31 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
                 lappend advanced_nets {*}$moved_nets
                 break
             }
+            set moved_gate [::advance_register_gate $walk $mean $worst_offset]
+            if {[llength $moved_gate]} {
+                lappend added [lindex $moved_gate 0]
+                lappend advanced_nets {*}[lindex $moved_gate 1]
+                break
+            }
+            # A split shows its effect only once routed, so its branch is
+            # set aside for the rest of the pass and the rounds go on.
+            set split [::split_driver $walk]
+            if {[llength $split]} {
+                lappend added [lindex $split 0]
+                lappend advanced_nets {*}[lindex $split 1]
+                foreach pin [lindex $walk end 1] {
+                    dict set stuck $pin 1
+                }
+                dict set stuck $worst_pin 1
+                continue
+            }
             utl::warn FLW 993 [format "%s is %+.3f ns from the mean and no larger buffer above it brings it nearer" \
                 $worst_pin $worst_offset]
-            break
+            dict set stuck $worst_pin 1
+            foreach pin [::subtree_pins [::leaf_driver $worst_pin]] {
+                dict set stuck $pin 1
+            }
+            continue
         }
         lassign $best inst master own late early
         $inst swapMaster [[ord::get_db] findMaster $master]
@@ -343,10 +557,11 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
 
     # Resized buffers' nets routed again
     if {[llength $resized] || [llength $advanced_nets]} {
+        source $::env(PRE_DETAIL_ROUTE_TCL)
         source [file join [file dirname [info script]] rules.tcl]
         global_route -start_incremental
         foreach inst [$::balance_block getInsts] {
-            if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            if {[lsearch -exact $resized $inst] < 0 && [lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
         }
@@ -360,6 +575,7 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
         set touched {}
         foreach inst [$::balance_block getInsts] {
             set name [$inst getName]
+            if {![dict exists $before_sizes $name]} continue
             lassign [dict get $before_sizes $name] master x y
             if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
             foreach iterm [$inst getITerms] {
@@ -378,7 +594,7 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
             odb::dbWire_destroy [$net getWire]
         }
         global_route -end_incremental
-        utl::info FLW 995 "[llength $resized] clock buffers resized, [expr {[llength $advanced_nets] / 2}] gates moved up the tree, [dict size $touched] nets routed again"
+        utl::info FLW 995 "[llength $resized] clock buffers resized, [llength $added] buffers added or gates moved, [dict size $touched] nets routed again"
         detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
         ::extract_routed

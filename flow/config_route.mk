@@ -88,8 +88,11 @@ export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_trim.tcl
 else
 # Late clock branches are sped up on the routed and extracted layout
 # (clock_balance.tcl), until the latest register lies within BALANCE_TARGET
-# of the registers' mean at ss. The clock report allows 0.192 ns.
-export BALANCE_TARGET         = 0.150
+# of the registers' mean at ss. The clock report allows 0.192 ns. Routing a
+# pass's changes moves the latest sink by up to 0.06 ns either way (a
+# fourth pass took it from +0.153 to +0.211 ns), so the passes stop 0.032 ns
+# inside the bound rather than chase 0.150 ns.
+export BALANCE_TARGET         = 0.160
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/clock_balance.tcl
 endif
 export BALANCE_RCX_RULES      = $(PLATFORM_DIR)/rcx_patterns.rules
