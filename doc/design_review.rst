@@ -945,13 +945,18 @@ from section 12, give the faults, the review's findings and their fixes.
        timing is carried only when the detector is locked, within 4 chips
        and with the first path's lead kept, and it is applied to the
        switch symbol itself (specification 2.8 and 2.9).
-     - COVER41
+     - Bench runs noise +then=steps (five frames of the failing case and
+       eight drawn two-chip frames), resets +then=halfchip and config
+       +then=singlefast (Verification plan, section 10). Model probes
+       (run record SFD loop repair, section 2).
    * - 42
      - The assertion a_arm_first stopped a simulation at a legal arming
        whose first boundary after the walk lay 495 or 496 chips ahead.
      - Medium
      - The bound is 496 chips, the most that an install can reach.
-     - COVER42
+     - Bench run noise +then=steps: four armings whose first boundary
+       after the walk lies on the last chip of the word that leaves stage
+       D3, at steps 0, +8 and -8 (Verification plan, section 10).
    * - 43
      - 38 of the 1,479 frames were received with rx_timestamp two chips
        early (for example, two-chip pulses of 14 and 3 at -92.9 ppm, phase
