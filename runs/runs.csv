@@ -65,3 +65,6 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 64,repaired_layout.rst,route,,36503,6021225,,0.079,0.0,0.069,0,0,"run 5 at 0afba86 (word-pipeline gates, gate moved up the tree): clock report PASS, registers 0.139 ns, macro pins 0.125 ns at ss; flow figures"
 65,repaired_layout.rst,signoff,116369,36503,6021225,60.2,0.208,0.0,0.040,0,0,"run 6 at 48b5779: whole sign-off FAIL on the stale mutant row alone, 30 passed; cell power 36.201 mW, block 101.60 mW; mutants 26/30, 15/20; every own check passes; 49 min"
 66,repaired_layout.rst,signoff,116369,36503,6021225,60.2,0.208,0.0,0.040,0,0,"run 6 again at f1fce54 with the mutant row out of tb/pending: SIGNOFF PASS, 31 passed (frozen, levels, record N/A), --record; figures equal run 65; 46 min"
+67,sfd_loop_repair.rst,route,,36811,6021225,,0.402,0.0,0.072,0,0,"run 1 at e347a8a (five windows, count across opposing steps, locked carry), flow 8 threads: clock report FAIL at ss, register +0.244 ns, SRAM pin +0.247 ns (bound 0.192); sign-off --only slack,power,clocks,routing,electrical pass, cell power 36.66 mW"
+68,sfd_loop_repair.rst,route,,36811,6021225,,0.402,0.0,0.068,0,0,"run 6 at 03411d5 (balance: split loads, bufinv stand-ins, gate group moved up with a smaller gate, target 0.160 ns): clock report PASS, 0.157 ns registers, 0.152 ns SRAM pins at ss; runs 2 to 5 in the work tree, judged on the clock report"
+69,sfd_loop_repair.rst,signoff,122833,36811,6021225,60.6,0.402,0.0,0.068,0,0,"run 6 at 0c2b92d, whole sign-off --record: SIGNOFF PASS, 31 passed (frozen, levels, record N/A); cell power 36.696 mW, block 102.11 mW; mutants 26/30, 20/20; 62 min"
