@@ -135,6 +135,10 @@ flow built the same final DEF there as in the branch's build (sha1
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS edrx: 31 passed; not applicable: frozen, levels, record
 
+CI's script (.ci/run) ran from a fresh clone of commit 6fc078c with an
+empty HOME and build folder and passed every step in 40 min, with the
+same final DEF.
+
 The own checks of make signoff ran on the same layout and its hand-off
 netlist, and each passed: check-floorplan, layout-rules, clock-report,
 spare-report-placed, spare-report, pin-check, sram-slew, equiv (edrx.v in
