@@ -486,9 +486,9 @@ the highest degree (k + 7) down to 0.
 
 The decoder computes the syndromes S_j = r(a^j), j = 1..8, the error
 locator by Berlekamp-Massey, its roots by Chien search over the k + 8 sent
-positions and the values by Forney. A block fails when the locator degree
-exceeds 4 or when the number of roots among the sent positions differs
-from the degree, and it is then passed on uncorrected. Up to 4 symbol
+positions and the values by Forney. A block fails when the length L of the
+Berlekamp-Massey locator exceeds 4 or when the number of its roots among
+the sent positions differs from L, and it is then passed on uncorrected. Up to 4 symbol
 errors a block are corrected. The decoder is serial and corrects a block
 while the next one is received. Every byte of a block leaves at most 350
 cycles after the cycle in which the input word holding the block's last
