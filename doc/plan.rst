@@ -366,8 +366,29 @@ chip b(m + 1) - 1, is at the input pins. The six register stages are: west
 input register, bus stage, masked and weighted chip energies, symbol energy
 sum, compare and match (the marker), and the east output register. No
 stage waits on anything that varies from frame to frame. In the same cycle
-``rx_timestamp`` takes b(m + 1), the chip index of the first chip of the
-PHR, and holds it until the next marker.
+``rx_timestamp`` takes the chip index of the first chip of the PHR, from
+the first path of symbol m itself, and holds it until the next marker. For
+this the detector forms for every symbol the path sums and the zero sum
+
+    P(m, j) = sum of e(b(m) + q) over the chips with q = 16k + j and
+    abs(c(k)) = 1, for j from -2 to 2
+
+    Z(m) = sum of e(b(m) + q) over the chips with abs(c(q div 16)) = 0
+
+over the chips of the symbol with q below 496 (10 and 14 bits). With Pmax
+the largest of the five path sums, j1 is the first j from -2 upward with
+
+    256 x P(m, j) > FP_FRAC x Pmax   and   P(m, j) > Z(m) >>> 3
+
+or 0 when none qualifies, and the timestamp is b(m) + 496 + j1 (modulo
+2^24). Where symbol m ends at b'(n) of a new profile whose timing is not
+carried (Section 2.8), the timestamp is b'(n), so that it follows the
+first path of the profile that the frame uses. The window can lag the pulses by up to two chips at the marker, and
+a profile combined under a drift step that the frame does not match spreads
+the pulse over an extra bin and puts its first path a bin before it; the
+first path of the symbol itself has neither error. Z(m) >>> 3, about twice
+the mean sum of one offset at the zero positions, keeps noise from being
+taken for the first path. The data phase starts at b(m + 1) (Section 2.10).
 
 The frame uses the profile in effect at b(m + 1): its weights and drift step
 for the data phase, and its first path in FIRST_PATH, which always reads

@@ -43,6 +43,7 @@ LOOP_REACH = 2
 LOOP_MARGIN = 4
 LOCK_SYMBOLS = 3
 CARRY_LIMIT = 4
+PATH_REACH = 2
 
 # data rates: symbol length and burst length in chips
 RATE_850K = 1
@@ -301,6 +302,37 @@ def window_energies(energy, start, stop, weights, code_taps):
         for p in shifted:
             shifted[p] += signal_weight(q - p) * e
     return sig, noise, shifted
+
+
+def path_sums(energy, start, stop, code_taps):
+    """Chip sums of the last SFD symbol for its first path: paths[j] sums the
+    chips at offset j from the start of every code position with abs(c) = 1,
+    j = -2..2, and zero sums the chips of the zero code positions, both over
+    the chips of the symbol with offset q below 496."""
+    paths = {j: 0 for j in range(-PATH_REACH, PATH_REACH + 1)}
+    zero = 0
+    for a in range(start, min(stop, start + BINS)):
+        q = a - start
+        e = int(energy[a])
+        if not code_taps[q // 16]:
+            zero += e
+        for j in paths:
+            k, r = divmod(q - j, 16)
+            if r == 0 and 0 <= k < len(code_taps) and code_taps[k]:
+                paths[j] += e
+    return paths, zero
+
+
+def first_chip(start, paths, zero, frac):
+    """rx_timestamp of a match in the symbol that starts at chip start: the
+    first path of that symbol, 496 chips on. It is the first offset j whose
+    sum exceeds frac/256 of the largest and about twice the mean sum of a
+    zero code position (zero >> 3), or 0 when none does."""
+    top = max(paths.values())
+    for j in sorted(paths):
+        if 256 * paths[j] > frac * top and paths[j] > (zero >> 3):
+            return (start + BINS + j) % CHIP_MOD
+    return (start + BINS) % CHIP_MOD
 
 
 def loop_step(shifted):
@@ -784,6 +816,7 @@ class FrameRecord:
     block_ends: list = field(default_factory=list)
     demod: object = None
     sfd_trace: list = field(default_factory=list)
+    data_start: int = 0
 
 
 @dataclass
@@ -961,11 +994,13 @@ class Receiver:
             next_ref = ref
             next_m = m + 1
             switched = False
+            fresh_end = False
             if deferred is not None:
                 next_ref = deferred
                 next_m = next_ref.first_boundary_from(sym_start + SWITCH_CHIPS)
                 if not carried(ref, sym_stop - moved, next_ref, next_ref.boundary(next_m), locked):
                     sym_stop = next_ref.boundary(next_m)
+                    fresh_end = True
                 switched = True
                 deferred = None
             elif activation is not None and in_time <= sym_stop and activation < stop:
@@ -979,6 +1014,7 @@ class Receiver:
                     next_m = n
                     if not carried(ref, sym_stop - moved, fresh, fresh.boundary(n), locked):
                         sym_stop = fresh.boundary(n)
+                        fresh_end = True
                     switched = True
                 else:
                     # too late for this symbol: it ends on the old grid and
@@ -1011,7 +1047,15 @@ class Receiver:
                 match_chip = sym_stop - 1
                 leave(match_chip, "match")
                 self._log_groups(results, match_chip)
-                return FrameRecord(match_chip, sym_stop, next_ref, sfd_trace=detector.trace)
+                # rx_timestamp: the first path of the last SFD symbol, one
+                # symbol on, or the new grid's boundary where the symbol ends
+                # on it; the data phase starts at the symbol's end
+                paths, zero = path_sums(self.energy, sym_start, sym_stop, taps)
+                stamp = first_chip(sym_start, paths, zero, cfg.fp_frac)
+                if fresh_end:
+                    stamp = sym_stop % CHIP_MOD
+                return FrameRecord(match_chip, stamp, next_ref, sfd_trace=detector.trace,
+                                   data_start=sym_stop)
             # the decisions known when the next symbol starts, which leave out
             # this one's: the lock of a switch that ends the next symbol
             locked = any(decisions[-LOCK_SYMBOLS:])
@@ -1067,7 +1111,7 @@ class Receiver:
         self.frames.append(frame)
         self.events.append(Event(EV_SFD, frame.timestamp % CHIP_MOD, chip=frame.match_chip))
         ref = frame.reference
-        demod = Demodulator(self.energy, frame.timestamp, ref.weights, ref.step, cfg.scr_seed)
+        demod = Demodulator(self.energy, frame.data_start, ref.weights, ref.step, cfg.scr_seed)
         frame.demod = demod
 
         phr_bits = []

@@ -588,7 +588,7 @@ def case_smoke():
     record = plain_case.runs[0].frames[1]
     plain = record.demod.trace
     ref = record.reference
-    alone = EarlyLateOnly(plain_case.segments[0].energy, record.timestamp, ref.weights, ref.step,
+    alone = EarlyLateOnly(plain_case.segments[0].energy, record.data_start, ref.weights, ref.step,
                           cfg.scr_seed)
     for i in range(len(plain)):
         alone.symbol(rx.RATE_850K if i < rx.PHR_SYMBOLS else rx.RATE_6M8)
@@ -1994,9 +1994,6 @@ LONE_ENERGY = 12.0
 LONE_NOISE = 0.3
 LONE_PREAMBLE = 96
 
-# A half-chip pulse without drift can be timed two chips early. The halfchip
-# and singlefast cases then expect the model's rx_sfd value.
-DRIFT_SLACK = 2
 
 
 @dataclass
@@ -2070,7 +2067,7 @@ SWITCH_SPAN = 11 * rx.BINS
 
 
 def case_halfchip():
-    case = lone_case("halfchip", HALFCHIP, salt=220, slack=DRIFT_SLACK)
+    case = lone_case("halfchip", HALFCHIP, salt=220)
 
     # every frame switches to group 2's profile near its SFD
     timing = rx.Timing(word_cycle=case.segments[0].word_cycle)
@@ -2261,7 +2258,7 @@ def case_steps():
 
 
 def case_singlefast():
-    return lone_case("singlefast", SINGLEFAST, dense=True, salt=260, slack=DRIFT_SLACK)
+    return lone_case("singlefast", SINGLEFAST, dense=True, salt=260)
 
 
 CASE_BUILDERS = {
