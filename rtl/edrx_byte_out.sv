@@ -10,7 +10,7 @@ module edrx_byte_out
 
   // marker
   input  logic                sfd_mark,
-  input  logic [CHIP_W-1:0]   sfd_bound,
+  input  logic [CHIP_W-1:0]   sfd_stamp,
 
   // decoded bytes and frame end
   input  logic                payload,
@@ -78,7 +78,7 @@ module edrx_byte_out
     end else begin
       rx_sfd <= sfd_mark;
       if (sfd_mark) begin
-        rx_timestamp <= sfd_bound;
+        rx_timestamp <= sfd_stamp;
       end
 
       if (term_pending) begin

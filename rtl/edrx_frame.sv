@@ -84,6 +84,7 @@ module edrx_frame
   logic                 sfd_mark;
   logic                 sfd_near;
   logic [CHIP_W-1:0]    sfd_bound;
+  logic [CHIP_W-1:0]    sfd_stamp;
   logic [15:0][WEIGHT_W-1:0] act_weight;
   logic [DRIFT_W-1:0]   act_drift;
   logic [BIN_W-1:0]     act_first;
@@ -206,6 +207,7 @@ module edrx_frame
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .code_mag     (cfg.code_mag),
+    .fp_frac      (cfg.fp_frac),
     .arm          (sfd_arm),
     .enable       (cfg_enable),
     .ref_load     (ref_load),
@@ -221,6 +223,7 @@ module edrx_frame
     .sfd_mark     (sfd_mark),
     .sfd_near     (sfd_near),
     .sfd_bound    (sfd_bound),
+    .sfd_stamp    (sfd_stamp),
     .act_weight   (act_weight),
     .act_drift    (act_drift),
     .act_first    (act_first)
@@ -292,7 +295,7 @@ module edrx_frame
     .clk          (clk),
     .rst_n        (rst_n),
     .sfd_mark     (sfd_mark),
-    .sfd_bound    (sfd_bound),
+    .sfd_stamp    (sfd_stamp),
     .payload      (payload),
     .byte_valid   (byte_valid),
     .byte_data    (byte_data),

@@ -9,6 +9,7 @@ module edrx_sfd
   input  logic                        rst_n,
   input  logic                        test_mode,
   input  logic [CODE_LEN-1:0]         code_mag,
+  input  logic [7:0]                  fp_frac,
   input  logic                        arm,
   input  logic                        enable,
 
@@ -30,6 +31,7 @@ module edrx_sfd
   output logic                        sfd_mark,
   output logic                        sfd_near,
   output logic [CHIP_W-1:0]           sfd_bound,
+  output logic [CHIP_W-1:0]           sfd_stamp,
   output logic [15:0][WEIGHT_W-1:0]   act_weight,
   output logic [DRIFT_W-1:0]          act_drift,
   output logic [BIN_W-1:0]            act_first
@@ -49,6 +51,9 @@ module edrx_sfd
   localparam logic [4:0]         SCALE_DIV    = 5'd25;
   localparam int                 CARRY_LIMIT  = 4;
   localparam logic [CHIP_W-1:0]  ARM_REACH    = CHIP_W'(NUM_BINS);
+  localparam int                 PATH_W       = 10;
+  localparam int                 ZERO_W       = 14;
+  localparam int                 ZWORD_W      = 8;
 
   // ==========================================================================
   // Boundary steppers
@@ -122,6 +127,8 @@ module edrx_sfd
   logic                 w3_stepped;
   logic                 w3_step_late;
   logic [CHIP_W-1:0]    closing_bound;
+  logic [CHIP_W-1:0]    closing_start;
+  logic                 closing_fresh;
 
   logic [CHIP_W-1:0]    w3_rem;
   logic [CHIP_W-1:0]    chip_step;
@@ -300,6 +307,8 @@ module edrx_sfd
       w3_start      <= w3_bound;
       w3_hold_end   <= w3_bound + SWITCH_CHIPS;
       closing_bound <= w3_bound;
+      closing_start <= w3_start;
+      closing_fresh <= switch_pending && !switch_carried;
     end
   end
 
@@ -441,6 +450,8 @@ module edrx_sfd
   logic [7:0][WEIGHT_W-1:0]   d1_late2;
   logic [7:0]                 d1_sig;
   logic [7:0]                 d1_partb;
+  logic [7:0][4:0]            d1_path;
+  logic [7:0]                 d1_zero;
   logic                       d1_bound;
   logic                       d1_close;
 
@@ -451,6 +462,8 @@ module edrx_sfd
   logic [7:0][WEIGHT_W-1:0]   chip_late2;
   logic [7:0]                 chip_sig;
   logic [7:0]                 chip_partb;
+  logic [7:0][4:0]            chip_path;
+  logic [7:0]                 chip_zero;
   logic [15:0][WEIGHT_W-1:0]  next_weight;
 
   assign next_weight = d2_switch ? ref_weight : act_weight;
@@ -495,6 +508,11 @@ module edrx_sfd
         chip_late[i]   = (code_mag[0] && (partb_pos != '0)) ? next_weight[partb_pos - 3'd1] : '0;
         chip_early2[i] = code_mag[0] ? next_weight[4'(partb_pos) + 4'd2] : '0;
         chip_late2[i]  = (code_mag[0] && (partb_pos >= 3'd2)) ? next_weight[partb_pos - 3'd2] : '0;
+        chip_zero[i]   = !code_mag[0];
+        chip_path[i]   = '0;
+        for (int j = 0; j <= 2; j++) begin
+          chip_path[i][j+2] = code_mag[0] && (partb_pos == 3'(j));
+        end
       end else begin
         chip_weight[i] = counted ? act_weight[phase_sum[3:0]] : '0;
         chip_sig[i]    = phase_sum[4] ? d2_sig1 : d2_sig0;
@@ -502,6 +520,13 @@ module edrx_sfd
         chip_late[i]   = (counted && sig_prev) ? act_weight[phase_prev[3:0]] : '0;
         chip_early2[i] = (counted && sig_next2) ? act_weight[phase_next2[3:0]] : '0;
         chip_late2[i]  = (counted && sig_prev2) ? act_weight[phase_prev2[3:0]] : '0;
+        chip_zero[i]   = counted && !chip_sig[i];
+        chip_path[i]   = '0;
+        for (int j = 0; j <= 2; j++) begin
+          chip_path[i][j+2] = counted && chip_sig[i] && (phase_sum[3:0] == 4'(j));
+        end
+        chip_path[i][0] = d2_count1 && d2_sig1 && (phase_sum == 5'd14);
+        chip_path[i][1] = d2_count1 && d2_sig1 && (phase_sum == 5'd15);
       end
     end
   end
@@ -524,6 +549,8 @@ module edrx_sfd
     d1_late2  <= chip_late2;
     d1_sig    <= chip_sig;
     d1_partb  <= chip_partb;
+    d1_path   <= chip_path;
+    d1_zero   <= chip_zero;
   end
 
   // Active profile
@@ -597,6 +624,11 @@ module edrx_sfd
   logic [7:0][8:0]          s3_late2;
   logic [7:0]               s3_sig;
   logic [7:0]               s3_partb;
+  logic [7:0][ENERGY_W-1:0] s3_zero;
+  logic [4:0][ENERGY_W-1:0] s3_path_a;
+  logic [4:0][ENERGY_W-1:0] s3_path_b;
+  logic [4:0][ENERGY_W-1:0] chip_path_a;
+  logic [4:0][ENERGY_W-1:0] chip_path_b;
   logic                     s3_valid;
   logic                     s3_bound;
   logic                     s3_close;
@@ -613,6 +645,23 @@ module edrx_sfd
     end
   end
 
+  // Path chips of one offset are 16 apart, so each part of a word holds at
+  // most one, and a plain OR selects it.
+  always_comb begin
+    chip_path_a = '0;
+    chip_path_b = '0;
+    for (int j = 0; j < 5; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (d1_path[i][j] && !d1_partb[i]) begin
+          chip_path_a[j] = chip_path_a[j] | bus_energy[ENERGY_W*i +: ENERGY_W];
+        end
+        if (d1_path[i][j] && d1_partb[i]) begin
+          chip_path_b[j] = chip_path_b[j] | bus_energy[ENERGY_W*i +: ENERGY_W];
+        end
+      end
+    end
+  end
+
   // Stage 3 loads with its bus word and stage 4 one cycle later. Outside a
   // word both hold, which is safe because their data is read only under
   // s3_valid and s4_valid.
@@ -626,6 +675,11 @@ module edrx_sfd
     end
     s3_sig   <= d1_sig;
     s3_partb <= d1_partb;
+    for (int i = 0; i < 8; i++) begin
+      s3_zero[i] <= d1_zero[i] ? bus_energy[ENERGY_W*i +: ENERGY_W] : '0;
+    end
+    s3_path_a <= chip_path_a;
+    s3_path_b <= chip_path_b;
   end
 
   // ==========================================================================
@@ -644,6 +698,10 @@ module edrx_sfd
   logic [WSUM_W-1:0]   s4_early2_b;
   logic [WSUM_W-1:0]   s4_late2_a;
   logic [WSUM_W-1:0]   s4_late2_b;
+  logic [4:0][ENERGY_W-1:0] s4_path_a;
+  logic [4:0][ENERGY_W-1:0] s4_path_b;
+  logic [ZWORD_W-1:0]  s4_zero_a;
+  logic [ZWORD_W-1:0]  s4_zero_b;
   logic                s4_valid;
   logic                s4_bound;
   logic                s4_close;
@@ -660,6 +718,8 @@ module edrx_sfd
   logic [WSUM_W-1:0]   word_early2_b;
   logic [WSUM_W-1:0]   word_late2_a;
   logic [WSUM_W-1:0]   word_late2_b;
+  logic [ZWORD_W-1:0]  word_zero_a;
+  logic [ZWORD_W-1:0]  word_zero_b;
 
   always_comb begin
     word_sig_a   = '0;
@@ -674,7 +734,14 @@ module edrx_sfd
     word_early2_b = '0;
     word_late2_a  = '0;
     word_late2_b  = '0;
+    word_zero_a   = '0;
+    word_zero_b   = '0;
     for (int i = 0; i < 8; i++) begin
+      if (s3_partb[i]) begin
+        word_zero_b = word_zero_b + ZWORD_W'(s3_zero[i]);
+      end else begin
+        word_zero_a = word_zero_a + ZWORD_W'(s3_zero[i]);
+      end
       if (s3_partb[i]) begin
         word_early_b  = word_early_b + WSUM_W'(s3_early[i]);
         word_late_b   = word_late_b + WSUM_W'(s3_late[i]);
@@ -735,6 +802,10 @@ module edrx_sfd
     s4_early2_b <= word_early2_b;
     s4_late2_a  <= word_late2_a;
     s4_late2_b  <= word_late2_b;
+    s4_path_a   <= s3_path_a;
+    s4_path_b   <= s3_path_b;
+    s4_zero_a   <= word_zero_a;
+    s4_zero_b   <= word_zero_b;
   end
 
   // ==========================================================================
@@ -763,6 +834,10 @@ module edrx_sfd
   logic                late_bit;
   logic                early2_bit;
   logic                late2_bit;
+  logic [4:0][PATH_W-1:0] acc_path;
+  logic [4:0][PATH_W-1:0] sym_path;
+  logic [ZERO_W-1:0]   acc_zero;
+  logic [ZERO_W-1:0]   sym_zero;
 
   assign sym_sig   = acc_sig + ESUM_W'(s4_sig_a);
   assign sym_noise = acc_noise + ESUM_W'(s4_noise_a);
@@ -777,6 +852,13 @@ module edrx_sfd
   assign late2_bit  = {1'b0, sym_late2} > threshold;
   assign sym_bit   = sig_bit || early_bit || late_bit || early2_bit || late2_bit;
   assign sfd_match = s4_close && sfd_near && arm && enable && sym_bit && preamble_clear;
+  assign sym_zero  = acc_zero + ZERO_W'(s4_zero_a);
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      sym_path[j] = acc_path[j] + PATH_W'(s4_path_a[j]);
+    end
+  end
 
   // Symbol sums
   logic acc_clk;
@@ -796,6 +878,10 @@ module edrx_sfd
       acc_late  <= ESUM_W'(s4_late_b);
       acc_early2 <= ESUM_W'(s4_early2_b);
       acc_late2  <= ESUM_W'(s4_late2_b);
+      acc_zero   <= ZERO_W'(s4_zero_b);
+      for (int j = 0; j < 5; j++) begin
+        acc_path[j] <= PATH_W'(s4_path_b[j]);
+      end
     end else begin
       acc_sig   <= sym_sig;
       acc_noise <= sym_noise;
@@ -803,8 +889,95 @@ module edrx_sfd
       acc_late  <= sym_late;
       acc_early2 <= sym_early2;
       acc_late2  <= sym_late2;
+      acc_zero   <= sym_zero;
+      acc_path   <= sym_path;
     end
   end
+
+  // ==========================================================================
+  // First path of the matching symbol
+  // ==========================================================================
+
+  // The stamp registers load at every close and are read only with the
+  // marker, so their clock gate follows s4_close rather than the deeper
+  // sfd_match. Index j holds the path at offset j - 2.
+  logic [4:0][PATH_W-1:0] stamp_path;
+  logic [PATH_W:0]      stamp_zero;
+  logic [PATH_W-1:0]    stamp_limit;
+  logic [PATH_W+7:0]    path_limit;
+  logic [CHIP_W-1:0]    stamp_base;
+  logic                 stamp_fresh;
+  logic [4:0][4:0]      path_ge;
+  logic [4:0]           path_top;
+  logic [PATH_W-1:0]    path_max;
+  logic [4:0]           path_ok;
+  logic signed [2:0]    path_offset;
+
+  // Largest path sum, from all pairs at once
+  always_comb begin
+    path_ge  = '0;
+    path_max = '0;
+    for (int j = 0; j < 5; j++) begin
+      for (int k = j + 1; k < 5; k++) begin
+        path_ge[j][k] = sym_path[j] >= sym_path[k];
+      end
+    end
+    for (int j = 0; j < 5; j++) begin
+      path_top[j] = 1'b1;
+      for (int k = 0; k < 5; k++) begin
+        if (k > j) begin
+          path_top[j] = path_top[j] && path_ge[j][k];
+        end
+        if (k < j) begin
+          path_top[j] = path_top[j] && !path_ge[k][j];
+        end
+      end
+      if (path_top[j]) begin
+        path_max = path_max | sym_path[j];
+      end
+    end
+  end
+
+  // A sum P passes when 256 P > FP_FRAC x Pmax, so the product's low byte
+  // never decides and is dropped.
+  assign path_limit = (PATH_W+8)'(fp_frac) * (PATH_W+8)'(path_max);
+
+  logic stamp_load;
+  logic stamp_clk;
+
+  assign stamp_load = s4_close;
+
+  edrx_clk_gate u_stamp_gate (
+    .clk       (clk),
+    .enable    (stamp_load),
+    .test_mode (test_mode),
+    .gclk      (stamp_clk)
+  );
+
+  // A symbol that closed on a new grid without carried timing is stamped
+  // with that grid's boundary.
+  always_ff @(posedge stamp_clk) begin
+    stamp_path  <= sym_path;
+    stamp_zero  <= (PATH_W+1)'(sym_zero >> 3);
+    stamp_limit <= PATH_W'(path_limit >> 8);
+    stamp_base  <= closing_fresh ? closing_bound : closing_start + CHIP_W'(NUM_BINS);
+    stamp_fresh <= closing_fresh;
+  end
+
+  // First qualifying offset, earliest first
+  always_comb begin
+    path_offset = '0;
+    for (int j = 0; j < 5; j++) begin
+      path_ok[j] = (stamp_path[j] > stamp_limit) && ({1'b0, stamp_path[j]} > stamp_zero);
+    end
+    for (int j = 4; j >= 0; j--) begin
+      if (path_ok[j] && !stamp_fresh) begin
+        path_offset = 3'(j - 2);
+      end
+    end
+  end
+
+  assign sfd_stamp = stamp_base + {{(CHIP_W-3){path_offset[2]}}, path_offset};
 
   logic                dec_load;
   logic                dec_clk;
@@ -1181,6 +1354,29 @@ module edrx_sfd
   // close and its install.
   a_move_kept: assert property (@(posedge clk) disable iff (!rst_n)
     ((move_late || move_early) && w3_track) |-> (w3_bound_ok || install_late));
+
+  // Each part of a word holds at most one chip of a path offset, which the
+  // OR select of stage 3 relies on.
+  logic [4:0][7:0] path_chips_a;
+  logic [4:0][7:0] path_chips_b;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      for (int i = 0; i < 8; i++) begin
+        path_chips_a[j][i] = d1_path[i][j] && !d1_partb[i];
+        path_chips_b[j][i] = d1_path[i][j] && d1_partb[i];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 5; j++) begin : g_path_check
+    a_path_once: assert property (@(posedge clk) disable iff (!rst_n)
+      bus_valid |-> $onehot0(path_chips_a[j]) && $onehot0(path_chips_b[j]));
+  end
+
+  // The marker reads the stamp of the symbol that it closes.
+  a_stamp_load: assert property (@(posedge clk) disable iff (!rst_n)
+    sfd_mark |-> $past(stamp_load));
 
   // A scale must be over before the next decision reads the averages.
   a_scale_done: assert property (@(posedge clk) disable iff (!rst_n)
