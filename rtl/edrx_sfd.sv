@@ -42,7 +42,6 @@ module edrx_sfd
   localparam int                 ESUM_W       = 17;
   localparam int                 AVG_W        = 18;
   localparam logic [CHIP_W-1:0]  SWITCH_CHIPS = CHIP_W'(248);
-  localparam logic [CHIP_W-1:0]  PERIOD_CHIPS = CHIP_W'(NUM_BINS - 1);
   localparam logic [4:0]         LEAD_CYCLES  = 5'd16;
   localparam logic [6:0]         SFD_HISTORY  = 7'b0101100;
   localparam int                 TOTAL_W      = 8;
@@ -51,6 +50,7 @@ module edrx_sfd
   localparam logic [4:0]         SCALE_DIV    = 5'd25;
   localparam int                 CARRY_LIMIT  = 4;
   localparam logic [CHIP_W-1:0]  ARM_REACH    = CHIP_W'(NUM_BINS);
+  localparam logic [CHIP_W-1:0]  SWITCH_REACH = CHIP_W'(NUM_BINS);
   localparam int                 PATH_W       = 10;
   localparam int                 ZERO_W       = 14;
   localparam int                 ZWORD_W      = 8;
@@ -1326,9 +1326,11 @@ module edrx_sfd
     install_arm |-> (walk_open ? (walk_ahead <= ARM_REACH) : (next_ahead <= ARM_REACH)));
 
   // A switch boundary is the first of the new grid 248 chips after the start
-  // of the symbol in progress, and it is still ahead of D3.
+  // of the symbol in progress, and it is still ahead of D3. The boundary
+  // before it can lie one chip short of that mark, and a symbol is up to 497
+  // chips long.
   a_switch_first: assert property (@(posedge clk) disable iff (!rst_n)
-    (install_now || install_late) |-> (walk_gap < PERIOD_CHIPS) && walk_open);
+    (install_now || install_late) |-> (walk_gap <= SWITCH_REACH) && walk_open);
 
   // The walk settles within the lead, unless a symbol has just closed and
   // moved its target on by one step, and a switch is deferred only in the
