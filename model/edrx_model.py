@@ -820,6 +820,17 @@ class FrameRecord:
 
 
 @dataclass
+class SwitchRecord:
+    """A new profile taking effect in the SFD: the start of the symbol in
+    progress, the new reference, its boundary b'(n) and whether the old
+    timing was carried."""
+    start: int
+    reference: Reference
+    symbol: int
+    carried: bool
+
+
+@dataclass
 class StateChange:
     """A change of state that SEARCH_STATS counts: SEARCH to SFD, or SFD to
     SEARCH on the timeout. chip is where the model places it, group_end the
@@ -901,6 +912,7 @@ class Receiver:
         self.sfd_timeouts = []
         self.sfd_stays = []
         self.late_hits = []
+        self.switches = []
 
     # -------------------------------------------------------------- session
     def run(self, start, stop, cfg, restart=None, stop_kind="end"):
@@ -1001,6 +1013,7 @@ class Receiver:
                 if not carried(ref, sym_stop - moved, next_ref, next_ref.boundary(next_m), locked):
                     sym_stop = next_ref.boundary(next_m)
                     fresh_end = True
+                self.switches.append(SwitchRecord(sym_start, next_ref, next_m, not fresh_end))
                 switched = True
                 deferred = None
             elif activation is not None and in_time <= sym_stop and activation < stop:
@@ -1015,6 +1028,7 @@ class Receiver:
                     if not carried(ref, sym_stop - moved, fresh, fresh.boundary(n), locked):
                         sym_stop = fresh.boundary(n)
                         fresh_end = True
+                    self.switches.append(SwitchRecord(sym_start, fresh, n, not fresh_end))
                     switched = True
                 else:
                     # too late for this symbol: it ends on the old grid and
