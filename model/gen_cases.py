@@ -2261,6 +2261,265 @@ def case_singlefast():
     return lone_case("singlefast", SINGLEFAST, dense=True, salt=260)
 
 
+# ============================================================================
+# Timestamps of two-chip pulses
+# ============================================================================
+
+@dataclass
+class Split:
+    """Frame whose every pulse puts big on the chip where it starts and small
+    on the next, lead + phase chips after its search starts. noise is "none",
+    "sparse" (1 on a chip with probability 1/20) or "comb" (1 to 3 on one
+    chip in three), and pattern is the step of the valid pattern at the
+    search's first word."""
+    frame: fg.Frame
+    lead: int
+    phase: float
+    big: int
+    small: int
+    seed: int = 1
+    noise: str = "none"
+    dense: bool = False
+    pattern: int = 0
+
+    def scale(self):
+        return 1.0 + self.frame.ppm * 1e-6
+
+    def chips(self):
+        return int(np.ceil(self.lead + self.phase + frame_chips(self.frame) * self.scale())) + 1
+
+    def render(self, length):
+        """Chip energies of the search, and the true chip of the first PHR
+        chip: the chip that holds the leading part of the pulse."""
+        pulses = fg.frame_pulses(self.frame)
+        energy = np.zeros(length, dtype=np.int64)
+        first = np.floor(self.lead + pulses.chips * self.scale() + self.phase).astype(np.int64)
+        np.add.at(energy, first, self.big)
+        np.add.at(energy, first + 1, self.small)
+        rng = np.random.default_rng(self.seed)
+        if self.noise == "sparse":
+            energy[rng.random(length) < 0.05] += 1
+        elif self.noise == "comb":
+            chips = np.arange(rng.integers(0, 3), length, 3)
+            energy[chips] += rng.integers(1, 4, size=len(chips))
+        truth = int(np.floor(self.lead + pulses.data_start * self.scale() + self.phase))
+        return np.clip(energy, 0, 31), truth
+
+
+def split_segment(case, splits, cfg, dense):
+    """One segment of split frames, each with its own search. Returns the
+    search starts."""
+    starts = [0]
+    for split in splits:
+        starts.append(after_gap(starts[-1] + split.chips()))
+    energy = np.zeros(starts[-1], dtype=np.int64)
+    index = len(case.segments)
+    for split, begin, stop in zip(splits, starts, starts[1:]):
+        energy[begin:stop], truth = split.render(stop - begin)
+        case.truths.append((index, begin + truth))
+        case.want(split.frame.payload)
+    case.segment = Segment(energy, dense=dense)
+    case.segments.append(case.segment)
+    case.word = 0
+
+    case.session(0, cfg)
+    for split, begin, stop in zip(splits, starts, starts[1:]):
+        case.phase = split.pattern
+        finish_frame(case, stop - TAIL)
+    return starts[:-1]
+
+
+def split_frame(ppm, preamble, salt):
+    return frame(5, 6, rx.RATE_6M8, preamble=preamble, salt=salt, taps=((0, 1.0),), ppm=ppm)
+
+
+# Equal pulses of 22 on bins 462 and 463 of the search grid without drift,
+# 126-symbol preambles 3,934 chips after the search, and one chip in twenty
+# carrying 1. Groups 2 and 3 take the -8 step, whose profile puts the first
+# path at bin 462 and the code phase at 463. Of seeds 1 to 199, these four
+# are the ones whose noise lets the SFD detector's window lag two chips at
+# the marker, where a timestamp taken at the symbol's end is two chips early.
+EQUAL_LEAD = 3934
+EQUAL_PREAMBLE = 126
+EQUAL_SEEDS = (17, 75, 78, 94)
+
+
+def equal_split(seed):
+    return Split(split_frame(0.0, EQUAL_PREAMBLE, 320 + seed), EQUAL_LEAD, 0.0, 22, 22,
+                 seed, "sparse", pattern=2)
+
+
+# Clean frames with drift, each paired with the profile that it takes (step,
+# code phase, first path, first three weights). A timestamp taken at the end
+# of the last SFD symbol puts each of them two chips before its first path.
+DRIFTING = ((Split(split_frame(-34.4, 116, 331), 32443, 0.17, 18, 9, dense=True), (-8, 202, 201, [5, 15, 6])),
+            (Split(split_frame(52.4, 116, 332), 29664, 0.856, 21, 6), (0, 403, 402, [9, 14, 3])),
+            (Split(split_frame(81.2, 116, 333), 19478, 0.106, 16, 6, dense=True), (0, 137, 136, [7, 11, 3])))
+
+# Two-chip pulses of random shape at random offsets, sub-chip phases, leads
+# and input rates over the steps' coverage, drawn from a fixed seed, with
+# noise of 1 to 3 on one chip in three. The second pulse is never the larger.
+# The case takes the first eight draws, and draws 67, 72, 88 and 152, four
+# of the 14 of the first 200 that a timestamp taken at the end of the last
+# SFD symbol puts two chips early.
+SPREAD_SEED = 41
+SPREAD_COUNT = 8
+SPREAD_PICKS = (67, 72, 88, 152)
+SPREAD_BIG = (12, 14, 18, 22)
+SPREAD_SMALL = (3, 6, 12, 22)
+
+
+def spread_splits(count):
+    rng = np.random.default_rng(SPREAD_SEED)
+    found = []
+    for i in range(count):
+        ppm = round(float(rng.uniform(-250.0, 125.0)), 1)
+        lead = int(rng.integers(0, 2 * rx.GROUP_CHIPS))
+        phase = round(float(rng.random()), 3)
+        big = SPREAD_BIG[rng.integers(len(SPREAD_BIG))]
+        small = min(SPREAD_SMALL[rng.integers(len(SPREAD_SMALL))], big)
+        seed = int(rng.integers(1, 1000))
+        dense = bool(rng.random() < 0.5)
+        f = split_frame(ppm, 116, 340 + i)
+        found.append(Split(f, lead, phase, big, small, seed, "comb", dense))
+    return found
+
+
+def case_stamps():
+    case = Case("stamps")
+    case.exact = True
+    cfg = config(5)
+    spread = spread_splits(max((SPREAD_COUNT,) + tuple(p + 1 for p in SPREAD_PICKS)))
+    spread = spread[:SPREAD_COUNT] + [spread[i] for i in SPREAD_PICKS]
+    equal = [equal_split(seed) for seed in EQUAL_SEEDS]
+    drifting = [split for split, _ in DRIFTING]
+    slow = equal + [s for s in drifting + spread if not s.dense]
+    fast = [s for s in drifting + spread if s.dense]
+
+    case.program(0, cfg)
+    slow_starts = split_segment(case, slow, cfg, dense=False)
+    case.idle(20)
+    case.cmd(OP_CORE_RESET, case.cycle, 0, 100)
+    case.idle(1100)
+    fast_starts = split_segment(case, fast, cfg, dense=True)
+
+    # the bound set, written inside a core reset
+    case.idle(20)
+    reset = case.cycle
+    case.cmd(OP_CORE_RESET, reset, 0, 100)
+    bound = bound_config()
+    for addr, value in bound.register_writes():
+        if (addr, value) not in cfg.register_writes():
+            case.write(reset + 30, addr, value)
+    case.idle(1100)
+    bound_frames, bound_starts = bound_segment(case)
+
+    case.solve()
+    received_as_sent(case, [s.frame for s in slow], segment=0)
+    received_as_sent(case, [s.frame for s in fast], segment=1)
+    received_as_sent(case, bound_frames, segment=2)
+    check_bound(case, 2, bound_starts)
+
+    # groups 2 and 3 of every equal split take the -8 step
+    minus = 8 | cfg.drift.index(-8)
+    for start, record in zip(slow_starts[:len(equal)], case.runs[0].frames):
+        for group in (2, 3):
+            info, _ = case.check_group(0, start + group * rx.GROUP_CHIPS)
+            if info >> 28 != minus or (info >> 16) & 0x1FF != 463:
+                raise RuntimeError(f"stamps: group {group} of the search at chip {start} "
+                                   f"does not take step -8 at phase 463")
+        ref = record.reference
+        if ref.step != -8 or ref.first != 462:
+            raise RuntimeError(f"stamps: the frame of the search at chip {start} is not timed by step -8")
+
+    # every drifting frame takes its own profile
+    records = {}
+    for splits, starts, run in ((slow, slow_starts, case.runs[0]), (fast, fast_starts, case.runs[1])):
+        for split, start, record in zip(splits, starts, run.frames):
+            records[id(split)] = record
+    for split, profile in DRIFTING:
+        ref = records[id(split)].reference
+        taken = (ref.step, ref.result.phase, ref.first, list(ref.weights[:3]))
+        if taken != profile:
+            raise RuntimeError(f"stamps: the frame at {split.frame.ppm} ppm takes the profile {taken}")
+
+    # exact timestamps
+    for index, run in enumerate(case.runs):
+        for record in run.frames:
+            read_after(case, record.end_chip, rx.REG_TIMESTAMP, record.timestamp, delay=600,
+                       segment=index)
+    case.end(case.cycle + 1000)
+    return case
+
+
+# ============================================================================
+# Switch to a grid half a symbol away
+# ============================================================================
+
+# Noise of mean 1 at ratio 1.0 detects in every group, so the detector is
+# armed on noise and refreshed by every group. A preamble from group 2 of its
+# search gives group 2 a grid about half a symbol from the noise grid. Its
+# refresh takes effect in the symbol in progress ending at b'(n), and b'(n -
+# 1) lies one chip before the symbol's start plus 248, so the symbol is 743
+# or 744 chips long. The frames are (ppm, step, noise seed, lead); step +12
+# makes b'(42) - b'(41) 497 chips. The leads and seeds come from a scan of
+# the model, because the loop of the noise grid moves with the preamble.
+BOUND_FRAMES = ((0.0, 0, 1, 32195), (0.0, 0, 10, 32054),
+                (189.0, 12, 10, 32052), (189.0, 12, 13, 31860))
+BOUND_STEPS = (-16, -8, 0, 12, 16, 24, -24)
+BOUND_PREAMBLE = 48
+BOUND_CHIPS = 5 * rx.GROUP_CHIPS
+
+
+def bound_config():
+    return config(5, det_ratio=0x10, sfd_timeout=255, drift=BOUND_STEPS)
+
+
+def bound_segment(case):
+    """The bound frames in a segment of their own at one word a cycle,
+    each with a search and noise of its own."""
+    cfg = bound_config()
+    frames = [frame(5, 6, rx.RATE_6M8, preamble=BOUND_PREAMBLE, salt=410 + i, taps=((0, 12.0),), ppm=ppm)
+              for i, (ppm, _, _, _) in enumerate(BOUND_FRAMES)]
+    starts = [0]
+    for f, (_, _, _, lead) in zip(frames, BOUND_FRAMES):
+        starts.append(after_gap(starts[-1] + lead + frame_chips(f) + 2))
+    energy = np.zeros(starts[-1], dtype=np.int64)
+    index = len(case.segments)
+    for f, (_, _, seed, lead), begin, stop in zip(frames, BOUND_FRAMES, starts, starts[1:]):
+        air = fg.Air(BOUND_CHIPS, 1.0)
+        truth, _, _ = air.place(f, float(lead))
+        energy[begin:stop] = air.render(np.random.default_rng(seed))[:stop - begin]
+        case.truths.append((index, begin + truth))
+        case.want(f.payload)
+    case.segment = Segment(energy, dense=True)
+    case.segments.append(case.segment)
+    case.word = 0
+
+    case.session(0, cfg)
+    for begin, stop in zip(starts, starts[1:]):
+        finish_frame(case, stop - TAIL)
+    return frames, starts[:-1]
+
+
+def check_bound(case, index, starts):
+    """Group 2's refresh ends the symbol in progress at b'(n), one chip more
+    than a symbol after start + 248, at every corner."""
+    for runs in case.corners:
+        for (ppm, step, _, _), begin in zip(BOUND_FRAMES, starts):
+            found = [s for s in runs[index].switches if s.reference.result.start == begin + 2 * rx.GROUP_CHIPS]
+            if not found:
+                raise RuntimeError(f"{case.name}: group 2 of the search at chip {begin} takes no effect")
+            switch = found[0]
+            ref = switch.reference
+            before = ref.boundary(switch.symbol - 1)
+            spacing = ref.boundary(switch.symbol) - before
+            if (ref.step != step or switch.carried or before != switch.start + rx.SWITCH_CHIPS - 1
+                    or spacing != rx.BINS + (step > 0)):
+                raise RuntimeError(f"{case.name}: the refresh of the search at chip {begin} does not end "
+                                   f"the symbol {rx.BINS + (step > 0)} chips after start + 247")
+
+
 CASE_BUILDERS = {
     "smoke": case_smoke,
     "workload": case_workload,
@@ -2284,6 +2543,7 @@ CASE_BUILDERS = {
     "singlepath": case_singlepath,
     "singlefast": case_singlefast,
     "steps": case_steps,
+    "stamps": case_stamps,
 }
 
 
