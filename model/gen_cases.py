@@ -237,6 +237,7 @@ class Case:
         self.corners = [runs for _, runs in outcomes]
         self.expected = outcomes[1][0]
         self.settle_timestamps()
+        self.mark_sfd_ends()
         self.check_intent()
         return self.runs
 
@@ -401,6 +402,19 @@ class Case:
                 found += 1
             expected.append(word)
         self.expected = expected
+
+    def mark_sfd_ends(self):
+        """Put the chip after the last SFD chip, b(m + 1), into bits 47:24 of
+        every rx_sfd event, from which the testbench measures the marker's
+        latency. It must be the same at every corner."""
+        ends = [[f.match_chip + 1 for r in runs for f in r.frames] for runs in self.corners]
+        if any(e != ends[0] for e in ends):
+            raise RuntimeError(f"{self.name}: the end of an SFD depends on latency")
+        found = 0
+        for i, word in enumerate(self.expected):
+            if word >> 60 == rx.EV_SFD:
+                self.expected[i] = word | ((ends[0][found] % rx.CHIP_MOD) << 24)
+                found += 1
 
     # ---------------------------------------------------------------- output
     def write_files(self, folder):
