@@ -1401,3 +1401,108 @@ figures are unchanged (search_cycles 179, sfd_latency_min and
 sfd_latency_max 6, sample_msps 499.22). The bench time stays above the
 40 s guide, as in Section 10.2. The sign-off's gate-level check was not
 run on the new reads.
+
+10.5 First-path timestamp and switch bound
+------------------------------------------
+
+``rx_timestamp`` is taken from the first path of the last SFD symbol, and a
+switch to a new grid may end the symbol in progress at b'(n), up to 496
+chips after the mark 248 chips past the symbol's start (specification,
+Sections 2.8 and 2.9). The new case stamps holds frames for both and is
+played after the workload case. Because the timestamp no longer marks the
+end of the SFD, every rx_sfd event now also carries b(m + 1) from the
+model, from which the testbench measures the marker's latency, and the
+throughput figure is taken from the first case of a run alone. The vectors'
+README (sections 4 and 6) describes the case and the event field.
+
+The frames of the stamps case are listed below with what the design gave
+before the mend. Each was also played alone, in a copy of the case kept
+outside the repository that holds that frame only, because a run stops at
+its first failure.
+
+=======================================  ==========  ================================================
+Frames                                   Rate        Before the mend
+=======================================  ==========  ================================================
+Four without drift, 22 on bins 462 and   3 in 5      Each timed two chips early ("rx_timestamp
+463, noise seeds 17, 75, 78 and 94                   0x0112fc, expected 0x0112fe within one chip")
+-34.4 ppm, pulses of 18 and 9            1 a cycle   0x016ef7 against 0x016ef9
++52.4 ppm, pulses of 21 and 6            3 in 5      0x016422 against 0x016424
++81.2 ppm, pulses of 16 and 6            1 a cycle   0x013c59 against 0x013c5b
+Draws 67, 72, 88 and 152 of seed 41      2 at each   Each timed two chips early
+Draws 0 to 7 of seed 41                  4 at each   Draws 0 and 5 one chip early, so the exact
+                                                     TIMESTAMP read fails, the other six pass
+Four armed on noise, refreshed by group  1 a cycle   a_switch_first stops the run
+2 with b'(n) 496 or 497 chips after
+b'(n - 1)
+=======================================  ==========  ================================================
+
+The frames were found with copies of the model of commit a3b8259 and of
+its parent. Of 199 noise seeds for the frames without drift, the parent
+placed nine two chips early, each timed by a profile of the -8 step with
+code phase 463 and first path 462 as reported, and the mended model placed all
+199 on the true chip. The case takes the first four of the nine. The
+drifting frames were placed by a scan of lead and sub-chip phase, and each
+takes the reported profile (step, code phase and first path, and for the
+first the weights 5, 15 and 6). Their absolute chip positions differ from
+those reported. Of the first 200 draws of seed 41 played alone, the parent
+placed 14 two chips early and the mended model none more than one chip off.
+The four picks are two of the 14 at each rate.
+
+The switch frames need a refresh that ends the symbol at b'(n) with
+b'(n - 1) one chip before the symbol's start plus 248. That happens only
+when the new grid lies about half a symbol from the old one, so the
+detector is armed on noise at DET_RATIO 0x10, which every noise group
+passes, and group 2 holds the preamble. The refresh falls on b'(41) or
+b'(42) of the new grid at one word a cycle. The +8 step gives a symbol of
+497 chips only at symbols 12, 28 and 44, so DRIFT_3 is set to +12, which
+gives one at symbol 42. The loop of the noise grid follows the preamble, so
+the leads and noise seeds were found by a scan of the model, and the
+generator fails unless every latency corner reaches the geometry. The RTL
+before the mend stopped on a_switch_first at each of the four, in a run of
+its own. That assertion required walk_gap, b'(n) less the symbol's start
+plus 248, to stay below 495, and these installs give 495 and 496.
+
+The results are listed below. Before the mend is the RTL of commit a3b8259,
+after it the merge of commits 3ac5aeb and dc1ecbc.
+
+=================================  ===================================================  ===========
+Check                              Before the mend                                      After
+=================================  ===================================================  ===========
+Generator, stamps, with the        "stamps: model places the PHR at 70396, true         Pass
+parent's model                     70398"
+Run workload, then stamps          "event 0: rx_timestamp 0x0112fc, expected            Pass
+                                   0x0112fe within one chip"
+The switch frames in a run of      a_switch_first fails                                 Pass
+their own
+Run resets, then halfchip          "event 21: rx_timestamp 0x03eff7, expected           Pass
+                                   0x03eff9 within one chip"
+Run enable, then singlepath        TIMESTAMP 0x0000c3af, expected 0x0000c3b0            Pass
+Run config, then singlefast        TIMESTAMP 0x0002ee1b, expected 0x0002ee1a            Pass
+Each new frame in a case alone     As the table above gives                             Pass, 23
+``make model-check``               -                                                    Pass
+Sign-off's design and bench        -                                                    Pass, 12
+checks                                                                                  runs
+=================================  ===================================================  ===========
+
+With the mended RTL and the latency still measured from the word holding
+chip rx_timestamp - 1, the drift run failed ("rx_sfd came 4 cycles after the
+word holding chip 0x033728, not 6"), as did the stamps case, and the regs
+run failed until its 8-chip shift of the expected timestamps was applied to
+the new field as well. These are the failures on bad input of the changed
+latency check.
+
+The halfchip and singlefast cases hold every timestamp to one chip of the
+true chip, their six frames that needed two chips among them (halfchip
+frames 4 to 7, singlefast frames 9 and 10). The figures are unchanged:
+search_cycles 179, sfd_latency_min and sfd_latency_max 6, and sample_msps
+499.22. The workload run takes 6.0 s with the stamps case against 1.2 s
+without it. The twelve runs took 41 s in all and the sign-off's bench check
+46 s, above its 40 s guide as before.
+
+Weaknesses remain. The switch frames rest on the model's loop, so a change
+of the model can move them off the geometry, which the generator then
+reports. DRIFT_3 is not the reset value. Of the 23 frames, the first eight
+draws show the fault only at the exact TIMESTAMP read or not at all. The
+latency reference assumes that b(m + 1) is the same at every latency
+corner, which the generator checks for every case. Coverage, mutants and
+the gate-level check were not run on the new case.
