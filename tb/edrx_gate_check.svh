@@ -6,7 +6,7 @@
   // Gates and their pins
   // ==========================================================================
 
-  localparam int NUM_GATES   = 40;
+  localparam int NUM_GATES   = 41;
   localparam int GATE_B      = 1;
   localparam int GATE_CONFIG = 13;
 
@@ -50,7 +50,8 @@
     "u_frame.u_sfd.u_sum_gate",
     "u_frame.u_sfd.u_acc_gate",
     "u_frame.u_sfd.u_dec_gate",
-    "u_frame.u_sfd.u_avg_gate"
+    "u_frame.u_sfd.u_avg_gate",
+    "u_frame.u_sfd.u_stamp_gate"
   };
 
   logic [NUM_GATES-1:0] gate_clk;
@@ -180,6 +181,9 @@
   assign gate_clk[39]    = dut.\u_frame.u_sfd.u_avg_gate.u_cell .CLK;
   assign gate_enable[39] = dut.\u_frame.u_sfd.u_avg_gate.u_cell .GATE;
   assign gate_out[39]    = dut.\u_frame.u_sfd.u_avg_gate.u_cell .GCLK;
+  assign gate_clk[40]    = dut.\u_frame.u_sfd.u_stamp_gate.u_cell .CLK;
+  assign gate_enable[40] = dut.\u_frame.u_sfd.u_stamp_gate.u_cell .GATE;
+  assign gate_out[40]    = dut.\u_frame.u_sfd.u_stamp_gate.u_cell .GCLK;
 `else
   assign gate_clk[0]     = dut.u_search.g_group[0].u_clk_gate.u_cell.CLK;
   assign gate_enable[0]  = dut.u_search.g_group[0].u_clk_gate.u_cell.GATE;
@@ -301,6 +305,9 @@
   assign gate_clk[39]    = dut.u_frame.u_sfd.u_avg_gate.u_cell.CLK;
   assign gate_enable[39] = dut.u_frame.u_sfd.u_avg_gate.u_cell.GATE;
   assign gate_out[39]    = dut.u_frame.u_sfd.u_avg_gate.u_cell.GCLK;
+  assign gate_clk[40]    = dut.u_frame.u_sfd.u_stamp_gate.u_cell.CLK;
+  assign gate_enable[40] = dut.u_frame.u_sfd.u_stamp_gate.u_cell.GATE;
+  assign gate_out[40]    = dut.u_frame.u_sfd.u_stamp_gate.u_cell.GCLK;
 `endif
 
   // ==========================================================================
