@@ -13,11 +13,13 @@
 # pin, and a size stays only if it brings the latest sinks earlier. Where
 # no size helps, a late SRAM clock pin may have its gate moved up the tree,
 # a late group of gated registers may have its gate moved up with a smaller
-# gate, and a buffer of the largest size whose load slows its edge may have
-# its load split with a second buffer. A sink that none of these helps is
-# set aside, and the rounds go on with the next latest one. Only resized
-# and added cells and moved gates move; their nets are routed again. The
-# trunk pin access repair runs after it.
+# gate, a buffer of one load in a balancing chain above a late branch may
+# be taken out, and a buffer of the largest size whose load slows its edge
+# may have its load split with a second buffer. A sink that none of these
+# helps is set aside, and the rounds go on with the next latest one. A gate
+# move or a chain buffer taken out ends the pass. Only resized and added
+# cells and moved gates move; their nets are routed again. The trunk pin
+# access repair runs after it.
 
 source $::env(PRE_DETAIL_ROUTE_TCL)
 
@@ -26,7 +28,7 @@ set ::balance_period [get_property [get_clocks clk] period]
 set ::balance_target $::env(BALANCE_TARGET)
 set ::balance_floor  [expr {-$::balance_target}]
 set ::balance_rounds 30
-set ::balance_passes 4
+set ::balance_passes 6
 
 # The extraction reaches the timer through a SPEF, as in the final report.
 proc ::extract_routed {} {
@@ -290,8 +292,9 @@ proc ::move_gate {gate net why} {
 # is about 0.26 to 0.29 ns, more than such a group lies late (a combiner's
 # group lay at +0.07 to +0.17 ns), so the move is tried with each smaller
 # gate size too, whose slower edge gives some of it back, and the move and
-# size that bring the group nearest the mean stay.
-set ::register_gate_reach 100.0
+# size that bring the group nearest the mean stay. The configuration copy's
+# gate stood 100.2 um from the buffer above it, hence 150 um.
+set ::register_gate_reach 150.0
 
 proc ::advance_register_gate {walk mean worst_offset} {
     foreach step $walk {
@@ -342,7 +345,9 @@ proc ::advance_register_gate {walk mean worst_offset} {
 # from the same net, so that each output carries about half the wire and
 # the input net gains one pin. A second buffer at the far half's centre was
 # tried: its input wire of 500 um slowed the stage above, and the latest
-# register went from +0.22 to +0.35 ns.
+# register went from +0.22 to +0.35 ns. With two loads the far one keeps
+# its whole wire on the twin, so a split needs two loads a half (an SRAM
+# gate 470 um from a buf_16 went from +0.19 to +0.26 ns when split off).
 set ::split_slew 0.18
 
 proc ::output_slew {inst} {
@@ -389,7 +394,7 @@ proc ::split_driver {walk} {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+    if {[llength $loads] < 4 || [llength [$net getBTerms]]} {
         return {}
     }
 
@@ -437,6 +442,73 @@ proc ::split_driver {walk} {
     utl::info FLW 999 [format "%s (%s, %.3f ns edge): %d of its %d loads now driven by %s" \
         [$chosen getName] [[$chosen getMaster] getName] $chosen_slew [llength $moved] [llength $loads] [$twin getName]]
     return [list $twin [list $net $twin_net [$input getNet]]]
+}
+
+# The tree step delays a branch that its estimate finds early with chains
+# of buffers that drive one load each, standing together (clkbuf_1 and
+# clkbuf_2 of about 0.19 ns). Routed, such a branch can lie late as a whole:
+# an SRAM gate 470 um from its buffer, with the registers beside that
+# buffer, came out +0.19 to +0.28 ns after the mean under a chain of three.
+# A buffer of the walk that drives a single load then leaves the chain, its
+# load taking its input net, where the branch stays above the floor and
+# comes nearer the mean.
+proc ::bypass_stage {walk mean worst_offset} {
+    set best ""
+    set best_score [lindex [::branch_score [lindex $walk 0 1] $mean] 0]
+    foreach step $walk {
+        lassign $step inst pins
+        if {[$inst isDoNotTouch]} continue
+        if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf)_\d+$} [[$inst getMaster] getName]]} continue
+        set input ""
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$input eq "" || $output eq ""} continue
+        set net [$output getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+        set load [lindex $loads 0]
+        set kept [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        $load disconnect
+        $load connect [$input getNet]
+        lassign [::branch_score $pins $mean] score late early
+        $load disconnect
+        $load connect $net
+        [$load getInst] setDoNotTouch $kept
+        if {$early >= $::balance_floor && $score < $best_score && $late < $worst_offset} {
+            set best [list $inst $input $net $load $late $early]
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        return {}
+    }
+    lassign $best inst input net load late early
+    set upper [$input getNet]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set kept [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
+    $load disconnect
+    $load connect $upper
+    [$load getInst] setDoNotTouch $kept
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    utl::info FLW 989 [format "%s (%s) taken out of its chain: its branch now %+.3f to %+.3f ns from the mean" \
+        $name $master $early $late]
+    return [list $upper]
 }
 
 # ---------------------------------------------------------------- branches
@@ -490,10 +562,12 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
 
         # A larger buffer loads the stage above it, which delays the other
         # branches there, so a size stays only if the latest of the registers
-        # near the top of the spread comes earlier too.
+        # near the top of the spread comes earlier too. Sinks set aside are
+        # not watched: one of them later than the worst sink would refuse
+        # every size for the rest of the pass.
         set watched {}
         dict for {pin arrival} [dict merge $arrivals $macro_arrivals] {
-            if {$arrival - $mean > $worst_offset - 0.1} {
+            if {$arrival - $mean > $worst_offset - 0.1 && ![dict exists $stuck $pin]} {
                 lappend watched $pin
             }
         }
@@ -525,6 +599,11 @@ for {set pass 1} {$pass <= $::balance_passes && $latest > $::balance_target} {in
             if {[llength $moved_gate]} {
                 lappend added [lindex $moved_gate 0]
                 lappend advanced_nets {*}[lindex $moved_gate 1]
+                break
+            }
+            set bypassed [::bypass_stage [lmap step $walk {if {[lsearch -exact $resized [lindex $step 0]] >= 0 || [lsearch -exact $added [lindex $step 0]] >= 0} continue; set step}] $mean $worst_offset]
+            if {[llength $bypassed]} {
+                lappend advanced_nets {*}$bypassed
                 break
             }
             # A split shows its effect only once routed, so its branch is
