@@ -964,9 +964,10 @@ from section 12, give the faults, the review's findings and their fixes.
        0.25 puts the first path on the leading chip of a split pulse, and
        the window can still be a chip off at the marker.
      - High
-     - Not fixed. A timestamp moved by the shift of the last SFD symbol's
-       largest energy cut the misses from 36 to 8 in a trial, but added
-       misses on weak early paths. The miss is listed in the README.
+     - Fixed by the first-path timestamp of section 14 (row 48). A
+       timestamp moved by the shift of the last SFD symbol's largest energy
+       had cut the misses from 36 to 8 in a trial, but added misses on weak
+       early paths.
      - Listed. Model probes (run record SFD loop repair).
    * - 44
      - On 1,024-symbol preambles the loop hunts: at -120 ppm a single path
@@ -999,4 +1000,81 @@ from section 12, give the faults, the review's findings and their fixes.
        for NUM_HYP of 3 and 4 only (specification 2.9).
      - Low
      - Not changed. The build uses NUM_HYP = 4. Listed in the README.
+     - Listed.
+
+14. Review of the first-path timestamp repair
+=============================================
+
+Clean frames were still timed two chips early at the ports, and a switch
+assertion stopped a simulation on legal input. The timestamp was then
+taken from the first path of the last SFD symbol (specification 2.9), and
+the change was reviewed with the reference model on 2,786 frames (run
+record SFD timestamp repair, section 2). The rows below give the faults
+and what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 48
+     - A clean frame without drift, pulses of 22 on two chips, whose later
+       groups won the -8 step (code phase 463, first path 462), was
+       stamped 0x011514 for a PHR at 0x011516. Frames drifting by -34.4,
+       +52.4 and +81.2 ppm were stamped two chips early too, about one
+       clean frame in 30 at random drift. The stamp was the window's end
+       b(m + 1), which lags a split pulse by up to two chips, plus a first
+       path a bin early in a profile combined under the wrong step.
+     - High
+     - The stamp is b(m) + 496 + j1, j1 the first offset from -2 to 2 of
+       the last SFD symbol whose chip sum exceeds FP_FRAC of the largest
+       and Z(m) >> 3, or b'(n) where that symbol ends on a new grid whose
+       timing is not carried (specification 2.9). Row 43 is closed by it.
+     - Bench run workload +then=stamps (four frames of the failing kind,
+       the three drifting frames, twelve drawn two-chip frames), halfchip,
+       singlefast and singlepath held to one chip (Verification plan,
+       section 10.5).
+   * - 49
+     - a_switch_first stopped the simulation at a legal switch: a refresh
+       whose b'(n - 1) lay one chip before the symbol's start plus 248
+       gave walk_gap 495 or 496, against a bound below 495.
+     - Medium
+     - The bound is 496 chips, the walk's reach. The other distance bounds
+       of the SFD detector (a_arm_first, the walk's lead and count, the
+       close window of w3_rem, the carry limit) were checked against the
+       longest symbol of 497 chips and hold.
+     - Bench run workload +then=stamps, four switches with spacings of 496
+       and 497 chips (Verification plan, section 10.5).
+   * - 50
+     - A weak first path can fall below FP_FRAC of the largest sum in the
+       single SFD symbol: of 300 frames with a first path of 4 to 6 ahead
+       of a path of 12, one (4, mean noise 1.0, -145 ppm) was stamped at
+       the strong path, 3 chips late, where the profile had found the weak
+       one.
+     - Low
+     - Not changed. Clean frames, whose first path is their strongest,
+       are not affected. Listed in the README.
+     - Listed. Model probes (run record SFD timestamp repair).
+   * - 51
+     - A frame whose last SFD symbol ends on a new grid whose timing is
+       not carried is stamped with that grid's boundary b'(n), which keeps
+       the errors of a profile's first path. No such frame was mistimed in
+       the probes (300 frames with a profile active in the SFD).
+     - Low
+     - Not changed: the frame uses the new profile, whose first path the
+       symbol's own sums do not reach when it moved by more than two
+       chips. Listed in the README.
+     - Bench run firstpath +then=switch (frames switched at the end of the
+       SFD).
+   * - 52
+     - P(m, -2) and P(m, -1) leave out code position 0, whose early chips
+       belong to the previous symbol, so with c(0) nonzero the early sums
+       hold one pulse fewer than the others.
+     - Low
+     - Not changed. The bias is 1/16 of a sum at most and no probe frame
+       was stamped late by it.
      - Listed.

@@ -1006,9 +1006,9 @@ Gate                                      Flip-flops  Enable                    
 ========================================  ==========  ===================================  =====
 u_search.u_window_gate                    544         ``seq_state`` is PASS                2.2%
 u_search.g_hyp[h].u_combine.u_clk_gate    4 x 123     ``seq_state`` is PASS                2.2%
-u_status_sync.u_held_gate                 151         ``send`` (report and taken equal)    12%
+u_status_sync.u_held_gate                 183         ``send`` (report and taken equal)    12%
 u_cfg_sync.u_cfg_gate                     133         ``capture`` (request, core idle)     0.01%
-u_frame.u_sfd.u_act_gate                  79          ``bus_valid`` and ``d2_switch``      0.01%
+u_frame.u_sfd.u_act_gate                  92          ``bus_valid`` and ``d2_switch``      0.01%
 ========================================  ==========  ===================================  =====
 
 The segment windows and the combiners shift and add in every cycle, but
@@ -1023,24 +1023,27 @@ enable of their own, which becomes the gate's. The west input registers
 stay ungated, because their enable would be a port, and the SFD marker path
 keeps its six stages.
 
-The SFD detector's word pipeline has five gates of its own, listed below
-with their duty in the workload run. Every enable is a register or a gate
+The SFD detector's word pipeline has six gates of its own, listed below
+with their duty in the workload run and their flip-flops in the
+synthesized netlist. Every enable is a register or a gate
 behind registers (``bus_valid`` from the input stage, ``arm`` from the
 controller).
 
 ========================================  ==========  ===================================  =====
 Gate                                      Flip-flops  Enable                               Duty
 ========================================  ==========  ===================================  =====
-u_frame.u_sfd.u_word_gate                 363         ``bus_valid``                        57%
-u_frame.u_sfd.u_sum_gate                  96          ``s3_valid``                         57%
-u_frame.u_sfd.u_dec_gate                  71          ``s4_close`` and ``arm``             0.28%
-u_frame.u_sfd.u_acc_gate                  68          ``s4_valid``                         57%
+u_frame.u_sfd.u_word_gate                 710         ``bus_valid``                        57%
+u_frame.u_sfd.u_sum_gate                  210         ``s3_valid``                         57%
+u_frame.u_sfd.u_dec_gate                  105         ``s4_close`` and ``arm``             0.28%
+u_frame.u_sfd.u_acc_gate                  166         ``s4_valid``                         57%
 u_frame.u_sfd.u_avg_gate                  34          ``dec_valid`` or ``scale_done``      0.28%
+u_frame.u_sfd.u_stamp_gate                96          ``s4_close``                         0.28%
 ========================================  ==========  ===================================  =====
 
 The word gate clocks stages D2, D1 and 3, the sum gate stage 4, the
-decision gate the decision registers, and the other two the symbol sums
-and the running averages. D2, D1, the symbol sums and the averages already
+decision gate the decision registers, the acc and avg gates the symbol sums
+and the running averages, and the stamp gate the path sums, limit and base
+that the marker's timestamp reads (Section 2.9). D2, D1, the symbol sums and the averages already
 loaded on these conditions. Stage 3, stage 4 and the decision registers
 loaded in every cycle, but their data is read only under ``s3_valid``,
 ``s4_valid`` and ``dec_valid`` (and under ``loop_valid`` one cycle later,

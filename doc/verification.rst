@@ -291,6 +291,7 @@ u_frame.u_sfd.u_sum_gate                       SFD stage 4     The cycle after a
 u_frame.u_sfd.u_acc_gate                       SFD sums        Two cycles after a bus word (s4_valid)
 u_frame.u_sfd.u_dec_gate                       SFD decision    Last word of a symbol while armed
 u_frame.u_sfd.u_avg_gate                       SFD averages    Decision (dec_valid) and end of a rescale
+u_frame.u_sfd.u_stamp_gate                     SFD stamp       Last word of a symbol (s4_close)
 u_seg_xn.u_clk0_gate, u_prof_n.u_clk0_gate     Macro port 0    Port 0 selected (p0_en), 10 gates
 u_seg_xn.u_clk1_gate, u_prof_n.u_clk1_gate     Macro port 1    Port 1 selected (p1_en), 10 gates
 =============================================  ==============  ======================================================
@@ -304,7 +305,7 @@ the same requests, and so do the two profile banks in most runs.
 4.2 Check
 ---------
 
-The testbench holds a monitor of the 40 gates in tb/edrx_gate_check.svh,
+The testbench holds a monitor of the 41 gates in tb/edrx_gate_check.svh,
 which is compiled in only when the macro ``EDRX_GATE_CHECK`` is defined. It
 reads the CLK, GATE and GCLK pins of each cell. Once both resets have acted,
 and while ``test_mode`` is low, it judges every high phase of CLK at the
@@ -360,6 +361,8 @@ RTL, release 1.1                     12    Pass, 35 gates, counts in Section 4.4
 Hand-off netlist edrx.v, 1.1         12    Pass, 35 gates
 RTL, SFD detector gates              12    Pass, 40 gates, counts in Section 4.4
 Routed netlist, SFD detector gates   12    Pass, every count equal to the RTL's
+RTL, SFD stamp gate                  12    Pass, 41 gates
+Hand-off netlist edrx.v, stamp gate  12    Pass, 41 gates
 ===================================  ====  ========================================
 
 4.4 Counts
@@ -431,6 +434,12 @@ firstpath, switch      270,601/65,407   2,368/333,640    2,418/333,590
 aborts, pause          164,001/58,304   1,221/221,084    1,259/221,046
 config                 38,850/25,005    276/63,579       280/63,575
 =====================  ===============  ===============  ===============
+
+The stamp gate of the first-path timestamp opens at every symbol close,
+armed or not. In the twelve runs of commit c71e485 its counts equal the
+decision gate's, or exceed them by one or two opens where a symbol closed
+while the detector was not armed (config then singlefast 1,092 against
+1,091, noise then steps 1,625 against 1,623).
 
 4.5 Faulty runs
 ---------------
