@@ -94,7 +94,10 @@ proc spare_gaps {segments intervals x_low x_high left right} {
 # In the flow the clusters are placed after global placement, when only
 # fixed cells hold their sites: placed cells are not yet legal and are left
 # out of the count, and the clusters are made FIRM, so that every later
-# legalization places the other cells around them. On a routed layout every
+# legalization places the other cells around them. The SRAM inputs' drivers
+# count, at the sites in front of their pins where they were inserted: a
+# cluster there pushed an address pin's buf_12 33 um from its pin, whose
+# slew rose to 0.071 ns against the 0.070 ns bound. On a routed layout every
 # cell holds its site and the clusters stay PLACED.
 proc place_spares {{before_legalization 0}} {
     set start [clock milliseconds]
@@ -160,7 +163,7 @@ proc place_spares {{before_legalization 0}} {
         if {![regexp {__(fill|decap|tap)} [$master getName]]} {
             set cell_area [expr {$cell_area + double([$box dx]) * [$box dy]}]
         }
-        if {$before_legalization && ![$inst isFixed]} continue
+        if {$before_legalization && ![$inst isFixed] && ![string match *sram_driver* [$inst getName]]} continue
         if {![$master isBlock]} {
             lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [spare_padding $master]]
         }

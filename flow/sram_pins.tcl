@@ -58,8 +58,14 @@ proc ::net_is_tied {net} {
 }
 
 # Insert one buffer in front of the pin and keep it and its net as they are.
-# A pre-driver, where one is named, stands beside it and gives its input a
-# short edge of its own, whatever the logic ahead of it drives.
+# A pre-driver, where one is named, gives its input a short edge of its own,
+# whatever the logic ahead of it drives. It stands pre_driver_setback um
+# farther out, since its own wire hardly counts: where pre-drivers stood
+# beside the drivers, an address group's buf_4s took the sites nearest the
+# pins, and a buf_12 pushed 34 um off its pin gave 0.072 ns there against
+# the 0.070 ns bound (a buf_8 pre-driver changed the pin by 0.0001 ns).
+set ::pre_driver_setback 20.0
+
 proc ::drive_macro_pin {iterm cell reach name {predriver ""}} {
     set location [::point_in_front $iterm $reach]
     insert_buffer -buffer_cell $cell -load_pins [get_pins [::escaped_pin $iterm]] \
@@ -73,7 +79,8 @@ proc ::drive_macro_pin {iterm cell reach name {predriver ""}} {
     set driver_name [string map {[ \\[ ] \\]} [$driver getName]]
     if {$predriver ne ""} {
         insert_buffer -buffer_cell $predriver -load_pins [get_pins $driver_name/A] \
-            -location $location -buffer_name pre_$name -net_name pre_${name}_net
+            -location [::point_in_front $iterm [expr {$reach + $::pre_driver_setback}]] \
+            -buffer_name pre_$name -net_name pre_${name}_net
         set pre_net [[$driver findITerm A] getNet]
         foreach load [$pre_net getITerms] {
             if {[$load isOutputSignal]} {
