@@ -40,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=regs", "+test=workload +then=stamps", "+test=rates +then=preambles",
+    "plusargs": ["+test=regs +then=stamps", "+test=workload", "+test=rates +then=preambles",
                  "+test=drift +then=offsets", "+test=errors +then=arming", "+test=resets +then=halfchip",
                  "+test=noise +then=steps", "+test=enable +then=singlepath", "+test=sfd +then=ties",
                  "+test=firstpath +then=switch", "+test=aborts +then=pause", "+test=config +then=singlefast"]

@@ -1034,7 +1034,7 @@ and what the review found.
        the last SFD symbol whose chip sum exceeds FP_FRAC of the largest
        and Z(m) >> 3, or b'(n) where that symbol ends on a new grid whose
        timing is not carried (specification 2.9). Row 43 is closed by it.
-     - Bench run workload +then=stamps (four frames of the failing kind,
+     - Bench run regs +then=stamps (four frames of the failing kind,
        the three drifting frames, twelve drawn two-chip frames), halfchip,
        singlefast and singlepath held to one chip (Verification plan,
        section 10.5).
@@ -1047,7 +1047,7 @@ and what the review found.
        of the SFD detector (a_arm_first, the walk's lead and count, the
        close window of w3_rem, the carry limit) were checked against the
        longest symbol of 497 chips and hold.
-     - Bench run workload +then=stamps, four switches with spacings of 496
+     - Bench run regs +then=stamps, four switches with spacings of 496
        and 497 chips (Verification plan, section 10.5).
    * - 50
      - A weak first path can fall below FP_FRAC of the largest sum in the

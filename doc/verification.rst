@@ -1418,7 +1418,8 @@ run on the new reads.
 switch to a new grid may end the symbol in progress at b'(n), up to 496
 chips after the mark 248 chips past the symbol's start (specification,
 Sections 2.8 and 2.9). The new case stamps holds frames for both and is
-played after the workload case. Because the timestamp no longer marks the
+played after the regs case, so that the workload run, whose activity
+gives the sign-off's power, holds the workload alone. Because the timestamp no longer marks the
 end of the SFD, every rx_sfd event now also carries b(m + 1) from the
 model, from which the testbench measures the marker's latency, and the
 throughput figure is taken from the first case of a run alone. The vectors'
@@ -1492,6 +1493,10 @@ Each new frame in a case alone     As the table above gives                     
 Sign-off's design and bench        -                                                    Pass, 12
 checks                                                                                  runs
 =================================  ===================================================  ===========
+
+The evidence before the mend was taken with the stamps case behind the
+workload case. It now follows the regs case, where the bench passes with
+the mended RTL (sign-off's design and bench checks, twelve runs).
 
 With the mended RTL and the latency still measured from the word holding
 chip rx_timestamp - 1, the drift run failed ("rx_sfd came 4 cycles after the
