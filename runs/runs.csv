@@ -68,3 +68,8 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 67,sfd_loop_repair.rst,route,,36811,6021225,,0.402,0.0,0.072,0,0,"run 1 at e347a8a (five windows, count across opposing steps, locked carry), flow 8 threads: clock report FAIL at ss, register +0.244 ns, SRAM pin +0.247 ns (bound 0.192); sign-off --only slack,power,clocks,routing,electrical pass, cell power 36.66 mW"
 68,sfd_loop_repair.rst,route,,36811,6021225,,0.402,0.0,0.068,0,0,"run 6 at 03411d5 (balance: split loads, bufinv stand-ins, gate group moved up with a smaller gate, target 0.160 ns): clock report PASS, 0.157 ns registers, 0.152 ns SRAM pins at ss; runs 2 to 5 in the work tree, judged on the clock report"
 69,sfd_loop_repair.rst,signoff,122833,36811,6021225,60.6,0.402,0.0,0.068,0,0,"run 6 at 0c2b92d, whole sign-off --record: SIGNOFF PASS, 31 passed (frozen, levels, record N/A); cell power 36.696 mW, block 102.11 mW; mutants 26/30, 20/20; 62 min"
+70,sfd_timestamp.rst,route,,37200,6021225,,,,,0,0,"run 1 at d73444d (first-path timestamp RTL), flow 8 threads: clock report FAIL at ss, register +0.231 ns, SRAM pin +0.234 ns (bound 0.192)"
+71,sfd_timestamp.rst,route,,37200,6021225,,,,,0,0,"run 3 at 14bb9b7 (balance: chain buffers taken out, set-aside sinks unwatched, splits of four loads): clock report PASS 0.160/0.134 ns at ss; sign-off --only routing,electrical,slack,power pass; sram-slew FAIL 0.0714 ns (bound 0.070)"
+72,sfd_timestamp.rst,route,,37200,6021225,,,,,0,0,"run 5 at 3f5b389 (spare clusters around SRAM drivers, pre-drivers set back 20 um): clock report PASS 0.158/0.154 ns at ss, sram-slew 0.0683 ns, every own check of make signoff passed on the layout and edrx.v; runs 2 and 4 in the work tree"
+73,sfd_timestamp.rst,signoff,,37200,6021225,,0.390,0.0,0.083,0,0,"run 5 at e7b6367, whole sign-off --record: cell power 42.587 mW with the stamps case appended to the workload run (activity of the power); an earlier run at the same commit stopped by the memory limit beside a CI rehearsal"
+74,sfd_timestamp.rst,signoff,,37200,6021225,,0.390,0.0,0.083,0,0,"run 5 at eb0ac29 (stamps case behind regs), whole sign-off --record: SIGNOFF FAIL, 30 passed, goals failed on cell power 38.549 mW (goal 37.0), block 103.96 mW; mutants 27/30, 18/20; 60 min"
