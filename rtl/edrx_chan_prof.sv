@@ -7,6 +7,7 @@ module edrx_chan_prof
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
   input  logic                              run,
   input  logic [MAX_HYP-1:0][DRIFT_W-1:0]   drift,
 
@@ -84,12 +85,21 @@ module edrx_chan_prof
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (det_valid && det_hit) begin
-      pend_phase    <= det_phase;
-      pend_grp_chip <= det_grp_chip;
-      pend_drift    <= det_drift;
-    end
+  // The pending and active references load once a detection, each behind a
+  // gate of its own
+  logic pend_clk;
+
+  edrx_clk_gate u_pend_gate (
+    .clk       (clk),
+    .enable    (det_valid && det_hit),
+    .test_mode (test_mode),
+    .gclk      (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
+    pend_phase    <= det_phase;
+    pend_grp_chip <= det_grp_chip;
+    pend_drift    <= det_drift;
   end
 
   // ==========================================================================
@@ -116,11 +126,21 @@ module edrx_chan_prof
     wr_data <= win_data;
     wr_last <= win_last;
     wr_bank <= !act_bank;
-    if (swap) begin
-      act_phase    <= pend_phase;
-      act_grp_chip <= pend_grp_chip;
-      act_drift    <= pend_drift;
-    end
+  end
+
+  logic swap_clk;
+
+  edrx_clk_gate u_swap_gate (
+    .clk       (clk),
+    .enable    (swap),
+    .test_mode (test_mode),
+    .gclk      (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk) begin
+    act_phase    <= pend_phase;
+    act_grp_chip <= pend_grp_chip;
+    act_drift    <= pend_drift;
   end
 
   assign prof_p0_en       = wr_en;

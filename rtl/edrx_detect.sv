@@ -7,6 +7,7 @@ module edrx_detect
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
   input  logic                              abort,
 
   // profile of hypothesis 0
@@ -191,7 +192,24 @@ module edrx_detect
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      det_valid    <= 1'b0;
+      det_valid <= 1'b0;
+    end else begin
+      det_valid <= scale_valid & ~abort;
+    end
+  end
+
+  // The result registers load once a pass, behind a gate of their own
+  logic det_clk;
+
+  edrx_clk_gate u_det_gate (
+    .clk       (clk),
+    .enable    (scale_valid),
+    .test_mode (test_mode),
+    .gclk      (det_clk)
+  );
+
+  always_ff @(posedge det_clk or negedge rst_n) begin
+    if (!rst_n) begin
       det_hit      <= 1'b0;
       det_phase    <= '0;
       det_hyp      <= '0;
@@ -200,16 +218,13 @@ module edrx_detect
       det_cycles   <= '0;
       det_grp_chip <= '0;
     end else begin
-      det_valid <= scale_valid & ~abort;
-      if (scale_valid) begin
-        det_hit      <= 27'(scaled_peak) > ratio_product;
-        det_phase    <= winner_phase;
-        det_hyp      <= winner_hyp;
-        det_peak     <= winner_peak;
-        det_sum      <= profile_sum;
-        det_cycles   <= cycles;
-        det_grp_chip <= grp_chip;
-      end
+      det_hit      <= 27'(scaled_peak) > ratio_product;
+      det_phase    <= winner_phase;
+      det_hyp      <= winner_hyp;
+      det_peak     <= winner_peak;
+      det_sum      <= profile_sum;
+      det_cycles   <= cycles;
+      det_grp_chip <= grp_chip;
     end
   end
 

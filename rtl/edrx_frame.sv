@@ -155,6 +155,7 @@ module edrx_frame
   edrx_chan_prof u_chan_prof (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .run           (srch_run),
     .drift         (cfg.drift),
     .det_valid     (det_valid),
@@ -332,15 +333,40 @@ module edrx_frame
   logic                 stat_sfd_entry;
   logic                 stat_sfd_expiry;
 
+  // The detection fields load once a pass, behind a gate of their own
+  logic stat_clk;
+
+  edrx_clk_gate u_stat_gate (
+    .clk       (clk),
+    .enable    (det_valid),
+    .test_mode (test_mode),
+    .gclk      (stat_clk)
+  );
+
+  always_ff @(posedge stat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_det_hit     <= 1'b0;
+      stat_det_phase   <= '0;
+      stat_det_hyp     <= '0;
+      stat_det_peak    <= '0;
+      stat_det_sum     <= '0;
+      stat_search_last <= '0;
+      stat_search_max  <= '0;
+    end else begin
+      stat_det_hit     <= det_hit;
+      stat_det_phase   <= det_phase;
+      stat_det_hyp     <= det_hyp;
+      stat_det_peak    <= det_peak;
+      stat_det_sum     <= det_sum;
+      stat_search_last <= det_cycles;
+      if (det_cycles > stat_search_max) begin
+        stat_search_max <= det_cycles;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stat_det_hit       <= 1'b0;
-      stat_det_phase     <= '0;
-      stat_det_hyp       <= '0;
-      stat_det_peak      <= '0;
-      stat_det_sum       <= '0;
-      stat_search_last   <= '0;
-      stat_search_max    <= '0;
       stat_phr_bits      <= '0;
       stat_phr_ok        <= 1'b0;
       stat_phr_corrected <= 1'b0;
@@ -351,18 +377,6 @@ module edrx_frame
       stat_sfd_entry     <= 1'b0;
       stat_sfd_expiry    <= 1'b0;
     end else begin
-      if (det_valid) begin
-        stat_det_hit     <= det_hit;
-        stat_det_phase   <= det_phase;
-        stat_det_hyp     <= det_hyp;
-        stat_det_peak    <= det_peak;
-        stat_det_sum     <= det_sum;
-        stat_search_last <= det_cycles;
-        if (det_cycles > stat_search_max) begin
-          stat_search_max <= det_cycles;
-        end
-      end
-
       if ((state == STATE_PHR) && phr_done) begin
         stat_phr_bits      <= phr_bits;
         stat_phr_ok        <= phr_ok;

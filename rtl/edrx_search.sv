@@ -438,6 +438,7 @@ module edrx_search
   edrx_detect u_detect (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .abort        (~srch_run),
     .sum_valid    (lane_pass),
     .sum_first    (sum_first),

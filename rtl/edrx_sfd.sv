@@ -302,14 +302,24 @@ module edrx_sfd
       w3_stepped   <= grid_len != CHIP_W'(NUM_BINS);
       w3_step_late <= grid_len == CHIP_W'(NUM_BINS + 1);
     end
+  end
 
-    if (w3_advance_close) begin
-      w3_start      <= w3_bound;
-      w3_hold_end   <= w3_bound + SWITCH_CHIPS;
-      closing_bound <= w3_bound;
-      closing_start <= w3_start;
-      closing_fresh <= switch_pending && !switch_carried;
-    end
+  // Registers that load only at a close, behind a gate of their own
+  logic close_clk;
+
+  edrx_clk_gate u_close_gate (
+    .clk       (clk),
+    .enable    (w3_advance_close),
+    .test_mode (test_mode),
+    .gclk      (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
+    w3_start      <= w3_bound;
+    w3_hold_end   <= w3_bound + SWITCH_CHIPS;
+    closing_bound <= w3_bound;
+    closing_start <= w3_start;
+    closing_fresh <= switch_pending && !switch_carried;
   end
 
   assign sfd_bound = closing_bound;
@@ -362,10 +372,8 @@ module edrx_sfd
   assign lead_kept   = (lead_change >= -5'sd1) && (lead_change <= 5'sd1);
   assign carry_ok    = locked && carry_fit && lead_kept;
 
-  always_ff @(posedge clk) begin
-    if (w3_advance_close) begin
-      start_end <= grid_next;
-    end
+  always_ff @(posedge close_clk) begin
+    start_end <= grid_next;
   end
 
   // ==========================================================================
@@ -549,8 +557,27 @@ module edrx_sfd
     d1_late2  <= chip_late2;
     d1_sig    <= chip_sig;
     d1_partb  <= chip_partb;
-    d1_path   <= chip_path;
-    d1_zero   <= chip_zero;
+  end
+
+  // The path and zero sums are read only by the stamp of a match. A match
+  // needs the first decision and seven more in the history, which clears
+  // whenever arm is low, so arm has then been high for seven symbols, far
+  // longer than these four stages take to fill. Their stages are therefore
+  // clocked only under arm.
+  logic path_word_clk;
+  logic path_sum_clk;
+  logic path_acc_clk;
+
+  edrx_clk_gate u_path_word_gate (
+    .clk       (clk),
+    .enable    (bus_valid && arm),
+    .test_mode (test_mode),
+    .gclk      (path_word_clk)
+  );
+
+  always_ff @(posedge path_word_clk) begin
+    d1_path <= chip_path;
+    d1_zero <= chip_zero;
   end
 
   // Active profile
@@ -675,6 +702,9 @@ module edrx_sfd
     end
     s3_sig   <= d1_sig;
     s3_partb <= d1_partb;
+  end
+
+  always_ff @(posedge path_word_clk) begin
     for (int i = 0; i < 8; i++) begin
       s3_zero[i] <= d1_zero[i] ? bus_energy[ENERGY_W*i +: ENERGY_W] : '0;
     end
@@ -802,10 +832,20 @@ module edrx_sfd
     s4_early2_b <= word_early2_b;
     s4_late2_a  <= word_late2_a;
     s4_late2_b  <= word_late2_b;
-    s4_path_a   <= s3_path_a;
-    s4_path_b   <= s3_path_b;
-    s4_zero_a   <= word_zero_a;
-    s4_zero_b   <= word_zero_b;
+  end
+
+  edrx_clk_gate u_path_sum_gate (
+    .clk       (clk),
+    .enable    (s3_valid && arm),
+    .test_mode (test_mode),
+    .gclk      (path_sum_clk)
+  );
+
+  always_ff @(posedge path_sum_clk) begin
+    s4_path_a <= s3_path_a;
+    s4_path_b <= s3_path_b;
+    s4_zero_a <= word_zero_a;
+    s4_zero_b <= word_zero_b;
   end
 
   // ==========================================================================
@@ -878,10 +918,6 @@ module edrx_sfd
       acc_late  <= ESUM_W'(s4_late_b);
       acc_early2 <= ESUM_W'(s4_early2_b);
       acc_late2  <= ESUM_W'(s4_late2_b);
-      acc_zero   <= ZERO_W'(s4_zero_b);
-      for (int j = 0; j < 5; j++) begin
-        acc_path[j] <= PATH_W'(s4_path_b[j]);
-      end
     end else begin
       acc_sig   <= sym_sig;
       acc_noise <= sym_noise;
@@ -889,8 +925,25 @@ module edrx_sfd
       acc_late  <= sym_late;
       acc_early2 <= sym_early2;
       acc_late2  <= sym_late2;
-      acc_zero   <= sym_zero;
-      acc_path   <= sym_path;
+    end
+  end
+
+  edrx_clk_gate u_path_acc_gate (
+    .clk       (clk),
+    .enable    (s4_valid && arm),
+    .test_mode (test_mode),
+    .gclk      (path_acc_clk)
+  );
+
+  always_ff @(posedge path_acc_clk) begin
+    if (s4_bound) begin
+      acc_zero <= ZERO_W'(s4_zero_b);
+      for (int j = 0; j < 5; j++) begin
+        acc_path[j] <= PATH_W'(s4_path_b[j]);
+      end
+    end else begin
+      acc_zero <= sym_zero;
+      acc_path <= sym_path;
     end
   end
 
@@ -1358,7 +1411,8 @@ module edrx_sfd
     ((move_late || move_early) && w3_track) |-> (w3_bound_ok || install_late));
 
   // Each part of a word holds at most one chip of a path offset, which the
-  // OR select of stage 3 relies on.
+  // OR select of stage 3 relies on. The path bits of stage D1 hold while arm
+  // is low, so the check starts with the first decision.
   logic [4:0][7:0] path_chips_a;
   logic [4:0][7:0] path_chips_b;
 
@@ -1373,7 +1427,7 @@ module edrx_sfd
 
   for (genvar j = 0; j < 5; j++) begin : g_path_check
     a_path_once: assert property (@(posedge clk) disable iff (!rst_n)
-      bus_valid |-> $onehot0(path_chips_a[j]) && $onehot0(path_chips_b[j]));
+      (bus_valid && have_ref) |-> $onehot0(path_chips_a[j]) && $onehot0(path_chips_b[j]));
   end
 
   // The marker reads the stamp of the symbol that it closes.
