@@ -324,7 +324,7 @@ gate-check-clones-bad: $(if $(call in_views,$(CLONE_SOURCE)),views-netlist)
 	@python3 tests/cases/gate_clone_netlist.py $(CLONE_SOURCE) $(CLONE_WORK)
 	@$(call clone_listing,clones_good) || { cat $(CLONE_WORK)/clones_good.txt; \
 	    echo "gate-check-clones-bad: the good copy was not listed, so the bad copies prove nothing"; exit 1; }
-	@grep -q '^gate_clones: 40 gates, 2 clones, 1 matched cell,' $(CLONE_WORK)/clones_good.txt || { \
+	@grep -q '^gate_clones: 49 gates, 2 clones, 1 matched cell,' $(CLONE_WORK)/clones_good.txt || { \
 	    cat $(CLONE_WORK)/clones_good.txt; echo "gate-check-clones-bad: the good copy's counts are wrong"; exit 1; }
 	@$(call clone_stops,clone_other_enable,clone $(CLONE_LANE).u_cell_r005: GATE on net)
 	@$(call clone_stops,clone_orphan,clone u_search.g_hyp\[5\].u_lane.u_clk_gate.u_cell_r005: its original)

@@ -6,7 +6,7 @@
   // Gates and their pins
   // ==========================================================================
 
-  localparam int NUM_GATES   = 41;
+  localparam int NUM_GATES   = 49;
   localparam int GATE_B      = 1;
   localparam int GATE_CONFIG = 13;
 
@@ -51,7 +51,15 @@
     "u_frame.u_sfd.u_acc_gate",
     "u_frame.u_sfd.u_dec_gate",
     "u_frame.u_sfd.u_avg_gate",
-    "u_frame.u_sfd.u_stamp_gate"
+    "u_frame.u_sfd.u_stamp_gate",
+    "u_frame.u_sfd.u_close_gate",
+    "u_frame.u_sfd.u_path_word_gate",
+    "u_frame.u_sfd.u_path_sum_gate",
+    "u_frame.u_sfd.u_path_acc_gate",
+    "u_search.u_detect.u_det_gate",
+    "u_frame.u_stat_gate",
+    "u_frame.u_chan_prof.u_pend_gate",
+    "u_frame.u_chan_prof.u_swap_gate"
   };
 
   logic [NUM_GATES-1:0] gate_clk;
@@ -184,6 +192,30 @@
   assign gate_clk[40]    = dut.\u_frame.u_sfd.u_stamp_gate.u_cell .CLK;
   assign gate_enable[40] = dut.\u_frame.u_sfd.u_stamp_gate.u_cell .GATE;
   assign gate_out[40]    = dut.\u_frame.u_sfd.u_stamp_gate.u_cell .GCLK;
+  assign gate_clk[41]    = dut.\u_frame.u_sfd.u_close_gate.u_cell .CLK;
+  assign gate_enable[41] = dut.\u_frame.u_sfd.u_close_gate.u_cell .GATE;
+  assign gate_out[41]    = dut.\u_frame.u_sfd.u_close_gate.u_cell .GCLK;
+  assign gate_clk[42]    = dut.\u_frame.u_sfd.u_path_word_gate.u_cell .CLK;
+  assign gate_enable[42] = dut.\u_frame.u_sfd.u_path_word_gate.u_cell .GATE;
+  assign gate_out[42]    = dut.\u_frame.u_sfd.u_path_word_gate.u_cell .GCLK;
+  assign gate_clk[43]    = dut.\u_frame.u_sfd.u_path_sum_gate.u_cell .CLK;
+  assign gate_enable[43] = dut.\u_frame.u_sfd.u_path_sum_gate.u_cell .GATE;
+  assign gate_out[43]    = dut.\u_frame.u_sfd.u_path_sum_gate.u_cell .GCLK;
+  assign gate_clk[44]    = dut.\u_frame.u_sfd.u_path_acc_gate.u_cell .CLK;
+  assign gate_enable[44] = dut.\u_frame.u_sfd.u_path_acc_gate.u_cell .GATE;
+  assign gate_out[44]    = dut.\u_frame.u_sfd.u_path_acc_gate.u_cell .GCLK;
+  assign gate_clk[45]    = dut.\u_search.u_detect.u_det_gate.u_cell .CLK;
+  assign gate_enable[45] = dut.\u_search.u_detect.u_det_gate.u_cell .GATE;
+  assign gate_out[45]    = dut.\u_search.u_detect.u_det_gate.u_cell .GCLK;
+  assign gate_clk[46]    = dut.\u_frame.u_stat_gate.u_cell .CLK;
+  assign gate_enable[46] = dut.\u_frame.u_stat_gate.u_cell .GATE;
+  assign gate_out[46]    = dut.\u_frame.u_stat_gate.u_cell .GCLK;
+  assign gate_clk[47]    = dut.\u_frame.u_chan_prof.u_pend_gate.u_cell .CLK;
+  assign gate_enable[47] = dut.\u_frame.u_chan_prof.u_pend_gate.u_cell .GATE;
+  assign gate_out[47]    = dut.\u_frame.u_chan_prof.u_pend_gate.u_cell .GCLK;
+  assign gate_clk[48]    = dut.\u_frame.u_chan_prof.u_swap_gate.u_cell .CLK;
+  assign gate_enable[48] = dut.\u_frame.u_chan_prof.u_swap_gate.u_cell .GATE;
+  assign gate_out[48]    = dut.\u_frame.u_chan_prof.u_swap_gate.u_cell .GCLK;
 `else
   assign gate_clk[0]     = dut.u_search.g_group[0].u_clk_gate.u_cell.CLK;
   assign gate_enable[0]  = dut.u_search.g_group[0].u_clk_gate.u_cell.GATE;
@@ -308,6 +340,30 @@
   assign gate_clk[40]    = dut.u_frame.u_sfd.u_stamp_gate.u_cell.CLK;
   assign gate_enable[40] = dut.u_frame.u_sfd.u_stamp_gate.u_cell.GATE;
   assign gate_out[40]    = dut.u_frame.u_sfd.u_stamp_gate.u_cell.GCLK;
+  assign gate_clk[41]    = dut.u_frame.u_sfd.u_close_gate.u_cell.CLK;
+  assign gate_enable[41] = dut.u_frame.u_sfd.u_close_gate.u_cell.GATE;
+  assign gate_out[41]    = dut.u_frame.u_sfd.u_close_gate.u_cell.GCLK;
+  assign gate_clk[42]    = dut.u_frame.u_sfd.u_path_word_gate.u_cell.CLK;
+  assign gate_enable[42] = dut.u_frame.u_sfd.u_path_word_gate.u_cell.GATE;
+  assign gate_out[42]    = dut.u_frame.u_sfd.u_path_word_gate.u_cell.GCLK;
+  assign gate_clk[43]    = dut.u_frame.u_sfd.u_path_sum_gate.u_cell.CLK;
+  assign gate_enable[43] = dut.u_frame.u_sfd.u_path_sum_gate.u_cell.GATE;
+  assign gate_out[43]    = dut.u_frame.u_sfd.u_path_sum_gate.u_cell.GCLK;
+  assign gate_clk[44]    = dut.u_frame.u_sfd.u_path_acc_gate.u_cell.CLK;
+  assign gate_enable[44] = dut.u_frame.u_sfd.u_path_acc_gate.u_cell.GATE;
+  assign gate_out[44]    = dut.u_frame.u_sfd.u_path_acc_gate.u_cell.GCLK;
+  assign gate_clk[45]    = dut.u_search.u_detect.u_det_gate.u_cell.CLK;
+  assign gate_enable[45] = dut.u_search.u_detect.u_det_gate.u_cell.GATE;
+  assign gate_out[45]    = dut.u_search.u_detect.u_det_gate.u_cell.GCLK;
+  assign gate_clk[46]    = dut.u_frame.u_stat_gate.u_cell.CLK;
+  assign gate_enable[46] = dut.u_frame.u_stat_gate.u_cell.GATE;
+  assign gate_out[46]    = dut.u_frame.u_stat_gate.u_cell.GCLK;
+  assign gate_clk[47]    = dut.u_frame.u_chan_prof.u_pend_gate.u_cell.CLK;
+  assign gate_enable[47] = dut.u_frame.u_chan_prof.u_pend_gate.u_cell.GATE;
+  assign gate_out[47]    = dut.u_frame.u_chan_prof.u_pend_gate.u_cell.GCLK;
+  assign gate_clk[48]    = dut.u_frame.u_chan_prof.u_swap_gate.u_cell.CLK;
+  assign gate_enable[48] = dut.u_frame.u_chan_prof.u_swap_gate.u_cell.GATE;
+  assign gate_out[48]    = dut.u_frame.u_chan_prof.u_swap_gate.u_cell.GCLK;
 `endif
 
   // ==========================================================================
