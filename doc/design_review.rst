@@ -1078,3 +1078,67 @@ and what the review found.
      - Not changed. The bias is 1/16 of a sum at most and no probe frame
        was stamped late by it.
      - Listed.
+
+15. Review of the register gates for the cell power goal
+========================================================
+
+The first-path timestamp left the cells at 38.55 mW on the workload run,
+against the goal of 37.0 mW (specification, section 11.1). Eight register
+groups were then put behind gates of their own (specification, section
+11.3), and the change was reviewed against the RTL, the power breakdown
+of the routed layout and the bench runs (run record Cell power repair).
+The rows below give the fault and what the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 53
+     - The cells took 38.55 mW on the workload run at ss, 1.85 mW over
+       the layout before the timestamp: 1.05 mW in the SFD detector,
+       whose 268 new path and zero sum flip-flops were clocked with
+       every word (57% of the cycles) and whose close registers loaded
+       through hold multiplexers on the free clock, and 0.57 mW in the
+       clock trunk, where the tree builder made 3,238 buffers for clk
+       against 2,912.
+     - High
+     - Eight gates: the close registers, the detector's results, the
+       status's detection fields and the two profile references on
+       their own load conditions, and the path and zero sum stages on
+       their word valid flags and ``arm``. Cells 36.12 mW.
+     - Sign-off power and goals checks on the workload run (run record
+       Cell power repair); bench runs with the clock-gate monitor, 49
+       gates.
+   * - 54
+     - When ``arm`` rises inside a symbol, the path and zero sums of that
+       symbol hold words from before it, so its stamp inputs are wrong.
+     - None
+     - Not changed: no stamp reads them. A match needs the first
+       decision and seven more in the history, which clears while
+       ``arm`` is low, so the matching symbol starts seven symbols after
+       ``arm`` rose, and the four stages fill within four cycles.
+     - Bench runs regs +then=stamps, singlepath, halfchip and singlefast
+       (timestamps against the model).
+   * - 55
+     - The D1 path bits now hold while ``arm`` is low, so a_path_once,
+       which judged every bus word, would read old path bits against
+       new part flags there.
+     - Low
+     - a_path_once is judged from the first decision on (``have_ref``),
+       where the bits are the word's own. Words before it are not
+       judged.
+     - Listed.
+   * - 56
+     - The clock power follows the tree builder's tree, which changes
+       with the placement: 2,912, 3,238 and 3,028 buffers for clk in the
+       last three layouts, 13.97, 15.05 and 14.15 mW of clock power.
+       The cells stand 0.88 mW below the goal.
+     - Low
+     - Not changed. A later change of the RTL or the placement is to be
+       judged with the power check before a whole sign-off.
+     - Listed in the README.

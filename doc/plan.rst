@@ -1053,6 +1053,41 @@ the hold of ``ref_avg`` on a decision of zero. Stage D3, with the word
 counter ``w3_chip`` that must follow every bus word, stays on the
 free-running clock.
 
+The first-path timestamp of Section 2.9 added the path and zero sums to
+the word pipeline and a few registers that load at a close, and the cells
+then took 38.55 mW on the workload run against the goal of 37.0 mW. The
+eight gates listed below take register groups that were clocked in every
+cycle or with every word, with their flip-flops in the synthesized netlist
+and their duty in the workload run.
+
+========================================  ==========  ===================================  =====
+Gate                                      Flip-flops  Enable                               Duty
+========================================  ==========  ===================================  =====
+u_frame.u_sfd.u_close_gate                121         ``bus_valid`` and ``w3_close``       0.28%
+u_frame.u_sfd.u_path_word_gate            138         ``bus_valid`` and ``arm``            17.5%
+u_frame.u_sfd.u_path_sum_gate             66          ``s3_valid`` and ``arm``             17.5%
+u_frame.u_sfd.u_path_acc_gate             64          ``s4_valid`` and ``arm``             17.5%
+u_search.u_detect.u_det_gate              78          ``scale_valid``                      0.01%
+u_frame.u_stat_gate                       62          ``det_valid``                        0.01%
+u_frame.u_chan_prof.u_pend_gate           40          ``det_valid`` and ``det_hit``        0.01%
+u_frame.u_chan_prof.u_swap_gate           40          ``swap``                             0.01%
+========================================  ==========  ===================================  =====
+
+The close gate clocks the registers that load at a close (``w3_start``,
+``w3_hold_end``, ``closing_bound``, ``closing_start``, ``closing_fresh``
+and ``start_end``), the detection gate the detector's result registers,
+the status gate the detection fields of the status, and the pending and
+swap gates the channel profile's pending and active references. Each of
+these loaded on its gate's enable before and held otherwise, so every
+value is the same in every cycle; ``stat_search_max`` keeps its compare
+and loads only a larger count. The three path gates clock stages D1, 3
+and 4 and the symbol sums of the path and zero sums only while ``arm`` is
+high. These sums are read only by the stamp of a match. A match needs the
+first decision and seven more in the history, which is cleared whenever
+``arm`` is low, so ``arm`` has then been high for seven symbols, and the
+four stages hold at the match the values they held before. The stamp's
+own registers stay behind the stamp gate.
+
 A gate sits among its sinks. A group presents far more clock-pin load
 than a gate can drive (the windows 0.90 pF against 0.334 pF for
 sdlclkp_4), so the tree buffers below each gate and balances the branch
@@ -1088,7 +1123,8 @@ chains stay as they are stitched, by location.
 Each reset alone closes or opens the gates as follows. While ``rst_n`` is
 asserted, the search and SFD state, the request logic and the configuration
 handshake are held at their reset values, so the pass, ``capture`` and
-``d2_switch`` enables, the SFD detector's valid flags and every bank
+``d2_switch`` enables, the SFD detector's valid flags, the detector's
+``scale_valid`` and ``det_valid``, the profile ``swap`` and every bank
 request are low and those gates are closed. The configuration copy takes its reset value asynchronously,
 without a clock. ``send`` is high while both status toggles are reset, so
 the status copy keeps loading, as it did. A ``presetn`` alone leaves the

@@ -305,7 +305,7 @@ the same requests, and so do the two profile banks in most runs.
 4.2 Check
 ---------
 
-The testbench holds a monitor of the 41 gates in tb/edrx_gate_check.svh,
+The testbench holds a monitor of the 49 gates in tb/edrx_gate_check.svh,
 which is compiled in only when the macro ``EDRX_GATE_CHECK`` is defined. It
 reads the CLK, GATE and GCLK pins of each cell. Once both resets have acted,
 and while ``test_mode`` is low, it judges every high phase of CLK at the
@@ -324,7 +324,9 @@ and before any SFD can match. The data gate opens for the PHR of the first
 frame. The configuration is taken once after every reset, the status is
 reported continually, a detection writes and reads a profile bank, and the
 SFD detector switches to a profile before it can match and decides
-symbols while it is armed, so the other gates open in every run too. Every run starts in reset, where every register
+symbols while it is armed, closing symbols and summing their paths, and
+every search pass ends with a result that the detector, the status and
+the pending reference load, so the other gates open in every run too. Every run starts in reset, where every register
 gate but the status copy's is closed.
 
 With ``EDRX_GATE_NETLIST`` also defined, the monitor reaches the cells by
@@ -349,6 +351,9 @@ simulator (``make gate-check``) and on the hand-off netlist edrx.v
 Verilator and the mutant check's netlist were not run again. The five gates
 of the SFD detector's word pipeline were checked on the RTL and on the
 routed netlist (final stage, without gate copies) with the simulator.
+The stamp gate and the eight gates for the cell power goal
+(specification, section 11.3) were checked on the RTL with the simulator
+and on the hand-off netlist edrx.v in ``make signoff``.
 
 ===================================  ====  ========================================
 Design                               Runs  Result
@@ -363,6 +368,8 @@ RTL, SFD detector gates              12    Pass, 40 gates, counts in Section 4.4
 Routed netlist, SFD detector gates   12    Pass, every count equal to the RTL's
 RTL, SFD stamp gate                  12    Pass, 41 gates
 Hand-off netlist edrx.v, stamp gate  12    Pass, 41 gates
+RTL, power gates                     12    Pass, 49 gates
+Hand-off netlist edrx.v, power gate  12    Pass, 49 gates
 ===================================  ====  ========================================
 
 4.4 Counts
