@@ -73,3 +73,6 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 72,sfd_timestamp.rst,route,,37200,6021225,,,,,0,0,"run 5 at 3f5b389 (spare clusters around SRAM drivers, pre-drivers set back 20 um): clock report PASS 0.158/0.154 ns at ss, sram-slew 0.0683 ns, every own check of make signoff passed on the layout and edrx.v; runs 2 and 4 in the work tree"
 73,sfd_timestamp.rst,signoff,,37200,6021225,,0.390,0.0,0.083,0,0,"run 5 at e7b6367, whole sign-off --record: cell power 42.587 mW with the stamps case appended to the workload run (activity of the power); an earlier run at the same commit stopped by the memory limit beside a CI rehearsal"
 74,sfd_timestamp.rst,signoff,,37200,6021225,,0.390,0.0,0.083,0,0,"run 5 at eb0ac29 (stamps case behind regs), whole sign-off --record: SIGNOFF FAIL, 30 passed, goals failed on cell power 38.549 mW (goal 37.0), block 103.96 mW; mutants 27/30, 18/20; 60 min"
+75,cell_power_repair.rst,signoff,,37200,6021225,,,,,0,0,"layouts of 0c2b92d and cd61fcf rebuilt, signoff --only power each: cells 36.696 and 38.549 mW (the whole sign-offs' figures); clock buffers for clk 2,912 and 3,238"
+76,cell_power_repair.rst,route,,37200,6021225,,0.275,0.0,0.090,0,0,"at 3a948a1 (eight register gates, 49 gates), flow 8 threads: 3,028 clock buffers for clk; signoff --only power: cells 36.115 mW, block 101.52 mW; flow's own slack"
+77,cell_power_repair.rst,signoff,,37200,6021225,,0.415,0.0,0.092,0,0,"same layout at 0cab657, whole sign-off --record: SIGNOFF PASS, 31 passed, cells 36.115 mW (goal 37.0), block 101.52 mW; mutants 27/30, 18/20; every own check of make signoff passed; 67 min"
