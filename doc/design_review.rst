@@ -1110,7 +1110,7 @@ The rows below give the fault and what the review found.
      - Eight gates: the close registers, the detector's results, the
        status's detection fields and the two profile references on
        their own load conditions, and the path and zero sum stages on
-       their word valid flags and ``arm``. Cells 36.12 mW.
+       their word valid flags and ``arm``. Cells 36.11 mW.
      - Sign-off power and goals checks on the workload run (run record
        Cell power repair); bench runs with the clock-gate monitor, 49
        gates.
@@ -1137,7 +1137,7 @@ The rows below give the fault and what the review found.
      - The clock power follows the tree builder's tree, which changes
        with the placement: 2,912, 3,238 and 3,028 buffers for clk in the
        last three layouts, 13.97, 15.05 and 14.15 mW of clock power.
-       The cells stand 0.88 mW below the goal.
+       The cells stand 0.89 mW below the goal.
      - Low
      - Not changed. A later change of the RTL or the placement is to be
        judged with the power check before a whole sign-off.

@@ -115,7 +115,7 @@ Free-clock clk tree cells          339         54          -285
 Sequential power fell by 1.66 mW and clock power by 0.90 mW, 2.43 mW in
 all against about 2.25 mW estimated. The tree above the free registers
 has 54 cells, against 339 at cd61fcf and 144 at 0c2b92d. The cells stand
-0.88 mW below the goal, a margin smaller than the change of the clock
+0.89 mW below the goal, a margin smaller than the change of the clock
 power between the last three layouts (design review, row 56).
 
 5. Sign-off
