@@ -1032,10 +1032,10 @@ controller).
 ========================================  ==========  ===================================  =====
 Gate                                      Flip-flops  Enable                               Duty
 ========================================  ==========  ===================================  =====
-u_frame.u_sfd.u_word_gate                 710         ``bus_valid``                        57%
-u_frame.u_sfd.u_sum_gate                  210         ``s3_valid``                         57%
+u_frame.u_sfd.u_word_gate                 572         ``bus_valid``                        57%
+u_frame.u_sfd.u_sum_gate                  144         ``s3_valid``                         57%
 u_frame.u_sfd.u_dec_gate                  105         ``s4_close`` and ``arm``             0.28%
-u_frame.u_sfd.u_acc_gate                  166         ``s4_valid``                         57%
+u_frame.u_sfd.u_acc_gate                  102         ``s4_valid``                         57%
 u_frame.u_sfd.u_avg_gate                  34          ``dec_valid`` or ``scale_done``      0.28%
 u_frame.u_sfd.u_stamp_gate                96          ``s4_close``                         0.28%
 ========================================  ==========  ===================================  =====
@@ -1043,7 +1043,9 @@ u_frame.u_sfd.u_stamp_gate                96          ``s4_close``              
 The word gate clocks stages D2, D1 and 3, the sum gate stage 4, the
 decision gate the decision registers, the acc and avg gates the symbol sums
 and the running averages, and the stamp gate the path sums, limit and base
-that the marker's timestamp reads (Section 2.9). D2, D1, the symbol sums and the averages already
+that the marker's timestamp reads (Section 2.9). The path and zero sums of
+stages D1, 3 and 4 and of the symbol sums have the three path gates
+listed below. D2, D1, the symbol sums and the averages already
 loaded on these conditions. Stage 3, stage 4 and the decision registers
 loaded in every cycle, but their data is read only under ``s3_valid``,
 ``s4_valid`` and ``dec_valid`` (and under ``loop_valid`` one cycle later,
