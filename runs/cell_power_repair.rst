@@ -184,3 +184,8 @@ macros on the placed layout, and 0 of 5,396 cells with six or more signal
 pins short of a free site. gate-check and gate-check-netlist passed 12 of
 12 runs each with 49 gates (the netlist with no gate copies), and the
 supply checks passed.
+
+CI's script (.ci/run) ran from a fresh clone of commit 5ad2af6 with an
+empty HOME and build folder and passed every step in 46 minutes (its
+sign-off mutant check 465 s, the bench's runs 56 s). Its final DEF had
+the same sha1, c8d7ccd02910748d.

@@ -76,3 +76,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 75,cell_power_repair.rst,signoff,,37200,6021225,,,,,0,0,"layouts of 0c2b92d and cd61fcf rebuilt, signoff --only power each: cells 36.696 and 38.549 mW (the whole sign-offs' figures); clock buffers for clk 2,912 and 3,238"
 76,cell_power_repair.rst,route,,37200,6021225,,0.275,0.0,0.090,0,0,"at 3a948a1 (eight register gates, 49 gates), flow 8 threads: 3,028 clock buffers for clk; signoff --only power: cells 36.115 mW, block 101.52 mW; flow's own slack"
 77,cell_power_repair.rst,signoff,,37200,6021225,,0.415,0.0,0.092,0,0,"same layout at 0cab657, whole sign-off --record: SIGNOFF PASS, 31 passed, cells 36.115 mW (goal 37.0), block 101.52 mW; mutants 27/30, 18/20; every own check of make signoff passed; 67 min"
+78,cell_power_repair.rst,route,,37200,6021225,,,,,0,0,"CI rehearsal: .ci/run from a fresh clone of 5ad2af6, empty HOME and build folder, every step passed in 46 min, final DEF c8d7ccd02910748d as in runs 76 and 77"
