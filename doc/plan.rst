@@ -332,8 +332,9 @@ the result.
 The detector fixes the symbol positions of each input word two words before
 that word reaches the bus stage. A boundary is therefore in time for a
 profile when the input word two words before the word that holds the
-boundary's chip is at the input pins 15 or more cycles after the cycle in
-which the profile becomes active. Every word arrival counts, so an input
+boundary's chip (for a boundary that ends a symbol, the chip before it) is
+at the input pins 15 or more cycles after the cycle in which the profile
+becomes active. Every word arrival counts, so an input
 pause delays no rule below.
 
 The detector is armed when a profile becomes active in the SEARCH state.

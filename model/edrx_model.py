@@ -793,7 +793,9 @@ class Timing:
 
     def activation(self, group_end):
         """Chip at which the profile of the group ending at group_end becomes
-        active, and the first chip that is in time for it."""
+        active, and the first chip that is in time for it. A boundary that
+        starts the first symbol is in time from that chip on, and one that
+        ends a symbol from the chip after it."""
         if self.word_cycle is None:
             chip = group_end + self.arm
             return chip, chip
@@ -1016,13 +1018,14 @@ class Receiver:
                 self.switches.append(SwitchRecord(sym_start, next_ref, next_m, not fresh_end))
                 switched = True
                 deferred = None
-            elif activation is not None and in_time <= sym_stop and activation < stop:
+            # an end of a symbol is in time when its last chip is
+            elif activation is not None and in_time < sym_stop and activation < stop:
                 res = pending.pop(0)
                 timeout = expiry(res)
                 timeout_group = res.start + GROUP_CHIPS
                 fresh = make_reference(res, cfg)
                 n = fresh.first_boundary_from(sym_start + SWITCH_CHIPS)
-                if fresh.boundary(n) >= in_time:
+                if fresh.boundary(n) > in_time:
                     next_ref = fresh
                     next_m = n
                     if not carried(ref, sym_stop - moved, fresh, fresh.boundary(n), locked):

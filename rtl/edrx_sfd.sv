@@ -153,8 +153,10 @@ module edrx_sfd
   logic [CHIP_W-1:0]    walk_gap;
   logic [CHIP_W-1:0]    walk_ahead;
   logic [CHIP_W-1:0]    next_ahead;
+  logic [CHIP_W-1:0]    end_ahead;
   logic                 walk_behind;
   logic                 walk_open;
+  logic                 end_open;
   logic                 decide;
   logic                 install_arm;
   logic                 install_now;
@@ -181,12 +183,18 @@ module edrx_sfd
   assign next_ahead  = walk_next - open_chip;
   assign walk_open   = !walk_ahead[CHIP_W-1];
 
+  // A switch boundary ends the symbol in progress, so it is in time only
+  // while the word that holds the chip before it is still open. Otherwise
+  // that word would leave D3 unclosed and the match would come a word late.
+  assign end_ahead   = walk_bound + ~open_chip;
+  assign end_open    = !end_ahead[CHIP_W-1];
+
   // The walk must have settled by the lead. While tracking, a symbol that
   // closes just then restarts it, and its new target is far in time.
   assign decide        = walk_busy && !switch_defer && (walk_count == LEAD_CYCLES) && !ref_load;
   assign install_arm   = decide && !w3_track;
-  assign install_now   = decide && w3_track && !w3_advance_close && !walk_behind && walk_open;
-  assign defer_now     = decide && w3_track && !w3_advance_close && !walk_behind && !walk_open;
+  assign install_now   = decide && w3_track && !w3_advance_close && !walk_behind && end_open;
+  assign defer_now     = decide && w3_track && !w3_advance_close && !walk_behind && !end_open;
   assign install_late  = walk_busy && switch_defer && !w3_bound_ok && !walk_behind && !ref_load;
   assign carry_install = (install_now || install_late) && carry_ok;
   assign fresh_install = (install_now || install_late) && !carry_ok;
@@ -1371,6 +1379,11 @@ module edrx_sfd
     w3_chip_next == w3_chip + CHIP_W'(CHIPS_PER_WORD));
   a_word_rem: assert property (@(posedge clk) disable iff (!rst_n)
     w3_bound_ok |-> (w3_rem == w3_bound - w3_chip));
+
+  // A symbol closes on the word that holds its last chip, never on the word
+  // that starts at its end.
+  a_close_word: assert property (@(posedge clk) disable iff (!rst_n)
+    (w3_advance_close && w3_track) |-> (w3_rem[3:0] != '0));
 
   // The first boundary after arming is the first in time, so the walk must
   // stand within one symbol of the words still open. A symbol is up to 497
