@@ -335,6 +335,33 @@ gate-check-clones-bad: $(if $(call in_views,$(CLONE_SOURCE)),views-netlist)
 
 .PHONY: gate-check gate-check-netlist gate-check-bad gate-check-config-bad gate-check-clones-bad
 
+# ---------------------------------------------------------------- bench at NUM_HYP = 7
+# The switch7 case on the RTL sized for seven hypotheses, whose profiles
+# become active one cycle later than at the build's four. The sign-off's
+# bench keeps the build's sizing, so this run is made here with a copy of
+# the package that differs in NUM_HYP alone.
+HYP7_DIR   := $(BUILD)/hyp7
+HYP7_PKG   := $(HYP7_DIR)/edrx_pkg.sv
+HYP7_FILES := $(GATE_TB)/models/sky130_fd_sc_hd__sdlclkp_4.sv $(GATE_TB)/models/$(SRAM).sv \
+              $(patsubst rtl/edrx_pkg.sv,$(HYP7_PKG),$(RTL)) $(GATE_TB)/edrx_tb.sv
+
+bench-hyp7:
+	@mkdir -p $(HYP7_DIR)
+	@sed -E 's/^( *localparam int NUM_HYP *= *)[0-9]+;/\17;/' rtl/edrx_pkg.sv > $(HYP7_PKG)
+	@grep -Eq '^ *localparam int NUM_HYP *= *7;' $(HYP7_PKG) || { \
+	    echo "bench-hyp7: NUM_HYP was not found in rtl/edrx_pkg.sv"; exit 1; }
+	@log=$(HYP7_DIR)/switch7.log; start=$$(date +%s); \
+	$(PIN) $(GATE_SIM) $(HYP7_FILES) +test=switch7 > $$log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "bench-hyp7: +test=switch7 passes ($$seconds s)"; \
+	else \
+	    echo "bench-hyp7: +test=switch7 fails, $$(grep -m1 '^BENCH FAIL' $$log || echo 'no verdict') ($$seconds s), see $$log"; \
+	    exit 1; \
+	fi
+
+.PHONY: bench-hyp7
+
 # ---------------------------------------------------------------- supply netlist
 # The hand-off netlist with supplies through the proof and both runs
 supply-checks: views-netlist
@@ -380,9 +407,9 @@ equiv-spares-bad:
 
 # ---------------------------------------------------------------- continuous integration
 # The README's test command. Each step stops the run on a failure.
-ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad pin-check-bad bench gate-check gate-check-bad \
-    gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad final layout-rules \
-    spare-report pin-check route-signoff
+ci: model-check check-floorplan-bad layout-rules-bad equiv-spares-bad pin-check-bad bench gate-check bench-hyp7 \
+    gate-check-bad gate-check-config-bad mutants place early check-floorplan spare-report-placed spare-report-bad \
+    final layout-rules spare-report pin-check route-signoff
 	$(MAKE) equiv NETLIST=$(VIEWS)/edrx.v
 	$(MAKE) scan-sim reset-sim SIM_NETLIST=$(VIEWS)/edrx.v
 	@echo "ci: all steps passed"
@@ -400,7 +427,7 @@ route-signoff: $(LAYOUT_TARGET)
 # check runs whatever the verdict and the others' results, and the target
 # fails if sign-off or any of them does.
 OWN_CHECKS := check-floorplan layout-rules clock-report spare-report-placed spare-report pin-check sram-slew equiv \
-              scan-sim reset-sim gate-check gate-check-netlist supply-checks
+              scan-sim reset-sim gate-check gate-check-netlist bench-hyp7 supply-checks
 
 # The sign-off run keeps its exit status in a file and stays off the lines
 # that call make, because make -n runs every line that names $(MAKE).

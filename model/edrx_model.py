@@ -33,9 +33,10 @@ FF_LIMIT = 63488
 PHR_SYMBOLS = 19
 SFD_MAGNITUDE = (0, 1, 0, 1, 1, 0, 0, 1)
 
-# SFD detector: profile activation and lead in clk cycles, switch spacing
-# in chips, early/late loop limit, largest timing carried across a switch
-PROFILE_CYCLES = 555
+# SFD detector: profile activation by NUM_HYP and lead in clk cycles,
+# switch spacing in chips, early/late loop limit, largest timing carried
+# across a switch
+PROFILE_CYCLES = {2: 554, 3: 555, 4: 555, 5: 556, 6: 556, 7: 556}
 LEAD_CYCLES = 15
 SWITCH_CHIPS = 248
 LOOP_LIMIT = 3
@@ -784,14 +785,14 @@ class Event:
 class Timing:
     """Latencies of the implementation, in chips after the chip named.
     With word_cycle, the pin cycle of every input word, profiles become
-    active PROFILE_CYCLES after their group's last word and boundaries are
-    in time by the specification's cycle rule instead."""
+    active PROFILE_CYCLES[num_hyp] after their group's last word and
+    boundaries are in time by the specification's cycle rule instead."""
     arm: int = 2400
     result: int = 960
     restart: int = 2000
     word_cycle: object = None
 
-    def activation(self, group_end):
+    def activation(self, group_end, num_hyp=NUM_HYP):
         """Chip at which the profile of the group ending at group_end becomes
         active, and the first chip that is in time for it. A boundary that
         starts the first symbol is in time from that chip on, and one that
@@ -800,7 +801,7 @@ class Timing:
             chip = group_end + self.arm
             return chip, chip
         cycles = self.word_cycle
-        active = cycles[group_end // 8 - 1] + PROFILE_CYCLES
+        active = cycles[group_end // 8 - 1] + PROFILE_CYCLES[num_hyp]
         word = bisect.bisect_left(cycles, active)
         lead = bisect.bisect_left(cycles, active + LEAD_CYCLES) + 2
         return 8 * word, 8 * lead
@@ -983,7 +984,7 @@ class Receiver:
         while True:
             activation = None
             if pending:
-                activation, in_time = self.timing.activation(pending[0].start + GROUP_CHIPS)
+                activation, in_time = self.timing.activation(pending[0].start + GROUP_CHIPS, cfg.num_hyp)
             if ref is None:
                 if activation is None or activation >= stop:
                     return searching_at_stop()

@@ -1792,22 +1792,24 @@ def case_ties():
 # ============================================================================
 
 # A profile takes effect PROFILE_CYCLES after its group's last word is at
-# the input pins, and a boundary is in time for it when the word two words
-# before the boundary's word comes LEAD_CYCLES or more after that.
-PROFILE_CYCLES = 555
-LEAD_CYCLES = 15
+# the input pins (554 to 556 by NUM_HYP), and a boundary is in time for it
+# when the word two words before the boundary's word comes LEAD_CYCLES or
+# more after that. For a boundary that ends a symbol the word is the one
+# that holds the chip before it.
+PROFILE_CYCLES = rx.PROFILE_CYCLES[rx.NUM_HYP]
+LEAD_CYCLES = rx.LEAD_CYCLES
 IN_TIME_WORDS = LEAD_CYCLES + 2
 
 
-def boundary_after(group_end, words, chip):
+def boundary_after(group_end, words, chip, num_hyp=rx.NUM_HYP):
     """Chip of a boundary in the word that comes the given number of words
     after a group's profile takes effect, at one word a cycle."""
-    return group_end + 8 * (PROFILE_CYCLES - 1 + words) + chip
+    return group_end + 8 * (rx.PROFILE_CYCLES[num_hyp] - 1 + words) + chip
 
 
-def in_time(seg, group_end, chip):
+def in_time(seg, group_end, chip, num_hyp=rx.NUM_HYP):
     """The specification's rule, from the pin cycles of the input words."""
-    active = seg.word_cycle[group_end // 8 - 1] + PROFILE_CYCLES
+    active = seg.word_cycle[group_end // 8 - 1] + rx.PROFILE_CYCLES[num_hyp]
     word = chip // 8 - 2
     return word < len(seg.word_cycle) and seg.word_cycle[word] >= active + LEAD_CYCLES
 
@@ -1887,26 +1889,33 @@ MAIN_PATH = ((0, 22.0), (1, 9.0))
 EARLY_PATH = 12.0
 EARLY_CHIPS = 3
 
+# Then the end of the SFD under group 3's profile on every chip of the
+# words 16, 17 and 18 after it takes effect. The chip before b'(n) decides,
+# so on chip 0 of word 17 the switch is too late and the SFD ends on the
+# old grid.
+SWITCH_CHIP_WORDS = (IN_TIME_WORDS - 1, IN_TIME_WORDS, IN_TIME_WORDS + 1)
+SWITCH_CHIPS = tuple((k, chip) for k in SWITCH_CHIP_WORDS for chip in range(8))
 
-def case_switch():
-    case = Case("switch", seed=117)
+
+def switch_case(name, places, num_hyp, seed, salt):
+    case = Case(name, seed=seed)
     case.dense = True
     case.exact = True
-    cfg = config(8)
+    cfg = config(8, num_hyp=num_hyp)
 
     frames = []
     start = 0
-    for i, k in enumerate(SWITCH_WORDS):
+    for i, (k, chip) in enumerate(places):
         group_end = start + 4 * rx.GROUP_CHIPS
-        end_new = boundary_after(group_end, k, 5 * i % 8)
+        end_new = boundary_after(group_end, k, chip, num_hyp)
         end_old = end_new + EARLY_CHIPS
         first = (end_old - start) % rx.BINS
         symbols = (end_old - start - first) // rx.BINS
-        f = frame(8, 6, rx.RATE_6M8, preamble=symbols - 8, salt=170 + i, taps=MAIN_PATH)
-        frames.append((start, start + first, f, k, end_old))
+        f = frame(8, 6, rx.RATE_6M8, preamble=symbols - 8, salt=salt(i), taps=MAIN_PATH)
+        frames.append((start, start + first, f, k, chip, end_new))
         start = after_gap(start + first + frame_chips(f))
     case.new_segment(start + 2000)
-    for search, place, f, _, _ in frames:
+    for search, place, f, _, _, _ in frames:
         case.place(f, place)
         case.want(f.payload)
         early = fg.Air(case.air.length, 0.0)
@@ -1918,31 +1927,49 @@ def case_switch():
 
     case.program(0, cfg)
     case.session(0, cfg)
-    for search, place, f, _, _ in frames:
+    for _, place, f, _, _, _ in frames:
         finish_frame(case, place + frame_chips(f))
     case.play_all()
     case.solve()
-    received_as_sent(case, [f for _, _, f, _, _ in frames])
+    received_as_sent(case, [f for _, _, f, _, _, _ in frames])
 
-    # The frame takes group 3's profile when the end of the SFD under it is
-    # in time, and then the early path's timestamp and first path.
+    # The frame takes group 3's profile exactly when the chip before b'(n)
+    # is in time, and then the early path's timestamp and first path. The
+    # rule on b'(n) itself differs on chip 0 of word 17 alone.
     seg = case.segments[0]
-    for (search, place, f, k, end_old), record in zip(frames, case.runs[0].frames):
+    for (search, place, f, k, chip, end_new), record in zip(frames, case.runs[0].frames):
         group_end = search + 4 * rx.GROUP_CHIPS
-        switched = in_time(seg, group_end, end_old - EARLY_CHIPS)
-        earlier = in_time(seg, group_end, end_old - EARLY_CHIPS - 8)
-        if switched != (k >= IN_TIME_WORDS) or earlier != (k > IN_TIME_WORDS):
-            raise RuntimeError("switch: the end of the SFD is not placed as intended")
-        path = place - EARLY_CHIPS if switched else place
+        switched = in_time(seg, group_end, end_new - 1, num_hyp)
+        by_boundary = in_time(seg, group_end, end_new, num_hyp)
+        intended = k > IN_TIME_WORDS or (k == IN_TIME_WORDS and chip > 0)
+        if switched != intended or by_boundary != (k >= IN_TIME_WORDS):
+            raise RuntimeError(f"{name}: the end of the SFD is not placed as intended")
+        where = f"frame at word {k} chip {chip}"
         ref = record.reference
-        if (ref.result.start != search + 3 * rx.GROUP_CHIPS) != (not switched):
-            raise RuntimeError(f"switch: frame at {k} words does not use the intended profile")
+        if (ref.result.start == search + 3 * rx.GROUP_CHIPS) != switched:
+            raise RuntimeError(f"{name}: {where} does not use the intended profile")
+        if record.data_start != (end_new if switched else end_new + EARLY_CHIPS):
+            raise RuntimeError(f"{name}: {where} does not end its SFD on the intended grid")
+        path = place - EARLY_CHIPS if switched else place
         if record.timestamp != path + f.data_start() or ref.first != (path - search) % rx.BINS:
-            raise RuntimeError(f"switch: frame at {k} words is not timed by one profile")
+            raise RuntimeError(f"{name}: {where} is not timed by one profile")
         read_after(case, record.end_chip, rx.REG_FIRST_PATH, ref.first, delay=600)
         read_after(case, record.end_chip, rx.REG_TIMESTAMP, record.timestamp, delay=600)
     case.end(case.cycle + 1000)
     return case
+
+
+def case_switch():
+    places = tuple((k, 5 * i % 8) for i, k in enumerate(SWITCH_WORDS)) + SWITCH_CHIPS
+    count = len(SWITCH_WORDS)
+    return switch_case("switch", places, rx.NUM_HYP, seed=117,
+                       salt=lambda i: 170 + i if i < count else 430 + i - count)
+
+
+# The chip frames again on the RTL sized for seven hypotheses, whose
+# profiles take effect one cycle later
+def case_switch7():
+    return switch_case("switch7", SWITCH_CHIPS, 7, seed=120, salt=lambda i: 460 + i)
 
 
 # Arming run: cycles from the first profile taking effect to the word that
@@ -2552,6 +2579,7 @@ CASE_BUILDERS = {
     "ties": case_ties,
     "pause": case_pause,
     "switch": case_switch,
+    "switch7": case_switch7,
     "arming": case_arming,
     "halfchip": case_halfchip,
     "singlepath": case_singlepath,
