@@ -999,8 +999,8 @@ from section 12, give the faults, the review's findings and their fixes.
      - The model fixes the activation latency at 555 cycles, which holds
        for NUM_HYP of 3 and 4 only (specification 2.9).
      - Low
-     - Not changed. The build uses NUM_HYP = 4. Listed in the README.
-     - Listed.
+     - The model takes 554, 555 or 556 cycles by NUM_HYP (section 16).
+     - make bench-hyp7 (NUM_HYP = 7).
 
 14. Review of the first-path timestamp repair
 =============================================
@@ -1142,3 +1142,64 @@ The rows below give the fault and what the review found.
      - Not changed. A later change of the RTL or the placement is to be
        judged with the power check before a whole sign-off.
      - Listed in the README.
+
+16. Review of the SFD marker at a word boundary
+===============================================
+
+Driving the block at its ports showed ``rx_sfd`` one cycle late in frames
+whose last SFD symbol ended at b'(n) of a fresh profile switch, with
+b'(n) on the first chip of a word and the activation just in time. The
+in-time rule of specification 2.9 now judges a boundary that ends a
+symbol by the chip before it, and the detector takes a switch boundary
+only while the word that holds that chip is still ahead of stage D3 (run
+record SFD marker at a word boundary). The rows below give the fault and
+what the check of every place that installs a boundary found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 57
+     - A fresh switch installed b'(n) on the first chip of the word
+       entering stage D3, so the word that held chip b'(n) - 1 had left
+       unclosed. The symbol closed on the next word and the marker came
+       7 cycles after the word holding the last SFD chip. Timestamp,
+       first path and bytes were right.
+     - High
+     - A switch boundary is in time when the word two words before the
+       word holding b'(n) - 1 is at the pins 15 or more cycles after
+       the activation. Otherwise the switch is deferred one symbol, as
+       for any late b'(n). The model applies the same rule.
+     - Bench run firstpath +then=switch (b'(n) on chips 0 to 7 of the
+       words 16 to 18 after the activation), make bench-hyp7 (the same
+       at NUM_HYP 7), assertion a_close_word.
+   * - 58
+     - The model took the symbol whose end lay on the first chip of the
+       first word in time for the symbol in progress. The RTL closes
+       that symbol in the cycle of its decision and takes the next one.
+     - Low
+     - The model judges the end of the symbol in progress by its last
+       chip, as the RTL does. No vector changed.
+     - make model-check.
+   * - 59
+     - A carried switch whose b'(n) lies on the first chip of the first
+       word in time now takes effect one symbol later. The symbol in
+       progress keeps its old end either way.
+     - None
+     - Not changed: the rule is the same for carried and fresh switches.
+     - Listed.
+   * - 60
+     - The install at arming, the deferred install and the loop's moves
+       were checked for a close on the word that starts at the boundary.
+       Arming installs the start of the first symbol, which closes no
+       symbol. A deferred install lies at least 248 chips after the
+       start of its symbol, and a move lands on a symbol end more than
+       400 chips ahead.
+     - None
+     - Not changed.
+     - Assertion a_close_word in every bench run.

@@ -1056,12 +1056,11 @@ the hold of ``ref_avg`` on a decision of zero. Stage D3, with the word
 counter ``w3_chip`` that must follow every bus word, stays on the
 free-running clock.
 
-The first-path timestamp of Section 2.9 added the path and zero sums to
-the word pipeline and a few registers that load at a close, and the cells
-then took 38.55 mW on the workload run against the goal of 37.0 mW. The
-eight gates listed below take register groups that were clocked in every
-cycle or with every word, with their flip-flops in the synthesized netlist
-and their duty in the workload run.
+Eight more gates, listed below, clock the registers that load at a
+close, the path and zero sums of the timestamp (Section 2.9) and four
+register groups of the detector, the status and the channel profile, each
+on its own load condition. The flip-flops are counted in the synthesized
+netlist and the duty in the workload run.
 
 ========================================  ==========  ===================================  =====
 Gate                                      Flip-flops  Enable                               Duty
@@ -1080,16 +1079,16 @@ The close gate clocks the registers that load at a close (``w3_start``,
 ``w3_hold_end``, ``closing_bound``, ``closing_start``, ``closing_fresh``
 and ``start_end``), the detection gate the detector's result registers,
 the status gate the detection fields of the status, and the pending and
-swap gates the channel profile's pending and active references. Each of
-these loaded on its gate's enable before and held otherwise, so every
-value is the same in every cycle; ``stat_search_max`` keeps its compare
-and loads only a larger count. The three path gates clock stages D1, 3
-and 4 and the symbol sums of the path and zero sums only while ``arm`` is
-high. These sums are read only by the stamp of a match. A match needs the
-first decision and seven more in the history, which is cleared whenever
-``arm`` is low, so ``arm`` has then been high for seven symbols, and the
-four stages hold at the match the values they held before. The stamp's
-own registers stay behind the stamp gate.
+swap gates the channel profile's pending and active references. Each
+group loads only when its gate's enable is high and holds otherwise, and
+``stat_search_max`` keeps its compare and loads only a larger count. The
+three path gates clock stages D1, 3 and 4 and the symbol sums of the path
+and zero sums only while ``arm`` is high. These sums are read only by the
+stamp of a match. A match needs the first decision and seven more in the
+history, which is cleared whenever ``arm`` is low, so ``arm`` has then
+been high for seven symbols, and the four stages hold the sums of the
+matching symbol's own words. The stamp's own registers stay behind the
+stamp gate.
 
 A gate sits among its sinks. A group presents far more clock-pin load
 than a gate can drive (the windows 0.90 pF against 0.334 pF for

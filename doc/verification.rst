@@ -1502,8 +1502,8 @@ checks                                                                          
 =================================  ===================================================  ===========
 
 The evidence before the mend was taken with the stamps case behind the
-workload case. It now follows the regs case, where the bench passes with
-the mended RTL (sign-off's design and bench checks, twelve runs).
+workload case. It is now named after the regs case, whose test ignores
+``+then``, so the sign-off's bench does not play it (Section 10.6).
 
 With the mended RTL and the latency still measured from the word holding
 chip rx_timestamp - 1, the drift run failed ("rx_sfd came 4 cycles after the
@@ -1527,3 +1527,72 @@ draws show the fault only at the exact TIMESTAMP read or not at all. The
 latency reference assumes that b(m + 1) is the same at every latency
 corner, which the generator checks for every case. Coverage, mutants and
 the gate-level check were not run on the new case.
+
+
+10.6 Switch boundary on a word's first chip
+-------------------------------------------
+
+A boundary that ends a symbol is in time for a new profile when the chip
+before it is (specification, Section 2.9), so a switch boundary b'(n) on
+the first chip of a word is taken only when the word that holds
+b'(n) - 1 is in time. The detector then always closes a symbol on the word
+that holds its last chip, and the assertion a_close_word in edrx_sfd
+fails a close of a tracked symbol on the word that starts at its end.
+
+Frames 24 to 47 of the switch case put the end of the SFD under group 3's
+profile on each of the 8 chips of the words 16, 17 and 18 after the
+profile becomes active, at one word a cycle, and read FIRST_PATH and
+TIMESTAMP after each. Only the frame on chip 0 of word 17 differs between
+the rule on b'(n) and the rule on b'(n) - 1, and the generator fails
+unless every frame takes the profile, grid and timestamp that the rule
+gives. The switch7 case holds the same 24 frames at NUM_HYP = 7, where the
+profile becomes active one cycle later. The sign-off's bench takes the
+build's parameters, so ``make bench-hyp7`` plays switch7 in the simulator
+on the RTL with a copy of the package whose NUM_HYP is 7, and make ci and
+make signoff run it. The model takes the activation latency of
+Section 2.9 for every NUM_HYP.
+
+The results are listed below. Before the mend is the RTL of commit
+6a31b23, after it the RTL of this change.
+
+=================================  ===================================================  ===========
+Check                              Before the mend                                      After
+=================================  ===================================================  ===========
+Run firstpath, then switch         "event 217: rx_timestamp 0x28c4d8, expected          Pass
+                                   0x28c4db within one chip" (frame 32)
+Each of the 24 frames alone,       Chip 0 of word 17 fails ("rx_timestamp 0x0109d8,     Pass, 48
+NUM_HYP 4 and 7, in copies kept    expected 0x0109db" and "0x0109e0, expected
+outside the repository with the    0x0109e3"), the other 46 pass
+noise of an earlier draft
+``make bench-hyp7``                "event 56: rx_timestamp 0x0b4a30, expected           Pass
+                                   0x0b4a33 within one chip", exit 2
+a_close_word, with the old         Fails in the switch case                             No failure
+install condition
+``make model-check``               -                                                    Pass
+Sign-off's design, bench and       -                                                    Pass, 12
+coverage checks                                                                         runs
+=================================  ===================================================  ===========
+
+The marker's latency check alone does not see the fault. Under the rule on
+b'(n) - 1 that frame ends its SFD on the old grid, 3 chips after b'(n),
+so the RTL before the mend, which took the switch and closed a word late,
+gave its marker exactly 6 cycles after the word that the vectors name. The
+timestamp read, the first path and a_close_word see it.
+
+The 24 frames run at one word a cycle only. No case holds a carried
+switch whose b'(n) lies on the first chip of a word, which now takes
+effect one symbol later (design review, row 59). The switch7 case runs on
+the RTL alone, without the clock-gate monitor, whose gate list names the
+four lanes of the build.
+
+While the frames were written, the regs run was found to play the smoke
+case and not the stamps case that design.json names after it: the
+testbench's regs test plays the case in ``+case`` and ignores ``+then``.
+The stamps case has therefore not been played by the sign-off's bench,
+the clock-gate monitor or the mutants since it was added. Played alone in
+the simulator on the RTL of this change (``+test=stamps``), its 23 frames
+pass. The run is not changed here and the item is open.
+
+The twelve runs took 61 s in the whole sign-off of the new layout, against
+54 s before, and coverage reached 99.59% of the lines and 99.29% of the
+branches (run record SFD marker at a word boundary).
