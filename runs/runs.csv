@@ -77,3 +77,5 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 76,cell_power_repair.rst,route,,37200,6021225,,0.275,0.0,0.090,0,0,"at 3a948a1 (eight register gates, 49 gates), flow 8 threads: 3,028 clock buffers for clk; signoff --only power: cells 36.115 mW, block 101.52 mW; flow's own slack"
 77,cell_power_repair.rst,signoff,,37200,6021225,,0.415,0.0,0.092,0,0,"same layout at 0cab657, whole sign-off --record: SIGNOFF PASS, 31 passed, cells 36.115 mW (goal 37.0), block 101.52 mW; mutants 27/30, 18/20; every own check of make signoff passed; 67 min"
 78,cell_power_repair.rst,route,,37200,6021225,,,,,0,0,"CI rehearsal: .ci/run from a fresh clone of 5ad2af6, empty HOME and build folder, every step passed in 46 min, final DEF c8d7ccd02910748d as in runs 76 and 77"
+79,sfd_marker_boundary.rst,route,97778,37200,6021225,,0.23,0.0,,1,0,"at 9bb88ea (switch boundary judged by the chip before it), flow 8 threads, final DEF 51cbf502b18c43dd: 4,244 clock buffers for clk; signoff --only power: cells 36.124 mW, block 101.54 mW; flow's own setup slack; 1 gcell edge over adjusted capacity by 1 track, free tracks left"
+80,sfd_marker_boundary.rst,signoff,97778,37200,6021225,58.9,0.345,0.0,0.079,1,0,"same layout at 767c92e, whole sign-off --record: SIGNOFF PASS, 31 passed, cells 36.124 mW (goal 37.0), clock latency 3.950 ns; mutants 27/30, 18/20; every own check of make signoff passed; about 77 min"
