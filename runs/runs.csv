@@ -79,3 +79,4 @@ run,record,stage,cells,flip_flops,die_area_um2,utilization_pct,wns_ns,tns_ns,hol
 78,cell_power_repair.rst,route,,37200,6021225,,,,,0,0,"CI rehearsal: .ci/run from a fresh clone of 5ad2af6, empty HOME and build folder, every step passed in 46 min, final DEF c8d7ccd02910748d as in runs 76 and 77"
 79,sfd_marker_boundary.rst,route,97778,37200,6021225,,0.23,0.0,,1,0,"at 9bb88ea (switch boundary judged by the chip before it), flow 8 threads, final DEF 51cbf502b18c43dd: 4,244 clock buffers for clk; signoff --only power: cells 36.124 mW, block 101.54 mW; flow's own setup slack; 1 gcell edge over adjusted capacity by 1 track, free tracks left"
 80,sfd_marker_boundary.rst,signoff,97778,37200,6021225,58.9,0.345,0.0,0.079,1,0,"same layout at 767c92e, whole sign-off --record: SIGNOFF PASS, 31 passed, cells 36.124 mW (goal 37.0), clock latency 3.950 ns; mutants 27/30, 18/20; every own check of make signoff passed; about 77 min"
+81,sfd_marker_boundary.rst,route,97778,37200,6021225,,,,,1,0,"CI rehearsal: .ci/run from a fresh clone of 05a6e7b, empty HOME and build folder, every step passed in 52 min, final DEF 51cbf502b18c43dd as in runs 79 and 80"

@@ -180,7 +180,10 @@ pins short of a free site. gate-check and gate-check-netlist passed 12 of
 passed on edrx.v and edrx_pwr.v. At ff the register clock pins lie at most
 0.083 ns from their mean.
 
-CI's script (.ci/run) was not yet run from a fresh clone on this change.
+CI's script (.ci/run) ran from a fresh clone of commit 05a6e7b with an
+empty HOME and build folder and passed every step in 52 minutes (its
+sign-off mutant check 497 s, the bench's runs 68 s). Its final DEF had
+the same sha1, 51cbf502b18c43dd.
 
 7. Not checked
 ==============
